@@ -1,0 +1,263 @@
+Partition ports and timing
+==========================
+
+The top ``caladesi_iopt`` holds four ``iotlb_bank`` partitions (``u_bank0`` to
+``u_bank3``), one ``prefetch_tracker`` (``u_tracker``) and the sensor
+``droop_sensor`` (``u_sensor``). This page fixes the ports between them and
+the edge at which each signal is valid. Widths and depths come from
+``rtl/caladesi_pkg.sv``. Every partition input that comes from another level
+is registered by the receiver unless the table says the sender registers it.
+Every partition output is driven straight from a register.
+
+Each partition re-registers the synchronized core reset once (``rst_n`` at a
+partition is the top's synchronized reset, active low, synchronous).
+
+IOTLB bank
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - core clock and synchronized reset
+   * - ``scan_enable``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, ``BANK_SCAN_CHAINS``
+     - scan; ``scan_out`` is tied low in the RTL and stitched by the flow
+   * - ``lookup_valid``, ``lookup_ready``
+     - in, out
+     - 1, 1
+     - lookup handshake; ``ready`` is low during a tag sweep (reset or
+       global invalidation) and while a row write must take the SRAM
+   * - ``lookup_op``
+     - in
+     - 2
+     - 0 memory read, 1 memory write, 2 page invalidation, 3 global
+       invalidation
+   * - ``lookup_entry``
+     - in
+     - 6
+     - tracker entry
+   * - ``lookup_key``
+     - in
+     - 52
+     - translation key: requester ID (51:36), page number (35:0)
+   * - ``lookup_set``
+     - in
+     - 8
+     - set, from the hash
+   * - ``result_valid``
+     - out
+     - 1
+     - one result; no backpressure
+   * - ``result_entry``
+     - out
+     - 6
+     - tracker entry
+   * - ``result_frame``
+     - out
+     - 40
+     - page frame number
+   * - ``result_status``
+     - out
+     - 2
+     - 0 translated, 1 translation fault, 2 permission fault, 3
+       invalidation done
+   * - ``result_corrected``
+     - out
+     - 1
+     - a single-bit error was corrected in the way that hit
+   * - ``result_error``
+     - out
+     - 1
+     - a way was dropped for a parity error, a double error, or a corrected
+       bit inside the tag extension
+   * - ``walk_valid``, ``walk_ready``
+     - out, in
+     - 1, 1
+     - walk handshake
+   * - ``walk_id``
+     - out
+     - 3
+     - miss register; the top adds the bank number above it
+   * - ``walk_requester``, ``walk_page``
+     - out
+     - 16, 36
+     - key of the walk
+   * - ``fill_valid``, ``fill_ready``
+     - in, out
+     - 1, 1
+     - fill handshake
+   * - ``fill_id``
+     - in
+     - 3
+     - miss register
+   * - ``fill_frame``, ``fill_read``, ``fill_write``, ``fill_fault``
+     - in
+     - 40, 1, 1, 1
+     - walk result
+   * - ``write_hold``
+     - out
+     - 1
+     - a row write has waited 16 cycles for an idle SRAM cycle; the top
+       holds ``request_ready`` low while it is high
+
+Lookups take the SRAMs ahead of row writes, which use idle cycles. A lookup of
+a set whose row write is pending reads the pending row. A hit's result is shown
+exactly three edges after its lookup transfer. Every memory lookup (ops 0 and
+1) gives exactly one result with status 0, 1 or 2, either as a hit or when its
+walk's fill arrives. Each invalidation gives one result with status 3 once its
+row writes are done. Results of one bank come out one per cycle.
+
+Prefetch tracker
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - core clock and synchronized reset
+   * - ``scan_enable``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, ``TRACKER_SCAN_CHAINS``
+     - scan
+   * - ``alloc_valid``
+     - in
+     - 1
+     - allocate the tail entry; ingress sends it only when ``alloc_free``
+       allowed it
+   * - ``alloc_header``
+     - in
+     - 128
+     - header to keep (acknowledge header for configuration packets)
+   * - ``alloc_stream``
+     - in
+     - 5
+     - stream
+   * - ``alloc_ordered``
+     - in
+     - 1
+     - orders against every older entry (neither ``relaxed`` nor
+       ``id_ordered``)
+   * - ``alloc_kind``
+     - in
+     - 2
+     - 0 memory request waiting for translation, 1 translation fault, 2
+       configuration packet done, 3 invalidation waiting for the banks
+   * - ``alloc_entry``
+     - out
+     - 6
+     - the tail entry, which the next ``alloc_valid`` takes
+   * - ``alloc_free``
+     - out
+     - 2
+     - free entries from the tail on, counted up to 3
+   * - ``result0_*`` to ``result3_*``
+     - in
+     - 1, 6, 40, 2
+     - ``valid``, ``entry``, ``frame``, ``status`` from each bank
+   * - ``done_valid``, ``done_entry``
+     - in
+     - 1, 6
+     - an invalidation has been done by all four banks
+   * - ``fabric_valid``, ``fabric_ready``, ``fabric_tag``, ``fabric_line``
+     - out, in, out, out
+     - 1, 1, 6, 46
+     - fabric request port register
+   * - ``grant_valid``, ``grant_tag``
+     - in
+     - 1, 6
+     - grant, always taken
+   * - ``snoop_valid``, ``snoop_ready``, ``snoop_id``, ``snoop_line``
+     - in, out, in, in
+     - 1, 1, 4, 46
+     - snoop from the top's port register
+   * - ``snoop_response_valid``, ``snoop_response_ready``,
+       ``snoop_response_id``, ``snoop_response_given_up``
+     - out, in, out, out
+     - 1, 1, 4, 1
+     - snoop response port register
+   * - ``commit_valid``, ``commit_ready``, ``commit_header``,
+       ``commit_status``
+     - out, in, out, out
+     - 1, 1, 128, 2
+     - commit port register
+   * - ``prefetch_stop``
+     - in
+     - 1
+     - synchronized alarm; gates the prefetch select directly
+   * - ``replay_hold``
+     - out
+     - 1
+     - one pulse for each replay issued ahead of a waiting first request
+
+Entry states are free, allocated, translated, requested, owned and committing.
+A fault or configuration entry goes from allocated to ready to commit without
+the fabric. Each entry counts its outstanding fabric requests in two bits and
+keeps an ``issued`` bit, set by its first fabric request and cleared when it is
+freed.
+
+Cycle budget
+------------
+
+Edges count from the request transfer at the request port (edge 0) to the
+fabric request shown at the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - South banks (``u_bank0``, ``u_bank1``)
+     - North banks (``u_bank2``, ``u_bank3``)
+   * - 1
+     - decode, hash, allocate
+     - decode, hash, allocate
+   * - 2
+     - dispatch queue register at the bank edge
+     - dispatch relay
+   * - 3
+     - bank input register drives the SRAM address
+     - dispatch queue register at the bank edge
+   * - 4
+     - SRAM read
+     - bank input register
+   * - 5
+     - tag compare, parity and syndromes registered
+     - SRAM read
+   * - 6
+     - way select, correction, permission, result register at the bank pin
+     - tag compare, parity and syndromes
+   * - 7
+     - tracker result register, entry translated
+     - result register at the bank pin
+   * - 8
+     - prefetch select, fabric request register
+     - relay beside the keep-out
+   * - 9
+     -
+     - tracker result register
+   * - 10
+     -
+     - prefetch select, fabric request register
+
+The limit is 14 for every hit. Up to four results can land in one cycle and
+older first requests go first, which adds up to three edges, and one unpaid
+replay adds one more, so a north hit is shown by edge 14 at the latest.
+
+A snoop transfers at edge 0 into the top's port register, is registered in the
+tracker at edge 1, matched and marked in the next cycle, and answered from the
+snoop response register at edge 2. The alarm is synchronized by two flops
+beside the tracker's ``prefetch_stop`` input, so the select is stopped at the
+third edge after the alarm rises and no fabric request is loaded from then on.
