@@ -332,7 +332,11 @@ may commit, once every request that it issued has been granted and no snoop
 has taken the line since its last request.
 
 A snoop is registered one edge after its transfer and matched in the next
-cycle, against the state at that edge. It matches every uncommitted entry
+cycle, against the state at that edge. For a snoop transferred at edge e, an
+entry has issued a request if that request was loaded into the fabric request
+register at edge e+1 or earlier, and it has committed if it was loaded into
+the commit port register at edge e+1 or earlier. A commit load at edge e+2 is
+cancelled by the match, and the header is replayed and committed later. It matches every uncommitted entry
 whose line equals ``snoop_line`` and that has issued a fabric request since it
 was allocated, whether that request is granted, outstanding, or followed by a
 replay mark. ``snoop_response_given_up`` is 1 when any entry matches. Every
@@ -346,10 +350,14 @@ snoop transfer. A snoop is accepted every cycle while the block has room for
 its responses, so ``snoop_response_ready`` held low stops the snoop link after
 at most three more snoops.
 
-Replays go ahead of first requests, oldest first within each class, while at
-most one replay issued ahead of a waiting first request is unpaid. For each
-such replay the block holds ``request_ready`` low for one cycle, which repays
-it.
+Fabric requests are issued in three classes: first requests of headers whose
+translation hit in the IOTLB, then replays, then first requests of headers
+translated by a walk. Within a class the oldest goes first. A replay may go
+ahead of a waiting hit while no earlier such replay is unpaid. For each one the
+block holds ``request_ready`` low for one cycle, and the replay is repaid once
+a cycle reaches the prefetch select in which the fabric request register is
+free and no hit is waiting. A hit's fabric request is shown at most 14 edges
+after its request transfer.
 
 Droop alarm
 -----------
@@ -391,7 +399,8 @@ Translation
 
 At most eight lookups and misses are in flight in each bank, so a miss always
 finds a free miss register and never blocks a later hit in that bank. The
-block holds ``request_ready`` low while any bank is full.
+block holds ``request_ready`` low while any bank is full, and from a global
+invalidation until every bank has swept its tags.
 
 Resets
 ------

@@ -69,6 +69,10 @@ IOTLB bank
      - 2
      - 0 translated, 1 translation fault, 2 permission fault, 3
        invalidation done
+   * - ``result_hit``
+     - out
+     - 1
+     - the result comes from a lookup that hit, not from a fill
    * - ``result_corrected``
      - out
      - 1
@@ -106,7 +110,8 @@ IOTLB bank
      - out
      - 1
      - a row write has waited 16 cycles for an idle SRAM cycle; the top
-       holds ``request_ready`` low while it is high
+       holds ``request_ready`` low while it is high, and the bank keeps
+       taking the lookups already queued
 
 Lookups take the SRAMs ahead of row writes, which use idle cycles. A lookup of
 a set whose row write is pending reads the pending row. A hit's result is shown
@@ -162,12 +167,12 @@ Prefetch tracker
      - the tail entry, which the next ``alloc_valid`` takes
    * - ``alloc_free``
      - out
-     - 2
-     - free entries from the tail on, counted up to 3
+     - 3
+     - free entries from the tail on, counted up to 7
    * - ``result0_*`` to ``result3_*``
      - in
-     - 1, 6, 40, 2
-     - ``valid``, ``entry``, ``frame``, ``status`` from each bank
+     - 1, 6, 40, 2, 1
+     - ``valid``, ``entry``, ``frame``, ``status``, ``hit`` from each bank
    * - ``done_valid``, ``done_entry``
      - in
      - 1, 6
@@ -252,12 +257,60 @@ fabric request shown at the port.
      -
      - prefetch select, fabric request register
 
-The limit is 14 for every hit. Up to four results can land in one cycle and
-older first requests go first, which adds up to three edges, and one unpaid
-replay adds one more, so a north hit is shown by edge 14 at the latest.
+The limit is 14 for every hit. The prefetch select serves three classes in
+this order: first requests of entries whose translation hit, replays, and first
+requests of entries translated by a fill. Oldest first within each class. A
+replay may go ahead of a waiting hit while no replay slot is unpaid. Because
+ingress takes at most one request a cycle and the hit latency is fixed, at most
+two hits land in one cycle (a north hit and a south hit accepted two cycles
+later). A north hit therefore waits at most one edge for another hit, one for
+an unpaid replay and one for the SRAM turn of a page invalidation ahead of it,
+and is shown by edge 13. Ingress holds ``request_ready`` low from the decode of
+a global invalidation until every bank has finished its sweep, so no hit waits
+behind a sweep. Requests translated by fills have no latency limit. They wait
+behind hits, and the gaps left by repaid replays and by ingress stalls let them
+through.
 
 A snoop transfers at edge 0 into the top's port register, is registered in the
 tracker at edge 1, matched and marked in the next cycle, and answered from the
 snoop response register at edge 2. The alarm is synchronized by two flops
 beside the tracker's ``prefetch_stop`` input, so the select is stopped at the
-third edge after the alarm rises and no fabric request is loaded from then on.
+third edge after the alarm rises, or the fourth when the first flop resolves
+late, and no fabric request is loaded from then on.
+
+Droop sensor
+------------
+
+The sensor is a black box on its own supply ``VDD_SENSOR``. Its model reads
+the droop level from the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - ``sensor_clk``
+   * - ``threshold``
+     - in
+     - 18
+     - alarm threshold, 200 ps setup and 100 ps hold to ``clk``
+   * - ``readout``
+     - out
+     - 18
+     - droop level, 50 to 300 ps after ``clk``
+   * - ``strobe``
+     - out
+     - 1
+     - high for one ``clk`` cycle when ``readout`` is new, every eighth cycle
+   * - ``alarm``
+     - out
+     - 1
+     - asynchronous level, high while the droop level is above ``threshold``
+
+The model updates ``alarm`` at every rising edge of ``clk`` from the droop
+level at that time, and ``readout`` with ``strobe`` every eighth edge.

@@ -1,0 +1,887 @@
+Caladesi-IOPT specification
+===========================
+
+Caladesi-IOPT sits between the mesh stop of one x16 PCIe root port and the
+coherent fabric of a server I/O die. It translates every inbound request
+header from an I/O virtual address to a physical address, asks the fabric for
+ownership of the addressed line as soon as the translation is known, and
+releases the translated header once the line is owned, in PCIe order. It is
+built in ASAP7 for an 800 MHz core clock and hosts the droop and thermal
+sensor of the power-management team.
+
+What is seen at the ports and registers, including every case where two
+requests meet on one address or resource, is given in :doc:`interface`. The
+ports between partitions and the edge at which each signal is valid are given
+in :doc:`partitions`. This page describes how the block is built and derives
+its budgets, sizes and margins. Figures marked as estimates rest on planned
+cell counts or on the abstract SRAM models and are replaced by figures from
+the flow once it has run.
+
+Levels and names
+----------------
+
+The block is a top level with five hardened partitions and the sensor, which
+is a black box.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros inside
+   * - top
+     - ``caladesi_iopt``
+     - 1
+     - 12,000
+     - the partitions and the sensor
+   * - bank partition
+     - ``iotlb_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - 18,000 each
+     - 3 ``fakeram_256x128``
+   * - tracker partition
+     - ``prefetch_tracker``
+     - ``u_tracker``
+     - 24,000 at 48 entries
+     - 2 ``fakeregfile_64x64``
+   * - sensor
+     - ``droop_sensor``
+     - ``u_sensor``
+     - none
+     - none
+
+SRAMs are instantiated through the ``sram_256x128`` and ``regfile_64x64``
+wrappers, clock gates through ``clock_gate`` and synchronizers through
+``synchronizer``. The banks take no parameter and do not know their own
+number. The top adds the bank number to walk identifiers and routes fills by
+it. Widths, depths and field positions are defined once in
+``rtl/caladesi_pkg.sv``.
+
+The tracker depth ``TRACKER_DEPTH`` is the sizing parameter of the block. It
+is 48 in the plan and may lie between 32 and 56. It is set once, after the
+first synthesis, from the commit rate that the testbench measures (see
+Throughput).
+
+Data formats
+------------
+
+Every memory request covers one 64-byte line of a 4 KiB page. The
+translation key is the 16-bit requester ID above the 36-bit page number
+(key bits 51:36 and 35:0). The physical address has 52 bits, the page frame
+is its upper 40 bits, and the line address is physical address bits 51:6.
+
+Bank and set
+~~~~~~~~~~~~
+
+The key is folded onto 10 bits by ``hash_of`` in the package:
+
+.. code-block:: none
+
+   hash = key[9:0] ^ key[19:10] ^ key[29:20] ^ key[39:30] ^ key[49:40] ^ {8'b0, key[51:50]}
+
+Bits 9:8 of the hash select the bank and bits 7:0 the set. Given the bank,
+the set and key bits 51:10, key bits 9:0 follow from the fold, so a way
+stores only key bits 51:10. Bits 39:10 are kept in the tag SRAM and bits
+51:40 (the tag extension) in the data word.
+
+Tag row
+~~~~~~~
+
+A bank has one tag SRAM of 256 rows by 128 bits, one row per set. Way ``w``
+occupies bits ``32w+31`` to ``32w``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits within the way
+     - Field
+   * - 31
+     - parity, chosen so that the 32 bits of the way have even parity
+   * - 30
+     - valid
+   * - 29:0
+     - key bits 39:10
+
+An all-zero way is therefore invalid with correct parity, which is the state
+that the reset sweep writes.
+
+Data words
+~~~~~~~~~~
+
+Each way has a 64-bit word protected by a (64,57) SEC-DED code. Ways 0 and 1
+are in ``data0`` (bits 63:0 and 127:64) and ways 2 and 3 in ``data1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:57
+     - check bits (six Hamming bits and an overall parity bit)
+   * - 56:54
+     - reserved, written as zero
+   * - 53:42
+     - tag extension, key bits 51:40
+   * - 41
+     - write permission
+   * - 40
+     - read permission
+   * - 39:0
+     - page frame
+
+A way hits when its parity is correct, its valid bit is set, key bits 39:10
+match, the tag extension matches, and the syndrome of its data word is zero
+or names one bit outside the tag extension. A parity error, a double error or
+a single error inside the tag extension makes the way miss and is counted in
+``ERRORS``. The walk that follows refills the set and overwrites the way. A
+corrected single error outside the tag extension is counted and the corrected
+word is used.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Function
+   * - ingress
+     - top
+     - request port register, header decode, IOVA check, hash, tracker
+       allocation, configuration registers, ``request_ready``
+   * - dispatch
+     - top
+     - a lookup queue of four entries per bank, relays where a route needs
+       them
+   * - lookup
+     - bank
+     - SRAM read, four-way compare, parity and syndromes, way select,
+       correction, permission check
+   * - miss handler
+     - bank
+     - eight miss registers, walk requests, fill install with ECC encode,
+       invalidations and the reset sweep
+   * - result return
+     - top
+     - registers from each bank to the tracker's result ports
+   * - walk arbiter and fill router
+     - top
+     - round robin of the four banks onto the walk port, fills routed by
+       ``walk_id``
+   * - entry table
+     - tracker
+     - entries on a ring in arrival order, with line address, state, stream,
+       outstanding request count and replay mark in flops
+   * - prefetch issue
+     - tracker
+     - selection of one replay or first request per cycle into the fabric
+       request register
+   * - snoop unit
+     - tracker
+     - line match on every entry, younger-entry replay mask, snoop response
+   * - commit
+     - tracker
+     - selection of the oldest entry that may commit, header read from the
+       register files, address substitution, commit port register
+   * - sensor interface
+     - top
+     - threshold and readout crossings, alarm synchronizer
+
+The edge at which each stage is registered is given in :doc:`partitions`
+(Cycle budget). A south hit is translated in the tracker at edge 7 and shown
+on the fabric port at edge 8. A north hit needs one dispatch relay and one
+result relay beside the sensor keep-out, so it is translated at edge 9 and
+shown at edge 10.
+
+Lookups and row writes
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM write is a read-modify-write of a whole row, because the macro has
+no write mask. A fill writes the tag row and one data row of its set, and an
+invalidation writes the tag row. Each bank has one row write pending at a
+time. Any fill or invalidation of that set waits until the row is written.
+
+Lookups take the SRAMs ahead of row writes, so a hit always gives its result
+three edges after its lookup transfer. A row write uses the first cycle in
+which no lookup reads. A lookup of a set whose row write is pending compares
+against the pending row instead of the SRAM output. When a row write has
+waited 16 cycles the bank raises ``write_hold``, ingress holds
+``request_ready`` low, and the dispatch queue drains until the write gets its
+cycle.
+
+Each bank has eight miss registers. Ingress counts the lookups in flight in
+each bank and accepts a request only while every bank has fewer than eight,
+so a miss always finds a free miss register and never holds up a later hit in
+the same bank. A miss on a key whose walk is outstanding and not marked waits
+on that walk. A page invalidation is sent to every bank behind the lookups
+already queued and marks any outstanding walk for its key. A marked walk's
+fill goes only to the lookups that were waiting on it and is not installed,
+and a later miss on that key sends its own walk. A global invalidation
+sweeps all 256 sets of every bank and marks every outstanding walk.
+
+Configuration packets take a tracker entry like any other header. A register
+write takes effect at decode and a register read samples at decode. The
+acknowledge header commits in order. An invalidation is acknowledged once all
+four banks have reported it done.
+
+Ordering, prefetch and replay
+-----------------------------
+
+Tracker entries are allocated at the ring's tail in arrival order, so the
+ring position gives every entry's age. An entry is freed when it commits, and
+the tail allocates only into a free slot.
+
+.. list-table:: Entry states
+   :header-rows: 1
+
+   * - State
+     - Meaning
+   * - free
+     - slot available to the tail
+   * - allocated
+     - waiting for its translation, or for the banks to finish an
+       invalidation
+   * - translated
+     - frame known, no fabric request outstanding since the last replay mark
+   * - requested
+     - at least one fabric request issued since the last replay mark
+   * - owned
+     - every fabric request granted and no replay mark since the last request
+   * - committing
+     - loaded into the commit port register
+
+Fault and configuration entries go from allocated straight to ready to commit
+and never reach the fabric. Each entry has a two-bit count of its outstanding
+fabric requests, an ``issued`` bit that is set by its first fabric request and
+cleared when the entry is freed, and a replay mark.
+
+Commit
+~~~~~~
+
+One header commits per cycle. The commit unit loads the oldest entry that is
+owned (or ready, for faults and configuration packets) and that the ordering
+rules of :doc:`interface` allow. The commit point is the edge that loads the
+commit port register. An entry never commits, and is never freed, with a
+non-zero request count.
+
+The rules amount to three cases. A header with ``relaxed`` or ``id_ordered``
+set waits only for the older headers of its stream. A header with neither
+attribute waits for every older header, because writes of different
+requesters must not pass each other without the attribute that permits it.
+A configuration packet waits for every older header and holds back every
+younger one. The sustained workload sets ``id_ordered``, so its streams are
+independent and a replay holds back only its own stream.
+
+Prefetch
+~~~~~~~~
+
+An entry that becomes translated with a permitted memory request asks for its
+line. The prefetch select loads one request per cycle into the fabric request
+register. It takes the oldest waiting replay whose count is below three, and
+otherwise the oldest first request. A replay loaded while a first request is
+waiting is unpaid. The tracker pulses ``replay_hold`` for it, and ingress holds
+``request_ready`` low for one cycle, which leaves one cycle in the pipeline
+without a new first request. The replay stays unpaid until that empty cycle
+has reached the prefetch select, ten edges after the hold at the latest.
+While a replay is unpaid, a further replay takes only a cycle in which no
+first request is waiting.
+
+A request increments the entry's count and a grant decrements it. A requested
+entry becomes owned when its count returns to zero.
+
+Snoops and replay
+~~~~~~~~~~~~~~~~~
+
+A snoop is registered in the tracker one edge after its transfer and compared
+during the next cycle with every entry. It matches every uncommitted entry
+whose line equals ``snoop_line`` and whose ``issued`` bit is set, whether that
+entry is requested, owned, or already marked and waiting for its replay. The
+match is made against the state at the edge after the transfer, and the
+results are loaded at the edge after that (edge 2 of the snoop), together
+with the snoop response.
+
+Every matching entry, and every younger uncommitted entry of the same stream
+with ``issued`` set, is marked and returns to translated. The mask of younger
+entries wraps around the ring from each matching entry to the tail. A commit
+load at edge 2 of the snoop is cancelled by the match, and the entry is marked
+like the others. An entry loaded into the commit port register at or before
+edge 1 has committed, is not matched, and the response does not give up its
+line on its behalf. ``snoop_response_given_up`` is 1 when any entry matched.
+
+A marked entry keeps its count. Grants of requests made before the mark
+decrement the count but cannot make the entry owned, because only the grant
+that returns the count to zero after its replay does that.
+
+Droop alarm
+~~~~~~~~~~~
+
+While the synchronized alarm ``prefetch_stop`` is high, the prefetch select
+loads nothing. A request already shown on the fabric port stays until it is
+accepted, grants are taken, snoops are answered and owned entries commit.
+Selection resumes at the first edge after the synchronized alarm falls.
+
+Budgets
+-------
+
+Hit request to prefetch
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's limit is 14 cycles from the request transfer (edge 0) to
+the fabric request shown at the port. The designed path takes 8 edges for the
+south banks and 10 for the north banks (:doc:`partitions`, Cycle budget). Two
+allowances are added to the north figure:
+
+* Three edges for results that land together. The tracker has four result
+  ports, so up to four translations can become ready at one edge, and the
+  oldest-first select serves them one per cycle. A hit can find at most three
+  older first requests ahead of it when none is left over from earlier
+  cycles.
+* One edge for the unpaid replay, which is the only replay that can be loaded
+  ahead of a waiting first request.
+
+The worst case is 10 + 3 + 1 = 14 edges. The allowance of three holds while
+translations reach the tracker at the rate at which ingress accepted their
+requests, as they do in a run of hits (at most two land in one cycle, one
+from each row of banks). Results released together by a fill that serves
+several waiting lookups in each bank, or by lookups queued behind a sweep,
+can leave more than three older first requests waiting.
+
+Snoop
+~~~~~
+
+A snoop transfers at edge 0 into the top's port register, is registered in
+the tracker at edge 1, and is matched, marked and answered at edge 2. Matching
+and marking therefore take the one cycle after the snoop is registered. The
+path in that cycle runs from the snoop register through a 46-bit compare on
+every entry and the wrapped younger-entry mask to the entry states, the
+commit load enable and the response register.
+
+Alarm to prefetch stop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's limit is 4 cycles. The alarm rises between edges 0 and 1.
+The first synchronizer flop takes it at edge 1, or at edge 2 when it resolves
+late, and the second flop one edge later. ``prefetch_stop`` gates the select
+without a further register, so no fabric request is loaded from edge 3, or
+from edge 4 in the late case. The synchronizer sits beside the tracker's
+``prefetch_stop`` input, about 30 um from the sensor's alarm pin.
+
+Throughput
+----------
+
+The specification's target is 15 commits per 16 cycles (0.9375) in a run of
+hits, one offered each cycle from at least 64 requesters with ``id_ordered``
+set, with a snoop every 32 cycles to a random line held by an entry in the
+requested or owned state and grants 16 to 24 cycles (20 on average) after each
+fabric request. Two limits apply.
+
+The fabric port carries one request a cycle. Each snoop costs about 1.4
+requests, one for the matched entry and 0.4 for the younger entries of its
+stream that hold lines. At most 30.6 of every 32 slots are then first
+requests, so commits cannot exceed 0.956 a cycle.
+
+The ring cannot allocate past an entry that has not committed. With the
+designed latencies an entry is allocated at edge 1, translated at edge 7 or 9,
+requested at edge 8 or 10, granted 16 to 24 edges later, and committed three
+edges after it becomes owned. It therefore holds its slot for 26 to 36 cycles,
+31 on average, and holds its line from 7 or 9 cycles after allocation until
+it commits, 23 cycles on average. At about 0.94 commits a cycle that gives
+about 29 entries in flight, of which about 22 hold lines, plus about one more
+for entries waiting for a replay.
+
+A snoop takes an entry whose age ``x`` (cycles since allocation) lies
+anywhere in the interval in which it holds its line, from 7 or 9 up to its
+commit, 19 on average. Its replay is marked two edges after the snoop, takes
+the next fabric slot, is granted ``g`` = 16 to 24 cycles later, and commits
+three edges after that, about 2 + 20 + 3 = 25 cycles after the snoop in all.
+The tail returns to the entry's slot ``D/r`` cycles after it was allocated,
+where ``D`` is the depth and ``r`` the allocation rate. Allocation stops for
+``max(0, x + 5 + g - D/r)`` cycles. Averaging over ``x`` and ``g`` gives the
+stall ``S`` per snoop, and the rate follows from ``r = (32 - 1.4 - S) / 32``,
+solved together with the return time. Younger replayed entries of the same
+stream are allocated later and commit right behind it, so they add no stall
+of their own.
+
+.. list-table:: Estimated commit rate against depth
+   :header-rows: 1
+
+   * - Depth
+     - Tail return (cycles)
+     - Stall per snoop (cycles)
+     - Commits per cycle
+   * - 44
+     - 48.3
+     - 1.44
+     - 0.911
+   * - 46
+     - 49.8
+     - 1.02
+     - 0.924
+   * - 48
+     - 51.3
+     - 0.67
+     - 0.935
+   * - 49
+     - 52.1
+     - 0.53
+     - 0.940
+   * - 52
+     - 54.8
+     - 0.21
+     - 0.950
+   * - 56
+     - 58.6
+     - 0.03
+     - 0.955
+
+By this estimate 49 entries are the smallest depth that holds 0.9375, and the
+planned 48 fall just short at 0.935, a difference well inside the accuracy of
+the estimate. Below about 40 entries the ordinary 26 to 36 cycle lifetime
+reaches the tail's return time, and allocation stops even without snoops. If
+the workload set neither ordering attribute, every header would wait for
+every older one and each replay would hold back all commits for about 25
+cycles.
+
+The testbench's workload run measures the rate over at least 4,000 cycles
+after warm-up and prints ``FIGURE commit_rate R``. The depth is set from that
+measurement after the first synthesis, as the smallest depth between 32 and
+56 that holds 0.9375. The tracker's floorplan leaves room for 56 entries.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in ``func``
+     - Period in ``shift``
+     - Domain
+   * - core
+     - ``clk``
+     - 1.25 ns
+     - 10 ns
+     - everything except the sensor side of the crossings
+   * - sensor
+     - ``sensor_clk``
+     - 10 ns
+     - 10 ns
+     - threshold and readout registers beside ``u_sensor``
+
+The clocks are asynchronous to each other. The two modes are ``func`` and
+``shift`` (``scan_enable`` high). Setup closes at SS (0.63 V, 100 C) with
+40 ps of uncertainty, and hold at SS and FF with 8 ps.
+
+Crossings
+~~~~~~~~~
+
+Three signals cross between the domains, all in ``sensor_interface``:
+
+* The threshold goes from the core to the sensor side through a toggle
+  handshake. The core side changes its held data only together with its
+  request toggle and only while the handshake is idle (toggle equal to the
+  synchronized acknowledge). The sensor side takes the held data when its
+  synchronized copy of the toggle differs from its acknowledge.
+* The readout goes from the sensor side to the core through a toggle handshake
+  of the same form in the other direction. The sensor side captures a readout
+  at each strobe and sends the latest one when its handshake is idle.
+* The alarm is a level from the sensor macro, synchronized by two flops
+  beside the tracker.
+
+Each side recovers from a reset of the other side alone. After a core reset
+the core side sends and takes nothing for 32 cycles, which is longer than
+three ``sensor_clk`` periods plus the return synchronizer, so any toggle from
+before the reset has been answered before the core side compares. During
+that interval its readout receiver adopts the sensor side's toggle, so a
+transfer left over from before the reset is not taken as new.
+
+The sensor side keeps an ``alive`` flag, which the core side synchronizes. The
+flag falls at the first edge of a sensor reset and the handshake state is
+cleared from the second edge, so the core side sees the flag fall before any
+toggle moves. After the reset each side adopts the other's toggle, and the
+flag rises one ``sensor_clk`` cycle later. The core side sends nothing while
+it sees the flag low, and sends ``THRESHOLD`` again once it has seen it low.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` is synchronized by two flops in the top (``reset_synchronizer``)
+and applied as a synchronous reset to the top's registers. Each partition
+re-registers it once, because no ASAP7 scan flop has an asynchronous reset.
+The reset clears every core-domain register listed in :doc:`interface`
+(Resets), including the core side of both handshakes, whose held threshold
+returns to the reset value of ``THRESHOLD``. The link partners are reset with
+the block.
+
+After release, each bank sweeps its 256 tag rows to zero, one row a cycle,
+which takes about 270 cycles including the reset pipeline, and
+``request_ready`` rises once every bank has finished. The threshold is sent
+again 32 cycles after release, long before the first register write can
+arrive.
+
+The minimum length of ``rst_n`` is 16 ``clk`` cycles, derived as follows:
+
+#. The reset is asserted and released through the same stages (two
+   synchronizer flops in the top, one register in each partition), so these
+   stages delay it without shortening it. The first synchronizer flop can take
+   the falling pin one edge late and the rising pin on time, so a pin held low
+   for N cycles gives every core register at least N - 1 reset edges.
+#. One reset edge clears every core register, including the link registers
+   at the ports and between partitions, because every register uses the
+   synchronous reset. No link is ready while any part of the core is in
+   reset, so the one-edge skew between the top and the partitions moves
+   nothing. The logic alone therefore needs two cycles.
+#. The core side's threshold toggle is held at its reset value during the
+   reset and for the 32-cycle settling interval after it, so the settling
+   interval, not the reset, covers the sensor side's handshake.
+#. The specified 16 cycles are two ``sensor_clk`` periods. They give at least
+   15 reset edges (18.75 ns), more than one ``sensor_clk`` period plus the
+   capture window of a flop, so the sensor side's first synchronizer flop
+   takes the toggle's reset value while the core is still in reset and its
+   second flop takes it at the next ``sensor_clk`` edge.
+
+Sensor reset
+~~~~~~~~~~~~
+
+``sensor_rst_n`` is synchronized by two ``sensor_clk`` flops and applied
+synchronously to the sensor side of both handshakes. Core traffic goes on
+undisturbed, and the sensor receives ``THRESHOLD`` again as described under
+Crossings.
+
+The minimum length is 4 ``sensor_clk`` cycles. The synchronizer delays the
+reset without shortening it, except by the one edge that its first flop can
+lose at assertion, so a pin held low for 4 cycles gives at least 3 reset
+edges. The sensor side needs two of them, one for the ``alive`` flag to fall
+and one to clear the handshake state, and the third is margin. The flag then
+stays low for at least 7 ``sensor_clk`` cycles (70 ns, 56 ``clk`` cycles),
+which the core side's synchronizer sees without difficulty.
+
+Scan
+~~~~
+
+Scan is full scan. SDFHx1 flops are swapped in by an odb script after the
+floorplan, and chains are stitched by location after global placement. A
+chain holds at most 400 flops of one clock domain and never ends on the first
+flop of a synchronizer. Every chain of every level is brought out to the top's
+``scan_in`` and ``scan_out`` ports. The counts are 8 chains per bank, 12 in
+the tracker and 10 in the top, 54 in all (``TOP_SCAN_CHAINS``). Clock gates
+take ``scan_enable`` on their SE pin, and the SRAM chip enables are held off
+while ``scan_enable`` is high.
+
+Floorplan
+---------
+
+Utilization is defined as standard-cell area, tap cells included, divided by
+the core area less the macros, their halos and keep-outs. The starting
+figures of the specification (banks 53%, tracker 48%) apply after scan
+insertion and before timing repair, and the flow sets each partition's core
+from them. The first cut below estimates cell area from the planned counts
+with 0.08 um2 for a logic cell and 0.36 um2 for a scan flop, and macro halos
+of 2 um. Every figure in this section is an estimate until the first
+synthesis.
+
+.. list-table:: Top-level placement (um, origin at the south-west die corner)
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Lower left
+     - Orientation
+   * - die
+     - 280 x 232
+     - 0, 0
+     -
+   * - ``u_bank0``
+     - 88 x 102
+     - 2, 12
+     - R0
+   * - ``u_bank1``
+     - 88 x 102
+     - 190, 12
+     - MY
+   * - ``u_bank2``
+     - 88 x 102
+     - 2, 126
+     - MX
+   * - ``u_bank3``
+     - 88 x 102
+     - 190, 126
+     - R180
+   * - ``u_tracker``
+     - 80 x 87 at 48 entries, 80 x 97 at 56
+     - 100, 12
+     - R0
+   * - ``u_sensor``
+     - 18 x 22
+     - 131, 116
+     - R0
+   * - sensor keep-out
+     - 28 x 32
+     - 126, 111
+     -
+
+The die is 280 by 232 um, an aspect ratio of 1.21 with the long edge south.
+Its width is two banks, the tracker and two channels of 10 um plus a 2 um
+margin at each side (2 + 88 + 10 + 80 + 10 + 88 + 2 = 280). Its height is the
+south band of 12 um, two banks, the 12 um channel between the rows and a
+4 um margin (12 + 102 + 12 + 102 + 4 = 232). The tracker's width follows from
+the row, and its height from its utilization.
+
+The region between ``u_bank2`` and ``u_bank3`` above the tracker is the top's
+own logic region, the junction. It holds the sensor at its south end, the
+north dispatch and result relays beside the keep-out, the sensor interface,
+the configuration registers and decoupling cells. Every other gap between
+partitions is a channel of at most 12 um. The port registers sit in the south
+band and in the channels beside the tracker.
+
+.. list-table:: Gaps between partitions (um)
+   :header-rows: 1
+
+   * - Gap
+     - Width
+   * - ``u_bank0`` to ``u_tracker``, ``u_tracker`` to ``u_bank1``
+     - 10
+   * - south row to north row, beside the junction
+     - 12
+   * - ``u_tracker`` to the sensor keep-out
+     - 12 at 48 entries, 2 at 56
+   * - south band below the south row
+     - 12
+
+The sensor's body centre is at (140, 127), 11 um north of the die centre
+(140, 116), within the 15 um that the specification allows. The keep-out is
+5 um on every side. It is a hard placement blockage and a routing blockage on
+M1 to M5, and the sensor's pins are on M6. North results and dispatch routes
+pass the keep-out on both sides, and the relays sit beside it.
+
+Bank partition
+~~~~~~~~~~~~~~
+
+The SRAMs (16.72 x 84 um each) stand upright with their pins on their west
+edge in R0. Seen in ``u_bank0`` from west to east, the bank contains
+``data0`` (MY, pins east), a logic column, ``data1`` (R0, pins west), the tag
+SRAM (MY, pins east), a second logic column and the bank pins on the east
+edge. No macro's pins face another macro. The macros span y 9 to 93 and leave
+strips of 9 um above and below them for logic.
+
+.. list-table:: Bank macro placement (um, in ``u_bank0`` coordinates)
+   :header-rows: 1
+
+   * - Macro
+     - Lower left
+     - Orientation
+   * - ``data0``
+     - 2, 9
+     - MY
+   * - ``data1``
+     - 36, 9
+     - R0
+   * - tag
+     - 54.72, 9
+     - MY
+
+``data1`` and the tag SRAM stand back to back, 2 um apart, and share one halo
+between them. The logic columns are 13.3 um (x 20.72 to 34) and 14.6 um
+(x 73.44 to 88) wide.
+
+Tracker partition
+~~~~~~~~~~~~~~~~~
+
+The two 64x64 register files (8.36 x 28 um each) stand on the tracker's
+south side beside the commit logic, with their pins facing the commit port
+register. The entry table fills the centre, with the result ports on the west,
+east and north edges and the fabric, snoop and commit ports towards the south
+edge.
+
+Utilization
+~~~~~~~~~~~
+
+.. list-table:: Estimated utilization
+   :header-rows: 1
+
+   * - Partition
+     - Flops
+     - Logic cells
+     - Cell area (um2)
+     - Tap area (um2)
+     - Core (um2)
+     - Macros and halos (um2)
+     - Utilization
+   * - bank
+     - 1,500
+     - 16,500
+     - 1,860
+     - 45
+     - 8,976
+     - 5,294
+     - 52%
+   * - tracker, 48 entries
+     - 3,500
+     - 20,500
+     - 2,900
+     - 54
+     - 6,960
+     - 791
+     - 48%
+   * - tracker, 56 entries
+     - 3,980
+     - 23,020
+     - 3,274
+     - 59
+     - 7,760
+     - 791
+     - 48%
+
+The flop counts are estimates from the registers of the plan: for a bank the
+lookup pipeline (about 550), the miss registers and their waiting lookups
+(about 540), the pending row write (about 280), and the walk, fill and
+result registers (about 150). For the tracker they are about 60 flops per
+entry and 600 for the ports. Tap cells (0.108 x 0.27 um) are placed every
+25 um in each row and on both sides of each macro.
+
+In a bank the three macros take 4,213 um2 and their halos another 1,081 um2,
+so 3,682 um2 remain for cells. At the estimated 1,905 um2 the bank comes to
+52%, close to the 53% start. The tracker's height is set for 48%, which gives
+87 um at 48 entries and 97 um at 56 entries. The top's 12,000 cells (about
+2,400 flops, 1,630 um2) use about 8% of the 21,200 um2 of die outside the
+partitions and the keep-out, most of it in the junction and the south band.
+
+Pins
+~~~~
+
+Every wide bus is on the south edge in the mesh stop's order from west to
+east. The pins are on M5 (vertical, 0.048 um pitch) and are spread evenly
+from x = 2 to x = 277.
+
+.. list-table:: South edge pins
+   :header-rows: 1
+
+   * - Order
+     - Link
+     - Pins
+     - Span (um)
+   * - 1
+     - request
+     - 130
+     - 2.0 to 74.2
+   * - 2
+     - commit
+     - 132
+     - 74.8 to 148.2
+   * - 3
+     - fabric request
+     - 54
+     - 148.7 to 178.4
+   * - 4
+     - snoop
+     - 52
+     - 179.0 to 207.5
+   * - 5
+     - snoop response
+     - 7
+     - 208.1 to 211.4
+   * - 6
+     - grant
+     - 8
+     - 212.0 to 215.9
+   * - 7
+     - walk
+     - 59
+     - 216.5 to 249.0
+   * - 8
+     - fill
+     - 50
+     - 249.5 to 277.0
+
+The 492 pins over 275 um give a pitch of 0.56 um, about 11 M5 tracks, so
+the edge has room to spare. The commit, fabric and snoop pins lie below the
+tracker, which holds their port registers. The request pins lie below
+``u_bank0`` next to ingress, and the walk and fill pins below ``u_bank1``
+next to the walk arbiter and fill router.
+
+``clk``, ``rst_n``, ``sensor_clk``, ``sensor_rst_n``, ``scan_enable`` and the
+54 ``scan_in`` and ``scan_out`` pairs (113 pins) are on the west edge. The
+banks cover the rest of that edge, so the pins are placed in the channel
+between the rows (y 114 to 126) and in the south band (y 0 to 12), on M4.
+
+Power
+-----
+
+Partitions carry their own grid up to M6, with supply pins on M6, and route
+signals on M2 to M6. The top routes signals up to M7 and carries the VDD and
+VSS mesh on M8 and M9, fed from bumps at a 40 um pitch for each rail. Via
+stacks through M7 connect the mesh to the partitions' M6 pins. The sensor is
+supplied by the separate net ``VDD_SENSOR`` from its own bump above it, with
+M6 straps across the sensor body.
+
+The specification allows a static IR drop of 2% per rail, sensor supply
+included. Because the drops of the two levels add, 1.5% is given to the top
+mesh and 0.5% to the grid inside each partition. At 0.7 V that is 10.5 mV for
+the top and 3.5 mV for a partition. The top takes the larger share because it
+carries the whole block's current from the bumps, while a partition's rails
+run at most about 100 um from a via stack. The sensor's 1 mA on its own bump
+is far inside its 2%.
+
+.. list-table:: Power estimate
+   :header-rows: 1
+
+   * - Part
+     - Estimate (mW)
+   * - 12 bank SRAMs at 3 mW
+     - 36
+   * - 2 tracker register files at 1.5 mW
+     - 3
+   * - sensor, 1 mA at 0.7 V
+     - 0.7
+   * - logic and clock
+     - 60
+   * - total
+     - 99.7
+
+The total is about 100 mW, or 1.5 W/mm2 over the 0.065 mm2 die, and about
+140 mA per rail at 0.7 V. Shared out by planned cell count, a bank draws about
+19 mW (9 mW of SRAM and 10 mW of logic), the tracker about 16 mW and the top's
+own logic about 7 mW. The switching figures come from the workload run's
+activity once it exists.
+
+Droop sensor views
+------------------
+
+The sensor belongs to another team, and the block carries only its views,
+written by ``views/make_sensor_views.py`` from the specification's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - LEF
+     - 18 x 22 um block, pins on M6 (``clk`` and ``threshold`` on the west
+       edge, ``readout``, ``strobe`` and ``alarm`` on the east edge),
+       ``VDD_SENSOR`` and ``VSS`` straps on M6, obstruction on M1 to M5 over
+       the whole body
+   * - Liberty
+     - SS, TT and FF, ``clk`` at 10 ns, ``threshold`` setup 200 ps and hold
+       100 ps, ``readout`` and ``strobe`` 50 ps (FF) to 300 ps (SS) after
+       ``clk``, ``alarm`` without a timing arc, 0.7 mW from ``VDD_SENSOR``
+   * - simulation model
+     - droop level read from the testbench, ``alarm`` updated at every ``clk``
+       edge, ``readout`` with ``strobe`` every eighth edge
+
+The 5 um keep-out is added by the floorplan script, not the LEF, so that the
+view matches the sensor's own abstract.
+
+Protocol models
+---------------
+
+The snoop, grant and replay rules and the tracker pipeline are model-checked
+with Rumur before the tracker RTL is written, and ``make model`` runs the
+models outside CI. The message model (``model/tracker_messages.m``) has three
+entries, two streams, two lines and up to three outstanding requests per
+entry. Its invariants state that an owned entry agrees with the fabric's
+record of the owner and that each entry's count matches its requests in
+flight.

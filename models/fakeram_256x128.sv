@@ -1,0 +1,42 @@
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0] addr_in,
+  input  logic we_in,
+  input  logic [127:0] wd_in,
+  input  logic clk,
+  input  logic ce_in
+);
+
+  import caladesi_tb_hooks::*;
+
+  logic [127:0] mem [256];
+  string instance_path;
+
+  initial begin
+    instance_path = $sformatf("%m");
+  end
+
+  // true when this instance's path ends with the armed hook's instance name
+  function automatic bit hook_matches(input string wanted);
+    if (wanted.len() == 0 || wanted.len() > instance_path.len()) begin
+      return 1'b0;
+    end
+    return instance_path.substr(instance_path.len() - wanted.len(), instance_path.len() - 1) == wanted;
+  endfunction
+
+  // a write replaces the word; rd_out holds while the macro is idle or writing
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] = wd_in;
+      end else begin
+        rd_out <= mem[addr_in];
+      end
+    end
+    if (flip_armed && hook_matches(flip_instance)) begin
+      mem[flip_row[7:0]] = mem[flip_row[7:0]] ^ flip_mask;
+      flip_armed = 1'b0;
+    end
+  end
+
+endmodule
