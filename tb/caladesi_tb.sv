@@ -1,0 +1,1326 @@
+`timescale 1ns / 1ps
+
+module caladesi_tb;
+
+  import caladesi_pkg::*;
+  import caladesi_model::*;
+  import mesh_stop_control::*;
+  import fabric_control::*;
+  import walker_control::*;
+  import droop_control_settings::*;
+
+  // clocks and resets
+  real period_ns = 1.25;
+  int seed = 1;
+  string test = "workload";
+
+  logic clk = 1'b0;
+  logic sensor_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic sensor_rst_n = 1'b0;
+  logic scan_enable = 1'b0;
+  logic [TOP_SCAN_CHAINS-1:0] scan_in = '0;
+  logic [TOP_SCAN_CHAINS-1:0] scan_out;
+
+  logic request_valid;
+  logic request_ready;
+  logic [127:0] request_header;
+  logic commit_valid;
+  logic commit_ready;
+  logic [127:0] commit_header;
+  logic [1:0] commit_status;
+  logic fabric_valid;
+  logic fabric_ready;
+  logic [5:0] fabric_tag;
+  logic [45:0] fabric_line;
+  logic snoop_valid;
+  logic snoop_ready;
+  logic [3:0] snoop_id;
+  logic [45:0] snoop_line;
+  logic snoop_response_valid;
+  logic snoop_response_ready;
+  logic [3:0] snoop_response_id;
+  logic snoop_response_given_up;
+  logic grant_valid;
+  logic grant_ready;
+  logic [5:0] grant_tag;
+  logic walk_valid;
+  logic walk_ready;
+  logic [4:0] walk_id;
+  logic [15:0] walk_requester;
+  logic [35:0] walk_page;
+  logic fill_valid;
+  logic fill_ready;
+  logic [4:0] fill_id;
+  logic [39:0] fill_frame;
+  logic fill_read;
+  logic fill_write;
+  logic fill_fault;
+
+  caladesi_iopt dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .sensor_clk(sensor_clk),
+    .sensor_rst_n(sensor_rst_n),
+    .scan_enable(scan_enable),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .request_valid(request_valid),
+    .request_ready(request_ready),
+    .request_header(request_header),
+    .commit_valid(commit_valid),
+    .commit_ready(commit_ready),
+    .commit_header(commit_header),
+    .commit_status(commit_status),
+    .fabric_valid(fabric_valid),
+    .fabric_ready(fabric_ready),
+    .fabric_tag(fabric_tag),
+    .fabric_line(fabric_line),
+    .snoop_valid(snoop_valid),
+    .snoop_ready(snoop_ready),
+    .snoop_id(snoop_id),
+    .snoop_line(snoop_line),
+    .snoop_response_valid(snoop_response_valid),
+    .snoop_response_ready(snoop_response_ready),
+    .snoop_response_id(snoop_response_id),
+    .snoop_response_given_up(snoop_response_given_up),
+    .grant_valid(grant_valid),
+    .grant_ready(grant_ready),
+    .grant_tag(grant_tag),
+    .walk_valid(walk_valid),
+    .walk_ready(walk_ready),
+    .walk_id(walk_id),
+    .walk_requester(walk_requester),
+    .walk_page(walk_page),
+    .fill_valid(fill_valid),
+    .fill_ready(fill_ready),
+    .fill_id(fill_id),
+    .fill_frame(fill_frame),
+    .fill_read(fill_read),
+    .fill_write(fill_write),
+    .fill_fault(fill_fault)
+  );
+
+  mesh_stop u_mesh_stop (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request_valid(request_valid),
+    .request_ready(request_ready),
+    .request_header(request_header),
+    .commit_valid(commit_valid),
+    .commit_ready(commit_ready)
+  );
+
+  fabric_model u_fabric (
+    .clk(clk),
+    .rst_n(rst_n),
+    .fabric_valid(fabric_valid),
+    .fabric_ready(fabric_ready),
+    .fabric_tag(fabric_tag),
+    .fabric_line(fabric_line),
+    .snoop_valid(snoop_valid),
+    .snoop_ready(snoop_ready),
+    .snoop_id(snoop_id),
+    .snoop_line(snoop_line),
+    .snoop_response_valid(snoop_response_valid),
+    .snoop_response_ready(snoop_response_ready),
+    .grant_valid(grant_valid),
+    .grant_ready(grant_ready),
+    .grant_tag(grant_tag)
+  );
+
+  walker_model u_walker (
+    .clk(clk),
+    .rst_n(rst_n),
+    .walk_valid(walk_valid),
+    .walk_ready(walk_ready),
+    .walk_id(walk_id),
+    .walk_requester(walk_requester),
+    .walk_page(walk_page),
+    .fill_valid(fill_valid),
+    .fill_ready(fill_ready),
+    .fill_id(fill_id),
+    .fill_frame(fill_frame),
+    .fill_read(fill_read),
+    .fill_write(fill_write),
+    .fill_fault(fill_fault)
+  );
+
+  droop_control u_droop (
+    .sensor_clk(sensor_clk)
+  );
+
+  // core clock from the plusarg, sensor clock offset so that no edges coincide
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.3;
+    forever #5.0 sensor_clk = ~sensor_clk;
+  end
+
+  // scoreboard
+  always @(posedge clk) begin
+    port_sample_t s;
+    s.rst_n = rst_n;
+    s.request_valid = request_valid;
+    s.request_ready = request_ready;
+    s.request_header = request_header;
+    s.commit_valid = commit_valid;
+    s.commit_ready = commit_ready;
+    s.commit_header = commit_header;
+    s.commit_status = commit_status;
+    s.fabric_valid = fabric_valid;
+    s.fabric_ready = fabric_ready;
+    s.fabric_tag = fabric_tag;
+    s.fabric_line = fabric_line;
+    s.snoop_valid = snoop_valid;
+    s.snoop_ready = snoop_ready;
+    s.snoop_id = snoop_id;
+    s.snoop_line = snoop_line;
+    s.response_valid = snoop_response_valid;
+    s.response_ready = snoop_response_ready;
+    s.response_id = snoop_response_id;
+    s.response_given_up = snoop_response_given_up;
+    s.grant_valid = grant_valid;
+    s.grant_ready = grant_ready;
+    s.grant_tag = grant_tag;
+    s.walk_valid = walk_valid;
+    s.walk_ready = walk_ready;
+    s.walk_id = walk_id;
+    s.walk_requester = walk_requester;
+    s.walk_page = walk_page;
+    s.fill_valid = fill_valid;
+    s.fill_ready = fill_ready;
+    s.fill_id = fill_id;
+    s.fill_frame = fill_frame;
+    s.fill_read = fill_read;
+    s.fill_write = fill_write;
+    s.fill_fault = fill_fault;
+    step(s, $realtime);
+    if (!core_in_reset && pending.size() > 0 && cycle - last_commit_edge > 3000 && cycle - reset_rise_edge > 3000) begin
+      fail($sformatf("no commit for 3000 cycles with requests outstanding (alarm %0d, droop %h)", alarm_state, droop_target));
+      last_commit_edge = cycle;
+    end
+  end
+
+  always @(negedge rst_n) if (cycle > 0) core_reset_begin();
+  always @(posedge rst_n) core_reset_end($realtime);
+  always @(negedge sensor_rst_n) if (cycle > 0) sensor_reset_begin($realtime);
+  always @(posedge sensor_rst_n) sensor_reset_end($realtime);
+
+  // watchdog
+  initial begin
+    #(period_ns * 60000.0);
+    fail("watchdog: run did not finish");
+    $finish(0);
+  end
+
+  // stimulus helpers
+  int next_seq = 1;
+  logic [15:0] requesters[64];
+  logic [51:0] workload_keys[$];
+
+  function automatic logic [51:0] key_for(logic [15:0] requester, logic [25:0] upper, logic [9:0] target);
+    logic [51:0] key = {requester, upper, 10'b0};
+    key[9:0] = target ^ hash_of(key);
+    return key;
+  endfunction
+
+  function automatic logic [127:0] memory_header(logic [51:0] key, logic [5:0] offset, bit write, bit relaxed,
+                                                 bit id_ordered);
+    logic [63:0] address = {16'b0, key[35:0], offset, 6'($urandom)};
+    logic [127:0] header = make_header(write ? KIND_WRITE : KIND_READ, key[51:36], address, relaxed, id_ordered,
+                                       next_seq, 8'($urandom));
+    next_seq++;
+    return header;
+  endfunction
+
+  function automatic int send(logic [127:0] header);
+    request_queue.push_back(header);
+    return int'(header[95:72]);
+  endfunction
+
+  function automatic int send_memory(logic [51:0] key, bit write = 0, bit relaxed = 0, bit id_ordered = 1);
+    logic [5:0] offset = 6'($urandom);
+    int tries = 0;
+    while (line_in_use(0, key, offset) && tries < 64) begin
+      offset = offset + 6'd1;
+      tries++;
+    end
+    foreach (request_queue[i])
+      if (request_queue[i][111:96] == key[51:36] && request_queue[i][47:12] == key[35:0]
+          && request_queue[i][11:6] == offset)
+        offset = offset + 6'd17;
+    return send(memory_header(key, offset, write, relaxed, id_ordered));
+  endfunction
+
+  function automatic int send_config(logic [3:0] kind, logic [7:0] number, logic [31:0] data,
+                                     logic [51:0] key = '0);
+    logic [63:0] address = {16'b0, key[35:0], 12'b0};
+    logic [127:0] header;
+    if (kind == KIND_REGISTER_WRITE || kind == KIND_REGISTER_READ) address = {32'($urandom), data};
+    header = make_header(kind, key[51:36], address, 1'($urandom), 1'($urandom), next_seq, number);
+    next_seq++;
+    return send(header);
+  endfunction
+
+  function automatic int register_write(logic [7:0] number, logic [31:0] value);
+    return send_config(KIND_REGISTER_WRITE, number, value);
+  endfunction
+
+  function automatic int register_read(logic [7:0] number);
+    return send_config(KIND_REGISTER_READ, number, 32'($urandom));
+  endfunction
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic drain(int limit = 4000);
+    int waited = 0;
+    while ((request_queue.size() > 0 || !drained() || grants_waiting.size() > 0 || fills_waiting.size() > 0
+            || snoop_queue.size() > 0 || request_valid || snoop_valid || grant_valid || fill_valid || walk_valid)
+           && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("traffic did not drain in %0d cycles (%0d headers outstanding, %0d queued, %0d grants, %0d fills, %0d snoop responses)",
+                     limit, pending.size(), request_queue.size(), grants_waiting.size(), fills_waiting.size(),
+                     responses_expected.size() + snoops_unmatched.size()));
+  endtask
+
+  task automatic wait_for_commit(int seq, int limit = 2000);
+    int waited = 0;
+    while (!is_committed(seq) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) fail($sformatf("sequence %0d did not commit in %0d cycles", seq, limit));
+  endtask
+
+  task automatic wait_for_request(int seq, int count = 1, int limit = 500);
+    int waited = 0;
+    while (load_count(seq) < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) fail($sformatf("sequence %0d did not make %0d fabric requests in %0d cycles", seq, count, limit));
+  endtask
+
+  task automatic wait_ready(int limit = 1000);
+    int waited = 0;
+    while (!request_ready && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_alarm(int state, int limit = 400);
+    int waited = 0;
+    while (alarm_state != state && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) fail($sformatf("alarm did not reach state %0d", state));
+  endtask
+
+  // resets at the specification's minimum lengths, starting between edges
+  task automatic core_reset(int length = 16);
+    #($urandom_range(1000) * period_ns / 1000.0);
+    rst_n = 1'b0;
+    #(length * period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic sensor_reset();
+    #($urandom_range(1000) * 0.01);
+    sensor_rst_n = 1'b0;
+    #40.0;
+    sensor_rst_n = 1'b1;
+  endtask
+
+  task automatic flip(string macro_path, int row, logic [127:0] mask);
+    int waited = 0;
+    caladesi_tb_hooks::flip_instance = macro_path;
+    caladesi_tb_hooks::flip_row = row;
+    caladesi_tb_hooks::flip_mask = mask;
+    caladesi_tb_hooks::flip_armed = 1'b1;
+    while (caladesi_tb_hooks::flip_armed && waited < 20) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (caladesi_tb_hooks::flip_armed) begin
+      fail($sformatf("SRAM fault hook not taken by %s", macro_path));
+      caladesi_tb_hooks::flip_armed = 1'b0;
+    end
+  endtask
+
+  function automatic void set_droop(logic [17:0] level);
+    droop_target = level;
+  endfunction
+
+  task automatic settle_threshold(logic [31:0] value);
+    void'(register_write(8'd1, value));
+    drain();
+    #400.0;
+  endtask
+
+  // the workload's requesters and keys: every key in a set of its own
+  task automatic build_keys(int per_requester);
+    workload_keys.delete();
+    for (int i = 0; i < 64; i++) requesters[i] = 16'(i * 37 + 16'h0101);
+    for (int n = 0; n < 64 * per_requester; n++) begin
+      logic [9:0] target = {2'(n % 4), 8'(n / 4 * 3 + 1)};
+      workload_keys.push_back(key_for(requesters[n % 64], 26'(n * 13 + 5), target));
+    end
+  endtask
+
+  task automatic warm_keys();
+    foreach (workload_keys[i]) void'(send_memory(workload_keys[i], 0, 1, 0));
+    drain();
+  endtask
+
+  function automatic logic [51:0] random_key();
+    return workload_keys[$urandom_range(workload_keys.size() - 1)];
+  endfunction
+
+  // background traffic: hits, a share of misses, snoops and configuration
+  bit traffic_on;
+  int traffic_percent = 100;
+  int snoop_period = 32;
+  int miss_percent;
+  int config_percent;
+  int ordered_percent;
+  int cold_counter;
+
+  task automatic traffic();
+    int count = 0;
+    while (traffic_on) begin
+      @(negedge clk);
+      if (!rst_n) continue;
+      count++;
+      if (request_queue.size() < 2 && $urandom_range(99) < traffic_percent) begin
+        int choice = $urandom_range(99);
+        if (choice < config_percent) begin
+          case ($urandom_range(3))
+            0: void'(register_read(8'($urandom_range(6))));
+            1: void'(register_write(8'd1, 32'h0002_0000));
+            2: void'(send_config(KIND_PAGE_INVALIDATE, 0, 0, key_for(16'hbeef, 26'(cold_counter), 10'h3ff)));
+            default: void'(register_read(8'd0));
+          endcase
+        end else if (choice < config_percent + miss_percent) begin
+          cold_counter++;
+          void'(send_memory(key_for(16'(16'h7000 + cold_counter % 97), 26'(cold_counter + 16'h100),
+                                    10'($urandom)), 1'($urandom), 0, 1));
+        end else begin
+          bit ordered = $urandom_range(99) < ordered_percent;
+          void'(send_memory(random_key(), 1'($urandom), 0, !ordered));
+        end
+      end
+      if (snoop_period > 0 && count % snoop_period == 0) begin
+        logic [45:0] line;
+        if (held_line(line)) snoop_queue.push_back(line);
+        else snoop_queue.push_back({20'hdead0, 26'($urandom)});
+      end
+    end
+  endtask
+
+  task automatic start_traffic();
+    traffic_on = 1;
+    fork
+      traffic();
+    join_none
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 0;
+    cycles(2);
+  endtask
+
+  function automatic void quiet_links();
+    request_gap_percent = 0;
+    commit_stall_percent = 0;
+    commit_hold = 0;
+    fabric_stall_percent = 0;
+    fabric_hold = 0;
+    grant_gap_percent = 0;
+    snoop_gap_percent = 0;
+    response_stall_percent = 0;
+    response_hold = 0;
+    walk_stall_percent = 0;
+    fill_gap_percent = 0;
+  endfunction
+
+  // errors register expected from what the bench saw
+  task automatic check_errors_register(int corrected_low, int corrected_high, int errors_low, int errors_high);
+    int seq;
+    errors_mode = 3;
+    errors_expected_low = {16'(errors_low), 16'(corrected_low)};
+    errors_expected_high = {16'(errors_high), 16'(corrected_high)};
+    seq = register_read(8'd3);
+    wait_for_commit(seq);
+  endtask
+
+  function automatic bit transferred(int seq);
+    return by_seq.exists(seq);
+  endfunction
+
+  task automatic wait_transferred(int seq, int limit = 1000);
+    int waited = 0;
+    while (!transferred(seq) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) fail($sformatf("sequence %0d not taken by the request link", seq));
+  endtask
+
+  task automatic wait_walks(logic [51:0] key, int count, int limit = 800);
+    int waited = 0;
+    while (walk_count(key) < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) fail($sformatf("key %h: %0d walks seen, %0d expected", key, walk_count(key), count));
+  endtask
+
+  task automatic wait_grants(int seq, int count, int limit = 200);
+    int waited = 0;
+    while (grant_count(seq) < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) fail($sformatf("sequence %0d: %0d grants, %0d expected", seq, grant_count(seq), count));
+  endtask
+
+  function automatic logic [51:0] key_in_bank(int bank, int index);
+    int found = 0;
+    foreach (workload_keys[i])
+      if (hash_of(workload_keys[i])[9:8] == 2'(bank)) begin
+        if (found == index) return workload_keys[i];
+        found++;
+      end
+    return workload_keys[0];
+  endfunction
+
+  // sustained workload
+  task automatic run_workload();
+    real rate;
+    build_keys(2);
+    warm_keys();
+    measure_enabled = 1;
+    traffic_percent = 100;
+    snoop_period = 32;
+    ordered_percent = 0;
+    start_traffic();
+    cycles(400);
+    window_start = cycle;
+    window_end = cycle + 4096;
+    window_commits = 0;
+    cycles(4100);
+    stop_traffic();
+    rate = real'(window_commits) / 4096.0;
+    $display("FIGURE commit_rate %0.4f", rate);
+    if (snoops_given_up == 0) fail("no workload snoop met a held line");
+  endtask
+
+  // snoops and replays
+  task automatic run_replay();
+    int a;
+    int b;
+    int c;
+    int given;
+    int clear;
+    int stale;
+    logic [51:0] key;
+    logic [45:0] line;
+    build_keys(1);
+    warm_keys();
+    measure_enabled = 1;
+
+    // snoop on a requested entry
+    key = workload_keys[3];
+    given = snoops_given_up;
+    a = send_memory(key);
+    wait_for_request(a);
+    snoop_queue.push_back(line_of_seq(a));
+    wait_for_request(a, 2);
+    drain();
+    if (snoops_given_up != given + 1) fail("snoop on a requested line was not given up");
+
+    // owned entries behind an older one of their stream
+    key = workload_keys[5];
+    given = snoops_given_up;
+    a = send_memory(key);
+    wait_for_request(a);
+    held_lines[line_of_seq(a)] = 1;
+    b = send_memory(key);
+    c = send_memory(key);
+    wait_for_request(b);
+    wait_for_request(c);
+    wait_grants(b, 1);
+    wait_grants(c, 1);
+    snoop_queue.push_back(line_of_seq(b));
+    wait_for_request(b, 2);
+    wait_for_request(c, 2);
+    if (load_count(a) != 1) fail("older entry replayed by a snoop on a younger one");
+    wait_grants(b, 2);
+    wait_grants(c, 2);
+    snoop_queue.push_back(line_of_seq(a));
+    wait_for_request(a, 2);
+    wait_for_request(b, 3);
+    wait_for_request(c, 3);
+    release_line(line_of_seq(a));
+    drain();
+    if (snoops_given_up != given + 2) fail("snoops on owned lines were not given up");
+
+    // stale grant: the first grant returns after the snoop and before the new grant
+    grant_delay_min = 20;
+    grant_delay_max = 20;
+    stale = stale_grants;
+    for (int i = 0; i < 4; i++) begin
+      a = send_memory(workload_keys[8 + i]);
+      wait_for_request(a);
+      cycles(i);
+      snoop_queue.push_back(line_of_seq(a));
+      wait_for_request(a, 2);
+      wait_for_commit(a);
+    end
+    grant_delay_min = 16;
+    grant_delay_max = 24;
+    drain();
+    if (stale_grants < stale + 4) fail("stale grant order not produced");
+
+    // snoop on an entry whose replay the alarm holds off
+    given = snoops_given_up;
+    a = send_memory(workload_keys[14]);
+    wait_for_request(a);
+    line = line_of_seq(a);
+    held_lines[line] = 1;
+    set_droop(18'h2_1000);
+    wait_alarm(1);
+    cycles(8);
+    snoop_queue.push_back(line_of_seq(a));
+    cycles(30);
+    snoop_queue.push_back(line_of_seq(a));
+    cycles(30);
+    if (load_count(a) != 1) fail("replay issued during the alarm");
+    set_droop(18'h0_0100);
+    wait_alarm(0);
+    wait_for_request(a, 2);
+    release_line(line);
+    drain();
+    if (snoops_given_up != given + 2) fail("snoop on an entry waiting for replay was not given up");
+
+    // snoop on a header waiting on the commit port
+    clear = snoops_clear;
+    commit_hold = 1;
+    a = send_memory(workload_keys[17]);
+    wait_for_commit(a);
+    b = send_memory(workload_keys[17]);
+    wait_for_request(b);
+    wait_grants(b, 1);
+    cycles(4);
+    snoop_queue.push_back(line_of_seq(a));
+    cycles(20);
+    if (load_count(b) != 1) fail("younger entry replayed by a snoop on a committed line");
+    commit_hold = 0;
+    drain();
+    if (snoops_clear != clear + 1) fail("snoop on a committed header was given up");
+
+    // snoops meeting grants, commits and replays in one cycle
+    snoop_period = 3;
+    traffic_percent = 70;
+    start_traffic();
+    cycles(2500);
+    stop_traffic();
+    if (coincidences == 0) fail("no snoop met a grant, a commit and a replay in one cycle");
+    $display("replay: %0d stale grants, %0d snoops with grant, commit and replay together", stale_grants, coincidences);
+  endtask
+
+  // droop alarm
+  task automatic run_alarm();
+    int commits_before;
+    int responses_before;
+    int seq;
+    build_keys(2);
+    warm_keys();
+    settle_threshold(32'h0000_0800);
+    measure_enabled = 1;
+    snoop_period = 32;
+    start_traffic();
+    for (int round = 0; round < 6; round++) begin
+      cycles(120);
+
+      // a backlog of translated requests when the alarm rises
+      fabric_hold = 1;
+      cycles(24);
+      @(posedge sensor_clk);
+      set_droop(18'h0_0900);
+      #7.0;
+      fabric_hold = 0;
+      wait_alarm(1);
+      commits_before = commits;
+      responses_before = snoops_given_up + snoops_clear;
+      cycles(round == 0 ? 400 : 40 + 8 * round);
+      if (round == 0) begin
+        if (commits == commits_before) fail("no commit while the alarm was held");
+        if (snoops_given_up + snoops_clear == responses_before) fail("no snoop answered while the alarm was held");
+        seq = register_read(8'd4);
+        cycles(40);
+      end
+      set_droop(18'h0_0100);
+      wait_alarm(0);
+    end
+
+    // toggled
+    for (int i = 0; i < 12; i++) begin
+      set_droop(18'h0_0900);
+      #(20.0 + $urandom_range(40));
+      set_droop(18'h0_0100);
+      #(20.0 + $urandom_range(40));
+    end
+    cycles(100);
+    stop_traffic();
+    drain();
+    seq = register_read(8'd4);
+    wait_for_commit(seq);
+    if (alarm_measurements == 0) fail("no alarm rise met waiting prefetch candidates");
+    $display("FIGURE alarm_to_stop_cycles %0d", worst_alarm_to_stop);
+  endtask
+
+  // translations, invalidations and fills
+  task automatic run_translation();
+    logic [51:0] key;
+    logic [51:0] other;
+    logic [127:0] header;
+    int a;
+    int b;
+    int walks;
+    int measured;
+    build_keys(1);
+    warm_keys();
+
+    // two misses on one key share a walk
+    key = key_for(16'h2222, 26'h11, 10'h045);
+    a = send_memory(key);
+    b = send_memory(key, 1);
+    drain();
+    if (walk_count(key) != 1) fail($sformatf("two misses on one key sent %0d walks", walk_count(key)));
+
+    // invalidations passing an outstanding walk
+    for (int global = 0; global < 2; global++) begin
+      key = key_for(16'h2300 + 16'(global), 26'h21, 10'h0a0 + 10'(global));
+      key_delay[key] = global ? 700 : 150;
+      a = send_memory(key);
+      wait_walks(key, 1);
+      key_delay.delete(key);
+      remap(key, 1, 1, 0);
+      cycles(3);
+      if (global) void'(send_config(KIND_GLOBAL_INVALIDATE, 0, 0));
+      else void'(send_config(KIND_PAGE_INVALIDATE, 0, 0, key));
+      b = send_memory(key);
+      wait_walks(key, 2);
+      drain(3000);
+      b = send_memory(key);
+      b = send_memory(key, 1);
+      drain();
+      if (global) warm_keys();
+    end
+
+    // a fill and an invalidation of one set in adjacent cycles
+    key = key_for(16'h2400, 26'h31, 10'h123);
+    other = key_for(16'h2401, 26'h32, 10'h123);
+    for (int offset = -3; offset <= 6; offset++) begin
+      a = send_memory(key);
+      drain();
+      held_keys[other] = 1;
+      walks = walk_count(other);
+      b = send_memory(other);
+      wait_walks(other, walks + 1);
+      remap(key, 1, 1, 0);
+      cycles(2);
+      if (offset < 0) begin
+        held_keys.delete(other);
+        cycles(-offset);
+        void'(send_config(KIND_PAGE_INVALIDATE, 0, 0, key));
+      end else begin
+        void'(send_config(KIND_PAGE_INVALIDATE, 0, 0, key));
+        cycles(offset);
+        held_keys.delete(other);
+      end
+      drain();
+      a = send_memory(key);
+      a = send_memory(other, 1);
+      drain();
+      void'(send_config(KIND_PAGE_INVALIDATE, 0, 0, other));
+      drain();
+    end
+
+    // faulting fills install nothing
+    key = key_for(16'h2500, 26'h41, 10'h2f0);
+    define_translation(key, 1, 1, 1);
+    a = send_memory(key);
+    b = send_memory(key, 1);
+    drain();
+    walks = walk_count(key);
+    a = send_memory(key);
+    drain();
+    if (walk_count(key) != walks + 1) fail($sformatf("a faulting fill was installed (%0d walks, then %0d)", walks, walk_count(key)));
+
+    // permissions
+    key = key_for(16'h2501, 26'h42, 10'h2f1);
+    define_translation(key, 1, 0, 0);
+    a = send_memory(key, 1);
+    b = send_memory(key, 0);
+    drain();
+    a = send_memory(key, 1);
+    b = send_memory(key, 0);
+    drain();
+    key = key_for(16'h2502, 26'h43, 10'h2f2);
+    define_translation(key, 0, 1, 0);
+    a = send_memory(key, 0);
+    b = send_memory(key, 1);
+    drain();
+
+    // upper address bits and reserved kinds
+    header = memory_header(workload_keys[0], 6'd1, 0, 0, 1);
+    header[63:48] = 16'h0001;
+    void'(send(header));
+    header = memory_header(workload_keys[1], 6'd2, 1, 0, 1);
+    header[63] = 1'b1;
+    void'(send(header));
+    for (int kind = 2; kind < 16; kind++) begin
+      if (kind >= 8 && kind <= 11) continue;
+      header = memory_header(workload_keys[kind], 6'd3, 0, 0, 1);
+      header[127:124] = 4'(kind);
+      void'(send(header));
+    end
+    drain();
+
+    // seven and eight walks outstanding in one bank, then a hit there
+    measure_enabled = 1;
+    for (int count = 7; count <= 8; count++) begin
+      logic [51:0] cold[$];
+      for (int i = 0; i < count; i++) begin
+        cold.push_back(key_for(16'h2600 + 16'(i) + 16'(count * 16), 26'h51, {2'd1, 8'(i * 5 + 7)}));
+        held_keys[cold[i]] = 1;
+        void'(send_memory(cold[i], 0, 1, 0));
+      end
+      foreach (cold[i]) wait_walks(cold[i], 1);
+      measured = hits_measured;
+      a = send_memory(key_in_bank(1, count), 0, 1, 0);
+      cycles(count == 8 ? 40 : 20);
+      foreach (cold[i]) held_keys.delete(cold[i]);
+      drain();
+      if (hits_measured != measured + 1) fail("hit behind outstanding walks was not measured");
+    end
+  endtask
+
+  // configuration registers
+  task automatic run_config();
+    int seq;
+    build_keys(1);
+    warm_keys();
+
+    // reset values and access rules
+    for (int number = 0; number < 8; number++) void'(register_read(8'(number)));
+    void'(register_read(8'd200));
+    void'(register_read(8'd255));
+    void'(register_write(8'd0, 32'h1234_5678));
+    void'(register_read(8'd0));
+    void'(register_write(8'd1, 32'hffff_ffff));
+    void'(register_read(8'd1));
+    void'(register_write(8'd2, 32'hffff_ffff));
+    void'(register_read(8'd2));
+    void'(register_write(8'd4, 32'hffff_ffff));
+    void'(register_read(8'd4));
+    void'(register_write(8'd9, 32'hffff_ffff));
+    void'(register_read(8'd9));
+    void'(register_write(8'd3, 32'h0));
+    void'(register_read(8'd3));
+    drain();
+
+    // alarm level and count
+    settle_threshold(32'h0000_0800);
+    for (int i = 0; i < 3; i++) begin
+      set_droop(18'h0_0a00);
+      wait_alarm(1);
+      cycles(30);
+      seq = register_read(8'd4);
+      wait_for_commit(seq);
+      set_droop(18'h0_0100);
+      wait_alarm(0);
+      cycles(30);
+    end
+    seq = register_read(8'd4);
+    wait_for_commit(seq);
+
+    // readout
+    set_droop(18'h0_1357);
+    #800.0;
+    seq = register_read(8'd2);
+    wait_for_commit(seq);
+    set_droop(18'h0_0246);
+    #800.0;
+    seq = register_read(8'd2);
+    wait_for_commit(seq);
+
+    // a write followed at once by reads
+    void'(register_write(8'd1, 32'h0001_5555));
+    void'(register_read(8'd1));
+    void'(register_write(8'd1, 32'h0002_0000));
+    void'(register_read(8'd1));
+    drain();
+
+    // against traffic
+    config_percent = 20;
+    ordered_percent = 30;
+    miss_percent = 5;
+    snoop_period = 16;
+    start_traffic();
+    cycles(2000);
+    stop_traffic();
+  endtask
+
+  // random backpressure on every link
+  task automatic run_backpressure();
+    build_keys(1);
+    warm_keys();
+    request_gap_percent = 30;
+    commit_stall_percent = 30;
+    fabric_stall_percent = 30;
+    grant_gap_percent = 30;
+    snoop_gap_percent = 30;
+    response_stall_percent = 30;
+    walk_stall_percent = 30;
+    fill_gap_percent = 30;
+    miss_percent = 10;
+    config_percent = 5;
+    ordered_percent = 20;
+    snoop_period = 8;
+    start_traffic();
+    cycles(1200);
+
+    // responses held while snoops keep coming
+    snoop_period = 2;
+    response_hold = 1;
+    cycles(60);
+    response_hold = 0;
+    snoop_period = 8;
+    cycles(300);
+
+    // commits held until the tracker is full
+    commit_hold = 1;
+    cycles(150);
+    commit_hold = 0;
+    cycles(1200);
+    stop_traffic();
+  endtask
+
+  // SRAM errors through the fault hook
+  task automatic run_errors();
+    logic [51:0] key;
+    logic [51:0] other;
+    logic [9:0] hash;
+    logic [127:0] mask;
+    int walks;
+    int corrected = 0;
+    int dropped = 0;
+    int extension = 0;
+    string data0;
+    string data1;
+    string tag;
+    build_keys(1);
+    warm_keys();
+    void'(register_write(8'd3, 32'h0));
+    check_errors_register(0, 0, 0, 0);
+
+    // every single-bit error of a data word: corrected, or a miss inside the tag extension
+    key = key_for(16'h3100, 26'h61, {2'd2, 8'd77});
+    hash = hash_of(key);
+    data0 = $sformatf("u_bank%0d.u_data0_ram.u_macro", hash[9:8]);
+    data1 = $sformatf("u_bank%0d.u_data1_ram.u_macro", hash[9:8]);
+    tag = $sformatf("u_bank%0d.u_tag_ram.u_macro", hash[9:8]);
+    void'(send_memory(key));
+    drain();
+    for (int i = 0; i < 64; i++) begin
+      void'(send_config(KIND_PAGE_INVALIDATE, 0, 0, key));
+      drain();
+      void'(send_memory(key));
+      drain();
+      walks = walk_count(key);
+      mask = (128'd1 << i) | (128'd1 << (64 + i));
+      flip(data0, int'(hash[7:0]), mask);
+      flip(data1, int'(hash[7:0]), mask);
+      set_corrupted[hash] = cycle;
+      void'(send_memory(key));
+      drain();
+      if (walk_count(key) > walks) extension++;
+      else begin
+        corrected++;
+        flip(data0, int'(hash[7:0]), mask);
+        flip(data1, int'(hash[7:0]), mask);
+      end
+    end
+    if (extension != 12) fail($sformatf("%0d single-bit positions missed, 12 tag extension bits expected", extension));
+    check_errors_register(corrected, corrected, extension, extension);
+
+    // double errors
+    for (int i = 0; i < 4; i++) begin
+      void'(send_config(KIND_PAGE_INVALIDATE, 0, 0, key));
+      drain();
+      void'(send_memory(key));
+      drain();
+      walks = walk_count(key);
+      mask = (128'd1 << (i * 9 + 2)) | (128'd1 << (i * 5 + 40));
+      mask = mask | (mask << 64);
+      flip(data0, int'(hash[7:0]), mask);
+      flip(data1, int'(hash[7:0]), mask);
+      set_corrupted[hash] = cycle;
+      void'(send_memory(key));
+      drain();
+      if (walk_count(key) != walks + 1) fail("double error in a data word did not miss");
+      dropped++;
+      void'(send_memory(key));
+      drain();
+      if (walk_count(key) != walks + 1) fail("refill after a double error did not hit");
+    end
+    check_errors_register(corrected, corrected, extension + dropped, extension + dropped);
+
+    // tag parity: an upset that turns one stored tag into another key's must miss
+    void'(register_write(8'd3, 32'h0));
+    drain();
+    for (int j = 0; j < 6; j++) begin
+      int bit_index = j < 4 ? j * 7 : (j == 4 ? 30 : 31);
+      void'(send_config(KIND_GLOBAL_INVALIDATE, 0, 0));
+      drain();
+      key = key_for(16'h3200 + 16'(j), 26'h71, {2'd3, 8'd90});
+      other = key ^ (52'd1 << (10 + bit_index % 30)) ^ (52'd1 << (bit_index % 10));
+      if (hash_of(other) != hash_of(key)) fail("bench: aliased key lands in another set");
+      hash = hash_of(key);
+      tag = $sformatf("u_bank%0d.u_tag_ram.u_macro", hash[9:8]);
+      void'(send_memory(key));
+      drain();
+      walks = walk_count(key);
+      mask = '0;
+      for (int w = 0; w < 4; w++) mask[32 * w + bit_index] = 1'b1;
+      flip(tag, int'(hash[7:0]), mask);
+      set_corrupted[hash] = cycle;
+      if (bit_index < 30) begin
+        int other_walks = walk_count(other);
+        void'(send_memory(other));
+        drain();
+        if (walk_count(other) != other_walks + 1) fail("key aliased by a tag upset did not miss");
+      end
+      void'(send_memory(key));
+      drain();
+      if (bit_index >= 30 && walk_count(key) != walks + 1) fail("upset valid or parity bit did not miss");
+    end
+    check_errors_register(0, 0, 6, 6 * 8);
+    void'(send_config(KIND_GLOBAL_INVALIDATE, 0, 0));
+    warm_keys();
+    errors_mode = 2;
+  endtask
+
+  // core reset alone
+  task automatic run_reset_core();
+    int seq;
+    build_keys(1);
+    warm_keys();
+    miss_percent = 10;
+    config_percent = 5;
+    snoop_period = 16;
+    ordered_percent = 20;
+
+    // mid-traffic from random points, traffic offered as the block comes back
+    for (int i = 0; i < 3; i++) begin
+      start_traffic();
+      cycles($urandom_range(400, 50));
+      core_reset();
+      wait_ready();
+      cycles(150);
+      stop_traffic();
+      drain();
+      warm_keys();
+    end
+
+    // each cycle of a threshold crossing
+    for (int offset = 0; offset < 32; offset++) begin
+      seq = register_write(8'd1, 32'h0000_0100 + 32'(offset));
+      wait_transferred(seq);
+      cycles(offset);
+      core_reset();
+      void'(send_memory(workload_keys[offset]));
+      void'(register_read(8'd1));
+      wait_ready();
+      drain();
+    end
+    settle_threshold(32'h0000_0900);
+    set_droop(18'h0_0a00);
+    wait_alarm(1);
+    cycles(20);
+    seq = register_read(8'd4);
+    wait_for_commit(seq);
+    set_droop(18'h0_0100);
+    wait_alarm(0);
+
+    // each cycle of a readout crossing
+    for (int offset = 0; offset < 64; offset += 2) begin
+      set_droop(18'(18'h0_1000 + offset));
+      @(posedge sensor_clk);
+      cycles(offset);
+      core_reset();
+      void'(send_memory(workload_keys[offset / 2]));
+      wait_ready();
+      cycles(120);
+      void'(register_read(8'd2));
+      drain();
+    end
+  endtask
+
+  // sensor reset alone
+  bit tearing_on;
+
+  task automatic tearing();
+    logic [17:0] patterns[4] = '{18'h1_5a5a, 18'h0_a5a5, 18'h2_f00f, 18'h0_0ff0};
+    while (tearing_on) begin
+      @(posedge sensor_clk);
+      set_droop(patterns[$urandom_range(3)]);
+    end
+  endtask
+
+  task automatic run_reset_sensor();
+    int seq;
+    logic [31:0] value;
+    build_keys(1);
+    warm_keys();
+    miss_percent = 5;
+    snoop_period = 32;
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        value = offset % 2 ? 32'h0003_8000 : 32'h0003_0000;
+        start_traffic();
+        tearing_on = 1;
+        fork
+          tearing();
+        join_none
+        seq = register_write(8'd1, value);
+        wait_transferred(seq);
+        if (phase == 1) @(posedge sensor_clk);
+        #(offset * 10.0 + phase * 2.5);
+        sensor_reset();
+        for (int i = 0; i < 12; i++) begin
+          cycles(16);
+          void'(register_read(8'd2));
+        end
+        tearing_on = 0;
+        set_droop(18'h0_0080);
+        stop_traffic();
+        drain();
+
+        // the sensor holds the threshold written before its reset
+        set_droop(18'h3_4000);
+        #500.0;
+        seq = register_read(8'd4);
+        wait_for_commit(seq);
+        seq = register_read(8'd2);
+        wait_for_commit(seq);
+        set_droop(18'h0_0080);
+        #200.0;
+      end
+    end
+  endtask
+
+  // both resets
+  task automatic run_reset_both();
+    int seq;
+    build_keys(1);
+    warm_keys();
+    miss_percent = 5;
+    snoop_period = 16;
+    for (int i = 0; i < 6; i++) begin
+      start_traffic();
+      cycles($urandom_range(300, 50));
+      case (i % 3)
+        0: begin
+          #($urandom_range(1000) * period_ns / 1000.0);
+          rst_n = 1'b0;
+          sensor_rst_n = 1'b0;
+          #(16 * period_ns);
+          rst_n = 1'b1;
+          #(40.0 - 16 * period_ns);
+          sensor_rst_n = 1'b1;
+        end
+        1: fork
+          sensor_reset();
+          begin
+            #($urandom_range(40));
+            core_reset();
+          end
+        join
+        default: fork
+          core_reset();
+          begin
+            #($urandom_range(20));
+            sensor_reset();
+          end
+        join
+      endcase
+      wait_ready();
+      cycles(100);
+      stop_traffic();
+      drain();
+      settle_threshold(32'h0000_0100 + 32'(i * 64));
+      set_droop(18'(18'h0_0200 + i * 64));
+      wait_alarm(1);
+      cycles(20);
+      seq = register_read(8'd4);
+      wait_for_commit(seq);
+      set_droop(18'h0_0080);
+      wait_alarm(0);
+      cycles(20);
+      seq = register_read(8'd4);
+      wait_for_commit(seq);
+      seq = register_read(8'd2);
+      wait_for_commit(seq);
+      warm_keys();
+    end
+  endtask
+
+  // hit to prefetch, per bank and all banks together
+  task automatic run_latency();
+    int measured;
+    int order[4];
+    logic [45:0] line;
+    build_keys(2);
+    warm_keys();
+    measure_enabled = 1;
+    measured = hits_measured;
+
+    // each bank alone
+    for (int bank = 0; bank < 4; bank++)
+      for (int i = 0; i < 12; i++) begin
+        void'(send_memory(key_in_bank(bank, i), 1'($urandom), 0, 1));
+        cycles(24);
+      end
+    drain();
+    if (hits_measured < measured + 48) fail("single-bank hits not all measured");
+
+    // four banks landing together, with replays waiting
+    for (int round = 0; round < 24; round++) begin
+      int a;
+      int b;
+      order = '{2, 3, 0, 1};
+      if (round % 3 == 1) order = '{3, 2, 1, 0};
+      if (round % 3 == 2) order = '{2, 0, 3, 1};
+      a = send_memory(key_in_bank(round % 4, 20 + round % 8));
+      b = send_memory(key_in_bank((round + 1) % 4, 20 + round % 8));
+      wait_for_request(b);
+      snoop_queue.push_back(line_of_seq(a));
+      snoop_queue.push_back(line_of_seq(b));
+      cycles(2);
+      foreach (order[i]) void'(send_memory(key_in_bank(order[i], round % 12), 1'($urandom), 0, 1));
+      cycles(30);
+    end
+    drain();
+    if (hits_measured < measured + 48 + 24 * 6) fail("burst hits not all measured");
+  endtask
+
+  // commit order
+  task automatic run_ordering();
+    build_keys(1);
+    warm_keys();
+
+    // an ordered header waits for an older replayed one of another stream
+    for (int round = 0; round < 6; round++) begin
+      int a;
+      int b;
+      int c;
+      logic [45:0] line;
+      logic [51:0] older = workload_keys[round];
+      logic [51:0] younger = workload_keys[round + 7];
+      logic [51:0] passing = workload_keys[round + 13];
+      if (stream_of(older[51:36]) == stream_of(younger[51:36])) younger = workload_keys[round + 8];
+      a = send_memory(older, 0, 0, 0);
+      wait_for_request(a);
+      line = line_of_seq(a);
+      held_lines[line] = 1;
+      snoop_queue.push_back(line);
+      b = send_memory(younger, 1, 0, 0);
+      c = send_memory(passing, 0, round % 2, !(round % 2));
+      wait_for_request(a, 2);
+      wait_for_commit(c);
+      cycles(40);
+      if (is_committed(b)) fail("ordered header committed ahead of an older replayed header");
+      if (is_committed(a)) fail("replayed header committed with its grant held");
+      release_line(line);
+      drain();
+    end
+
+    // configuration packets among ordered and relaxed traffic
+    config_percent = 15;
+    ordered_percent = 25;
+    miss_percent = 5;
+    snoop_period = 8;
+    start_traffic();
+    cycles(2000);
+    stop_traffic();
+  endtask
+
+  // run selection
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("test=%s", test));
+    void'($urandom(seed));
+    test_name = test;
+    quiet_links();
+    droop_target = 18'h0_0100;
+    sensor_reset_begin(0.0);
+    core_reset_begin();
+    #(20 * period_ns + 0.3);
+    rst_n = 1'b1;
+    #25.0;
+    sensor_rst_n = 1'b1;
+    wait_ready();
+    case (test)
+      "workload": run_workload();
+      "replay": run_replay();
+      "alarm": run_alarm();
+      "translation": run_translation();
+      "config": run_config();
+      "backpressure": run_backpressure();
+      "errors": run_errors();
+      "reset_core": run_reset_core();
+      "reset_sensor": run_reset_sensor();
+      "reset_both": run_reset_both();
+      "latency": run_latency();
+      "ordering": run_ordering();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    traffic_on = 0;
+    quiet_links();
+    drain();
+    final_checks();
+    if (hits_measured > 0) $display("FIGURE hit_to_prefetch_cycles %0d", worst_hit_to_prefetch);
+    $display("%s: %0d commits, %0d replays, %0d snoops given up, %0d clear, %0d hits measured, seed %0d",
+             test, commits, replays, snoops_given_up, snoops_clear, hits_measured, seed);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s with %0d errors", test, error_count);
+    $finish(0);
+  end
+
+  task automatic final_checks();
+    int seq;
+    if (test != "errors") errors_mode = 0;
+    seq = register_read(8'd3);
+    wait_for_commit(seq);
+    seq = register_read(8'd0);
+    wait_for_commit(seq);
+    if (commits == 0) fail("no header committed");
+  endtask
+
+endmodule
