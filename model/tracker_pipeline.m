@@ -1,0 +1,350 @@
+const
+  ENTRIES : 2;
+  STREAMS : 2;
+  LINES : 2;
+  MAX_OUTSTANDING : 3;
+
+type
+  entry_id : 0..ENTRIES-1;
+  stream_id : 0..STREAMS-1;
+  line_id : 0..LINES-1;
+  count_t : 0..MAX_OUTSTANDING;
+  age_t : 0..ENTRIES-1;
+  entry_state : enum { FREE, ALLOCATED, TRANSLATED, REQUESTED, OWNED, READY };
+
+  entry_t : record
+    state : entry_state;
+    config : boolean;
+    stream : stream_id;
+    line : line_id;
+    count : count_t;
+    issued : boolean;
+  end;
+
+  stage_t : record
+    valid : boolean;
+    entry : entry_id;
+  end;
+
+var
+  entry : array [entry_id] of entry_t;
+  tail : entry_id;
+  snoop_valid : boolean;
+  snoop_line : line_id;
+  fabric : stage_t;
+  select : stage_t;
+  read : stage_t;
+  commit_valid : boolean;
+  unpaid : boolean;
+  hold : boolean;
+
+  -- fabric and checker state
+  in_fabric : array [entry_id] of count_t;
+  taken : array [entry_id] of boolean;
+  passed : array [entry_id] of 0..2;
+  older : array [entry_id] of array [entry_id] of boolean;
+
+function age(e : entry_id) : age_t;
+begin
+  return (e + ENTRIES - tail) % ENTRIES;
+end;
+
+function live(e : entry_id) : boolean;
+begin
+  return entry[e].state != FREE;
+end;
+
+function in_pipeline(e : entry_id) : boolean;
+begin
+  return (select.valid & select.entry = e) | (read.valid & read.entry = e);
+end;
+
+function first_waiting(e : entry_id) : boolean;
+begin
+  return entry[e].state = TRANSLATED & !entry[e].issued;
+end;
+
+function replay_waiting(e : entry_id) : boolean;
+begin
+  return entry[e].state = TRANSLATED & entry[e].issued & entry[e].count < MAX_OUTSTANDING;
+end;
+
+function holds_request(e : entry_id) : boolean;
+begin
+  return (entry[e].state = TRANSLATED | entry[e].state = REQUESTED | entry[e].state = OWNED)
+       & entry[e].issued;
+end;
+
+-- entries in the commit pipeline count as committed for the order rules
+function may_select(e : entry_id) : boolean;
+begin
+  if !(entry[e].state = OWNED | entry[e].state = READY) | in_pipeline(e) then
+    return false;
+  end;
+  for o : entry_id do
+    if o != e & live(o) & !in_pipeline(o) & age(o) < age(e) then
+      if entry[o].stream = entry[e].stream | entry[o].config | entry[e].config then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+procedure clear_entry(e : entry_id);
+begin
+  entry[e].state := FREE;
+  undefine entry[e].config;
+  undefine entry[e].stream;
+  undefine entry[e].line;
+  entry[e].count := 0;
+  entry[e].issued := false;
+  taken[e] := false;
+  passed[e] := 0;
+  for o : entry_id do
+    older[o][e] := false;
+    older[e][o] := false;
+  end;
+end;
+
+procedure clear_stage(var stage : stage_t);
+begin
+  stage.valid := false;
+  undefine stage.entry;
+end;
+
+startstate
+  for e : entry_id do
+    clear_entry(e);
+    in_fabric[e] := 0;
+  end;
+  tail := 0;
+  snoop_valid := false;
+  undefine snoop_line;
+  clear_stage(fabric);
+  clear_stage(select);
+  clear_stage(read);
+  commit_valid := false;
+  unpaid := false;
+  hold := false;
+end;
+
+-- one rule is one clock edge
+ruleset alloc : 0..LINES*STREAMS+1; lands : 0..ENTRIES; grant : 0..ENTRIES;
+        snoop : 0..LINES; fabric_ready : boolean; commit_ready : boolean; stop : boolean do
+  rule "clock"
+    (alloc = 0 | (entry[tail].state = FREE & !hold))
+    & (lands = ENTRIES | entry[lands].state = ALLOCATED)
+    & (grant = ENTRIES | in_fabric[grant] > 0)
+  ==>
+    var mark : array [entry_id] of boolean;
+    var hit : boolean;
+    var cancel : boolean;
+    var load : boolean;
+    var advance : boolean;
+    var chosen : stage_t;
+    var issue : stage_t;
+    var replay : boolean;
+    var any_first : boolean;
+    var next_select : stage_t;
+    var next_read : stage_t;
+  begin
+    -- snoop match against this edge
+    hit := false;
+    for e : entry_id do
+      mark[e] := false;
+    end;
+    if snoop_valid then
+      for e : entry_id do
+        if holds_request(e) & entry[e].line = snoop_line then
+          hit := true;
+          mark[e] := true;
+          for y : entry_id do
+            if holds_request(y) & entry[y].stream = entry[e].stream & age(y) > age(e) then
+              mark[y] := true;
+            end;
+          end;
+        end;
+      end;
+    end;
+
+    -- commit pipeline
+    cancel := false;
+    if read.valid then
+      if mark[read.entry] | entry[read.entry].state = TRANSLATED then
+        cancel := true;
+      end;
+    end;
+    if select.valid then
+      if mark[select.entry] | entry[select.entry].state = TRANSLATED then
+        cancel := true;
+      end;
+    end;
+    load := read.valid & !cancel & (!commit_valid | commit_ready);
+    advance := !read.valid | load;
+
+    if load then
+      for o : entry_id do
+        if older[o][read.entry] then
+          assert entry[o].stream != entry[read.entry].stream "commit ahead of an older header of its stream";
+          assert !entry[o].config & !entry[read.entry].config "commit passes a configuration packet";
+        end;
+      end;
+      if !entry[read.entry].config then
+        assert entry[read.entry].count = 0 & in_fabric[read.entry] = 0 "commit before every request is granted";
+        assert !(fabric.valid & fabric.entry = read.entry) "commit with a request in the port register";
+        assert !taken[read.entry] "commit after a snoop took the line";
+      end;
+    end;
+
+    clear_stage(chosen);
+    if !cancel & (advance | !select.valid) then
+      for e : entry_id do
+        if !chosen.valid & may_select(e) & !mark[e] then
+          chosen.valid := true;
+          chosen.entry := e;
+        end;
+      end;
+      for e : entry_id do
+        if may_select(e) & !mark[e] & age(e) < age(chosen.entry) then
+          chosen.entry := e;
+        end;
+      end;
+    end;
+
+    if cancel then
+      clear_stage(next_read);
+      clear_stage(next_select);
+    elsif advance then
+      next_read := select;
+      next_select := chosen;
+    else
+      next_read := read;
+      if select.valid then
+        next_select := select;
+      else
+        next_select := chosen;
+      end;
+    end;
+
+    -- prefetch select
+    clear_stage(issue);
+    replay := false;
+    any_first := false;
+    for e : entry_id do
+      if first_waiting(e) then
+        any_first := true;
+      end;
+    end;
+    if !stop & (!fabric.valid | fabric_ready) then
+      for e : entry_id do
+        if replay_waiting(e) & (!any_first | !unpaid) then
+          if !issue.valid | age(e) < age(issue.entry) then
+            issue.valid := true;
+            issue.entry := e;
+            replay := true;
+          end;
+        end;
+      end;
+      if !issue.valid then
+        for e : entry_id do
+          if first_waiting(e) then
+            if !issue.valid | age(e) < age(issue.entry) then
+              issue.valid := true;
+              issue.entry := e;
+            end;
+          end;
+        end;
+      end;
+    end;
+
+    -- the unpaid replay is repaid by the first slot with no first request waiting
+    hold := false;
+    if issue.valid & replay & any_first then
+      unpaid := true;
+      hold := true;
+      for e : entry_id do
+        if first_waiting(e) then
+          passed[e] := passed[e] + 1;
+          assert passed[e] <= 1 "two replays go ahead of a first request";
+        end;
+      end;
+    elsif !any_first & !stop & (!fabric.valid | fabric_ready) then
+      unpaid := false;
+    end;
+
+    -- fabric port
+    if fabric.valid & fabric_ready then
+      in_fabric[fabric.entry] := in_fabric[fabric.entry] + 1;
+    end;
+    if issue.valid then
+      assert !stop "fabric request loaded during the alarm";
+      fabric := issue;
+    elsif fabric_ready then
+      clear_stage(fabric);
+    end;
+
+    -- entry updates
+    for e : entry_id do
+      if issue.valid & issue.entry = e then
+        entry[e].count := entry[e].count + 1;
+        entry[e].issued := true;
+        entry[e].state := REQUESTED;
+        taken[e] := false;
+        passed[e] := 0;
+      elsif mark[e] then
+        entry[e].state := TRANSLATED;
+        taken[e] := true;
+      end;
+      if grant = e then
+        assert entry[e].count > 0 "grant without outstanding request";
+        in_fabric[e] := in_fabric[e] - 1;
+        entry[e].count := entry[e].count - 1;
+        if entry[e].count = 0 & entry[e].state = REQUESTED then
+          entry[e].state := OWNED;
+        end;
+      end;
+      if lands = e then
+        if entry[e].config then
+          entry[e].state := READY;
+        else
+          entry[e].state := TRANSLATED;
+        end;
+      end;
+    end;
+
+    if load then
+      clear_entry(read.entry);
+    end;
+    commit_valid := load | (commit_valid & !commit_ready);
+    read := next_read;
+    select := next_select;
+
+    -- allocation into a slot free before this edge
+    if alloc != 0 then
+      for o : entry_id do
+        older[o][tail] := live(o);
+      end;
+      entry[tail].state := ALLOCATED;
+      entry[tail].config := alloc = LINES*STREAMS+1;
+      entry[tail].stream := (alloc - 1) % STREAMS;
+      if alloc <= LINES*STREAMS then
+        entry[tail].line := (alloc - 1) / STREAMS;
+      end;
+      tail := (tail + 1) % ENTRIES;
+    end;
+
+    -- snoop register
+    snoop_valid := snoop != LINES;
+    if snoop_valid then
+      snoop_line := snoop;
+    else
+      undefine snoop_line;
+    end;
+  end;
+end;
+
+liveness "every entry drains"
+  forall e : entry_id do
+    entry[e].state = FREE
+  end;
