@@ -1,0 +1,83 @@
+{
+  "top": "prefetch_tracker",
+  "files": [
+    "rtl/caladesi_pkg.sv",
+    "rtl/prefetch_tracker.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "caladesi_tb",
+    "files": [
+      "rtl/bank_ecc_pkg.sv",
+      "rtl/bank_secded_correct.sv",
+      "rtl/bank_secded_decode.sv",
+      "rtl/clock_gate.sv",
+      "rtl/bank_lookup.sv",
+      "rtl/bank_miss_handler.sv",
+      "rtl/bank_secded_encode.sv",
+      "rtl/bank_row_writer.sv",
+      "rtl/config_registers.sv",
+      "rtl/dispatch_queue.sv",
+      "rtl/dispatch.sv",
+      "rtl/droop_sensor.sv",
+      "rtl/skid_buffer.sv",
+      "rtl/fill_router.sv",
+      "rtl/ingress.sv",
+      "rtl/invalidation_merge.sv",
+      "rtl/sram_256x128.sv",
+      "rtl/iotlb_bank.sv",
+      "rtl/synchronizer.sv",
+      "rtl/reset_synchronizer.sv",
+      "rtl/result_return.sv",
+      "rtl/toggle_handshake_receiver.sv",
+      "rtl/toggle_handshake_sender.sv",
+      "rtl/sensor_interface.sv",
+      "rtl/walk_arbiter.sv",
+      "rtl/caladesi_iopt.sv",
+      "tb/caladesi_tb_hooks.sv",
+      "tb/caladesi_model.sv",
+      "tb/mesh_stop.sv",
+      "tb/fabric_model.sv",
+      "tb/walker_model.sv",
+      "tb/droop_control.sv",
+      "tb/caladesi_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_tracker",
+    "plusargs": [
+      "+test=workload",
+      "+test=replay",
+      "+test=alarm",
+      "+test=translation",
+      "+test=config",
+      "+test=backpressure +seed=7",
+      "+test=errors",
+      "+test=reset_core +seed=3",
+      "+test=reset_sensor +seed=5",
+      "+test=reset_both +seed=11",
+      "+test=latency",
+      "+test=ordering +seed=2"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/caladesi_model.sv",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/prefetch_tracker/config.mk",
+    "sdc": [
+      "constraints/prefetch_tracker.sdc"
+    ]
+  },
+  "goal": {"figure": "setup_slack_ns", "claimed": null},
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,128 @@
+Partition budgets
+=================
+
+Each partition is closed alone against input and output delays that stand for
+the part of a boundary path that lies outside it. The top is then timed with
+the partitions' Liberty views, whose arcs hold what the partitions used of
+their share. The budgets are not part of the specification. They are derived
+here from the floorplan and the cell library, and the constraint files
+``constraints/iotlb_bank.sdc`` and ``constraints/prefetch_tracker.sdc`` carry
+them. Top-level port budgets are the specification's and are not repeated.
+
+Boundary paths
+--------------
+
+Every partition output is driven straight from a register, and every
+partition input is received into a register. A boundary path is therefore a
+register in one level, the wire to its pin, the top's wire between the pins,
+and the wire to a register in the next level. The only logic on it is
+buffering. Both ends are clocked by ``clk`` and counted from the mean clock
+arrival at the registers.
+
+At the slow corner (SS, 0.63 V, 100 C) the figures are these, from the kit's
+RVT Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Delay (ps)
+   * - ``DFFHQNx1`` clock to output, 40 ps clock edge, 6 fF
+     - 122
+   * - ``DFFHQNx1`` setup
+     - 10 to 25
+   * - ``BUFx4`` stage driving 100 um of M4 to M6 (about 20 fF), with the wire
+     - 90
+   * - clock uncertainty for setup
+     - 40
+
+The longest top-level wire is the north-bank result and dispatch route, about
+200 um from a bank pin around the sensor keep-out to the tracker or from the
+junction to the bank, which takes about 180 ps with two repeaters. Wires
+between the south banks and the tracker cross one channel of at most 12 um.
+Inside a partition a port register can sit up to about 100 um from its pin,
+which with the clock to output takes about 230 ps.
+
+Split
+-----
+
+Of the 1250 ps period, 40 ps is uncertainty, which leaves 1210 ps. It is split
+into three nearly equal parts, so that each level keeps about twice its
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Budget (ps)
+     - Estimate (ps)
+   * - source partition, clock to its output pin
+     - 410
+     - 230
+   * - top, output pin to input pin
+     - 350
+     - 180
+   * - destination partition, input pin to setup
+     - 410
+     - 150
+
+Each partition applies the full uncertainty alone, so the three parts add to
+1170 ps and leave 40 ps of the period unassigned. That margin covers the
+uncertainty counted twice when both partitions are timed alone, and the
+4 to 6 ps by which hold inside a partition reads worse in flat timing.
+
+The partition constraints follow from the split: an input delay of
+1250 - 40 - 410 = 800 ps and an output delay of 800 ps. The top's share is
+what is left between them, 800 + 800 - 1250 = 350 ps.
+
+Partition constraints
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ``func`` and flow
+     - ``shift``
+   * - every data input, ``rst_n``, ``scan_enable``, ``scan_in``
+     - 800 ps in
+     - 5000 ps in
+   * - every output, ``scan_out``
+     - 800 ps out
+     - 5000 ps out
+   * - ``prefetch_stop`` (tracker)
+     - 250 ps in
+     - 5000 ps in
+   * - minimum delay, every port
+     - 0
+     - 0
+   * - load on every output
+     - 10 fF
+     - 10 fF
+   * - driver of every input but ``clk``
+     - ``BUFx4_ASAP7_75t_R``
+     - ``BUFx4_ASAP7_75t_R``
+
+``prefetch_stop`` is the exception to the rule above. The second stage of the
+alarm synchronizer sits beside the tracker's pin and the stop gates the
+prefetch select without a register, so the input gets the synchronizer's clock
+to output and a short wire (about 140 ps) with margin, and the tracker keeps
+960 ps for the select.
+
+The load is a repeater input and up to 50 um of wire before it. The clock
+input has no driving cell, because the timing views are written from the same
+constraints, and a driver on ``clk`` would be counted into every arc of the
+view.
+
+A minimum delay of 0 at both ends means that each partition holds its own
+inputs against hold from the mean clock arrival, and that an output never
+changes before that arrival. The top then needs no hold repair between
+partitions beyond the skew between the levels' clock trees.
+
+In ``shift`` the clock runs at 10 ns and the top's ports have 3 ns. The
+partitions take half the period at each port, which leaves the top 5 ns for
+the scan routes from the west edge.
+
+The SRAM and register file macros have a typical view only, so the partition
+constraints derate their delays by 10% in both directions on top of the 5%
+applied to every cell and net.
