@@ -43,6 +43,7 @@ module bank_miss_handler
   // row jobs
   output logic job_request,
   output logic [3:0] job_pick,
+  output logic [SET_BITS-1:0] job_pick_set,
   input  logic [3:0] job_select,
   input  logic job_done,
   output logic job_invalidate,
@@ -51,7 +52,6 @@ module bank_miss_handler
   output logic [11:0] job_extension,
   output logic job_dropped,
   output logic [1:0] job_dropped_way,
-  output logic [SET_BITS-1:0] job_set,
   output logic [FRAME_BITS-1:0] job_frame,
   output logic job_read,
   output logic job_write,
@@ -396,13 +396,13 @@ module bank_miss_handler
   // row job of the selected register
   assign job_request = miss_job_pending != '0;
   assign job_pick = first_set(miss_job_pending);
+  assign job_pick_set = miss_set[job_pick];
   assign job_invalidate = miss_invalidate[job_select];
   assign job_marked = !job_select[3] && miss_marked[job_select[2:0]];
   assign job_tag = miss_key[job_select][39:10];
   assign job_extension = miss_key[job_select][51:40];
   assign job_dropped = miss_error[job_select];
   assign job_dropped_way = miss_dropped_way[job_select];
-  assign job_set = miss_set[job_select];
   assign job_frame = miss_frame[job_select];
   assign job_read = miss_read[job_select];
   assign job_write = miss_write[job_select];

@@ -15,6 +15,7 @@ module bank_row_writer
   // row jobs of the miss registers
   input  logic job_request,
   input  logic [3:0] job_pick,
+  input  logic [SET_BITS-1:0] job_pick_set,
   output logic [3:0] job_select,
   output logic job_done,
   input  logic job_invalidate,
@@ -23,7 +24,6 @@ module bank_row_writer
   input  logic [11:0] job_extension,
   input  logic job_dropped,
   input  logic [1:0] job_dropped_way,
-  input  logic [SET_BITS-1:0] job_set,
   input  logic [FRAME_BITS-1:0] job_frame,
   input  logic job_read,
   input  logic job_write,
@@ -132,7 +132,7 @@ module bank_row_writer
     if (reset || sweep_start) begin
       row_set <= '0;
     end else if (state == ROW_IDLE && job_request) begin
-      row_set <= job_set;
+      row_set <= job_pick_set;
     end else if (state == ROW_SWEEP && write_granted) begin
       row_set <= row_set + 8'd1;
     end
@@ -146,8 +146,8 @@ module bank_row_writer
     end
   end
 
-  // job fields follow the pick while idle, then the job taken
-  assign job_select = (state == ROW_IDLE) ? job_pick : job_index;
+  // only the set follows the pick while idle, to keep the priority pick off the modify path
+  assign job_select = job_index;
 
   always_ff @(posedge clk) begin
     if (reset) begin

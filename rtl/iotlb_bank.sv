@@ -137,7 +137,7 @@ module iotlb_bank
   logic [11:0] job_extension;
   logic job_dropped;
   logic [1:0] job_dropped_way;
-  logic [SET_BITS-1:0] job_set;
+  logic [SET_BITS-1:0] job_pick_set;
   logic [FRAME_BITS-1:0] job_frame;
   logic job_read;
   logic job_write;
@@ -188,7 +188,7 @@ module iotlb_bank
     .job_extension(job_extension),
     .job_dropped(job_dropped),
     .job_dropped_way(job_dropped_way),
-    .job_set(job_set),
+    .job_pick_set(job_pick_set),
     .job_frame(job_frame),
     .job_read(job_read),
     .job_write(job_write),
@@ -219,7 +219,7 @@ module iotlb_bank
     .job_extension(job_extension),
     .job_dropped(job_dropped),
     .job_dropped_way(job_dropped_way),
-    .job_set(job_set),
+    .job_pick_set(job_pick_set),
     .job_frame(job_frame),
     .job_read(job_read),
     .job_write(job_write),
