@@ -20,6 +20,15 @@
     "rtl/invalidation_merge.sv",
     "rtl/sram_256x128.sv",
     "rtl/iotlb_bank.sv",
+    "rtl/regfile_64x64.sv",
+    "rtl/tracker_allocation.sv",
+    "rtl/tracker_prefix_or.sv",
+    "rtl/tracker_age_scan.sv",
+    "rtl/tracker_commit.sv",
+    "rtl/tracker_entry_table.sv",
+    "rtl/tracker_prefetch.sv",
+    "rtl/tracker_snoop.sv",
+    "rtl/prefetch_tracker.sv",
     "rtl/synchronizer.sv",
     "rtl/reset_synchronizer.sv",
     "rtl/result_return.sv",

@@ -2,6 +2,15 @@
   "top": "prefetch_tracker",
   "files": [
     "rtl/caladesi_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/regfile_64x64.sv",
+    "rtl/tracker_allocation.sv",
+    "rtl/tracker_prefix_or.sv",
+    "rtl/tracker_age_scan.sv",
+    "rtl/tracker_commit.sv",
+    "rtl/tracker_entry_table.sv",
+    "rtl/tracker_prefetch.sv",
+    "rtl/tracker_snoop.sv",
     "rtl/prefetch_tracker.sv"
   ],
   "inc": [],
@@ -15,7 +24,6 @@
       "rtl/bank_ecc_pkg.sv",
       "rtl/bank_secded_correct.sv",
       "rtl/bank_secded_decode.sv",
-      "rtl/clock_gate.sv",
       "rtl/bank_lookup.sv",
       "rtl/bank_miss_handler.sv",
       "rtl/bank_secded_encode.sv",

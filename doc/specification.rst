@@ -567,8 +567,9 @@ Scan is full scan. SDFHx1 flops are swapped in by an odb script after the
 floorplan, and chains are stitched by location after global placement. A
 chain holds at most 400 flops of one clock domain and never ends on the first
 flop of a synchronizer. Every chain of every level is brought out to the top's
-``scan_in`` and ``scan_out`` ports. The counts are 8 chains per bank, 12 in
-the tracker and 10 in the top, 54 in all (``TOP_SCAN_CHAINS``). Clock gates
+``scan_in`` and ``scan_out`` ports. The counts are 8 chains per bank, 16 in
+the tracker and 10 in the top, 58 in all (``TOP_SCAN_CHAINS``). The tracker's
+5,746 flops at its first synthesis need at least 15 chains of 400. Clock gates
 take ``scan_enable`` on their SE pin, and the SRAM chip enables are held off
 while ``scan_enable`` is high.
 

@@ -1,0 +1,27 @@
+export DESIGN_NAME = caladesi_iopt
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# partitions and sensor
+PARTITIONS = iotlb_bank prefetch_tracker
+PARTITION_VIEWS = $(foreach level,$(PARTITIONS),$(PROJECT_DIR)/build/flow/$(level)/views/$(level))
+export MACRO_LEFS = $(addsuffix .lef,$(PARTITION_VIEWS)) $(PROJECT_DIR)/views/droop_sensor.lef
+export MACRO_SLOW_LIBS = $(addsuffix _slow.lib,$(PARTITION_VIEWS)) $(PROJECT_DIR)/views/droop_sensor_ss.lib
+export MACRO_FAST_LIBS = $(addsuffix _fast.lib,$(PARTITION_VIEWS)) $(PROJECT_DIR)/views/droop_sensor_ff.lib
+# the partitions come in as views, so their own sources stay out of the top's synthesis
+PARTITION_RTL = iotlb_bank.sv bank_%.sv sram_256x128.sv prefetch_tracker.sv tracker_%.sv regfile_64x64.sv
+export VERILOG_FILES := $(filter-out $(addprefix $(PROJECT_DIR)/rtl/,$(PARTITION_RTL)),$(VERILOG_FILES))
+export ADDITIONAL_GDS = $(foreach level,$(PARTITIONS),$(PROJECT_DIR)/build/flow/$(level)/results/asap7/$(level)/base/6_final.gds)
+export GDS_ALLOW_EMPTY = droop_sensor|fake.*
+
+# floorplan
+export CHANNEL_WIDTH = 10.8
+export SOUTH_BAND = 10.8
+export SENSOR_KEEPOUT = 5.0
+export SENSOR_GAP = 2.16
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+
+# routing
+export MAX_ROUTING_LAYER = M7

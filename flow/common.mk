@@ -1,0 +1,65 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+FLOW_SCRIPTS := $(FLOW_DIR)/scripts
+
+export PLATFORM = asap7
+export DESIGN_NICKNAME = $(DESIGN_NAME)
+export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/$(DESIGN_NAME).sdc
+export SDC_FILE = $(CONSTRAINTS_SDC)
+
+# synthesis
+# the package must come first; slang elaborates only the level's own top
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/caladesi_pkg.sv \
+                       $(filter-out %/caladesi_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+# every memory is a macro, and an unpacked array driven by assigns would
+# otherwise become a memory that yosys cannot map
+export SYNTH_SLANG_ARGS = --no-implicit-memories
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_ARGS = -noabc
+export ABC_AREA ?= 0
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+export ADDER_MAP_FILE =
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+# corners
+# the kit's SRAM views are typical only, so they serve both corners and the SDC derates them
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_FAST_LIBS)
+export ADDITIONAL_LIBS = $(MACRO_SLOW_LIBS)
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+
+# floorplan
+-include $(WORK_HOME)/floorplan.mk
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_post.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+# the macro placer still runs after our placement and must find every fixed macro inside the core
+export MACRO_PLACE_HALO = 2.16 2.16
+export SLVT_LIMIT = 0.32
+
+# placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_post.tcl
+export MAX_SCAN_CHAIN = 400
+export SKIP_REPORT_METRICS = 1
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/vt_limit.tcl
+
+# finishing
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl

@@ -1,0 +1,17 @@
+export DESIGN_NAME = iotlb_bank
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# macros
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export MACRO_SLOW_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export MACRO_FAST_LIBS = $(MACRO_SLOW_LIBS)
+
+# floorplan
+export TARGET_UTILIZATION = 0.53
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+
+# routing
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,18 @@
+export DESIGN_NAME = prefetch_tracker
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# macros
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export MACRO_SLOW_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export MACRO_FAST_LIBS = $(MACRO_SLOW_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan
+export TARGET_UTILIZATION = 0.48
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
+
+# placement
+export PLACE_DENSITY = 0.58
+
+# routing
+export MAX_ROUTING_LAYER = M6

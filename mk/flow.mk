@@ -1,0 +1,83 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD := $(CURDIR)/build/flow
+FLOW_CORES := 4
+
+# the platform sets DONT_USE_CELLS with '=', so the full list goes on the command line;
+# flops without a scan twin stay out of synthesis
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
+	NUM_CORES=$(FLOW_CORES) 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
+results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+run_script = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2) RUN_LOG_NAME_STEM=$(basename $(2))
+
+level_bank := iotlb_bank
+level_tracker := prefetch_tracker
+level_top := caladesi_iopt
+FLOW_SHORT := bank tracker top
+
+.PHONY: $(foreach short,$(FLOW_SHORT),$(addprefix $(short)-,synth floorplan place report cts route gds abstract))
+.PHONY: place views bank-abstract-placed tracker-abstract-placed check-floorplan check-floorplan-cases
+
+place: bank-place tracker-place top-place
+
+views: bank-abstract tracker-abstract
+
+# synthesis, then the floorplan derived from its cell area
+$(addsuffix -synth,$(FLOW_SHORT)): %-synth:
+	$(call orfs,$(level_$*)) synth
+
+$(addsuffix -floorplan,$(FLOW_SHORT)): %-floorplan: %-synth
+	$(call run_script,$(level_$*),floorplan.py)
+	@if [ $(FLOW_BUILD)/$(level_$*)/floorplan.mk -nt $(call results,$(level_$*))/2_1_floorplan.odb ]; then \
+	  $(call orfs,$(level_$*)) clean_floorplan clean_place; fi
+	$(call orfs,$(level_$*)) floorplan
+
+$(addsuffix -place,$(FLOW_SHORT)): %-place: %-floorplan
+	$(call orfs,$(level_$*)) place
+	$(call run_script,$(level_$*),report_placed.tcl)
+
+$(addsuffix -report,$(FLOW_SHORT)): %-report:
+	$(call run_script,$(level_$*),report_placed.tcl)
+
+$(addsuffix -cts,$(FLOW_SHORT)): %-cts: %-place
+	$(call orfs,$(level_$*)) cts
+
+$(addsuffix -route,$(FLOW_SHORT)): %-route: %-cts
+	$(call orfs,$(level_$*)) route
+
+$(addsuffix -gds,$(FLOW_SHORT)): %-gds: %-route
+	$(call orfs,$(level_$*)) finish
+
+# partition views, one corner a session; the placed ones are estimates for a first top
+abstract = for corner in slow fast; do \
+	  VIEW_CORNER=$$corner $(2) $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
+
+bank-abstract tracker-abstract: %-abstract: %-gds
+	$(call abstract,$(level_$*))
+
+bank-abstract-placed tracker-abstract-placed: %-abstract-placed: %-place
+	$(call abstract,$(level_$*),ABSTRACT_SOURCE=3_place)
+
+# the top starts from whatever views the partitions last wrote
+top-synth: $(FLOW_BUILD)/iotlb_bank/views/iotlb_bank.lef $(FLOW_BUILD)/prefetch_tracker/views/prefetch_tracker.lef
+
+$(FLOW_BUILD)/iotlb_bank/views/iotlb_bank.lef:
+	$(MAKE) bank-abstract
+
+$(FLOW_BUILD)/prefetch_tracker/views/prefetch_tracker.lef:
+	$(MAKE) tracker-abstract
+
+# the floorplan rules on each placed level, and the bad inputs that must fail them
+check-floorplan:
+	for level in iotlb_bank prefetch_tracker caladesi_iopt; do \
+	  python3 tests/check_floorplan.py $$level $(call results,$$level)/3_place.odb || exit 1; \
+	done
+
+check-floorplan-cases:
+	for case in tests/cases/*.json; do \
+	  python3 tests/check_floorplan.py --expect-fail $$case || exit 1; \
+	done
