@@ -175,6 +175,8 @@ package caladesi_model;
     longint last_load_edge = -1;
     longint last_take_edge = -2;
     int takes;
+    longint replay_snoop_edge = -1;
+    bit replay_due;
     bit committed;
     longint commit_edge;
     logic [1:0] commit_status;
@@ -268,6 +270,15 @@ package caladesi_model;
   int stale_grants;
   int coincidences;
   bit last_load_replay;
+
+  // snoops as matched, and replay timing in the sustained run
+  snoop_t snoop_log[$];
+  bit replay_timing_check;
+  int replays_due;
+  int replays_at_once;
+  longint last_replay_edge = -100;
+  longint last_fabric_stall_edge = -100;
+  longint last_idle_slot_edge = -100;
   longint last_commit_edge;
 
   // request header fields
@@ -652,6 +663,18 @@ package caladesi_model;
       if (r.last_take_edge < r.last_load_edge)
         fail($sformatf("fabric request for sequence %0d at edge %0d with no snoop since its last request", r.seq, k));
       replays++;
+      if (r.replay_snoop_edge >= 0) begin
+        if (r.replay_due) begin
+          replays_due++;
+          if (k <= r.replay_snoop_edge + 3) replays_at_once++;
+          else
+            fail($sformatf("replay of sequence %0d loaded at edge %0d, %0d edges after its snoop, with no other replay waiting",
+                           r.seq, k, k - r.replay_snoop_edge));
+        end
+        r.replay_snoop_edge = -1;
+        r.replay_due = 0;
+      end
+      last_replay_edge = k;
     end
     if (alarm_seen[k % 64] == 1 && index > alarm_last_load_index) alarm_last_load_index = index;
     r.load_edges.push_back(k);
@@ -682,13 +705,26 @@ package caladesi_model;
   function automatic void snoop_match(snoop_t snoop);
     bit stream_marked[32];
     longint take = snoop.transfer_edge + 1;
+    bit replay_waiting = 0;
+    bit slot_free;
     snoop.given_up = 0;
+
+    // a matched entry's replay is due at once only with no other replay waiting, and with the last replay
+    // repaid, which is certain once the select has had a slot with nothing to load
+    foreach (pending[i])
+      if (pending[i].load_edges.size() > 0 && pending[i].last_take_edge >= pending[i].last_load_edge)
+        replay_waiting = 1;
+    slot_free = replay_timing_check && !replay_waiting && alarm_state == 0 && alarm_low_edges > ALARM_LIMIT + 2
+                && last_idle_slot_edge > last_replay_edge && last_fabric_stall_edge < cycle - 2;
+
     foreach (pending[i]) begin
       request_record r = pending[i];
       if (r.load_edges.size() == 0) continue;
       if (r.line == snoop.line) begin
         snoop.given_up = 1;
         stream_marked[r.stream] = 1;
+        r.replay_snoop_edge = snoop.transfer_edge;
+        r.replay_due = slot_free && r.load_edges.size() - r.grant_edges.size() < 3;
       end
       if (stream_marked[r.stream]) begin
         r.last_take_edge = take;
@@ -698,6 +734,7 @@ package caladesi_model;
     if (snoop.given_up) snoops_given_up++;
     else snoops_clear++;
     responses_expected.push_back(snoop);
+    snoop_log.push_back(snoop);
   endfunction
 
   function automatic void response_load(logic [3:0] id, logic given_up, longint m);
@@ -809,6 +846,9 @@ package caladesi_model;
     // loads at the previous edge
     commit_loaded = s.commit_valid && (!previous_valid || !previous.commit_valid || previous.commit_ready);
     fabric_loaded = s.fabric_valid && (!previous_valid || !previous.fabric_valid || previous.fabric_ready);
+    if (previous_valid && (!previous.fabric_valid || previous.fabric_ready) && !fabric_loaded && alarm_state == 0
+        && alarm_low_edges > ALARM_LIMIT + 2)
+      last_idle_slot_edge = cycle - 1;
     if (fabric_loaded) fabric_load(s.fabric_tag, s.fabric_line, cycle - 1);
     if (commit_loaded) commit_load(s.commit_header, s.commit_status, cycle - 1);
     if (s.response_valid && (!previous_valid || !previous.response_valid || previous.response_ready))
@@ -823,6 +863,7 @@ package caladesi_model;
 
     // transfers at this edge
     if (!s.response_ready) response_stalled_edge = cycle;
+    if (!s.fabric_ready) last_fabric_stall_edge = cycle;
     if (request_transfer_now) request_transfer(s.request_header, now);
     if (grant_transfer_now) grant_transfer(s.grant_tag);
     if (walk_transfer_now) walk_transfer(s.walk_id, s.walk_requester, s.walk_page);

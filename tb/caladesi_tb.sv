@@ -238,8 +238,11 @@ module caladesi_tb;
     return header;
   endfunction
 
+  bit send_first;
+
   function automatic int send(logic [127:0] header);
-    request_queue.push_back(header);
+    if (send_first) request_queue.push_front(header);
+    else request_queue.push_back(header);
     return int'(header[95:72]);
   endfunction
 
@@ -333,14 +336,101 @@ module caladesi_tb;
     #($urandom_range(1000) * period_ns / 1000.0);
     rst_n = 1'b0;
     #(length * period_ns);
+    queue_core_accesses();
     rst_n = 1'b1;
+    @(posedge clk);
+    #(period_ns / 4.0);
+    if (first_accesses && !(request_valid && snoop_valid))
+      fail("bench: no access offered in the first cycle after the reset");
   endtask
 
   task automatic sensor_reset();
     #($urandom_range(1000) * 0.01);
     sensor_rst_n = 1'b0;
     #40.0;
+    queue_sensor_accesses();
     sensor_rst_n = 1'b1;
+  endtask
+
+  // accesses waiting on the links as a reset ends, so they are offered in its first cycle
+  bit first_accesses = 1;
+  bit first_key_valid;
+  logic [51:0] first_key;
+
+  // the key is remapped inside the reset, so a hit on a row the sweep missed commits a stale frame
+  function automatic void queue_core_accesses();
+    if (!first_accesses) return;
+    first_key = workload_keys[$urandom_range(workload_keys.size() - 1)];
+    first_key_valid = 1;
+    remap(first_key, 1, 1, 0);
+    void'(send_memory(first_key));
+    void'(register_read(8'd1));
+    snoop_queue.push_back({20'hdead1, 26'($urandom)});
+  endfunction
+
+  function automatic void queue_sensor_accesses();
+    if (!first_accesses) return;
+    send_first = 1;
+    void'(register_read(8'd4));
+    void'(register_read(8'd2));
+    send_first = 0;
+  endfunction
+
+  task automatic check_first_access();
+    if (first_key_valid && walk_count(first_key) == 0)
+      fail($sformatf("first request after the reset, key %h, sent no walk", first_key));
+    first_key_valid = 0;
+  endtask
+
+  // droop stamps: a new level every sensor cycle, so a readout names the sensor edge that took it
+  bit stamping;
+  int sensor_edges;
+  int stamps_checked;
+
+  always @(posedge sensor_clk) begin
+    sensor_edges++;
+    if (stamping) droop_target = {2'b0, 8'(sensor_edges), ~8'(sensor_edges)};
+  end
+
+  function automatic bit stamp_phase(int seq, output int phase);
+    logic [31:0] value;
+    phase = -1;
+    if (!is_committed(seq)) return 0;
+    value = by_seq[seq].commit_header[31:0];
+    if (!value[31] || value[7:0] != ~value[15:8]) return 0;
+    phase = (int'(value[15:8]) + 1) % 8;
+    return 1;
+  endfunction
+
+  task automatic find_strobe(output int phase);
+    int seq;
+    stamping = 1;
+    #300.0;
+    seq = register_read(8'd2);
+    wait_for_commit(seq);
+    if (!stamp_phase(seq, phase)) begin
+      fail($sformatf("READOUT %h is no droop stamp", by_seq[seq].commit_header[31:0]));
+      phase = 0;
+    end
+  endtask
+
+  task automatic check_stamp(int seq, int phase);
+    int taken;
+    if (!stamp_phase(seq, taken)) return;
+    stamps_checked++;
+    if (taken != phase)
+      fail($sformatf("READOUT stamp %h taken at sensor edge %0d of 8, readouts are taken at edge %0d",
+                     by_seq[seq].commit_header[31:0], taken, phase));
+  endtask
+
+  task automatic stop_stamps(int checked);
+    stamping = 0;
+    if (stamps_checked < checked) fail($sformatf("%0d of %0d READOUT reads showed a stamp", stamps_checked, checked));
+    stamps_checked = 0;
+  endtask
+
+  task automatic wait_strobe(int phase);
+    do @(negedge sensor_clk); while (sensor_edges % 8 != phase);
   endtask
 
   task automatic flip(string macro_path, int row, logic [127:0] mask);
@@ -496,6 +586,30 @@ module caladesi_tb;
     if (waited >= limit) fail($sformatf("sequence %0d: %0d grants, %0d expected", seq, grant_count(seq), count));
   endtask
 
+  task automatic wait_matched(int count, int limit = 200);
+    int waited = 0;
+    while (snoop_log.size() < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) fail($sformatf("snoop %0d was not matched in %0d cycles", count, limit));
+  endtask
+
+  // one snoop on a line, returned as the scoreboard matched it
+  task automatic snoop_once(logic [45:0] line, output snoop_t outcome);
+    int mark = snoop_log.size();
+    snoop_queue.push_back(line);
+    wait_matched(mark + 1);
+    outcome = snoop_log[mark];
+  endtask
+
+  function automatic logic [51:0] key_of_other_stream(logic [51:0] key, int from);
+    for (int i = from; i < workload_keys.size(); i++)
+      if (stream_of(workload_keys[i][51:36]) != stream_of(key[51:36])) return workload_keys[i];
+    fail("bench: no key of another stream");
+    return workload_keys[0];
+  endfunction
+
   function automatic logic [51:0] key_in_bank(int bank, int index);
     int found = 0;
     foreach (workload_keys[i])
@@ -515,6 +629,7 @@ module caladesi_tb;
     traffic_percent = 100;
     snoop_period = 32;
     ordered_percent = 0;
+    replay_timing_check = 1;
     start_traffic();
     cycles(400);
     window_start = cycle;
@@ -522,9 +637,209 @@ module caladesi_tb;
     window_commits = 0;
     cycles(4100);
     stop_traffic();
+    replay_timing_check = 0;
     rate = real'(window_commits) / 4096.0;
     $display("FIGURE commit_rate %0.4f", rate);
+    $display("workload: %0d of %0d snoops given up, %0d replays with a free slot, %0d of them at once", snoops_given_up,
+             snoops_given_up + snoops_clear, replays_due, replays_at_once);
     if (snoops_given_up == 0) fail("no workload snoop met a held line");
+    if (replays_due < snoops_given_up / 2)
+      fail("too few replays of the workload found the fabric request register free");
+  endtask
+
+  // snoop-to-replay and grant-to-replay distances seen at the ports
+  int snoop_to_replay = -1;
+  int grant_to_replay = -1;
+
+  // an entry marked with three requests outstanding, then snooped again
+  task automatic replay_at_three(logic [51:0] key);
+    int a;
+    int b;
+    int given;
+    logic [45:0] line;
+    snoop_t outcome;
+    a = send_memory(key);
+    wait_for_request(a);
+    line = line_of_seq(a);
+    held_lines[line] = 1;
+    for (int count = 2; count <= 3; count++) begin
+      snoop_once(line, outcome);
+      wait_for_request(a, count);
+      if (count == 2) snoop_to_replay = int'(by_seq[a].load_edges[1] - outcome.transfer_edge);
+    end
+    snoop_once(line, outcome);
+    cycles(12);
+    if (load_count(a) != 3) fail($sformatf("entry with three requests outstanding made %0d", load_count(a)));
+
+    // a younger entry of the stream holding another line
+    b = send_memory(key);
+    wait_for_request(b);
+    wait_grants(b, 1);
+    if (line_of_seq(b) == line) fail("bench: younger entry on the snooped line");
+    given = snoops_given_up;
+    snoop_once(line, outcome);
+    if (!outcome.given_up || snoops_given_up != given + 1)
+      fail("snoop on an entry waiting for replay at three requests was not given up");
+    wait_for_request(b, 2);
+    cycles(12);
+    if (load_count(a) != 3) fail("replay issued with three requests outstanding");
+
+    // the first grant lets the replay go
+    release_line(line);
+    wait_for_request(a, 4);
+    if (by_seq[a].load_edges[3] <= by_seq[a].grant_edges[0])
+      fail($sformatf("replay at edge %0d ahead of the grant at edge %0d that brought the count below three",
+                     by_seq[a].load_edges[3], by_seq[a].grant_edges[0]));
+    grant_to_replay = int'(by_seq[a].load_edges[3] - by_seq[a].grant_edges[0]);
+    wait_for_commit(b);
+    $display("replay: replay %0d edges after its snoop, %0d edges after the grant below three", snoop_to_replay,
+             grant_to_replay);
+  endtask
+
+  // a grant for the only request of an entry reaching it at the edge of a replay mark
+  task automatic grant_meets_mark(int first_index);
+    int aim;
+    int aligned = 0;
+    if (snoop_to_replay < 0 || grant_to_replay < 0) begin
+      fail("grant and mark sweep has no calibration");
+      return;
+    end
+    aim = snoop_to_replay - grant_to_replay;
+    for (int trial = 0; trial < 14; trial++) begin
+      int offset = aim - 3 + trial % 7;
+      int a;
+      int mark;
+      logic [45:0] line;
+      snoop_t outcome;
+      a = send_memory(workload_keys[first_index + trial]);
+      wait_for_request(a);
+      line = line_of_seq(a);
+      held_lines[line] = 1;
+      cycles(30);
+
+      // grant and snoop leave the fabric model after the same two edges
+      mark = snoop_log.size();
+      @(negedge clk);
+      if (offset >= 0) begin
+        snoop_queue.push_back(line);
+        repeat (offset) @(negedge clk);
+        release_line(line);
+      end else begin
+        release_line(line);
+        repeat (-offset) @(negedge clk);
+        snoop_queue.push_back(line);
+      end
+      wait_matched(mark + 1);
+      wait_grants(a, 1);
+      outcome = snoop_log[mark];
+      if (outcome.given_up) begin
+        wait_for_request(a, 2);
+        if (by_seq[a].grant_edges[0] - outcome.transfer_edge == aim) aligned++;
+      end
+      wait_for_commit(a);
+    end
+    $display("replay: grant and mark at one edge in %0d of 14 trials", aligned);
+    if (aligned == 0) fail("no trial brought a grant and a replay mark to one edge");
+  endtask
+
+  // an unpaid replay with fabric_ready low, then a second snoop before the first request goes
+  task automatic replay_ahead_of_first(logic [51:0] key);
+    int a;
+    int b;
+    int x;
+    int blocker;
+    int low = 0;
+    logic [45:0] line;
+    logic [45:0] blocked_line;
+    snoop_t outcome;
+
+    // an older header of another stream, never granted, keeps the ordered entry owned
+    blocker = send_memory(key_of_other_stream(key, 30));
+    wait_for_request(blocker);
+    blocked_line = line_of_seq(blocker);
+    held_lines[blocked_line] = 1;
+    a = send_memory(key, 0, 0, 0);
+    wait_for_request(a);
+    wait_grants(a, 1);
+    line = line_of_seq(a);
+
+    // another stream's request stuck in the fabric request register
+    @(negedge clk);
+    fabric_hold = 1;
+    x = send_memory(key_of_other_stream(key, 40));
+    wait_for_request(x);
+    b = send_memory(key);
+    wait_transferred(b);
+    cycles(16);
+    if (load_count(b) != 0) fail("bench: first request issued with the fabric request register full");
+    snoop_once(line, outcome);
+    cycles(2);
+
+    // one cycle of fabric_ready
+    @(negedge clk);
+    fabric_hold = 0;
+    @(negedge clk);
+    fabric_hold = 1;
+    repeat (12) begin
+      @(posedge clk);
+      if (!request_ready) low++;
+    end
+    if (load_count(a) != 2 || load_count(b) != 0)
+      fail($sformatf("after one free slot: %0d requests of the replayed entry, %0d of the waiting one",
+                     load_count(a), load_count(b)));
+    if (low != 1) fail($sformatf("request_ready low for %0d cycles after one unpaid replay", low));
+
+    // the held cycle has passed the select by now
+    cycles(12);
+    snoop_once(line, outcome);
+    if (!outcome.given_up) fail("second snoop on a replaying entry was not given up");
+    cycles(2);
+    @(negedge clk);
+    fabric_hold = 0;
+    wait_for_request(b);
+    wait_for_request(a, 3);
+    if (by_seq[b].load_edges[0] > by_seq[a].load_edges[2])
+      fail($sformatf("first request at edge %0d passed by a second replay at edge %0d", by_seq[b].load_edges[0],
+                     by_seq[a].load_edges[2]));
+    release_line(blocked_line);
+    drain();
+  endtask
+
+  // two replays of one entry within a run of south hits, one a cycle
+  task automatic second_replay_in_stream(logic [51:0] key);
+    logic [51:0] south[$];
+    int worst = 0;
+    foreach (workload_keys[i])
+      if (!hash_of(workload_keys[i])[9] && stream_of(workload_keys[i][51:36]) != stream_of(key[51:36]))
+        south.push_back(workload_keys[i]);
+    for (int trial = 0; trial < 8; trial++) begin
+      int a;
+      int hits[$];
+      logic [45:0] line;
+      a = send_memory(key);
+      wait_for_request(a);
+      line = line_of_seq(a);
+      held_lines[line] = 1;
+      for (int i = 0; i < 40; i++) begin
+        @(negedge clk);
+        hits.push_back(send_memory(south[(trial * 7 + i) % south.size()]));
+        if (i == 16 || i == 19 + trial) snoop_queue.push_back(line);
+      end
+      wait_for_request(a, 3);
+      release_line(line);
+      drain();
+      if (load_count(a) != 3) fail($sformatf("entry snooped twice in a run of hits made %0d requests", load_count(a)));
+      foreach (hits[i]) begin
+        request_record r = by_seq[hits[i]];
+        int latency;
+        if (!r.hit_expected) continue;
+        latency = int'(r.load_edges[0] - r.transfer_edge);
+        if (latency > worst) worst = latency;
+        if (latency > 9)
+          fail($sformatf("south hit sequence %0d shown %0d edges after its request, passed by two replays", r.seq, latency));
+      end
+    end
+    $display("replay: south hits around two replays of one entry shown within %0d edges", worst);
   endtask
 
   // snoops and replays
@@ -594,6 +909,14 @@ module caladesi_tb;
     drain();
     if (stale_grants < stale + 4) fail("stale grant order not produced");
 
+    // counts at three, a grant meeting a mark, and replays passing first requests
+    replay_at_three(workload_keys[20]);
+    drain();
+    grant_meets_mark(24);
+    drain();
+    replay_ahead_of_first(workload_keys[21]);
+    second_replay_in_stream(key_in_bank(0, 10));
+
     // snoop on an entry whose replay the alarm holds off
     given = snoops_given_up;
     a = send_memory(workload_keys[14]);
@@ -620,7 +943,7 @@ module caladesi_tb;
     commit_hold = 1;
     a = send_memory(workload_keys[17]);
     wait_for_commit(a);
-    b = send_memory(workload_keys[17]);
+    b = send(memory_header(workload_keys[17], by_seq[a].header[11:6] + 6'd1, 0, 0, 1));
     wait_for_request(b);
     wait_grants(b, 1);
     cycles(4);
@@ -801,10 +1124,13 @@ module caladesi_tb;
     end
     drain();
 
-    // seven and eight walks outstanding in one bank, then a hit there
+    // seven and eight walks outstanding in one bank, then hits there while the fills write their rows
     measure_enabled = 1;
     for (int count = 7; count <= 8; count++) begin
       logic [51:0] cold[$];
+      int hits[$];
+      int expected = 0;
+      int ready_cycles = 0;
       for (int i = 0; i < count; i++) begin
         cold.push_back(key_for(16'h2600 + 16'(i) + 16'(count * 16), 26'h51, {2'd1, 8'(i * 5 + 7)}));
         held_keys[cold[i]] = 1;
@@ -812,11 +1138,20 @@ module caladesi_tb;
       end
       foreach (cold[i]) wait_walks(cold[i], 1);
       measured = hits_measured;
-      a = send_memory(key_in_bank(1, count), 0, 1, 0);
-      cycles(count == 8 ? 40 : 20);
+      hits.push_back(send_memory(key_in_bank(1, count), 0, 1, 0));
+      repeat (40) begin
+        @(posedge clk);
+        if (request_ready) ready_cycles++;
+      end
+      if (count == 8 && (ready_cycles > 0 || transferred(hits[0])))
+        fail($sformatf("request_ready high %0d cycles with eight lookups in flight in one bank", ready_cycles));
+      if (count == 7 && !transferred(hits[0])) fail("hit held back with seven lookups in flight in its bank");
       foreach (cold[i]) held_keys.delete(cold[i]);
+      for (int i = 0; i < 12; i++) hits.push_back(send_memory(key_in_bank(1, i), 0, 1, 0));
       drain();
-      if (hits_measured != measured + 1) fail("hit behind outstanding walks was not measured");
+      foreach (hits[i]) if (by_seq[hits[i]].hit_expected) expected++;
+      if (expected < 10 || hits_measured != measured + expected)
+        fail($sformatf("%0d of %0d hits around the fills measured", hits_measured - measured, expected));
     end
   endtask
 
@@ -1029,6 +1364,7 @@ module caladesi_tb;
   // core reset alone
   task automatic run_reset_core();
     int seq;
+    int phase;
     build_keys(1);
     warm_keys();
     miss_percent = 10;
@@ -1045,19 +1381,19 @@ module caladesi_tb;
       cycles(150);
       stop_traffic();
       drain();
+      check_first_access();
       warm_keys();
     end
 
     // each cycle of a threshold crossing
-    for (int offset = 0; offset < 32; offset++) begin
+    for (int offset = 0; offset < 40; offset++) begin
       seq = register_write(8'd1, 32'h0000_0100 + 32'(offset));
       wait_transferred(seq);
       cycles(offset);
       core_reset();
-      void'(send_memory(workload_keys[offset]));
-      void'(register_read(8'd1));
       wait_ready();
       drain();
+      check_first_access();
     end
     settle_threshold(32'h0000_0900);
     set_droop(18'h0_0a00);
@@ -1068,18 +1404,49 @@ module caladesi_tb;
     set_droop(18'h0_0100);
     wait_alarm(0);
 
-    // each cycle of a readout crossing
-    for (int offset = 0; offset < 64; offset += 2) begin
-      set_droop(18'(18'h0_1000 + offset));
+    // each cycle of an alarm rise through its synchronizer, the reset starting or ending there
+    for (int offset = -16; offset < 8; offset++) begin
       @(posedge sensor_clk);
+      fork
+        begin
+          #(30.0 + offset * period_ns);
+          core_reset();
+        end
+        begin
+          #20.5;
+          set_droop(18'h3_f000);
+        end
+      join
+      wait_ready();
+      cycles(20);
+      seq = register_read(8'd4);
+      wait_transferred(seq);
+      cycles(4);
+      set_droop(18'h0_0100);
+      wait_alarm(0);
+      wait_for_commit(seq);
+      if (by_seq[seq].commit_header[0] !== 1'b1) fail("ALARM level low after a reset with the alarm held high");
+      drain();
+      check_first_access();
+    end
+
+    // each cycle of a readout crossing, counted from the strobe
+    void'(register_write(8'd1, 32'h0003_ffff));
+    drain();
+    find_strobe(phase);
+    for (int offset = 0; offset < 64; offset++) begin
+      wait_strobe(phase);
       cycles(offset);
       core_reset();
-      void'(send_memory(workload_keys[offset / 2]));
       wait_ready();
-      cycles(120);
-      void'(register_read(8'd2));
+      cycles(80);
+      seq = register_read(8'd2);
+      wait_for_commit(seq);
+      check_stamp(seq, phase);
       drain();
+      check_first_access();
     end
+    stop_stamps(64);
   endtask
 
   // sensor reset alone
@@ -1095,6 +1462,7 @@ module caladesi_tb;
 
   task automatic run_reset_sensor();
     int seq;
+    int phase;
     logic [31:0] value;
     build_keys(1);
     warm_keys();
@@ -1133,11 +1501,35 @@ module caladesi_tb;
         #200.0;
       end
     end
+
+    // each sensor cycle of a readout crossing, counted from the strobe
+    start_traffic();
+    find_strobe(phase);
+    for (int offset = 0; offset < 16; offset++) begin
+      int reads[$];
+      wait_strobe(phase);
+      #((offset % 8) * 10.0 + (offset / 8) * 5.0);
+      sensor_reset();
+      for (int i = 0; i < 8; i++) begin
+        cycles(24);
+        reads.push_back(register_read(8'd2));
+      end
+      wait_for_commit(reads[$]);
+      foreach (reads[i]) check_stamp(reads[i], phase);
+    end
+    stop_stamps(16);
+    stop_traffic();
+    drain();
+    set_droop(18'h0_0080);
+    #800.0;
+    seq = register_read(8'd2);
+    wait_for_commit(seq);
   endtask
 
   // both resets
   task automatic run_reset_both();
     int seq;
+    int phase;
     build_keys(1);
     warm_keys();
     miss_percent = 5;
@@ -1151,8 +1543,10 @@ module caladesi_tb;
           rst_n = 1'b0;
           sensor_rst_n = 1'b0;
           #(16 * period_ns);
+          queue_core_accesses();
           rst_n = 1'b1;
           #(40.0 - 16 * period_ns);
+          queue_sensor_accesses();
           sensor_rst_n = 1'b1;
         end
         1: fork
@@ -1187,8 +1581,52 @@ module caladesi_tb;
       wait_for_commit(seq);
       seq = register_read(8'd2);
       wait_for_commit(seq);
+      check_first_access();
       warm_keys();
     end
+
+    // both at once in each sensor cycle of a threshold crossing and of a readout crossing
+    for (int offset = 0; offset < 8; offset++) begin
+      seq = register_write(8'd1, 32'h0000_0200 + 32'(offset));
+      wait_transferred(seq);
+      #(offset * 10.0);
+      fork
+        core_reset();
+        sensor_reset();
+      join
+      wait_ready();
+      drain();
+      check_first_access();
+    end
+    find_strobe(phase);
+    for (int offset = 0; offset < 8; offset++) begin
+      wait_strobe(phase);
+      #(offset * 10.0);
+      fork
+        core_reset();
+        sensor_reset();
+      join
+      wait_ready();
+      cycles(80);
+      seq = register_read(8'd2);
+      wait_for_commit(seq);
+      check_stamp(seq, phase);
+      drain();
+      check_first_access();
+    end
+    stop_stamps(8);
+
+    // the sensor ends with the reset threshold
+    set_droop(18'h1_f000);
+    #600.0;
+    seq = register_read(8'd4);
+    wait_for_commit(seq);
+    set_droop(18'h2_1000);
+    #600.0;
+    seq = register_read(8'd4);
+    wait_for_commit(seq);
+    set_droop(18'h0_0080);
+    wait_alarm(0);
   endtask
 
   // hit to prefetch, per bank and all banks together
@@ -1230,6 +1668,76 @@ module caladesi_tb;
     if (hits_measured < measured + 48 + 24 * 6) fail("burst hits not all measured");
   endtask
 
+  // a snoop registered one edge before the commit load of the entry it matches
+  task automatic snoop_at_load_edge(logic [51:0] key);
+    logic [51:0] other = key_of_other_stream(key, 40);
+    int settle = -1;
+    int aligned = 0;
+    for (int trial = 0; trial < 17; trial++) begin
+      int a;
+      int b;
+      int c;
+      int offset;
+      int mark;
+      longint granted;
+      logic [45:0] line;
+      snoop_t outcome;
+
+      // an ordered write waiting for its grant, an owned ordered read of another stream, then a register read
+      a = send_memory(key, 1, 0, 0);
+      wait_for_request(a);
+      line = line_of_seq(a);
+      held_lines[line] = 1;
+      b = send_memory(other, 0, 0, 0);
+      wait_for_request(b);
+      wait_grants(b, 1);
+      c = register_read(8'd0);
+      wait_transferred(c);
+      cycles(24);
+      mark = snoop_log.size();
+      @(negedge clk);
+
+      // the first trial finds the distance from the grant to the commit load
+      if (trial == 0) begin
+        release_line(line);
+        wait_for_commit(c);
+        settle = int'(by_seq[a].commit_edge - by_seq[a].grant_edges[0]);
+        if (by_seq[b].commit_edge != by_seq[a].commit_edge + 1 || by_seq[c].commit_edge != by_seq[a].commit_edge + 2)
+          fail($sformatf("entries behind an owned one committed at edges %0d and %0d, not right behind %0d",
+                         by_seq[b].commit_edge, by_seq[c].commit_edge, by_seq[a].commit_edge));
+        continue;
+      end
+
+      // sweep the snoop around the edge two before the commit load
+      offset = settle - 2 + (trial - 1) % 8 - 4;
+      if (offset <= 0) begin
+        snoop_queue.push_back(line);
+        repeat (-offset) @(negedge clk);
+        release_line(line);
+      end else begin
+        release_line(line);
+        repeat (offset) @(negedge clk);
+        snoop_queue.push_back(line);
+      end
+      wait_matched(mark + 1);
+      wait_grants(a, 1);
+      outcome = snoop_log[mark];
+      granted = by_seq[a].grant_edges[0];
+      wait_for_commit(c);
+      if (outcome.transfer_edge - granted == settle - 2) begin
+        if (!outcome.given_up) fail("snoop one edge before the commit load was not given up");
+        else aligned++;
+        if (load_count(a) != 2) fail("entry cancelled at its commit load did not replay");
+        if (by_seq[a].commit_edge == outcome.transfer_edge + 2 || by_seq[b].commit_edge == outcome.transfer_edge + 2
+            || by_seq[c].commit_edge == outcome.transfer_edge + 2)
+          fail("commit at the edge of a cancelled load");
+      end
+    end
+    $display("ordering: snoop one edge before the commit load in %0d of 16 trials, load %0d edges after the grant", aligned,
+             settle);
+    if (aligned == 0) fail("no trial brought a snoop to the commit load edge");
+  endtask
+
   // commit order
   task automatic run_ordering();
     build_keys(1);
@@ -1245,7 +1753,7 @@ module caladesi_tb;
       logic [51:0] younger = workload_keys[round + 7];
       logic [51:0] passing = workload_keys[round + 13];
       if (stream_of(older[51:36]) == stream_of(younger[51:36])) younger = workload_keys[round + 8];
-      a = send_memory(older, 0, 0, 0);
+      a = send_memory(older, 1, 0, 0);
       wait_for_request(a);
       line = line_of_seq(a);
       held_lines[line] = 1;
@@ -1260,6 +1768,10 @@ module caladesi_tb;
       release_line(line);
       drain();
     end
+
+    // cancelled commit loads
+    snoop_at_load_edge(workload_keys[33]);
+    drain();
 
     // configuration packets among ordered and relaxed traffic
     config_percent = 15;
@@ -1282,8 +1794,16 @@ module caladesi_tb;
     sensor_reset_begin(0.0);
     core_reset_begin();
     #(20 * period_ns + 0.3);
+
+    // the reset runs start from random state and offer accesses in the first cycles after power-up
+    if (test.substr(0, 5) == "reset_") begin
+      void'(send_memory(key_for(16'h5a5a, 26'h5a5, 10'($urandom))));
+      void'(register_read(8'd0));
+      snoop_queue.push_back({20'hdead2, 26'($urandom)});
+    end
     rst_n = 1'b1;
     #25.0;
+    if (test.substr(0, 5) == "reset_") queue_sensor_accesses();
     sensor_rst_n = 1'b1;
     wait_ready();
     case (test)

@@ -1,0 +1,258 @@
+module prefetch_tracker
+  import caladesi_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           scan_enable,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [TRACKER_SCAN_CHAINS-1:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [TRACKER_SCAN_CHAINS-1:0] scan_out,
+
+  input  logic                           alloc_valid,
+  input  logic [HEADER_BITS-1:0]         alloc_header,
+  input  logic [STREAM_BITS-1:0]         alloc_stream,
+  input  logic                           alloc_ordered,
+  input  logic [1:0]                     alloc_kind,
+  output logic [ENTRY_BITS-1:0]          alloc_entry,
+  output logic [2:0]                     alloc_free,
+
+  input  logic                           result0_valid,
+  input  logic [ENTRY_BITS-1:0]          result0_entry,
+  input  logic [FRAME_BITS-1:0]          result0_frame,
+  input  logic [1:0]                     result0_status,
+  input  logic                           result0_hit,
+  input  logic                           result1_valid,
+  input  logic [ENTRY_BITS-1:0]          result1_entry,
+  input  logic [FRAME_BITS-1:0]          result1_frame,
+  input  logic [1:0]                     result1_status,
+  input  logic                           result1_hit,
+  input  logic                           result2_valid,
+  input  logic [ENTRY_BITS-1:0]          result2_entry,
+  input  logic [FRAME_BITS-1:0]          result2_frame,
+  input  logic [1:0]                     result2_status,
+  input  logic                           result2_hit,
+  input  logic                           result3_valid,
+  input  logic [ENTRY_BITS-1:0]          result3_entry,
+  input  logic [FRAME_BITS-1:0]          result3_frame,
+  input  logic [1:0]                     result3_status,
+  input  logic                           result3_hit,
+
+  input  logic                           done_valid,
+  input  logic [ENTRY_BITS-1:0]          done_entry,
+
+  output logic                           fabric_valid,
+  input  logic                           fabric_ready,
+  output logic [ENTRY_BITS-1:0]          fabric_tag,
+  output logic [LINE_BITS-1:0]           fabric_line,
+
+  input  logic                           grant_valid,
+  input  logic [ENTRY_BITS-1:0]          grant_tag,
+
+  input  logic                           snoop_valid,
+  output logic                           snoop_ready,
+  input  logic [SNOOP_ID_BITS-1:0]       snoop_id,
+  input  logic [LINE_BITS-1:0]           snoop_line,
+
+  output logic                           snoop_response_valid,
+  input  logic                           snoop_response_ready,
+  output logic [SNOOP_ID_BITS-1:0]       snoop_response_id,
+  output logic                           snoop_response_given_up,
+
+  output logic                           commit_valid,
+  input  logic                           commit_ready,
+  output logic [HEADER_BITS-1:0]         commit_header,
+  output logic [1:0]                     commit_status,
+
+  input  logic                           prefetch_stop,
+  output logic                           replay_hold
+);
+
+  localparam int DEPTH = TRACKER_DEPTH;
+
+  logic                              reset;
+
+  logic [DEPTH-1:0]                  alloc_here;
+  logic [DEPTH-1:0]                  tail_mask;
+  logic [DEPTH-1:0][DEPTH-1:0]       older_stream;
+
+  logic [DEPTH-1:0]                  live;
+  logic [DEPTH-1:0]                  first_hit;
+  logic [DEPTH-1:0]                  first_fill;
+  logic [DEPTH-1:0]                  replay;
+  logic [DEPTH-1:0]                  committable;
+  logic [DEPTH-1:0]                  issued;
+  logic [DEPTH-1:0]                  ordered;
+  logic [DEPTH-1:0]                  barrier;
+  logic [DEPTH-1:0][STREAM_BITS-1:0] stream;
+  logic [DEPTH-1:0][1:0]             status;
+  logic [DEPTH-1:0][LINE_BITS-1:0]   line;
+
+  logic [DEPTH-1:0]                  issue;
+  logic [DEPTH-1:0]                  mark;
+  logic [DEPTH-1:0]                  retire;
+  logic [DEPTH-1:0]                  retiring;
+  logic                              retire_load;
+
+  logic                              read_enable;
+  logic [ENTRY_BITS-1:0]             read_address;
+  logic [HEADER_BITS-1:0]            read_data;
+
+  // the flow stitches the chains
+  assign scan_out = '0;
+
+  // partition reset
+  always_ff @(posedge clk) begin
+    reset <= !rst_n;
+  end
+
+  // allocation
+  tracker_allocation #(
+    .DEPTH(DEPTH)
+  ) u_allocation (
+    .clk(clk),
+    .reset(reset),
+    .alloc_valid(alloc_valid),
+    .alloc_stream(alloc_stream),
+    .alloc_entry(alloc_entry),
+    .alloc_free(alloc_free),
+    .live(live),
+    .stream(stream),
+    .retiring(retiring),
+    .retire_load(retire_load),
+    .alloc_here(alloc_here),
+    .tail_mask(tail_mask),
+    .older_stream(older_stream)
+  );
+
+  // entries
+  tracker_entry_table #(
+    .DEPTH(DEPTH)
+  ) u_entry_table (
+    .clk(clk),
+    .reset(reset),
+    .scan_enable(scan_enable),
+    .alloc_here(alloc_here),
+    .alloc_stream(alloc_stream),
+    .alloc_ordered(alloc_ordered),
+    .alloc_kind(alloc_kind),
+    .alloc_line_offset(alloc_header[11:6]),
+    .result_valid({result3_valid, result2_valid, result1_valid, result0_valid}),
+    .result_entry({result3_entry, result2_entry, result1_entry, result0_entry}),
+    .result_frame({result3_frame, result2_frame, result1_frame, result0_frame}),
+    .result_status({result3_status, result2_status, result1_status, result0_status}),
+    .result_hit({result3_hit, result2_hit, result1_hit, result0_hit}),
+    .done_valid(done_valid),
+    .done_entry(done_entry),
+    .grant_valid(grant_valid),
+    .grant_tag(grant_tag),
+    .issue(issue),
+    .mark(mark),
+    .retire(retire),
+    .live(live),
+    .first_hit(first_hit),
+    .first_fill(first_fill),
+    .replay(replay),
+    .committable(committable),
+    .issued(issued),
+    .ordered(ordered),
+    .barrier(barrier),
+    .stream(stream),
+    .status(status),
+    .line(line)
+  );
+
+  // snoops
+  tracker_snoop #(
+    .DEPTH(DEPTH)
+  ) u_snoop (
+    .clk(clk),
+    .reset(reset),
+    .snoop_valid(snoop_valid),
+    .snoop_ready(snoop_ready),
+    .snoop_id(snoop_id),
+    .snoop_line(snoop_line),
+    .snoop_response_valid(snoop_response_valid),
+    .snoop_response_ready(snoop_response_ready),
+    .snoop_response_id(snoop_response_id),
+    .snoop_response_given_up(snoop_response_given_up),
+    .issued(issued),
+    .line(line),
+    .older_stream(older_stream),
+    .mark(mark)
+  );
+
+  // prefetch issue
+  tracker_prefetch #(
+    .DEPTH(DEPTH)
+  ) u_prefetch (
+    .clk(clk),
+    .reset(reset),
+    .first_hit(first_hit),
+    .first_fill(first_fill),
+    .replay(replay),
+    .tail_mask(tail_mask),
+    .line(line),
+    .prefetch_stop(prefetch_stop),
+    .issue(issue),
+    .fabric_valid(fabric_valid),
+    .fabric_ready(fabric_ready),
+    .fabric_tag(fabric_tag),
+    .fabric_line(fabric_line),
+    .replay_hold(replay_hold)
+  );
+
+  // commit
+  tracker_commit #(
+    .DEPTH(DEPTH)
+  ) u_commit (
+    .clk(clk),
+    .reset(reset),
+    .live(live),
+    .alloc_here(alloc_here),
+    .committable(committable),
+    .ordered(ordered),
+    .barrier(barrier),
+    .older_stream(older_stream),
+    .tail_mask(tail_mask),
+    .mark(mark),
+    .status(status),
+    .line(line),
+    .read_enable(read_enable),
+    .read_address(read_address),
+    .read_data(read_data),
+    .retire(retire),
+    .retiring(retiring),
+    .retire_load(retire_load),
+    .commit_valid(commit_valid),
+    .commit_ready(commit_ready),
+    .commit_header(commit_header),
+    .commit_status(commit_status)
+  );
+
+  // headers, written at allocation and read for commit
+  regfile_64x64 u_header_low_rf (
+    .clk(clk),
+    .scan_enable(scan_enable),
+    .read_enable(read_enable),
+    .read_address(read_address),
+    .read_data(read_data[63:0]),
+    .write_enable(alloc_valid),
+    .write_address(alloc_entry),
+    .write_data(alloc_header[63:0]),
+    .write_mask('1)
+  );
+
+  regfile_64x64 u_header_high_rf (
+    .clk(clk),
+    .scan_enable(scan_enable),
+    .read_enable(read_enable),
+    .read_address(read_address),
+    .read_data(read_data[127:64]),
+    .write_enable(alloc_valid),
+    .write_address(alloc_entry),
+    .write_data(alloc_header[127:64]),
+    .write_mask('1)
+  );
+
+endmodule
