@@ -38,7 +38,7 @@ if {$constraint_mode ne "flow"} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 }
 set inputs [get_ports {rst_n scan_enable scan_in[*] alloc_valid alloc_header[*] alloc_stream[*] alloc_ordered alloc_kind[*]
-                       result*_valid result*_entry[*] result*_frame[*] result*_status[*] done_valid done_entry[*]
+                       result*_valid result*_entry[*] result*_frame[*] result*_status[*] result*_hit done_valid done_entry[*]
                        fabric_ready grant_valid grant_tag[*] snoop_valid snoop_id[*] snoop_line[*]
                        snoop_response_ready commit_ready prefetch_stop}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
@@ -48,10 +48,18 @@ set_load 10 [all_outputs]
 set budget_in 800
 set budget_out 800
 set budget_stop 250
+set budget_near 350
+set budget_pin_in 620
+set budget_commit_out 560
+set budget_fabric_out 685
 if {$constraint_mode eq "shift"} {
   set budget_in 5000
   set budget_out 5000
   set budget_stop 5000
+  set budget_near 5000
+  set budget_pin_in 5000
+  set budget_commit_out 5000
+  set budget_fabric_out 5000
 }
 set core [at_mean_arrival clk]
 
@@ -63,39 +71,49 @@ set_output_delay {*}$core -max $budget_out [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # clk: allocation
+# the ingress decode register stands beside the tracker's west edge
 set ports [get_ports {alloc_valid alloc_header[*] alloc_stream[*] alloc_ordered alloc_kind[*]}]
-set_input_delay {*}$core -max $budget_in $ports
+set_input_delay {*}$core -max $budget_near $ports
 set_input_delay {*}$core -min 0 $ports
 set ports [get_ports {alloc_entry[*] alloc_free[*]}]
 set_output_delay {*}$core -max $budget_out $ports
 set_output_delay {*}$core -min 0 $ports
 
 # clk: bank results and invalidation done
-set ports [get_ports {result*_valid result*_entry[*] result*_frame[*] result*_status[*] done_valid done_entry[*]}]
-set_input_delay {*}$core -max $budget_in $ports
+# south bank result registers face the tracker across one channel and the north relay stands above it
+set ports [get_ports {result*_valid result*_entry[*] result*_frame[*] result*_status[*] result*_hit done_valid done_entry[*]}]
+set_input_delay {*}$core -max $budget_near $ports
 set_input_delay {*}$core -min 0 $ports
 
 # clk: fabric request and grant
+# fabric request and fabric_ready go straight to the top's pins, the grant comes from the top's port register
 set ports [get_ports {fabric_valid fabric_tag[*] fabric_line[*]}]
-set_output_delay {*}$core -max $budget_out $ports
+set_output_delay {*}$core -max $budget_fabric_out $ports
 set_output_delay {*}$core -min 0 $ports
-set ports [get_ports {fabric_ready grant_valid grant_tag[*]}]
-set_input_delay {*}$core -max $budget_in $ports
+set_input_delay {*}$core -max $budget_pin_in [get_ports fabric_ready]
+set_input_delay {*}$core -min 0 [get_ports fabric_ready]
+set ports [get_ports {grant_valid grant_tag[*]}]
+set_input_delay {*}$core -max $budget_near $ports
 set_input_delay {*}$core -min 0 $ports
 
 # clk: snoop and snoop response
-set ports [get_ports {snoop_valid snoop_id[*] snoop_line[*] snoop_response_ready}]
-set_input_delay {*}$core -max $budget_in $ports
+# the snoop comes from the top's port register, the response and snoop_ready go straight to the pins
+set ports [get_ports {snoop_valid snoop_id[*] snoop_line[*]}]
+set_input_delay {*}$core -max $budget_near $ports
 set_input_delay {*}$core -min 0 $ports
-set ports [get_ports {snoop_ready snoop_response_valid snoop_response_id[*] snoop_response_given_up}]
-set_output_delay {*}$core -max $budget_out $ports
+set_input_delay {*}$core -max $budget_pin_in [get_ports snoop_response_ready]
+set_input_delay {*}$core -min 0 [get_ports snoop_response_ready]
+set ports [get_ports {snoop_response_valid snoop_response_id[*] snoop_response_given_up}]
+set_output_delay {*}$core -max $budget_fabric_out $ports
 set_output_delay {*}$core -min 0 $ports
+set_output_delay {*}$core -max $budget_commit_out [get_ports snoop_ready]
+set_output_delay {*}$core -min 0 [get_ports snoop_ready]
 
 # clk: commit
 set ports [get_ports {commit_valid commit_header[*] commit_status[*]}]
-set_output_delay {*}$core -max $budget_out $ports
+set_output_delay {*}$core -max $budget_commit_out $ports
 set_output_delay {*}$core -min 0 $ports
-set_input_delay {*}$core -max $budget_in [get_ports commit_ready]
+set_input_delay {*}$core -max $budget_pin_in [get_ports commit_ready]
 set_input_delay {*}$core -min 0 [get_ports commit_ready]
 
 # clk: prefetch stop and replay hold

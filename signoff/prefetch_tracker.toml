@@ -21,6 +21,28 @@ name = ["prefetch_stop"]
 modes = ["func"]
 input_ns = [0.0, 0.25]
 
+# links that pass straight to the top's pins keep the top's budget plus 60 ps of wire
+[[timing.port]]
+name = ["fabric_ready", "commit_ready", "snoop_response_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.62]
+
+[[timing.port]]
+name = ["snoop_response_*", "fabric_*"]
+modes = ["func"]
+output_ns = [0.0, 0.685]
+
+[[timing.port]]
+name = ["commit_*", "snoop_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.56]
+
+# inputs from top registers that stand beside the tracker's edges
+[[timing.port]]
+name = ["result*", "done_*", "alloc_*", "grant_*", "snoop_*"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

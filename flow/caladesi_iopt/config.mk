@@ -9,7 +9,17 @@ export MACRO_SLOW_LIBS = $(addsuffix _slow.lib,$(PARTITION_VIEWS)) $(PROJECT_DIR
 export MACRO_FAST_LIBS = $(addsuffix _fast.lib,$(PARTITION_VIEWS)) $(PROJECT_DIR)/views/droop_sensor_ff.lib
 # the partitions come in as views, so their own sources stay out of the top's synthesis
 PARTITION_RTL = iotlb_bank.sv bank_%.sv sram_256x128.sv prefetch_tracker.sv tracker_%.sv regfile_64x64.sv
+ifeq ($(TOP_EARLY),1)
+# constraint checks before any partition has views: the partitions are black boxes of their RTL ports
+export SYNTH_BLACKBOXES = $(PARTITIONS)
+export SYNTH_HIERARCHICAL = 0
+PARTITION_MACROS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export MACRO_LEFS = $(PROJECT_DIR)/views/droop_sensor.lef
+export MACRO_SLOW_LIBS = $(PROJECT_DIR)/views/droop_sensor_ss.lib $(PARTITION_MACROS)
+export MACRO_FAST_LIBS = $(PROJECT_DIR)/views/droop_sensor_ff.lib $(PARTITION_MACROS)
+else
 export VERILOG_FILES := $(filter-out $(addprefix $(PROJECT_DIR)/rtl/,$(PARTITION_RTL)),$(VERILOG_FILES))
+endif
 export ADDITIONAL_GDS = $(foreach level,$(PARTITIONS),$(PROJECT_DIR)/build/flow/$(level)/results/asap7/$(level)/base/6_final.gds)
 export GDS_ALLOW_EMPTY = droop_sensor|fake.*
 

@@ -204,3 +204,6 @@ dict for {domain flops} $domains {
 }
 close $report
 utl::info FLW 906 "scan stitch: $total flops in $next chains, [llength $chains] ports free"
+
+# buffers from timing-driven placement join the supply nets
+global_connect

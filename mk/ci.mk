@@ -1,0 +1,39 @@
+# the checks run at every landing
+CI_TRACKER = $(FLOW_BUILD)/prefetch_tracker/results/asap7/prefetch_tracker/base
+CI_BANK = $(FLOW_BUILD)/iotlb_bank/results/asap7/iotlb_bank/base
+CI_TOP = $(FLOW_BUILD)/caladesi_iopt_early/results/asap7/caladesi_iopt/base
+
+.PHONY: ci ci-bench ci-tracker-placed ci-gate ci-gate-cases ci-early top-synth-early
+
+ci: ci-bench ci-gate-cases ci-gate check-floorplan-cases ci-early
+	@echo "ci: every check passed"
+
+ci-bench:
+	signoff run signoff/caladesi_iopt.toml --only lock,design,bench,mutants --out build/signoff/ci-bench
+
+# the tracker through global placement
+ci-tracker-placed:
+	$(MAKE) --no-print-directory tracker-floorplan
+	$(call orfs,prefetch_tracker) $(CI_TRACKER)/3_3_place_gp.odb
+
+ci-gate: ci-tracker-placed
+	GATE_ODB=$(CI_TRACKER)/3_3_place_gp.odb openroad -exit -no_splash flow/scripts/gate_placed.tcl
+	python3 tests/check_floorplan.py prefetch_tracker $(CI_TRACKER)/3_3_place_gp.odb
+
+# the gate must fail on a macro moved out of the core
+ci-gate-cases: ci-tracker-placed
+	GATE_SOURCE=$(CI_TRACKER)/3_3_place_gp.odb GATE_ODB=build/gate_macro_outside.odb \
+	  openroad -exit -no_splash tests/cases/gate_macro_outside.tcl
+	if GATE_ODB=build/gate_macro_outside.odb openroad -exit -no_splash flow/scripts/gate_placed.tcl > build/gate_macro_outside.log 2>&1; then \
+	  echo "gate passed a macro outside the core"; exit 1; fi
+	grep -q "illegal macro: .* lies outside the core" build/gate_macro_outside.log
+
+top-synth-early:
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/caladesi_iopt/config.mk \
+	  WORK_HOME=$(FLOW_BUILD)/caladesi_iopt_early NUM_CORES=$(FLOW_CORES) 'DONT_USE_CELLS=$(FLOW_DONT_USE)' TOP_EARLY=1 synth
+
+ci-early: ci-tracker-placed top-synth-early
+	$(call orfs,iotlb_bank) synth
+	signoff run signoff/prefetch_tracker.toml --early $(CI_TRACKER)/3_3_place_gp.odb --out build/signoff/early-prefetch_tracker
+	signoff run signoff/iotlb_bank.toml --early $(CI_BANK)/1_2_yosys.v --out build/signoff/early-iotlb_bank
+	signoff run signoff/caladesi_iopt.toml --early $(CI_TOP)/1_2_yosys.v --out build/signoff/early-caladesi_iopt
