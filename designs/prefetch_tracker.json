@@ -5,8 +5,11 @@
     "rtl/clock_gate.sv",
     "rtl/regfile_64x64.sv",
     "rtl/tracker_allocation.sv",
+    "rtl/tracker_pair_prefix.sv",
+    "rtl/tracker_age_count.sv",
     "rtl/tracker_prefix_or.sv",
     "rtl/tracker_age_scan.sv",
+    "rtl/tracker_onehot_mux.sv",
     "rtl/tracker_commit.sv",
     "rtl/tracker_entry_table.sv",
     "rtl/tracker_prefetch.sv",
@@ -64,9 +67,9 @@
       "+test=config",
       "+test=backpressure +seed=7",
       "+test=errors",
-      "+test=reset_core +seed=3",
-      "+test=reset_sensor +seed=5",
-      "+test=reset_both +seed=11",
+      "+test=reset_core +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_sensor +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_both +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=latency",
       "+test=ordering +seed=2"
     ]
