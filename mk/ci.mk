@@ -30,7 +30,8 @@ ci-gate-cases: ci-tracker-placed
 
 top-synth-early:
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/caladesi_iopt/config.mk \
-	  WORK_HOME=$(FLOW_BUILD)/caladesi_iopt_early NUM_CORES=$(FLOW_CORES) 'DONT_USE_CELLS=$(FLOW_DONT_USE)' TOP_EARLY=1 synth
+	  WORK_HOME=$(FLOW_BUILD)/caladesi_iopt_early NUM_CORES=$(FLOW_CORES) 'DONT_USE_CELLS=$(FLOW_DONT_USE)' TOP_EARLY=1 \
+	  $(CI_TOP)/1_2_yosys.v
 
 ci-early: ci-tracker-placed top-synth-early
 	$(call orfs,iotlb_bank) synth

@@ -68,30 +68,28 @@ module prefetch_tracker
   output logic                           replay_hold
 );
 
-  localparam int DEPTH = TRACKER_DEPTH;
-
   logic                              reset;
 
-  logic [DEPTH-1:0]                  alloc_here;
-  logic [DEPTH-1:0]                  tail_mask;
-  logic [DEPTH-1:0][DEPTH-1:0]       older_stream;
+  logic [TRACKER_DEPTH-1:0]                  alloc_here;
+  logic [TRACKER_DEPTH-1:0]                  tail_mask;
+  logic [TRACKER_DEPTH-1:0][TRACKER_DEPTH-1:0]       older_stream;
 
-  logic [DEPTH-1:0]                  live;
-  logic [DEPTH-1:0]                  first_hit;
-  logic [DEPTH-1:0]                  first_fill;
-  logic [DEPTH-1:0]                  replay;
-  logic [DEPTH-1:0]                  committable;
-  logic [DEPTH-1:0]                  issued;
-  logic [DEPTH-1:0]                  ordered;
-  logic [DEPTH-1:0]                  barrier;
-  logic [DEPTH-1:0][STREAM_BITS-1:0] stream;
-  logic [DEPTH-1:0][1:0]             status;
-  logic [DEPTH-1:0][LINE_BITS-1:0]   line;
+  logic [TRACKER_DEPTH-1:0]                  live;
+  logic [TRACKER_DEPTH-1:0]                  first_hit;
+  logic [TRACKER_DEPTH-1:0]                  first_fill;
+  logic [TRACKER_DEPTH-1:0]                  replay;
+  logic [TRACKER_DEPTH-1:0]                  committable;
+  logic [TRACKER_DEPTH-1:0]                  issued;
+  logic [TRACKER_DEPTH-1:0]                  ordered;
+  logic [TRACKER_DEPTH-1:0]                  barrier;
+  logic [TRACKER_DEPTH-1:0][STREAM_BITS-1:0] stream;
+  logic [TRACKER_DEPTH-1:0][1:0]             status;
+  logic [TRACKER_DEPTH-1:0][LINE_BITS-1:0]   line;
 
-  logic [DEPTH-1:0]                  issue;
-  logic [DEPTH-1:0]                  mark;
-  logic [DEPTH-1:0]                  retire;
-  logic [DEPTH-1:0]                  retiring;
+  logic [TRACKER_DEPTH-1:0]                  issue;
+  logic [TRACKER_DEPTH-1:0]                  mark;
+  logic [TRACKER_DEPTH-1:0]                  retire;
+  logic [TRACKER_DEPTH-1:0]                  retiring;
   logic                              retire_load;
 
   logic                              read_enable;
@@ -108,7 +106,7 @@ module prefetch_tracker
 
   // allocation
   tracker_allocation #(
-    .DEPTH(DEPTH)
+    .DEPTH(TRACKER_DEPTH)
   ) u_allocation (
     .clk(clk),
     .reset(reset),
@@ -127,7 +125,7 @@ module prefetch_tracker
 
   // entries
   tracker_entry_table #(
-    .DEPTH(DEPTH)
+    .DEPTH(TRACKER_DEPTH)
   ) u_entry_table (
     .clk(clk),
     .reset(reset),
@@ -164,7 +162,7 @@ module prefetch_tracker
 
   // snoops
   tracker_snoop #(
-    .DEPTH(DEPTH)
+    .DEPTH(TRACKER_DEPTH)
   ) u_snoop (
     .clk(clk),
     .reset(reset),
@@ -184,7 +182,7 @@ module prefetch_tracker
 
   // prefetch issue
   tracker_prefetch #(
-    .DEPTH(DEPTH)
+    .DEPTH(TRACKER_DEPTH)
   ) u_prefetch (
     .clk(clk),
     .reset(reset),
@@ -204,7 +202,7 @@ module prefetch_tracker
 
   // commit
   tracker_commit #(
-    .DEPTH(DEPTH)
+    .DEPTH(TRACKER_DEPTH)
   ) u_commit (
     .clk(clk),
     .reset(reset),

@@ -1,0 +1,14 @@
+# layout pictures of each placed level, for runs/
+PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
+	views/droop_sensor.lef $(wildcard build/flow/*/views/*.lef)
+
+.PHONY: pictures
+
+pictures:
+	for level in iotlb_bank prefetch_tracker caladesi_iopt; do \
+	  echo "read_db $(FLOW_BUILD)/$$level/results/asap7/$$level/base/3_place.odb; write_def build/$$level.place.def" > build/$$level.def.tcl; \
+	  openroad -exit -no_splash build/$$level.def.tcl > /dev/null || exit 1; \
+	  $(PYTHON_EXE) flow/scripts/layout_picture.py build/$$level.place.def runs/$$level.placed.png $(PICTURE_LEFS) || exit 1; \
+	done
