@@ -126,3 +126,42 @@ the scan routes from the west edge.
 The SRAM and register file macros have a typical view only, so the partition
 constraints derate their delays by 10% in both directions on top of the 5%
 applied to every cell and net.
+
+Tracker ports by where they come from
+-------------------------------------
+
+The even split above is kept for the bank, whose ports all travel the long
+routes. The tracker's ports mostly do not, and its first placement missed
+setup on inputs that had only 410 ps inside it for a decode and an entry
+update. Its ports are therefore budgeted by where their other end stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tracker ports
+     - Other end
+     - Budget in ``func`` (ps)
+   * - ``result*``, ``done_*``, ``alloc_*``, ``grant_*``, ``snoop_valid``,
+       ``snoop_id``, ``snoop_line``
+     - a top register beside the tracker's edge (south bank result register
+       across one channel, north relay, ingress decode register, snoop and
+       grant port registers)
+     - 350 in
+   * - ``fabric_ready``, ``commit_ready``, ``snoop_response_ready``
+     - a top-level pin, 560 ps budget, and up to 60 ps of wire through the
+       south band
+     - 620 in
+   * - ``commit_*``, ``snoop_ready``
+     - a top-level pin, 500 ps budget, plus 60 ps of wire
+     - 560 out
+   * - ``fabric_*``, ``snoop_response_*``
+     - a top-level pin, 625 ps budget, plus 60 ps of wire
+     - 685 out
+   * - every other port
+     - as in the table above
+     - 800
+
+The 350 ps inputs allow the source register's clock to output (122 ps), about
+100 um of buffered wire (90 ps) and 138 ps of margin for the top's placement.
+The sign-off configuration of the tracker carries the same figures as port
+limits.

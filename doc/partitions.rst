@@ -110,10 +110,13 @@ IOTLB bank
      - out
      - 1
      - a row write has waited 16 cycles for an idle SRAM cycle; the top
-       holds ``request_ready`` low while it is high, and the bank keeps
-       taking the lookups already queued
+       holds ``request_ready`` low and the bank holds ``lookup_ready`` low
+       while it is high, so the row write takes the next SRAM cycle
 
-Lookups take the SRAMs ahead of row writes, which use idle cycles. A lookup of
+Lookups take the SRAMs ahead of row writes, which use idle cycles. A row
+write that finds no idle cycle for 16 cycles raises ``write_hold``, and a hit
+queued behind it waits for that one write. This needs 16 lookups in a row to
+one bank, which the hash makes rare, and the latency run does not reach it. A lookup of
 a set whose row write is pending reads the pending row. A hit's result is shown
 exactly three edges after its lookup transfer. Every memory lookup (ops 0 and
 1) gives exactly one result with status 0, 1 or 2, either as a hit or when its

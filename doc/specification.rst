@@ -448,7 +448,15 @@ cycles.
 The testbench's workload run measures the rate over at least 4,000 cycles
 after warm-up and prints ``FIGURE commit_rate R``. The depth is set from that
 measurement after the first synthesis, as the smallest depth between 32 and
-56 that holds 0.9375. The tracker's floorplan leaves room for 56 entries.
+56 that holds 0.9375.
+
+The measurement does not bear this estimate out. The workload run gives 0.758
+at 48 entries and 0.785 at 56, because a replayed entry holds its slot about
+58 cycles, not 25 more than the others, and the held ``request_ready`` cycle
+that repays a replay seldom reaches the select as an empty slot. The runs'
+commit rate record gives the figures. No depth in the accepted range holds
+0.9375 with the ring's allocation rule, so the depth stays at 48 and the rate
+is an open item of the specification's targets.
 
 Clocks, resets and modes
 ------------------------
@@ -499,12 +507,15 @@ before the reset has been answered before the core side compares. During
 that interval its readout receiver adopts the sensor side's toggle, so a
 transfer left over from before the reset is not taken as new.
 
-The sensor side keeps an ``alive`` flag, which the core side synchronizes. The
-flag falls at the first edge of a sensor reset and the handshake state is
-cleared from the second edge, so the core side sees the flag fall before any
-toggle moves. After the reset each side adopts the other's toggle, and the
-flag rises one ``sensor_clk`` cycle later. The core side sends nothing while
-it sees the flag low, and sends ``THRESHOLD`` again once it has seen it low.
+The sensor side keeps an ``alive`` flag, the synchronized sensor reset
+registered once, which the core side synchronizes. The flag falls at the
+first edge of a sensor reset and the handshake state is cleared from the
+second edge, so the core side sees the flag fall before any toggle moves. The
+flag rises one ``sensor_clk`` cycle after the reset ends. While the core side
+sees the flag low, or is still settling after its own reset, it sends nothing
+and its readout receiver adopts the sensor side's toggle, so no transfer from
+before either reset is taken as new. It sends ``THRESHOLD`` again once the
+link is up.
 
 Core reset
 ~~~~~~~~~~
@@ -513,9 +524,11 @@ Core reset
 and applied as a synchronous reset to the top's registers. Each partition
 re-registers it once, because no ASAP7 scan flop has an asynchronous reset.
 The reset clears every core-domain register listed in :doc:`interface`
-(Resets), including the core side of both handshakes, whose held threshold
-returns to the reset value of ``THRESHOLD``. The link partners are reset with
-the block.
+(Resets), including the toggles of the core side of both handshakes. The
+held threshold data has no reset: a reset may leave the toggle where it was,
+and the sensor side may still be taking the data of the last move, so the
+held data changes only together with a send. The link partners are reset
+with the block.
 
 After release, each bank sweeps its 256 tag rows to zero, one row a cycle,
 which takes about 270 cycles including the reset pipeline, and
