@@ -159,3 +159,46 @@ Second review
        writes and read a pending row directly. A row write that has waited
        16 cycles raises ``write_hold``, which holds ``request_ready`` low.
      - backpressure run, translation run, latency run
+
+Cases found while building
+--------------------------
+
+These were found by the model checker and by the first runs, not by reading
+the plan. Each changed the specification and gets the same treatment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - An unpaid replay counted as repaid by the held ``request_ready``
+       cycle itself. A second snoop then lets a second replay pass the same
+       waiting first request, and a hit exceeds the budget (pipeline model,
+       three entries, eight edges).
+     - medium
+     - The unpaid flag clears only at a cycle in which the fabric request
+       register could load and no hit is waiting.
+     - ``make model`` (pipeline model), replay run
+   * - B2
+     - With misses in the traffic, results of several fills and hits land
+       together and older first requests of missed headers delay a later hit
+       past 14 cycles.
+     - medium
+     - The prefetch select serves hits first, then replays, then headers
+       translated by a walk. Ingress holds ``request_ready`` low during a
+       global invalidation's sweep.
+     - translation run (eight walks in one bank, then hits), latency run
+   * - B3
+     - The sustained workload commits 0.755 headers a cycle at 48 entries and
+       0.785 at 56, against 0.9375. A replayed entry holds its ring slot about
+       58 cycles and the ring cannot allocate past it.
+     - high
+     - Open. Allocating into any free entry with an age matrix in place of
+       ring order needs about 39 entries on average by Little's law. This
+       change to the architecture has not been made or reviewed yet.
+     - workload run (``commit_rate``), the runs' commit rate record
