@@ -5,7 +5,7 @@ CI_TOP = $(FLOW_BUILD)/caladesi_iopt_early/results/asap7/caladesi_iopt/base
 
 .PHONY: ci ci-bench ci-tracker-placed ci-gate ci-gate-cases ci-early top-synth-early
 
-ci: ci-bench ci-gate-cases ci-gate check-floorplan-cases ci-early
+ci: ci-gate ci-gate-cases check-floorplan-cases ci-early ci-bench
 	@echo "ci: every check passed"
 
 ci-bench:
