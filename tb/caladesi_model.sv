@@ -77,15 +77,20 @@ package caladesi_model;
   endclass
 
   key_history page_table[logic [51:0]];
-  logic [39:0] next_frame = 40'h00_0100_0000;
+  logic [39:0] frame_count = 40'h00_0100_0000;
+
+  // an odd multiplier keeps frames distinct while every frame bit gets exercised
+  function automatic logic [39:0] next_frame();
+    frame_count = frame_count + 40'd1;
+    return (frame_count * 40'h9e_3779_b97f) ^ 40'h5a_c3a5_0f96;
+  endfunction
 
   function automatic translation current_translation(logic [51:0] key);
     translation t;
     if (!page_table.exists(key)) begin
       page_table[key] = new;
       t = new;
-      t.frame = next_frame;
-      next_frame = next_frame + 40'd1;
+      t.frame = next_frame();
       t.read = 1;
       t.write = 1;
       t.fault = 0;
@@ -108,8 +113,7 @@ package caladesi_model;
     translation old_version = current_translation(key);
     translation t = new;
     old_version.last_edge = cycle;
-    t.frame = next_frame;
-    next_frame = next_frame + 40'd1;
+    t.frame = next_frame();
     t.read = read;
     t.write = write;
     t.fault = fault;

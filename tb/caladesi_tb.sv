@@ -1124,6 +1124,10 @@ module caladesi_tb;
     end
     drain();
 
+    // sets one bit apart, and invalidations back to back
+    neighbour_sets();
+    invalidation_burst();
+
     // seven and eight walks outstanding in one bank, then hits there while the fills write their rows
     measure_enabled = 1;
     for (int count = 7; count <= 8; count++) begin
@@ -1153,6 +1157,51 @@ module caladesi_tb;
       if (expected < 10 || hits_measured != measured + expected)
         fail($sformatf("%0d of %0d hits around the fills measured", hits_measured - measured, expected));
     end
+  endtask
+
+  // four keys in a set and four in a set one bit away, in every bank, then all of them again
+  task automatic neighbour_sets();
+    logic [51:0] keys[$];
+    int walks[$];
+    for (int bank = 0; bank < 4; bank++)
+      for (int k = 0; k < 8; k++) begin
+        logic [7:0] low = k == 7 ? 8'h3b : (8'(8'h9a + 23 * k) | 8'h80) & ~(8'd1 << k);
+        logic [7:0] high = low | (8'd1 << k);
+        for (int i = 0; i < 8; i++) begin
+          logic [7:0] set = i < 4 ? low : high;
+          logic [51:0] key = key_for(16'h2700 + 16'(bank * 8 + k), 26'(i + 16'h600), {2'(bank), set});
+          if (set_population[hash_of(key)] != 0) fail($sformatf("bench: set %h already in use", hash_of(key)));
+          keys.push_back(key);
+        end
+      end
+    foreach (keys[i]) void'(send_memory(keys[i], 1'($urandom), 1, 0));
+    drain();
+    foreach (keys[i]) walks.push_back(walk_count(keys[i]));
+    foreach (keys[i]) void'(send_memory(keys[i], 1'($urandom), 1, 0));
+    drain();
+    foreach (keys[i])
+      if (walk_count(keys[i]) != walks[i])
+        fail($sformatf("key %h in set %h of four keys walked again with no invalidation or eviction", keys[i],
+                       hash_of(keys[i])));
+  endtask
+
+  // page invalidations back to back, each remapping its key first
+  task automatic invalidation_burst();
+    logic [51:0] keys[$];
+    int acks[$];
+    int walks[$];
+    for (int i = 0; i < 12; i++) keys.push_back(workload_keys[40 + i]);
+    foreach (keys[i]) walks.push_back(walk_count(keys[i]));
+    foreach (keys[i]) remap(keys[i], 1, 1, 0);
+    foreach (keys[i]) acks.push_back(send_config(KIND_PAGE_INVALIDATE, 0, 0, keys[i]));
+    foreach (keys[i]) void'(send_memory(keys[i], 1'($urandom), 1, 0));
+    drain();
+    foreach (acks[i])
+      if (!is_committed(acks[i])) fail($sformatf("page invalidation %0d of a burst of 12 never acknowledged", i));
+    foreach (keys[i])
+      if (walk_count(keys[i]) != walks[i] + 1)
+        fail($sformatf("key %h invalidated in a burst sent %0d new walks, one expected", keys[i],
+                       walk_count(keys[i]) - walks[i]));
   endtask
 
   // configuration registers
