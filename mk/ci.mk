@@ -3,9 +3,9 @@ CI_TRACKER = $(FLOW_BUILD)/prefetch_tracker/results/asap7/prefetch_tracker/base
 CI_BANK = $(FLOW_BUILD)/iotlb_bank/results/asap7/iotlb_bank/base
 CI_TOP = $(FLOW_BUILD)/caladesi_iopt_early/results/asap7/caladesi_iopt/base
 
-.PHONY: ci ci-bench ci-tracker-placed ci-gate ci-gate-cases ci-early top-synth-early
+.PHONY: ci ci-floorplan-cases ci-bench ci-tracker-placed ci-gate ci-gate-cases ci-early top-synth-early
 
-ci: ci-gate ci-gate-cases check-floorplan-cases ci-early ci-bench
+ci: ci-gate ci-gate-cases ci-floorplan-cases ci-early ci-bench
 	@echo "ci: every check passed"
 
 ci-bench:
@@ -27,6 +27,9 @@ ci-gate-cases: ci-tracker-placed
 	if GATE_ODB=build/gate_macro_outside.odb openroad -exit -no_splash flow/scripts/gate_placed.tcl > build/gate_macro_outside.log 2>&1; then \
 	  echo "gate passed a macro outside the core"; exit 1; fi
 	grep -q "illegal macro: .* lies outside the core" build/gate_macro_outside.log
+
+ci-floorplan-cases: ci-tracker-placed
+	$(MAKE) --no-print-directory check-floorplan-cases FLOORPLAN_CASES='tests/cases/tracker_*.json'
 
 top-synth-early:
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/caladesi_iopt/config.mk \

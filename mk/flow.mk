@@ -77,7 +77,10 @@ check-floorplan:
 	  python3 tests/check_floorplan.py $$level $(call results,$$level)/3_place.odb || exit 1; \
 	done
 
+# CI places only the tracker, so it runs the tracker's cases alone
+FLOORPLAN_CASES ?= tests/cases/*.json
+
 check-floorplan-cases:
-	for case in tests/cases/*.json; do \
+	for case in $(FLOORPLAN_CASES); do \
 	  python3 tests/check_floorplan.py --expect-fail $$case || exit 1; \
 	done
