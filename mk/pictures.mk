@@ -2,7 +2,7 @@
 PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
-	views/droop_sensor.lef $(wildcard build/flow/*/views/*.lef)
+	$(CURDIR)/views/droop_sensor.lef $(wildcard $(CURDIR)/build/flow/*/views/*.lef)
 
 .PHONY: pictures
 

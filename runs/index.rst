@@ -90,6 +90,16 @@ overflow and DRC counts are not available.
      - not routed
      - 12,030
      - 1,741
+   * - top-2
+     - ``caladesi_iopt``
+     - 3_place
+     - +48.7
+     - 0
+     - -60.3
+     - not routed
+     - not routed
+     - 12,039
+     - 1,738.8
 
 Cells count every instance of the placed level except taps, buffers
 included. The top's figures rest on partition views written from the placed
