@@ -8,4 +8,5 @@ Caladesi-IOPT
    interface
    partitions
    budgets
+   models
    design_review
