@@ -33,7 +33,23 @@ The second run caught 27 of 30 and 17 of 20 in control logic, and passed::
 
   PASS  mutants      2 of 2 items passed, 226 s
 
-Six survivors remain and are listed as weaknesses of the testbench:
+Three more survivors were answered in commit order after that:
+
+* ``tracker_pair_prefix.sv:23``: the ordering run repeats its first trial
+  with the held entry at all 48 ring positions and 0, 2 or 6 entries of
+  another stream between it and the owned ordered header.
+* ``toggle_handshake_receiver.sv:36``: reset_both holds the sensor reset
+  across a core reset until ``request_ready`` rises, then reads READOUT 40
+  times; it must read 0 until a real readout arrives.
+* ``tracker_allocation.sv:114``: the ordering run holds an older entry at
+  each ring position and puts a younger entry of its stream one to four
+  positions behind it after the wrap (192 pairs).
+
+The third run caught 28 of 30 and 19 of 20 in control logic::
+
+  PASS  mutants      2 of 2 items passed, 211 s
+
+Three survivors remain and are listed as weaknesses of the testbench:
 
 * ``toggle_handshake_sender.sv:30`` (threshold sent again and again) and
   ``bank_row_writer.sv:207`` (victim way does not rotate) change nothing that
@@ -43,13 +59,3 @@ Six survivors remain and are listed as weaknesses of the testbench:
   no legal traffic tried so far puts two entries in one bank's queue, because
   ingress credits and the room check keep the queue short. Whether the second
   slot is reachable from the ports has not been proved.
-* ``tracker_pair_prefix.sv:23`` (older pending count reads high in some ring
-  positions): an ordered header waits one cycle longer. A test that repeats
-  the ordering run's first trial at every ring position is planned, not
-  written.
-* ``toggle_handshake_receiver.sv:36`` (readout taken when not offered) shows
-  only if the sensor reset outlasts a core reset and its 270-cycle sweep. A
-  reset_both case for it is planned, not written.
-* ``tracker_allocation.sv:114`` (entry 38 loses entry 42 as an older entry of
-  its stream) needs a same-stream pair at those ring positions. A sweep of
-  position pairs in the ordering run is planned, not written.

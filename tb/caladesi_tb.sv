@@ -1634,6 +1634,33 @@ module caladesi_tb;
       warm_keys();
     end
 
+    // the sensor held in reset until the core's tag sweep ends
+    begin
+      int reads[$];
+      bit arrived;
+      #($urandom_range(1000) * period_ns / 1000.0);
+      sensor_rst_n = 1'b0;
+      core_reset();
+      wait_ready();
+      queue_sensor_accesses();
+      sensor_rst_n = 1'b1;
+      for (int i = 0; i < 40; i++) begin
+        reads.push_back(register_read(8'd2));
+        cycles(2);
+      end
+      wait_for_commit(reads[$]);
+      foreach (reads[i]) begin
+        logic [31:0] value = by_seq[reads[i]].commit_header[31:0];
+        if (value == 0 && arrived) fail($sformatf("READOUT read 0 after a readout arrived (read %0d of 40)", i));
+        else if (value != 0 && value != {14'h2000, droop_target})
+          fail($sformatf("READOUT %h before a new readout of level %h", value, droop_target));
+        if (value != 0) arrived = 1;
+      end
+      if (by_seq[reads[0]].commit_header[31:0] != 0) fail("READOUT showed a readout at the sensor reset's release");
+      drain();
+      check_first_access();
+    end
+
     // both at once in each sensor cycle of a threshold crossing and of a readout crossing
     for (int offset = 0; offset < 8; offset++) begin
       seq = register_write(8'd1, 32'h0000_0200 + 32'(offset));
@@ -1722,21 +1749,30 @@ module caladesi_tb;
     logic [51:0] other = key_of_other_stream(key, 40);
     int settle = -1;
     int aligned = 0;
-    for (int trial = 0; trial < 17; trial++) begin
+    int gaps[3] = '{0, 2, 6};
+    bit positions[int];
+    for (int trial = 0; trial < 160; trial++) begin
       int a;
       int b;
       int c;
       int offset;
       int mark;
+      int gap = trial < 144 ? gaps[trial / 48] : 0;
+      int filler;
       longint granted;
       logic [45:0] line;
       snoop_t outcome;
 
-      // an ordered write waiting for its grant, an owned ordered read of another stream, then a register read
+      // two register reads move the held entry on by five ring positions plus the gap
+      if (trial > 0 && trial < 144) repeat (2) void'(register_read(8'd0));
+
+      // an ordered write waiting for its grant, a gap of entries that pass it, an owned ordered read of another
+      // stream, then a register read
       a = send_memory(key, 1, 0, 0);
       wait_for_request(a);
       line = line_of_seq(a);
       held_lines[line] = 1;
+      for (int i = 0; i < gap; i++) filler = send_memory(other, 0, 0, 1);
       b = send_memory(other, 0, 0, 0);
       wait_for_request(b);
       wait_grants(b, 1);
@@ -1746,11 +1782,13 @@ module caladesi_tb;
       mark = snoop_log.size();
       @(negedge clk);
 
-      // the first trial finds the distance from the grant to the commit load
-      if (trial == 0) begin
+      // the first trial finds the distance from the grant to the commit load, the first 144 hold every ring position
+      if (trial < 144) begin
+        positions[gap * 64 + by_seq[a].tag] = 1;
+        if (gap > 0) wait_for_commit(filler);
         release_line(line);
         wait_for_commit(c);
-        settle = int'(by_seq[a].commit_edge - by_seq[a].grant_edges[0]);
+        if (trial == 0) settle = int'(by_seq[a].commit_edge - by_seq[a].grant_edges[0]);
         if (by_seq[b].commit_edge != by_seq[a].commit_edge + 1 || by_seq[c].commit_edge != by_seq[a].commit_edge + 2)
           fail($sformatf("entries behind an owned one committed at edges %0d and %0d, not right behind %0d",
                          by_seq[b].commit_edge, by_seq[c].commit_edge, by_seq[a].commit_edge));
@@ -1758,7 +1796,7 @@ module caladesi_tb;
       end
 
       // sweep the snoop around the edge two before the commit load
-      offset = settle - 2 + (trial - 1) % 8 - 4;
+      offset = settle - 2 + (trial - 144) % 8 - 4;
       if (offset <= 0) begin
         snoop_queue.push_back(line);
         repeat (-offset) @(negedge clk);
@@ -1785,6 +1823,52 @@ module caladesi_tb;
     $display("ordering: snoop one edge before the commit load in %0d of 16 trials, load %0d edges after the grant", aligned,
              settle);
     if (aligned == 0) fail("no trial brought a snoop to the commit load edge");
+    if (positions.size() != 144)
+      fail($sformatf("held entries at %0d of 48 ring positions for three gaps", positions.size()));
+  endtask
+
+  // headers of other streams that commit freely, to move the ring's tail
+  function automatic void fill_ring(logic [51:0] key, int count);
+    for (int i = 0; i < count; i++) void'(send_memory(key_of_other_stream(key, i % 32), 0, 0, 1));
+  endfunction
+
+  // a younger entry of a held entry's stream, one to four ring positions behind it after the wrap
+  task automatic same_stream_across_wrap(logic [51:0] key);
+    int position = -1;
+    int tail;
+    for (int distance = 1; distance <= 4; distance++)
+      for (int step = 0; step < 48; step++) begin
+        int older;
+        int younger;
+        logic [45:0] line;
+
+        // the older entry held at the next ring position
+        if (position >= 0) begin
+          position = (position + 1) % 48;
+          fill_ring(key, (position - tail + 48) % 48);
+        end
+        older = send_memory(key, 0, 0, 1);
+        wait_for_request(older);
+        if (position < 0) position = by_seq[older].tag;
+        if (by_seq[older].tag != position)
+          fail($sformatf("bench: held entry at ring position %0d, not %0d", by_seq[older].tag, position));
+        line = line_of_seq(older);
+        held_lines[line] = 1;
+
+        // the younger entry after a lap of other streams
+        fill_ring(key, 47 - distance);
+        younger = send_memory(key, 0, 0, 1);
+        wait_grants(younger, 1, 400);
+        if ((by_seq[younger].tag + distance) % 48 != position)
+          fail($sformatf("bench: younger entry at ring position %0d, held entry at %0d", by_seq[younger].tag, position));
+        cycles(8);
+        if (is_committed(younger))
+          fail($sformatf("entry at ring position %0d committed ahead of the held entry of its stream at %0d",
+                         by_seq[younger].tag, position));
+        release_line(line);
+        wait_for_commit(younger);
+        tail = (by_seq[younger].tag + 1) % 48;
+      end
   endtask
 
   // commit order
@@ -1820,6 +1904,10 @@ module caladesi_tb;
 
     // cancelled commit loads
     snoop_at_load_edge(workload_keys[33]);
+    drain();
+
+    // same-stream pairs across the wrap
+    same_stream_across_wrap(workload_keys[20]);
     drain();
 
     // configuration packets among ordered and relaxed traffic

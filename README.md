@@ -26,7 +26,7 @@ at SS with 5% OCV and 40 ps uncertainty, clocks ideal.
 | Hit request to prefetch issue | at most 14 cycles | 11 | same, worst of all runs |
 | Alarm pin to prefetch stop | at most 4 cycles | 3 | testbench alarm run |
 | Testbench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff run --only mutants`, commit `b1ea7b0` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff run --only mutants` |
 | `iotlb_bank` setup at placement | WNS no worse than -62 ps | +27.3 ps, 13,320 cells | runs/ bank-3 |
 | `prefetch_tracker` setup at placement | WNS no worse than -62 ps | +6.6 ps, 48,441 cells | runs/ tracker-3 |
 | `caladesi_iopt` setup at placement | WNS no worse than -62 ps | +48.7 ps, 12,039 cells (estimate on placed partition views) | runs/ top-2 |
@@ -79,7 +79,6 @@ Open:
 * The commit rate is 0.755 against 0.9375. More depth does not close it; the
   ring's allocation rule does (runs/commit_rate.rst).
 * The tracker is twice its planned size, which makes the die about 1.6:1.
-* Six mutants survive (runs/mutants.rst); three of them need tests that are
-  planned, not written.
+* Three mutants survive (runs/mutants.rst).
 * Clock tree, routing, GDS, hand-off views, flat timing, IR drop and the whole
   sign-off run have not been run. RTL freeze has not been declared.
