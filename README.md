@@ -17,7 +17,7 @@ target (see Status).
 
 ## Targets and results
 
-Figures come from commit `8d242b1` or later, as named. Placement figures are
+Figures come from the RTL at commit `610f7be`, unchanged since, and the runs named. Placement figures are
 at SS with 5% OCV and 40 ps uncertainty, clocks ideal.
 
 | Target | Specification | Result | Run |
