@@ -29,6 +29,11 @@ if {$constraint_mode eq "func"} {
 } elseif {$constraint_mode eq "shift"} {
   # the shift mode holds scan shift on, as scan_enable is static in sign-off
   set_case_analysis 1 [get_ports scan_enable]
+} else {
+  # the flow times both modes in one pass: scan_enable changes only in shift,
+  # whose period is eight core periods, so its paths get eight cycles for setup
+  set_multicycle_path -setup 8 -from [get_ports scan_enable]
+  set_multicycle_path -hold 7 -from [get_ports scan_enable]
 }
 
 # drivers and loads

@@ -28,6 +28,9 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_SLOW_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_FAST_LIBS)
+# the typical corner serves only the partition views
+MACRO_TYP_LIBS ?= $(MACRO_SLOW_LIBS)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_TYP_LIBS)
 export ADDITIONAL_LIBS = $(MACRO_SLOW_LIBS)
 export ADDITIONAL_LEFS = $(MACRO_LEFS)
 

@@ -51,12 +51,12 @@ $(addsuffix -gds,$(FLOW_SHORT)): %-gds: %-route
 	$(call orfs,$(level_$*)) finish
 
 # partition views, one corner a session; the placed ones are estimates for a first top
-abstract = for corner in slow fast; do \
+abstract = for corner in slow typ fast; do \
 	  VIEW_CORNER=$$corner $(2) $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 
-bank-abstract tracker-abstract: %-abstract: %-gds
+bank-abstract tracker-abstract top-abstract: %-abstract: %-gds
 	$(call abstract,$(level_$*))
 
 bank-abstract-placed tracker-abstract-placed: %-abstract-placed: %-place

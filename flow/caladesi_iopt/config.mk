@@ -7,6 +7,7 @@ PARTITION_VIEWS = $(foreach level,$(PARTITIONS),$(PROJECT_DIR)/build/flow/$(leve
 export MACRO_LEFS = $(addsuffix .lef,$(PARTITION_VIEWS)) $(PROJECT_DIR)/views/droop_sensor.lef
 export MACRO_SLOW_LIBS = $(addsuffix _slow.lib,$(PARTITION_VIEWS)) $(PROJECT_DIR)/views/droop_sensor_ss.lib
 export MACRO_FAST_LIBS = $(addsuffix _fast.lib,$(PARTITION_VIEWS)) $(PROJECT_DIR)/views/droop_sensor_ff.lib
+MACRO_TYP_LIBS = $(addsuffix _typ.lib,$(PARTITION_VIEWS)) $(PROJECT_DIR)/views/droop_sensor_tt.lib
 # the partitions come in as views, so their own sources stay out of the top's synthesis
 PARTITION_RTL = iotlb_bank.sv bank_%.sv sram_256x128.sv prefetch_tracker.sv tracker_%.sv regfile_64x64.sv
 ifeq ($(TOP_EARLY),1)
@@ -25,7 +26,8 @@ export GDS_ALLOW_EMPTY = droop_sensor|fake.*
 
 # floorplan
 export CHANNEL_WIDTH = 10.8
-export SOUTH_BAND = 10.8
+# the band counts from the core, which sits 2.16 um inside the die
+export SOUTH_BAND = 8.64
 export SENSOR_KEEPOUT = 5.0
 export SENSOR_GAP = 2.16
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl

@@ -156,8 +156,12 @@ def size_top(block, lines):
     lines.append(f"  width 2 x {bank_width:.3f} + {tracker_width:.3f} + 2 x {channel} = {width:.3f}")
     lines.append(f"  height {band} + 2 x {bank_height:.3f} + {channel} = {height:.3f}, ratio {width / height:.2f}")
     lines.append(f"  sensor centre {offset:.2f} um from the die centre")
-    die = (0.0, 0.0, width, height)
-    return die, die
+    # a margin of one grid step all round keeps the outer rails and their vias inside the die
+    margin = Y_GRID
+    die = (0.0, 0.0, width + 2 * margin, height + 2 * margin)
+    core = (margin, margin, width + margin, height + margin)
+    lines.append(f"  die {die[2]:.3f} x {die[3]:.3f} with a {margin} um margin round the core")
+    return die, core
 
 
 def main():

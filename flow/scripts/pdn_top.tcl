@@ -6,7 +6,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SENSOR
 
 # top logic: rails, M5 and M6 straps, then M7 straps over the partitions and the
 # M8 and M9 mesh under the bumps, 40 um apart for each rail
-define_pdn_grid -name top -voltage_domains CORE
+define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
@@ -34,12 +34,13 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [lsort -uni
   -halo {0 0 0 0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# the sensor's own supply comes down from its bump above it, apart from VDD
+# the sensor's own supply comes down from its bump above it; its ground joins
+# the top's VSS through the M6 straps at the edge of the keep-out
 define_pdn_grid -name sensor -voltage_domains CORE -macro -cells droop_sensor \
   -halo [lrepeat 4 $::env(SENSOR_KEEPOUT)]
-add_pdn_stripe -grid sensor -layer M7 -width 0.544 -pitch 4.48 -offset 1.0 -nets {VDD_SENSOR}
-add_pdn_stripe -grid sensor -layer M8 -width 1.6 -pitch 8.0 -offset 2.0 -nets {VDD_SENSOR}
-add_pdn_stripe -grid sensor -layer M9 -width 1.6 -pitch 8.0 -offset 2.0 -nets {VDD_SENSOR}
+add_pdn_stripe -grid sensor -layer M7 -width 0.544 -spacing 1.696 -pitch 4.48 -offset 1.0 -nets {VDD_SENSOR VSS}
+add_pdn_stripe -grid sensor -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0 -nets {VDD_SENSOR VSS}
+add_pdn_stripe -grid sensor -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0 -nets {VDD_SENSOR VSS}
 add_pdn_connect -grid sensor -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid sensor -layers {M7 M8}
 add_pdn_connect -grid sensor -layers {M8 M9} -cut_pitch 0.114

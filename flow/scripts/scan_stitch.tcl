@@ -49,10 +49,36 @@ proc clock_root { iterm } {
   return ""
 }
 
-# the net that a chain starts from: the port's own net, or the output of its port buffer
+# a buffer beside a scan port, between the port's net and a new net; the
+# flow buffered the ports before the chains existed, when these had no load,
+# and hold repair cannot add delay on a net that a port drives
+proc port_buffer { bterm port_net } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set name [regsub -all {[\[\]]} [$bterm getName] _]buffer
+  set inst [odb::dbInst_create $block $master $name]
+  set bbox [$bterm getBBox]
+  $inst setLocation [$bbox xMin] [$bbox yMin]
+  $inst setPlacementStatus PLACED
+  set other [odb::dbNet_create $block ${name}_net]
+  if { [$bterm getIoType] eq "INPUT" } {
+    [$inst findITerm A] connect $port_net
+    [$inst findITerm Y] connect $other
+  } else {
+    [$inst findITerm Y] connect $port_net
+    [$inst findITerm A] connect $other
+  }
+  return $inst
+}
+
+# the net that a chain starts from: the output of its port buffer
 proc chain_input { bterm } {
   set net [$bterm getNet]
   set loads [loads_of $net]
+  if { [llength $loads] == 0 } {
+    set buffer [port_buffer $bterm $net]
+    return [[$buffer findITerm Y] getNet]
+  }
   if { [llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]] } {
     set out [[[lindex $loads 0] getInst] findITerm Y]
     set net [$out getNet]
@@ -64,16 +90,19 @@ proc chain_input { bterm } {
   return $net
 }
 
-# the pin that a chain ends on: the port, or the input of its port buffer,
-# as long as it is still tied off
+# the pin that a chain ends on: the input of its port buffer, as long as it
+# is still tied off
 proc chain_output { bterm } {
-  set pin $bterm
   set net [$bterm getNet]
   set driver [driver_of $net]
   if { $driver ne "" && [is_buffer [$driver getInst]] } {
     set pin [[$driver getInst] findITerm A]
-    set net [$pin getNet]
-    set driver [driver_of $net]
+    set driver [driver_of [$pin getNet]]
+  } elseif { $driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]] } {
+    $driver disconnect
+    set buffer [port_buffer $bterm $net]
+    set pin [$buffer findITerm A]
+    $driver connect [$pin getNet]
   }
   if { $driver eq "" || ![string match TIE* [[[$driver getInst] getMaster] getName]] } {
     return ""
