@@ -31,6 +31,7 @@ export SOUTH_BAND = 8.64
 export SENSOR_KEEPOUT = 5.0
 export SENSOR_GAP = 2.16
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_top_pins.tcl
 
 # placement
 export PLACE_DENSITY = 0.55

@@ -12,7 +12,13 @@ export TARGET_UTILIZATION = 0.48
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 
 # placement
-export PLACE_DENSITY = 0.58
+# the entry table and snoop match overflowed the horizontal layers at 0.58, so
+# cells are spread over the whole core
+export PLACE_DENSITY = 0.50
+
+# clock tree
+# at a 15 ps hold margin every one of the 6,000 scan links took a buffer
+export HOLD_SLACK_MARGIN = 8
 
 # routing
 export MAX_ROUTING_LAYER = M6
