@@ -165,3 +165,46 @@ The 350 ps inputs allow the source register's clock to output (122 ps), about
 100 um of buffered wire (90 ps) and 138 ps of margin for the top's placement.
 The sign-off configuration of the tracker carries the same figures as port
 limits.
+
+Clock across levels
+-------------------
+
+Each level is closed against budgets counted from the mean clock arrival at
+its own registers, so the clock trees of two levels meet only in flat timing.
+Two effects appear there and nowhere else. The mean arrivals of the two levels
+can differ, and the 5% derate acts, late on the launching side and early on
+the capturing side, on the whole clock path below the point that the two
+levels share. Both must fit in the 40 ps of the period that the split leaves
+unassigned.
+
+Of the 40 ps, 10 ps is given to the difference between the levels' mean
+arrivals and 30 ps to the derate. At 5% on each side that covers 300 ps of
+clock path at each end, counted from the top's ``clk`` pin, which takes the
+top's trunk as unshared and so errs on the safe side. The top's tree from the
+``clk`` pin on the west edge to a partition's clock pin, up to about 280 um
+away, is estimated at 100 ps until the top's tree is built. That leaves a
+partition 200 ps from the first cell on its ``clk`` to its port registers.
+
+.. list-table:: Clock limits at the slow corner
+   :header-rows: 1
+
+   * - Figure
+     - Limit (ps)
+   * - partition, first cell on ``clk`` to the mean arrival at its port
+       registers
+     - 200
+   * - latest port register of any level, from the top's ``clk`` pin
+     - 300
+   * - spread of the levels' mean arrivals at their port registers
+     - 10
+
+A port register is a register whose D input is reached from an input port,
+or whose output reaches an output port, through combinational logic alone. At
+the top the port registers of interest are those that exchange data with a
+partition pin. An arrival is the mean of the early and late arrival with the
+5% derates applied, as for the port budgets.
+
+Hold across a boundary has no limit of its own here. Both ends are closed
+with a minimum delay of 0 from their own mean arrival, so a receiving level
+clocked later than the sending one by more than the 8 ps hold uncertainty
+needs hold repair at the top, and the flat timing judges the result.

@@ -10,3 +10,5 @@ Caladesi-IOPT
    budgets
    models
    design_review
+   flat_timing
+   scan_and_reset_checks

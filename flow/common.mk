@@ -56,7 +56,9 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 15
+# 8 ps covers the few picoseconds that flat timing reads worse than the block
+# alone; at 15 ps nearly every scan link took a buffer
+export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 
 # routing

@@ -73,8 +73,8 @@ flat_case = $(flat_sta) && { echo "FAIL case $(4): the flat timing passed"; exit
 
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-$(mode)-$(corner)))
 
-.PHONY: flat-timing $(FLAT_RUNS) flat-timing-cases flat-case checks-placed-data flat-alone-iotlb_bank flat-alone-prefetch_tracker check-levels check-levels-cases
-.PHONY: checks checks-cases
+.PHONY: flat-timing $(FLAT_RUNS) flat-timing-cases flat-case flat-alone-iotlb_bank flat-alone-prefetch_tracker
+.PHONY: checks-placed-data check-levels check-levels-cases checks checks-cases
 
 flat-timing:
 	failed=0; \
@@ -150,7 +150,9 @@ check-levels-cases:
 	@mkdir -p $(CHECK_DIR)/levels
 	for case in $(LEVELS_CASES); do \
 	  level=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["level"])' $$case); \
-	  $(call check_levels_env,$$level) python3 tests/check_levels.py --expect-fail $$case \
+	  libs='$(CHECK_LIBS_slow)'; \
+	  if [ $$level = caladesi_iopt ]; then libs="$$libs $(PARTITION_VIEWS_slow)"; fi; \
+	  CHECK_LIBS="$$libs" python3 tests/check_levels.py --expect-fail $$case \
 	    > $(CHECK_DIR)/levels/case_$$(basename $$case .json).log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL) ' $(CHECK_DIR)/levels/case_$$(basename $$case .json).log; \
 	  test $$status -eq 0 || exit 1; \

@@ -32,10 +32,17 @@ fourstate:
 	grep -E "^(controls|request_ready|sent|walks)" $(FOURSTATE_DIR)/fourstate.log
 	grep "^FOURSTATE PASS" $(FOURSTATE_DIR)/fourstate.log
 
-# the fabric request register without its reset must leave fabric_valid unknown
+# the fabric request register without its reset must leave fabric_valid unknown;
+# the bad copy is cut from the current RTL, and an edit that no longer applies fails
+UNRESET_COPY := $(FOURSTATE_DIR)/fabric_valid_unreset.sv
+
 fourstate-cases:
+	mkdir -p $(FOURSTATE_DIR)
+	perl -0pe 's/if \(reset\) begin\s*fabric_valid <= 1.b0;\s*end else begin\s*(fabric_valid <= [^;]*;)\s*end/$$1/' \
+	  rtl/tracker_prefetch.sv > $(UNRESET_COPY)
+	@! cmp -s rtl/tracker_prefetch.sv $(UNRESET_COPY) || { echo "fourstate-cases: the reset of fabric_valid was not found"; exit 1; }
 	$(call fourstate_sim,fabric_valid_unreset,\
-	  $(patsubst rtl/tracker_prefetch.sv,tests/cases/fourstate_fabric_valid_unreset.sv,$(fourstate_rtl)))
+	  $(patsubst rtl/tracker_prefetch.sv,$(UNRESET_COPY),$(fourstate_rtl)))
 	@if [ "$$(cat $(FOURSTATE_DIR)/fabric_valid_unreset.status)" = 0 ]; then \
 	  echo "fourstate passed a fabric_valid without reset"; exit 1; fi
 	grep -m1 "fabric_valid is X or Z" $(FOURSTATE_DIR)/fabric_valid_unreset.log

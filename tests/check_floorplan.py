@@ -215,6 +215,46 @@ def check_top_geometry(block, report):
            f"placement blockage {'present' if hard else 'missing'}, routing blockages missing on {missing or 'none'}, "
            f"{len(inside)} cells inside")
 
+    own = {i.getNet().getName() for i in sensor.getITerms() if i.getNet() is not None
+           and (i.getNet().getSigType() not in ("POWER", "GROUND") or i.getNet().getName() == "VDD_SENSOR")}
+    intruders = {}
+    for net in block.getNets():
+        if net.getName() in own:
+            continue
+        for layers_used, shape_box in net_shapes(block, net):
+            if layers_used & set(LAYERS[:5]) and clip(shape_box, keepout):
+                intruders[net.getName()] = intruders.get(net.getName(), 0) + 1
+    report("sensor_keepout_wires", not intruders,
+           f"{sum(intruders.values())} shapes of {len(intruders)} other nets on M1 to M5 within "
+           f"{SENSOR_KEEPOUT:g} um of the sensor" + (f", e.g. {sorted(intruders)[:3]}" if intruders else ""))
+
+
+def via_layers(via):
+    return {via.getBottomLayer().getName(), via.getTopLayer().getName()}
+
+
+# routed and special wires of a net, each as its metal layers and its box
+def net_shapes(block, net):
+    wire = net.getWire()
+    if wire is not None:
+        paths, path, step = odb.dbWirePathItr(), odb.dbWirePath(), odb.dbWirePathShape()
+        paths.begin(wire)
+        while paths.getNextPath(path):
+            while paths.getNextShape(step):
+                shape = step.shape
+                if shape.isVia():
+                    via = shape.getTechVia() or shape.getVia()
+                    yield via_layers(via), box(block, shape)
+                else:
+                    yield {shape.getTechLayer().getName()}, box(block, shape)
+    for swire in net.getSWires():
+        for sbox in swire.getWires():
+            if sbox.isVia():
+                via = sbox.getTechVia() or sbox.getBlockVia()
+                yield via_layers(via), box(block, sbox)
+            else:
+                yield {sbox.getTechLayer().getName()}, box(block, sbox)
+
 
 def driver(net):
     for iterm in net.getITerms():
@@ -341,6 +381,28 @@ def apply_change(block, change):
         inst = block.findInst(name)
         inst.setPlacementStatus("PLACED")
         inst.setOrient(orientation)
+    if "keepout_cell" in change or "keepout_wire" in change:
+        body = block.findInst("u_sensor").getBBox()
+        margin = int(round(SENSOR_KEEPOUT / 2 * dbu))
+    if "keepout_cell" in change:
+        inst = next(i for i in block.getInsts()
+                    if not i.getMaster().isBlock() and matches(i.getName(), change["keepout_cell"]))
+        inst.setLocation(body.xMin() - margin - inst.getMaster().getWidth(), body.yMin())
+        inst.setPlacementStatus("PLACED")
+    if "keepout_wire" in change:
+        net = block.findNet(change["keepout_wire"]["net"])
+        layer = block.getDataBase().getTech().findLayer(change["keepout_wire"]["layer"])
+        wire = net.getWire()
+        encoder = odb.dbWireEncoder()
+        if wire is None:
+            encoder.begin(odb.dbWire.create(net))
+        else:
+            encoder.append(wire)
+        encoder.newPath(layer, "ROUTED")
+        height = (body.yMin() + body.yMax()) // 2
+        encoder.addPoint(body.xMin() - margin, height)
+        encoder.addPoint(body.xMax() + margin, height)
+        encoder.end()
 
 
 def main():

@@ -16,9 +16,5 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 # cells are spread over the whole core
 export PLACE_DENSITY = 0.50
 
-# clock tree
-# at a 15 ps hold margin every one of the 6,000 scan links took a buffer
-export HOLD_SLACK_MARGIN = 8
-
 # routing
 export MAX_ROUTING_LAYER = M6
