@@ -105,11 +105,18 @@ set_output_delay {*}$core -max $budget_out(ready) [get_ports fill_ready]
 set_output_delay {*}$core -min 0 [get_ports fill_ready]
 
 # clk: scan
-set ports [get_ports {scan_enable scan_in[*]}]
+# the stitch puts the sensor domain's one chain on the last scan port, which is timed on sensor_clk below
+set sensor_chain 57
+set core_chains {}
+for {set chain 0} {$chain < $sensor_chain} {incr chain} {
+  lappend core_chains $chain
+}
+set ports [get_ports [concat scan_enable [lmap chain $core_chains { string cat "scan_in\[" $chain "\]" }]]]
 set_input_delay {*}$core -max $budget_in(scan) $ports
 set_input_delay {*}$core -min 0 $ports
-set_output_delay {*}$core -max $budget_out(scan) [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+set ports [get_ports [lmap chain $core_chains { string cat "scan_out\[" $chain "\]" }]]
+set_output_delay {*}$core -max $budget_out(scan) $ports
+set_output_delay {*}$core -min 0 $ports
 
 # clk: core reset
 set_input_delay {*}$core -max $budget_in(reset) [get_ports rst_n]
@@ -127,6 +134,12 @@ set_input_delay {*}$sensor -min 0 [get_ports sensor_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports sensor_rst_n]
 # the synchronizer absorbs a release that comes early, so the pin has no hold requirement
 set_false_path -hold -from [get_ports sensor_rst_n]
+
+# sensor_clk: scan chain of the sensor domain
+set_input_delay {*}$sensor -max $budget_in(scan) [get_ports "scan_in\[$sensor_chain\]"]
+set_input_delay {*}$sensor -min 0 [get_ports "scan_in\[$sensor_chain\]"]
+set_output_delay {*}$sensor -max $budget_out(scan) [get_ports "scan_out\[$sensor_chain\]"]
+set_output_delay {*}$sensor -min 0 [get_ports "scan_out\[$sensor_chain\]"]
 
 # sensor_clk: droop sensor
 # threshold and readout timing on u_sensor comes from the sensor's Liberty, so its data pins carry no delays here.

@@ -79,27 +79,32 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
 
-# VDD and VSS bumps sit on the M9 straps on a 40 um pitch for each rail, VDD at x = 30 + 40 i and VSS at
-# x = 10 + 40 i, with the rails staggered by 20 um in y. VDD_SENSOR has its own bump over the sensor at the die centre.
+# VDD and VSS bumps sit on the M9 straps on a 40 um pitch for each rail, VDD at x = 26.16 + 40 i and VSS at
+# x = 9.36 + 40 i (strap centres), with the rails staggered by 20 um in y. The site over the sensor belongs to
+# VDD_SENSOR's own bump, on the sensor grid's M9 strap, so the VDD and VSS bumps there are left out.
 [power]
 sources.VDD = [
-  ["M9", 30.0, 20.0], ["M9", 30.0, 60.0], ["M9", 30.0, 100.0], ["M9", 30.0, 140.0], ["M9", 30.0, 180.0],
-  ["M9", 30.0, 220.0], ["M9", 70.0, 20.0], ["M9", 70.0, 60.0], ["M9", 70.0, 100.0], ["M9", 70.0, 140.0],
-  ["M9", 70.0, 180.0], ["M9", 70.0, 220.0], ["M9", 110.0, 20.0], ["M9", 110.0, 60.0], ["M9", 110.0, 100.0],
-  ["M9", 110.0, 140.0], ["M9", 110.0, 180.0], ["M9", 110.0, 220.0], ["M9", 150.0, 20.0], ["M9", 150.0, 60.0],
-  ["M9", 150.0, 100.0], ["M9", 150.0, 140.0], ["M9", 150.0, 180.0], ["M9", 150.0, 220.0],
-  ["M9", 190.0, 20.0], ["M9", 190.0, 60.0], ["M9", 190.0, 100.0], ["M9", 190.0, 140.0], ["M9", 190.0, 180.0],
-  ["M9", 190.0, 220.0], ["M9", 230.0, 20.0], ["M9", 230.0, 60.0], ["M9", 230.0, 100.0], ["M9", 230.0, 140.0],
-  ["M9", 230.0, 180.0], ["M9", 230.0, 220.0], ["M9", 270.0, 20.0], ["M9", 270.0, 60.0], ["M9", 270.0, 100.0],
-  ["M9", 270.0, 140.0], ["M9", 270.0, 180.0], ["M9", 270.0, 220.0]
+  ["M9", 26.16, 20.0], ["M9", 26.16, 60.0], ["M9", 26.16, 100.0], ["M9", 26.16, 140.0], ["M9", 26.16, 180.0],
+  ["M9", 26.16, 220.0], ["M9", 66.16, 20.0], ["M9", 66.16, 60.0], ["M9", 66.16, 100.0], ["M9", 66.16, 140.0],
+  ["M9", 66.16, 180.0], ["M9", 66.16, 220.0], ["M9", 106.16, 20.0], ["M9", 106.16, 60.0], ["M9", 106.16, 100.0],
+  ["M9", 106.16, 140.0], ["M9", 106.16, 180.0], ["M9", 106.16, 220.0], ["M9", 146.16, 20.0], ["M9", 146.16, 60.0],
+  ["M9", 146.16, 100.0], ["M9", 146.16, 140.0], ["M9", 146.16, 180.0], ["M9", 146.16, 220.0], ["M9", 186.16, 20.0],
+  ["M9", 186.16, 60.0], ["M9", 186.16, 100.0], ["M9", 186.16, 180.0], ["M9", 186.16, 220.0], ["M9", 226.16, 20.0],
+  ["M9", 226.16, 60.0], ["M9", 226.16, 100.0], ["M9", 226.16, 140.0], ["M9", 226.16, 180.0], ["M9", 226.16, 220.0],
+  ["M9", 266.16, 20.0], ["M9", 266.16, 60.0], ["M9", 266.16, 100.0], ["M9", 266.16, 140.0], ["M9", 266.16, 180.0],
+  ["M9", 266.16, 220.0], ["M9", 306.16, 20.0], ["M9", 306.16, 60.0], ["M9", 306.16, 100.0], ["M9", 306.16, 140.0],
+  ["M9", 306.16, 180.0], ["M9", 306.16, 220.0], ["M9", 346.16, 20.0], ["M9", 346.16, 60.0], ["M9", 346.16, 100.0],
+  ["M9", 346.16, 140.0], ["M9", 346.16, 180.0], ["M9", 346.16, 220.0]
 ]
 sources.VSS = [
-  ["M9", 10.0, 40.0], ["M9", 10.0, 80.0], ["M9", 10.0, 120.0], ["M9", 10.0, 160.0], ["M9", 10.0, 200.0],
-  ["M9", 50.0, 40.0], ["M9", 50.0, 80.0], ["M9", 50.0, 120.0], ["M9", 50.0, 160.0], ["M9", 50.0, 200.0],
-  ["M9", 90.0, 40.0], ["M9", 90.0, 80.0], ["M9", 90.0, 120.0], ["M9", 90.0, 160.0], ["M9", 90.0, 200.0],
-  ["M9", 130.0, 40.0], ["M9", 130.0, 80.0], ["M9", 130.0, 120.0], ["M9", 130.0, 160.0], ["M9", 130.0, 200.0],
-  ["M9", 170.0, 40.0], ["M9", 170.0, 80.0], ["M9", 170.0, 120.0], ["M9", 170.0, 160.0], ["M9", 170.0, 200.0],
-  ["M9", 210.0, 40.0], ["M9", 210.0, 80.0], ["M9", 210.0, 120.0], ["M9", 210.0, 160.0], ["M9", 210.0, 200.0],
-  ["M9", 250.0, 40.0], ["M9", 250.0, 80.0], ["M9", 250.0, 120.0], ["M9", 250.0, 160.0], ["M9", 250.0, 200.0]
+  ["M9", 9.36, 40.0], ["M9", 9.36, 80.0], ["M9", 9.36, 120.0], ["M9", 9.36, 160.0], ["M9", 9.36, 200.0],
+  ["M9", 49.36, 40.0], ["M9", 49.36, 80.0], ["M9", 49.36, 120.0], ["M9", 49.36, 160.0], ["M9", 49.36, 200.0],
+  ["M9", 89.36, 40.0], ["M9", 89.36, 80.0], ["M9", 89.36, 120.0], ["M9", 89.36, 160.0], ["M9", 89.36, 200.0],
+  ["M9", 129.36, 40.0], ["M9", 129.36, 80.0], ["M9", 129.36, 120.0], ["M9", 129.36, 160.0], ["M9", 129.36, 200.0],
+  ["M9", 169.36, 40.0], ["M9", 169.36, 80.0], ["M9", 169.36, 160.0], ["M9", 169.36, 200.0], ["M9", 209.36, 40.0],
+  ["M9", 209.36, 80.0], ["M9", 209.36, 120.0], ["M9", 209.36, 160.0], ["M9", 209.36, 200.0], ["M9", 249.36, 40.0],
+  ["M9", 249.36, 80.0], ["M9", 249.36, 120.0], ["M9", 249.36, 160.0], ["M9", 249.36, 200.0], ["M9", 289.36, 40.0],
+  ["M9", 289.36, 80.0], ["M9", 289.36, 120.0], ["M9", 289.36, 160.0], ["M9", 289.36, 200.0], ["M9", 329.36, 40.0],
+  ["M9", 329.36, 80.0], ["M9", 329.36, 120.0], ["M9", 329.36, 160.0], ["M9", 329.36, 200.0]
 ]
-sources.VDD_SENSOR = [["M9", 140.0, 116.0]]
+sources.VDD_SENSOR = [["M9", 182.85, 125.0]]

@@ -170,9 +170,15 @@ while { $spare > 0 && [dict size $domains] > 0 } {
   incr spare -1
 }
 
+# the core clock's chains take the first free ports and any other domain the
+# last ones, so that the constraints can name the sensor chain's ports
+set order [lsearch -all -inline -exact [dict keys $domains] clk]
+lappend order {*}[lsort [lsearch -all -inline -not -exact [dict keys $domains] clk]]
+
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 set next 0
-dict for {domain flops} $domains {
+foreach domain $order {
+  set flops [dict get $domains $domain]
   # serpentine through bands of rows, so that each chain covers one patch
   set ordered {}
   foreach inst $flops {
