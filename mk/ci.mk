@@ -3,13 +3,17 @@ CI_TRACKER = $(FLOW_BUILD)/prefetch_tracker/results/asap7/prefetch_tracker/base
 CI_BANK = $(FLOW_BUILD)/iotlb_bank/results/asap7/iotlb_bank/base
 CI_TOP = $(FLOW_BUILD)/caladesi_iopt_early/results/asap7/caladesi_iopt/base
 
-.PHONY: ci ci-floorplan-cases ci-bench ci-tracker-placed ci-gate ci-gate-cases ci-early top-synth-early
+.PHONY: ci ci-fourstate ci-floorplan-cases ci-bench ci-tracker-placed ci-gate ci-gate-cases ci-early top-synth-early
 
-ci: ci-gate ci-gate-cases ci-floorplan-cases ci-early ci-bench
+ci: ci-gate ci-gate-cases ci-floorplan-cases ci-early ci-bench ci-fourstate
 	@echo "ci: every check passed"
 
 ci-bench:
-	signoff run signoff/caladesi_iopt.toml --only lock,design,bench,mutants --out build/signoff/ci-bench
+	signoff run signoff/caladesi_iopt.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-bench
+
+# no control output unknown after reset, and its bad case
+ci-fourstate:
+	$(MAKE) --no-print-directory fourstate fourstate-cases
 
 # the tracker through global placement
 ci-tracker-placed:

@@ -59,3 +59,122 @@ Three survivors remain and are listed as weaknesses of the testbench:
   no legal traffic tried so far puts two entries in one bank's queue, because
   ingress credits and the room check keep the queue short. Whether the second
   slot is reachable from the ports has not been proved.
+
+Coverage and the last three survivors
+-------------------------------------
+
+Coverage was measured at each level with ``signoff run signoff/NAME.toml
+--only coverage``. Every level was already above the specification's 90% of
+lines and branches, so no exclusion was added. Probes on the twelve runs (not
+part of the testbench) showed that some covered lines had been reached only
+by the random power-up state of the reset runs: after reset ``write_hold``
+never rose and no dispatch queue held two entries. The row writer's rotating
+victim was not reached at all::
+
+  rtl/bank_row_writer.sv:155  bank_row_writer  if  end else if (state == ROW_MODIFY && install_rotates) begin
+
+Three tests were added, all inside existing runs:
+
+* Translation run: six keys in one set of every bank, so the fifth and sixth
+  fills replace valid ways. Each key must hit when it is asked again right
+  after its fill, and at least two of the six must miss when all are asked
+  again.
+* Translation run: in each south bank, a fill's row write waits behind hits
+  that arrive one a cycle, for fill delays of 4 to 10 cycles. The filled key
+  has no read permission, so its header commits at once and the ring keeps
+  allocating, and two page invalidations fill the cycles that the bank
+  credits leave free. The row write waits 16 cycles, ``request_ready`` falls
+  and the bank's dispatch queue fills to four entries. Every hit must stay a
+  hit, the fill must be installed, and at least one trial in each bank must
+  hold the request link low for three cycles.
+* Config and alarm runs: the sensor side stays in its power-up reset until
+  the core is ready, and the ALARM count and level must not change as it
+  comes up. The droop level lies below THRESHOLD in the config run and above
+  it in the alarm run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - ``caladesi_iopt`` lines
+     - 99.30% (854 of 860)
+     - 99.53% (856 of 860)
+   * - ``caladesi_iopt`` branches
+     - 98.74% (391 of 396)
+     - 98.99% (392 of 396)
+   * - ``iotlb_bank`` lines, branches
+     - 99.39%, 99.29%
+     - 100%, 100%
+   * - ``prefetch_tracker`` lines, branches
+     - 100%, 100%
+     - 100%, 100%
+   * - mutants, all modules
+     - 28 of 30
+     - 29 of 30
+   * - mutants, control logic
+     - 19 of 20
+     - 19 of 20
+   * - simulation time of the twelve runs
+     - 7.1 s
+     - 5.7 to 8.9 s, on a shared machine
+
+The fourth run (``--only lock,design,bench,mutants,coverage``) gave::
+
+  PASS  mutants      2 of 2 items passed, 325 s
+        note: survivor 24 (all): rtl/dispatch_queue.sv:41: u_dispatch.g_bank[3].u_queue.shifted_data[103] inverted
+        note: survivor 91 (control): rtl/bank_row_writer.sv:207: ... stuck at 0, in the logic of u_bank1.u_row_writer.install_rotates
+
+The survivors of the third run stand as follows.
+
+* ``toggle_handshake_sender.sv:30`` (the threshold sender toggles whenever
+  its handshake is idle) is caught by the alarm run. Before any THRESHOLD
+  has been sent, the mutant hands the sensor the sender's unreset held data
+  as its threshold. The mutants check starts the alarm run from all ones, so
+  the sensor takes 0x3ffff, the alarm falls below a droop level of 0x30000
+  and rises again, and the ALARM count moves. From a zero start the config
+  run catches it the same way with a low droop level. From a random start
+  neither run catches it unless the power-up value falls on the far side of
+  the droop level. The re-sent threshold after a sensor reset is no test:
+  the threshold receiver takes the held value again after its own reset
+  whenever the core's toggle is odd, so the unchanged design shows the same
+  outcome.
+* ``dispatch_queue.sv:41`` (bank 3's slot 1, payload bit 35, which is key
+  bit 27) cannot be reached from the ports. Ingress admits a header only if
+  every bank that it targets has queue room for it and the next one, counting
+  the port, dispatch and relay registers. For a north bank that allows at
+  most four transfers in any five cycles, so bank 3's SRAMs are free at least
+  every fifth cycle and a row job waits at most four cycles to read and four
+  to write, never the 16 that raise ``write_hold``. Without ``write_hold``,
+  bank 3 lowers ``lookup_ready`` only behind a global invalidation, and the
+  port then admits one more header only. Slot 1 never holds a valid entry,
+  and its data reaches slot 0 only with slot 0 invalid, which the bank's
+  input register does not load. The probes agree: in every run, including the
+  new row-write trials, bank 2 and 3 lookups ran at most four cycles in a row
+  and no row job there waited more than four cycles. The same trials fill the
+  queues of banks 0 and 1, where an inverted bit of slot 1 in a scratch copy
+  of the queue failed the translation run with walks for keys that no request
+  needs.
+* ``bank_row_writer.sv:207`` (bank 1's rotating victim never advances) is now
+  reached, but it changes only which valid way of a full set a fill replaces.
+  Every header still commits its own translation, a key hits right after its
+  fill and a set holds four keys, which is all that the specification says
+  about a full set. No replacement order is specified, so no test asserts one.
+
+Still uncovered at the top level:
+
+* ``config_registers.sv:69`` and ``:70``, the saturation of the ERRORS
+  counters. It needs 65,535 counted errors, far beyond a run of the bench,
+  and it can be reached, so it is not excluded.
+* ``skid_buffer.sv:45`` and ``:51``, the fill port's spare register. It fills
+  only while a bank holds ``fill_ready`` low, which happens only during a
+  reset, when the walker has nothing outstanding. It is not excluded because
+  the level passes without it.
+
+The row-write test cannot see ``write_hold`` itself. Its reach check is
+``request_ready`` low for three cycles, which the probes showed in every kept
+trial (fill delays 4 to 10) together with ``write_hold``. One delay left out
+of the sweep (23 cycles) also held the link low, for seven cycles, without a
+row write waiting, so the check is a proxy. Gate-level simulation was not run
+with the new tests.

@@ -969,6 +969,8 @@ module caladesi_tb;
     int commits_before;
     int responses_before;
     int seq;
+    sensor_power_up_release(18'h3_0000);
+
     build_keys(2);
     warm_keys();
     settle_threshold(32'h0000_0800);
@@ -1127,6 +1129,10 @@ module caladesi_tb;
     // sets one bit apart, and invalidations back to back
     neighbour_sets();
     invalidation_burst();
+    set_overflow();
+
+    // lookups queued behind a row write that has waited for the srams
+    for (int bank = 0; bank < 2; bank++) row_write_behind_hits(bank);
 
     // seven and eight walks outstanding in one bank, then hits there while the fills write their rows
     measure_enabled = 1;
@@ -1156,6 +1162,75 @@ module caladesi_tb;
       foreach (hits[i]) if (by_seq[hits[i]].hit_expected) expected++;
       if (expected < 10 || hits_measured != measured + expected)
         fail($sformatf("%0d of %0d hits around the fills measured", hits_measured - measured, expected));
+    end
+  endtask
+
+  // a fill's row write waiting behind hits in one south bank, one lookup a cycle
+  // The filled key has no read permission, so its header commits at once and the ring keeps allocating. Two page
+  // invalidations, which take no bank credit, fill the cycles that the credits would leave free.
+  task automatic row_write_behind_hits(int bank);
+    int held = 0;
+    for (int delay = 4; delay <= 10; delay++) begin
+      logic [51:0] cold = key_for(16'h2900 + 16'(bank), 26'(16'h91 + delay), {2'(bank), 8'(8'ha0 + delay)});
+      int walks[$];
+      int low = 0;
+      int longest = 0;
+      for (int i = 0; i < 16; i++) walks.push_back(walk_count(key_in_bank(bank, i)));
+      define_translation(cold, 0, 1, 0);
+      key_delay[cold] = delay;
+      void'(send_memory(cold, 0, 1, 0));
+      for (int i = 0; i < 64; i++) begin
+        if (i == 6 || i == 13)
+          void'(send_config(KIND_PAGE_INVALIDATE, 0, 0,
+                            key_for(16'h2a00 + 16'(bank), 26'(delay * 64 + i), 10'h3ff)));
+        void'(send_memory(key_in_bank(bank, i % 16), 0, 1, 0));
+      end
+      while (request_queue.size() > 0) begin
+        @(posedge clk);
+        low = request_ready ? 0 : low + 1;
+        if (low > longest) longest = low;
+      end
+      drain();
+      key_delay.delete(cold);
+      if (longest >= 3) held++;
+
+      // the fill was installed, and every hit stayed a hit
+      void'(send_memory(cold, 1, 1, 0));
+      drain();
+      if (walk_count(cold) != 1)
+        fail($sformatf("key %h walked %0d times, its fill waited behind hits in bank %0d", cold, walk_count(cold),
+                       bank));
+      foreach (walks[i])
+        if (walk_count(key_in_bank(bank, i)) != walks[i])
+          fail($sformatf("hit key %h walked again while a row write waited in bank %0d", key_in_bank(bank, i), bank));
+    end
+    if (held == 0) fail($sformatf("bench: no row write in bank %0d waited long enough to stop the request link", bank));
+  endtask
+
+  // six keys in one set of each bank, so the fifth and sixth fills replace valid ways
+  task automatic set_overflow();
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [51:0] keys[$];
+      int walked_again = 0;
+      for (int i = 0; i < 6; i++)
+        keys.push_back(key_for(16'h2b00 + 16'(bank * 8 + i), 26'(16'h700 + i), {2'(bank), 8'h5c}));
+      if (set_population[hash_of(keys[0])] != 0) fail($sformatf("bench: set %h already in use", hash_of(keys[0])));
+      foreach (keys[i]) begin
+        void'(send_memory(keys[i], 1'($urandom), 1, 0));
+        drain();
+        void'(send_memory(keys[i], 1'($urandom), 1, 0));
+        drain();
+        if (walk_count(keys[i]) != 1)
+          fail($sformatf("key %h walked %0d times, asked again right after its fill into a set of %0d keys", keys[i],
+                         walk_count(keys[i]), i + 1));
+      end
+
+      // four ways hold four of the six
+      foreach (keys[i]) void'(send_memory(keys[i], 1'($urandom), 1, 0));
+      drain();
+      foreach (keys[i]) walked_again += walk_count(keys[i]) - 1;
+      if (walked_again < 2)
+        fail($sformatf("%0d of six keys in set %h hit, a set has four ways", 6 - walked_again, hash_of(keys[0])));
     end
   endtask
 
@@ -1204,9 +1279,35 @@ module caladesi_tb;
                        walk_count(keys[i]) - walks[i]));
   endtask
 
+  // the sensor side leaves its power-up reset after the core has settled
+  // THRESHOLD equals the sensor side's reset value, so the alarm must not move as the sensor side comes up. The level
+  // lies below it in the config run and above it in the alarm run, because the threshold handshake's held data has no
+  // reset and a transfer made before any send would carry its power-up value.
+  task automatic sensor_power_up_release(logic [17:0] level);
+    int first;
+    int seq;
+    set_droop(level);
+    #100.0;
+    first = register_read(8'd4);
+    wait_for_commit(first);
+    #($urandom_range(1000) * 0.01);
+    sensor_rst_n = 1'b1;
+    #600.0;
+    seq = register_read(8'd4);
+    wait_for_commit(seq);
+    if (by_seq[seq].commit_header[31:16] != by_seq[first].commit_header[31:16]
+        || by_seq[seq].commit_header[0] != by_seq[first].commit_header[0])
+      fail($sformatf("ALARM went from %h to %h as the sensor side left reset with the droop level at %h",
+                     by_seq[first].commit_header[31:0], by_seq[seq].commit_header[31:0], level));
+    set_droop(18'h0_0100);
+    wait_alarm(0);
+  endtask
+
   // configuration registers
   task automatic run_config();
     int seq;
+    sensor_power_up_release(18'h0_0100);
+
     build_keys(1);
     warm_keys();
 
@@ -1941,7 +2042,9 @@ module caladesi_tb;
     rst_n = 1'b1;
     #25.0;
     if (test.substr(0, 5) == "reset_") queue_sensor_accesses();
-    sensor_rst_n = 1'b1;
+
+    // the config and alarm runs keep the sensor side in reset until the core is ready
+    if (test != "config" && test != "alarm") sensor_rst_n = 1'b1;
     wait_ready();
     case (test)
       "workload": run_workload();
