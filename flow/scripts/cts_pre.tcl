@@ -39,11 +39,22 @@ proc launching_registers { inst } {
 # so that its write data and address keep their hold margin
 global sram_clock_pins
 set sram_clock_pins {}
+set registers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [scan_flop $inst] } {
+    lappend registers $inst
+  }
+}
 foreach inst [[ord::get_db_block] getInsts] {
   if { ![[$inst getMaster] isBlock] || ![string match fake* [[$inst getMaster] getName]] } {
     continue
   }
+  # a macro written straight from the partition's ports has no writer inside
+  # it, and then joins the leaf of the nearest register of any kind
   set writers [launching_registers $inst]
+  if { [llength $writers] == 0 } {
+    set writers $registers
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net == "NULL" || ![$iterm isInputSignal] } {
