@@ -32,6 +32,9 @@ if {$constraint_mode eq "func"} {
   # whose period is eight core periods, so its paths get eight cycles for setup
   set_multicycle_path -setup 8 -from [get_ports scan_enable]
   set_multicycle_path -hold 7 -from [get_ports scan_enable]
+  # into the sensor domain the clock pair's one-period bound would take over from the multicycle, so the enable
+  # gets the shift period there too
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_enable] -to [get_clocks sensor_clk]
 }
 
 # drivers and loads

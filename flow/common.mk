@@ -56,10 +56,17 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# the registers behind one clock gate lie all over a partition, and leaves of
+# 100 um gave 111 ps of clock slew at TT against 60, so leaves are kept small
+export CTS_CLUSTER_DIAMETER = 20
+export CTS_CLUSTER_SIZE = 24
+export CTS_BUF_DISTANCE = 40
 # 8 ps covers the few picoseconds that flat timing reads worse than the block
 # alone; at 15 ps nearly every scan link took a buffer
 export HOLD_SLACK_MARGIN = 8
-export SETUP_SLACK_MARGIN = 0
+# the routed bank read 57 ps worse in sign-off than the flow's estimate after
+# the tree, so repair aims above zero
+export SETUP_SLACK_MARGIN = 40
 
 # routing
 export MIN_ROUTING_LAYER = M2

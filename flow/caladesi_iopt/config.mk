@@ -26,8 +26,9 @@ export GDS_ALLOW_EMPTY = droop_sensor|fake.*
 
 # floorplan
 export CHANNEL_WIDTH = 10.8
-# the band counts from the core, which sits 2.16 um inside the die
-export SOUTH_BAND = 8.64
+# the band counts from the core, which sits 2.16 um inside the die; at 8.64 um
+# the wires along the tracker's south pins overflowed in global routing
+export SOUTH_BAND = 9.72
 export SENSOR_KEEPOUT = 5.0
 export SENSOR_GAP = 2.16
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl

@@ -5,6 +5,19 @@ proc scan_flop { inst } {
   return [string match SDF* [[$inst getMaster] getName]]
 }
 
+# the clock pin that a register's clock comes from without a gate: its own,
+# or the clock input of the gate in front of it; a macro must never join a
+# gated leaf, since the gate would stop its reads
+proc free_clock_pin { inst } {
+  set pin [$inst findITerm CLK]
+  foreach iterm [[$pin getNet] getITerms] {
+    if { [$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+      return [[$iterm getInst] findITerm CLK]
+    }
+  }
+  return $pin
+}
+
 # registers that write into a macro's inputs, directly or through one buffer or inverter
 proc launching_registers { inst } {
   set found {}
@@ -34,9 +47,11 @@ proc launching_registers { inst } {
 }
 
 # the tree builder puts the kit's SRAMs on a tree of their own, clocked well
-# apart from the registers: each SRAM clock pin leaves its net here and joins
-# the leaf of the nearest register that writes into it once the tree is built,
-# so that its write data and address keep their hold margin
+# apart from the registers: each SRAM clock pin leaves its net here and joins,
+# once the tree is built, the free-running leaf of the nearest register that
+# writes into it, so that its write data and address keep their hold margin;
+# behind a gate that is the gate's own clock input, a little earlier than the
+# writers
 global sram_clock_pins
 set sram_clock_pins {}
 set registers {}
@@ -49,8 +64,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   if { ![[$inst getMaster] isBlock] || ![string match fake* [[$inst getMaster] getName]] } {
     continue
   }
-  # a macro written straight from the partition's ports has no writer inside
-  # it, and then joins the leaf of the nearest register of any kind
+  # a macro written straight from the partition's ports has no writer, and
+  # takes the nearest register of any kind
   set writers [launching_registers $inst]
   if { [llength $writers] == 0 } {
     set writers $registers
@@ -69,14 +84,14 @@ foreach inst [[ord::get_db_block] getInsts] {
       lassign [[$register findITerm CLK] getAvgXY] found sink_x sink_y
       set distance [expr { abs($sink_x - $x) + abs($sink_y - $y) }]
       if { $nearest eq "" || $distance < $best } {
-        set nearest [$register findITerm CLK]
+        set nearest $register
         set best $distance
       }
     }
     if { $nearest eq "" } {
       continue
     }
-    lappend sram_clock_pins [list $iterm $nearest]
+    lappend sram_clock_pins [list $iterm [free_clock_pin $nearest]]
     $iterm disconnect
   }
 }
