@@ -1,0 +1,71 @@
+Tracker routing
+===============
+
+The tracker does not route cleanly. Its first global route after the clock
+tree (tracker-cts-2, placement density 0.58, 5,650 hold buffers) ran two
+rounds of 30 congestion passes and still overflowed the horizontal layers::
+
+  [INFO GRT-0101] Running extra iterations to remove overflow.
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_entry_table\/g_entry\[38\].line_clock
+  congestion report after 25 passes: 8,858 gcells, total overflow 64,190, all horizontal
+
+The overflow was first read as two hot spots, the entry table and snoop match
+at y 60 to 75 um and the register files at the south middle. The placement
+density was lowered to 0.50 and the hold margin to 8 ps, which removed 2,700
+hold buffers (tracker-cts-3). The second global route stalled at the same
+level, and its report shows the real shape: a column about 30 um wide at the
+centre of the partition, over its whole height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Density
+     - Hold buffers
+     - Overflow after 5 passes
+     - After 10
+     - After 15
+   * - tracker-route-1
+     - 0.58
+     - 5,650
+     - not kept
+     - not kept
+     - 64,190 after 25
+   * - tracker-route-2
+     - 0.50
+     - 2,911
+     - 65,051
+     - 38,906
+     - 39,370
+
+Overflow of tracker-route-2 after 15 passes, by 15 um square (x to the
+right, y upwards; the partition is 154.7 um wide and 97.2 um tall)::
+
+   y  x: 30    45    60    75    90   105
+  90     13   243   755   872   151     0
+  75     27   696  2292  3262   561     9
+  60     33   950  2683  3900  1008    14
+  45     41   418  1958  2414   288    16
+  30     34   343  2038  2510   152     1
+  15     33   165  2257  3279    14     1
+   0     10    74  2313  3540     0     0
+
+The nets named in the overflowing cells belong to the snoop match
+(51,761 mentions), the entry table (43,779), the commit select (30,664), the
+allocation (15,608) and the prefetch select (13,770). Every entry's line
+address, state and age bits are carried to the selects and the wrapped
+younger-entry masks, which the placer puts at the centre, so the horizontal
+tracks that cross the centre line are the limit. Their number is set by the
+partition's height, which the floorplan caps below the bank height so that
+the sensor above the tracker stays within 15 um of the die centre. The
+vertical layers are nearly idle. Lower density does not add crossing
+tracks, which is why the second run did no better.
+
+For this pass the tracker's global route keeps its overflow and detailed
+routing stops after 12 passes (``flow/prefetch_tracker/config.mk``), so that
+the partition has a routed database, a GDS and a sign-off run whose routing
+violations are counted. The fix is in the design: either selects that reduce
+within groups of entries where the entries are placed, so that only the
+group results cross the centre, or a taller tracker, which needs the sensor's
+placement rule and the floorplan to be looked at again. Neither has been
+tried yet.
