@@ -9,8 +9,12 @@ export SDC_FILE = $(CONSTRAINTS_SDC)
 
 # synthesis
 # the package must come first; slang elaborates only the level's own top
+# a partition reads only its own files, so that an edit elsewhere does not
+# send its flow back to synthesis
+LEVEL_RTL ?= %.sv
 export VERILOG_FILES = $(PROJECT_DIR)/rtl/caladesi_pkg.sv \
-                       $(filter-out %/caladesi_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+                       $(filter $(addprefix $(PROJECT_DIR)/rtl/,$(LEVEL_RTL)), \
+                         $(filter-out %/caladesi_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))))
 export SYNTH_HDL_FRONTEND = slang
 # every memory is a macro, and an unpacked array driven by assigns would
 # otherwise become a memory that yosys cannot map

@@ -12,8 +12,25 @@ module fakeram_256x128 (
   logic [127:0] mem [256];
   string instance_path;
 
+  // a netlist names the macro by an escaped, flattened identifier, which
+  // simulators print with a backslash, a trailing space or __DOT__
+  function automatic string plain_path(input string path);
+    string result = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path.substr(i, i + 6) == "__DOT__") begin
+        result = {result, "."};
+        i += 6;
+      end else if (path[i] == "/") begin
+        result = {result, "."};
+      end else if (path[i] != "\\" && path[i] != " ") begin
+        result = {result, string'(path[i])};
+      end
+    end
+    return result;
+  endfunction
+
   initial begin
-    instance_path = $sformatf("%m");
+    instance_path = plain_path($sformatf("%m"));
   end
 
   // true when this instance's path ends with the armed hook's instance name

@@ -54,7 +54,9 @@ module bank_row_writer
     ROW_SWEEP
   } row_state_t;
 
-  row_state_t state;
+  // kept in its own encoding, so that the netlist's state register matches
+  // the RTL's in the equivalence check
+  (* fsm_encoding = "none" *) row_state_t state;
   row_state_t state_next;
   logic [3:0] job_index;
   logic [4:0] wait_count;

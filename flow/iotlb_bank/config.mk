@@ -1,5 +1,6 @@
 export DESIGN_NAME = iotlb_bank
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+LEVEL_RTL = bank_%.sv iotlb_bank.sv sram_256x128.sv clock_gate.sv
 
 # macros
 export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef

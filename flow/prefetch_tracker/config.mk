@@ -1,5 +1,6 @@
 export DESIGN_NAME = prefetch_tracker
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+LEVEL_RTL = tracker_%.sv prefetch_tracker.sv regfile_64x64.sv clock_gate.sv
 
 # macros
 export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef

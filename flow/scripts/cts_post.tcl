@@ -4,6 +4,10 @@ foreach entry $sram_clock_pins {
   $iterm connect [$register getNet]
 }
 
+# the leaves behind clock gates span most of a partition, and the tree leaves
+# them unbuffered (155 ps of clock slew at SS on the bank); 30 um brought them to 49
+repair_clock_nets -max_wire_length 30
+
 # port budgets count from the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
