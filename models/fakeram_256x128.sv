@@ -12,18 +12,26 @@ module fakeram_256x128 (
   logic [127:0] mem [256];
   string instance_path;
 
-  // a netlist names the macro by an escaped, flattened identifier, which
-  // simulators print with a backslash, a trailing space or __DOT__
+  // a netlist names the macro by an escaped, flattened identifier, which a
+  // simulator may print with a backslash, a trailing space or __DOT__, and
+  // flattening can prefix a level's name with another u_, so paths are
+  // compared without the u_ at the start of each level
   function automatic string plain_path(input string path);
     string result = "";
+    bit level_start = 1'b1;
     for (int i = 0; i < path.len(); i++) begin
       if (path.substr(i, i + 6) == "__DOT__") begin
         result = {result, "."};
+        level_start = 1'b1;
         i += 6;
-      end else if (path[i] == "/") begin
+      end else if (path[i] == "/" || path[i] == ".") begin
         result = {result, "."};
+        level_start = 1'b1;
+      end else if (level_start && path.substr(i, i + 1) == "u_") begin
+        i += 1;
       end else if (path[i] != "\\" && path[i] != " ") begin
         result = {result, string'(path[i])};
+        level_start = 1'b0;
       end
     end
     return result;
@@ -34,7 +42,8 @@ module fakeram_256x128 (
   end
 
   // true when this instance's path ends with the armed hook's instance name
-  function automatic bit hook_matches(input string wanted);
+  function automatic bit hook_matches(input string wanted_path);
+    string wanted = plain_path(wanted_path);
     if (wanted.len() == 0 || wanted.len() > instance_path.len()) begin
       return 1'b0;
     end
