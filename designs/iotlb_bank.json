@@ -31,6 +31,7 @@
       "rtl/invalidation_merge.sv",
       "rtl/regfile_64x64.sv",
       "rtl/tracker_allocation.sv",
+      "rtl/tracker_age_matrix.sv",
       "rtl/tracker_pair_prefix.sv",
       "rtl/tracker_age_count.sv",
       "rtl/tracker_prefix_or.sv",

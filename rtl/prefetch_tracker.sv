@@ -15,6 +15,7 @@ module prefetch_tracker
   input  logic                           alloc_ordered,
   input  logic [1:0]                     alloc_kind,
   output logic [ENTRY_BITS-1:0]          alloc_entry,
+  output logic [ENTRY_BITS-1:0]          alloc_entry_next,
   output logic [2:0]                     alloc_free,
 
   input  logic                           result0_valid,
@@ -71,7 +72,7 @@ module prefetch_tracker
   logic                              reset;
 
   logic [TRACKER_DEPTH-1:0]                  alloc_here;
-  logic [TRACKER_DEPTH-1:0]                  tail_mask;
+  logic [TRACKER_DEPTH-1:0][TRACKER_DEPTH-1:0]       older;
   logic [TRACKER_DEPTH-1:0][TRACKER_DEPTH-1:0]       older_stream;
 
   logic [TRACKER_DEPTH-1:0]                  live;
@@ -89,7 +90,6 @@ module prefetch_tracker
   logic [TRACKER_DEPTH-1:0]                  issue;
   logic [TRACKER_DEPTH-1:0]                  mark;
   logic [TRACKER_DEPTH-1:0]                  retire;
-  logic [TRACKER_DEPTH-1:0]                  retiring;
   logic                              retire_load;
 
   logic                              read_enable;
@@ -111,15 +111,23 @@ module prefetch_tracker
     .clk(clk),
     .reset(reset),
     .alloc_valid(alloc_valid),
-    .alloc_stream(alloc_stream),
     .alloc_entry(alloc_entry),
+    .alloc_entry_next(alloc_entry_next),
     .alloc_free(alloc_free),
     .live(live),
-    .stream(stream),
-    .retiring(retiring),
     .retire_load(retire_load),
+    .alloc_here(alloc_here)
+  );
+
+  // age order
+  tracker_age_matrix #(
+    .DEPTH(TRACKER_DEPTH)
+  ) u_age_matrix (
+    .clk(clk),
     .alloc_here(alloc_here),
-    .tail_mask(tail_mask),
+    .alloc_stream(alloc_stream),
+    .stream(stream),
+    .older(older),
     .older_stream(older_stream)
   );
 
@@ -189,7 +197,7 @@ module prefetch_tracker
     .first_hit(first_hit),
     .first_fill(first_fill),
     .replay(replay),
-    .tail_mask(tail_mask),
+    .older(older),
     .line(line),
     .prefetch_stop(prefetch_stop),
     .issue(issue),
@@ -207,12 +215,11 @@ module prefetch_tracker
     .clk(clk),
     .reset(reset),
     .live(live),
-    .alloc_here(alloc_here),
     .committable(committable),
     .ordered(ordered),
     .barrier(barrier),
+    .older(older),
     .older_stream(older_stream),
-    .tail_mask(tail_mask),
     .mark(mark),
     .status(status),
     .line(line),
@@ -220,7 +227,6 @@ module prefetch_tracker
     .read_address(read_address),
     .read_data(read_data),
     .retire(retire),
-    .retiring(retiring),
     .retire_load(retire_load),
     .commit_valid(commit_valid),
     .commit_ready(commit_ready),

@@ -7,12 +7,11 @@ module tracker_commit
   input  logic                              reset,
 
   input  logic [DEPTH-1:0]                  live,
-  input  logic [DEPTH-1:0]                  alloc_here,
   input  logic [DEPTH-1:0]                  committable,
   input  logic [DEPTH-1:0]                  ordered,
   input  logic [DEPTH-1:0]                  barrier,
+  input  logic [DEPTH-1:0][DEPTH-1:0]       older,
   input  logic [DEPTH-1:0][DEPTH-1:0]       older_stream,
-  input  logic [DEPTH-1:0]                  tail_mask,
   input  logic [DEPTH-1:0]                  mark,
   input  logic [DEPTH-1:0][1:0]             status,
   input  logic [DEPTH-1:0][LINE_BITS-1:0]   line,
@@ -22,7 +21,6 @@ module tracker_commit
   input  logic [HEADER_BITS-1:0]            read_data,
 
   output logic [DEPTH-1:0]                  retire,
-  output logic [DEPTH-1:0]                  retiring,
   output logic                              retire_load,
 
   output logic                              commit_valid,
@@ -41,21 +39,7 @@ module tracker_commit
 
   logic [DEPTH-1:0]      in_pipeline;
   logic [DEPTH-1:0]      pending;
-  logic [DEPTH-1:0]      stream_blocked;
-  logic [DEPTH-1:0]      pending_one;
-  logic [DEPTH-1:0]      pending_two;
-  logic [DEPTH-1:0]      barrier_one;
-  logic [DEPTH-1:0]      barrier_two;
-  logic [DEPTH-1:0]      pending_one_held;
-  logic [DEPTH-1:0]      pending_two_held;
-  logic [DEPTH-1:0]      barrier_one_held;
-  logic [DEPTH-1:0]      barrier_two_held;
-  logic [DEPTH-1:0]      fresh;
-  logic                  cancelled;
-  logic [DEPTH-1:0]      chosen_older;
-  logic                  chosen_barrier;
-  logic [DEPTH-1:0]      barrier_wait;
-  logic [DEPTH-1:0]      order_wait;
+  logic [DEPTH-1:0]      blocked;
   logic [DEPTH-1:0]      eligible;
   logic [DEPTH-1:0]      eligible_older;
   logic [DEPTH-1:0]      pick;
@@ -75,70 +59,28 @@ module tracker_commit
   assign in_pipeline = select_onehot | read_onehot;
   assign pending = live & ~in_pipeline;
 
-  for (genvar e = 0; e < DEPTH; e++) begin : g_stream_order
-    assign stream_blocked[e] = |(older_stream[e] & pending);
+  // An entry waits for older pending entries of its stream and for older
+  // pending configuration packets. An ordered entry or a configuration packet
+  // waits for every older pending entry.
+  for (genvar e = 0; e < DEPTH; e++) begin : g_order
+    logic [DEPTH-1:0] order_mask;
+
+    assign order_mask = barrier | {DEPTH{ordered[e] || barrier[e]}};
+    assign blocked[e] = |(pending & (older_stream[e] | (older[e] & order_mask)));
   end
-
-  // older entries of every stream, counted up to two
-  tracker_age_count #(
-    .DEPTH(DEPTH)
-  ) u_pending_count (
-    .value(pending),
-    .tail_mask(tail_mask),
-    .older_one(pending_one),
-    .older_two(pending_two)
-  );
-
-  tracker_age_count #(
-    .DEPTH(DEPTH)
-  ) u_barrier_count (
-    .value(pending & barrier),
-    .tail_mask(tail_mask),
-    .older_one(barrier_one),
-    .older_two(barrier_two)
-  );
-
-  // The counts are registered and used one cycle later, which keeps their
-  // scans out of the select path. An entry chosen at the last edge is still
-  // counted in them, so when it is the only older entry it is let through.
-  // A cancel and a new entry make the held counts unsafe, so nothing is
-  // selected at the edge after a cancel and a new entry waits one cycle.
-  always_ff @(posedge clk) begin
-    pending_one_held <= pending_one;
-    pending_two_held <= pending_two;
-    barrier_one_held <= barrier_one;
-    barrier_two_held <= barrier_two;
-  end
-
-  // the entry chosen is older than exactly those with an older eligible entry
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      fresh <= '0;
-      cancelled <= 1'b0;
-      chosen_older <= '0;
-    end else begin
-      fresh <= alloc_here;
-      cancelled <= cancel;
-      chosen_older <= (choose && !cancel) ? eligible_older : '0;
-    end
-  end
-
-  assign chosen_barrier = |(select_onehot & barrier);
-  assign barrier_wait = barrier_one_held & ~(~barrier_two_held & {DEPTH{chosen_barrier}} & chosen_older);
-  assign order_wait = (ordered | barrier) & pending_one_held & ~(~pending_two_held & chosen_older);
 
   // An entry being marked at this edge can still be selected, which keeps the
   // snoop match off the select path. It is cancelled in the next cycle, when it
   // is no longer committable.
-  assign eligible = committable & pending & ~fresh & ~stream_blocked & ~barrier_wait & ~order_wait;
+  assign eligible = committable & pending & ~blocked;
 
   // oldest eligible entry
   tracker_age_scan #(
     .DEPTH(DEPTH)
   ) u_eligible_scan (
     .value(eligible),
-    .tail_mask(tail_mask),
-    .older(eligible_older)
+    .older(older),
+    .older_value(eligible_older)
   );
 
   assign pick = eligible & ~eligible_older;
@@ -149,7 +91,7 @@ module tracker_commit
 
   assign load = read_valid && !cancel && (!commit_valid || commit_ready);
   assign advance = !read_valid || load;
-  assign choose = any_eligible && !cancelled && (advance || !select_valid);
+  assign choose = any_eligible && (advance || !select_valid);
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_number
     assign entry_number[e] = ENTRY_BITS'(e);
@@ -217,7 +159,6 @@ module tracker_commit
 
   // commit port register, whose load is the commit point and frees the entry
   assign retire = load ? read_onehot : '0;
-  assign retiring = read_onehot;
   assign retire_load = load;
   assign commit_low = read_status == STATUS_TRANSLATED ? {12'b0, read_frame, read_data[11:0]} : read_data[63:0];
 

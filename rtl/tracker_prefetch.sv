@@ -9,7 +9,7 @@ module tracker_prefetch
   input  logic [DEPTH-1:0]                  first_hit,
   input  logic [DEPTH-1:0]                  first_fill,
   input  logic [DEPTH-1:0]                  replay,
-  input  logic [DEPTH-1:0]                  tail_mask,
+  input  logic [DEPTH-1:0][DEPTH-1:0]       older,
   input  logic [DEPTH-1:0][LINE_BITS-1:0]   line,
   input  logic                              prefetch_stop,
 
@@ -25,9 +25,6 @@ module tracker_prefetch
   logic [DEPTH-1:0]      hit_older;
   logic [DEPTH-1:0]      replay_older;
   logic [DEPTH-1:0]      fill_older;
-  logic [DEPTH-1:0]      hit_pick;
-  logic [DEPTH-1:0]      replay_pick;
-  logic [DEPTH-1:0]      fill_pick;
   logic [DEPTH-1:0]      pick;
   logic                  any_hit;
   logic                  any_replay;
@@ -38,53 +35,52 @@ module tracker_prefetch
   logic                  load;
   logic                  hold_next;
   logic                  unpaid;
+  logic [DEPTH-1:0]      passed;
+  logic                  passed_waiting;
+  logic [3:0]            repay_count;
   logic [DEPTH-1:0][ENTRY_BITS-1:0] entry_number;
   logic [ENTRY_BITS-1:0] pick_tag;
   logic [LINE_BITS-1:0]  pick_line;
 
-  // oldest of each class
+  // class order: hits, replays, fills, with one unpaid replay allowed ahead of a hit
+  assign any_hit = |first_hit;
+  assign any_replay = |replay;
+  assign any_fill = |first_fill;
+  assign take_replay = any_replay && (!any_hit || !unpaid);
+  assign take_hit = !take_replay && any_hit;
+
+  // oldest of each class, scanned apart so that the class choice comes after
   tracker_age_scan #(
     .DEPTH(DEPTH)
   ) u_hit_scan (
     .value(first_hit),
-    .tail_mask(tail_mask),
-    .older(hit_older)
+    .older(older),
+    .older_value(hit_older)
   );
 
   tracker_age_scan #(
     .DEPTH(DEPTH)
   ) u_replay_scan (
     .value(replay),
-    .tail_mask(tail_mask),
-    .older(replay_older)
+    .older(older),
+    .older_value(replay_older)
   );
 
   tracker_age_scan #(
     .DEPTH(DEPTH)
   ) u_fill_scan (
     .value(first_fill),
-    .tail_mask(tail_mask),
-    .older(fill_older)
+    .older(older),
+    .older_value(fill_older)
   );
-
-  assign hit_pick = first_hit & ~hit_older;
-  assign replay_pick = replay & ~replay_older;
-  assign fill_pick = first_fill & ~fill_older;
-  assign any_hit = |first_hit;
-  assign any_replay = |replay;
-  assign any_fill = |first_fill;
-
-  // class order: hits, replays, fills, with one unpaid replay allowed ahead of a hit
-  assign take_replay = any_replay && (!any_hit || !unpaid);
-  assign take_hit = !take_replay && any_hit;
 
   always_comb begin
     if (take_replay) begin
-      pick = replay_pick;
+      pick = replay & ~replay_older;
     end else if (take_hit) begin
-      pick = hit_pick;
+      pick = first_hit & ~hit_older;
     end else begin
-      pick = fill_pick;
+      pick = first_fill & ~fill_older;
     end
   end
 
@@ -94,16 +90,34 @@ module tracker_prefetch
   assign hold_next = load && take_replay && any_hit;
 
   // unpaid replay
+  // A replay that passes waiting hits is repaid by the ingress cycle that its
+  // replay_hold pulse empties. That cycle reaches the select by the twelfth
+  // edge after the pass at the latest (a north hit), so the next pass may take
+  // that edge. The hits passed must also have gone, so that none is passed
+  // twice while the fabric port is held. A slot with no hit waiting repays it
+  // at once.
+  assign passed_waiting = |(passed & first_hit);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       unpaid <= 1'b0;
       replay_hold <= 1'b0;
+      passed <= '0;
+      repay_count <= '0;
     end else begin
       replay_hold <= hold_next;
       if (hold_next) begin
         unpaid <= 1'b1;
-      end else if (can_load && !any_hit) begin
-        unpaid <= 1'b0;
+        passed <= first_hit;
+        repay_count <= 4'd11;
+      end else begin
+        passed <= passed & first_hit;
+        if (repay_count != 4'd0) begin
+          repay_count <= repay_count - 4'd1;
+        end
+        if ((can_load && !any_hit) || (repay_count == 4'd0 && !passed_waiting)) begin
+          unpaid <= 1'b0;
+        end
       end
     end
   end

@@ -80,7 +80,7 @@ module tracker_snoop
 
   assign given_up = |match;
 
-  // younger entries of a matching entry's stream, wrapped through the ring
+  // younger entries of a matching entry's stream
   for (genvar y = 0; y < DEPTH; y++) begin : g_younger
     assign younger[y] = |(older_stream[y] & match);
   end
