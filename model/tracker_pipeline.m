@@ -9,7 +9,6 @@ type
   stream_id : 0..STREAMS-1;
   line_id : 0..LINES-1;
   count_t : 0..MAX_OUTSTANDING;
-  age_t : 0..ENTRIES-1;
   entry_state : enum { FREE, ALLOCATED, TRANSLATED, REQUESTED, OWNED, READY };
 
   entry_t : record
@@ -28,7 +27,7 @@ type
 
 var
   entry : array [entry_id] of entry_t;
-  tail : entry_id;
+  high_older : array [entry_id] of array [entry_id] of boolean;
   snoop_valid : boolean;
   snoop_line : line_id;
   fabric : stage_t;
@@ -36,6 +35,7 @@ var
   read : stage_t;
   commit_valid : boolean;
   unpaid : boolean;
+  snapshot : array [entry_id] of boolean;
   hold : boolean;
 
   -- fabric and checker state
@@ -44,9 +44,16 @@ var
   passed : array [entry_id] of 0..2;
   older : array [entry_id] of array [entry_id] of boolean;
 
-function age(e : entry_id) : age_t;
+-- the design's age matrix keeps one bit per pair, meaningful while both are live
+function older_than(o : entry_id; e : entry_id) : boolean;
 begin
-  return (e + ENTRIES - tail) % ENTRIES;
+  if e < o then
+    return high_older[e][o];
+  elsif o < e then
+    return !high_older[o][e];
+  else
+    return false;
+  end;
 end;
 
 function live(e : entry_id) : boolean;
@@ -82,7 +89,7 @@ begin
     return false;
   end;
   for o : entry_id do
-    if o != e & live(o) & !in_pipeline(o) & age(o) < age(e) then
+    if o != e & live(o) & !in_pipeline(o) & older_than(o, e) then
       if entry[o].stream = entry[e].stream | entry[o].config | entry[e].config then
         return false;
       end;
@@ -118,7 +125,11 @@ startstate
     clear_entry(e);
     in_fabric[e] := 0;
   end;
-  tail := 0;
+  for e : entry_id do
+    for o : entry_id do
+      high_older[e][o] := false;
+    end;
+  end;
   snoop_valid := false;
   undefine snoop_line;
   clear_stage(fabric);
@@ -126,14 +137,19 @@ startstate
   clear_stage(read);
   commit_valid := false;
   unpaid := false;
+  for e : entry_id do
+    snapshot[e] := false;
+  end;
   hold := false;
 end;
 
 -- one rule is one clock edge
-ruleset alloc : 0..LINES*STREAMS+1; lands : 0..ENTRIES; grant : 0..ENTRIES;
-        snoop : 0..LINES; fabric_ready : boolean; commit_ready : boolean; stop : boolean do
+-- alloc takes any free slot; repaid is the end of the repayment interval, left free
+ruleset alloc : 0..LINES*STREAMS+1; slot : entry_id; lands : 0..ENTRIES; grant : 0..ENTRIES;
+        snoop : 0..LINES; fabric_ready : boolean; commit_ready : boolean; stop : boolean; repaid : boolean do
   rule "clock"
-    (alloc = 0 | (entry[tail].state = FREE & !hold))
+    ((alloc = 0 & slot = 0) | (alloc != 0 & entry[slot].state = FREE & !hold))
+    & (!repaid | unpaid)
     & (lands = ENTRIES | entry[lands].state = ALLOCATED)
     & (grant = ENTRIES | in_fabric[grant] > 0)
   ==>
@@ -146,6 +162,7 @@ ruleset alloc : 0..LINES*STREAMS+1; lands : 0..ENTRIES; grant : 0..ENTRIES;
     var issue : stage_t;
     var replay : boolean;
     var any_first : boolean;
+    var passed_waiting : boolean;
     var next_select : stage_t;
     var next_read : stage_t;
   begin
@@ -160,7 +177,7 @@ ruleset alloc : 0..LINES*STREAMS+1; lands : 0..ENTRIES; grant : 0..ENTRIES;
           hit := true;
           mark[e] := true;
           for y : entry_id do
-            if holds_request(y) & entry[y].stream = entry[e].stream & age(y) > age(e) then
+            if holds_request(y) & entry[y].stream = entry[e].stream & older_than(e, y) then
               mark[y] := true;
             end;
           end;
@@ -206,7 +223,7 @@ ruleset alloc : 0..LINES*STREAMS+1; lands : 0..ENTRIES; grant : 0..ENTRIES;
         end;
       end;
       for e : entry_id do
-        if may_select(e) & !mark[e] & age(e) < age(chosen.entry) then
+        if may_select(e) & !mark[e] & older_than(e, chosen.entry) then
           chosen.entry := e;
         end;
       end;
@@ -239,7 +256,7 @@ ruleset alloc : 0..LINES*STREAMS+1; lands : 0..ENTRIES; grant : 0..ENTRIES;
     if !stop & (!fabric.valid | fabric_ready) then
       for e : entry_id do
         if replay_waiting(e) & (!any_first | !unpaid) then
-          if !issue.valid | age(e) < age(issue.entry) then
+          if !issue.valid | older_than(e, issue.entry) then
             issue.valid := true;
             issue.entry := e;
             replay := true;
@@ -249,7 +266,7 @@ ruleset alloc : 0..LINES*STREAMS+1; lands : 0..ENTRIES; grant : 0..ENTRIES;
       if !issue.valid then
         for e : entry_id do
           if first_waiting(e) then
-            if !issue.valid | age(e) < age(issue.entry) then
+            if !issue.valid | older_than(e, issue.entry) then
               issue.valid := true;
               issue.entry := e;
             end;
@@ -258,19 +275,32 @@ ruleset alloc : 0..LINES*STREAMS+1; lands : 0..ENTRIES; grant : 0..ENTRIES;
       end;
     end;
 
-    -- the unpaid replay is repaid by the first slot with no first request waiting
+    -- the unpaid replay is repaid by a slot with no first request waiting, or at
+    -- the end of its interval once every first request that it passed has gone
     hold := false;
+    passed_waiting := false;
+    for e : entry_id do
+      if snapshot[e] & first_waiting(e) then
+        passed_waiting := true;
+      end;
+    end;
     if issue.valid & replay & any_first then
       unpaid := true;
       hold := true;
       for e : entry_id do
+        snapshot[e] := first_waiting(e);
         if first_waiting(e) then
           passed[e] := passed[e] + 1;
           assert passed[e] <= 1 "two replays go ahead of a first request";
         end;
       end;
-    elsif !any_first & !stop & (!fabric.valid | fabric_ready) then
-      unpaid := false;
+    else
+      if (!any_first & !stop & (!fabric.valid | fabric_ready)) | (repaid & !passed_waiting) then
+        unpaid := false;
+      end;
+      for e : entry_id do
+        snapshot[e] := snapshot[e] & first_waiting(e);
+      end;
     end;
 
     -- fabric port
@@ -320,18 +350,22 @@ ruleset alloc : 0..LINES*STREAMS+1; lands : 0..ENTRIES; grant : 0..ENTRIES;
     read := next_read;
     select := next_select;
 
-    -- allocation into a slot free before this edge
+    -- allocation into a slot free before this edge, younger than every other
     if alloc != 0 then
       for o : entry_id do
-        older[o][tail] := live(o);
+        older[o][slot] := live(o);
+        if slot < o then
+          high_older[slot][o] := true;
+        elsif o < slot then
+          high_older[o][slot] := false;
+        end;
       end;
-      entry[tail].state := ALLOCATED;
-      entry[tail].config := alloc = LINES*STREAMS+1;
-      entry[tail].stream := (alloc - 1) % STREAMS;
+      entry[slot].state := ALLOCATED;
+      entry[slot].config := alloc = LINES*STREAMS+1;
+      entry[slot].stream := (alloc - 1) % STREAMS;
       if alloc <= LINES*STREAMS then
-        entry[tail].line := (alloc - 1) / STREAMS;
+        entry[slot].line := (alloc - 1) / STREAMS;
       end;
-      tail := (tail + 1) % ENTRIES;
     end;
 
     -- snoop register
