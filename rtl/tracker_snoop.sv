@@ -29,7 +29,7 @@ module tracker_snoop
   logic                               duplicate;
   logic                               held_valid;
   logic [SNOOP_ID_BITS-1:0]           held_id;
-  logic [LINE_BITS-1:0]               held_line;
+  logic [DEPTH-1:0]                   line_equal;
 
   logic [DEPTH-1:0]                   match;
   logic [DEPTH-1:0]                   younger;
@@ -66,17 +66,21 @@ module tracker_snoop
     end
   end
 
+  // The line compare is made as the snoop is registered, which keeps it out of
+  // the marking cycle. It sees the lines from before that edge, and a line
+  // loaded at that edge belongs to an entry that has not issued a request, so
+  // the match is the same as against the lines after it.
   always_ff @(posedge clk) begin
     if (take) begin
       held_id <= snoop_id;
-      held_line <= snoop_line;
+      for (int e = 0; e < DEPTH; e++) begin
+        line_equal[e] <= line[e] == snoop_line;
+      end
     end
   end
 
   // line match on every entry that has issued a request
-  for (genvar e = 0; e < DEPTH; e++) begin : g_match
-    assign match[e] = held_valid && issued[e] && line[e] == held_line;
-  end
+  assign match = {DEPTH{held_valid}} & issued & line_equal;
 
   assign given_up = |match;
 
