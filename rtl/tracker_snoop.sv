@@ -66,21 +66,25 @@ module tracker_snoop
     end
   end
 
-  // The line compare is made as the snoop is registered, which keeps it out of
-  // the marking cycle. It sees the lines from before that edge, and a line
-  // loaded at that edge belongs to an entry that has not issued a request, so
-  // the match is the same as against the lines after it.
   always_ff @(posedge clk) begin
     if (take) begin
       held_id <= snoop_id;
-      for (int e = 0; e < DEPTH; e++) begin
-        line_equal[e] <= line[e] == snoop_line;
-      end
+    end
+  end
+
+  // The line compare is made as the snoop is registered, which keeps it out of
+  // the marking cycle. It sees the lines from before that edge, and a line
+  // loaded at that edge belongs to an entry that has not issued a request, so
+  // the match is the same as against the lines after it. The vector is
+  // cleared when no snoop is taken, so that held_valid stays off the match.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      line_equal[e] <= take && line[e] == snoop_line;
     end
   end
 
   // line match on every entry that has issued a request
-  assign match = {DEPTH{held_valid}} & issued & line_equal;
+  assign match = issued & line_equal;
 
   assign given_up = |match;
 
