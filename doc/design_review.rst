@@ -198,7 +198,11 @@ the plan. Each changed the specification and gets the same treatment.
        0.785 at 56, against 0.9375. A replayed entry holds its ring slot about
        58 cycles and the ring cannot allocate past it.
      - high
-     - Open. Allocating into any free entry with an age matrix in place of
-       ring order needs about 39 entries on average by Little's law. This
-       change to the architecture has not been made or reviewed yet.
-     - workload run (``commit_rate``), the runs' commit rate record
+     - Headers are allocated into any free entry, and an age matrix with one
+       age bit and one stream bit per pair of entries gives the order. The
+       free count takes a commit load one edge late, to keep the snoop match
+       off it. A replay is also repaid 12 edges after it passed waiting hits
+       once those hits have gone. The workload run commits 0.9375 to 0.9456 on
+       16 seeds at 48 entries.
+     - workload run (``commit_rate``), ``make model`` (both models), the
+       runs' commit rate record

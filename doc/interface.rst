@@ -354,10 +354,11 @@ Fabric requests are issued in three classes: first requests of headers whose
 translation hit in the IOTLB, then replays, then first requests of headers
 translated by a walk. Within a class the oldest goes first. A replay may go
 ahead of a waiting hit while no earlier such replay is unpaid. For each one the
-block holds ``request_ready`` low for one cycle, and the replay is repaid once
-a cycle reaches the prefetch select in which the fabric request register is
-free and no hit is waiting. A hit's fabric request is shown at most 14 edges
-after its request transfer.
+block holds ``request_ready`` low for one cycle. The replay is repaid at the
+first cycle in which the fabric request register is free and no hit is
+waiting, or 12 edges after it was loaded once every hit that it passed has
+been issued. No hit is passed by two replays. A hit's fabric request is shown
+at most 14 edges after its request transfer.
 
 Droop alarm
 -----------

@@ -13,7 +13,8 @@ on any error, on a run past five minutes, or on a run that does not report
 Message model
 -------------
 
-Entries sit on a ring and are allocated at the tail. A memory request is
+A header is allocated into any free entry, and the design's age bits, one for
+each pair of entries, give the order. A memory request is
 translated, issues fabric requests, receives grants and commits when owned. A
 configuration packet commits once the banks are done. The fabric keeps a
 directory of the owner of each line (the block or another agent), answers
@@ -41,12 +42,15 @@ Pipeline model
 --------------
 
 One rule is one edge of ``clk``. Its inputs are chosen freely each cycle:
-an allocation, one translation or configuration result, one grant, one snoop,
-``fabric_ready``, ``commit_ready`` and ``prefetch_stop``. The model holds the
+an allocation into any free entry, one translation or configuration result,
+one grant, one snoop, ``fabric_ready``, ``commit_ready``, ``prefetch_stop``
+and the end of the replay repayment interval. The model holds the
 snoop register, the replay marks written in the next cycle, the prefetch
 select and fabric request register, the commit pipeline (select register,
 register-file read register, commit port register), the 2-bit counts, the
-unpaid replay flag and ``replay_hold``. A snoop matched in the cycle that ends at a
+unpaid replay flag with the first requests that the replay passed, and
+``replay_hold``. The end of the repayment interval is left free, so the
+checks hold for any interval. A snoop matched in the cycle that ends at a
 load edge cancels that load. The checks are those of the message model
 without the directory, plus:
 
@@ -72,19 +76,19 @@ Sizes and results
      - 2
      - 2
      - 824,928
-     - 3,312,720
-     - 8 s
+     - 3,368,080
+     - 14 s
      - no error, liveness proved
    * - pipeline
      - 2
      - 2
      - 2
-     - 94,032
-     - 5,118,912
-     - 47 s
+     - 98,256
+     - 7,823,232
+     - 154 s
      - no error, liveness proved
 
-Times are from 15 threads. The message model at three entries ran past
+Times are from 4 threads. The message model at three entries ran past
 200 seconds without liveness and was cut to two. Two entries still cover the
 stale grant, a snoop on an entry waiting for replay, a replay of a younger
 entry of the stream on another line, and an order rule between two streams.
@@ -123,8 +127,9 @@ Rules fixed by the models
   by a commit is reused one edge later.
 * The unpaid replay flag is set when a replay is issued while a first request
   waits, and cleared at the first edge at which the fabric request register
-  could load and no first request waits. While it is set, first requests go
-  first.
+  could load and no first request waits, or at the end of the repayment
+  interval once every first request that the replay passed has been issued.
+  While it is set, first requests go first.
 
 Directed tests
 --------------
@@ -181,3 +186,9 @@ of entry 1 again. With older first requests waiting the same happens without
 back-pressure, so the one extra edge that the hit-to-prefetch budget allows
 for a replay does not hold. The rule above, which clears the flag only at a
 slot with no first request waiting, removes it.
+
+The repayment interval does not remove it alone. If the end of the interval
+clears the flag while a first request that the replay passed is still
+waiting, the pipeline model reports "two replays go ahead of a first
+request" after 6,156 states, with ``fabric_ready`` low across the interval.
+The flag therefore also waits for every first request that the replay passed.

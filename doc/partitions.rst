@@ -144,8 +144,8 @@ Prefetch tracker
    * - ``alloc_valid``
      - in
      - 1
-     - allocate the tail entry; ingress sends it only when ``alloc_free``
-       allowed it
+     - allocate the entry named by ``alloc_entry``; ingress sends it only
+       when ``alloc_free`` allowed it
    * - ``alloc_header``
      - in
      - 128
@@ -167,11 +167,17 @@ Prefetch tracker
    * - ``alloc_entry``
      - out
      - 6
-     - the tail entry, which the next ``alloc_valid`` takes
+     - the free entry that the next ``alloc_valid`` takes
+   * - ``alloc_entry_next``
+     - out
+     - 6
+     - the free entry that the ``alloc_valid`` after that takes; ingress
+       names it for a request decoded at the edge at which ``alloc_valid``
+       takes ``alloc_entry``
    * - ``alloc_free``
      - out
      - 3
-     - free entries from the tail on, counted up to 7
+     - free entries, counted up to 7; a commit load is counted one edge late
    * - ``result0_*`` to ``result3_*``
      - in
      - 1, 6, 40, 2, 1

@@ -173,8 +173,12 @@ Units and pipeline
        ``walk_id``
    * - entry table
      - tracker
-     - entries on a ring in arrival order, with line address, state, stream,
+     - entries in any free slot, with line address, state, stream,
        outstanding request count and replay mark in flops
+   * - allocation and age matrix
+     - tracker
+     - the next two free entries for ingress, the free count, one age bit and
+       one same-stream bit for each pair of entries
    * - prefetch issue
      - tracker
      - selection of one replay or first request per cycle into the fabric
@@ -230,9 +234,27 @@ four banks have reported it done.
 Ordering, prefetch and replay
 -----------------------------
 
-Tracker entries are allocated at the ring's tail in arrival order, so the
-ring position gives every entry's age. An entry is freed when it commits, and
-the tail allocates only into a free slot.
+A header is allocated into any free tracker entry, and an age matrix records
+the order of allocation. An entry is freed when it commits. Allocation never
+waits for a particular entry, so an entry held by a replay stops nothing but
+the younger headers of its own stream.
+
+The tracker picks the entries of the next two allocations ahead and shows them
+to ingress as ``alloc_entry`` and ``alloc_entry_next``. A request decoded at
+the edge at which ``alloc_valid`` takes ``alloc_entry`` gets
+``alloc_entry_next``, otherwise ``alloc_entry``. Up to two free entries are
+picked at each edge, searched in entry order from the one after the last
+pick, so that entries are used in turn while the tracker is not full. The
+free count ``alloc_free`` counts a commit load one edge late, because a snoop
+match can still cancel that load in the same cycle. A freed entry can be
+allocated again from the third edge after its commit load.
+
+The age matrix keeps one bit for each pair of entries that says which of the
+two was allocated first, and one bit that says whether both belong to one
+stream. Both bits are written whenever either entry of the pair is allocated,
+with the new entry younger than every other. Bits of a pair with a free entry
+are stale, and every select masks them with the live entries. The matrix holds
+1,128 pairs at 48 entries.
 
 .. list-table:: Entry states
    :header-rows: 1
@@ -240,7 +262,7 @@ the tail allocates only into a free slot.
    * - State
      - Meaning
    * - free
-     - slot available to the tail
+     - available for allocation
    * - allocated
      - waiting for its translation, or for the banks to finish an
        invalidation
@@ -281,13 +303,27 @@ Prefetch
 An entry that becomes translated with a permitted memory request asks for its
 line. The prefetch select loads one request per cycle into the fabric request
 register. It takes the oldest waiting replay whose count is below three, and
-otherwise the oldest first request. A replay loaded while a first request is
-waiting is unpaid. The tracker pulses ``replay_hold`` for it, and ingress holds
-``request_ready`` low for one cycle, which leaves one cycle in the pipeline
-without a new first request. The replay stays unpaid until that empty cycle
-has reached the prefetch select, ten edges after the hold at the latest.
-While a replay is unpaid, a further replay takes only a cycle in which no
-first request is waiting.
+otherwise the oldest first request. Age comes from the age matrix, with one
+scan for each class so that the choice of class follows the scans. A replay
+loaded while a first request is waiting is unpaid. The tracker pulses
+``replay_hold`` for it, and ingress holds ``request_ready`` low for one cycle,
+which leaves one cycle in the pipeline without a new first request. While a
+replay is unpaid, a further replay takes only a cycle in which no first
+request is waiting.
+
+A replay is repaid at the first of two events:
+
+* a cycle in which the fabric request register could load and no first
+  request is waiting, or
+* the twelfth edge after it was loaded, once every first request that was
+  waiting when it was loaded has been issued.
+
+A replay loaded at edge t empties the request transfer at edge t + 2, whose
+hit would have been loaded at edge t + 10 (south) or t + 12 (north), so by
+edge t + 12 the empty cycle has reached the select. The tracker keeps the
+first requests that the replay passed in a register and clears them as they
+are issued, so no first request is passed twice while the fabric port is held
+off.
 
 A request increments the entry's count and a grant decrements it. A requested
 entry becomes owned when its count returns to zero.
@@ -301,11 +337,14 @@ whose line equals ``snoop_line`` and whose ``issued`` bit is set, whether that
 entry is requested, owned, or already marked and waiting for its replay. The
 match is made against the state at the edge after the transfer, and the
 results are loaded at the edge after that (edge 2 of the snoop), together
-with the snoop response.
+with the snoop response. The line compare is registered with the snoop at
+edge 1 and uses the lines from before that edge. A line loaded at edge 1
+belongs to an entry whose ``issued`` bit is clear after it, so the outcome is
+that of a compare against the state after edge 1.
 
 Every matching entry, and every younger uncommitted entry of the same stream
-with ``issued`` set, is marked and returns to translated. The mask of younger
-entries wraps around the ring from each matching entry to the tail. A commit
+with ``issued`` set, is marked and returns to translated. The younger entries
+of the stream are read from the age matrix. A commit
 load at edge 2 of the snoop is cancelled by the match, and the entry is marked
 like the others. An entry loaded into the commit port register at or before
 edge 1 has committed, is not matched, and the response does not give up its
@@ -340,7 +379,9 @@ allowances are added to the north figure:
   older first requests ahead of it when none is left over from earlier
   cycles.
 * One edge for the unpaid replay, which is the only replay that can be loaded
-  ahead of a waiting first request.
+  ahead of a waiting first request. A further replay passes first requests
+  only after the empty cycle of the last one has reached the select, so at
+  most one replay's delay is outstanding at any time.
 
 The worst case is 10 + 3 + 1 = 14 edges. The allowance of three holds while
 translations reach the tracker at the rate at which ingress accepted their
@@ -355,9 +396,12 @@ Snoop
 A snoop transfers at edge 0 into the top's port register, is registered in
 the tracker at edge 1, and is matched, marked and answered at edge 2. Matching
 and marking therefore take the one cycle after the snoop is registered. The
-path in that cycle runs from the snoop register through a 46-bit compare on
-every entry and the wrapped younger-entry mask to the entry states, the
-commit load enable and the response register.
+46-bit compare on every entry is made in the cycle before edge 1, from the
+snoop input, and is registered as a match vector with the snoop. The path in
+the marking cycle runs from that vector through the younger-entry mask of the
+age matrix to the entry states, the commit load enable and the response
+register. The allocation count takes the commit load one edge late, so the
+match does not reach it.
 
 Alarm to prefetch stop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -376,87 +420,92 @@ The specification's target is 15 commits per 16 cycles (0.9375) in a run of
 hits, one offered each cycle from at least 64 requesters with ``id_ordered``
 set, with a snoop every 32 cycles to a random line held by an entry in the
 requested or owned state and grants 16 to 24 cycles (20 on average) after each
-fabric request. Two limits apply.
+fabric request. The fabric port, ingress and the tracker depth each bound the
+rate.
 
 The fabric port carries one request a cycle. Each snoop costs about 1.4
 requests, one for the matched entry and 0.4 for the younger entries of its
 stream that hold lines. At most 30.6 of every 32 slots are then first
 requests, so commits cannot exceed 0.956 a cycle.
 
-The ring cannot allocate past an entry that has not committed. With the
-designed latencies an entry is allocated at edge 1, translated at edge 7 or 9,
-requested at edge 8 or 10, granted 16 to 24 edges later, and committed three
-edges after it becomes owned. It therefore holds its slot for 26 to 36 cycles,
-31 on average, and holds its line from 7 or 9 cycles after allocation until
-it commits, 23 cycles on average. At about 0.94 commits a cycle that gives
-about 29 entries in flight, of which about 22 hold lines, plus about one more
-for entries waiting for a replay.
+Ingress sets the rate that reaches the tracker, and the commit rate equals it
+in steady state. ``request_ready`` is low for three reasons:
 
-A snoop takes an entry whose age ``x`` (cycles since allocation) lies
-anywhere in the interval in which it holds its line, from 7 or 9 up to its
-commit, 19 on average. Its replay is marked two edges after the snoop, takes
-the next fabric slot, is granted ``g`` = 16 to 24 cycles later, and commits
-three edges after that, about 2 + 20 + 3 = 25 cycles after the snoop in all.
-The tail returns to the entry's slot ``D/r`` cycles after it was allocated,
-where ``D`` is the depth and ``r`` the allocation rate. Allocation stops for
-``max(0, x + 5 + g - D/r)`` cycles. Averaging over ``x`` and ``g`` gives the
-stall ``S`` per snoop, and the rate follows from ``r = (32 - 1.4 - S) / 32``,
-solved together with the return time. Younger replayed entries of the same
-stream are allocated later and commit right behind it, so they add no stall
-of their own.
+* One cycle for each replay that passes a waiting first request. At the
+  target the fabric port is about 98% busy and a first request is nearly
+  always waiting, so almost every replay pays, about 1.4 cycles in 32 (4.4%).
+* A bank whose lookup queue or miss registers could not take two more
+  requests. This depends on the order of banks in the traffic and is not
+  derived here. The workload run shows it in about 2% of cycles.
+* Fewer than four free tracker entries. Ingress counts the request being
+  allocated, the one being decoded, the one just taken and the next one, so
+  the tracker runs at full rate only while four entries are free. The depth
+  is chosen so that this does not happen.
 
-.. list-table:: Estimated commit rate against depth
+The first two give about 1 - 0.04 - 0.02 = 0.94 commits a cycle, close to the
+target, which leaves no room for allocation stalls. In the workload run's
+window of 4,096 cycles ``request_ready`` is low in 222 to 255 cycles: 152 to
+176 for paid replays, 66 to 84 for bank room and at most 2 for tracker room
+(seeds 1 to 4).
+
+The depth follows from Little's law. With the designed latencies an entry is
+allocated at edge 1, translated at edge 7 or 9, requested at edge 8 or 10,
+granted 16 to 24 edges later, and committed three edges after it becomes
+owned. The free count sees the commit one edge late. A header that is not
+replayed therefore holds its entry 27 to 37 cycles, 32 on average, or about
+30 entries at 0.94 commits a cycle.
+
+A snoop takes an entry whose age ``x`` lies anywhere in the interval in which
+it holds its line, 19 cycles on average. Its replay is marked two edges after
+the snoop, waits ``w`` cycles for the fabric port, is granted 20 cycles later
+on average, and commits three edges after that. The entry lives
+``2 + w + 20 + 3 - (32 - x)``, about ``12 + w``, cycles longer than it would
+have. The first replay of a snoop goes at once and each further one waits one
+repayment interval of 12 edges, so ``w`` is about 4 for the 1.4 replays of a
+snoop. The headers of the same stream that arrive while the replay is out
+(one on average, with at least 32 streams in use) wait for it as well. The
+replays add about ``1.4 (12 + w) / 32``, or 0.7 entries, and the waiting
+headers about 0.5.
+
+The mean is then about 31 entries. Snoops arrive at random, so the number in
+flight swings by several entries, and the four free entries that ingress needs
+come on top of the peaks. Of 48 entries, 44 can be in use at full rate, 13
+above the estimated mean.
+
+.. list-table:: Workload run against depth (seeds 1 to 8, 48 entries seeds 1 to 16)
    :header-rows: 1
 
    * - Depth
-     - Tail return (cycles)
-     - Stall per snoop (cycles)
-     - Commits per cycle
-   * - 44
-     - 48.3
-     - 1.44
-     - 0.911
-   * - 46
-     - 49.8
-     - 1.02
+     - Mean commits per cycle
+     - Lowest seed
+   * - 36
+     - 0.874
+     - 0.868
+   * - 40
+     - 0.929
      - 0.924
-   * - 48
-     - 51.3
-     - 0.67
-     - 0.935
-   * - 49
-     - 52.1
-     - 0.53
+   * - 44
      - 0.940
-   * - 52
-     - 54.8
-     - 0.21
-     - 0.950
-   * - 56
-     - 58.6
-     - 0.03
-     - 0.955
+     - 0.933
+   * - 48
+     - 0.941
+     - 0.9375
 
-By this estimate 49 entries are the smallest depth that holds 0.9375, and the
-planned 48 fall just short at 0.935, a difference well inside the accuracy of
-the estimate. Below about 40 entries the ordinary 26 to 36 cycle lifetime
-reaches the tail's return time, and allocation stops even without snoops. If
-the workload set neither ordering attribute, every header would wait for
+The run holds 35 entries on average at 48 entries, with peaks of 41 to 44,
+which is four more than the estimate above. The measured replay wait ``w`` is
+about 10 cycles rather than 4, because replays of snoops that follow closely
+queue behind one repayment interval each. 48 is the smallest depth in the
+accepted range that holds 0.9375 on every seed tried, with no margin on the
+worst one. The remaining loss is the bank room check of ingress and the paid
+replays, not the tracker.
+
+If the workload set neither ordering attribute, every header would wait for
 every older one and each replay would hold back all commits for about 25
 cycles.
 
-The testbench's workload run measures the rate over at least 4,000 cycles
-after warm-up and prints ``FIGURE commit_rate R``. The depth is set from that
-measurement after the first synthesis, as the smallest depth between 32 and
-56 that holds 0.9375.
-
-The measurement does not bear this estimate out. The workload run gives 0.758
-at 48 entries and 0.785 at 56, because a replayed entry holds its slot about
-58 cycles, not 25 more than the others, and the held ``request_ready`` cycle
-that repays a replay seldom reaches the select as an empty slot. The runs'
-commit rate record gives the figures. No depth in the accepted range holds
-0.9375 with the ring's allocation rule, so the depth stays at 48 and the rate
-is an open item of the specification's targets.
+The testbench's workload run measures the rate over 4,096 cycles after
+warm-up and prints ``FIGURE commit_rate R``. The depth is the smallest between
+32 and 56 that holds 0.9375 in that run.
 
 Clocks, resets and modes
 ------------------------

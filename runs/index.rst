@@ -80,6 +80,36 @@ overflow and DRC counts are not available.
      - not routed
      - 48,441
      - 6,506.6
+   * - tracker-4
+     - ``prefetch_tracker``
+     - 3_place
+     - -6.7
+     - -0.035
+     - -7.6
+     - not routed
+     - not routed
+     - 60,823
+     - 7,859.1
+   * - tracker-5
+     - ``prefetch_tracker``
+     - 3_place
+     - -15.8
+     - -0.407
+     - -10.8
+     - not routed
+     - not routed
+     - 60,953
+     - 7,836.3
+   * - tracker-6
+     - ``prefetch_tracker``
+     - 3_place
+     - -4.5
+     - -0.012
+     - -1.4
+     - not routed
+     - not routed
+     - 60,702
+     - 7,801.8
    * - top-1
      - ``caladesi_iopt``
      - 3_place

@@ -75,3 +75,29 @@ count (28 levels, +6.6 ps)::
 The floorplan check passes on tracker-3 (utilization 47.4% against 48%, pin
 sides and order, macro orientation, 16 chains of at most 378 flops). Not
 checked at this stage: clock tree, hold with real clocks, routing.
+
+tracker-4 to tracker-6 placed the tracker with allocation into any free entry
+and the age matrix (see the commit rate record). tracker-4 missed by 6.7 ps on
+the snoop path, which now runs through the age matrix's stream bits::
+
+  path     -6.7 ps  26 levels  u_snoop/held_line[44]$_DFFE_PP_/QN -> u_entry_table/g_entry[3].state[2]$_SDFFE_PP0P_/D
+
+tracker-5 moved the line compare in front of the snoop register, which left
+``held_valid`` fanning out into every entry's match (-4.1 ps, 22 levels), and
+its ``scan_enable`` tree came out at -15.8 ps. tracker-6 clears the match
+vector when no snoop is taken, so the marking cycle starts from one register
+per entry, and the snoop paths leave the list. Its worst paths are the
+prefetch and commit selects::
+
+  path     -4.5 ps  21 levels  u_entry_table/g_entry[18].state[1]$_SDFFE_PP0P_/QN -> u_prefetch/fabric_line[5]$_DFFE_PP_/D
+  path     -0.6 ps  21 levels  u_entry_table/g_entry[39].barrier_bit$_DFFE_PP_/QN -> u_commit/read_address[2]$_DFFE_PP_/D
+  path     -0.5 ps  20 levels  u_entry_table/g_entry[33].issued_bit$_SDFFE_PP0P_/QN -> u_commit/select_onehot[5]$_SDFFE_PP0P_/D
+
+The first runs from a first request of a fill through the fill class's age
+scan, the class choice and the 48-way line mux. The same path through the
+replay scan misses by 0.8 ps and through the hit scan passes by 15 ps.
+tracker-6 is within the 62 ps allowed at placement but has not closed, with a
+TNS of -11.9 ps. The floorplan check passes (utilization 49.8% against 48%,
+16 chains of at most 367 flops) and the gate finds both macros in place.
+Global placement reported a weighted routability congestion of 1.52 to 1.64
+for these runs. No earlier run recorded it, and routing has not been run.
