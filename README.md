@@ -50,6 +50,7 @@ module (`$PYTHON_EXE`) and Rumur for the protocol models.
 | `bash .ci/run` | the test command: `make ci` |
 | `make ci` | testbench, mutants, the tracker through global placement with its gate and floorplan check, the gate's bad case, the floorplan check's bad cases, and `signoff run --early` on every level |
 | `make model` | both Murphi models of the tracker protocol (outside CI) |
+| `make unit` | the tracker's unit testbench and its four-state check (outside CI) |
 | `make bank-place`, `make tracker-place`, `make top-place` | each level through placement in `build/flow/NAME` |
 | `make pictures` | layout pictures of the placed levels into `runs/` |
 
