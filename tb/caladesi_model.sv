@@ -280,10 +280,15 @@ package caladesi_model;
   bit replay_timing_check;
   int replays_due;
   int replays_at_once;
+  int repaid_by_slot;
+  int repaid_by_interval;
   longint last_replay_edge = -100;
   longint last_fabric_stall_edge = -100;
   longint last_idle_slot_edge = -100;
   longint last_commit_edge;
+
+  // first requests that the last replay can have passed
+  request_record replay_passed[$];
 
   // request header fields
   function automatic logic [127:0] make_header(logic [3:0] kind, logic [15:0] requester, logic [63:0] address,
@@ -667,18 +672,16 @@ package caladesi_model;
       if (r.last_take_edge < r.last_load_edge)
         fail($sformatf("fabric request for sequence %0d at edge %0d with no snoop since its last request", r.seq, k));
       replays++;
-      if (r.replay_snoop_edge >= 0) begin
-        if (r.replay_due) begin
-          replays_due++;
-          if (k <= r.replay_snoop_edge + 3) replays_at_once++;
-          else
-            fail($sformatf("replay of sequence %0d loaded at edge %0d, %0d edges after its snoop, with no other replay waiting",
-                           r.seq, k, k - r.replay_snoop_edge));
-        end
-        r.replay_snoop_edge = -1;
-        r.replay_due = 0;
-      end
+      if (r.replay_due) replays_at_once++;
+      r.replay_snoop_edge = -1;
+      r.replay_due = 0;
       last_replay_edge = k;
+
+      // no hit is shown earlier than eight edges after its request, so older headers without a request may have waited
+      replay_passed.delete();
+      foreach (pending[i])
+        if (pending[i].is_memory && pending[i].load_edges.size() == 0 && pending[i].transfer_edge <= k - 8)
+          replay_passed.push_back(pending[i]);
     end
     if (alarm_seen[k % 64] == 1 && index > alarm_last_load_index) alarm_last_load_index = index;
     r.load_edges.push_back(k);
@@ -705,21 +708,36 @@ package caladesi_model;
     r.grant_edges.push_back(cycle);
   endfunction
 
+  // whether the last replay is repaid by this edge, by a free slot with nothing to load or by the twelfth edge
+  // after it once every hit it can have passed is shown
+  function automatic bit replay_repaid(output bit by_slot);
+    by_slot = last_idle_slot_edge > last_replay_edge;
+    if (by_slot) return 1;
+    if (cycle < last_replay_edge + 12) return 0;
+    foreach (replay_passed[i])
+      if (replay_passed[i].load_edges.size() == 0) return 0;
+    return 1;
+  endfunction
+
   // match and mark for a snoop transferred at edge e, done at edge e+2
   function automatic void snoop_match(snoop_t snoop);
     bit stream_marked[32];
     longint take = snoop.transfer_edge + 1;
     bit replay_waiting = 0;
+    bit repaid;
+    bit by_slot;
     bit slot_free;
+    bit first_marked = 1;
     snoop.given_up = 0;
 
-    // a matched entry's replay is due at once only with no other replay waiting, and with the last replay
-    // repaid, which is certain once the select has had a slot with nothing to load
+    // The oldest entry that the snoop marks replays at the next edge when no other replay waits and the last
+    // one is repaid. The other entries marked wait their turn among the replays.
     foreach (pending[i])
       if (pending[i].load_edges.size() > 0 && pending[i].last_take_edge >= pending[i].last_load_edge)
         replay_waiting = 1;
-    slot_free = replay_timing_check && !replay_waiting && alarm_state == 0 && alarm_low_edges > ALARM_LIMIT + 2
-                && last_idle_slot_edge > last_replay_edge && last_fabric_stall_edge < cycle - 2;
+    repaid = replay_repaid(by_slot);
+    slot_free = replay_timing_check && !replay_waiting && repaid && alarm_state == 0
+                && alarm_low_edges > ALARM_LIMIT + 2 && last_fabric_stall_edge < cycle - 2;
 
     foreach (pending[i]) begin
       request_record r = pending[i];
@@ -727,12 +745,18 @@ package caladesi_model;
       if (r.line == snoop.line) begin
         snoop.given_up = 1;
         stream_marked[r.stream] = 1;
-        r.replay_snoop_edge = snoop.transfer_edge;
-        r.replay_due = slot_free && r.load_edges.size() - r.grant_edges.size() < 3;
       end
       if (stream_marked[r.stream]) begin
         r.last_take_edge = take;
         r.takes++;
+        r.replay_snoop_edge = snoop.transfer_edge;
+        r.replay_due = first_marked && slot_free && r.load_edges.size() - r.grant_edges.size() < 3;
+        if (r.replay_due) begin
+          replays_due++;
+          if (by_slot) repaid_by_slot++;
+          else repaid_by_interval++;
+        end
+        first_marked = 0;
       end
     end
     if (snoop.given_up) snoops_given_up++;
@@ -854,6 +878,14 @@ package caladesi_model;
         && alarm_low_edges > ALARM_LIMIT + 2)
       last_idle_slot_edge = cycle - 1;
     if (fabric_loaded) fabric_load(s.fabric_tag, s.fabric_line, cycle - 1);
+
+    // a replay due at once is loaded three edges after its snoop
+    foreach (pending[i])
+      if (pending[i].replay_due && pending[i].replay_snoop_edge + 3 <= cycle - 1) begin
+        fail($sformatf("replay of sequence %0d not loaded at edge %0d, three edges after its snoop, with no other replay waiting and the last one repaid",
+                       pending[i].seq, pending[i].replay_snoop_edge + 3));
+        pending[i].replay_due = 0;
+      end
     if (commit_loaded) commit_load(s.commit_header, s.commit_status, cycle - 1);
     if (s.response_valid && (!previous_valid || !previous.response_valid || previous.response_ready))
       response_load(s.response_id, s.response_given_up, cycle - 1);

@@ -640,11 +640,12 @@ module caladesi_tb;
     replay_timing_check = 0;
     rate = real'(window_commits) / 4096.0;
     $display("FIGURE commit_rate %0.4f", rate);
-    $display("workload: %0d of %0d snoops given up, %0d replays with a free slot, %0d of them at once", snoops_given_up,
-             snoops_given_up + snoops_clear, replays_due, replays_at_once);
+    $display("workload: %0d of %0d snoops given up, %0d replays due at once (%0d after a free slot, %0d after the interval), %0d of them at once",
+             snoops_given_up, snoops_given_up + snoops_clear, replays_due, repaid_by_slot, repaid_by_interval,
+             replays_at_once);
     if (snoops_given_up == 0) fail("no workload snoop met a held line");
-    if (replays_due < snoops_given_up / 2)
-      fail("too few replays of the workload found the fabric request register free");
+    if (repaid_by_slot == 0 || repaid_by_interval == 0)
+      fail("bench: no workload replay was due at once after a free slot, or none after the repayment interval");
   endtask
 
   // snoop-to-replay and grant-to-replay distances seen at the ports
