@@ -15,6 +15,7 @@ module tracker_unit_tb;
   logic                   alloc_ordered = 1'b0;
   logic [1:0]             alloc_kind = '0;
   logic [5:0]             alloc_entry;
+  logic [5:0]             alloc_entry_next;
   logic [2:0]             alloc_free;
   logic [3:0]             result_valid = '0;
   logic [3:0][5:0]        result_entry = '0;
@@ -60,6 +61,7 @@ module tracker_unit_tb;
     .alloc_ordered(alloc_ordered),
     .alloc_kind(alloc_kind),
     .alloc_entry(alloc_entry),
+    .alloc_entry_next(alloc_entry_next),
     .alloc_free(alloc_free),
     .result0_valid(result_valid[0]),
     .result0_entry(result_entry[0]),
@@ -192,6 +194,139 @@ module tracker_unit_tb;
     end
   end
 
+  // allocation order as the bench made it
+  int alloc_count = 0;
+  int age [DEPTH];
+  int age_entry_last = -1;
+  int handoffs = 0;
+
+  function automatic int oldest(logic [DEPTH-1:0] entries);
+    int found = -1;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (entries[e] && (found < 0 || age[e] < age[found])) found = e;
+    end
+    return found;
+  endfunction
+
+  // picks ahead: the entry named next is the one that the following allocation takes
+  logic [5:0] next_before;
+  bit next_due = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      next_due <= 1'b0;
+    end else begin
+      if (next_due) begin
+        handoffs++;
+        check(alloc_entry == next_before,
+              $sformatf("allocation after entry %0d takes entry %0d, alloc_entry_next showed %0d", age_entry_last,
+                        alloc_entry, next_before));
+      end
+      if (alloc_valid) begin
+        alloc_count++;
+        age[alloc_entry] = alloc_count;
+        age_entry_last = int'(alloc_entry);
+        check(!dut.live[alloc_entry], $sformatf("allocation into entry %0d, which is live", alloc_entry));
+      end
+      next_due <= alloc_valid && alloc_free >= 3'd2;
+      next_before <= alloc_entry_next;
+      if (alloc_free >= 3'd2) begin
+        check(alloc_entry != alloc_entry_next && !dut.live[alloc_entry_next],
+              $sformatf("alloc_entry_next %0d is live or equals alloc_entry with %0d free", alloc_entry_next, alloc_free));
+      end
+    end
+  end
+
+  // Reference of the prefetch select, with age from the bench's own allocation order. Where the specification
+  // leaves open whether a passed hit issued at the twelfth edge repays the replay at that edge or the next, both
+  // readings are followed and either choice passes.
+  logic [DEPTH-1:0] passed = '0;
+  logic [DEPTH-1:0] hits_before = '0;
+  logic [DEPTH-1:0] replays_before = '0;
+  bit could_before = 1'b0;
+  bit fabric_valid_before = 1'b0;
+  bit fabric_ready_before = 1'b0;
+  int pass_edge = -100;
+  bit unpaid_late = 1'b0;
+  bit unpaid_early = 1'b0;
+  bit expect_load = 1'b0;
+  int expect_replay = -1;
+  int expect_other = -1;
+  int select_checks = 0;
+  int passes = 0;
+  int repaid_by_interval = 0;
+
+  always @(posedge clk) begin
+    logic [DEPTH-1:0] hits;
+    logic [DEPTH-1:0] replays;
+    logic [DEPTH-1:0] fills;
+    logic [DEPTH-1:0] loaded_entry;
+    bit could;
+    bit loaded;
+    bit passing;
+    int tag;
+    hits = dut.first_hit;
+    replays = dut.replay;
+    fills = dut.first_fill;
+    could = !prefetch_stop && (!fabric_valid || fabric_ready);
+    if (!rst_n) begin
+      unpaid_late = 1'b0;
+      unpaid_early = 1'b0;
+      expect_load = 1'b0;
+      passed = '0;
+      hits_before = '0;
+      replays_before = '0;
+      could_before = 1'b0;
+    end else begin
+      // the load of the last edge, as the fabric port shows it
+      loaded = fabric_valid && (!fabric_valid_before || fabric_ready_before);
+      tag = int'(fabric_tag);
+      loaded_entry = loaded ? DEPTH'(1) << tag : '0;
+      if (expect_load || loaded) begin
+        select_checks++;
+        check(loaded == expect_load && (tag == expect_replay || tag == expect_other),
+              $sformatf("fabric load %0d of entry %0d, expected %0d of entry %0d or %0d", loaded, tag, expect_load,
+                        expect_replay, expect_other));
+      end
+
+      // repayment after the last edge
+      passing = loaded && replays_before[tag] && |hits_before;
+      check(replay_hold == passing, $sformatf("replay_hold %0d after %s", replay_hold,
+                                              passing ? "a replay that passed a waiting hit" : "no replay past a hit"));
+      if (passing) begin
+        passes++;
+        passed = hits_before;
+        pass_edge = edge_number;
+        unpaid_late = 1'b1;
+        unpaid_early = 1'b1;
+      end else begin
+        if (could_before && !(|hits_before)) begin
+          unpaid_late = 1'b0;
+          unpaid_early = 1'b0;
+        end
+        if (edge_number >= pass_edge + 12) begin
+          if (unpaid_late && !(|(passed & hits_before))) repaid_by_interval++;
+          if (!(|(passed & hits_before))) unpaid_late = 1'b0;
+          if (!(|(passed & hits_before & ~loaded_entry))) unpaid_early = 1'b0;
+        end
+        passed = passed & hits_before & ~loaded_entry;
+      end
+
+      // the choice at this edge: hits, then replays, then fills, with one unpaid replay ahead of a hit
+      expect_load = could && (|hits || |replays || |fills);
+      expect_replay = -1;
+      expect_other = -1;
+      if (|replays && (!(|hits) || !unpaid_early)) expect_replay = oldest(replays);
+      if (|hits && (!(|replays) || unpaid_late)) expect_other = oldest(hits);
+      if (!(|hits) && !(|replays)) expect_other = oldest(fills);
+    end
+    hits_before = hits;
+    replays_before = replays;
+    could_before = could;
+    fabric_valid_before = fabric_valid;
+    fabric_ready_before = fabric_ready;
+  end
+
   // edge_number counts edges seen so far, so an event at the next edge is edge_number + 1
   task automatic check(bit condition, string what);
     checks++;
@@ -225,7 +360,7 @@ module tracker_unit_tb;
     commit_transfers.delete();
     responses.delete();
     hold_edges.delete();
-    check(alloc_entry == 6'd0 && alloc_free == 3'd7, "tail at 0 with 7 free after reset");
+    check(alloc_entry == 6'd0 && alloc_entry_next == 6'd1 && alloc_free == 3'd7, "entries 0 and 1 picked with 7 free after reset");
     check(snoop_ready, "snoop ready after reset");
   endtask
 
@@ -246,7 +381,7 @@ module tracker_unit_tb;
     return {frame_of(serial), 6'(serial)};
   endfunction
 
-  // allocate one entry at the tail and return it
+  // allocate one header into the entry picked for it and return the entry
   task automatic allocate(int serial, logic [1:0] kind, int stream, bit ordered, output int entry);
     while (alloc_free == 3'd0) begin
       step();
@@ -319,8 +454,8 @@ module tracker_unit_tb;
     step(cycles);
   endtask
 
-  // move the tail to a given slot with fault entries that commit at once
-  task automatic move_tail(int target, ref int serial);
+  // move the picks on to a given entry with fault entries that commit at once
+  task automatic move_picks(int target, ref int serial);
     int entry;
     while (int'(alloc_entry) != target) begin
       allocate(serial, ALLOC_FAULT, 31, 1'b0, entry);
@@ -349,7 +484,7 @@ module tracker_unit_tb;
     $display("test: basic hit");
     reset_tracker();
     allocate(serial, ALLOC_TRANSLATE, 3, 1'b0, entry);
-    check(entry == 0 && alloc_entry == 6'd1, "first entry is 0 and the tail moves");
+    check(entry == 0 && alloc_entry == 6'd1 && alloc_entry_next == 6'd2, "first entry is 0 and the picks move on");
     step(2);
     land(1, entry, serial, STATUS_TRANSLATED, 1'b1);
     landed = edge_number + 1;
@@ -413,29 +548,29 @@ module tracker_unit_tb;
     end
   endtask
 
-  // snoop match and the younger-entry mask across the wrap of the ring
+  // snoop match and the younger-entry mask with entries allocated past entry DEPTH-1 into entry 0
   task automatic test_replay_mask();
     int serial = 300;
     int entry[6];
     int earlier;
     int snooped;
-    $display("test: replay mask across the ring wrap");
+    $display("test: replay mask with age against entry order");
     reset_tracker();
-    move_tail(DEPTH - 2, serial);
+    move_picks(DEPTH - 2, serial);
     // entries DEPTH-2, DEPTH-1, 0, 1 and 2; stream 1 except entry[2]
     allocate(serial + 0, ALLOC_TRANSLATE, 1, 1'b0, entry[0]);
     allocate(serial + 1, ALLOC_TRANSLATE, 1, 1'b0, entry[1]);
     allocate(serial + 2, ALLOC_TRANSLATE, 2, 1'b0, entry[2]);
     allocate(serial + 3, ALLOC_TRANSLATE, 1, 1'b0, entry[3]);
     allocate(serial + 4, ALLOC_TRANSLATE, 1, 1'b0, entry[4]);
-    check(entry[0] == DEPTH - 2 && entry[2] == 0 && entry[4] == 2, "entries straddle the wrap");
+    check(entry[0] == DEPTH - 2 && entry[2] == 0 && entry[4] == 2, "entries allocated in turn past the last entry");
     for (int i = 0; i < 4; i++) begin
       land(i, entry[i], serial + i, STATUS_TRANSLATED, 1'b1);
     end
     step(8);
     check(fabric_loads.size() == 4, "four first requests");
     for (int i = 0; i < 4; i++) begin
-      check(fabric_loads[i].tag == entry[i], "first requests oldest first across the wrap");
+      check(fabric_loads[i].tag == entry[i], "first requests oldest first, not in entry order");
     end
     // entry[4] is translated but not issued, so it is neither matched nor marked
     prefetch_stop = 1'b1;
@@ -448,7 +583,7 @@ module tracker_unit_tb;
     check(responses.size() == 1 && responses[0].given_up && responses[0].id == 5, "response given up");
     check(responses.size() == 1 && responses[0].edge_number == snooped + 3, "response shown two edges after the snoop transfer");
     check(entry_state[entry[0]] == STATE_TRANSLATED, "matched entry marked");
-    check(dut.replay[entry[0]] && dut.replay[entry[1]] && dut.replay[entry[3]], "younger entries of the stream marked across the wrap");
+    check(dut.replay[entry[0]] && dut.replay[entry[1]] && dut.replay[entry[3]], "younger entries of the stream marked at lower entries");
     check(!dut.replay[entry[2]], "other stream not marked");
     check(!dut.replay[entry[4]] && dut.first_fill[entry[4]], "unissued entry not marked");
     prefetch_stop = 1'b0;
@@ -456,7 +591,7 @@ module tracker_unit_tb;
     check(fabric_loads.size() == earlier + 4, "three replays and one fill request");
     if (fabric_loads.size() == earlier + 4) begin
       check(fabric_loads[earlier].tag == entry[0] && fabric_loads[earlier + 1].tag == entry[1] && fabric_loads[earlier + 2].tag == entry[3],
-            "replays oldest first across the wrap");
+            "replays oldest first, not in entry order");
       check(fabric_loads[earlier + 3].tag == entry[4], "fill first request after replays");
     end
     // a snoop on the youngest issued entry marks it alone
@@ -860,31 +995,183 @@ module tracker_unit_tb;
     end
   endtask
 
-  // the ring fills and allocation waits for the oldest slot
-  task automatic test_ring_full();
+  // the unpaid replay repaid by the interval, with hits waiting in every cycle
+  task automatic test_repayment();
+    int serial = 1400;
+    int a;
+    int b;
+    int hits[$];
+    int first;
+    int passed_last;
+    int entry;
+    $display("test: replay repaid after twelve edges");
+    reset_tracker();
+
+    // two owned entries, kept by older untranslated ones of their streams, and sixteen hits that land while the
+    // select is stopped
+    allocate(serial + 90, ALLOC_TRANSLATE, 1, 1'b0, entry);
+    allocate(serial + 91, ALLOC_TRANSLATE, 2, 1'b0, entry);
+    allocate(serial, ALLOC_TRANSLATE, 1, 1'b0, a);
+    allocate(serial + 1, ALLOC_TRANSLATE, 2, 1'b0, b);
+    own(a, serial, 0);
+    own(b, serial + 1, 1);
+    grant(a);
+    step();
+    grant(b);
+    step();
+    for (int i = 0; i < 24; i++) begin
+      allocate(serial + 2 + i, ALLOC_TRANSLATE, 3 + i, 1'b0, entry);
+      hits.push_back(entry);
+    end
+    prefetch_stop = 1'b1;
+    snoop(1, line_of(serial));
+    step(2);
+    snoop(2, line_of(serial + 1));
+    step(2);
+    for (int i = 0; i < 16; i++) begin
+      land(i % 4, hits[i], serial + 2 + hits[i], STATUS_TRANSLATED, 1'b1);
+      if (i % 4 == 3) step();
+    end
+    step(2);
+    check(dut.replay[a] && dut.replay[b] && dut.first_hit[hits[15]], "two replays and sixteen hits waiting");
+
+    // the first replay passes all sixteen, the second waits until they have gone, with a hit landing every cycle
+    prefetch_stop = 1'b0;
+    for (int i = 16; i < 24; i++) begin
+      step();
+      land(0, hits[i], serial + 2 + hits[i], STATUS_TRANSLATED, 1'b1);
+    end
+    step(14);
+    first = load_edge(a, 1);
+    passed_last = load_edge(hits[15], 0);
+    check(passed_last == first + 16, $sformatf("passed hits shown one a cycle after the replay (%0d, %0d)", first,
+                                               passed_last));
+    check(load_edge(b, 1) > passed_last && load_edge(b, 1) <= passed_last + 2,
+          $sformatf("second replay at edge %0d, the last hit that the first passed at %0d", load_edge(b, 1),
+                    passed_last));
+    check(hold_edges.size() == 2, $sformatf("two replay_hold pulses (%0d)", hold_edges.size()));
+  endtask
+
+  // with the hits passed gone at once, the interval alone repays
+  task automatic test_interval();
+    int serial = 1500;
+    int c;
+    int d;
+    int hits[$];
+    int entry;
+    $display("test: replay interval");
+    reset_tracker();
+    allocate(serial + 90, ALLOC_TRANSLATE, 1, 1'b0, entry);
+    allocate(serial + 91, ALLOC_TRANSLATE, 2, 1'b0, entry);
+    allocate(serial, ALLOC_TRANSLATE, 1, 1'b0, c);
+    allocate(serial + 1, ALLOC_TRANSLATE, 2, 1'b0, d);
+    own(c, serial, 0);
+    own(d, serial + 1, 1);
+    grant(c);
+    step();
+    grant(d);
+    step();
+    for (int i = 0; i < 30; i++) begin
+      allocate(serial + 2 + i, ALLOC_TRANSLATE, 3 + i % 28, 1'b0, entry);
+      hits.push_back(entry);
+    end
+
+    // one hit lands every cycle, so one waits at every edge and no slot is free
+    for (int i = 0; i < 30; i++) begin
+      land(0, hits[i], serial + 2 + i, STATUS_TRANSLATED, 1'b1);
+      if (i == 2) snoop(1, line_of(serial));
+      if (i == 4) snoop(2, line_of(serial + 1));
+      step();
+    end
+    step(4);
+    check(loads_of(c) == 2 && loads_of(d) == 2, "both entries replayed");
+    check(load_edge(d, 1) == load_edge(c, 1) + 13,
+          $sformatf("second replay at edge %0d, the first at %0d", load_edge(d, 1), load_edge(c, 1)));
+    check(hold_edges.size() == 2, $sformatf("two replay_hold pulses (%0d)", hold_edges.size()));
+  endtask
+
+  // entries are picked in turn from the one after the last pick, not from the lowest free one
+  task automatic test_in_turn();
+    int serial = 1300;
+    int entry;
+    int held;
+    $display("test: allocation in turn");
+    reset_tracker();
+    for (int i = 0; i < 5; i++) begin
+      allocate(serial + i, ALLOC_FAULT, i, 1'b0, entry);
+    end
+    settle();
+    check(dut.live == '0 && alloc_entry == 6'd5 && alloc_entry_next == 6'd6,
+          $sformatf("picks go on at entries 5 and 6 with 0 to 4 free (%0d, %0d)", alloc_entry, alloc_entry_next));
+
+    // a live entry in the way is passed over
+    allocate(serial + 5, ALLOC_TRANSLATE, 8, 1'b0, held);
+    allocate(serial + 6, ALLOC_FAULT, 9, 1'b0, entry);
+    check(held == 5 && entry == 6, "entries 5 and 6 taken in turn");
+    move_picks(DEPTH - 1, serial);
+    allocate(serial + 7, ALLOC_FAULT, 9, 1'b0, entry);
+    settle();
+    check(alloc_entry == 6'd0 && alloc_entry_next == 6'd1, "picks past the last entry go on at entry 0");
+    move_picks(4, serial);
+    allocate(serial + 8, ALLOC_FAULT, 9, 1'b0, entry);
+    check(entry == 4 && alloc_entry == 6'd6, $sformatf("live entry 5 passed over (%0d)", alloc_entry));
+  endtask
+
+  // a full tracker, an entry freed out of entry order, and the header allocated into it
+  task automatic test_full();
     int serial = 1200;
     int entry;
     int first;
-    $display("test: ring full");
+    int freed;
+    int loaded;
+    int reused;
+    $display("test: tracker full");
     reset_tracker();
     allocate(serial, ALLOC_TRANSLATE, 1, 1'b0, first);
     for (int i = 1; i < DEPTH; i++) begin
       allocate(serial + i, ALLOC_INVALIDATE, 2, 1'b0, entry);
     end
     step(2);
-    check(alloc_free == 3'd0 && alloc_entry == 6'(first), "ring full with the tail at the oldest entry");
+    check(alloc_free == 3'd0 && dut.live == '1, "tracker full");
+
+    // the invalidations wait for the older header, so nothing is freed
     done_valid = 1'b1;
     done_entry = 6'(first + 1);
     step(8);
-    check(alloc_free == 3'd0, "tail never skips past an occupied slot");
+    check(alloc_free == 3'd0, "an invalidation behind an older header frees nothing");
+
+    // the oldest entry commits and is counted one edge after its load
     land(0, first, serial, STATUS_FAULT, 1'b1);
     step();
     while (commit_loads.size() == 0) begin
       step();
     end
-    check(alloc_free == 3'd1, "slot freed by a commit counted one edge after the load");
-    step(6);
-    check(alloc_free == 3'd2, $sformatf("two free slots from the tail (%0d)", alloc_free));
+    loaded = commit_loads[0].edge_number;
+    freed = first;
+    check(edge_number == loaded && alloc_free == 3'd0, "commit load not counted at its own edge");
+    step();
+    check(alloc_free == 3'd1, $sformatf("commit load counted one edge after it (%0d)", alloc_free));
+    step();
+    check(alloc_entry == 6'(freed), $sformatf("freed entry %0d picked by the second edge after its load (%0d)", freed,
+                                              alloc_entry));
+
+    // allocated again at the third edge, younger than every entry allocated before it
+    allocate(serial + DEPTH, ALLOC_TRANSLATE, 2, 1'b0, reused);
+    check(reused == freed && edge_number == loaded + 3, "freed entry allocated at the third edge after its load");
+    land(1, reused, serial + DEPTH, STATUS_TRANSLATED, 1'b1);
+    step(4);
+    grant(reused);
+    step(8);
+    check(commit_position(serial + DEPTH) == -1, "header in a reused entry waits for the older invalidations");
+    for (int i = 2; i < DEPTH; i++) begin
+      done_valid = 1'b1;
+      done_entry = 6'(first + i);
+      step();
+    end
+    step(12);
+    check(commit_position(serial + DEPTH) == DEPTH, $sformatf("header in a reused entry commits last (%0d)",
+                                                               commit_position(serial + DEPTH)));
+    check(alloc_free == 3'd7, "free count back at 7");
   endtask
 
   initial begin
@@ -905,8 +1192,16 @@ module tracker_unit_tb;
     if (wanted == "all" || wanted == "unpaid") test_unpaid();
     if (wanted == "all" || wanted == "response_queue") test_response_queue();
     if (wanted == "all" || wanted == "commit_stall") test_commit_stall();
-    if (wanted == "all" || wanted == "ring_full") test_ring_full();
+    if (wanted == "all" || wanted == "repayment") test_repayment();
+    if (wanted == "all" || wanted == "interval") test_interval();
+    if (wanted == "all" || wanted == "in_turn") test_in_turn();
+    if (wanted == "all" || wanted == "full") test_full();
     check(late_snoops == 0, "every snoop registered one edge after its transfer");
+    $display("tracker unit: %0d select checks, %0d replays past a hit, %0d repaid by the interval, %0d picks ahead taken",
+             select_checks, passes, repaid_by_interval, handoffs);
+    if (wanted == "all") begin
+      check(passes > 2 && repaid_by_interval > 0 && handoffs > 0, "every reference check exercised");
+    end
     if (checks == 0) begin
       failures++;
       $display("FAIL: no test ran for %s", wanted);

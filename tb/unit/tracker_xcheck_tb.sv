@@ -14,6 +14,7 @@ module tracker_xcheck_tb;
   logic                   alloc_ordered = 1'bx;
   logic [1:0]             alloc_kind = 'x;
   logic [5:0]             alloc_entry;
+  logic [5:0]             alloc_entry_next;
   logic [2:0]             alloc_free;
   logic [3:0]             result_valid = '0;
   logic [5:0]             result_entry = 'x;
@@ -57,6 +58,7 @@ module tracker_xcheck_tb;
     .alloc_ordered(alloc_ordered),
     .alloc_kind(alloc_kind),
     .alloc_entry(alloc_entry),
+    .alloc_entry_next(alloc_entry_next),
     .alloc_free(alloc_free),
     .result0_valid(result_valid[0]),
     .result0_entry(result_entry),
@@ -111,7 +113,7 @@ module tracker_xcheck_tb;
       checked++;
     end
     if (checked > 2) begin
-      if (((^{alloc_entry, alloc_free, fabric_valid, snoop_ready, snoop_response_valid, commit_valid, replay_hold, scan_out}) === 1'bx)) begin
+      if (((^{alloc_entry, alloc_entry_next, alloc_free, fabric_valid, snoop_ready, snoop_response_valid, commit_valid, replay_hold, scan_out}) === 1'bx)) begin
         failures++;
         $display("FAIL at %0t: unknown control output", $time);
       end
