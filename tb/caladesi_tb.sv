@@ -1971,14 +1971,22 @@ module caladesi_tb;
       end
 
       // the older entry, held, then a lap of other streams that ends just below it
+      // Every entry between the last pick and the aim was freed before it was searched, so both entries must land
+      // where entries used in turn put them.
       older = send_memory(key, 0, 0, 1);
       wait_for_request(older);
       held = by_seq[older].tag;
+      if (held != (next + extra) % 48)
+        fail($sformatf("held header allocated into entry %0d, the entries in turn after entry %0d being free", held,
+                       (next + extra + 47) % 48));
       line = line_of_seq(older);
       held_lines[line] = 1;
       void'(other_streams(key, 47 - distance));
       younger = send_memory(key, 0, 0, 1);
       wait_grants(younger, 1, 400);
+      if (by_seq[younger].tag != (held - distance + 48) % 48)
+        fail($sformatf("younger header allocated into entry %0d after a lap of %0d from held entry %0d", by_seq[younger].tag,
+                       47 - distance, held));
       cycles(8);
       if (is_committed(younger))
         fail($sformatf("entry %0d committed ahead of the held entry %0d of its stream", by_seq[younger].tag, held));
