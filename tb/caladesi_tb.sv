@@ -843,6 +843,63 @@ module caladesi_tb;
     $display("replay: south hits around two replays of one entry shown within %0d edges", worst);
   endtask
 
+  // Sixteen hits waiting behind a held fabric port are passed by one replay while a second replay waits. The
+  // port is held again for the cycle in which the youngest would be shown, after the repayment interval, so that
+  // only the hits passed keep the replay unpaid. Entries are used in turn, so that hit is aimed at entry 37 from
+  // the tags of two headers.
+  task automatic replay_behind_passed_hits();
+    logic [51:0] held_keys_used[2] = '{workload_keys[40], workload_keys[41]};
+    int held[2];
+    int hits[$];
+    int last;
+    int extra;
+    longint first_replay;
+    longint last_passed = -1;
+    cycles(4);
+    last = send_memory(key_of_other_stream(held_keys_used[0], 50));
+    last = send_memory(key_of_other_stream(held_keys_used[0], 51));
+    wait_for_commit(last);
+    extra = (37 - 19 - by_seq[last].tag + 96) % 48;
+    for (int i = 0; i < extra; i++) last = send_memory(key_of_other_stream(held_keys_used[0], 52 + i % 8));
+    if (extra > 0) wait_for_commit(last);
+    cycles(4);
+
+    // two requested entries whose lines the fabric keeps, then the hits
+    foreach (held[i]) begin
+      held[i] = send_memory(held_keys_used[i]);
+      wait_for_request(held[i]);
+      held_lines[line_of_seq(held[i])] = 1;
+    end
+    @(negedge clk);
+    fabric_hold = 1;
+    for (int i = 0; i < 17; i++) hits.push_back(send_memory(workload_keys[i]));
+    cycles(40);
+    foreach (held[i]) snoop_queue.push_back(line_of_seq(held[i]));
+    cycles(8);
+    @(negedge clk);
+    fabric_hold = 0;
+    wait_for_request(held[0], 2);
+    first_replay = by_seq[held[0]].load_edges[1];
+    while (cycle < first_replay + 14) @(negedge clk);
+    fabric_hold = 1;
+    @(negedge clk);
+    fabric_hold = 0;
+    wait_for_request(held[1], 2);
+    foreach (held[i]) release_line(line_of_seq(held[i]));
+    drain();
+
+    // the first request in the register is not passed; the other sixteen are
+    for (int i = 1; i < 17; i++)
+      if (by_seq[hits[i]].load_edges[0] > last_passed) last_passed = by_seq[hits[i]].load_edges[0];
+    if (by_seq[hits[16]].tag != 37)
+      fail($sformatf("bench: youngest hit behind the held port in entry %0d, not 37", by_seq[hits[16]].tag));
+    if (by_seq[held[1]].load_edges[1] < last_passed)
+      fail($sformatf("second replay at edge %0d ahead of a hit at edge %0d that the replay at edge %0d passed",
+                     by_seq[held[1]].load_edges[1], last_passed, first_replay));
+    $display("replay: sixteen hits passed at edge %0d, the last shown at %0d, the second replay at %0d", first_replay,
+             last_passed, by_seq[held[1]].load_edges[1]);
+  endtask
+
   // snoops and replays
   task automatic run_replay();
     int a;
@@ -917,6 +974,7 @@ module caladesi_tb;
     drain();
     replay_ahead_of_first(workload_keys[21]);
     second_replay_in_stream(key_in_bank(0, 10));
+    replay_behind_passed_hits();
 
     // snoop on an entry whose replay the alarm holds off
     given = snoops_given_up;
