@@ -45,9 +45,6 @@ without letting two replays pass one hit.
    * - tracker entries in use
      - allocation stopped about 650 of 4,096 cycles
      - 35 on average, 41 to 44 at peaks (seeds 1, 2, 4)
-   * - unit testbench
-     - 161 of 161 checks
-     - 160 of 161 checks
 
 The replay repayment was tried both ways with any-slot allocation (seeds 1 to
 16). Repaid only by a cycle with no hit waiting, the run commits 0.9429 on
@@ -106,28 +103,138 @@ cells, but its select path timed at 1,010 ps on the synthesized netlist
 without wires, against 895 ps for the worst path of the ring RTL, and was not
 kept.
 
+Testbench
+---------
+
+Three checks of the testbench were written for the ring. The workload run
+asked that half of the snoops given up find the fabric request register free
+since the last replay, which followed from the ring's rule that a replay
+takes the next fabric slot. The specification no longer states that rule,
+and at 0.94 commits a cycle the port is about 98% busy, so 50 of 123 snoops
+qualified. The ordering run aimed its same-stream pairs at ring positions
+from a predicted tail, and missed by one entry whenever a pick had been made
+while the held entry was still live. The tracker unit testbench expected the
+free count to take a commit at its load edge.
+
+The reference model now follows the repayment rule. After a free slot, or at
+the twelfth edge after the last replay once every header that it can have
+passed has its fabric request, the oldest entry that a snoop marks must be
+loaded three edges after the snoop. The other entries that the snoop marks
+wait among the replays, which removes the false failure that workload seed 3
+showed with two entries on one line. The share of free slots is gone. The
+replay run adds sixteen hits passed by one replay, with the port held again
+for the cycle in which the youngest would be shown after the interval, and
+fails when the second replay goes ahead of it. The ordering run reads where
+allocation goes on from the fabric tags of two headers, aims the held entry
+and a lap of other streams from there, and fails when an entry lands where
+entries used in turn would not put it. The unit testbench checks the picks
+ahead on ``alloc_entry`` and ``alloc_entry_next``, the free count one edge
+after the load, the reuse of a freed entry at the third edge as the youngest
+entry, and every fabric load against a reference of the prefetch select that
+takes age from the bench's own allocation order.
+
+.. code-block:: none
+
+   workload: 123 of 140 snoops given up, 114 replays due at once (50 after a free slot, 64 after the interval), 114 of them at once
+   replay: sixteen hits passed at edge 2987, the last shown at 3004, the second replay at 3005
+   ordering: 192 of 192 held entries and distances below them in 192 trials
+   tracker unit: 111 select checks, 5 replays past a hit, 3 repaid by the interval, 254 picks ahead taken
+   PASS tracker unit depth 48: 2535 checks
+
+.. list-table:: Testbench on the any-entry tracker
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - testbench runs passing
+     - 10 of 12
+     - 12 of 12
+   * - ``commit_rate``, workload run
+     - 0.9456, run failing
+     - 0.9456, recorded
+   * - workload replays checked against the repayment rule
+     - 50 of 123 (free slot only)
+     - 114 of 123 (seed 1), seeds 1 to 16 pass
+   * - ``hit_to_prefetch_cycles``, worst of all runs
+     - 11
+     - 11
+   * - ``alarm_to_stop_cycles``
+     - 3
+     - 3
+   * - mutants caught, all and control
+     - not run
+     - 26 of 30, 18 of 20
+   * - line and branch coverage, top runs
+     - not run
+     - 100% (864 of 864), 99.5% (392 of 394)
+   * - line and branch coverage, ``iotlb_bank`` and ``prefetch_tracker``
+     - not run
+     - 100% and 100% at both levels
+   * - tracker unit testbench
+     - 160 of 161 checks
+     - 2,535 of 2,535 checks
+   * - simulation time of the twelve runs (``rtl_simulation_s``)
+     - 7.0 s
+     - 8.6 s
+
+Each new or changed check was seen to fail on a copy of the RTL broken in the
+build folder and never committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broken copy
+     - Check that fails
+   * - replays never pass a waiting hit
+     - workload: replay not loaded three edges after its snoop; unit:
+       reference select, ``replay_hold``, reference checks exercised
+   * - oldest replay taken by lowest entry instead of age
+     - workload: replay not loaded three edges after its snoop; unit:
+       reference select
+   * - fabric request register never empties
+     - workload: no replay due after a free slot
+   * - repayment interval of 14 or 9 edges instead of 11 counted
+     - unit: reference select, second replay 13 edges after the first
+   * - passed hits ignored by the repayment
+     - replay run: second replay ahead of a passed hit; unit: reference
+       select, second replay after the last passed hit
+   * - ``replay_hold`` for every replay
+     - unit: ``replay_hold`` one edge after a pass
+   * - same-stream bit dropped, or age bit not rewritten, when the lower
+       entry of a pair is allocated
+     - ordering run: younger entry committed ahead of the held entry; unit:
+       header in a reused entry commits last
+   * - search always from entry 0
+     - ordering run: entries used in turn, 192 pairs, every entry held for
+       three gaps; unit: allocation in turn
+   * - ``alloc_entry_next`` equal to ``alloc_entry``
+     - unit: picks ahead, entries 0 and 1 after reset
+   * - ``alloc_entry_next`` without reset
+     - unit four-state check
+   * - free count taking the load at its own edge
+     - unit: commit load not counted at its own edge
+   * - a single free entry never picked
+     - unit: freed entry picked by the second edge, allocated at the third
+
 Failed or not checked:
 
-* The workload run fails the testbench's own check "too few replays of the
-  workload found the fabric request register free": 50 of 123 snoops given up
-  found an idle select slot since the last replay, against 61 needed. At
-  0.94 commits a cycle the fabric port is about 98% busy, and idle slots fall
-  below the half of the snoops that the check asks for. The rate figure is
-  printed but the run does not pass, so the goal figure is not recorded.
-* The ordering run fails 192 checks of its stimulus ("bench: held entry at
-  ring position", "bench: younger entry at ring position"), which place
-  entries by the ring's tail. No order check of the scoreboard fails there
-  (a copy of the testbench that prints every failure shows only these two
-  messages).
-* Seed 3 of the workload run (not one of the twelve runs) fails "replay ...
-  loaded ... 16 edges after its snoop, with no other replay waiting": two
-  entries matched one snoop, both were counted as due at once, and the second
-  waited for the first one's repayment as one unpaid replay allows.
-* The tracker unit testbench fails "slot freed by a commit counted one edge
-  after the load", because the count now takes the load one edge later.
-  Its check "ring full with the tail at the oldest entry" passes only because
-  the oldest entry is entry 0, which an empty pick also shows.
-* The mutation check did not run: it stops when the workload run fails with
-  no mutant on.
+* Four mutants survive in the draw over all modules. Two are in the new
+  tracker logic: a bit of the allocation search's pair prefix
+  (``tracker_pair_prefix.sv:23``), which shows only with few free entries
+  spread across the search, and one age bit of the fill-class scan
+  (``tracker_age_scan.sv:11``), because no test orders two first requests of
+  headers translated by a walk. The other two are the known bank 3 queue
+  payload bit and an SRAM clock pin. Two survive in control logic
+  (``bank_row_writer.sv:207`` and ``tracker_snoop.sv:130``). Both bars pass.
+* The workload run checks a replay only when the ports make its repayment
+  and the absence of other waiting replays certain (114 of 123 snoops given
+  up on seed 1). The bench cannot see when a hit starts to wait, so it takes
+  every header old enough to be translated as passed. The exact rule is
+  checked in the unit testbench.
+* The specification's Prefetch section says "first request" where the
+  interface and the RTL repay and pass only on waiting hits, and it leaves
+  open whether a passed hit shown at the twelfth edge repays at that edge or
+  the next. The RTL takes the next, and the unit reference accepts both.
 * The top level was not placed again. Its partition views predate the new
   ``alloc_entry_next`` port. Clock tree, routing and hold are not run.

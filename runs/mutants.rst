@@ -178,3 +178,12 @@ trial (fill delays 4 to 10) together with ``write_hold``. One delay left out
 of the sweep (23 cycles) also held the link low, for seven cycles, without a
 row write waiting, so the check is a proxy. Gate-level simulation was not run
 with the new tests.
+
+The fourth run was made on the tracker that allocates into any free entry,
+after the testbench followed its new rules, and caught 26 of 30 and 18 of 20
+in control logic::
+
+  PASS  mutants      2 of 2 items passed, 426 s
+
+Its survivors and the test that answered a fifth one are in the commit rate
+record.

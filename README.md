@@ -12,9 +12,8 @@ power-management team's droop sensor.
 ![iotlb_bank after placement](runs/iotlb_bank.placed.png)
 
 The design is **not signed off**. Every level is placed at full size on the
-1.25 ns clock. Nothing is routed yet. The sustained commit rate now meets its
-target, but two testbench runs fail on assumptions of the ring allocation
-that it replaced (see Status).
+1.25 ns clock. Nothing is routed yet. The sustained commit rate meets its
+target, and every testbench run passes.
 
 ## Targets and results
 
@@ -25,11 +24,11 @@ Placement figures are at SS with 5% OCV and 40 ps uncertainty, clocks ideal.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sustained commit rate, snoop every 32 cycles | 0.9375 | 0.9456 (0.9375 to 0.9456 on 16 seeds), run fails a testbench check (open) | testbench workload run, `signoff run --only bench` |
+| Sustained commit rate, snoop every 32 cycles | 0.9375 | 0.9456 (0.9375 to 0.9456 on 16 seeds) | testbench workload run, `signoff run --only bench` |
 | Hit request to prefetch issue | at most 14 cycles | 11 | same, worst of all runs |
 | Alarm pin to prefetch stop | at most 4 cycles | 3 | testbench alarm run |
-| Testbench runs | all pass | 10 of 12 (workload and ordering fail) | `signoff run --only lock,design,bench` |
-| Mutants caught | 26 of 30, 14 of 20 in control | not run on the new tracker (28 of 30, 19 of 20 before) | `signoff run --only mutants` |
+| Testbench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff run --only mutants` |
 | `iotlb_bank` setup at placement | WNS no worse than -62 ps | +27.3 ps, 13,320 cells | runs/ bank-3 |
 | `prefetch_tracker` setup at placement | WNS no worse than -62 ps | -4.5 ps, 60,702 cells | runs/ tracker-6 |
 | `caladesi_iopt` setup at placement | WNS no worse than -62 ps | +48.7 ps, 12,039 cells (estimate on placed partition views) | runs/ top-2 |
@@ -79,16 +78,11 @@ with scan swap and stitch, and placed setup within 62 ps at every level.
 
 Open:
 
-* The tracker allocates into any free entry and commits 0.9456 a cycle
-  against 0.9375 (runs/commit_rate.rst). The workload run fails the
-  testbench's check that half of the snoops find an idle select slot, and the
-  ordering run fails its stimulus checks of ring positions. The tracker unit
-  testbench fails one check of the free count's timing. The mutation check
-  cannot run until the workload run passes.
 * The tracker misses setup at placement by 4.5 ps on its prefetch and commit
   selects (tracker-6).
 * The tracker is two and a half times its planned size, which makes the die
   about 1.6:1 or wider. The top has not been placed on the new tracker.
-* Three mutants survived the last mutation run (runs/mutants.rst).
+* Four mutants survived the last mutation run, two of them in the new
+  tracker's allocation search and fill-class scan (runs/commit_rate.rst).
 * Clock tree, routing, GDS, hand-off views, flat timing, IR drop and the whole
   sign-off run have not been run. RTL freeze has not been declared.
