@@ -206,3 +206,85 @@ the plan. Each changed the specification and gets the same treatment.
        16 seeds at 48 entries.
      - workload run (``commit_rate``), ``make model`` (both models), the
        runs' commit rate record
+
+Review of allocation into any free entry
+----------------------------------------
+
+The change in row B3 was reviewed from the requirements and the changed
+specification alone. Every finding below is open: the RTL on this line of
+work has not been changed for any of them yet, and none has its test yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix proposed
+     - Covered by
+   * - C1
+     - Fifteen misses on three keys in three banks fill at edges 80 to 82.
+       Their fifteen results are older than a hit translated at edge 84 and,
+       under the specification's two-class select, take every load up to
+       edge 99, so the hit is loaded 23 edges after its transfer. The
+       specification and the interface also state different repayment
+       conditions and different 14-edge derivations.
+     - high
+     - Write the three-class select (hits, replays, walk-translated
+       requests) and the interface's repayment condition into the
+       specification, with one derivation.
+     - open
+   * - C2
+     - With the three-class select, a walk-translated request of a requester
+       that sends nothing more is never loaded while one hit waits every
+       cycle, so it never commits.
+     - medium
+     - Promote a walk-translated request that has waited a bounded time into
+       the replay slot, paid like a replay.
+     - open
+   * - C3
+     - An alarm of one sensor clock period (8 core cycles), or
+       ``fabric_ready`` low for 8 cycles, while hits arrive every cycle leaves
+       a backlog that ingress never drains, so every later hit is loaded 16
+       edges after its transfer (18 in the north).
+     - high
+     - Ingress holds ``request_ready`` low while the tracker reports more
+       than a small number of waiting hits, and the interface states which
+       hits the 14-edge limit leaves out.
+     - open
+   * - C4
+     - X and Y of one stream are owned, X is read for its commit load at
+       edge 2 and Y at edge 3. A snoop on X's line registered at edge 1
+       cancels X's load and marks both, but Y's header is loaded at edge 3,
+       so Y commits marked and ahead of X.
+     - high
+     - A commit load requires the entry to be owned and unmarked as of the
+       previous edge, and the marking cycle's mark vector also clears the
+       select.
+     - open
+   * - C5
+     - Ingress names a decoded header by ``alloc_entry`` or
+       ``alloc_entry_next``, but the tracker may pick again before the
+       allocation, so the header is allocated into another entry than its
+       lookup carries, never commits and stalls its stream.
+     - medium
+     - ``alloc_entry`` holds until taken, then takes the old
+       ``alloc_entry_next``, and only ``alloc_entry_next`` is picked anew from
+       entries not already held.
+     - open
+   * - C6
+     - The ingress bound of the rate derivation is 1 - 1.4/32 - 0.02 =
+       0.936, below 0.9375; the entry lifetime leaves out the fabric link
+       transfer, the tracker's grant register and queueing at the commit
+       port (about 35 entries in flight, not 31).
+     - medium
+     - Correct the derivation and its margin, and let any idle ingress cycle
+       repay an unpaid replay before a held cycle is forced.
+     - open
+   * - C7
+     - The snoop budget counts its edges from the top's port register on one
+       page and from the tracker's own register on another.
+     - low
+     - Name the register that the budget counts from in one place.
+     - open
