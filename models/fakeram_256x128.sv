@@ -17,20 +17,24 @@ module fakeram_256x128 (
   // flattening can prefix a level's name with another u_, so paths are
   // compared without the u_ at the start of each level
   function automatic string plain_path(input string path);
-    string result = "";
-    bit level_start = 1'b1;
+    string result;
+    bit level_start;
+    byte character;
+    result = "";
+    level_start = 1'b1;
     for (int i = 0; i < path.len(); i++) begin
-      if (path.substr(i, i + 6) == "__DOT__") begin
+      character = path[i];
+      if (i + 6 < path.len() && path.substr(i, i + 6) == "__DOT__") begin
         result = {result, "."};
         level_start = 1'b1;
         i += 6;
-      end else if (path[i] == "/" || path[i] == ".") begin
+      end else if (character == "/" || character == ".") begin
         result = {result, "."};
         level_start = 1'b1;
-      end else if (level_start && path.substr(i, i + 1) == "u_") begin
+      end else if (level_start && character == "u" && i + 1 < path.len() && path[i + 1] == "_") begin
         i += 1;
-      end else if (path[i] != "\\" && path[i] != " ") begin
-        result = {result, string'(path[i])};
+      end else if (character != "\\" && character != " ") begin
+        result = $sformatf("%s%c", result, character);
         level_start = 1'b0;
       end
     end

@@ -26,4 +26,5 @@ export MAX_ROUTING_LAYER = M6
 # then counts the violations that the design change must remove
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 2 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_keep_overflow.tcl
 export DETAILED_ROUTE_END_ITERATION = 4
