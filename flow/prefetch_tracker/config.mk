@@ -21,10 +21,10 @@ export PLACE_DENSITY = 0.50
 export MAX_ROUTING_LAYER = M6
 # the centre of the tracker needs more horizontal tracks than M2, M4 and M6
 # give it (39,000 of overflow after 15 rounds, and no progress in 100 more),
-# so global routing keeps its overflow after two rounds, its repair passes are
-# skipped, and detailed routing stops after four passes; the routed database
+# so global routing keeps its overflow after two rounds in a step of its own
+# (grt_keep_overflow.tcl, called by make), and detailed routing stops after
+# four passes; the routed database
 # then counts the violations that the design change must remove
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 2 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_keep_overflow.tcl
 export DETAILED_ROUTE_END_ITERATION = 4
