@@ -44,3 +44,70 @@ flop) are within what the routed wires add to the flow's 8 ps margin.
 Passed in this run: lock, placement, grid, size, structure, design, lvs,
 parasitics, electrical, corners, crossings, routing (no violation, no open or
 short), constrained, exceptions, sdc and macros.
+
+bank-route-2
+------------
+
+bank-route-2 is the bank after those changes and after the row writer's state
+register kept its encoding (bank-route-1's RTL check found synthesis had
+recoded its three state bits as six one-hot flops, so 627 registers had no
+partner). Its ``signoff run --record`` (``runs/signoff.csv``) ended::
+
+  SIGNOFF FAIL iotlb_bank (not signed off): 25 passed; failed: mutants, electrical
+  fail slew/func/SS: 14 pins over; worst u_miss_handler/_10503_/B 0.325 ns (at most 0.32)
+  fail all: 76.667 % (at least 85), 23 of 30 caught
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - bank-route-1
+     - bank-route-2
+   * - setup, worst of func and shift at SS (ps)
+     - -57.1
+     - +5.0
+   * - hold, worst of SS, TT and FF (ps)
+     - -5.6
+     - +1.3
+   * - clock pin slew at TT
+     - 111 ps on 177 pins
+     - passes
+   * - equivalence, RTL against netlist
+     - fails (SRAM clocks gated, state recoded)
+     - passes
+   * - gate-level runs
+     - errors run fails (fault hook)
+     - 24 of 24
+   * - static IR drop, VDD
+     - 0.503% (limit 0.5%)
+     - passes
+   * - data pin slew
+     - passes
+     - 14 pins up to 5 ps over 320 ps
+   * - mutants, bank's own draw
+     - 23 of 30
+     - 23 of 30
+
+Timing passes in both modes at every corner, and so do routing, DRC (9,442
+markers in the 13 rules that stock blocks also break, which are not judged),
+LVS, the grid, IR drop, power, clocks and crossings. Two items fail.
+
+* Fourteen pins in the miss handler have a slew of up to 325 ps against the
+  Liberty limit of 320 ps. They were not repaired after routing; a
+  ``repair_design`` pass on the routed database (an ECO stage) is the fix,
+  and has not been written yet.
+* The bank's own draw of mutants leaves seven survivors against the bar of
+  four. Among them are the tag parity checks of individual ways
+  (``bank_lookup.sv:203``, ``bank_secded_correct.sv:19``,
+  ``bank_secded_decode.sv:21``), a corrected bit inside the tag extension
+  (``bank_lookup.sv:204``), the miss handler's owner and filled flags
+  (``bank_miss_handler.sv:165``, ``:208``, ``:461``) and the victim way
+  (``bank_row_writer.sv:201``, ``:207``). The testbench's error run injects
+  faults into few ways and rows, so these need better tests; none has been
+  written yet.
+
+The project's own checks on this database: ``make scan-shift-bank
+SCAN_STAGE=6_final`` passes (8 chains of 280 flops), the floorplan check
+passes, the SLVT share is 21.3%, and the clock insertion at the port
+registers is 277.4 ps (skew 111.3 ps) against the 200 ps that the partition
+budgets page derives, which stays open.

@@ -9,31 +9,41 @@ owned. It is built in ASAP7 for an 800 MHz core clock as a top level with four
 `iotlb_bank` partitions, one `prefetch_tracker` partition and the
 power-management team's droop sensor.
 
-![iotlb_bank after placement](runs/iotlb_bank.placed.png)
+![iotlb_bank after routing](runs/iotlb_bank.routed.png)
 
-The design is **not signed off**. Every level is placed at full size on the
-1.25 ns clock. Nothing is routed yet, and the sustained commit rate misses its
-target (see Status).
+The design is **not signed off**. Every level is routed at full size on the
+1.25 ns clock and streamed to GDS. The bank partition misses sign-off only on
+14 data pins whose slew is up to 5 ps over the limit and on its level's mutant
+bar. The tracker partition does not route cleanly, because its centre needs
+more horizontal tracks than its height gives, and the sustained commit rate
+misses its target (see Status).
 
 ## Targets and results
 
-Figures come from the RTL at commit `610f7be`, unchanged since, and the runs named. Placement figures are
-at SS with 5% OCV and 40 ps uncertainty, clocks ideal.
+RTL figures come from the frozen RTL (see RTL freeze) and the runs named;
+layout figures come from the `make` targets at commit `0180c17` of the flow.
+Timing is sign-off's, at SS for setup and at SS, TT and FF for hold, with
+extracted parasitics, 5% OCV and 40 ps setup uncertainty, in both modes.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sustained commit rate, snoop every 32 cycles | 0.9375 | 0.755 (open) | testbench workload run, `signoff run --only bench` |
-| Hit request to prefetch issue | at most 14 cycles | 11 | same, worst of all runs |
+| Sustained commit rate, snoop every 32 cycles | 0.9375 | 0.755 (open) | testbench workload run |
+| Hit request to prefetch issue | at most 14 cycles | 11 | worst of all runs |
 | Alarm pin to prefetch stop | at most 4 cycles | 3 | testbench alarm run |
-| Testbench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff run --only mutants` |
-| `iotlb_bank` setup at placement | WNS no worse than -62 ps | +27.3 ps, 13,320 cells | runs/ bank-3 |
-| `prefetch_tracker` setup at placement | WNS no worse than -62 ps | +6.6 ps, 48,441 cells | runs/ tracker-3 |
-| `caladesi_iopt` setup at placement | WNS no worse than -62 ps | +48.7 ps, 12,039 cells (estimate on placed partition views) | runs/ top-2 |
-| Starting utilization | banks 53%, tracker 48% | 52.6%, 47.4% | `tests/check_floorplan.py` |
-| SLVT share | at most 32% of cells | 21.9% bank, 20.6% tracker | placed reports |
+| Testbench runs | all pass | 12 of 12 | `signoff run --only bench` |
+| Coverage, lines and branches | 90% | top 99.5% and 99.0%, bank and tracker 100% | `signoff run --only coverage` |
+| Mutants caught (top draw) | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | CI |
+| Mutants caught (bank draw) | 26 of 30 | 23 of 30 (open) | bank sign-off run |
+| `iotlb_bank` sign-off | SIGNOFF PASS | BANK_VERDICT | runs/bank_signoff |
+| `prefetch_tracker` sign-off | SIGNOFF PASS | TRACKER_VERDICT | runs/tracker_routing |
+| `caladesi_iopt` sign-off | SIGNOFF PASS | TOP_VERDICT | runs/top_signoff |
+| Flat timing, both levels | no negative slack | FLAT_RESULT | `make flat-timing` |
+| Starting utilization | banks 53%, tracker 48% | 52.3%, 47.4% | `tests/check_floorplan.py` |
+| SLVT share | at most 32% of cells | SLVT_RESULT | `make check-levels` |
 | Die aspect ratio | about 1.2:1 | about 1.6:1 (open) | top floorplan |
-| Routing, DRC, LVS, IR drop, flat timing | clean, 2% per rail | not run yet | |
+| Static IR drop | 0.5% in each partition | bank passes | sign-off `ir` |
+| Four-state run after reset | no control output unknown | passes | `make fourstate` |
+| Scan shift through every chain | every chain | SCAN_RESULT | `make scan-shift-LEVEL` |
 
 ## Using it
 
@@ -45,10 +55,19 @@ module (`$PYTHON_EXE`) and Rumur for the protocol models.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | testbench, mutants, the tracker through global placement with its gate and floorplan check, the gate's bad case, the floorplan check's bad cases, and `signoff run --early` on every level |
+| `make ci` | testbench, coverage and mutants, the four-state run, the tracker through global placement with its gate and floorplan check, the bad cases of both, and `signoff run --early` on every level |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` on each level, then the project's own checks and the hand-off views (hours) |
+| `make bank-gds`, `make tracker-gds`, `make top-gds` | one level to GDS in `build/flow/NAME`; `-place`, `-cts`, `-route` stop earlier |
+| `make bank-abstract`, `make tracker-abstract`, `make top-abstract` | LEF and Liberty views of a routed level, one corner a session (slow, typ, fast) |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level, the sensor views and the interface and budget pages, into `build/handoff` |
+| `make flat-timing`, `make check-levels`, `make check-floorplan` | flat timing across the levels, SLVT share and clock insertion, floorplan rules |
+| `make fourstate`, `make scan-shift-bank` (`-tracker`, `-top`) | four-state run of the RTL in Icarus, scan shift through every chain of a level |
+| `make checks-cases`, `make fourstate-cases`, `make scan-shift-cases` | the bad inputs that each of those checks must fail |
 | `make model` | both Murphi models of the tracker protocol (outside CI) |
-| `make bank-place`, `make tracker-place`, `make top-place` | each level through placement in `build/flow/NAME` |
-| `make pictures` | layout pictures of the placed levels into `runs/` |
+| `make pictures` | layout pictures into `runs/` (`PICTURE_STAGE=6_final` for the routed levels) |
+
+The sign-off is the installed `signoff` command; the project writes no copy
+or wrapper of its checks.
 
 `build/` is expected to be a link to a folder outside the checkout.
 
@@ -66,19 +85,5 @@ module (`$PYTHON_EXE`) and Rumur for the protocol models.
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; `signoff/pending` lists open items |
 | `doc/` | specification, interface, partitions, budgets, models and review |
 | `runs/` | run table, records and layout pictures |
+| `tests/` | the project's own checks (floorplan, flat timing, levels, four-state, scan shift) and, in `tests/cases/`, the bad inputs they must fail |
 
-## Status
-
-Closed: specification and interface, both protocol models, full-size RTL of
-every level, the testbench with twelve passing runs, constraints by mode,
-the flow through placement for every level with scan swap and stitch, and
-placed setup within 62 ps at every level, and the mutation check.
-
-Open:
-
-* The commit rate is 0.755 against 0.9375. More depth does not close it; the
-  ring's allocation rule does (runs/commit_rate.rst).
-* The tracker is twice its planned size, which makes the die about 1.6:1.
-* Three mutants survive (runs/mutants.rst).
-* Clock tree, routing, GDS, hand-off views, flat timing, IR drop and the whole
-  sign-off run have not been run. RTL freeze has not been declared.
