@@ -484,6 +484,18 @@ The clocks are asynchronous to each other. The two modes are ``func`` and
 ``shift`` (``scan_enable`` high). Setup closes at SS (0.63 V, 100 C) with
 40 ps of uncertainty, and hold at SS and FF with 8 ps.
 
+Each level builds its own tree from ``clk`` and ``sensor_clk``. The top's
+tree balances each partition's clock pin by the insertion delay that the
+partition's timing view states (about 310 ps at SS for a bank). SRAM and
+register file clock pins are kept off the tree builder's separate macro tree
+and join the register tree after it is built: each joins the free-running
+leaf of the nearest register that writes the macro or, where that register
+sits behind a clock gate, the gate's own clock input, which is a little
+earlier than the writers and so keeps the write data's hold margin. A macro
+must never join a gated leaf, since the gate would stop its reads. Sink
+clusters are held to 20 um and 24 sinks, and any clock net longer than 30 um
+is buffered, because the registers behind one gate lie all over a partition.
+
 Crossings
 ~~~~~~~~~
 
@@ -829,8 +841,12 @@ Partitions carry their own grid up to M6, with supply pins on M6, and route
 signals on M2 to M6. The top routes signals up to M7 and carries the VDD and
 VSS mesh on M8 and M9, fed from bumps at a 40 um pitch for each rail. Via
 stacks through M7 connect the mesh to the partitions' M6 pins. The sensor is
-supplied by the separate net ``VDD_SENSOR`` from its own bump above it, with
-M6 straps across the sensor body.
+supplied by the separate net ``VDD_SENSOR`` from its own bump above it. The
+sensor's own grid covers its body and keep-out with M7, M8 and M9 straps that
+alternate ``VDD_SENSOR`` and ``VSS``; ``VDD_SENSOR`` has its pins on its M9
+straps, and the sensor's ground reaches the top's ``VSS`` through the top's M6
+straps at the edge of the keep-out. The top's own straps carry only ``VDD``
+and ``VSS``.
 
 The specification allows a static IR drop of 2% per rail, sensor supply
 included. Because the drops of the two levels add, 1.5% is given to the top
