@@ -87,3 +87,40 @@ or wrapper of its checks.
 | `runs/` | run table, records and layout pictures |
 | `tests/` | the project's own checks (floorplan, flat timing, levels, four-state, scan shift) and, in `tests/cases/`, the bad inputs they must fail |
 
+
+## Status
+
+Closed: specification and interface, both protocol models, full-size RTL of
+every level, the testbench with twelve passing runs and coverage of 99% and
+more at every level, constraints by mode, and the flow from synthesis to GDS
+at every level, with scan swap and stitch, clock trees that keep SRAM clocks
+on the register tree, and partition views written one corner a session. The
+bank is routed with timing met in both modes at every corner. CI runs the
+testbench, coverage, mutants and the four-state run, and places the tracker.
+
+Open, each listed in `signoff/pending` with its figure:
+
+* The sustained commit rate is 0.755 against 0.9375. Allocating into any
+  free entry reaches 0.9456 with a passing testbench, but a review of that
+  plan found four high faults that are not fixed, so this revision keeps
+  the reviewed ring allocation. That work is reachable from the history of
+  `main` as the second parent of commit `89866cc`.
+* The tracker does not route cleanly (runs/tracker_routing.rst). Its centre
+  needs more horizontal tracks than its height gives; the fix is a design
+  change to the selects or a taller tracker, neither tried yet. Its routed
+  database is the first pass of detailed routing over a global route that
+  kept its overflow, and its clock tree predates the clock net repair.
+* The top was placed, routed and streamed on the routed bank's views of the
+  RTL before the row writer kept its state encoding, and on the tracker's
+  views from its clock tree stage; its sign-off reads the final views.
+* The bank misses on 14 pins' slew by up to 5 ps and on its own mutant draw.
+* The tracker is twice its planned size, so the die is about 1.6:1.
+* Scan chains, flat timing and the level checks on the routed top: see the
+  top's record.
+
+## RTL freeze
+
+The RTL is frozen at commit `75c4a60` (the files under `rtl/`). Later RTL
+changes need a reason from a report, a review or a failing test. The open
+commit rate is such a failing goal, and the allocation change above is the
+candidate, once its review findings are fixed and tested.
