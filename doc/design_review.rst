@@ -202,3 +202,16 @@ the plan. Each changed the specification and gets the same treatment.
        ring order needs about 39 entries on average by Little's law. This
        change to the architecture has not been made or reviewed yet.
      - workload run (``commit_rate``), the runs' commit rate record
+   * - B4
+     - The tracker at 48 entries does not route: after the clock tree, global
+       routing keeps about 39,000 of horizontal overflow in a column about
+       30 um wide at the partition's centre, where every entry's line, state
+       and age bits meet the selects and masks. The floorplan caps the
+       tracker's height, which sets the number of tracks that cross it.
+     - high
+     - Open. Selects and masks that reduce within groups of entries where
+       those entries are placed, so that only group results cross the
+       centre, or a taller tracker with the sensor's placement looked at
+       again.
+     - runs/tracker_routing.rst; the tracker's sign-off run counts the
+       violations

@@ -1,11 +1,11 @@
 Runs
 ====
 
-Every run below was made with the project's flow (``make bank-place``,
-``make tracker-place``, ``make top-place``) at the SS corner with 5% OCV and
-40 ps setup uncertainty from the flow SDC. Clocks are ideal at placement, so
-hold is shown for information only. No run has reached routing yet, so
-overflow and DRC counts are not available.
+Every run below was made with the project's flow (``make bank-place`` and
+the other level targets) at the SS corner with 5% OCV and 40 ps setup
+uncertainty. Placement rows use the flow's own timing with ideal clocks, so
+their hold is for information only. Routed rows give sign-off's timing of the
+extracted layout, worst over both modes, where a sign-off run was made.
 
 .. list-table::
    :header-rows: 1
@@ -100,6 +100,56 @@ overflow and DRC counts are not available.
      - not routed
      - 12,039
      - 1,738.8
+   * - bank-route-1
+     - ``iotlb_bank``
+     - 6_final
+     - -57.1 (sign-off)
+     - not read
+     - -5.6 (sign-off, FF)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - bank-route-2
+     - ``iotlb_bank``
+     - 6_final
+     - +5.0 (sign-off)
+     - 0
+     - +1.3 (sign-off)
+     - 0
+     - 0
+     - 15,676
+     - 2,188.5
+   * - tracker-route-1
+     - ``prefetch_tracker``
+     - 5_1_grt, stopped
+     - not read
+     - not read
+     - not read
+     - 64,190 after 25 rounds
+     - not routed
+     - about 55,000
+     - not read
+   * - tracker-route-2
+     - ``prefetch_tracker``
+     - 5_1_grt, stopped
+     - not read
+     - not read
+     - not read
+     - 39,370 after 15 rounds
+     - not routed
+     - about 51,400
+     - not read
+   * - tracker-route-3
+     - ``prefetch_tracker``
+     - 5_2_route, one pass
+     - TRACKER_WNS
+     - TRACKER_TNS
+     - TRACKER_HOLD
+     - 27,863 after 2 rounds
+     - TRACKER_DRC
+     - about 50,500
+     - TRACKER_AREA
 
 Cells count every instance of the placed level except taps, buffers
 included. The top's figures rest on partition views written from the placed
@@ -117,3 +167,6 @@ Records
    commit_rate
    top_placement
    mutants
+   clock_tree
+   bank_signoff
+   tracker_routing
