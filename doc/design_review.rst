@@ -199,8 +199,10 @@ the plan. Each changed the specification and gets the same treatment.
        58 cycles and the ring cannot allocate past it.
      - high
      - Open. Allocating into any free entry with an age matrix in place of
-       ring order needs about 39 entries on average by Little's law. This
-       change to the architecture has not been made or reviewed yet.
+       ring order was built on a separate line of work (the second parent of
+       commit ``89866cc``) and reaches 0.9456 with its testbench passing. Its
+       review found four high and three lower faults in that plan, listed on
+       that line, so it is not taken yet.
      - workload run (``commit_rate``), the runs' commit rate record
    * - B4
      - The tracker at 48 entries does not route: after the clock tree, global
