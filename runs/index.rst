@@ -142,14 +142,14 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - not read
    * - tracker-route-3
      - ``prefetch_tracker``
-     - 5_2_route, one pass
-     - TRACKER_WNS
-     - TRACKER_TNS
-     - TRACKER_HOLD
+     - 5_2_route, two passes (running)
+     - not read yet
+     - not read yet
+     - not read yet
      - 27,863 after 2 rounds
-     - TRACKER_DRC
+     - not read yet
      - about 50,500
-     - TRACKER_AREA
+     - not read yet
 
 Cells count every instance of the placed level except taps, buffers
 included. The top's figures rest on partition views written from the placed

@@ -69,3 +69,11 @@ within groups of entries where the entries are placed, so that only the
 group results cross the centre, or a taller tracker, which needs the sensor's
 placement rule and the floorplan to be looked at again. Neither has been
 tried yet.
+
+tracker-route-3 is that bounded run. Its global route kept 27,863 of
+overflow after two rounds (M2 10,250, M4 12,983, M6 3,714). The flow's own
+global route step lost the routes it was allowed to keep in its incremental
+passes (``GRT-0116``, then ``EST-0005``), so the level routes globally in a
+step of its own (``grt_keep_overflow.tcl``). Its first detailed pass reported
+82,742 violations at 80%; the second pass was still running when this record
+was written, so its violation count, sign-off run and GDS are not in it.

@@ -11,11 +11,13 @@ power-management team's droop sensor.
 
 ![iotlb_bank after routing](runs/iotlb_bank.routed.png)
 
-The design is **not signed off**. Every level is routed at full size on the
-1.25 ns clock and streamed to GDS. The bank partition misses sign-off only on
-14 data pins whose slew is up to 5 ps over the limit and on its level's mutant
-bar. The tracker partition does not route cleanly, because its centre needs
-more horizontal tracks than its height gives, and the sustained commit rate
+The design is **not signed off**. The bank partition is routed and streamed
+at full size on the 1.25 ns clock and misses sign-off only on 14 data pins
+whose slew is up to 5 ps over the limit and on its level's mutant bar. The
+top is routed on the partitions' views. The tracker partition does not route
+cleanly, because its centre needs more horizontal tracks than its height
+gives; its detailed route, and with it the tracker's and the top's GDS and
+sign-off runs, had not finished at this commit. The sustained commit rate
 misses its target (see Status).
 
 ## Targets and results
@@ -34,16 +36,16 @@ extracted parasitics, 5% OCV and 40 ps setup uncertainty, in both modes.
 | Coverage, lines and branches | 90% | top 99.5% and 99.0%, bank and tracker 100% | `signoff run --only coverage` |
 | Mutants caught (top draw) | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | CI |
 | Mutants caught (bank draw) | 26 of 30 | 23 of 30 (open) | bank sign-off run |
-| `iotlb_bank` sign-off | SIGNOFF PASS | BANK_VERDICT | runs/bank_signoff |
-| `prefetch_tracker` sign-off | SIGNOFF PASS | TRACKER_VERDICT | runs/tracker_routing |
-| `caladesi_iopt` sign-off | SIGNOFF PASS | TOP_VERDICT | runs/top_signoff |
-| Flat timing, both levels | no negative slack | FLAT_RESULT | `make flat-timing` |
+| `iotlb_bank` sign-off | SIGNOFF PASS | fails: 25 checks pass; 14 pins' slew and the bank's mutant draw fail | runs/bank_signoff |
+| `prefetch_tracker` sign-off | SIGNOFF PASS | not run at this commit (detailed routing unfinished) | runs/tracker_routing |
+| `caladesi_iopt` sign-off | SIGNOFF PASS | not run at this commit (waits for the tracker's GDS) | |
+| Flat timing, both levels | no negative slack | not run on the routed levels yet (tried on the bank alone) | `make flat-timing` |
 | Starting utilization | banks 53%, tracker 48% | 52.3%, 47.4% | `tests/check_floorplan.py` |
-| SLVT share | at most 32% of cells | SLVT_RESULT | `make check-levels` |
+| SLVT share | at most 32% of cells | 21.3% bank (routed), 20.5% tracker (after the tree) | `make check-levels` |
 | Die aspect ratio | about 1.2:1 | about 1.6:1 (open) | top floorplan |
 | Static IR drop | 0.5% in each partition | bank passes | sign-off `ir` |
 | Four-state run after reset | no control output unknown | passes | `make fourstate` |
-| Scan shift through every chain | every chain | SCAN_RESULT | `make scan-shift-LEVEL` |
+| Scan shift through every chain | every chain | bank passes routed (8 chains of 280), tracker placed (16 chains); top not run | `make scan-shift-LEVEL` |
 
 ## Using it
 
@@ -110,13 +112,16 @@ Open, each listed in `signoff/pending` with its figure:
   change to the selects or a taller tracker, neither tried yet. Its routed
   database is the first pass of detailed routing over a global route that
   kept its overflow, and its clock tree predates the clock net repair.
-* The top was placed, routed and streamed on the routed bank's views of the
-  RTL before the row writer kept its state encoding, and on the tracker's
-  views from its clock tree stage; its sign-off reads the final views.
+* The top was placed and routed on the routed bank's views of the RTL before
+  the row writer kept its state encoding (whose LEF obstruction edge differs
+  by 0.2 um from the final one) and on the tracker's views from its clock
+  tree stage, so it must be built again on the final views.
 * The bank misses on 14 pins' slew by up to 5 ps and on its own mutant draw.
 * The tracker is twice its planned size, so the die is about 1.6:1.
-* Scan chains, flat timing and the level checks on the routed top: see the
-  top's record.
+* Not run yet on the routed tracker and top: their sign-off runs, scan
+  shift, flat timing, the level checks and the hand-off views. The top's
+  flat timing and scan shift have run only on partial data (docs of each
+  check say which).
 
 ## RTL freeze
 
