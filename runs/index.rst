@@ -142,12 +142,12 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - not read
    * - tracker-route-3
      - ``prefetch_tracker``
-     - 5_2_route, two passes (running)
+     - 6_final, two detailed passes
      - not read yet
      - not read yet
      - not read yet
      - 27,863 after 2 rounds
-     - not read yet
+     - 76,767
      - about 50,500
      - not read yet
 

@@ -74,6 +74,7 @@ tracker-route-3 is that bounded run. Its global route kept 27,863 of
 overflow after two rounds (M2 10,250, M4 12,983, M6 3,714). The flow's own
 global route step lost the routes it was allowed to keep in its incremental
 passes (``GRT-0116``, then ``EST-0005``), so the level routes globally in a
-step of its own (``grt_keep_overflow.tcl``). Its first detailed pass reported
-82,742 violations at 80%; the second pass was still running when this record
-was written, so its violation count, sign-off run and GDS are not in it.
+step of its own (``grt_keep_overflow.tcl``). Detailed routing ended after its
+two passes with 76,767 violations (114,010 after the first), in 79 minutes
+on 8 threads, and the level was filled and streamed to GDS. Its sign-off run
+is recorded below once it has finished.
