@@ -143,13 +143,13 @@ extracted layout, worst over both modes, where a sign-off run was made.
    * - tracker-route-3
      - ``prefetch_tracker``
      - 6_final, two detailed passes
-     - not read yet
-     - not read yet
-     - not read yet
+     - -237 (sign-off)
+     - -81.6
+     - -16.3 (sign-off, FF)
      - 27,863 after 2 rounds
      - 76,767
      - about 50,500
-     - not read yet
+     - 6,686.7
 
 Cells count every instance of the placed level except taps, buffers
 included. The top's figures rest on partition views written from the placed

@@ -1,4 +1,8 @@
 name,figure,value
+caladesi_iopt,bench_alarm_to_stop_cycles,3
+caladesi_iopt,bench_commit_rate,0.7549
+caladesi_iopt,bench_hit_to_prefetch_cycles,11
+caladesi_iopt,synth_cells,11657
 iotlb_bank,bench_alarm_to_stop_cycles,3
 iotlb_bank,bench_commit_rate,0.7549
 iotlb_bank,bench_hit_to_prefetch_cycles,11
@@ -14,3 +18,18 @@ iotlb_bank,setup_slack_ns,0.005036
 iotlb_bank,synth_cells,13512
 iotlb_bank,timed_endpoints,10065
 iotlb_bank,wire_length_um,118202
+prefetch_tracker,bench_alarm_to_stop_cycles,3
+prefetch_tracker,bench_commit_rate,0.7549
+prefetch_tracker,bench_hit_to_prefetch_cycles,11
+prefetch_tracker,cell_area_um2,6686.67
+prefetch_tracker,core_area_um2,14493.2
+prefetch_tracker,die_area_um2,15032.6
+prefetch_tracker,excepted_endpoints,0
+prefetch_tracker,exceptions,2
+prefetch_tracker,hold_slack_ns,-0.016329
+prefetch_tracker,period_ns,1.25
+prefetch_tracker,power_mw,20.5663
+prefetch_tracker,setup_slack_ns,-0.237407
+prefetch_tracker,synth_cells,51053
+prefetch_tracker,timed_endpoints,24978
+prefetch_tracker,wire_length_um,756353

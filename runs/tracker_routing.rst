@@ -78,3 +78,45 @@ step of its own (``grt_keep_overflow.tcl``). Detailed routing ended after its
 two passes with 76,767 violations (114,010 after the first), in 79 minutes
 on 8 threads, and the level was filled and streamed to GDS. Its sign-off run
 is recorded below once it has finished.
+
+Sign-off of tracker-route-3
+---------------------------
+
+``signoff run --record`` on tracker-route-3 (``runs/signoff.csv``)::
+
+  SIGNOFF FAIL prefetch_tracker (not signed off): 20 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - routing
+     - 31 rule items fail (616 cut shorts on V2 alone); 76,767 router violations
+   * - lvs
+     - 641 shorts, among them ``VDD`` to ``VSS``
+   * - drc
+     - 9 rules that stock blocks do not break, up to 536 markers each, all in the centre
+   * - slack
+     - setup -237 ps at SS (893 endpoints, ``alloc_valid`` into an entry's line gate enable); hold -16 ps at FF (147 scan links)
+   * - clocks
+     - 120 ps of clock slew at TT on 767 of 6,035 pins
+   * - electrical
+     - 1,349 pins over the 320 ps slew limit at SS, one over capacitance
+   * - ir
+     - VDD 1.14% and VSS 0.99% at the low header register file, against 0.5%
+   * - passed
+     - placement, grid, size, structure, design, equivalence, RTL, macros, crossings, corners, constraints, exceptions, SDC, power, bench, coverage, gate-level runs (24 of 24), mutants
+
+Most failures follow from the routing: the shorts and spacing markers sit in
+the overflowing centre, and the global route's repair passes were skipped,
+so setup was never repaired on routed wires. The clock slew is the same fault
+that the bank had before its leaves were buffered; this tree predates that
+change. The IR drop at the register file is a separate item and has not been
+analysed yet.
+
+The project's own checks on this database: ``make scan-shift-tracker
+SCAN_STAGE=6_final`` passes (16 chains, 442 shifts), the floorplan check
+passes (utilization 46.5% against 48%, pin sides and order, chains of at
+most 378), the SLVT share is 20.5%, and the clock insertion at the port
+registers is 235.1 ps against the derived 200 ps.
