@@ -1,0 +1,82 @@
+Top routing
+===========
+
+top-route-1 placed, built the tree for and routed ``caladesi_iopt`` on the
+partition views then at hand: the routed bank's views of the RTL before the
+row writer kept its state encoding, and the tracker's views from its clock
+tree stage. Global routing ended with no overflow once the south band was
+widened (69 of overflow along the tracker's south pins with the band at
+10.8 um from the die edge), and detailed routing finished clean. Its GDS was
+made by running the flow's finishing steps (``do-finish``, ``do-gds``) by hand
+on that routed database, merged with the final partitions' GDS, because
+``make top-gds`` had by then started the second build below.
+
+A second build on the final views stopped in the clock tree step. With the
+partitions' clock pins balanced to their views' insertion delay (about
+310 ps at SS), the top's port registers were clocked later than the mean
+that their port budgets count from, and hold repair ran out of buffers::
+
+  [INFO RSZ-0046] Found 980 endpoints with hold violations.
+          0 |       0 |       0 |            0 |    +0.0% | -154.935 | -46781.340 | snoop_port_valid$_SDFFE_PN0P_/D
+  [ERROR RSZ-0060] Max buffer count reached.
+
+So the top in this revision is top-route-1, and sign-off reads it against
+the final views.
+
+Sign-off of top-route-1
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -65.7 ps at SS on 3 endpoints (``u_bank0/result_status[1]`` to ``u_tracker/result0_valid``); hold -11.4 ps at FF on 6 (``request_header[31]`` into its port register)
+   * - clocks
+     - port register skew 113 ps at SS against 62.5 ps (158 of 418)
+   * - electrical
+     - 32 pins over the 320 ps slew limit at SS
+   * - macros
+     - the bank's LEF differs from the one the layout was made with in its obstructions (edge at 0.60 um against 0.80 um)
+   * - ir
+     - VDD 2.24% at ``u_bank2``, VSS 2.94% at ``u_tracker``, against 1.5%, with one source point for each bump
+   * - crossings
+     - the reset entries in the configuration match nothing that earlier entries leave (a configuration fault of this project, to be fixed)
+   * - passed
+     - placement, grid, size, structure, design, equivalence, RTL, parasitics, corners, constraints, exceptions, SDC, routing, power, bench, coverage, gate-level runs, mutants
+
+DRC, LVS and the levels check are added below when the run has finished.
+
+Flat timing and own checks
+--------------------------
+
+``make flat-timing`` times the routed top with the routed bank (four copies)
+and the routed tracker, each with its SPEF::
+
+  flat func slow setup: wns -221.2 ps, tns -65285.2 ps
+  flat func slow hold: wns -22.0 ps, tns -125.5 ps
+  flat func fast hold: wns -16.3 ps, tns -591.7 ps
+  flat shift slow setup: wns 964.6 ps, tns 0.0 ps
+  flat shift slow hold: wns -22.7 ps, tns -126.5 ps
+  flat shift fast hold: wns -12.0 ps, tns -36.9 ps
+
+The worst setup paths are inside the tracker, whose routed wires were never
+repaired, and across the bank 0 to tracker boundary (-104.3 ps). It fails,
+as it must until the tracker routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan (``tests/check_floorplan.py``)
+     - passes but for the south band: 12.96 um against 12, because the partitions' origins snap to the 2.16 um grid and 11.88 um became 12.96
+   * - sensor keep-out, cells and wires
+     - passes (13.5 um from the die centre)
+   * - SLVT share
+     - 15.3%
+   * - clock insertion across levels
+     - fails: latest port register 724 ps after ``clk`` against 300 ps, 61 ps between the levels' means against 10 ps
+   * - scan shift through the top
+     - fails: the stitch report on disk comes from the stopped second build, not from top-route-1, so the chains do not match it; not run on a matching pair

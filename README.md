@@ -14,11 +14,10 @@ power-management team's droop sensor.
 The design is **not signed off**. The bank partition is routed and streamed
 at full size on the 1.25 ns clock and misses sign-off only on 14 data pins
 whose slew is up to 5 ps over the limit and on its level's mutant bar. The
-top is routed on the partitions' views. The tracker partition does not route
-cleanly, because its centre needs more horizontal tracks than its height
-gives; its detailed route, and with it the tracker's and the top's GDS and
-sign-off runs, had not finished at this commit. The sustained commit rate
-misses its target (see Status).
+top is routed clean on earlier partition views and streamed with the final
+partitions. The tracker partition does not route cleanly, because its centre
+needs more horizontal tracks than its height gives, so its GDS and the top's
+are dirty. The sustained commit rate misses its target (see Status).
 
 ## Targets and results
 
@@ -37,15 +36,15 @@ extracted parasitics, 5% OCV and 40 ps setup uncertainty, in both modes.
 | Mutants caught (top draw) | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | CI |
 | Mutants caught (bank draw) | 26 of 30 | 23 of 30 (open) | bank sign-off run |
 | `iotlb_bank` sign-off | SIGNOFF PASS | fails: 25 checks pass; 14 pins' slew and the bank's mutant draw fail | runs/bank_signoff |
-| `prefetch_tracker` sign-off | SIGNOFF PASS | not run at this commit (detailed routing unfinished) | runs/tracker_routing |
-| `caladesi_iopt` sign-off | SIGNOFF PASS | not run at this commit (waits for the tracker's GDS) | |
-| Flat timing, both levels | no negative slack | not run on the routed levels yet (tried on the bank alone) | `make flat-timing` |
+| `prefetch_tracker` sign-off | SIGNOFF PASS | fails: 20 checks pass; routing (76,767 violations), LVS, DRC, slack, clocks, slew and IR drop fail | runs/tracker_routing |
+| `caladesi_iopt` sign-off | SIGNOFF PASS | fails: setup -66 ps, hold -11 ps, port skew, slew, IR drop 2.2% and 2.9%, LEF mismatch (see record) | runs/top_routing |
+| Flat timing, both levels | no negative slack | setup -221 ps (tracker), hold -22 ps | `make flat-timing` |
 | Starting utilization | banks 53%, tracker 48% | 52.3%, 47.4% | `tests/check_floorplan.py` |
-| SLVT share | at most 32% of cells | 21.3% bank (routed), 20.5% tracker (after the tree) | `make check-levels` |
+| SLVT share | at most 32% of cells | 21.3% bank, 20.5% tracker, 15.3% top (routed) | `make check-levels` |
 | Die aspect ratio | about 1.2:1 | about 1.6:1 (open) | top floorplan |
-| Static IR drop | 0.5% in each partition | bank passes | sign-off `ir` |
+| Static IR drop | 0.5% in each partition, 1.5% at the top | bank passes; tracker 1.14%; top 2.24% (VDD), 2.94% (VSS) | sign-off `ir` |
 | Four-state run after reset | no control output unknown | passes | `make fourstate` |
-| Scan shift through every chain | every chain | bank passes routed (8 chains of 280), tracker placed (16 chains); top not run | `make scan-shift-LEVEL` |
+| Scan shift through every chain | every chain | bank (8 chains) and tracker (16) pass routed; top not run on a matching database | `make scan-shift-LEVEL` |
 
 ## Using it
 
@@ -118,10 +117,11 @@ Open, each listed in `signoff/pending` with its figure:
   tree stage, so it must be built again on the final views.
 * The bank misses on 14 pins' slew by up to 5 ps and on its own mutant draw.
 * The tracker is twice its planned size, so the die is about 1.6:1.
-* Not run yet on the routed tracker and top: their sign-off runs, scan
-  shift, flat timing, the level checks and the hand-off views. The top's
-  flat timing and scan shift have run only on partial data (docs of each
-  check say which).
+* A rebuild of the top on the final views stopped in the clock tree step:
+  hold repair ran out of buffers at the port registers (-155 ps), which the
+  top's tree clocks late to match the partitions' insertion
+  (runs/top_routing.rst). The scan shift through the top has not run on a
+  matching database, and the hand-off views of the top were not written.
 
 ## RTL freeze
 
