@@ -150,6 +150,16 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - 76,767
      - about 50,500
      - 6,686.7
+   * - top-route-1
+     - ``caladesi_iopt``
+     - 6_final, on earlier partition views
+     - -65.7 (sign-off)
+     - -0.099
+     - -11.4 (sign-off, FF)
+     - 0
+     - 0
+     - 13,983
+     - not read
 
 Cells count every instance of the placed level except taps, buffers
 included. The top's figures rest on partition views written from the placed
@@ -170,3 +180,4 @@ Records
    clock_tree
    bank_signoff
    tracker_routing
+   top_routing
