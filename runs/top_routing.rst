@@ -46,7 +46,15 @@ Sign-off of top-route-1
    * - passed
      - placement, grid, size, structure, design, equivalence, RTL, parasitics, corners, constraints, exceptions, SDC, routing, power, bench, coverage, gate-level runs, mutants
 
-DRC, LVS and the levels check are added below when the run has finished.
+The run did not finish: while its DRC and LVS ran (``-j 6``, 170 DRC windows
+of the die, the tracker's dirty GDS among the cells), the machine's
+out-of-memory killer stopped it at 47 GB::
+
+  Out of memory: Killed process 9421 (python3) total-vm:53451972kB, anon-rss:47362656kB
+
+So DRC, LVS, the levels check and the record in ``runs/signoff.csv`` are
+missing for the top. They must be run again with fewer jobs, or once the
+tracker routes cleanly.
 
 Flat timing and own checks
 --------------------------

@@ -37,7 +37,7 @@ extracted parasitics, 5% OCV and 40 ps setup uncertainty, in both modes.
 | Mutants caught (bank draw) | 26 of 30 | 23 of 30 (open) | bank sign-off run |
 | `iotlb_bank` sign-off | SIGNOFF PASS | fails: 25 checks pass; 14 pins' slew and the bank's mutant draw fail | runs/bank_signoff |
 | `prefetch_tracker` sign-off | SIGNOFF PASS | fails: 20 checks pass; routing (76,767 violations), LVS, DRC, slack, clocks, slew and IR drop fail | runs/tracker_routing |
-| `caladesi_iopt` sign-off | SIGNOFF PASS | fails: setup -66 ps, hold -11 ps, port skew, slew, IR drop 2.2% and 2.9%, LEF mismatch (see record) | runs/top_routing |
+| `caladesi_iopt` sign-off | SIGNOFF PASS | fails: setup -66 ps, hold -11 ps, port skew, slew, IR drop 2.2% and 2.9%, LEF mismatch; DRC and LVS not completed (run stopped out of memory) | runs/top_routing |
 | Flat timing, both levels | no negative slack | setup -221 ps (tracker), hold -22 ps | `make flat-timing` |
 | Starting utilization | banks 53%, tracker 48% | 52.3%, 47.4% | `tests/check_floorplan.py` |
 | SLVT share | at most 32% of cells | 21.3% bank, 20.5% tracker, 15.3% top (routed) | `make check-levels` |
