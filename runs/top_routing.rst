@@ -53,7 +53,7 @@ out-of-memory killer stopped it at 47 GB::
   Out of memory: Killed process 9421 (python3) total-vm:53451972kB, anon-rss:47362656kB
 
 So DRC, LVS, the levels check and the record in ``runs/signoff.csv`` are
-missing for the top. They must be run again with fewer jobs, or once the
+incomplete for the top (it holds only four early figures). They must be run again with fewer jobs, or once the
 tracker routes cleanly.
 
 Flat timing and own checks
