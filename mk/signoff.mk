@@ -27,7 +27,15 @@ signoff-levels: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 # a partition is judged before the top, whose levels check reads the partitions' runs
 signoff-iotlb_bank: bank-abstract
 signoff-prefetch_tracker: tracker-abstract
-signoff-caladesi_iopt: top-gds signoff-iotlb_bank signoff-prefetch_tracker
+signoff-caladesi_iopt: top-gds signoff-iotlb_bank signoff-prefetch_tracker bump-sources
+
+# feed points of the top's bumps, from its grid as built
+OPENROAD ?= openroad
+
+.PHONY: bump-sources
+bump-sources:
+	$(OPENROAD) -python -exit flow/scripts/bump_sources.py \
+	  build/flow/caladesi_iopt/results/asap7/caladesi_iopt/base/2_floorplan.odb signoff/caladesi_iopt.bumps.toml
 
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	signoff run signoff/$*.toml --out build/signoff/$* | tee build/signoff-$*.log

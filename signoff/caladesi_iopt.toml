@@ -1,4 +1,4 @@
-include = "signoff/caladesi_iopt.limits.toml"
+include = ["signoff/caladesi_iopt.limits.toml", "signoff/caladesi_iopt.bumps.toml"]
 design = "designs/caladesi_iopt.json"
 
 [files]
@@ -51,12 +51,6 @@ modes = ["func"]
 reason = "both resets are asynchronous at the pin and each enters a two-flop synchronizer on its own clock"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "sensor_rst_n"]
-modes = ["shift"]
-reason = "in shift the tester holds both resets inactive and the synchronizer flops are ordinary chain flops"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_sensor.alarm"]
 reason = "the sensor's alarm is an asynchronous level, read by a two-flop synchronizer beside the tracker"
@@ -79,32 +73,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
 
-# VDD and VSS bumps sit on the M9 straps on a 40 um pitch for each rail, VDD at x = 26.16 + 40 i and VSS at
-# x = 9.36 + 40 i (strap centres), with the rails staggered by 20 um in y. The site over the sensor belongs to
-# VDD_SENSOR's own bump, on the sensor grid's M9 strap, so the VDD and VSS bumps there are left out.
-[power]
-sources.VDD = [
-  ["M9", 26.16, 20.0], ["M9", 26.16, 60.0], ["M9", 26.16, 100.0], ["M9", 26.16, 140.0], ["M9", 26.16, 180.0],
-  ["M9", 26.16, 220.0], ["M9", 66.16, 20.0], ["M9", 66.16, 60.0], ["M9", 66.16, 100.0], ["M9", 66.16, 140.0],
-  ["M9", 66.16, 180.0], ["M9", 66.16, 220.0], ["M9", 106.16, 20.0], ["M9", 106.16, 60.0], ["M9", 106.16, 100.0],
-  ["M9", 106.16, 140.0], ["M9", 106.16, 180.0], ["M9", 106.16, 220.0], ["M9", 146.16, 20.0], ["M9", 146.16, 60.0],
-  ["M9", 146.16, 100.0], ["M9", 146.16, 140.0], ["M9", 146.16, 180.0], ["M9", 146.16, 220.0], ["M9", 186.16, 20.0],
-  ["M9", 186.16, 60.0], ["M9", 186.16, 100.0], ["M9", 186.16, 180.0], ["M9", 186.16, 220.0], ["M9", 226.16, 20.0],
-  ["M9", 226.16, 60.0], ["M9", 226.16, 100.0], ["M9", 226.16, 140.0], ["M9", 226.16, 180.0], ["M9", 226.16, 220.0],
-  ["M9", 266.16, 20.0], ["M9", 266.16, 60.0], ["M9", 266.16, 100.0], ["M9", 266.16, 140.0], ["M9", 266.16, 180.0],
-  ["M9", 266.16, 220.0], ["M9", 306.16, 20.0], ["M9", 306.16, 60.0], ["M9", 306.16, 100.0], ["M9", 306.16, 140.0],
-  ["M9", 306.16, 180.0], ["M9", 306.16, 220.0], ["M9", 346.16, 20.0], ["M9", 346.16, 60.0], ["M9", 346.16, 100.0],
-  ["M9", 346.16, 140.0], ["M9", 346.16, 180.0], ["M9", 346.16, 220.0]
-]
-sources.VSS = [
-  ["M9", 9.36, 40.0], ["M9", 9.36, 80.0], ["M9", 9.36, 120.0], ["M9", 9.36, 160.0], ["M9", 9.36, 200.0],
-  ["M9", 49.36, 40.0], ["M9", 49.36, 80.0], ["M9", 49.36, 120.0], ["M9", 49.36, 160.0], ["M9", 49.36, 200.0],
-  ["M9", 89.36, 40.0], ["M9", 89.36, 80.0], ["M9", 89.36, 120.0], ["M9", 89.36, 160.0], ["M9", 89.36, 200.0],
-  ["M9", 129.36, 40.0], ["M9", 129.36, 80.0], ["M9", 129.36, 120.0], ["M9", 129.36, 160.0], ["M9", 129.36, 200.0],
-  ["M9", 169.36, 40.0], ["M9", 169.36, 80.0], ["M9", 169.36, 160.0], ["M9", 169.36, 200.0], ["M9", 209.36, 40.0],
-  ["M9", 209.36, 80.0], ["M9", 209.36, 120.0], ["M9", 209.36, 160.0], ["M9", 209.36, 200.0], ["M9", 249.36, 40.0],
-  ["M9", 249.36, 80.0], ["M9", 249.36, 120.0], ["M9", 249.36, 160.0], ["M9", 249.36, 200.0], ["M9", 289.36, 40.0],
-  ["M9", 289.36, 80.0], ["M9", 289.36, 120.0], ["M9", 289.36, 160.0], ["M9", 289.36, 200.0], ["M9", 329.36, 40.0],
-  ["M9", 329.36, 80.0], ["M9", 329.36, 120.0], ["M9", 329.36, 160.0], ["M9", 329.36, 200.0]
-]
-sources.VDD_SENSOR = [["M9", 182.85, 125.0]]
+# VDD and VSS bumps sit on the M9 straps on a 40 um pitch for each rail, the rails staggered by 20 um in y,
+# and VDD_SENSOR has its own bump over the sensor grid, where no core bump lands. Each bump feeds the strap
+# under its 16 um pad, so its feed points (signoff/caladesi_iopt.bumps.toml) lie along that strap.
