@@ -65,6 +65,8 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_DIAMETER = 20
 export CTS_CLUSTER_SIZE = 24
 export CTS_BUF_DISTANCE = 40
+# longest clock wire without a buffer after the tree (repair_clock_nets)
+export CLOCK_WIRE_LENGTH ?= 30
 # 8 ps covers the few picoseconds that flat timing reads worse than the block
 # alone; at 15 ps nearly every scan link took a buffer
 export HOLD_SLACK_MARGIN = 8

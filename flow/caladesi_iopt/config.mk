@@ -26,9 +26,10 @@ export GDS_ALLOW_EMPTY = droop_sensor|fake.*
 
 # floorplan
 export CHANNEL_WIDTH = 10.8
-# the band counts from the core, which sits 2.16 um inside the die; at 8.64 um
-# the wires along the tracker's south pins overflowed in global routing
-export SOUTH_BAND = 9.72
+# the band counts from the core, which sits 2.16 um inside the die, and the
+# partitions' origins lie on a 2.16 um grid, so 8.64 um is the widest band
+# that keeps the tracker within 12 um of the die's south edge
+export SOUTH_BAND = 8.64
 export SENSOR_KEEPOUT = 5.0
 export SENSOR_GAP = 2.16
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
@@ -36,6 +37,14 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_top_pins.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
+
+# clock tree
+# the top's registers are balanced against the partitions' mean register arrival,
+# which each partition's views record for SS
+export PARTITION_CLOCK_FILES = $(addsuffix _slow.clock,$(PARTITION_VIEWS))
+# the top's trunks run 40 um between buffers, and buffering them again at 30 um
+# spread its leaves over 125 ps (67 ps at 80 um)
+export CLOCK_WIRE_LENGTH = 80
 
 # routing
 export MAX_ROUTING_LAYER = M7

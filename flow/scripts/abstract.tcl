@@ -30,5 +30,12 @@ set_clock_latency -source 0 [all_clocks]
 
 set views [file join $::env(WORK_HOME) views]
 file mkdir $views
+
+# mean clock arrival at the level's registers, which the top balances its own registers against
+source /opt/signoff/sdc.tcl
+set arrival [open [file join $views $::env(DESIGN_NAME)_$corner.clock] w]
+puts $arrival [format %.1f [mean_clock_arrival clk]]
+close $arrival
+
 write_timing_model -scene $corner [file join $views $::env(DESIGN_NAME)_$corner.lib]
 write_abstract_lef -bloat_occupied_layers [file join $views $::env(DESIGN_NAME).lef]

@@ -7,7 +7,11 @@ foreach entry $sram_clock_pins {
 # the leaves behind clock gates span most of a partition, and the tree leaves
 # them unbuffered (155 ps of clock slew at SS on the bank); 30 um brought them to 49
 estimate_parasitics -placement
-repair_clock_nets -max_wire_length 30
+repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_LENGTH)
+
+if { [info exists ::env(PARTITION_CLOCK_FILES)] } {
+  source [file join [file dirname [info script]] cts_balance.tcl]
+}
 
 # port budgets count from the built tree, so the constraints are read again
 set ::clock_tree_built 1
