@@ -1017,6 +1017,35 @@ module caladesi_tb;
     $display("FIGURE alarm_to_stop_cycles %0d", worst_alarm_to_stop);
   endtask
 
+  // seven misses on a key whose walk is owned by the last of eight miss registers
+  // Seven other keys take the lower registers first and are released, so each later miss on the key lands below the
+  // walk's owner, behind waiters of the same key.
+  task automatic join_below_owner();
+    logic [51:0] owner = key_for(16'h2c00, 26'h3c0, {2'd1, 8'h70});
+    logic [51:0] others[$];
+    int seqs[$];
+    int waiting[$];
+    for (int i = 0; i < 7; i++) begin
+      others.push_back(key_for(16'h2c01 + 16'(i), 26'(16'h3c1 + i), {2'd1, 8'(8'h71 + i)}));
+      held_keys[others[i]] = 1;
+      seqs.push_back(send_memory(others[i], 0, 1, 0));
+    end
+    held_keys[owner] = 1;
+    void'(send_memory(owner, 0, 1, 0));
+    wait_walks(owner, 1);
+    foreach (others[i]) held_keys.delete(others[i]);
+    foreach (seqs[i]) wait_for_commit(seqs[i]);
+    for (int i = 0; i < 7; i++) waiting.push_back(send_memory(owner, 1'(i % 2), 1, 0));
+    foreach (waiting[i]) wait_transferred(waiting[i]);
+    cycles(20);
+    held_keys.delete(owner);
+    drain();
+    foreach (waiting[i])
+      if (!is_committed(waiting[i])) fail($sformatf("miss %0d of seven waiting on one walk never committed", i));
+    if (walk_count(owner) != 1)
+      fail($sformatf("eight misses on key %h sent %0d walks, one expected", owner, walk_count(owner)));
+  endtask
+
   // translations, invalidations and fills
   task automatic run_translation();
     logic [51:0] key;
@@ -1035,6 +1064,7 @@ module caladesi_tb;
     b = send_memory(key, 1);
     drain();
     if (walk_count(key) != 1) fail($sformatf("two misses on one key sent %0d walks", walk_count(key)));
+    join_below_owner();
 
     // invalidations passing an outstanding walk
     for (int global = 0; global < 2; global++) begin
@@ -1406,6 +1436,138 @@ module caladesi_tb;
     stop_traffic();
   endtask
 
+  // four keys in one set of every bank, so that an upset in any way meets a key
+  localparam logic [7:0] ERROR_SET = 8'hc5;
+  logic [51:0] set_keys[4][4];
+  int set_walks[4][4];
+
+  task automatic ask_error_sets(bit write);
+    for (int bank = 0; bank < 4; bank++)
+      for (int k = 0; k < 4; k++) void'(send_memory(set_keys[bank][k], write));
+    drain();
+  endtask
+
+  task automatic flip_error_sets(string macro, logic [127:0] mask);
+    for (int bank = 0; bank < 4; bank++) begin
+      flip($sformatf("u_bank%0d.%s.u_macro", bank, macro), int'(ERROR_SET), mask);
+      set_corrupted[{2'(bank), ERROR_SET}] = cycle;
+    end
+  endtask
+
+  function automatic void note_walks();
+    for (int bank = 0; bank < 4; bank++)
+      for (int k = 0; k < 4; k++) set_walks[bank][k] = walk_count(set_keys[bank][k]);
+  endfunction
+
+  // keys of one bank's set that walked since note_walks, where one upset may cost a key one walk
+  function automatic int walked_keys(int bank);
+    int walked = 0;
+    for (int k = 0; k < 4; k++) begin
+      int count = walk_count(set_keys[bank][k]) - set_walks[bank][k];
+      if (count > 1) fail($sformatf("key %h walked %0d times after one upset", set_keys[bank][k], count));
+      if (count > 0) walked++;
+    end
+    return walked;
+  endfunction
+
+  function automatic int last_walked_key(int bank);
+    int last_key = -1;
+    for (int k = 0; k < 4; k++)
+      if (walk_count(set_keys[bank][k]) != set_walks[bank][k]) last_key = k;
+    return last_key;
+  endfunction
+
+  task automatic fill_error_sets();
+    for (int bank = 0; bank < 4; bank++)
+      for (int k = 0; k < 4; k++) begin
+        set_keys[bank][k] = key_for(16'h3300 + 16'(bank * 4 + k), 26'(16'h80 + k), {2'(bank), ERROR_SET});
+        if (set_population[hash_of(set_keys[bank][k])] != 0)
+          fail($sformatf("bench: set %h already in use", hash_of(set_keys[bank][k])));
+      end
+    ask_error_sets(0);
+    note_walks();
+    ask_error_sets(1);
+    for (int bank = 0; bank < 4; bank++)
+      if (walked_keys(bank) != 0) fail($sformatf("a key of four in set %h of bank %0d walked again", ERROR_SET, bank));
+  endtask
+
+  // every single-bit error in every way at once
+  // A position outside the tag extension must leave all sixteen keys hitting with the corrected word, and one inside
+  // it must make all sixteen miss. The bench does not assume which positions hold the extension, only that there
+  // are twelve.
+  task automatic single_errors_in_every_way();
+    int corrected = 0;
+    int errors = 0;
+    int missed_positions = 0;
+    void'(register_write(8'd3, 32'h0));
+    for (int i = 0; i < 64; i++) begin
+      logic [127:0] mask = (128'd1 << i) | (128'd1 << (64 + i));
+      int walked = 0;
+      note_walks();
+      flip_error_sets("u_data0_ram", mask);
+      flip_error_sets("u_data1_ram", mask);
+      ask_error_sets(0);
+      ask_error_sets(1);
+      for (int bank = 0; bank < 4; bank++) walked += walked_keys(bank);
+      if (walked == 0) begin
+        corrected += 32;
+        flip_error_sets("u_data0_ram", mask);
+        flip_error_sets("u_data1_ram", mask);
+      end else begin
+        if (walked != 16) fail($sformatf("a single-bit error at word bit %0d missed in %0d of 16 ways", i, walked));
+        missed_positions++;
+        errors += 16;
+      end
+      check_errors_register(corrected, corrected, errors, errors);
+    end
+    if (missed_positions != 12)
+      fail($sformatf("%0d single-bit positions missed, 12 tag extension bits expected", missed_positions));
+  endtask
+
+  // double errors in every way: each key misses once and its refill hits
+  task automatic double_errors_in_every_way();
+    int errors = 0;
+    void'(register_write(8'd3, 32'h0));
+    for (int i = 0; i < 4; i++) begin
+      logic [127:0] mask = (128'd1 << (i * 9 + 2)) | (128'd1 << (i * 5 + 40));
+      int walked = 0;
+      mask = mask | (mask << 64);
+      note_walks();
+      flip_error_sets("u_data0_ram", mask);
+      flip_error_sets("u_data1_ram", mask);
+      ask_error_sets(0);
+      ask_error_sets(1);
+      for (int bank = 0; bank < 4; bank++) walked += walked_keys(bank);
+      if (walked != 16) fail($sformatf("double error %0d missed in %0d of 16 ways", i, walked));
+      errors += 16;
+      check_errors_register(0, 0, errors, errors);
+    end
+  endtask
+
+  // a parity error in one way, then the keys of its set asked one at a time
+  // Every lookup that reads the bad way reports it, whether another way hits or not, and the refill of the key that
+  // missed overwrites the way. A bank's count therefore grows by the missed key's place in the order plus one.
+  task automatic parity_in_every_way();
+    int errors = 0;
+    void'(register_write(8'd3, 32'h0));
+    for (int w = 0; w < 4; w++) begin
+      note_walks();
+      flip_error_sets("u_tag_ram", 128'd1 << (32 * w + 31));
+      for (int k = 0; k < 4; k++) begin
+        for (int bank = 0; bank < 4; bank++) void'(send_memory(set_keys[bank][k], 1'(k % 2)));
+        drain();
+      end
+      for (int bank = 0; bank < 4; bank++) begin
+        int walked = walked_keys(bank);
+        if (walked != 1)
+          fail($sformatf("parity error in way %0d of bank %0d: %0d keys of its set missed, one expected", w, bank,
+                         walked));
+        errors += last_walked_key(bank) + 1;
+      end
+      check_errors_register(0, 0, errors, errors);
+    end
+  endtask
+
   // SRAM errors through the fault hook
   task automatic run_errors();
     logic [51:0] key;
@@ -1413,68 +1575,17 @@ module caladesi_tb;
     logic [9:0] hash;
     logic [127:0] mask;
     int walks;
-    int corrected = 0;
-    int dropped = 0;
-    int extension = 0;
-    string data0;
-    string data1;
     string tag;
     build_keys(1);
     warm_keys();
     void'(register_write(8'd3, 32'h0));
     check_errors_register(0, 0, 0, 0);
 
-    // every single-bit error of a data word: corrected, or a miss inside the tag extension
-    key = key_for(16'h3100, 26'h61, {2'd2, 8'd77});
-    hash = hash_of(key);
-    data0 = $sformatf("u_bank%0d.u_data0_ram.u_macro", hash[9:8]);
-    data1 = $sformatf("u_bank%0d.u_data1_ram.u_macro", hash[9:8]);
-    tag = $sformatf("u_bank%0d.u_tag_ram.u_macro", hash[9:8]);
-    void'(send_memory(key));
-    drain();
-    for (int i = 0; i < 64; i++) begin
-      void'(send_config(KIND_PAGE_INVALIDATE, 0, 0, key));
-      drain();
-      void'(send_memory(key));
-      drain();
-      walks = walk_count(key);
-      mask = (128'd1 << i) | (128'd1 << (64 + i));
-      flip(data0, int'(hash[7:0]), mask);
-      flip(data1, int'(hash[7:0]), mask);
-      set_corrupted[hash] = cycle;
-      void'(send_memory(key));
-      drain();
-      if (walk_count(key) > walks) extension++;
-      else begin
-        corrected++;
-        flip(data0, int'(hash[7:0]), mask);
-        flip(data1, int'(hash[7:0]), mask);
-      end
-    end
-    if (extension != 12) fail($sformatf("%0d single-bit positions missed, 12 tag extension bits expected", extension));
-    check_errors_register(corrected, corrected, extension, extension);
-
-    // double errors
-    for (int i = 0; i < 4; i++) begin
-      void'(send_config(KIND_PAGE_INVALIDATE, 0, 0, key));
-      drain();
-      void'(send_memory(key));
-      drain();
-      walks = walk_count(key);
-      mask = (128'd1 << (i * 9 + 2)) | (128'd1 << (i * 5 + 40));
-      mask = mask | (mask << 64);
-      flip(data0, int'(hash[7:0]), mask);
-      flip(data1, int'(hash[7:0]), mask);
-      set_corrupted[hash] = cycle;
-      void'(send_memory(key));
-      drain();
-      if (walk_count(key) != walks + 1) fail("double error in a data word did not miss");
-      dropped++;
-      void'(send_memory(key));
-      drain();
-      if (walk_count(key) != walks + 1) fail("refill after a double error did not hit");
-    end
-    check_errors_register(corrected, corrected, extension + dropped, extension + dropped);
+    // single and double errors and tag parity in every way of every bank
+    fill_error_sets();
+    single_errors_in_every_way();
+    double_errors_in_every_way();
+    parity_in_every_way();
 
     // tag parity: an upset that turns one stored tag into another key's must miss
     void'(register_write(8'd3, 32'h0));
