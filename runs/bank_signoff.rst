@@ -104,7 +104,8 @@ LVS, the grid, IR drop, power, clocks and crossings. Two items fail.
   (``bank_miss_handler.sv:165``, ``:208``, ``:461``) and the victim way
   (``bank_row_writer.sv:201``, ``:207``). The testbench's error run injects
   faults into few ways and rows, so these need better tests; none has been
-  written yet.
+  written yet. They were written later and the draw passes with them
+  (Mutants, The bank's own draw).
 
 The project's own checks on this database: ``make scan-shift-bank
 SCAN_STAGE=6_final`` passes (8 chains of 280 flops), the floorplan check

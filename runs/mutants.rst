@@ -178,3 +178,150 @@ trial (fill delays 4 to 10) together with ``write_hold``. One delay left out
 of the sweep (23 cycles) also held the link low, for seven cycles, without a
 row write waiting, so the check is a proxy. Gate-level simulation was not run
 with the new tests.
+
+The bank's own draw
+-------------------
+
+The bank partition's draw mutates ``iotlb_bank`` in all four bank instances
+of the testbench. At commit ``97bc6bf``, ``signoff run
+signoff/iotlb_bank.toml --only lock,design,bench,mutants`` caught 23 of 30
+over all modules and 16 of 20 in control logic::
+
+  OPEN  mutants      1 of 2 items passed, 296 s
+        fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+
+Most survivors sat in one way of the lookup. The errors run upset the data
+word and the tag of a single key, which its fill had placed in way 0, so the
+parity, syndrome and correction logic of ways 1 to 3 was never held to the
+hit rule. The miss handler's survivors needed an order of miss registers
+that no run produced.
+
+Two tests were added in commit ``993c00e``. The first replaces the errors
+run's single-key sweep and double errors:
+
+* Errors run: four keys fill set ``0xc5`` of every bank. Each of the 64
+  word bits is upset in all four ways at once, and every key is then asked
+  as a read and as a write. Outside the tag extension all sixteen keys must
+  hit with the corrected word, and ``ERRORS`` must count 32 more corrected
+  errors. Inside it all sixteen keys must miss once, ``ERRORS`` must count 16
+  more errors, and the refills must hit. Exactly 12 bits must miss. Four
+  double errors follow in the same way. Last, the parity bit of one way at a
+  time is upset and the four keys are asked one after another. One key per
+  bank must miss, and its bank's count must grow by that key's place in the
+  order plus one, because every lookup that reads the bad way reports it
+  (``result_error`` in Partition ports and timing, IOTLB bank) until the
+  refill overwrites the way.
+* Translation run: seven keys of bank 1 miss with their fills held, then an
+  eighth key misses and its fill is held too. Once the seven have committed,
+  seven more misses on the eighth key follow, so they wait in miss registers
+  below the walk's owner. One walk must be sent and every header must
+  commit.
+
+No run was added, because the bench already has the twelve runs that the
+sign-off allows, so the bench lists of ``designs/*.json`` and
+``tb/runs.txt`` are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - What it changes
+     - Check that now catches it
+   * - ``bank_lookup.sv:203``, parity of way 1 left out of its hit
+     - a way with bad tag parity can hit
+     - parity trial of way 1: no key misses
+   * - ``bank_lookup.sv:204``, extension bit of way 3 not reported
+     - a corrected bit inside the tag extension misses without being counted
+       or naming the way for the refill
+     - extension bits: the refill lands in another way and the key walks
+       twice
+   * - ``bank_secded_correct.sv:15``, one syndrome constant of way 1
+     - one payload bit is not corrected, or is flipped by another bit's
+       correction
+     - single errors: a fabric request for a line that no request owns
+   * - ``bank_secded_correct.sv:19``, way 2
+     - every single error of way 2 is taken as a double error
+     - single errors: a bit outside the extension misses in 4 of 16 ways
+   * - ``bank_secded_decode.sv:21``, overall parity of way 3 stuck at 0
+     - the same for way 3
+     - single errors: ``ERRORS`` count and misses
+   * - ``bank_miss_handler.sv:461``, error flag dropped on hits
+     - a hit that reads a dropped way is not counted
+     - parity trials: each bank's count grows by one only
+   * - ``bank_miss_handler.sv:165``, owner flag taken as set
+     - a miss can join a waiter instead of the walk's owner and is never
+       filled
+     - translation run: four headers never commit
+
+Every new check was seen to fail on mutants of the first draw's netlist, run
+with the draw's plusargs and a scratch copy of the reference model that
+prints every failure. With no mutant every run passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (``97bc6bf``)
+     - After
+   * - bank draw, all modules
+     - 23 of 30
+     - 28 of 30
+   * - bank draw, control logic
+     - 16 of 20
+     - 18 of 20
+   * - top draw, all modules and control logic
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - ``iotlb_bank`` lines and branches
+     - 100%, 100%
+     - 100%, 100%
+   * - ``caladesi_iopt`` lines and branches
+     - 99.53%, 98.99%
+     - 99.53%, 98.99%
+   * - simulated time of the errors and translation runs
+     - 16 us, 13 us
+     - 18 us, 14 us
+   * - simulation time of the twelve runs (bank draw)
+     - 10.5 s
+     - 8.9 s, on a shared machine
+
+The figures after come from these commands at commit ``624e52b``, whose
+testbench is that of ``993c00e``: ``signoff run signoff/iotlb_bank.toml
+--only lock,design,bench,mutants``, ``signoff run signoff/iotlb_bank.toml
+--only lock,design,bench``, ``signoff run signoff/caladesi_iopt.toml --only
+lock,design,bench,mutants`` and ``--only coverage`` on both levels. Every
+run of the bench passed in each of them::
+
+  PASS  mutants      2 of 2 items passed, 217 s        (iotlb_bank)
+  PASS  bench        15 of 15 items passed, 59 s       (iotlb_bank)
+  PASS  mutants      2 of 2 items passed, 476 s        (caladesi_iopt)
+        note: survivor 24 (all): rtl/dispatch_queue.sv:41: u_dispatch.g_bank[3].u_queue.shifted_data[103] inverted (Yosys's $mux, pin Y, bit 35 of 68)
+        note: survivor 91 (control): rtl/bank_row_writer.sv:209: the value after 'for (int w = 3; w >= 0; w--) begin' stuck at 0, in the logic of u_bank1.u_row_writer.install_rotates
+
+The top's two survivors are the dispatch queue and rotating victim mutants
+described above. The figures before for the top's draw and for coverage are
+those of the fourth run above, and were not measured again at ``97bc6bf``.
+
+Four survivors of the bank's draw remain and are weaknesses of the
+testbench:
+
+* ``bank_row_writer.sv:207`` and ``:201`` (all modules) and
+  ``bank_row_writer.sv:154`` (control logic) change only when the rotating
+  victim advances, or hold its low bit at 1. The rotating way is used only
+  when a fill finds a full set with no copy of its key, no dropped way, no
+  bad parity and no empty way. The mutants change which valid way such a fill
+  replaces, and the specification sets no replacement order, so no test
+  asserts one.
+* ``bank_miss_handler.sv:208`` lets a fill reach a waiter that has already
+  been filled. That needs a filled waiter still holding its result when its
+  walk owner's register has been freed, taken by a new miss, and that miss's
+  fill has come back, about seven cycles later. Every cycle without a hit in
+  the last lookup stage issues one result, and the bank's eight credits are
+  shared by held miss registers and lookups in flight, so each held register
+  costs a hit in every credit loop. A scratch copy of the testbench with a
+  monitor inside the banks (not part of the testbench) tried 40 timings of
+  hits, a held fill and a new miss in bank 0, and watched all twelve runs.
+  The case was never reached after reset. It has not been proved
+  unreachable.
+
+Gate-level runs and the tracker's draw were not repeated with the new tests.

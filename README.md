@@ -13,7 +13,8 @@ power-management team's droop sensor.
 
 The design is **not signed off**. The bank partition is routed and streamed
 at full size on the 1.25 ns clock and misses sign-off only on 14 data pins
-whose slew is up to 5 ps over the limit and on its level's mutant bar. The
+whose slew is up to 5 ps over the limit. Its own mutant draw, which also
+failed in that run, passes with the current testbench (runs/mutants). The
 top is routed clean on earlier partition views and streamed with the final
 partitions. The tracker partition does not route cleanly, because its centre
 needs more horizontal tracks than its height gives, so its GDS and the top's
@@ -34,8 +35,8 @@ extracted parasitics, 5% OCV and 40 ps setup uncertainty, in both modes.
 | Testbench runs | all pass | 12 of 12 | `signoff run --only bench` |
 | Coverage, lines and branches | 90% | top 99.5% and 99.0%, bank and tracker 100% | `signoff run --only coverage` |
 | Mutants caught (top draw) | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | CI |
-| Mutants caught (bank draw) | 26 of 30 | 23 of 30 (open) | bank sign-off run |
-| `iotlb_bank` sign-off | SIGNOFF PASS | fails: 25 checks pass; 14 pins' slew and the bank's mutant draw fail | runs/bank_signoff |
+| Mutants caught (bank draw) | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | bank draw (runs/mutants) |
+| `iotlb_bank` sign-off | SIGNOFF PASS | fails: 25 checks pass; 14 pins' slew and the bank's mutant draw fail, and the draw has passed since | runs/bank_signoff, runs/mutants |
 | `prefetch_tracker` sign-off | SIGNOFF PASS | fails: 20 checks pass; routing (76,767 violations), LVS, DRC, slack, clocks, slew and IR drop fail | runs/tracker_routing |
 | `caladesi_iopt` sign-off | SIGNOFF PASS | fails: setup -66 ps, hold -11 ps, port skew, slew, IR drop 2.2% and 2.9%, LEF mismatch; DRC and LVS not completed (run stopped out of memory) | runs/top_routing |
 | Flat timing, both levels | no negative slack | setup -221 ps (tracker), hold -22 ps | `make flat-timing` |
@@ -115,7 +116,7 @@ Open, each listed in `signoff/pending` with its figure:
   the row writer kept its state encoding (whose LEF obstruction edge differs
   by 0.2 um from the final one) and on the tracker's views from its clock
   tree stage, so it must be built again on the final views.
-* The bank misses on 14 pins' slew by up to 5 ps and on its own mutant draw.
+* The bank misses on 14 pins' slew by up to 5 ps.
 * The tracker is twice its planned size, so the die is about 1.6:1.
 * A rebuild of the top on the final views stopped in the clock tree step:
   hold repair ran out of buffers at the port registers (-155 ps), which the
