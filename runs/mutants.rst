@@ -324,4 +324,7 @@ testbench:
   The case was never reached after reset. It has not been proved
   unreachable.
 
-Gate-level runs and the tracker's draw were not repeated with the new tests.
+The bank's gate-level runs (``signoff run signoff/iotlb_bank.toml --only
+gatesim``) pass 24 of 24 with the new tests, on copies of the synthesized and
+routed bank netlists from the build of the main checkout. The top's
+gate-level runs and the tracker's draw were not repeated.
