@@ -485,16 +485,28 @@ The clocks are asynchronous to each other. The two modes are ``func`` and
 40 ps of uncertainty, and hold at SS and FF with 8 ps.
 
 Each level builds its own tree from ``clk`` and ``sensor_clk``. The top's
-tree balances each partition's clock pin by the insertion delay that the
-partition's timing view states (about 310 ps at SS for a bank). SRAM and
+registers are clocked at the partitions' mean register arrival: each
+partition's clock pin arrival plus the mean arrival at the partition's own
+registers, which its views record for each corner (275 ps at SS for a bank,
+247 ps for the tracker). The tree builder balances the top's registers
+against the latest register of each partition instead (the view's
+``max_clock_tree_path``, about 310 ps at SS for a bank), so the flow removes
+its delay buffers again, last first, until the top's mean lies within half a
+buffer of that target. Before that, every leaf of the top's tree that is more
+than 25 ps ahead of its latest leaf is delayed by a buffer, in up to four
+rounds, because the port registers in the south band sit at the far ends of
+the tree. The top's trunks are buffered every 40 um by the tree
+builder and again only beyond 80 um, because a second buffering at 30 um
+spread its leaves over 125 ps. SRAM and
 register file clock pins are kept off the tree builder's separate macro tree
 and join the register tree after it is built: each joins the free-running
 leaf of the nearest register that writes the macro or, where that register
 sits behind a clock gate, the gate's own clock input, which is a little
 earlier than the writers and so keeps the write data's hold margin. A macro
 must never join a gated leaf, since the gate would stop its reads. Sink
-clusters are held to 20 um and 24 sinks, and any clock net longer than 30 um
-is buffered, because the registers behind one gate lie all over a partition.
+clusters are held to 20 um and 24 sinks, and in a partition any clock net
+longer than 30 um is buffered, because the registers behind one gate lie all
+over a partition.
 
 Crossings
 ~~~~~~~~~

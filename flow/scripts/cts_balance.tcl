@@ -49,10 +49,99 @@ proc remove_chain_buffer { inst } {
   odb::dbNet_destroy $output
 }
 
+# mean arrival at SS of each leaf buffer's registers
+proc leaf_arrivals {} {
+  set leaves {}
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  dict for {pin corners} [dict get $all clk] {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    dict lappend leaves [[$driver getInst] getName] [expr { [dict get $corners slow] * 1e12 }]
+  }
+  return [dict map {leaf values} $leaves { expr { [tcl::mathop::+ {*}$values] / [llength $values] } }]
+}
+
+proc leaf_spread { leaves } {
+  set means [dict values $leaves]
+  return [expr { [tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means] }]
+}
+
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The port registers lie in the south band at the far ends of the tree and
+# are its latest leaves (65 ps after the mean at SS), so every leaf more than
+# 25 ps ahead of the latest one gets a buffer in front of its registers, in
+# up to four rounds. A leaf buffer is delayed at its input; a trunk buffer
+# that also drives a few registers gets the buffer on those registers alone,
+# so that its subtree keeps its time. The delay buffers below then take the
+# mean back to the partitions'.
+proc buffer_loads { net loads location } {
+  set block [ord::get_db_block]
+  set index [incr ::leaf_trims]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] leaf_trim_$index]
+  set buffered [odb::dbNet_create $block leaf_trim_net_$index]
+  $buffered setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+}
+
+proc trim_leaf { name } {
+  set inst [[ord::get_db_block] findInst $name]
+  set output [[$inst findITerm Y] getNet]
+  set registers {}
+  set others 0
+  foreach iterm [$output getITerms] {
+    set load [$iterm getInst]
+    if { $load == $inst } {
+      continue
+    }
+    if { [string match SDF* [[$load getMaster] getName]] } {
+      lappend registers $iterm
+      continue
+    }
+    # the tree's dummy loads drive nothing
+    foreach pin [$load getITerms] {
+      if { [$pin isOutputSignal] && [$pin getNet] ne "NULL" } {
+        incr others
+      }
+    }
+  }
+  if { $others == 0 } {
+    buffer_loads [[$inst findITerm A] getNet] [list [$inst findITerm A]] [$inst getLocation]
+  } else {
+    buffer_loads $output $registers [$inst getLocation]
+  }
+}
+
+set ::leaf_trims 0
+set leaves [leaf_arrivals]
+set spread [leaf_spread $leaves]
+for { set round 0 } { $round < 4 } { incr round } {
+  set latest [tcl::mathfunc::max {*}[dict values $leaves]]
+  set early [dict keys [dict filter $leaves script {leaf mean} { expr { $mean < $latest - 25.0 } }]]
+  if { [llength $early] == 0 } {
+    break
+  }
+  foreach leaf $early {
+    trim_leaf $leaf
+  }
+  estimate_parasitics -placement
+  set leaves [leaf_arrivals]
+}
+utl::info FLW 911 [format "clock leaves spread over %.1f ps, %.1f ps after %d trim buffers" \
+  $spread [leaf_spread $leaves] $::leaf_trims]
+global_connect
 set removed 0
 set chain [lsort -dictionary [lmap cell [get_cells delaybuf_*_clk] { get_full_name $cell }]]
 while { 1 } {
