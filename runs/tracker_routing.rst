@@ -120,3 +120,106 @@ SCAN_STAGE=6_final`` passes (16 chains, 442 shifts), the floorplan check
 passes (utilization 46.5% against 48%, pin sides and order, chains of at
 most 378), the SLVT share is 20.5%, and the clock insertion at the port
 registers is 235.1 ps against the derived 200 ps.
+
+Demand at the centre
+--------------------
+
+The placed database of tracker-route-3 (``3_place.odb``) was routed globally
+again with the level's own settings (``grt_placed.tcl``: M2 to M6, two
+congestion rounds, overflow kept) and measured with ``centre_demand.py``.
+That script follows every net back through its buffers to the register, port
+or logic that drives it, names logic by the registers in its fan-in, and
+counts for each source the nets whose pins lie on both sides of the centre
+line (x 77.3 um) and the horizontal tracks that its global route uses across
+the 30 um column around that line (the mean over the column's 52 gcell
+edges).
+
+Without a clock tree the route keeps 22,721 of overflow (M2 10,297, M4
+10,336, M6 1,936). The router's derated resources give 3,669 horizontal
+tracks across any vertical cut of the partition (M2 1,345, M4 1,424, M6
+900), and the routes in the centre column use 3,617 of them on average (M2
+1,312, M4 1,384, M6 920). Over the register files, where fewer tracks are
+left, the demand exceeds the supply outright, which is why the worst squares
+are at the south middle::
+
+   y  x:  30    45    60    75    90
+  90       6    75   322   235    15
+  75      28   228   962   817    86
+  60      25   163   950   869    87
+  45      28   133  1101  1379    94
+  30      13   122  1249  1660    80
+  15      34   126  2106  3277    11
+   0      22    92  2487  3811     3
+
+.. list-table:: Centre demand of tracker-route-3 by source
+   :header-rows: 1
+
+   * - Source
+     - Nets across the centre line
+     - Tracks in the centre column
+   * - snoop line compare (products of ``held_line`` and the line bits)
+     - 621
+     - 600
+   * - older-same-stream matrix flops, to the snoop and commit readers
+     - 404
+     - 405
+   * - allocation one-hot (``alloc_here``) to the matrix rows and columns
+     - 302
+     - 300
+   * - result port entry decodes, four ports
+     - 377
+     - 378
+   * - entries' line bits, to the compare and both selects
+     - 193
+     - 208
+   * - commit select one-hot
+     - 139
+     - 144
+   * - prefetch class vectors, to the age scans
+     - 134
+     - 135
+   * - snoop match, to the younger-entry mask and the marks
+     - 135
+     - 132
+   * - everything else
+     - 1,220
+     - 1,315
+   * - total
+     - 3,525
+     - 3,617
+
+The placement explains the figures. The placer arranges the 48 x 46 line
+array by bit rather than by entry: bit 0 of every entry lies within x 41 to
+96 um, bit 20 within x 3 to 29 um and bit 45 within x 111 to 152 um, while
+the 46 line bits of entry 0 span x 12 to 118 um and those of entry 24 span
+x 3 to 152 um. Each bit is pulled together by the two selects, the snoop line
+and four result frames, all of which run along a bit, and only the line
+compare runs along an entry. The rows of the older-same-stream matrix are
+spread in the same way (row 24 spans x 5 to 107 um), because each of their
+columns shares a write bit, a clear and the two readers' inputs. Every
+reduction along an entry therefore crosses the centre, often several times,
+since the order of the bits along x does not follow the reduction trees.
+
+The modules also fall apart into separate areas. The matrix fills the south
+half on both sides of the register files, the snoop logic a band across the
+north half and the commit logic the south-east, so the matrix outputs and
+the one-hot write enables cross the south middle, next to the register
+files. Cell area by module and 15 um column (um2)::
+
+                      x:  0    15    30    45    60    75    90   105   120   135
+  u_entry_table         356   209   154   180   202   210   210   228   175   338
+  u_allocation          313   263   215   183    66    28   169   154   124    15
+  u_commit               20   106    98    88    60    38    90   107   219   300
+  u_snoop                 8    63   134   124    78    68    99   114    68    20
+  u_prefetch              0    44    32    18    26    33    24    33    66    79
+
+.. image:: prefetch_tracker.modules-route-3.png
+
+The picture shows the placed cells by module: entry table blue, allocation
+red, snoop orange, commit green, prefetch violet, register files grey, with
+the centre column marked.
+
+The structures that cross are per-entry reductions whose inputs the placer
+spreads across the width: the line compare, the matrix rows with their two
+readers, and the decodes and selects indexed by entry. The demand cannot be
+removed by density, because it is set by where each entry's data lies.
