@@ -11,6 +11,7 @@
     "rtl/tracker_age_scan.sv",
     "rtl/tracker_onehot_mux.sv",
     "rtl/tracker_commit.sv",
+    "rtl/tracker_entry_group.sv",
     "rtl/tracker_entry_table.sv",
     "rtl/tracker_prefetch.sv",
     "rtl/tracker_snoop.sv",

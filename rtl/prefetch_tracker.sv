@@ -68,26 +68,34 @@ module prefetch_tracker
   output logic                           replay_hold
 );
 
+  localparam int GROUP_SIZE = 8;
+  localparam int GROUPS = TRACKER_DEPTH / GROUP_SIZE;
+
   logic                              reset;
 
   logic [TRACKER_DEPTH-1:0]                  alloc_here;
   logic [TRACKER_DEPTH-1:0]                  tail_mask;
-  logic [TRACKER_DEPTH-1:0][TRACKER_DEPTH-1:0]       older_stream;
 
   logic [TRACKER_DEPTH-1:0]                  live;
   logic [TRACKER_DEPTH-1:0]                  first_hit;
   logic [TRACKER_DEPTH-1:0]                  first_fill;
   logic [TRACKER_DEPTH-1:0]                  replay;
   logic [TRACKER_DEPTH-1:0]                  committable;
-  logic [TRACKER_DEPTH-1:0]                  issued;
   logic [TRACKER_DEPTH-1:0]                  ordered;
   logic [TRACKER_DEPTH-1:0]                  barrier;
-  logic [TRACKER_DEPTH-1:0][STREAM_BITS-1:0] stream;
-  logic [TRACKER_DEPTH-1:0][1:0]             status;
-  logic [TRACKER_DEPTH-1:0][LINE_BITS-1:0]   line;
+  logic [TRACKER_DEPTH-1:0]                  match;
+  logic [TRACKER_DEPTH-1:0]                  stream_blocked;
+  logic [GROUPS-1:0][LINE_BITS-1:0]          group_line;
+  logic [GROUPS-1:0][FRAME_BITS+1:0]         group_data;
+
+  logic                              held_valid;
+  logic [LINE_BITS-1:0]              held_line;
 
   logic [TRACKER_DEPTH-1:0]                  issue;
+  logic [TRACKER_DEPTH-1:0]                  prefetch_pick;
   logic [TRACKER_DEPTH-1:0]                  mark;
+  logic [TRACKER_DEPTH-1:0]                  pending;
+  logic [TRACKER_DEPTH-1:0]                  select_onehot;
   logic [TRACKER_DEPTH-1:0]                  retire;
   logic [TRACKER_DEPTH-1:0]                  retiring;
   logic                              retire_load;
@@ -111,21 +119,19 @@ module prefetch_tracker
     .clk(clk),
     .reset(reset),
     .alloc_valid(alloc_valid),
-    .alloc_stream(alloc_stream),
     .alloc_entry(alloc_entry),
     .alloc_free(alloc_free),
     .live(live),
-    .stream(stream),
     .retiring(retiring),
     .retire_load(retire_load),
     .alloc_here(alloc_here),
-    .tail_mask(tail_mask),
-    .older_stream(older_stream)
+    .tail_mask(tail_mask)
   );
 
   // entries
   tracker_entry_table #(
-    .DEPTH(TRACKER_DEPTH)
+    .DEPTH(TRACKER_DEPTH),
+    .GROUP_SIZE(GROUP_SIZE)
   ) u_entry_table (
     .clk(clk),
     .reset(reset),
@@ -145,19 +151,24 @@ module prefetch_tracker
     .grant_valid(grant_valid),
     .grant_tag(grant_tag),
     .issue(issue),
-    .mark(mark),
     .retire(retire),
+    .held_valid(held_valid),
+    .held_line(held_line),
+    .pending(pending),
+    .prefetch_pick(prefetch_pick),
+    .commit_pick(select_onehot),
     .live(live),
     .first_hit(first_hit),
     .first_fill(first_fill),
     .replay(replay),
     .committable(committable),
-    .issued(issued),
     .ordered(ordered),
     .barrier(barrier),
-    .stream(stream),
-    .status(status),
-    .line(line)
+    .match(match),
+    .mark(mark),
+    .stream_blocked(stream_blocked),
+    .prefetch_line(group_line),
+    .commit_data(group_data)
   );
 
   // snoops
@@ -174,15 +185,15 @@ module prefetch_tracker
     .snoop_response_ready(snoop_response_ready),
     .snoop_response_id(snoop_response_id),
     .snoop_response_given_up(snoop_response_given_up),
-    .issued(issued),
-    .line(line),
-    .older_stream(older_stream),
-    .mark(mark)
+    .held_valid(held_valid),
+    .held_line(held_line),
+    .match(match)
   );
 
   // prefetch issue
   tracker_prefetch #(
-    .DEPTH(TRACKER_DEPTH)
+    .DEPTH(TRACKER_DEPTH),
+    .GROUPS(GROUPS)
   ) u_prefetch (
     .clk(clk),
     .reset(reset),
@@ -190,9 +201,10 @@ module prefetch_tracker
     .first_fill(first_fill),
     .replay(replay),
     .tail_mask(tail_mask),
-    .line(line),
     .prefetch_stop(prefetch_stop),
     .issue(issue),
+    .pick(prefetch_pick),
+    .group_line(group_line),
     .fabric_valid(fabric_valid),
     .fabric_ready(fabric_ready),
     .fabric_tag(fabric_tag),
@@ -202,7 +214,8 @@ module prefetch_tracker
 
   // commit
   tracker_commit #(
-    .DEPTH(TRACKER_DEPTH)
+    .DEPTH(TRACKER_DEPTH),
+    .GROUPS(GROUPS)
   ) u_commit (
     .clk(clk),
     .reset(reset),
@@ -211,11 +224,12 @@ module prefetch_tracker
     .committable(committable),
     .ordered(ordered),
     .barrier(barrier),
-    .older_stream(older_stream),
     .tail_mask(tail_mask),
     .mark(mark),
-    .status(status),
-    .line(line),
+    .stream_blocked(stream_blocked),
+    .pending(pending),
+    .select_onehot(select_onehot),
+    .group_data(group_data),
     .read_enable(read_enable),
     .read_address(read_address),
     .read_data(read_data),

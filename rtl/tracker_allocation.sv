@@ -7,18 +7,15 @@ module tracker_allocation
   input  logic                              reset,
 
   input  logic                              alloc_valid,
-  input  logic [STREAM_BITS-1:0]            alloc_stream,
   output logic [ENTRY_BITS-1:0]             alloc_entry,
   output logic [2:0]                        alloc_free,
 
   input  logic [DEPTH-1:0]                  live,
-  input  logic [DEPTH-1:0][STREAM_BITS-1:0] stream,
   input  logic [DEPTH-1:0]                  retiring,
   input  logic                              retire_load,
 
   output logic [DEPTH-1:0]                  alloc_here,
-  output logic [DEPTH-1:0]                  tail_mask,
-  output logic [DEPTH-1:0][DEPTH-1:0]       older_stream
+  output logic [DEPTH-1:0]                  tail_mask
 );
 
   localparam int WINDOW = 8;
@@ -27,7 +24,6 @@ module tracker_allocation
   logic [WINDOW-1:0]       free_window;
   logic [WINDOW-1:0]       retire_window;
   logic [WINDOW-1:0]       free_or_retiring;
-  logic [DEPTH-1:0]        same_stream;
 
   assign alloc_here = alloc_valid ? tail_onehot : '0;
 
@@ -90,33 +86,6 @@ module tracker_allocation
         2'b10: alloc_free <= leading_free(free_window[WINDOW-1:1]);
         default: alloc_free <= leading_free(free_or_retiring[WINDOW-1:1]);
       endcase
-    end
-  end
-
-  // older entries of the allocated entry's stream
-  // Row i is written when i is allocated, and column i is cleared then, since
-  // every entry still live is older than i.
-  for (genvar o = 0; o < DEPTH; o++) begin : g_same_stream
-    assign same_stream[o] = live[o] && stream[o] == alloc_stream;
-  end
-
-  for (genvar i = 0; i < DEPTH; i++) begin : g_row
-    for (genvar o = 0; o < DEPTH; o++) begin : g_column
-      if (o == i) begin : g_diagonal
-        assign older_stream[i][o] = 1'b0;
-      end else begin : g_bit
-        logic older_bit;
-
-        always_ff @(posedge clk) begin
-          if (alloc_here[i]) begin
-            older_bit <= same_stream[o];
-          end else if (alloc_here[o]) begin
-            older_bit <= 1'b0;
-          end
-        end
-
-        assign older_stream[i][o] = older_bit;
-      end
     end
   end
 

@@ -1,7 +1,8 @@
 module tracker_commit
   import caladesi_pkg::*;
 #(
-  parameter int DEPTH = TRACKER_DEPTH
+  parameter int DEPTH = TRACKER_DEPTH,
+  parameter int GROUPS = 6
 ) (
   input  logic                              clk,
   input  logic                              reset,
@@ -11,11 +12,12 @@ module tracker_commit
   input  logic [DEPTH-1:0]                  committable,
   input  logic [DEPTH-1:0]                  ordered,
   input  logic [DEPTH-1:0]                  barrier,
-  input  logic [DEPTH-1:0][DEPTH-1:0]       older_stream,
   input  logic [DEPTH-1:0]                  tail_mask,
   input  logic [DEPTH-1:0]                  mark,
-  input  logic [DEPTH-1:0][1:0]             status,
-  input  logic [DEPTH-1:0][LINE_BITS-1:0]   line,
+  input  logic [DEPTH-1:0]                  stream_blocked,
+  output logic [DEPTH-1:0]                  pending,
+  output logic [DEPTH-1:0]                  select_onehot,
+  input  logic [GROUPS-1:0][FRAME_BITS+1:0] group_data,
 
   output logic                              read_enable,
   output logic [ENTRY_BITS-1:0]             read_address,
@@ -32,7 +34,6 @@ module tracker_commit
 );
 
   logic                  select_valid;
-  logic [DEPTH-1:0]      select_onehot;
   logic [ENTRY_BITS-1:0] select_entry;
   logic                  read_valid;
   logic [DEPTH-1:0]      read_onehot;
@@ -40,8 +41,6 @@ module tracker_commit
   logic [1:0]            read_status;
 
   logic [DEPTH-1:0]      in_pipeline;
-  logic [DEPTH-1:0]      pending;
-  logic [DEPTH-1:0]      stream_blocked;
   logic [DEPTH-1:0]      pending_one;
   logic [DEPTH-1:0]      pending_two;
   logic [DEPTH-1:0]      barrier_one;
@@ -66,7 +65,6 @@ module tracker_commit
   logic                  choose;
   logic [DEPTH-1:0][ENTRY_BITS-1:0] entry_number;
   logic [ENTRY_BITS-1:0] pick_entry;
-  logic [DEPTH-1:0][FRAME_BITS+1:0] frame_and_status;
   logic [FRAME_BITS-1:0] select_frame;
   logic [1:0]            select_status;
   logic [63:0]           commit_low;
@@ -74,10 +72,6 @@ module tracker_commit
   // entries in the pipeline count as committed for the order rules
   assign in_pipeline = select_onehot | read_onehot;
   assign pending = live & ~in_pipeline;
-
-  for (genvar e = 0; e < DEPTH; e++) begin : g_stream_order
-    assign stream_blocked[e] = |(older_stream[e] & pending);
-  end
 
   // older entries of every stream, counted up to two
   tracker_age_count #(
@@ -189,18 +183,13 @@ module tracker_commit
     end
   end
 
-  for (genvar e = 0; e < DEPTH; e++) begin : g_select_data
-    assign frame_and_status[e] = {line[e][LINE_BITS-1:6], status[e]};
+  // the groups select within themselves, so that only their results meet here
+  always_comb begin
+    {select_frame, select_status} = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      {select_frame, select_status} = {select_frame, select_status} | group_data[g];
+    end
   end
-
-  tracker_onehot_mux #(
-    .DEPTH(DEPTH),
-    .WIDTH(FRAME_BITS + 2)
-  ) u_select_mux (
-    .select(select_onehot),
-    .data(frame_and_status),
-    .result({select_frame, select_status})
-  );
 
   // register file read, held while the read stage waits
   // The read and the data registers below ignore a cancel, which only clears

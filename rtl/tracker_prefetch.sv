@@ -1,7 +1,8 @@
 module tracker_prefetch
   import caladesi_pkg::*;
 #(
-  parameter int DEPTH = TRACKER_DEPTH
+  parameter int DEPTH = TRACKER_DEPTH,
+  parameter int GROUPS = 6
 ) (
   input  logic                              clk,
   input  logic                              reset,
@@ -10,10 +11,11 @@ module tracker_prefetch
   input  logic [DEPTH-1:0]                  first_fill,
   input  logic [DEPTH-1:0]                  replay,
   input  logic [DEPTH-1:0]                  tail_mask,
-  input  logic [DEPTH-1:0][LINE_BITS-1:0]   line,
   input  logic                              prefetch_stop,
 
   output logic [DEPTH-1:0]                  issue,
+  output logic [DEPTH-1:0]                  pick,
+  input  logic [GROUPS-1:0][LINE_BITS-1:0]  group_line,
 
   output logic                              fabric_valid,
   input  logic                              fabric_ready,
@@ -28,7 +30,6 @@ module tracker_prefetch
   logic [DEPTH-1:0]      hit_pick;
   logic [DEPTH-1:0]      replay_pick;
   logic [DEPTH-1:0]      fill_pick;
-  logic [DEPTH-1:0]      pick;
   logic                  any_hit;
   logic                  any_replay;
   logic                  any_fill;
@@ -122,14 +123,13 @@ module tracker_prefetch
     .result(pick_tag)
   );
 
-  tracker_onehot_mux #(
-    .DEPTH(DEPTH),
-    .WIDTH(LINE_BITS)
-  ) u_line_mux (
-    .select(pick),
-    .data(line),
-    .result(pick_line)
-  );
+  // the groups select the line within themselves
+  always_comb begin
+    pick_line = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      pick_line = pick_line | group_line[g];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -16,23 +16,16 @@ module tracker_snoop
   output logic [SNOOP_ID_BITS-1:0]          snoop_response_id,
   output logic                              snoop_response_given_up,
 
-  input  logic [DEPTH-1:0]                  issued,
-  input  logic [DEPTH-1:0][LINE_BITS-1:0]   line,
-  input  logic [DEPTH-1:0][DEPTH-1:0]       older_stream,
-
-  output logic [DEPTH-1:0]                  mark
+  output logic                              held_valid,
+  output logic [LINE_BITS-1:0]              held_line,
+  input  logic [DEPTH-1:0]                  match
 );
 
   localparam int QUEUE_DEPTH = 3;
 
   logic                               take;
   logic                               duplicate;
-  logic                               held_valid;
   logic [SNOOP_ID_BITS-1:0]           held_id;
-  logic [LINE_BITS-1:0]               held_line;
-
-  logic [DEPTH-1:0]                   match;
-  logic [DEPTH-1:0]                   younger;
   logic                               given_up;
 
   logic [QUEUE_DEPTH-1:0][SNOOP_ID_BITS-1:0] queue_id;
@@ -73,19 +66,8 @@ module tracker_snoop
     end
   end
 
-  // line match on every entry that has issued a request
-  for (genvar e = 0; e < DEPTH; e++) begin : g_match
-    assign match[e] = held_valid && issued[e] && line[e] == held_line;
-  end
-
+  // the entries match the held line themselves
   assign given_up = |match;
-
-  // younger entries of a matching entry's stream, wrapped through the ring
-  for (genvar y = 0; y < DEPTH; y++) begin : g_younger
-    assign younger[y] = |(older_stream[y] & match);
-  end
-
-  assign mark = issued & (match | younger);
 
   // response port register with a queue behind it
   assign port_open = !snoop_response_valid || snoop_response_ready;

@@ -1,0 +1,286 @@
+module tracker_entry_group
+  import caladesi_pkg::*;
+#(
+  parameter int DEPTH = TRACKER_DEPTH,
+  parameter int FIRST = 0,
+  parameter int SIZE = 8
+) (
+  input  logic                             clk,
+  input  logic                             reset,
+  input  logic                             scan_enable,
+
+  input  logic [DEPTH-1:0]                 alloc_here,
+  input  logic [STREAM_BITS-1:0]           alloc_stream,
+  input  logic                             alloc_ordered,
+  input  logic                             alloc_barrier,
+  input  logic                             alloc_ready,
+  input  logic [1:0]                       alloc_status,
+  input  logic [5:0]                       alloc_line_offset,
+
+  input  logic [3:0]                       result_valid,
+  input  logic [3:0][ENTRY_BITS-1:0]       result_entry,
+  input  logic [3:0][FRAME_BITS-1:0]       result_frame,
+  input  logic [3:0][1:0]                  result_status,
+  input  logic [3:0]                       result_hit,
+
+  input  logic                             done_valid,
+  input  logic [ENTRY_BITS-1:0]            done_entry,
+
+  input  logic                             grant_valid,
+  input  logic [ENTRY_BITS-1:0]            grant_tag,
+
+  input  logic [SIZE-1:0]                  issue,
+  input  logic [SIZE-1:0]                  retire,
+
+  input  logic                             held_valid,
+  input  logic [LINE_BITS-1:0]             held_line,
+  input  logic [DEPTH-1:0]                 match_all,
+  input  logic [DEPTH-1:0]                 same_stream_all,
+  input  logic [DEPTH-1:0]                 pending,
+
+  input  logic [SIZE-1:0]                  prefetch_pick,
+  input  logic [SIZE-1:0]                  commit_pick,
+
+  output logic [SIZE-1:0]                  live,
+  output logic [SIZE-1:0]                  first_hit,
+  output logic [SIZE-1:0]                  first_fill,
+  output logic [SIZE-1:0]                  replay,
+  output logic [SIZE-1:0]                  committable,
+  output logic [SIZE-1:0]                  ordered,
+  output logic [SIZE-1:0]                  barrier,
+  output logic [SIZE-1:0][2:0]             state,
+  output logic [SIZE-1:0][1:0]             count,
+
+  output logic [SIZE-1:0]                  match,
+  output logic [SIZE-1:0]                  same_stream,
+  output logic [SIZE-1:0]                  mark,
+  output logic [SIZE-1:0]                  stream_blocked,
+
+  output logic [LINE_BITS-1:0]             prefetch_line,
+  output logic [FRAME_BITS+1:0]            commit_data
+);
+
+  // translated with issued set is an entry marked for replay
+  localparam logic [2:0] FREE = 3'd0;
+  localparam logic [2:0] ALLOCATED = 3'd1;
+  localparam logic [2:0] TRANSLATED = 3'd2;
+  localparam logic [2:0] REQUESTED = 3'd3;
+  localparam logic [2:0] OWNED = 3'd4;
+  localparam logic [2:0] READY = 3'd5;
+
+  logic [SIZE-1:0][LINE_BITS-1:0]    line;
+  logic [SIZE-1:0][FRAME_BITS+1:0]   frame_and_status;
+
+  for (genvar k = 0; k < SIZE; k++) begin : g_entry
+    localparam int E = FIRST + k;
+
+    logic [2:0]            state_bits;
+    logic [2:0]            state_next;
+    logic [1:0]            count_bits;
+    logic                  issued_bit;
+    logic                  hit;
+    logic                  ordered_bit;
+    logic                  barrier_bit;
+    logic [STREAM_BITS-1:0] stream_bits;
+    logic [1:0]            status_bits;
+    logic [LINE_BITS-1:0]  line_bits;
+
+    logic [3:0]            result_here;
+    logic                  translation_here;
+    logic [FRAME_BITS-1:0] frame_in;
+    logic [1:0]            status_in;
+    logic                  hit_in;
+    logic                  done_here;
+    logic                  grant_taken;
+    logic                  line_enable;
+    logic                  line_clock;
+
+    logic [DEPTH-1:0]      older_row;
+    logic                  younger;
+
+    // result ports
+    for (genvar p = 0; p < 4; p++) begin : g_port
+      assign result_here[p] = result_valid[p] && result_entry[p] == ENTRY_BITS'(E);
+    end
+
+    assign translation_here = |result_here && state_bits == ALLOCATED && !barrier_bit;
+
+    always_comb begin
+      frame_in = '0;
+      status_in = '0;
+      hit_in = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        frame_in = frame_in | ({FRAME_BITS{result_here[p]}} & result_frame[p]);
+        status_in = status_in | ({2{result_here[p]}} & result_status[p]);
+        hit_in = hit_in | (result_here[p] && result_hit[p]);
+      end
+    end
+
+    assign done_here = done_valid && done_entry == ENTRY_BITS'(E) && state_bits == ALLOCATED && barrier_bit;
+
+    // a grant with no request outstanding is dropped
+    assign grant_taken = grant_valid && grant_tag == ENTRY_BITS'(E) && count_bits != 2'd0;
+
+    // state
+    always_comb begin
+      state_next = state_bits;
+      unique case (state_bits)
+        ALLOCATED: begin
+          if (done_here) begin
+            state_next = READY;
+          end else if (translation_here && status_in == STATUS_TRANSLATED) begin
+            state_next = TRANSLATED;
+          end else if (translation_here) begin
+            state_next = READY;
+          end
+        end
+        TRANSLATED: begin
+          // a request loaded at the marking edge follows the snoop, so it stands
+          if (issue[k]) begin
+            state_next = REQUESTED;
+          end
+        end
+        REQUESTED: begin
+          if (mark[k]) begin
+            state_next = TRANSLATED;
+          end else if (grant_taken && count_bits == 2'd1) begin
+            state_next = OWNED;
+          end
+        end
+        OWNED: begin
+          if (mark[k]) begin
+            state_next = TRANSLATED;
+          end
+        end
+        default: begin
+        end
+      endcase
+      if (alloc_here[E] && alloc_ready) begin
+        state_next = READY;
+      end else if (alloc_here[E]) begin
+        state_next = ALLOCATED;
+      end
+      if (retire[k]) begin
+        state_next = FREE;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        state_bits <= FREE;
+        count_bits <= '0;
+        issued_bit <= 1'b0;
+      end else begin
+        state_bits <= state_next;
+        count_bits <= count_bits + 2'(issue[k]) - 2'(grant_taken);
+        if (retire[k]) begin
+          issued_bit <= 1'b0;
+        end else if (issue[k]) begin
+          issued_bit <= 1'b1;
+        end
+      end
+    end
+
+    // attributes
+    always_ff @(posedge clk) begin
+      if (alloc_here[E]) begin
+        ordered_bit <= alloc_ordered;
+        barrier_bit <= alloc_barrier;
+        stream_bits <= alloc_stream;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (alloc_here[E]) begin
+        status_bits <= alloc_status;
+      end else if (translation_here) begin
+        status_bits <= status_in;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (translation_here) begin
+        hit <= hit_in;
+      end
+    end
+
+    // line address, loaded at allocation (offset) and at translation (frame)
+    assign line_enable = alloc_here[E] || translation_here;
+
+    clock_gate u_line_gate (
+      .clk(clk),
+      .enable(line_enable),
+      .scan_enable(scan_enable),
+      .gated_clk(line_clock)
+    );
+
+    always_ff @(posedge line_clock) begin
+      line_bits[LINE_BITS-1:6] <= frame_in;
+      if (alloc_here[E]) begin
+        line_bits[5:0] <= alloc_line_offset;
+      end
+    end
+
+    // snoop match
+    assign match[k] = held_valid && issued_bit && line_bits == held_line;
+    assign same_stream[k] = state_bits != FREE && stream_bits == alloc_stream;
+
+    // older entries of this entry's stream
+    // The row is written when the entry is allocated, and a column is cleared
+    // when its own entry is allocated, since every entry still live is older.
+    for (genvar o = 0; o < DEPTH; o++) begin : g_column
+      if (o == E) begin : g_diagonal
+        assign older_row[o] = 1'b0;
+      end else begin : g_bit
+        logic older_bit;
+
+        always_ff @(posedge clk) begin
+          if (alloc_here[E]) begin
+            older_bit <= same_stream_all[o];
+          end else if (alloc_here[o]) begin
+            older_bit <= 1'b0;
+          end
+        end
+
+        assign older_row[o] = older_bit;
+      end
+    end
+
+    assign younger = |(older_row & match_all);
+    assign mark[k] = issued_bit && (match[k] || younger);
+    assign stream_blocked[k] = |(older_row & pending);
+
+    // views for the selects
+    assign live[k] = state_bits != FREE;
+    assign first_hit[k] = state_bits == TRANSLATED && !issued_bit && hit;
+    assign first_fill[k] = state_bits == TRANSLATED && !issued_bit && !hit;
+    assign replay[k] = state_bits == TRANSLATED && issued_bit && count_bits != 2'd3;
+    assign committable[k] = state_bits == OWNED || state_bits == READY;
+    assign ordered[k] = ordered_bit;
+    assign barrier[k] = barrier_bit;
+    assign state[k] = state_bits;
+    assign count[k] = count_bits;
+    assign line[k] = line_bits;
+    assign frame_and_status[k] = {line_bits[LINE_BITS-1:6], status_bits};
+  end
+
+  // the group's share of the two selects
+  tracker_onehot_mux #(
+    .DEPTH(SIZE),
+    .WIDTH(LINE_BITS)
+  ) u_prefetch_mux (
+    .select(prefetch_pick),
+    .data(line),
+    .result(prefetch_line)
+  );
+
+  tracker_onehot_mux #(
+    .DEPTH(SIZE),
+    .WIDTH(FRAME_BITS + 2)
+  ) u_commit_mux (
+    .select(commit_pick),
+    .data(frame_and_status),
+    .result(commit_data)
+  );
+
+endmodule
