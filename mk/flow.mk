@@ -59,6 +59,19 @@ tracker-grt-overflow: tracker-cts
 	  $(call run_script,prefetch_tracker,grt_keep_overflow.tcl); \
 	fi
 
+# congestion of the placed tracker: a global route with the level's own
+# settings, then the centre column's demand by source
+TRACKER_REPORTS = $(FLOW_BUILD)/prefetch_tracker/reports/asap7/prefetch_tracker/base
+
+.PHONY: tracker-grt-placed tracker-centre
+tracker-grt-placed:
+	$(call run_script,prefetch_tracker,grt_placed.tcl)
+
+tracker-centre: tracker-grt-placed
+	openroad -python -exit flow/scripts/centre_demand.py $(TRACKER_RESULTS)/3_place.odb \
+	  $(TRACKER_REPORTS)/centre_demand.rpt --guides $(TRACKER_RESULTS)/route_placed.guide \
+	  --congestion $(TRACKER_REPORTS)/congestion_placed.rpt --picture $(TRACKER_REPORTS)/centre_modules.png
+
 $(addsuffix -gds,$(FLOW_SHORT)): %-gds: %-route
 	$(call orfs,$(level_$*)) finish
 

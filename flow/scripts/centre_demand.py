@@ -304,7 +304,7 @@ if picture_path:
     columns, rows = int(width * scale) + 1, int(height * scale) + 1
     pixels = [[(255, 255, 255)] * columns for _ in range(rows)]
     for module, box in cells:
-        colour = colours.get(module.split("/")[0], (200, 200, 200))
+        colour = colours.get(re.split(r"[/.]", module)[0], (200, 200, 200))
         x0, x1 = int(box.xMin() / dbu * scale), int(box.xMax() / dbu * scale)
         y0, y1 = int(box.yMin() / dbu * scale), int(box.yMax() / dbu * scale)
         for y in range(max(0, y0), min(rows, y1 + 1)):
