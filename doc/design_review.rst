@@ -211,9 +211,11 @@ the plan. Each changed the specification and gets the same treatment.
        and age bits meet the selects and masks. The floorplan caps the
        tracker's height, which sets the number of tracks that cross it.
      - high
-     - Open. Selects and masks that reduce within groups of entries where
-       those entries are placed, so that only group results cross the
-       centre, or a taller tracker with the sensor's placement looked at
-       again.
+     - Open until routed. The entries are kept in six fenced groups that
+       hold their lines, matches, matrix rows and select shares, so that only
+       group results and broadcasts cross the centre. The placed tracker
+       (tracker-4) keeps an overflow of 1 after two global routing rounds,
+       against 22,721 before; the clock tree and detailed routing have not
+       been run on it.
      - runs/tracker_routing.rst; the tracker's sign-off run counts the
        violations

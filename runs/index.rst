@@ -80,6 +80,16 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - not routed
      - 48,441
      - 6,506.6
+   * - tracker-4
+     - ``prefetch_tracker``
+     - 3_place, entry groups
+     - -5.2
+     - -0.044
+     - -15.2
+     - 1 after 2 rounds, placed
+     - not routed
+     - 47,743
+     - 6,475.4
    * - top-1
      - ``caladesi_iopt``
      - 3_place

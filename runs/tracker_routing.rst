@@ -223,3 +223,125 @@ The structures that cross are per-entry reductions whose inputs the placer
 spreads across the width: the line compare, the matrix rows with their two
 readers, and the decodes and selects indexed by entry. The demand cannot be
 removed by density, because it is set by where each entry's data lies.
+
+Entry groups (tracker-4)
+------------------------
+
+The entries are now kept in six groups of eight (``tracker_entry_group``).
+Each group holds its entries' state, lines and snoop match, their rows of the
+older-same-stream matrix with both readers (the younger-entry mask and the
+commit's stream check), and its share of the prefetch line and commit frame
+selects. What leaves a group is one bit per entry for each flag that the
+scans and the allocation read, the match and same-stream vectors that every
+group's matrix rows need, and the group's 46-bit line and 42-bit frame
+results, which the prefetch and commit units combine. The snoop, allocation,
+commit and prefetch units keep their registers. Behaviour at the ports is
+unchanged (see below).
+
+A group's cells carry its instance name, so the floorplan fences each group
+for global placement (``tracker_fences.tcl``). Groups 0 to 2 run down the
+west edge and groups 3 to 5 back up the east edge, each fence a third of the
+core's height and as wide as its cells need at a density of 0.52. The centre
+between the two columns, about 41 um wide, holds the register files, the
+scans and selects, the allocation and the snoop and commit port logic. The
+placement density was raised from 0.50 to 0.60, because the placer applies it
+inside each fence and in the area that the fences leave: at 0.50 with fences
+at 0.45 the unfenced cells stood at 70% and global placement did not
+converge (stopped at 2,540 iterations with an overflow of 0.78). The fences
+are removed before detailed placement. With them, the detailed placer moved
+the cells of the east fences 6 um on average and left a hole in the middle of
+each (the west fences' cells moved 0.6 um); without them every cell moves
+0.2 um on average and at most 9.8 um, since global placement has already put
+each group in its fence.
+
+Both placements were routed globally with ``grt_placed.tcl`` at the same
+settings (M2 to M6, two congestion rounds, overflow kept, no clock tree):
+
+.. list-table:: Before and after, placed level
+   :header-rows: 1
+
+   * - Figure
+     - tracker-route-3's placement
+     - tracker-4
+   * - Die (um)
+     - 154.7 x 97.2
+     - 146.9 x 97.2
+   * - Cells (placed, without taps)
+     - 47,151
+     - 47,743
+   * - Cell area (um2)
+     - 6,380.2
+     - 6,475.4
+   * - Setup WNS, TNS at SS, ideal clocks
+     - -8.4 ps, -22.1 ps
+     - -5.2 ps, -44.3 ps
+   * - Global route overflow (M2, M3, M4, M5, M6)
+     - 22,721 (10,297, 89, 10,336, 63, 1,936)
+     - 1 (0, 1, 0, 0, 0)
+   * - Global route wire length (um)
+     - 838,161
+     - 619,955
+   * - Nets across the centre line
+     - 3,525
+     - 1,831
+   * - Horizontal tracks used in the centre column, of those available
+     - 3,617 of 3,669
+     - 1,847 of 3,651
+
+The die is narrower because the floorplan script sizes the core from the
+synthesized area, which fell from 6,128 to 5,772 um2 (51,053 to 45,642 cells).
+The height, and with it the number of horizontal tracks, is the same. The one
+overflowing gcell lies on M3 in the south-east square (x 120 to 135 um, y 0 to
+15 um). The centre column now carries mostly the logic that belongs there:
+the commit unit's selects, counts and age scans (about 530 tracks), the
+partition's input ports on their way to the far groups (about 340, most of it
+the allocation header and the four result frames), the groups' select results
+and flags (about 370), and the allocation, prefetch and snoop units (about
+160, 160 and 140).
+
+The worst placed paths still start at the snoop line register and run through
+the groups' match and younger-entry masks into the commit select and the entry
+states (30 to 35 levels), as they did before::
+
+  path     -5.2 ps  33 levels  u_snoop.held_line[42]$_DFFE_PP_/QN -> u_commit/retiring[42]$_SDFFE_PP0P_/D
+  path     -4.0 ps  30 levels  u_snoop.held_line[42]$_DFFE_PP_/QN -> u_commit/select_onehot[0]$_SDFFE_PP0P_/D
+  path     -3.6 ps  30 levels  u_snoop.held_line[42]$_DFFE_PP_/QN -> u_entry_table.g_group[0].u_group/g_entry[1].state_bits[0]$_SDFFE_PP0P_/D
+
+.. image:: prefetch_tracker.modules-tracker-4.png
+
+The picture shows tracker-4 in the colours used above, with the six groups in
+blue along the west and east edges.
+
+Behaviour checks on the RTL of tracker-4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``signoff run signoff/prefetch_tracker.toml --only lock,design,bench,coverage,mutants``
+     - passes: 15 bench items, lines and branches 100%, mutants 26 of 30 (bar 26) and 20 of 20 in control logic; commit rate 0.7549 as before
+   * - ``signoff run signoff/caladesi_iopt.toml --only lock,design,bench``
+     - passes: 16 bench items
+   * - ``tb/unit/tracker_unit_tb.sv`` in Verilator
+     - passes its 161 checks
+   * - floorplan check and placement gate on ``3_3_place_gp.odb`` and ``3_place.odb``
+     - pass (utilization 49.8% against 48%, 16 chains of at most 378 flops)
+
+The mutant draw changed with the files and four mutants survive it. They are
+misses of the testbench, which this change does not touch:
+
+* ``tracker_entry_group.sv:220``, bit 5 of entry 8's line offset inverted at
+  allocation: no run checks that bit of the fabric line for that entry.
+* ``tracker_entry_group.sv:106``, ``!barrier_bit`` stuck at 1 for entry 8,
+  and ``state_bits == ALLOCATED`` stuck at 1 for entry 45: a result never
+  arrives for a barrier entry or for an entry that is not waiting for one.
+* ``tracker_entry_group.sv:241``, the clear of entry 8's matrix bit for entry
+  9 when entry 9 is allocated: it matters only when entry 9 was an older entry
+  of entry 8's stream and is allocated again in the same stream while entry 8
+  waits, which no run provokes.
+
+Not run on tracker-4: the clock tree, the global route after it, detailed
+routing, sign-off of the layout, the scan shift through the placed chains and
+a rebuild of the top on the new partition views. The routed database and the
+sign-off figures above are still those of tracker-route-3.

@@ -15,9 +15,11 @@ The design is **not signed off**. The bank partition is routed and streamed
 at full size on the 1.25 ns clock and misses sign-off only on 14 data pins
 whose slew is up to 5 ps over the limit and on its level's mutant bar. The
 top is routed clean on earlier partition views and streamed with the final
-partitions. The tracker partition does not route cleanly, because its centre
-needs more horizontal tracks than its height gives, so its GDS and the top's
-are dirty. The sustained commit rate misses its target (see Status).
+partitions. The tracker's routed database does not route cleanly, because
+its centre needed more horizontal tracks than its height gives, so its GDS and
+the top's are dirty. The tracker's entries now sit in fenced groups, and its
+placement routes globally with an overflow of 1, but it has not yet been
+taken through the clock tree and detailed routing. The sustained commit rate misses its target (see Status).
 
 ## Targets and results
 
@@ -106,11 +108,15 @@ Open, each listed in `signoff/pending` with its figure:
   plan found four high faults that are not fixed, so this revision keeps
   the reviewed ring allocation. That work is reachable from the history of
   `main` as the second parent of commit `89866cc`.
-* The tracker does not route cleanly (runs/tracker_routing.rst). Its centre
-  needs more horizontal tracks than its height gives; the fix is a design
-  change to the selects or a taller tracker, neither tried yet. Its routed
-  database is the first pass of detailed routing over a global route that
-  kept its overflow, and its clock tree predates the clock net repair.
+* The tracker's routed database does not route cleanly
+  (runs/tracker_routing.rst). Its centre needed more horizontal tracks than
+  its height gives, because every entry's line and matrix row was spread
+  across the width. The entries are now kept in six groups of eight, each
+  with its lines, snoop match, matrix rows and select shares, and fenced for
+  global placement. The placed tracker (tracker-4) routes globally with an
+  overflow of 1 against 22,721, at setup -5.2 ps with ideal clocks. Its clock
+  tree, detailed routing and sign-off have not been run, so the routed
+  database and its figures are still those of tracker-route-3.
 * The top was placed and routed on the routed bank's views of the RTL before
   the row writer kept its state encoding (whose LEF obstruction edge differs
   by 0.2 um from the final one) and on the tracker's views from its clock
