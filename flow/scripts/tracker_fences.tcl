@@ -1,22 +1,5 @@
 # entry groups of the tracker, fenced in two columns at the west and east edges
 set block [ord::get_db_block]
-
-# The fences guide global placement only. Before detailed placement they are
-# removed: the detailed placer moved the cells of the east fences outward by
-# 6 um on average and left a hole in the middle of each, while without fences
-# it moves every cell 0.2 um on average, and the buffers added since global
-# placement would belong to no fence.
-if { [llength [$block getRegions]] > 0 } {
-  foreach group [$block getGroups] {
-    odb::dbGroup_destroy $group
-  }
-  foreach region [$block getRegions] {
-    odb::dbRegion_destroy $region
-  }
-  puts "fences removed before detailed placement"
-  return
-}
-
 set core [$block getCoreArea]
 set density $::env(GROUP_FENCE_DENSITY)
 
