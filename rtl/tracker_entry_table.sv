@@ -84,8 +84,7 @@ module tracker_entry_table
 
   // Each group keeps its entries' lines, their snoop match, their rows of the
   // older-same-stream matrix and its share of both selects, so that only
-  // per-entry flags and the group's select results leave it. The floorplan
-  // fences each group by its instance name.
+  // per-entry flags and the group's select results leave it.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     localparam int FIRST = g * GROUP_SIZE;
     localparam int LAST = FIRST + GROUP_SIZE - 1;

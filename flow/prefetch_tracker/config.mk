@@ -13,14 +13,9 @@ export TARGET_UTILIZATION = 0.48
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 
 # placement
-# Each entry group is fenced for global placement by tracker_fences.tcl, and
-# tracker_unfence.tcl removes the fences before detailed placement. The placer
-# applies its density inside every fence and in the area the fences leave, so
-# both must stay below it; at 0.50, with fences at 0.45, the unfenced fifth of
-# the cells stood at 70% and global placement did not converge.
-export PLACE_DENSITY = 0.60
-export GROUP_FENCE_DENSITY = 0.52
-export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/tracker_unfence.tcl
+# the entry table and snoop match overflowed the horizontal layers at 0.58, so
+# cells are spread over the whole core
+export PLACE_DENSITY = 0.50
 
 # routing
 export MAX_ROUTING_LAYER = M6
