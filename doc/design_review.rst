@@ -211,11 +211,10 @@ the plan. Each changed the specification and gets the same treatment.
        and age bits meet the selects and masks. The floorplan caps the
        tracker's height, which sets the number of tracks that cross it.
      - high
-     - Open until routed. The entries are kept in six fenced groups that
-       hold their lines, matches, matrix rows and select shares, so that only
+     - Open until routed. The entries are kept in six groups that hold
+       their lines, matches, matrix rows and select shares, so that only
        group results and broadcasts cross the centre. The placed tracker
-       (tracker-4) keeps an overflow of 1 after two global routing rounds,
-       against 22,721 before; the clock tree and detailed routing have not
-       been run on it.
+       (tracker-4) keeps an overflow of 6 after two global routing rounds,
+       against 22,721 before; detailed routing has not been run on it.
      - runs/tracker_routing.rst; the tracker's sign-off run counts the
        violations

@@ -721,13 +721,10 @@ The two 64x64 register files (8.36 x 28 um each) stand on the tracker's
 south side beside the commit logic, with their pins facing the commit port
 register. The entries are kept in six groups of eight, and each group holds
 its entries' lines, snoop match, rows of the older-same-stream matrix and its
-share of the prefetch and commit selects. The groups are fenced for global
-placement in two columns, groups 0 to 2 down the west edge and 3 to 5 up the
-east edge, each a third of the core's height and sized for its cells at a
-density of 0.52. The centre between the columns holds the register files, the
-age scans and selects, and the snoop and commit port logic, with the result
-ports on the west, east and north edges and the fabric, snoop and commit
-ports towards the south edge.
+share of the prefetch and commit selects, so that each entry is placed
+together and only broadcasts and group results cross the partition. The
+result ports are on the west, east and north edges and the fabric, snoop and
+commit ports towards the south edge.
 
 Utilization
 ~~~~~~~~~~~

@@ -83,13 +83,13 @@ extracted layout, worst over both modes, where a sign-off run was made.
    * - tracker-4
      - ``prefetch_tracker``
      - 3_place, entry groups
-     - -5.2
-     - -0.044
-     - -15.2
-     - 1 after 2 rounds, placed
+     - -4.0
+     - -0.004
+     - -16.9
+     - 6 after 2 rounds, placed
      - not routed
-     - 47,743
-     - 6,475.4
+     - 46,899
+     - 6,400.2
    * - top-1
      - ``caladesi_iopt``
      - 3_place

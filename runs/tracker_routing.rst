@@ -235,27 +235,20 @@ selects. What leaves a group is one bit per entry for each flag that the
 scans and the allocation read, the match and same-stream vectors that every
 group's matrix rows need, and the group's 46-bit line and 42-bit frame
 results, which the prefetch and commit units combine. The snoop, allocation,
-commit and prefetch units keep their registers. Behaviour at the ports is
+commit and prefetch units keep their registers, and behaviour at the ports is
 unchanged (see below).
 
-A group's cells carry its instance name, so the floorplan fences each group
-for global placement (``tracker_fences.tcl``). Groups 0 to 2 run down the
-west edge and groups 3 to 5 back up the east edge, each fence a third of the
-core's height and as wide as its cells need at a density of 0.52. The centre
-between the two columns, about 41 um wide, holds the register files, the
-scans and selects, the allocation and the snoop and commit port logic. The
-placement density was raised from 0.50 to 0.60, because the placer applies it
-inside each fence and in the area that the fences leave: at 0.50 with fences
-at 0.45 the unfenced cells stood at 70% and global placement did not
-converge (stopped at 2,540 iterations with an overflow of 0.78). The fences
-are removed before detailed placement. With them, the detailed placer moved
-the cells of the east fences 6 um on average and left a hole in the middle of
-each (the west fences' cells moved 0.6 um); without them every cell moves
-0.2 um on average and at most 9.8 um, since global placement has already put
-each group in its fence.
+With this RTL the placer keeps each entry together. The 46 line bits of entry
+18 lie within x 9 to 25 um and those of entry 42 within x 40 to 50 um, while
+bit 0 of the 48 entries now spans x 10 to 132 um. The per-entry reductions
+therefore stay short, and what crosses the centre is the broadcasts and the
+select results, which run along a bit. Synthesis also gives fewer cells
+(45,642 and 5,772 um2 against 51,053 and 6,128 um2), so the floorplan script
+sizes a narrower core at the same height and the same 48% target.
 
 Both placements were routed globally with ``grt_placed.tcl`` at the same
-settings (M2 to M6, two congestion rounds, overflow kept, no clock tree):
+settings (M2 to M6, two congestion rounds, overflow kept, no clock tree).
+The placement settings are unchanged (density 0.50).
 
 .. list-table:: Before and after, placed level
    :header-rows: 1
@@ -268,49 +261,56 @@ settings (M2 to M6, two congestion rounds, overflow kept, no clock tree):
      - 146.9 x 97.2
    * - Cells (placed, without taps)
      - 47,151
-     - 47,743
+     - 46,899
    * - Cell area (um2)
      - 6,380.2
-     - 6,475.4
+     - 6,400.2
    * - Setup WNS, TNS at SS, ideal clocks
      - -8.4 ps, -22.1 ps
-     - -5.2 ps, -44.3 ps
+     - -4.0 ps, -4.0 ps
    * - Global route overflow (M2, M3, M4, M5, M6)
      - 22,721 (10,297, 89, 10,336, 63, 1,936)
-     - 1 (0, 1, 0, 0, 0)
+     - 6 (0, 5, 0, 1, 0)
    * - Global route wire length (um)
      - 838,161
-     - 619,955
+     - 559,698
    * - Nets across the centre line
      - 3,525
-     - 1,831
+     - 1,617
    * - Horizontal tracks used in the centre column, of those available
      - 3,617 of 3,669
-     - 1,847 of 3,651
+     - 1,951 of 3,651
 
-The die is narrower because the floorplan script sizes the core from the
-synthesized area, which fell from 6,128 to 5,772 um2 (51,053 to 45,642 cells).
-The height, and with it the number of horizontal tracks, is the same. The one
-overflowing gcell lies on M3 in the south-east square (x 120 to 135 um, y 0 to
-15 um). The centre column now carries mostly the logic that belongs there:
-the commit unit's selects, counts and age scans (about 530 tracks), the
-partition's input ports on their way to the far groups (about 340, most of it
-the allocation header and the four result frames), the groups' select results
-and flags (about 370), and the allocation, prefetch and snoop units (about
-160, 160 and 140).
+The six gcells that remain over capacity are vertical, on M3 and M5, in two
+squares (x 30 to 45 um, y 15 to 30 um, and x 60 to 75 um, y 75 to 90 um).
+The horizontal layers keep none. The centre column now carries the
+broadcasts and the group results, and its largest sources are the groups'
+logic (about 440 tracks, mostly select shares and flags), their matrix and
+line bits (about 250 and 110), the input ports on their way to the groups
+(about 370, most of it the allocation header and the four result frames),
+the allocation one-hot (160), the snoop line (100) and the commit and
+prefetch units (160 and 100). The worst placed paths still start at the
+snoop line register or an entry's state, as before::
 
-The worst placed paths still start at the snoop line register and run through
-the groups' match and younger-entry masks into the commit select and the entry
-states (30 to 35 levels), as they did before::
-
-  path     -5.2 ps  33 levels  u_snoop.held_line[42]$_DFFE_PP_/QN -> u_commit/retiring[42]$_SDFFE_PP0P_/D
-  path     -4.0 ps  30 levels  u_snoop.held_line[42]$_DFFE_PP_/QN -> u_commit/select_onehot[0]$_SDFFE_PP0P_/D
-  path     -3.6 ps  30 levels  u_snoop.held_line[42]$_DFFE_PP_/QN -> u_entry_table.g_group[0].u_group/g_entry[1].state_bits[0]$_SDFFE_PP0P_/D
+  path     -4.0 ps  25 levels  u_entry_table.g_group[0].u_group/g_entry[5].state_bits[1]$_SDFFE_PP0P_/QN -> u_commit/read_address[1]$_DFFE_PP_/D
+  path      3.9 ps  31 levels  u_snoop.held_line[8]$_DFFE_PP_/QN -> u_commit/select_onehot[19]$_SDFFE_PP0P_/D
+  path      8.0 ps  30 levels  u_snoop.held_line[8]$_DFFE_PP_/QN -> u_entry_table.g_group[2].u_group/g_entry[7].state_bits[1]$_SDFFE_PP0P_/D
 
 .. image:: prefetch_tracker.modules-tracker-4.png
 
-The picture shows tracker-4 in the colours used above, with the six groups in
-blue along the west and east edges.
+The picture shows tracker-4 in the colours used above: the six groups in
+blue over most of the core, the commit unit in the south-west with the
+allocation beside it, and the prefetch select above them.
+
+Fences were tried first and dropped. With each group fenced for global
+placement in two columns along the west and east edges, the placement needed
+a density of 0.60 (at 0.50, with fences at 0.45, the unfenced cells stood at
+70% and global placement stopped converging at an overflow of 0.78), and the
+detailed placer moved the east fences' cells 6 um on average and left a hole
+in the middle of each, so the fences had to be removed before legalization.
+That placement kept an overflow of 1 with 1,847 centre tracks, but needed
+620,000 um of global route against 560,000 and placed at -5.2 ps (TNS
+-44 ps), so the grouped RTL is placed without them.
 
 Behaviour checks on the RTL of tracker-4:
 
@@ -320,13 +320,15 @@ Behaviour checks on the RTL of tracker-4:
    * - Check
      - Result
    * - ``signoff run signoff/prefetch_tracker.toml --only lock,design,bench,coverage,mutants``
-     - passes: 15 bench items, lines and branches 100%, mutants 26 of 30 (bar 26) and 20 of 20 in control logic; commit rate 0.7549 as before
+     - passes: 15 bench items, lines and branches 100%, mutants 26 of 30 (at least 85% needed) and 20 of 20 in control logic; commit rate 0.7549 as before
    * - ``signoff run signoff/caladesi_iopt.toml --only lock,design,bench``
      - passes: 16 bench items
    * - ``tb/unit/tracker_unit_tb.sv`` in Verilator
      - passes its 161 checks
+   * - ``make fourstate`` and ``make fourstate-cases``
+     - pass, and the unreset case fails as it must
    * - floorplan check and placement gate on ``3_3_place_gp.odb`` and ``3_place.odb``
-     - pass (utilization 49.8% against 48%, 16 chains of at most 378 flops)
+     - pass (utilization 49.2% against 48%, 16 chains of at most 378 flops)
 
 The mutant draw changed with the files and four mutants survive it. They are
 misses of the testbench, which this change does not touch:

@@ -17,9 +17,9 @@ whose slew is up to 5 ps over the limit and on its level's mutant bar. The
 top is routed clean on earlier partition views and streamed with the final
 partitions. The tracker's routed database does not route cleanly, because
 its centre needed more horizontal tracks than its height gives, so its GDS and
-the top's are dirty. The tracker's entries now sit in fenced groups, and its
-placement routes globally with an overflow of 1, but it has not yet been
-taken through the clock tree and detailed routing. The sustained commit rate misses its target (see Status).
+the top's are dirty. The tracker's entries now sit in groups, and its
+placement routes globally with an overflow of 6, but it has not yet been
+taken through detailed routing. The sustained commit rate misses its target (see Status).
 
 ## Targets and results
 
@@ -112,11 +112,11 @@ Open, each listed in `signoff/pending` with its figure:
   (runs/tracker_routing.rst). Its centre needed more horizontal tracks than
   its height gives, because every entry's line and matrix row was spread
   across the width. The entries are now kept in six groups of eight, each
-  with its lines, snoop match, matrix rows and select shares, and fenced for
-  global placement. The placed tracker (tracker-4) routes globally with an
-  overflow of 1 against 22,721, at setup -5.2 ps with ideal clocks. Its clock
-  tree, detailed routing and sign-off have not been run, so the routed
-  database and its figures are still those of tracker-route-3.
+  with its lines, snoop match, matrix rows and select shares. The placed
+  tracker (tracker-4) routes globally with an overflow of 6 against 22,721,
+  at setup -4.0 ps with ideal clocks. Its detailed routing and sign-off have
+  not been run, so the routed database and its figures are still those of
+  tracker-route-3.
 * The top was placed and routed on the routed bank's views of the RTL before
   the row writer kept its state encoding (whose LEF obstruction edge differs
   by 0.2 um from the final one) and on the tracker's views from its clock
