@@ -731,9 +731,12 @@ Tracker partition
 
 The two 64x64 register files (8.36 x 28 um each) stand on the tracker's
 south side beside the commit logic, with their pins facing the commit port
-register. The entry table fills the centre, with the result ports on the west,
-east and north edges and the fabric, snoop and commit ports towards the south
-edge.
+register. The entries are kept in six groups of eight, and each group holds
+its entries' lines, snoop match, rows of the older-same-stream matrix and its
+share of the prefetch and commit selects, so that each entry is placed
+together and only broadcasts and group results cross the partition. The
+result ports are on the west, east and north edges and the fabric, snoop and
+commit ports towards the south edge.
 
 Utilization
 ~~~~~~~~~~~

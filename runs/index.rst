@@ -80,6 +80,16 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - not routed
      - 48,441
      - 6,506.6
+   * - tracker-4
+     - ``prefetch_tracker``
+     - 3_place, entry groups
+     - -4.0
+     - -0.004
+     - -16.9
+     - 6 after 2 rounds, placed
+     - not routed
+     - 46,899
+     - 6,400.2
    * - top-1
      - ``caladesi_iopt``
      - 3_place

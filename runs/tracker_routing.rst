@@ -120,3 +120,230 @@ SCAN_STAGE=6_final`` passes (16 chains, 442 shifts), the floorplan check
 passes (utilization 46.5% against 48%, pin sides and order, chains of at
 most 378), the SLVT share is 20.5%, and the clock insertion at the port
 registers is 235.1 ps against the derived 200 ps.
+
+Demand at the centre
+--------------------
+
+The placed database of tracker-route-3 (``3_place.odb``) was routed globally
+again with the level's own settings (``grt_placed.tcl``: M2 to M6, two
+congestion rounds, overflow kept) and measured with ``centre_demand.py``.
+That script follows every net back through its buffers to the register, port
+or logic that drives it, names logic by the registers in its fan-in, and
+counts for each source the nets whose pins lie on both sides of the centre
+line (x 77.3 um) and the horizontal tracks that its global route uses across
+the 30 um column around that line (the mean over the column's 52 gcell
+edges).
+
+Without a clock tree the route keeps 22,721 of overflow (M2 10,297, M4
+10,336, M6 1,936). The router's derated resources give 3,669 horizontal
+tracks across any vertical cut of the partition (M2 1,345, M4 1,424, M6
+900), and the routes in the centre column use 3,617 of them on average (M2
+1,312, M4 1,384, M6 920). Over the register files, where fewer tracks are
+left, the demand exceeds the supply outright, which is why the worst squares
+are at the south middle::
+
+   y  x:  30    45    60    75    90
+  90       6    75   322   235    15
+  75      28   228   962   817    86
+  60      25   163   950   869    87
+  45      28   133  1101  1379    94
+  30      13   122  1249  1660    80
+  15      34   126  2106  3277    11
+   0      22    92  2487  3811     3
+
+.. list-table:: Centre demand of tracker-route-3 by source
+   :header-rows: 1
+
+   * - Source
+     - Nets across the centre line
+     - Tracks in the centre column
+   * - snoop line compare (products of ``held_line`` and the line bits)
+     - 621
+     - 600
+   * - older-same-stream matrix flops, to the snoop and commit readers
+     - 404
+     - 405
+   * - allocation one-hot (``alloc_here``) to the matrix rows and columns
+     - 302
+     - 300
+   * - result port entry decodes, four ports
+     - 377
+     - 378
+   * - entries' line bits, to the compare and both selects
+     - 193
+     - 208
+   * - commit select one-hot
+     - 139
+     - 144
+   * - prefetch class vectors, to the age scans
+     - 134
+     - 135
+   * - snoop match, to the younger-entry mask and the marks
+     - 135
+     - 132
+   * - everything else
+     - 1,220
+     - 1,315
+   * - total
+     - 3,525
+     - 3,617
+
+The placement explains the figures. The placer arranges the 48 x 46 line
+array by bit rather than by entry: bit 0 of every entry lies within x 41 to
+96 um, bit 20 within x 3 to 29 um and bit 45 within x 111 to 152 um, while
+the 46 line bits of entry 0 span x 12 to 118 um and those of entry 24 span
+x 3 to 152 um. Each bit is pulled together by the two selects, the snoop line
+and four result frames, all of which run along a bit, and only the line
+compare runs along an entry. The rows of the older-same-stream matrix are
+spread in the same way (row 24 spans x 5 to 107 um), because each of their
+columns shares a write bit, a clear and the two readers' inputs. Every
+reduction along an entry therefore crosses the centre, often several times,
+since the order of the bits along x does not follow the reduction trees.
+
+The modules also fall apart into separate areas. The matrix fills the south
+half on both sides of the register files, the snoop logic a band across the
+north half and the commit logic the south-east, so the matrix outputs and
+the one-hot write enables cross the south middle, next to the register
+files. Cell area by module and 15 um column (um2)::
+
+                      x:  0    15    30    45    60    75    90   105   120   135
+  u_entry_table         356   209   154   180   202   210   210   228   175   338
+  u_allocation          313   263   215   183    66    28   169   154   124    15
+  u_commit               20   106    98    88    60    38    90   107   219   300
+  u_snoop                 8    63   134   124    78    68    99   114    68    20
+  u_prefetch              0    44    32    18    26    33    24    33    66    79
+
+.. image:: prefetch_tracker.modules-route-3.png
+
+The picture shows the placed cells by module: entry table blue, allocation
+red, snoop orange, commit green, prefetch violet, register files grey, with
+the centre column marked.
+
+The structures that cross are per-entry reductions whose inputs the placer
+spreads across the width: the line compare, the matrix rows with their two
+readers, and the decodes and selects indexed by entry. The demand cannot be
+removed by density, because it is set by where each entry's data lies.
+
+Entry groups (tracker-4)
+------------------------
+
+The entries are now kept in six groups of eight (``tracker_entry_group``).
+Each group holds its entries' state, lines and snoop match, their rows of the
+older-same-stream matrix with both readers (the younger-entry mask and the
+commit's stream check), and its share of the prefetch line and commit frame
+selects. What leaves a group is one bit per entry for each flag that the
+scans and the allocation read, the match and same-stream vectors that every
+group's matrix rows need, and the group's 46-bit line and 42-bit frame
+results, which the prefetch and commit units combine. The snoop, allocation,
+commit and prefetch units keep their registers, and behaviour at the ports is
+unchanged (see below).
+
+With this RTL the placer keeps each entry together. The 46 line bits of entry
+18 lie within x 9 to 25 um and those of entry 42 within x 40 to 50 um, while
+bit 0 of the 48 entries now spans x 10 to 132 um. The per-entry reductions
+therefore stay short, and what crosses the centre is the broadcasts and the
+select results, which run along a bit. Synthesis also gives fewer cells
+(45,642 and 5,772 um2 against 51,053 and 6,128 um2), so the floorplan script
+sizes a narrower core at the same height and the same 48% target.
+
+Both placements were routed globally with ``grt_placed.tcl`` at the same
+settings (M2 to M6, two congestion rounds, overflow kept, no clock tree).
+The placement settings are unchanged (density 0.50).
+
+.. list-table:: Before and after, placed level
+   :header-rows: 1
+
+   * - Figure
+     - tracker-route-3's placement
+     - tracker-4
+   * - Die (um)
+     - 154.7 x 97.2
+     - 146.9 x 97.2
+   * - Cells (placed, without taps)
+     - 47,151
+     - 46,899
+   * - Cell area (um2)
+     - 6,380.2
+     - 6,400.2
+   * - Setup WNS, TNS at SS, ideal clocks
+     - -8.4 ps, -22.1 ps
+     - -4.0 ps, -4.0 ps
+   * - Global route overflow (M2, M3, M4, M5, M6)
+     - 22,721 (10,297, 89, 10,336, 63, 1,936)
+     - 6 (0, 5, 0, 1, 0)
+   * - Global route wire length (um)
+     - 838,161
+     - 559,698
+   * - Nets across the centre line
+     - 3,525
+     - 1,617
+   * - Horizontal tracks used in the centre column, of those available
+     - 3,617 of 3,669
+     - 1,951 of 3,651
+
+The six gcells that remain over capacity are vertical, on M3 and M5, in two
+squares (x 30 to 45 um, y 15 to 30 um, and x 60 to 75 um, y 75 to 90 um).
+The horizontal layers keep none. The centre column now carries the
+broadcasts and the group results, and its largest sources are the groups'
+logic (about 440 tracks, mostly select shares and flags), their matrix and
+line bits (about 250 and 110), the input ports on their way to the groups
+(about 370, most of it the allocation header and the four result frames),
+the allocation one-hot (160), the snoop line (100) and the commit and
+prefetch units (160 and 100). The worst placed paths still start at the
+snoop line register or an entry's state, as before::
+
+  path     -4.0 ps  25 levels  u_entry_table.g_group[0].u_group/g_entry[5].state_bits[1]$_SDFFE_PP0P_/QN -> u_commit/read_address[1]$_DFFE_PP_/D
+  path      3.9 ps  31 levels  u_snoop.held_line[8]$_DFFE_PP_/QN -> u_commit/select_onehot[19]$_SDFFE_PP0P_/D
+  path      8.0 ps  30 levels  u_snoop.held_line[8]$_DFFE_PP_/QN -> u_entry_table.g_group[2].u_group/g_entry[7].state_bits[1]$_SDFFE_PP0P_/D
+
+.. image:: prefetch_tracker.modules-tracker-4.png
+
+The picture shows tracker-4 in the colours used above: the six groups in
+blue over most of the core, the commit unit in the south-west with the
+allocation beside it, and the prefetch select above them.
+
+Fences were tried first and dropped. With each group fenced for global
+placement in two columns along the west and east edges, the placement needed
+a density of 0.60 (at 0.50, with fences at 0.45, the unfenced cells stood at
+70% and global placement stopped converging at an overflow of 0.78), and the
+detailed placer moved the east fences' cells 6 um on average and left a hole
+in the middle of each, so the fences had to be removed before legalization.
+That placement kept an overflow of 1 with 1,847 centre tracks, but needed
+620,000 um of global route against 560,000 and placed at -5.2 ps (TNS
+-44 ps), so the grouped RTL is placed without them.
+
+Behaviour checks on the RTL of tracker-4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``signoff run signoff/prefetch_tracker.toml --only lock,design,bench,coverage,mutants``
+     - passes: 15 bench items, lines and branches 100%, mutants 26 of 30 (at least 85% needed) and 20 of 20 in control logic; commit rate 0.7549 as before
+   * - ``signoff run signoff/caladesi_iopt.toml --only lock,design,bench``
+     - passes: 16 bench items
+   * - ``tb/unit/tracker_unit_tb.sv`` in Verilator
+     - passes its 161 checks
+   * - ``make fourstate`` and ``make fourstate-cases``
+     - pass, and the unreset case fails as it must
+   * - floorplan check and placement gate on ``3_3_place_gp.odb`` and ``3_place.odb``
+     - pass (utilization 49.2% against 48%, 16 chains of at most 378 flops)
+
+The mutant draw changed with the files and four mutants survive it. They are
+misses of the testbench, which this change does not touch:
+
+* ``tracker_entry_group.sv:220``, bit 5 of entry 8's line offset inverted at
+  allocation: no run checks that bit of the fabric line for that entry.
+* ``tracker_entry_group.sv:106``, ``!barrier_bit`` stuck at 1 for entry 8,
+  and ``state_bits == ALLOCATED`` stuck at 1 for entry 45: a result never
+  arrives for a barrier entry or for an entry that is not waiting for one.
+* ``tracker_entry_group.sv:241``, the clear of entry 8's matrix bit for entry
+  9 when entry 9 is allocated: it matters only when entry 9 was an older entry
+  of entry 8's stream and is allocated again in the same stream while entry 8
+  waits, which no run provokes.
+
+Not run on tracker-4: the clock tree, the global route after it, detailed
+routing, sign-off of the layout, the scan shift through the placed chains and
+a rebuild of the top on the new partition views. The routed database and the
+sign-off figures above are still those of tracker-route-3.
