@@ -47,17 +47,7 @@ $(addsuffix -cts,$(FLOW_SHORT)): %-cts: %-place
 $(addsuffix -route,$(FLOW_SHORT)): %-route: %-cts
 	$(call orfs,$(level_$*)) route
 
-# the tracker keeps its global-route overflow, which the flow's own global
-# route step cannot carry through its incremental passes
 TRACKER_RESULTS = $(call results,prefetch_tracker)
-
-tracker-route: tracker-grt-overflow
-
-.PHONY: tracker-grt-overflow
-tracker-grt-overflow: tracker-cts
-	if [ ! $(TRACKER_RESULTS)/5_1_grt.odb -nt $(TRACKER_RESULTS)/4_cts.odb ]; then \
-	  $(call run_script,prefetch_tracker,grt_keep_overflow.tcl); \
-	fi
 
 # congestion of the placed tracker: a global route with the level's own
 # settings, then the centre column's demand by source

@@ -19,13 +19,3 @@ export PLACE_DENSITY = 0.50
 
 # routing
 export MAX_ROUTING_LAYER = M6
-# the centre of the tracker needs more horizontal tracks than M2, M4 and M6
-# give it (39,000 of overflow after 15 rounds, and no progress in 100 more),
-# so global routing keeps its overflow after two rounds in a step of its own
-# (grt_keep_overflow.tcl, called by make), and detailed routing stops after
-# two passes (an end iteration of 1; 82,700 violations at 80% of the first);
-# the routed database then
-# counts the violations that the design change must remove
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 2 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 1
