@@ -215,6 +215,7 @@ the plan. Each changed the specification and gets the same treatment.
        their lines, matches, matrix rows and select shares, so that only
        group results and broadcasts cross the centre. The placed tracker
        (tracker-4) keeps an overflow of 6 after two global routing rounds,
-       against 22,721 before; detailed routing has not been run on it.
+       against 22,721 before, and 6 after its clock tree against 27,863;
+       detailed routing has not been run on it.
      - runs/tracker_routing.rst; the tracker's sign-off run counts the
        violations

@@ -296,6 +296,33 @@ snoop line register or an entry's state, as before::
   path      3.9 ps  31 levels  u_snoop.held_line[8]$_DFFE_PP_/QN -> u_commit/select_onehot[19]$_SDFFE_PP0P_/D
   path      8.0 ps  30 levels  u_snoop.held_line[8]$_DFFE_PP_/QN -> u_entry_table.g_group[2].u_group/g_entry[7].state_bits[1]$_SDFFE_PP0P_/D
 
+tracker-4 was then taken through the clock tree (``make tracker-cts``) and
+the level's own global route step (``make tracker-grt-overflow``, which is
+``grt_keep_overflow.tcl`` with pin access and two congestion rounds), the
+same step that gave tracker-route-3 its 27,863 of overflow:
+
+.. list-table:: Before and after, global route after the clock tree
+   :header-rows: 1
+
+   * - Figure
+     - tracker-route-3
+     - tracker-4
+   * - Hold buffers inserted with the tree
+     - 2,625
+     - 1,504
+   * - Overflow (M2, M3, M4, M5, M6)
+     - 27,863 (10,250, 474, 12,983, 442, 3,714)
+     - 6 (0, 5, 1, 0, 0)
+   * - Wire length (um)
+     - 896,150
+     - 572,242
+   * - Router run time
+     - 7 min 21 s
+     - 6 s
+   * - Worst setup and hold, global route parasitics
+     - -87.9 ps, -16.7 ps
+     - -27.0 ps, +3.4 ps
+
 .. image:: prefetch_tracker.modules-tracker-4.png
 
 The picture shows tracker-4 in the colours used above: the six groups in
@@ -343,7 +370,9 @@ misses of the testbench, which this change does not touch:
   of entry 8's stream and is allocated again in the same stream while entry 8
   waits, which no run provokes.
 
-Not run on tracker-4: the clock tree, the global route after it, detailed
-routing, sign-off of the layout, the scan shift through the placed chains and
-a rebuild of the top on the new partition views. The routed database and the
-sign-off figures above are still those of tracker-route-3.
+Not run on tracker-4: detailed routing, sign-off of the layout, the scan
+shift through the placed chains and a rebuild of the top on the new partition
+views. The level's settings that keep the global route's overflow and stop
+detailed routing after two passes are still in place and can now be looked
+at again. The routed database and the sign-off figures above are still those
+of tracker-route-3.

@@ -98,11 +98,12 @@ def source_of(net):
         if is_buffer(inst.getMaster()):
             upstream = input_net(inst)
             if upstream is None:
+                source = ("unresolved", key)
                 break
             current = upstream
             continue
         inst_name = clean(inst.getName())
-        if re.search(r"/_\d+_$", inst_name) or re.search(r"/_\d+_$", inst_name.rsplit("$", 1)[0]):
+        if re.search(r"/_\d+_$", inst_name):
             cone = sorted(cone_of(current) - {"clk", "reset", "scan_enable"})
             label = "+".join(cone) if len(cone) <= 4 else "+".join(cone[:4]) + "+.."
             source = (module_of(inst_name) + " logic <- " + label, inst_name)
@@ -149,31 +150,26 @@ for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND"):
         continue
     xs = []
-    sinks = set()
     for iterm in net.getITerms():
         inst = iterm.getInst()
         if not inst.isPlaced():
             continue
         box = iterm.getBBox()
         xs.append((box.xMin() + box.xMax()) / 2 / dbu)
-        if iterm.isInputSignal():
-            sinks.add(module_of(inst.getName()))
     for bterm in net.getBTerms():
         box = bterm.getBBox()
         xs.append((box.xMin() + box.xMax()) / 2 / dbu)
-        sinks.add("port")
     if len(xs) < 2:
         continue
-    nets[net.getName()] = (net, min(xs), max(xs), sinks)
+    nets[net.getName()] = (net, min(xs), max(xs))
 
 # crossings and bounding-box demand by source
 crossing_nets = defaultdict(int)
 crossing_bits = defaultdict(set)
 box_demand = defaultdict(float)
-sink_demand = defaultdict(float)
 total_crossing = 0
 total_box = 0.0
-for name, (net, low, high, sinks) in nets.items():
+for name, (net, low, high) in nets.items():
     group, root = source_of(net)
     if net.getSigType() == "CLOCK" or group.startswith("port clk"):
         group = "clock"
@@ -185,7 +181,6 @@ for name, (net, low, high, sinks) in nets.items():
     if overlap > 0:
         demand = overlap / (column_high - column_low)
         box_demand[group] += demand
-        sink_demand[", ".join(sorted(sinks))] += demand
         total_box += demand
 
 # routed demand from the global route guides, counted at each gcell edge of the column
@@ -228,21 +223,17 @@ line(f"die {width:.1f} x {height:.1f} um, centre line x {centre:.1f} um, column 
 line("horizontal tracks over the height: " + ", ".join(f"{k} {v}" for k, v in tracks.items())
      + f", total {sum(tracks.values())}")
 line()
-line("source                                                   crossing nets   bits   box demand")
+line(f"{'source':90s} {'crossing nets':>14s} {'bits':>6s} {'box demand':>12s}")
 for group in sorted(box_demand, key=lambda g: -box_demand[g]):
     if box_demand[group] < 5 and crossing_nets[group] < 5:
         continue
     line(f"{group[:90]:90s} {crossing_nets[group]:14d} {len(crossing_bits[group]):6d} {box_demand[group]:12.0f}")
 line(f"{'total':90s} {total_crossing:14d} {sum(len(b) for b in crossing_bits.values()):6d} {total_box:12.0f}")
-line()
-line("sink modules                                                          box demand")
-for sinks in sorted(sink_demand, key=lambda s: -sink_demand[s])[:25]:
-    line(f"{sinks[:68]:68s} {sink_demand[sinks]:10.0f}")
 
 if guide_path:
     line()
     line(f"routed demand, mean tracks across the column's {edges} gcell edges")
-    line("source                                                       M2      M4      M6   total")
+    line(f"{'source':90s} {'M2':>7s} {'M4':>7s} {'M6':>7s} {'total':>7s}")
     totals = defaultdict(float)
     ranked = sorted(guide_demand, key=lambda g: -sum(guide_demand[g].values()))
     for group in ranked:

@@ -18,8 +18,8 @@ top is routed clean on earlier partition views and streamed with the final
 partitions. The tracker's routed database does not route cleanly, because
 its centre needed more horizontal tracks than its height gives, so its GDS and
 the top's are dirty. The tracker's entries now sit in groups, and its
-placement routes globally with an overflow of 6, but it has not yet been
-taken through detailed routing. The sustained commit rate misses its target (see Status).
+placement and its clock tree route globally with an overflow of 6, but it
+has not yet been taken through detailed routing. The sustained commit rate misses its target (see Status).
 
 ## Targets and results
 
@@ -114,8 +114,9 @@ Open, each listed in `signoff/pending` with its figure:
   across the width. The entries are now kept in six groups of eight, each
   with its lines, snoop match, matrix rows and select shares. The placed
   tracker (tracker-4) routes globally with an overflow of 6 against 22,721,
-  at setup -4.0 ps with ideal clocks. Its detailed routing and sign-off have
-  not been run, so the routed database and its figures are still those of
+  at setup -4.0 ps with ideal clocks, and after its clock tree with an
+  overflow of 6 against 27,863. Its detailed routing and sign-off have not
+  been run, so the routed database and its figures are still those of
   tracker-route-3.
 * The top was placed and routed on the routed bank's views of the RTL before
   the row writer kept its state encoding (whose LEF obstruction edge differs
