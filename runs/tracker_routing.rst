@@ -356,6 +356,10 @@ Behaviour checks on the RTL of tracker-4:
      - pass, and the unreset case fails as it must
    * - floorplan check and placement gate on ``3_3_place_gp.odb`` and ``3_place.odb``
      - pass (utilization 49.2% against 48%, 16 chains of at most 378 flops)
+   * - ``signoff run --early`` on ``3_3_place_gp.odb``
+     - passes (placement, exceptions, constrained, SDC)
+   * - ``make scan-shift-tracker SCAN_STAGE=4_cts``
+     - passes: 16 chains of 377 and 378 flops shifted for 442 cycles
 
 The mutant draw changed with the files and four mutants survive it. They are
 misses of the testbench, which this change does not touch:
@@ -370,9 +374,8 @@ misses of the testbench, which this change does not touch:
   of entry 8's stream and is allocated again in the same stream while entry 8
   waits, which no run provokes.
 
-Not run on tracker-4: detailed routing, sign-off of the layout, the scan
-shift through the placed chains and a rebuild of the top on the new partition
-views. The level's settings that keep the global route's overflow and stop
+Not run on tracker-4: detailed routing, sign-off of the layout and a
+rebuild of the top on the new partition views. The level's settings that keep the global route's overflow and stop
 detailed routing after two passes are still in place and can now be looked
 at again. The routed database and the sign-off figures above are still those
 of tracker-route-3.
