@@ -67,6 +67,7 @@ module (`$PYTHON_EXE`) and Rumur for the protocol models.
 | `make fourstate`, `make scan-shift-bank` (`-tracker`, `-top`) | four-state run of the RTL in Icarus, scan shift through every chain of a level |
 | `make checks-cases`, `make fourstate-cases`, `make scan-shift-cases` | the bad inputs that each of those checks must fail |
 | `make model` | both Murphi models of the tracker protocol (outside CI) |
+| `make tracker-grt-placed`, `make tracker-centre` | global route of the placed tracker with its own settings, then the demand at its centre by source and a picture of its modules |
 | `make pictures` | layout pictures into `runs/` (`PICTURE_STAGE=6_final` for the routed levels) |
 
 The sign-off is the installed `signoff` command; the project writes no copy
