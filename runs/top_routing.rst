@@ -88,3 +88,99 @@ as it must until the tracker routes.
      - fails: latest port register 724 ps after ``clk`` against 300 ps, 61 ps between the levels' means against 10 ps
    * - scan shift through the top
      - fails: the stitch report on disk comes from the stopped second build, not from top-route-1, so the chains do not match it; not run on a matching pair
+
+Rebuild on the final views
+--------------------------
+
+The stopped second build was traced in a copy of its placed database. After
+the tree the top's registers sat at 784 ps at SS, with their leaves spread
+over 125 ps, while the partitions' registers sat at about 520 ps (each
+partition's clock pin plus its own mean register arrival). Two causes were
+found. The tree builder balances the top's registers against each
+partition's latest register (the view's ``max_clock_tree_path``) and added
+eight delay buffers for it, and the flow's second buffering of clock wires
+at 30 um put up to seven more buffers on the top's 40 um trunks, unevenly::
+
+  [INFO CTS-0033] Balancing latency for clock clk
+  [INFO CTS-0036]  inserted 8 delay buffers
+  mean slow 784.2 fast 460.7            (30 um buffering)
+  mean slow 603.7 fast 365.1            (80 um buffering, leaves over 67 ps)
+
+Each partition's views now record its mean register arrival per corner, the
+top's trunks are buffered again only beyond 80 um, and ``cts_balance.tcl``
+takes the tree builder's delay buffers out until the top's mean lies within
+half a buffer of the partitions'. top-route-2 was built so::
+
+  [INFO FLW-0908] top registers at 528.8 ps, partition registers at 519.7 ps, 0 delay buffers removed
+
+Hold repair then needed 1,138 buffers (980 endpoints had failed by up to
+155 ps before), global routing had no overflow with the south band at
+10.8 um, and detailed routing ended clean after 33 minutes on 4 threads.
+Its whole ``signoff run`` missed port register skew by 2.5 ps (65.0 ps
+against 62.5, the south band's port registers at the far ends of the tree),
+so ``cts_balance.tcl`` also delays every leaf more than 25 ps ahead of the
+latest one by a buffer before the mean is balanced. top-route-3 was built
+from top-route-2's placement with that step::
+
+  [INFO FLW-0911] clock leaves spread over 95.3 ps, 24.9 ps after 240 trim buffers
+  [INFO FLW-0908] top registers at 521.2 ps, partition registers at 519.7 ps, 3 delay buffers removed
+
+The IR drop run now feeds each bump along the M9 strap under its 16 um pad
+(``bump_sources.py``), and the crossing entry for the shift mode, which that
+check does not search, was removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (sign-off)
+     - top-route-1
+     - top-route-2
+     - top-route-3
+   * - setup, SS
+     - -65.7 ps
+     - passes
+     - +6.3 ps
+   * - hold, FF
+     - -11.4 ps
+     - -6.6 ps (3 endpoints)
+     - -2.6 ps (4 request inputs)
+   * - port register skew, SS
+     - 113 ps
+     - 65.0 ps
+     - passes
+   * - slew over 320 ps, SS
+     - 32 pins
+     - 27 pins, up to 522 ps
+     - 45 pins, up to 526 ps
+   * - IR drop, VDD and VSS
+     - 2.24%, 2.94%
+     - passes, 1.84%
+     - passes, 1.84%
+   * - crossings, macros
+     - fail
+     - pass
+     - pass
+   * - DRC and LVS
+     - stopped, out of memory
+     - stopped, out of memory
+     - not run
+
+The whole run on top-route-2 was stopped by the out-of-memory killer again,
+this time at 41.8 GB, with 38 of the DRC windows done and LVS under way::
+
+  Out of memory: Killed process 18897 (python3) total-vm:47279452kB, anon-rss:41793264kB
+
+An LVS run of its own (``--only lvs -j 1``) had reached 26 GB after 16
+minutes when it was stopped, because a detailed route of the top needed the
+memory. The run on top-route-3 left out DRC, LVS and the simulation checks.
+The slew misses lie on the branches of one high-fanout net and are for the
+ECO stage on the routed database. The VSS drop is reported at the single
+node through which the drop analysis feeds the tracker's current, and has
+not been analysed further.
+
+Own checks on top-route-3: scan shift through all 58 chains of the top
+passes (442 cycles); the floorplan check passes, the south band included
+(10.80 um); SLVT 15.4%; clock insertion across the levels fails its own
+targets (latest port register 582.7 ps after ``clk`` against 300 ps, 64.8 ps
+between the levels' means against 10 ps), because the partitions' own
+insertion is already 247 to 275 ps.
