@@ -17,7 +17,7 @@ level_tracker := prefetch_tracker
 level_top := caladesi_iopt
 FLOW_SHORT := bank tracker top
 
-.PHONY: $(foreach short,$(FLOW_SHORT),$(addprefix $(short)-,synth floorplan place report cts route gds abstract))
+.PHONY: $(foreach short,$(FLOW_SHORT),$(addprefix $(short)-,synth floorplan place report cts route gds eco abstract))
 .PHONY: place views bank-abstract-placed tracker-abstract-placed check-floorplan check-floorplan-cases
 
 place: bank-place tracker-place top-place
@@ -62,13 +62,28 @@ tracker-grt-overflow: tracker-cts
 $(addsuffix -gds,$(FLOW_SHORT)): %-gds: %-route
 	$(call orfs,$(level_$*)) finish
 
+# repair on the routed database, after the flow's GDS; the flow's own final
+# report and GDS steps then write the level's final files from its result
+$(addsuffix -eco,$(FLOW_SHORT)): %-eco: %-gds
+	results=$(call results,$(level_$*)); \
+	if [ ! $$results/6_eco.odb -nt $$results/5_route.odb ]; then \
+	  $(call run_script,$(level_$*),route_parasitics.tcl) && \
+	  $(call run_script,$(level_$*),eco.tcl) || exit 1; \
+	fi; \
+	if [ ! $$results/6_final.gds -nt $$results/6_eco.odb ]; then \
+	  cp $$results/6_eco.odb $$results/6_1_fill.odb && \
+	  cp $$results/6_eco.sdc $$results/6_1_fill.sdc && \
+	  cp $$results/6_eco.sdc $$results/6_final.sdc && \
+	  $(call orfs,$(level_$*)) do-6_report do-gds || exit 1; \
+	fi
+
 # partition views, one corner a session; the placed ones are estimates for a first top
 abstract = for corner in slow typ fast; do \
 	  VIEW_CORNER=$$corner $(2) $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 
-bank-abstract tracker-abstract top-abstract: %-abstract: %-gds
+bank-abstract tracker-abstract top-abstract: %-abstract: %-eco
 	$(call abstract,$(level_$*))
 
 bank-abstract-placed tracker-abstract-placed: %-abstract-placed: %-place

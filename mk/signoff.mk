@@ -27,7 +27,7 @@ signoff-levels: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 # a partition is judged before the top, whose levels check reads the partitions' runs
 signoff-iotlb_bank: bank-abstract
 signoff-prefetch_tracker: tracker-abstract
-signoff-caladesi_iopt: top-gds signoff-iotlb_bank signoff-prefetch_tracker
+signoff-caladesi_iopt: top-eco signoff-iotlb_bank signoff-prefetch_tracker
 
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	signoff run signoff/$*.toml --out build/signoff/$* | tee build/signoff-$*.log

@@ -1,0 +1,133 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+
+# parasitics of the routed wires
+# the placement estimate comes first, so that the nets which repair rebuilds
+# get an estimate of their own instead of no wire at all
+estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/5_route.spef
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# pin shapes of every signal net, to find the nets that must be routed again
+proc net_pins { block } {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set shapes {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend shapes [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    dict set pins [$net getName] [lsort $shapes]
+  }
+  return $pins
+}
+
+set block [ord::get_db_block]
+set pins_before [net_pins $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# router violations that the routed database already had
+set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+set violations_before [regexp -all -line {^violation type} [read $report]]
+close $report
+
+# repair
+remove_fillers
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper
+source [file join [file dirname [info script]] vt_limit.tcl]
+
+# legalize new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+       && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of changed nets
+set pins_after [net_pins $block]
+set changed 0
+dict for {name shapes} $pins_after {
+  if { [dict exists $pins_before $name] && [dict get $pins_before $name] eq $shapes } {
+    continue
+  }
+  incr changed
+  set wire [[$block findNet $name] getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $masters $name] } {
+    incr added
+  } elseif { [dict get $masters $name] ne [[$inst getMaster] getName] } {
+    incr resized
+  }
+}
+utl::info FLW 910 "ECO: $added cells added, $resized resized, $changed nets to route again"
+
+# route
+# a level whose global route kept its overflow keeps it here too
+set congestion [lsearch -inline [env_var_or_empty GLOBAL_ROUTE_ARGS] -allow_congestion]
+global_route -end_incremental {*}$congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set route_args {}
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$route_args
+
+# the level's own routed database is the bar, so a level that was routed
+# clean must stay clean
+set violations [detailed_route_num_drvs]
+utl::info FLW 911 "ECO: $violations router violations, $violations_before before"
+if { $violations > $violations_before } {
+  utl::error FLW 912 "the ECO left $violations router violations, the routed database had $violations_before"
+}
+if { ![design_is_routed] } {
+  utl::error FLW 913 "the ECO left unrouted nets"
+}
+
+# fill
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/6_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_eco.sdc
+
+# extraction rewrites the wires in a form that the router reads as
+# violations, so it runs only once the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/6_eco.spef
+read_spef $::env(OBJECTS_DIR)/6_eco.spef
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
