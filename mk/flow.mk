@@ -77,6 +77,25 @@ $(addsuffix -eco,$(FLOW_SHORT)): %-eco: %-gds
 	  $(call orfs,$(level_$*)) do-6_report do-gds || exit 1; \
 	fi
 
+# the ECO must stop when its router leaves violations that the routed
+# database did not have: the bank's ECO with its router cut after one pass
+ECO_CASE := $(CURDIR)/build/eco_case
+ECO_CASE_RESULTS := $(ECO_CASE)/results/asap7/iotlb_bank/base
+ECO_CASE_REPORTS := $(ECO_CASE)/reports/asap7/iotlb_bank/base
+
+.PHONY: eco-cases
+eco-cases:
+	rm -rf $(ECO_CASE)
+	mkdir -p $(ECO_CASE_RESULTS) $(ECO_CASE_REPORTS)
+	cp $(addprefix $(call results,iotlb_bank)/5_route.,odb sdc spef) $(ECO_CASE_RESULTS)/
+	cp $(FLOW_BUILD)/iotlb_bank/reports/asap7/iotlb_bank/base/5_route_drc.rpt $(ECO_CASE_REPORTS)/
+	if $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/iotlb_bank/config.mk \
+	    WORK_HOME=$(ECO_CASE) NUM_CORES=$(FLOW_CORES) 'DONT_USE_CELLS=$(FLOW_DONT_USE)' \
+	    DETAILED_ROUTE_END_ITERATION=0 run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+	    RUN_LOG_NAME_STEM=eco > $(ECO_CASE)/run.log 2>&1; then \
+	  echo "the ECO passed a router cut after one pass"; exit 1; fi
+	grep "FLW-0912" $(ECO_CASE)/run.log
+
 # partition views, one corner a session; the placed ones are estimates for a first top
 abstract = for corner in slow typ fast; do \
 	  VIEW_CORNER=$$corner $(2) $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
