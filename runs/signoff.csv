@@ -6,18 +6,18 @@ caladesi_iopt,synth_cells,11657
 iotlb_bank,bench_alarm_to_stop_cycles,3
 iotlb_bank,bench_commit_rate,0.7549
 iotlb_bank,bench_hit_to_prefetch_cycles,11
-iotlb_bank,cell_area_um2,2188.52
+iotlb_bank,cell_area_um2,2195.3
 iotlb_bank,core_area_um2,8885.17
 iotlb_bank,die_area_um2,9297.61
 iotlb_bank,excepted_endpoints,0
 iotlb_bank,exceptions,2
-iotlb_bank,hold_slack_ns,0.001313
+iotlb_bank,hold_slack_ns,0.005839
 iotlb_bank,period_ns,1.25
-iotlb_bank,power_mw,16.7151
-iotlb_bank,setup_slack_ns,0.005036
+iotlb_bank,power_mw,16.7164
+iotlb_bank,setup_slack_ns,0.043801
 iotlb_bank,synth_cells,13512
 iotlb_bank,timed_endpoints,10065
-iotlb_bank,wire_length_um,118202
+iotlb_bank,wire_length_um,118279
 prefetch_tracker,bench_alarm_to_stop_cycles,3
 prefetch_tracker,bench_commit_rate,0.7549
 prefetch_tracker,bench_hit_to_prefetch_cycles,11
