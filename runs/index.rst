@@ -120,6 +120,16 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - 0
      - 15,676
      - 2,188.5
+   * - bank-eco-1
+     - ``iotlb_bank``
+     - 6_final, ECO on bank-route-2
+     - +43.8 (sign-off)
+     - 0
+     - +5.8 (sign-off, FF)
+     - 0
+     - 0
+     - 15,765
+     - 2,195.3
    * - tracker-route-1
      - ``prefetch_tracker``
      - 5_1_grt, stopped
@@ -179,5 +189,6 @@ Records
    mutants
    clock_tree
    bank_signoff
+   bank_eco
    tracker_routing
    top_routing

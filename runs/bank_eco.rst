@@ -1,0 +1,141 @@
+Bank ECO
+========
+
+bank-eco-1 is bank-route-2 after a repair on its routed wires. The routed
+bank had met timing in both modes at every corner, but 14 data pins in the
+miss handler were up to 5 ps over the Liberty slew limit of 320 ps at SS.
+They are the ``B`` inputs of one net's loads, and the flow had last repaired
+slew on global-route estimates.
+
+The repair is a stage of the flow, ``make bank-eco`` (``tracker-eco`` and
+``top-eco`` by the same rule), which runs after the level's GDS and before
+its views. It reads ``5_route.odb`` with the level's constraints as the
+clock tree step reads them, annotates the parasitics extracted from the
+routed wires, and runs ``repair_design`` and ``repair_timing`` with the
+flow's margins (40 ps for setup, 8 ps for hold). Cells that repair neither
+added nor resized are locked while the new ones are legalized. The wires of
+every net whose pin shapes changed are removed, and those nets are routed
+again by incremental global routing and the detailed router. Fillers and
+supply connections are then restored. The result (``6_eco.odb``) is handed
+to the flow's own final report and GDS steps, which write ``6_final.odb``,
+``6_final.v``, ``6_final.spef`` and ``6_final.gds``. The stage stops with an
+error if the router leaves more violations than the routed database had, or
+leaves a net open, and ``make eco-cases`` shows it stopping on a router cut
+after its first pass (``FLW-0912``, 1,063 violations against none).
+
+The stage saw the same pins as sign-off and repaired them with one buffer::
+
+  u_miss_handler/_10503_/B              320.00  324.99   -4.99 (VIOLATED)
+  [INFO RSZ-0034] Found 1 slew violations.
+  [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+  [INFO RSZ-0094] Found 89 endpoints with setup violations.
+  [INFO RSZ-0051] Resized 27 instances: 0 up, 0 up match, 0 down, 27 VT
+  [INFO RSZ-0046] Found 108 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 70 hold buffers.
+  [INFO FLW-0904] SLVT 3368 of 15765 cells (21.4%, limit 32%)
+  [INFO FLW-0910] ECO: 89 cells added, 27 resized, 181 nets to route again
+  [INFO DRT-0199]   Number of violations = 1063.
+  [INFO DRT-0199]   Number of violations = 483.
+  [INFO DRT-0199]   Number of violations = 471.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO FLW-0911] ECO: 0 router violations, 0 before
+
+The setup and hold counts are endpoints inside the margins, not misses.
+Setup repair swapped 27 cells to SLVT and added two buffers in the row
+writer. Hold repair buffered scan links, and the database holds 86 new hold
+buffers where the resizer's summary counts 70. No cell that was already
+placed moved.
+
+The first two attempts, the second with the guides of unchanged nets
+removed, stopped after 7 minutes with 201,972 and 201,984 router
+violations at 30% of the first pass. Extraction rewrites the wires of the database in the session
+that runs it, and the router then reads them as violations. The router's own
+check of one 20 um window of the routed bank found 5 markers before
+extraction and 29,119 after it, so the routed wires are now extracted in a
+session of their own (``5_route.spef``), and the stage extracts its own
+result only after writing it.
+
+Sign-off
+--------
+
+``signoff run signoff/iotlb_bank.toml -j 4 --out build/signoff/bank-eco``
+ended::
+
+  SIGNOFF FAIL iotlb_bank (not signed off): 25 passed; failed: electrical, record; open: mutants; ...
+  fail pending/*: nothing fails under the pending row iotlb_bank:electrical: remove the row
+  fail setup_slack_ns: 0.043801, recorded as 0.005036 (within 0.025)
+
+Both failures come from the repair itself. The pending row for slew was
+removed, and a second whole run with ``--record``
+(``build/signoff/bank-eco-record``) wrote the new figures to
+``runs/signoff.csv`` and ended::
+
+  SIGNOFF OPEN iotlb_bank (not signed off): 26 passed; open: mutants; ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - bank-route-2
+     - bank-eco-1
+   * - data pin slew at SS
+     - 14 pins over, worst 325.0 ps
+     - none over, worst 301.5 ps
+   * - setup at SS, worst of func and shift (ps)
+     - +5.0
+     - +43.8
+   * - hold, worst of SS, TT and FF (ps)
+     - +1.3 (FF)
+     - +5.8 (FF)
+   * - router violations, opens and shorts
+     - 0
+     - 0
+   * - DRC (stock markers not judged)
+     - passes (9,442)
+     - passes (9,471)
+   * - LVS
+     - passes
+     - passes
+   * - port register skew at SS (limit 62.5 ps)
+     - 61.2 ps
+     - 61.2 ps
+   * - clock pin slew at TT
+     - 35.7 ps
+     - 35.4 ps
+   * - equivalence with the synthesized netlist
+     - passes
+     - passes
+   * - cells, taps aside
+     - 15,676
+     - 15,765
+   * - cell area (um2)
+     - 2,188.5
+     - 2,195.3
+   * - static IR drop, VSS
+     - 0.286%
+     - 0.286%
+
+Extraction and the ECO session together took 41 minutes 23 seconds on four
+threads, 38 minutes of it in detailed routing. The router's incremental
+mode still visits the whole die in each of its first three passes. The
+final report and GDS took 1 minute 5 seconds, the three views 54 seconds,
+and the two sign-off runs 12 minutes 51 seconds and 10 minutes 50 seconds.
+
+The project's own checks on the repaired database: ``make scan-shift-bank
+SCAN_STAGE=6_final`` passes (8 chains of 279 to 280 flops), the SLVT share is
+21.4%, and the clock insertion at the port registers is 277.7 ps against the
+derived 200 ps, which stays open as before (277.4 ps).
+
+Not checked
+-----------
+
+The stage has not run on the tracker or the top, nor from a clean checkout.
+``make -n signoff`` in a clean clone shows each level's ECO after its GDS
+and before its views and sign-off. The bank's ECO session stopped with an
+error on its last report line, after it had written ``6_eco.odb`` and its
+constraints, because the script was edited while the session ran. OpenROAD
+reads its script from disk as it goes, and the edit added the line that lets
+a level with a kept global-route overflow keep it, which the bank does not
+use. ``make bank-eco`` then ran the final report and GDS from that database,
+so the session's own report of the repaired slew is missing and the figures
+above are sign-off's. The mutants item is unchanged at 23 of 30.

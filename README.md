@@ -11,9 +11,9 @@ power-management team's droop sensor.
 
 ![iotlb_bank after routing](runs/iotlb_bank.routed.png)
 
-The design is **not signed off**. The bank partition is routed and streamed
-at full size on the 1.25 ns clock and misses sign-off only on 14 data pins
-whose slew is up to 5 ps over the limit and on its level's mutant bar. The
+The design is **not signed off**. The bank partition is routed, repaired on
+its routed wires and streamed at full size on the 1.25 ns clock, and misses
+sign-off only on its level's mutant bar, which is open. The
 top is routed clean on earlier partition views and streamed with the final
 partitions. The tracker partition does not route cleanly, because its centre
 needs more horizontal tracks than its height gives, so its GDS and the top's
@@ -22,7 +22,8 @@ are dirty. The sustained commit rate misses its target (see Status).
 ## Targets and results
 
 RTL figures come from the frozen RTL (see RTL freeze) and the runs named;
-layout figures come from the `make` targets at commit `0180c17` of the flow.
+layout figures come from the `make` targets at commit `0180c17` of the flow,
+and the bank's from its ECO stage (runs/bank_eco).
 Timing is sign-off's, at SS for setup and at SS, TT and FF for hold, with
 extracted parasitics, 5% OCV and 40 ps setup uncertainty, in both modes.
 
@@ -35,12 +36,12 @@ extracted parasitics, 5% OCV and 40 ps setup uncertainty, in both modes.
 | Coverage, lines and branches | 90% | top 99.5% and 99.0%, bank and tracker 100% | `signoff run --only coverage` |
 | Mutants caught (top draw) | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | CI |
 | Mutants caught (bank draw) | 26 of 30 | 23 of 30 (open) | bank sign-off run |
-| `iotlb_bank` sign-off | SIGNOFF PASS | fails: 25 checks pass; 14 pins' slew and the bank's mutant draw fail | runs/bank_signoff |
+| `iotlb_bank` sign-off | SIGNOFF PASS | open: 26 checks pass; the bank's mutant draw is open | runs/bank_eco |
 | `prefetch_tracker` sign-off | SIGNOFF PASS | fails: 20 checks pass; routing (76,767 violations), LVS, DRC, slack, clocks, slew and IR drop fail | runs/tracker_routing |
 | `caladesi_iopt` sign-off | SIGNOFF PASS | fails: setup -66 ps, hold -11 ps, port skew, slew, IR drop 2.2% and 2.9%, LEF mismatch; DRC and LVS not completed (run stopped out of memory) | runs/top_routing |
 | Flat timing, both levels | no negative slack | setup -221 ps (tracker), hold -22 ps | `make flat-timing` |
 | Starting utilization | banks 53%, tracker 48% | 52.3%, 47.4% | `tests/check_floorplan.py` |
-| SLVT share | at most 32% of cells | 21.3% bank, 20.5% tracker, 15.3% top (routed) | `make check-levels` |
+| SLVT share | at most 32% of cells | 21.4% bank, 20.5% tracker, 15.3% top (routed) | `make check-levels` |
 | Die aspect ratio | about 1.2:1 | about 1.6:1 (open) | top floorplan |
 | Static IR drop | 0.5% in each partition, 1.5% at the top | bank passes; tracker 1.14%; top 2.24% (VDD), 2.94% (VSS) | sign-off `ir` |
 | Four-state run after reset | no control output unknown | passes | `make fourstate` |
@@ -57,13 +58,14 @@ module (`$PYTHON_EXE`) and Rumur for the protocol models.
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
 | `make ci` | testbench, coverage and mutants, the four-state run, the tracker through global placement with its gate and floorplan check, the bad cases of both, and `signoff run --early` on every level |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` on each level, then the project's own checks and the hand-off views (hours) |
+| `make signoff` | every level from a clean checkout to GDS and its ECO, `signoff run --record` on each level, then the project's own checks and the hand-off views (hours) |
 | `make bank-gds`, `make tracker-gds`, `make top-gds` | one level to GDS in `build/flow/NAME`; `-place`, `-cts`, `-route` stop earlier |
+| `make bank-eco`, `make tracker-eco`, `make top-eco` | repair of a routed level's slew, setup and hold on its extracted wires, routed again and streamed into the level's final files |
 | `make bank-abstract`, `make tracker-abstract`, `make top-abstract` | LEF and Liberty views of a routed level, one corner a session (slow, typ, fast) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level, the sensor views and the interface and budget pages, into `build/handoff` |
 | `make flat-timing`, `make check-levels`, `make check-floorplan` | flat timing across the levels, SLVT share and clock insertion, floorplan rules |
 | `make fourstate`, `make scan-shift-bank` (`-tracker`, `-top`) | four-state run of the RTL in Icarus, scan shift through every chain of a level |
-| `make checks-cases`, `make fourstate-cases`, `make scan-shift-cases` | the bad inputs that each of those checks must fail |
+| `make checks-cases`, `make fourstate-cases`, `make scan-shift-cases`, `make eco-cases` | the bad inputs that each of those checks must fail |
 | `make model` | both Murphi models of the tracker protocol (outside CI) |
 | `make pictures` | layout pictures into `runs/` (`PICTURE_STAGE=6_final` for the routed levels) |
 
@@ -95,7 +97,8 @@ Closed: specification and interface, both protocol models, full-size RTL of
 every level, the testbench with twelve passing runs and coverage of 99% and
 more at every level, constraints by mode, and the flow from synthesis to GDS
 at every level, with scan swap and stitch, clock trees that keep SRAM clocks
-on the register tree, and partition views written one corner a session. The
+on the register tree, a repair of each routed level on its extracted wires,
+and partition views written one corner a session. The
 bank is routed with timing met in both modes at every corner. CI runs the
 testbench, coverage, mutants and the four-state run, and places the tracker.
 
@@ -115,7 +118,7 @@ Open, each listed in `signoff/pending` with its figure:
   the row writer kept its state encoding (whose LEF obstruction edge differs
   by 0.2 um from the final one) and on the tracker's views from its clock
   tree stage, so it must be built again on the final views.
-* The bank misses on 14 pins' slew by up to 5 ps and on its own mutant draw.
+* The bank misses on its own mutant draw.
 * The tracker is twice its planned size, so the die is about 1.6:1.
 * A rebuild of the top on the final views stopped in the clock tree step:
   hold repair ran out of buffers at the port registers (-155 ps), which the
