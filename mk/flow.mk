@@ -62,8 +62,9 @@ tracker-grt-overflow: tracker-cts
 $(addsuffix -gds,$(FLOW_SHORT)): %-gds: %-route
 	$(call orfs,$(level_$*)) finish
 
-# repair on the routed database, after the flow's GDS; the flow's own final
-# report and GDS steps then write the level's final files from its result
+# repair on the routed database, after the flow's GDS
+# the flow's own final report and GDS steps write the level's final files
+# from its result
 $(addsuffix -eco,$(FLOW_SHORT)): %-eco: %-gds
 	results=$(call results,$(level_$*)); \
 	if [ ! $$results/6_eco.odb -nt $$results/5_route.odb ]; then \
@@ -77,8 +78,8 @@ $(addsuffix -eco,$(FLOW_SHORT)): %-eco: %-gds
 	  $(call orfs,$(level_$*)) do-6_report do-gds || exit 1; \
 	fi
 
-# the ECO must stop when its router leaves violations that the routed
-# database did not have: the bank's ECO with its router cut after one pass
+# the bank's ECO with its router cut after one pass must stop, because it
+# leaves violations that the routed database did not have
 ECO_CASE := $(CURDIR)/build/eco_case
 ECO_CASE_RESULTS := $(ECO_CASE)/results/asap7/iotlb_bank/base
 ECO_CASE_REPORTS := $(ECO_CASE)/reports/asap7/iotlb_bank/base

@@ -37,6 +37,7 @@ The stage saw the same pins as sign-off and repaired them with one buffer::
   [INFO DRT-0199]   Number of violations = 1063.
   [INFO DRT-0199]   Number of violations = 483.
   [INFO DRT-0199]   Number of violations = 471.
+  [INFO DRT-0199]   Number of violations = 19.
   [INFO DRT-0199]   Number of violations = 0.
   [INFO FLW-0911] ECO: 0 router violations, 0 before
 
@@ -115,11 +116,13 @@ removed, and a second whole run with ``--record``
      - 0.286%
      - 0.286%
 
-Extraction and the ECO session together took 41 minutes 23 seconds on four
-threads, 38 minutes of it in detailed routing. The router's incremental
-mode still visits the whole die in each of its first three passes. The
-final report and GDS took 1 minute 5 seconds, the three views 54 seconds,
-and the two sign-off runs 12 minutes 51 seconds and 10 minutes 50 seconds.
+The first run took 41 minutes for the extraction and the ECO session on four
+threads, 38 of them in detailed routing. A second run of ``make bank-eco``,
+from the extraction through the final report and GDS, took 38 minutes, 34 of
+them in detailed routing, and wrote a ``6_eco.odb`` and ``6_final.odb``
+identical byte for byte to the first run's. The router's incremental mode
+still visits the whole die in each of its first three passes. The views took
+under a minute, and each sign-off run 11 to 13 minutes.
 
 The project's own checks on the repaired database: ``make scan-shift-bank
 SCAN_STAGE=6_final`` passes (8 chains of 279 to 280 flops), the SLVT share is
@@ -131,11 +134,15 @@ Not checked
 
 The stage has not run on the tracker or the top, nor from a clean checkout.
 ``make -n signoff`` in a clean clone shows each level's ECO after its GDS
-and before its views and sign-off. The bank's ECO session stopped with an
-error on its last report line, after it had written ``6_eco.odb`` and its
-constraints, because the script was edited while the session ran. OpenROAD
-reads its script from disk as it goes, and the edit added the line that lets
-a level with a kept global-route overflow keep it, which the bank does not
-use. ``make bank-eco`` then ran the final report and GDS from that database,
-so the session's own report of the repaired slew is missing and the figures
-above are sign-off's. The mutants item is unchanged at 23 of 30.
+and before its views and sign-off, and ``make handoff`` was not run. The
+first complete ECO session stopped with an error on its last report line,
+after it had written ``6_eco.odb``, because its script was edited while it
+ran. OpenROAD reads its script from disk as it goes, and the edit added the
+line that lets a level with a kept global-route overflow keep it, which the
+bank does not use. The two sign-off runs above read the files made from that
+database. The second run of the stage, with the script as committed, ran
+through and gave the same database, and its own report after extraction
+lists no slew, capacitance or fanout violator. A third whole sign-off run on
+its files (``build/signoff/bank-eco-2``) ended ``SIGNOFF OPEN iotlb_bank
+(not signed off): 27 passed; open: mutants``. The mutants item is unchanged
+at 23 of 30.
