@@ -36,7 +36,7 @@ extracted parasitics, 5% OCV and 40 ps setup uncertainty, in both modes.
 | Coverage, lines and branches | 90% | top 99.5% and 99.0%, bank and tracker 100% | `signoff run --only coverage` |
 | Mutants caught (top draw) | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | CI |
 | Mutants caught (bank draw) | 26 of 30 | 23 of 30 (open) | bank sign-off run |
-| `iotlb_bank` sign-off | SIGNOFF PASS | open: 26 checks pass; the bank's mutant draw is open | runs/bank_eco |
+| `iotlb_bank` sign-off | SIGNOFF PASS | open: 27 checks pass; the bank's mutant draw is open | runs/bank_eco |
 | `prefetch_tracker` sign-off | SIGNOFF PASS | fails: 20 checks pass; routing (76,767 violations), LVS, DRC, slack, clocks, slew and IR drop fail | runs/tracker_routing |
 | `caladesi_iopt` sign-off | SIGNOFF PASS | fails: setup -66 ps, hold -11 ps, port skew, slew, IR drop 2.2% and 2.9%, LEF mismatch; DRC and LVS not completed (run stopped out of memory) | runs/top_routing |
 | Flat timing, both levels | no negative slack | setup -221 ps (tracker), hold -22 ps | `make flat-timing` |
