@@ -17,7 +17,7 @@ level_tracker := prefetch_tracker
 level_top := caladesi_iopt
 FLOW_SHORT := bank tracker top
 
-.PHONY: $(foreach short,$(FLOW_SHORT),$(addprefix $(short)-,synth floorplan place report cts route gds abstract))
+.PHONY: $(foreach short,$(FLOW_SHORT),$(addprefix $(short)-,synth floorplan place report cts route gds eco abstract))
 .PHONY: place views bank-abstract-placed tracker-abstract-placed check-floorplan check-floorplan-cases
 
 place: bank-place tracker-place top-place
@@ -65,13 +65,48 @@ tracker-centre: tracker-grt-placed
 $(addsuffix -gds,$(FLOW_SHORT)): %-gds: %-route
 	$(call orfs,$(level_$*)) finish
 
+# repair on the routed database, after the flow's GDS
+# the flow's own final report and GDS steps write the level's final files
+# from its result
+$(addsuffix -eco,$(FLOW_SHORT)): %-eco: %-gds
+	results=$(call results,$(level_$*)); \
+	if [ ! $$results/6_eco.odb -nt $$results/5_route.odb ]; then \
+	  $(call run_script,$(level_$*),route_parasitics.tcl) && \
+	  $(call run_script,$(level_$*),eco.tcl) || exit 1; \
+	fi; \
+	if [ ! $$results/6_final.gds -nt $$results/6_eco.odb ]; then \
+	  cp $$results/6_eco.odb $$results/6_1_fill.odb && \
+	  cp $$results/6_eco.sdc $$results/6_1_fill.sdc && \
+	  cp $$results/6_eco.sdc $$results/6_final.sdc && \
+	  $(call orfs,$(level_$*)) do-6_report do-gds || exit 1; \
+	fi
+
+# the bank's ECO with its router cut after one pass must stop, because it
+# leaves violations that the routed database did not have
+ECO_CASE := $(CURDIR)/build/eco_case
+ECO_CASE_RESULTS := $(ECO_CASE)/results/asap7/iotlb_bank/base
+ECO_CASE_REPORTS := $(ECO_CASE)/reports/asap7/iotlb_bank/base
+
+.PHONY: eco-cases
+eco-cases:
+	rm -rf $(ECO_CASE)
+	mkdir -p $(ECO_CASE_RESULTS) $(ECO_CASE_REPORTS)
+	cp $(addprefix $(call results,iotlb_bank)/5_route.,odb sdc spef) $(ECO_CASE_RESULTS)/
+	cp $(FLOW_BUILD)/iotlb_bank/reports/asap7/iotlb_bank/base/5_route_drc.rpt $(ECO_CASE_REPORTS)/
+	if $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/iotlb_bank/config.mk \
+	    WORK_HOME=$(ECO_CASE) NUM_CORES=$(FLOW_CORES) 'DONT_USE_CELLS=$(FLOW_DONT_USE)' \
+	    DETAILED_ROUTE_END_ITERATION=0 run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+	    RUN_LOG_NAME_STEM=eco > $(ECO_CASE)/run.log 2>&1; then \
+	  echo "the ECO passed a router cut after one pass"; exit 1; fi
+	grep "FLW-0912" $(ECO_CASE)/run.log
+
 # partition views, one corner a session; the placed ones are estimates for a first top
 abstract = for corner in slow typ fast; do \
 	  VIEW_CORNER=$$corner $(2) $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 
-bank-abstract tracker-abstract top-abstract: %-abstract: %-gds
+bank-abstract tracker-abstract top-abstract: %-abstract: %-eco
 	$(call abstract,$(level_$*))
 
 bank-abstract-placed tracker-abstract-placed: %-abstract-placed: %-place

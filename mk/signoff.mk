@@ -27,7 +27,7 @@ signoff-levels: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 # a partition is judged before the top, whose levels check reads the partitions' runs
 signoff-iotlb_bank: bank-abstract
 signoff-prefetch_tracker: tracker-abstract
-signoff-caladesi_iopt: top-gds signoff-iotlb_bank signoff-prefetch_tracker bump-sources
+signoff-caladesi_iopt: top-eco signoff-iotlb_bank signoff-prefetch_tracker bump-sources
 
 # feed points of the top's bumps, from its grid as built
 OPENROAD ?= openroad

@@ -25,7 +25,8 @@ has not yet been taken through detailed routing. The sustained commit rate misse
 ## Targets and results
 
 RTL figures come from the frozen RTL (see RTL freeze) and the runs named;
-layout figures come from the `make` targets at commit `0180c17` of the flow.
+layout figures come from the `make` targets at commit `0180c17` of the flow,
+and the bank's from its ECO stage (runs/bank_eco).
 Timing is sign-off's, at SS for setup and at SS, TT and FF for hold, with
 extracted parasitics, 5% OCV and 40 ps setup uncertainty, in both modes.
 
@@ -43,7 +44,7 @@ extracted parasitics, 5% OCV and 40 ps setup uncertainty, in both modes.
 | `caladesi_iopt` sign-off | SIGNOFF PASS | fails: setup -66 ps, hold -11 ps, port skew, slew, IR drop 2.2% and 2.9%, LEF mismatch; DRC and LVS not completed (run stopped out of memory) | runs/top_routing |
 | Flat timing, both levels | no negative slack | setup -221 ps (tracker), hold -22 ps | `make flat-timing` |
 | Starting utilization | banks 53%, tracker 48% | 52.3%, 47.4% | `tests/check_floorplan.py` |
-| SLVT share | at most 32% of cells | 21.3% bank, 20.5% tracker, 15.3% top (routed) | `make check-levels` |
+| SLVT share | at most 32% of cells | 21.4% bank, 20.5% tracker, 15.3% top (routed) | `make check-levels` |
 | Die aspect ratio | about 1.2:1 | about 1.6:1 (open) | top floorplan |
 | Static IR drop | 0.5% in each partition, 1.5% at the top | bank passes; tracker 1.14%; top 2.24% (VDD), 2.94% (VSS) | sign-off `ir` |
 | Four-state run after reset | no control output unknown | passes | `make fourstate` |
@@ -60,13 +61,14 @@ module (`$PYTHON_EXE`) and Rumur for the protocol models.
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
 | `make ci` | testbench, coverage and mutants, the four-state run, the tracker through global placement with its gate and floorplan check, the bad cases of both, and `signoff run --early` on every level |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` on each level, then the project's own checks and the hand-off views (hours) |
+| `make signoff` | every level from a clean checkout to GDS and its ECO, `signoff run --record` on each level, then the project's own checks and the hand-off views (hours) |
 | `make bank-gds`, `make tracker-gds`, `make top-gds` | one level to GDS in `build/flow/NAME`; `-place`, `-cts`, `-route` stop earlier |
+| `make bank-eco`, `make tracker-eco`, `make top-eco` | repair of a routed level's slew, setup and hold on its extracted wires, routed again and streamed into the level's final files |
 | `make bank-abstract`, `make tracker-abstract`, `make top-abstract` | LEF and Liberty views of a routed level, one corner a session (slow, typ, fast) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level, the sensor views and the interface and budget pages, into `build/handoff` |
 | `make flat-timing`, `make check-levels`, `make check-floorplan` | flat timing across the levels, SLVT share and clock insertion, floorplan rules |
 | `make fourstate`, `make scan-shift-bank` (`-tracker`, `-top`) | four-state run of the RTL in Icarus, scan shift through every chain of a level |
-| `make checks-cases`, `make fourstate-cases`, `make scan-shift-cases` | the bad inputs that each of those checks must fail |
+| `make checks-cases`, `make fourstate-cases`, `make scan-shift-cases`, `make eco-cases` | the bad inputs that each of those checks must fail |
 | `make model` | both Murphi models of the tracker protocol (outside CI) |
 | `make tracker-grt-placed`, `make tracker-centre` | global route of the placed tracker with its own settings, then the demand at its centre by source and a picture of its modules |
 | `make pictures` | layout pictures into `runs/` (`PICTURE_STAGE=6_final` for the routed levels) |
@@ -99,7 +101,8 @@ Closed: specification and interface, both protocol models, full-size RTL of
 every level, the testbench with twelve passing runs and coverage of 99% and
 more at every level, constraints by mode, and the flow from synthesis to GDS
 at every level, with scan swap and stitch, clock trees that keep SRAM clocks
-on the register tree, and partition views written one corner a session. The
+on the register tree, a repair of each routed level on its extracted wires,
+and partition views written one corner a session. The
 bank is routed with timing met in both modes at every corner. CI runs the
 testbench, coverage, mutants and the four-state run, and places the tracker.
 
