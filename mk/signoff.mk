@@ -38,7 +38,7 @@ bump-sources:
 	  build/flow/caladesi_iopt/results/asap7/caladesi_iopt/base/2_floorplan.odb signoff/caladesi_iopt.bumps.toml
 
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
-	signoff run signoff/$*.toml --out build/signoff/$* | tee build/signoff-$*.log
+	signoff run signoff/$*.toml --record --out build/signoff/$* | tee build/signoff-$*.log
 
 signoff-checks: signoff-levels
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS)

@@ -180,6 +180,26 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - 0
      - 13,983
      - not read
+   * - top-route-2
+     - ``caladesi_iopt``
+     - 6_final, on the final views
+     - passes (sign-off)
+     - 0
+     - -6.6 (sign-off, FF)
+     - 0
+     - 0
+     - 13,501
+     - not read
+   * - top-route-3
+     - ``caladesi_iopt``
+     - 6_final, clock leaves trimmed
+     - +6.3 (sign-off)
+     - 0
+     - -2.6 (sign-off, FF)
+     - 0
+     - 0
+     - 13,634
+     - 1,909.4
 
 Cells count every instance of the placed level except taps, buffers
 included. The top's figures rest on partition views written from the placed

@@ -11,24 +11,24 @@ power-management team's droop sensor.
 
 ![iotlb_bank after routing](runs/iotlb_bank.routed.png)
 
-The design is **not signed off**. The bank partition is routed and streamed
-at full size on the 1.25 ns clock and misses sign-off only on 14 data pins
-whose slew is up to 5 ps over the limit. Its own mutant draw, which also
-failed in that run, passes with the current testbench (runs/mutants). The
-top is routed clean on earlier partition views and streamed with the final
-partitions. The tracker's routed database does not route cleanly, because
-its centre needed more horizontal tracks than its height gives, so its GDS and
-the top's are dirty. The tracker's entries now sit in groups, and its
-placement and its clock tree route globally with an overflow of 6, but it
-has not yet been taken through detailed routing. The sustained commit rate misses its target (see Status).
+The design is **not signed off**. The bank partition signs off: `signoff
+run --record` on its repaired routed database ends in SIGNOFF PASS with all
+27 checks. The top is rebuilt on the final partition views and routed clean
+(top-route-3), with setup met, port register skew met and hold 2.6 ps short
+at FF; its DRC and LVS could not be completed on this machine, whose memory
+the top's whole run outgrows. The tracker's entries now sit in groups of
+eight, so that it routes globally with no overflow, but the tracker that the
+top and the figures below use is still the one whose centre did not route
+(tracker-route-3). The sustained commit rate misses its target (see Status).
 
 ## Targets and results
 
-RTL figures come from the frozen RTL (see RTL freeze) and the runs named;
-layout figures come from the `make` targets at commit `0180c17` of the flow,
-and the bank's from its ECO stage (runs/bank_eco).
-Timing is sign-off's, at SS for setup and at SS, TT and FF for hold, with
-extracted parasitics, 5% OCV and 40 ps setup uncertainty, in both modes.
+RTL figures come from the runs named. Layout figures come from commit
+`aec0d07` and later of the flow: the bank from its ECO stage (bank-eco-1,
+runs/bank_eco), the tracker from tracker-route-3 (runs/tracker_routing) and
+the top from top-route-3 (runs/top_routing). Timing is sign-off's, at SS for
+setup and at SS, TT and FF for hold, with extracted parasitics, 5% OCV and
+40 ps setup uncertainty, in both modes.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -38,17 +38,19 @@ extracted parasitics, 5% OCV and 40 ps setup uncertainty, in both modes.
 | Testbench runs | all pass | 12 of 12 | `signoff run --only bench` |
 | Coverage, lines and branches | 90% | top 99.5% and 99.0%, bank and tracker 100% | `signoff run --only coverage` |
 | Mutants caught (top draw) | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | CI |
-| Mutants caught (bank draw) | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | bank draw (runs/mutants) |
-| `iotlb_bank` sign-off | SIGNOFF PASS | fails: 25 checks pass; 14 pins' slew and the bank's mutant draw fail, and the draw has passed since | runs/bank_signoff, runs/mutants |
-| `prefetch_tracker` sign-off | SIGNOFF PASS | fails: 20 checks pass; routing (76,767 violations), LVS, DRC, slack, clocks, slew and IR drop fail | runs/tracker_routing |
-| `caladesi_iopt` sign-off | SIGNOFF PASS | fails: setup -66 ps, hold -11 ps, port skew, slew, IR drop 2.2% and 2.9%, LEF mismatch; DRC and LVS not completed (run stopped out of memory) | runs/top_routing |
-| Flat timing, both levels | no negative slack | setup -221 ps (tracker), hold -22 ps | `make flat-timing` |
-| Starting utilization | banks 53%, tracker 48% | 52.3%, 47.4% | `tests/check_floorplan.py` |
-| SLVT share | at most 32% of cells | 21.4% bank, 20.5% tracker, 15.3% top (routed) | `make check-levels` |
+| Mutants caught (bank draw) | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | bank sign-off run |
+| Mutants caught (tracker draw, grouped RTL) | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | runs/tracker_routing |
+| `iotlb_bank` sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | runs/bank_eco |
+| `prefetch_tracker` sign-off | SIGNOFF PASS | fails on tracker-route-3: 20 checks pass; routing (76,767 violations), LVS, DRC, slack, clocks, slew and IR drop fail | runs/tracker_routing |
+| `caladesi_iopt` sign-off | SIGNOFF PASS | fails: hold -2.6 ps at FF, 45 pins' slew, VSS drop 1.84%; DRC and LVS not completed (out of memory); setup, port skew, crossings, routing and 12 more pass | runs/top_routing |
+| Flat timing, both levels | no negative slack | setup -221 ps (inside the tracker), hold -5.0 ps (top-route-2) | `make flat-timing` |
+| Starting utilization | banks 53%, tracker 48% | 52.3%, 49.2% (grouped tracker) | `tests/check_floorplan.py` |
+| South band and channels | at most 12 um | 10.8 um, widest channel 10.8 um | `tests/check_floorplan.py` |
+| SLVT share | at most 32% of cells | 21.4% bank, 20.5% tracker, 15.4% top (routed) | `make check-levels` |
 | Die aspect ratio | about 1.2:1 | about 1.6:1 (open) | top floorplan |
-| Static IR drop | 0.5% in each partition, 1.5% at the top | bank passes; tracker 1.14%; top 2.24% (VDD), 2.94% (VSS) | sign-off `ir` |
+| Static IR drop | 0.5% in each partition, 1.5% at the top | bank passes; tracker 1.14%; top VDD passes, VSS 1.84% | sign-off `ir` |
 | Four-state run after reset | no control output unknown | passes | `make fourstate` |
-| Scan shift through every chain | every chain | bank (8 chains) and tracker (16) pass routed; top not run on a matching database | `make scan-shift-LEVEL` |
+| Scan shift through every chain | every chain | bank (8 chains), tracker (16) and top (58, through the partitions) pass routed | `make scan-shift-LEVEL` |
 
 ## Using it
 
@@ -101,10 +103,11 @@ Closed: specification and interface, both protocol models, full-size RTL of
 every level, the testbench with twelve passing runs and coverage of 99% and
 more at every level, constraints by mode, and the flow from synthesis to GDS
 at every level, with scan swap and stitch, clock trees that keep SRAM clocks
-on the register tree, a repair of each routed level on its extracted wires,
-and partition views written one corner a session. The
-bank is routed with timing met in both modes at every corner. CI runs the
-testbench, coverage, mutants and the four-state run, and places the tracker.
+on the register tree, a top tree balanced against the partitions' mean
+register arrival, a repair of each routed level on its extracted wires, and
+partition views written one corner a session. The bank signs off. CI runs
+the testbench, coverage, mutants and the four-state run, and places the
+tracker.
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -113,31 +116,30 @@ Open, each listed in `signoff/pending` with its figure:
   plan found four high faults that are not fixed, so this revision keeps
   the reviewed ring allocation. That work is reachable from the history of
   `main` as the second parent of commit `89866cc`.
-* The tracker's routed database does not route cleanly
-  (runs/tracker_routing.rst). Its centre needed more horizontal tracks than
-  its height gives, because every entry's line and matrix row was spread
-  across the width. The entries are now kept in six groups of eight, each
-  with its lines, snoop match, matrix rows and select shares. The placed
-  tracker (tracker-4) routes globally with an overflow of 6 against 22,721,
-  at setup -4.0 ps with ideal clocks, and after its clock tree with an
-  overflow of 6 against 27,863. Its detailed routing and sign-off have not
-  been run, so the routed database and its figures are still those of
-  tracker-route-3.
-* The top was placed and routed on the routed bank's views of the RTL before
-  the row writer kept its state encoding (whose LEF obstruction edge differs
-  by 0.2 um from the final one) and on the tracker's views from its clock
-  tree stage, so it must be built again on the final views.
-* The bank misses on 14 pins' slew by up to 5 ps.
-* The tracker is twice its planned size, so the die is about 1.6:1.
-* A rebuild of the top on the final views stopped in the clock tree step:
-  hold repair ran out of buffers at the port registers (-155 ps), which the
-  top's tree clocks late to match the partitions' insertion
-  (runs/top_routing.rst). The scan shift through the top has not run on a
-  matching database, and the hand-off views of the top were not written.
+* The tracker's routed database (tracker-route-3) does not route cleanly,
+  because every entry's line and matrix row was spread across the width.
+  The entries are now kept in six groups of eight, each with its lines,
+  snoop match, matrix rows and select shares, and that tracker routes
+  globally after its clock tree with no overflow. Its detailed routing, its
+  sign-off and a top on its views are the next runs (runs/tracker_routing).
+* The top (top-route-3) misses hold by 2.6 ps at FF on four request inputs,
+  has 45 pins over the slew limit on one high-fanout net, and drops 1.84% on
+  VSS; the ECO stage that repaired the bank has not been run on it. Its
+  whole sign-off run was stopped twice by the out-of-memory killer during
+  DRC and LVS (41.8 GB), so DRC, LVS, the levels check and the record are
+  open for the top.
+* Flat timing fails inside the old tracker (-221 ps), and the clock
+  insertion across levels misses the project's own budget (583 ps against
+  300 ps) because each partition's own insertion is 247 to 275 ps.
+* The tracker is about twice its planned size, so the die is about 1.6:1.
+* The hand-off views of the top were not written.
 
 ## RTL freeze
 
-The RTL is frozen at commit `75c4a60` (the files under `rtl/`). Later RTL
-changes need a reason from a report, a review or a failing test. The open
-commit rate is such a failing goal, and the allocation change above is the
-candidate, once its review findings are fixed and tested.
+The RTL was frozen at commit `75c4a60` (the files under `rtl/`). Later RTL
+changes need a reason from a report, a review or a failing test. Since then
+the tracker's entry logic was regrouped (commit `ca6af35`), because its
+routing report showed the centre short of horizontal tracks; its ports and
+behaviour are unchanged and its testbench, coverage and mutant runs pass.
+The open commit rate is a failing goal of the same kind, and the allocation
+change above is its candidate once its review findings are fixed and tested.
