@@ -21,15 +21,15 @@ iotlb_bank,wire_length_um,118279
 prefetch_tracker,bench_alarm_to_stop_cycles,3
 prefetch_tracker,bench_commit_rate,0.7549
 prefetch_tracker,bench_hit_to_prefetch_cycles,11
-prefetch_tracker,cell_area_um2,6686.67
-prefetch_tracker,core_area_um2,14493.2
-prefetch_tracker,die_area_um2,15032.6
+prefetch_tracker,cell_area_um2,6680.61
+prefetch_tracker,core_area_um2,13754.2
+prefetch_tracker,die_area_um2,14276.7
 prefetch_tracker,excepted_endpoints,0
 prefetch_tracker,exceptions,2
-prefetch_tracker,hold_slack_ns,-0.016329
+prefetch_tracker,hold_slack_ns,0.000461
 prefetch_tracker,period_ns,1.25
-prefetch_tracker,power_mw,20.5663
-prefetch_tracker,setup_slack_ns,-0.237407
-prefetch_tracker,synth_cells,51053
+prefetch_tracker,power_mw,20.279
+prefetch_tracker,setup_slack_ns,0.001331
+prefetch_tracker,synth_cells,45642
 prefetch_tracker,timed_endpoints,24978
-prefetch_tracker,wire_length_um,756353
+prefetch_tracker,wire_length_um,474887

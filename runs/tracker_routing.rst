@@ -379,3 +379,65 @@ rebuild of the top on the new partition views. The level's settings that keep th
 detailed routing after two passes are still in place and can now be looked
 at again. The routed database and the sign-off figures above are still those
 of tracker-route-3.
+
+tracker-route-5: the grouped tracker routed
+-------------------------------------------
+
+With the entry groups, the tracker was taken through the flow's own global
+and detailed routing, the kept-overflow settings removed (8 threads). The
+clock tree took 11 minutes and 1,504 hold buffers; global routing ended with
+no overflow, and detailed routing with none left after 57 minutes (peak
+19 GB)::
+
+  Total          1769151        805118           45.51%             0 /  0 /  0
+  [INFO DRT-0199]   Number of violations = 27444.      (first pass)
+  [INFO DRT-0199]   Number of violations = 0.
+
+``signoff run --record`` on it::
+
+  SIGNOFF FAIL prefetch_tracker (not signed off): 20 passed; failed: routing, drc, lvs, slack; open: ir, clocks, electrical
+
+Routing, DRC, LVS and slack failed only because their pending rows had
+nothing left to report; the checks themselves passed and the rows were
+removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (sign-off)
+     - tracker-route-3
+     - tracker-route-5
+   * - router violations
+     - 76,767
+     - 0
+   * - LVS
+     - 641 shorts
+     - passes
+   * - DRC
+     - 9 rules fail
+     - passes (14,330 markers in the 14 rules that stock blocks break)
+   * - setup at SS, hold at FF
+     - -237 ps, -16 ps
+     - +1 ps, passes
+   * - slew over 320 ps at SS
+     - 1,349 pins
+     - 45 pins, worst 352 ps
+   * - clock pin slew at TT
+     - 120 ps on 767 pins
+     - 107.8 ps on 48 pins
+   * - port register skew at SS
+     - passes
+     - 72.8 ps on 8 of 5,842 (62.5 allowed)
+   * - IR drop, VDD and VSS
+     - 1.14%, 0.99%
+     - 1.24%, 1.21%
+   * - cells synthesized
+     - 51,053
+     - 45,642
+
+The clock slew and skew misses lie on the gated leaves of the
+older-same-stream matrix, whose flops the groups now spread over each
+group's area. The IR drop peak is at the low header register file, as
+before. The slew misses are for the ECO stage, which was started on this
+database; the clock misses need the tree built again. The mutant draw of
+the grouped RTL catches 26 of 30; its four survivors are listed above.
