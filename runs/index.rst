@@ -170,6 +170,16 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - 76,767
      - about 50,500
      - 6,686.7
+   * - tracker-route-5
+     - ``prefetch_tracker``
+     - 6_final, grouped entries
+     - +1.0 (sign-off)
+     - 0
+     - passes (sign-off)
+     - 0
+     - 0
+     - not read
+     - 6,680.6
    * - top-route-1
      - ``caladesi_iopt``
      - 6_final, on earlier partition views
