@@ -27,7 +27,7 @@ proc partition_arrival { latencies } {
     incr count
   }
   if { $count == 0 } {
-    utl::error FLW 909 "no partition instance matches the clock files $::env(PARTITION_CLOCK_FILES)"
+    utl::error FLW 915 "no partition instance matches the clock files $::env(PARTITION_CLOCK_FILES)"
   }
   return [expr { $total / $count }]
 }
@@ -139,7 +139,7 @@ for { set round 0 } { $round < 4 } { incr round } {
   estimate_parasitics -placement
   set leaves [leaf_arrivals]
 }
-utl::info FLW 911 [format "clock leaves spread over %.1f ps, %.1f ps after %d trim buffers" \
+utl::info FLW 917 [format "clock leaves spread over %.1f ps, %.1f ps after %d trim buffers" \
   $spread [leaf_spread $leaves] $::leaf_trims]
 global_connect
 set removed 0
@@ -155,8 +155,8 @@ while { 1 } {
   incr removed
   estimate_parasitics -placement
 }
-utl::info FLW 908 [format "top registers at %.1f ps, partition registers at %.1f ps, %d delay buffers removed" \
+utl::info FLW 914 [format "top registers at %.1f ps, partition registers at %.1f ps, %d delay buffers removed" \
   $top $target $removed]
 if { $target - $top > 30.0 } {
-  utl::warn FLW 910 "the top's registers are clocked [format %.1f [expr { $target - $top }]] ps before the partitions'"
+  utl::warn FLW 916 "the top's registers are clocked [format %.1f [expr { $target - $top }]] ps before the partitions'"
 }
