@@ -184,3 +184,39 @@ passes (442 cycles); the floorplan check passes, the south band included
 targets (latest port register 582.7 ps after ``clk`` against 300 ps, 64.8 ps
 between the levels' means against 10 ps), because the partitions' own
 insertion is already 247 to 275 ps.
+
+top-route-4: on the routed grouped tracker
+------------------------------------------
+
+top-route-4 was built from synthesis on the views of tracker-route-5 and the
+repaired bank (bank-eco-1), then repaired by the ECO stage (8 threads). The
+die is 7.8 um narrower with the grouped tracker (356.0 x 226.8 um)::
+
+  [INFO FLW-0911] clock leaves spread over 70.3 ps, 23.4 ps after 160 trim buffers
+  [INFO FLW-0908] top registers at 503.5 ps, partition registers at 511.8 ps, 3 delay buffers removed
+  [INFO FLW-0910] ECO: 155 cells added, 3 resized, 311 nets to route again
+  [INFO FLW-0911] ECO: 0 router violations, 0 before
+
+(The balancing messages have been renumbered FLW-0914 and FLW-0917 since.)
+Its sign-off run left out DRC, LVS, mutants and the gate-level runs, for
+memory and time::
+
+  SIGNOFF FAIL caladesi_iopt (not signed off): 20 passed; failed: slack; open: ir, electrical
+
+Slack failed only because its pending row had nothing left to report: setup
+and hold pass in both modes at every corner. Clocks, crossings, macros,
+routing, equivalence, RTL, bench and coverage pass. Nine pins remain over
+the slew limit (worst 386 ps at ``wire1493/A``) and VSS drops 1.77%.
+
+Flat timing across all levels (``make flat-timing``) passes for the first
+time::
+
+  PASS flat func slow: setup wns 1.3 ps, hold wns 15.8 ps
+  PASS flat func fast: setup wns 249.7 ps, hold wns 3.1 ps
+  PASS flat shift slow: setup wns 1045.7 ps, hold wns 19.3 ps
+  PASS flat shift fast: setup wns 1148.8 ps, hold wns 3.1 ps
+
+Own checks on top-route-4: the scan shift through all 58 chains passes, the
+floorplan check passes at every level, SLVT is 15.4%, and the clock
+insertion across levels fails its own targets (latest port register 575.3 ps
+against 300 ps, 29.4 ps between the levels' means against 10 ps).

@@ -441,3 +441,12 @@ group's area. The IR drop peak is at the low header register file, as
 before. The slew misses are for the ECO stage, which was started on this
 database; the clock misses need the tree built again. The mutant draw of
 the grouped RTL catches 26 of 30; its four survivors are listed above.
+
+The ECO stage on tracker-route-5 (``make tracker-eco``, 6 threads) stopped
+in its detailed route on a net it had not touched::
+
+  [ERROR DRT-1231] Pin u_entry_table.g_group\[4\].u_group/g_entry\[4\].g_column\[21\].g_bit.older_bit$_SDFFCE_PN0P_/SI does not have access point
+
+Destroying those nets' wires as well and routing again is the known
+workaround; it has not been tried yet, so the tracker's final files are
+those of tracker-route-5 without repair.
