@@ -68,9 +68,6 @@ module prefetch_tracker
   output logic                           replay_hold
 );
 
-  localparam int GROUP_SIZE = 8;
-  localparam int GROUPS = TRACKER_DEPTH / GROUP_SIZE;
-
   logic                              reset;
 
   logic [TRACKER_DEPTH-1:0]                  alloc_here;
@@ -85,8 +82,8 @@ module prefetch_tracker
   logic [TRACKER_DEPTH-1:0]                  barrier;
   logic [TRACKER_DEPTH-1:0]                  match;
   logic [TRACKER_DEPTH-1:0]                  stream_blocked;
-  logic [GROUPS-1:0][LINE_BITS-1:0]          group_line;
-  logic [GROUPS-1:0][FRAME_BITS+1:0]         group_data;
+  logic [TRACKER_GROUPS-1:0][LINE_BITS-1:0]          group_line;
+  logic [TRACKER_GROUPS-1:0][FRAME_BITS+1:0]         group_data;
 
   logic                              held_valid;
   logic [LINE_BITS-1:0]              held_line;
@@ -131,7 +128,7 @@ module prefetch_tracker
   // entries
   tracker_entry_table #(
     .DEPTH(TRACKER_DEPTH),
-    .GROUP_SIZE(GROUP_SIZE)
+    .GROUP_SIZE(TRACKER_GROUP_SIZE)
   ) u_entry_table (
     .clk(clk),
     .reset(reset),
@@ -193,7 +190,7 @@ module prefetch_tracker
   // prefetch issue
   tracker_prefetch #(
     .DEPTH(TRACKER_DEPTH),
-    .GROUPS(GROUPS)
+    .GROUPS(TRACKER_GROUPS)
   ) u_prefetch (
     .clk(clk),
     .reset(reset),
@@ -215,7 +212,7 @@ module prefetch_tracker
   // commit
   tracker_commit #(
     .DEPTH(TRACKER_DEPTH),
-    .GROUPS(GROUPS)
+    .GROUPS(TRACKER_GROUPS)
   ) u_commit (
     .clk(clk),
     .reset(reset),

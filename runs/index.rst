@@ -210,6 +210,16 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - 0
      - 13,634
      - 1,909.4
+   * - top-route-4
+     - ``caladesi_iopt``
+     - 6_final and ECO, on tracker-route-5
+     - passes (sign-off)
+     - 0
+     - passes (sign-off)
+     - 0
+     - 0
+     - 13,510
+     - not read
 
 Cells count every instance of the placed level except taps, buffers
 included. The top's figures rest on partition views written from the placed
