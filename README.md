@@ -9,24 +9,26 @@ owned. It is built in ASAP7 for an 800 MHz core clock as a top level with four
 `iotlb_bank` partitions, one `prefetch_tracker` partition and the
 power-management team's droop sensor.
 
-![iotlb_bank after routing](runs/iotlb_bank.routed.png)
-
 The design is **not signed off**. The bank partition signs off: `signoff
 run --record` on its repaired routed database ends in SIGNOFF PASS with all
-27 checks. The top is rebuilt on the final partition views and routed clean
-(top-route-3), with setup met, port register skew met and hold 2.6 ps short
-at FF; its DRC and LVS could not be completed on this machine, whose memory
-the top's whole run outgrows. The tracker's entries now sit in groups of
-eight, so that it routes globally with no overflow, but the tracker that the
-top and the figures below use is still the one whose centre did not route
-(tracker-route-3). The sustained commit rate misses its target (see Status).
+27 checks. The tracker's entries now sit in groups of eight, and the tracker
+routes clean and passes routing, DRC, LVS and timing in both modes; it
+misses on 45 pins' slew, clock slew on 48 leaf pins, port skew on 8
+registers and its register file's IR drop. The top, rebuilt on those views
+and repaired on its routed wires, meets setup and hold at every corner, and
+flat timing across all levels passes; it misses on nine pins' slew and its
+VSS drop, and its DRC and LVS could not be run on this machine, whose memory
+the top's whole run outgrows. The sustained commit rate misses its target
+(see Status).
+
+![caladesi_iopt after routing](runs/caladesi_iopt.routed.png)
 
 ## Targets and results
 
 RTL figures come from the runs named. Layout figures come from commit
-`aec0d07` and later of the flow: the bank from its ECO stage (bank-eco-1,
-runs/bank_eco), the tracker from tracker-route-3 (runs/tracker_routing) and
-the top from top-route-3 (runs/top_routing). Timing is sign-off's, at SS for
+`0018b74` of the flow: the bank from its ECO stage (bank-eco-1,
+runs/bank_eco), the tracker from tracker-route-5 (runs/tracker_routing) and
+the top from top-route-4 (runs/top_routing). Timing is sign-off's, at SS for
 setup and at SS, TT and FF for hold, with extracted parasitics, 5% OCV and
 40 ps setup uncertainty, in both modes.
 
@@ -39,16 +41,17 @@ setup and at SS, TT and FF for hold, with extracted parasitics, 5% OCV and
 | Coverage, lines and branches | 90% | top 99.5% and 99.0%, bank and tracker 100% | `signoff run --only coverage` |
 | Mutants caught (top draw) | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | CI |
 | Mutants caught (bank draw) | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | bank sign-off run |
-| Mutants caught (tracker draw, grouped RTL) | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | runs/tracker_routing |
+| Mutants caught (tracker draw) | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | tracker sign-off run |
 | `iotlb_bank` sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | runs/bank_eco |
-| `prefetch_tracker` sign-off | SIGNOFF PASS | fails on tracker-route-3: 20 checks pass; routing (76,767 violations), LVS, DRC, slack, clocks, slew and IR drop fail | runs/tracker_routing |
-| `caladesi_iopt` sign-off | SIGNOFF PASS | fails: hold -2.6 ps at FF, 45 pins' slew, VSS drop 1.84%; DRC and LVS not completed (out of memory); setup, port skew, crossings, routing and 12 more pass | runs/top_routing |
-| Flat timing, both levels | no negative slack | setup -221 ps (inside the tracker), hold -5.0 ps (top-route-2) | `make flat-timing` |
-| Starting utilization | banks 53%, tracker 48% | 52.3%, 49.2% (grouped tracker) | `tests/check_floorplan.py` |
+| `prefetch_tracker` sign-off | SIGNOFF PASS | fails: 45 pins' slew, clock slew and port skew on the matrix leaves, IR drop 1.24%; routing, DRC, LVS, slack and 16 more pass | runs/tracker_routing |
+| `caladesi_iopt` sign-off | SIGNOFF PASS | fails: 9 pins' slew, VSS drop 1.77%; DRC and LVS not completed (out of memory); slack, clocks, crossings, routing and 16 more pass | runs/top_routing |
+| Flat timing, both levels | no negative slack | passes: setup +1.3 ps at SS, hold +3.1 ps at FF | `make flat-timing` |
+| Starting utilization | banks 53%, tracker 48% | 52.3%, 49.2% | `tests/check_floorplan.py` |
 | South band and channels | at most 12 um | 10.8 um, widest channel 10.8 um | `tests/check_floorplan.py` |
-| SLVT share | at most 32% of cells | 21.4% bank, 20.5% tracker, 15.4% top (routed) | `make check-levels` |
-| Die aspect ratio | about 1.2:1 | about 1.6:1 (open) | top floorplan |
-| Static IR drop | 0.5% in each partition, 1.5% at the top | bank passes; tracker 1.14%; top VDD passes, VSS 1.84% | sign-off `ir` |
+| Sensor from the die centre | within 15 um | 12.9 um | `tests/check_floorplan.py` |
+| SLVT share | at most 32% of cells | 21.4% bank, 16.8% tracker, 15.4% top (routed) | `make check-levels` |
+| Die aspect ratio | about 1.2:1 | 1.57:1 (open) | top floorplan |
+| Static IR drop | 0.5% in each partition, 1.5% at the top | bank passes; tracker 1.24%; top VDD passes, VSS 1.77% | sign-off `ir` |
 | Four-state run after reset | no control output unknown | passes | `make fourstate` |
 | Scan shift through every chain | every chain | bank (8 chains), tracker (16) and top (58, through the partitions) pass routed | `make scan-shift-LEVEL` |
 
@@ -105,9 +108,9 @@ more at every level, constraints by mode, and the flow from synthesis to GDS
 at every level, with scan swap and stitch, clock trees that keep SRAM clocks
 on the register tree, a top tree balanced against the partitions' mean
 register arrival, a repair of each routed level on its extracted wires, and
-partition views written one corner a session. The bank signs off. CI runs
-the testbench, coverage, mutants and the four-state run, and places the
-tracker.
+partition views written one corner a session. The bank signs off, and
+timing closes at every level and flat across them. CI runs the testbench,
+coverage, mutants and the four-state run, and places the tracker.
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -116,22 +119,18 @@ Open, each listed in `signoff/pending` with its figure:
   plan found four high faults that are not fixed, so this revision keeps
   the reviewed ring allocation. That work is reachable from the history of
   `main` as the second parent of commit `89866cc`.
-* The tracker's routed database (tracker-route-3) does not route cleanly,
-  because every entry's line and matrix row was spread across the width.
-  The entries are now kept in six groups of eight, each with its lines,
-  snoop match, matrix rows and select shares, and that tracker routes
-  globally after its clock tree with no overflow. Its detailed routing, its
-  sign-off and a top on its views are the next runs (runs/tracker_routing).
-* The top (top-route-3) misses hold by 2.6 ps at FF on four request inputs,
-  has 45 pins over the slew limit on one high-fanout net, and drops 1.84% on
-  VSS; the ECO stage that repaired the bank has not been run on it. Its
-  whole sign-off run was stopped twice by the out-of-memory killer during
-  DRC and LVS (41.8 GB), so DRC, LVS, the levels check and the record are
-  open for the top.
-* Flat timing fails inside the old tracker (-221 ps), and the clock
-  insertion across levels misses the project's own budget (583 ps against
-  300 ps) because each partition's own insertion is 247 to 275 ps.
-* The tracker is about twice its planned size, so the die is about 1.6:1.
+* The tracker's ECO stage stopped in detailed routing with DRT-1231 on a net
+  it had not touched, so its 45 slew misses stand. Its clock slew and port
+  skew misses lie on the older-same-stream matrix's gated leaves and need
+  its tree built again; the IR drop at its low header register file has not
+  been analysed.
+* The top's DRC and LVS were stopped twice by the out-of-memory killer
+  (41.8 GB), so they, the levels check and the record are open for the top.
+  Nine pins remain over the slew limit after its ECO stage, and VSS drops
+  1.77% at the node through which the drop analysis feeds the tracker.
+* The clock insertion across levels misses the project's own budget (575 ps
+  against 300 ps) because each partition's own insertion is 278 to 310 ps.
+* The tracker is about twice its planned size, so the die is 1.57:1.
 * The hand-off views of the top were not written.
 
 ## RTL freeze
@@ -139,7 +138,9 @@ Open, each listed in `signoff/pending` with its figure:
 The RTL was frozen at commit `75c4a60` (the files under `rtl/`). Later RTL
 changes need a reason from a report, a review or a failing test. Since then
 the tracker's entry logic was regrouped (commit `ca6af35`), because its
-routing report showed the centre short of horizontal tracks; its ports and
-behaviour are unchanged and its testbench, coverage and mutant runs pass.
-The open commit rate is a failing goal of the same kind, and the allocation
-change above is its candidate once its review findings are fixed and tested.
+routing report showed the centre short of horizontal tracks, and its group
+size moved into the package (CI's early run could not read it as an
+instance parameter); its ports and behaviour are unchanged and its
+testbench, coverage and mutant runs pass. The open commit rate is a failing
+goal of the same kind, and the allocation change above is its candidate
+once its review findings are fixed and tested.
