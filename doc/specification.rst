@@ -488,7 +488,7 @@ Each level builds its own tree from ``clk`` and ``sensor_clk``. The top's
 registers are clocked at the partitions' mean register arrival: each
 partition's clock pin arrival plus the mean arrival at the partition's own
 registers, which its views record for each corner (275 ps at SS for a bank,
-247 ps for the tracker). The tree builder balances the top's registers
+307 ps for the tracker). The tree builder balances the top's registers
 against the latest register of each partition instead (the view's
 ``max_clock_tree_path``, about 310 ps at SS for a bank), so the flow removes
 its delay buffers again, last first, until the top's mean lies within half a
