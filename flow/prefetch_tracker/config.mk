@@ -19,3 +19,8 @@ export PLACE_DENSITY = 0.50
 
 # routing
 export MAX_ROUTING_LAYER = M6
+
+# repair after routing
+# the register files' clock pins (25 fF each) share leaves with registers
+export ECO_BLOCK_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export BLOCK_STRAP_PITCH = 1.08

@@ -1,20 +1,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+source [file join [file dirname [info script]] via_resistance.tcl]
 
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
-
-# parasitics of the routed wires
-# the placement estimate comes first, so that the nets which repair rebuilds
-# get an estimate of their own instead of no wire at all
-estimate_parasitics -placement
-read_spef $::env(RESULTS_DIR)/5_route.spef
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # pin shapes of every signal net, to find the nets that must be routed again
 proc net_pins { block } {
@@ -37,8 +29,10 @@ proc net_pins { block } {
 set block [ord::get_db_block]
 set pins_before [net_pins $block]
 set masters [dict create]
+set locations [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set locations [$inst getName] [$inst getLocation]
 }
 
 # router violations that the routed database already had
@@ -46,12 +40,175 @@ set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
 set violations_before [regexp -all -line {^violation type} [read $report]]
 close $report
 
+# parasitics of the routed wires
+# the placement estimate comes first, so that the nets which repair rebuilds
+# get an estimate of their own instead of no wire at all
+estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/5_route.spef
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
 # repair
 remove_fillers
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper
+
+# drivers still over the slew limit
+# repair_design buffers from its own wire estimate, and left nine routed nets
+# of the top over the limit, so their buffer and inverter drivers are sized
+# up to the strongest of their kind
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [string match "*(VIOLATED)" $line] && [regexp {^(\S+)/([^/\s]+)\s} $line -> inst pin] } {
+      lappend pins [list [regsub -all {([][])} $inst {\\\1}] $pin]
+    }
+  }
+  return $pins
+}
+
+set upsized 0
+foreach violator [slew_violators] {
+  lassign $violator inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if { $inst eq "NULL" } {
+    utl::error FLW 921 "slew violator $inst_name/$pin_name is not in the database"
+  }
+  set iterm [$inst findITerm $pin_name]
+  if { [$iterm isOutputSignal] } {
+    set driver $inst
+  } else {
+    set output [[$iterm getNet] getFirstOutput]
+    if { $output eq "NULL" } {
+      continue
+    }
+    set driver [$output getInst]
+  }
+  if { ![regexp {^(BUF|INV)x[0-9]+f?_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> kind vt] } {
+    continue
+  }
+  set strongest [expr { $kind eq "BUF" ? "BUFx16f_ASAP7_75t_$vt" : "INVx13_ASAP7_75t_$vt" }]
+  if { [[$driver getMaster] getName] ne $strongest } {
+    $driver swapMaster [[ord::get_db] findMaster $strongest]
+    incr upsized
+  }
+}
+utl::info FLW 922 "$upsized drivers of nets over the slew limit sized up"
+
 source [file join [file dirname [info script]] vt_limit.tcl]
+
+# straps over the blocks, on a level routed before its grid had them
+# this and the clock pins below come after the repair, which stops with
+# EST-0104 once the netlist has been edited under its parasitics
+proc block_straps_present { block } {
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set outline [$inst getBBox]
+    set straps 0
+    foreach swire [[$block findNet VDD] getSWires] {
+      foreach box [$swire getWires] {
+        set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+        if { ![$box isVia] && [[$box getTechLayer] getName] eq "M5"
+             && $x > [$outline xMin] && $x < [$outline xMax]
+             && [$box yMax] > [$outline yMin] && [$box yMin] < [$outline yMax] } {
+          incr straps
+        }
+      }
+    }
+    # the core's pitch puts at most two across a block
+    if { $straps > 2 } {
+      return 1
+    }
+  }
+  return 0
+}
+
+if { [env_var_exists_and_non_empty BLOCK_STRAP_PITCH] && ![block_straps_present $block] } {
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend blocks [$inst getName]
+    }
+  }
+  set_voltage_domain -name CORE -power VDD -ground VSS
+  define_pdn_grid -name block_straps -voltage_domains CORE -macro -instances $blocks -halo {0 0 0 0}
+  add_pdn_connect -grid block_straps -layers {M4 M5}
+  set block_grid block_straps
+  source [file join [file dirname [info script]] pdn_block_straps.tcl]
+  pdngen
+  if { ![block_straps_present $block] } {
+    utl::error FLW 920 "no straps were added over the blocks"
+  }
+}
+
+# clock pins of blocks
+# A register leaf that also drives a block's clock pins (25 fF each on the
+# register files) broke the clock slew limit at TT, so the block's pins get a
+# buffer of their own beside the leaf buffer, on the same input net.
+proc split_block_clock_pins { block master } {
+  set split 0
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal] } {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+        continue
+      }
+      set leaf_input [[[$driver getInst] findITerm A] getNet]
+      set block_pins {}
+      set registers 0
+      foreach load [$net getITerms] {
+        if { $load == $driver } {
+          continue
+        }
+        if { [[[$load getInst] getMaster] isBlock] } {
+          lappend block_pins $load
+        } else {
+          incr registers
+        }
+      }
+      if { $registers == 0 } {
+        continue
+      }
+      incr split
+      set buffer [odb::dbInst_create $block $master block_clock_buffer_$split]
+      set buffered [odb::dbNet_create $block block_clock_net_$split]
+      $buffered setSigType CLOCK
+      set x 0
+      set y 0
+      foreach load $block_pins {
+        set box [$load getBBox]
+        incr x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+        incr y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+        $load disconnect
+        $load connect $buffered
+      }
+      [$buffer findITerm A] connect $leaf_input
+      [$buffer findITerm Y] connect $buffered
+      $buffer setLocation [expr { $x / [llength $block_pins] }] [expr { $y / [llength $block_pins] }]
+      $buffer setPlacementStatus PLACED
+      utl::info FLW 918 "[$inst getName]: [llength $block_pins] clock pins moved from [[$driver getInst] getName] to [$buffer getName]"
+    }
+  }
+  global_connect
+}
+
+if { [env_var_exists_and_non_empty ECO_BLOCK_CLOCK_BUFFER] } {
+  split_block_clock_pins $block [[ord::get_db] findMaster $::env(ECO_BLOCK_CLOCK_BUFFER)]
+}
 
 # legalize new and resized cells only
 set locked {}
@@ -84,15 +241,54 @@ dict for {name shapes} $pins_after {
 }
 set added 0
 set resized 0
+set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![dict exists $masters $name] } {
     incr added
+    lappend moved $inst
   } elseif { [dict get $masters $name] ne [[$inst getMaster] getName] } {
     incr resized
+    lappend moved $inst
+  } elseif { [dict get $locations $name] ne [$inst getLocation] } {
+    lappend moved $inst
   }
 }
-utl::info FLW 910 "ECO: $added cells added, $resized resized, $changed nets to route again"
+
+# The router found no access point on an untouched flop's scan pin beside new
+# cells (DRT-1231) once it ripped up that pin's old wire, so the nets of every
+# cell that abuts a new, resized or moved cell are routed again too.
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach 500
+set neighbours 0
+foreach inst $moved {
+  set box [$inst getBBox]
+  if { ![dict exists $rows [$box yMin]] } {
+    continue
+  }
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x_min x_max other
+    if { $x_max < [$box xMin] - $reach || $x_min > [$box xMax] + $reach } {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+        continue
+      }
+      set wire [$net getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+        incr neighbours
+      }
+    }
+  }
+}
+utl::info FLW 910 "ECO: $added cells added, $resized resized, $changed nets to route again, $neighbours more beside them"
 
 # route
 # a level whose global route kept its overflow keeps it here too
@@ -101,7 +297,21 @@ global_route -end_incremental {*}$congestion -congestion_report_file $::env(REPO
 
 set route_args {}
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$route_args
+# should a pin still lack an access point, every signal wire is taken up and
+# the whole level routed again on its guides
+if { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$route_args } message] } {
+  if { ![string match *DRT-1231* $message] } {
+    error $message
+  }
+  utl::warn FLW 919 "a pin without access point stopped the router, so every signal net is routed again"
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { [$net getSigType] ni {POWER GROUND} && $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$route_args
+}
 
 # the level's own routed database is the bar, so a level that was routed
 # clean must stay clean

@@ -24,3 +24,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 define_pdn_grid -name memory -voltage_domains CORE -macro -cells [lsort -unique $masters] \
   -halo [list $halo $halo $halo $halo]
 add_pdn_connect -grid memory -layers {M4 M5}
+if { [env_var_exists_and_non_empty BLOCK_STRAP_PITCH] } {
+  set block_grid memory
+  source [file join [file dirname [info script]] pdn_block_straps.tcl]
+}
