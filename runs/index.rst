@@ -220,6 +220,16 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - 0
      - 13,510
      - not read
+   * - top-eco-2
+     - ``caladesi_iopt``
+     - 6_final and ECO again, on tracker-route-5
+     - +54.0 (sign-off)
+     - 0
+     - +3.0 (sign-off)
+     - 0
+     - 0
+     - 13,510
+     - 1,901.2
 
 Cells count every instance of the placed level except taps, buffers
 included. The top's figures rest on partition views written from the placed

@@ -328,3 +328,19 @@ The bank's gate-level runs (``signoff run signoff/iotlb_bank.toml --only
 gatesim``) pass 24 of 24 with the new tests, on copies of the synthesized and
 routed bank netlists from the build of the main checkout. The top's
 gate-level runs and the tracker's draw were not repeated.
+
+The top's draw after the tracker's regrouping
+---------------------------------------------
+
+Since the tracker's entries were regrouped, the top's draw in CI and in the
+top's whole sign-off runs (top-route-4 and top-eco-2) leaves three
+survivors, 27 of 30 caught and 18 of 20 in control logic::
+
+  note: survivor 25 (all): rtl/dispatch_queue.sv:41: u_dispatch.g_bank[3].u_queue.shifted_data[103] inverted (Yosys's $mux, pin Y, bit 35 of 68)
+  note: survivor 91 (control): rtl/bank_row_writer.sv:209: the value after 'for (int w = 3; w >= 0; w--) begin' stuck at 0, in the logic of u_bank1.u_row_writer.install_rotates
+  note: survivor 103 (control): rtl/tracker_entry_group.sv:169: bit 0 of a constant inverted in 'if (reset) begin', in the logic of u_tracker.u_entry_table.g_group[2].u_group.g_entry[7].issued_bit
+
+The first two are those above. The third is new and is a weakness of the
+testbench: it inverts the reset value of one entry's issued bit, and no run
+tells the two apart. Why has not been analysed, and no better test has been
+written for it yet.

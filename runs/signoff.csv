@@ -2,19 +2,19 @@ name,figure,value
 caladesi_iopt,bench_alarm_to_stop_cycles,3
 caladesi_iopt,bench_commit_rate,0.7549
 caladesi_iopt,bench_hit_to_prefetch_cycles,11
-caladesi_iopt,cell_area_um2,1899.48
+caladesi_iopt,cell_area_um2,1901.22
 caladesi_iopt,core_area_um2,78234.6
 caladesi_iopt,die_area_um2,80733.5
 caladesi_iopt,excepted_endpoints,174
 caladesi_iopt,exceptions,11
-caladesi_iopt,hold_slack_ns,0.0029
+caladesi_iopt,hold_slack_ns,0.003023
 caladesi_iopt,max_delays_ns,11.25
 caladesi_iopt,period_ns,1.25
-caladesi_iopt,power_mw,92.8851
-caladesi_iopt,setup_slack_ns,0.050855
+caladesi_iopt,power_mw,92.8857
+caladesi_iopt,setup_slack_ns,0.05399
 caladesi_iopt,synth_cells,11657
 caladesi_iopt,timed_endpoints,11370
-caladesi_iopt,wire_length_um,229660
+caladesi_iopt,wire_length_um,229686
 iotlb_bank,bench_alarm_to_stop_cycles,3
 iotlb_bank,bench_commit_rate,0.7549
 iotlb_bank,bench_hit_to_prefetch_cycles,11

@@ -267,3 +267,72 @@ move of the tracker's group size into the package.
    * - levels
      - not reported
      - fails: the partitions' runs are older than the package
+
+top-eco-2: drivers sized up after repair
+----------------------------------------
+
+The ECO stage was run again on top-route-4's routed database and on the same
+partition views (4 threads), first as before and then with one step added.
+As before, its repair left the same nine pins over the slew limit, so it now
+also sizes up the buffer or inverter that drives a pin still over the limit
+after repair. That run is top-eco-2::
+
+  [INFO RSZ-0034] Found 22 slew violations.
+  [INFO FLW-0922] 7 drivers of nets over the slew limit sized up
+  [INFO FLW-0910] ECO: 155 cells added, 10 resized, 325 nets to route again, 585 more beside them
+  [INFO FLW-0911] ECO: 0 router violations, 0 before
+
+Both runs also set cut resistances on the via layers before extraction,
+because the technology LEF has none. That made no difference: a tracker SPEF
+extracted with them is identical to the flow's apart from its date line,
+since the extraction takes its resistances from its rules file. The setting
+was taken out again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (sign-off, SS)
+     - top-route-4
+     - top-eco-2
+   * - pins over 320 ps slew
+     - 9, worst 386 ps
+     - 2, worst 383 ps
+   * - setup and hold
+     - pass
+     - pass
+   * - VSS drop
+     - 1.77%
+     - 1.77%
+
+Both remaining pins lie on long wires. ``wire1493`` (BUFx16f) is fed from
+``wire5265`` about 146 um away over a single net, so its input slew comes
+from the wire and not from the driver; the ECO's buffering works from a
+wire estimate that does not see it. ``place3724`` (BUFx2) crossed the limit
+only after the hold buffers of the same round loaded its net. Neither was
+repaired in this run.
+
+Flat timing across all levels was run again on top-eco-2::
+
+  PASS flat func slow: setup wns 1.3 ps, hold wns 15.8 ps
+  PASS flat func fast: setup wns 266.1 ps, hold wns 3.1 ps
+  PASS flat shift slow: setup wns 1046.3 ps, hold wns 19.3 ps
+  PASS flat shift fast: setup wns 1149.1 ps, hold wns 3.1 ps
+
+The worst setup path (1.3 ps) lies inside the tracker and equals its own
+sign-off slack.
+
+The whole sign-off run on top-eco-2 (``-j 4``, about an hour, most of it in
+DRC) leaves only pending items::
+
+  PASS  drc          3 of 3 items passed, 3329 s
+  PASS  lvs          7 of 7 items passed, 876 s
+  OPEN  levels       1 of 2 items passed, 0 s
+          fail prefetch_tracker: build/signoff/prefetch_tracker/report.json says FAIL, but changed since: rtl/caladesi_pkg.sv, rtl/prefetch_tracker.sv
+  SIGNOFF OPEN caladesi_iopt (not signed off): 25 passed; open: ir, electrical, levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup slack is 54.0 ps and hold slack 3.0 ps over both modes and all
+corners. The bank's whole run was made again before it and passes all 27
+checks, so the levels check now fails only on the tracker. The scan shift
+through all 58 chains passes on top-eco-2 (442 cycles), and the levels
+script reads the latest port register 576.1 ps after ``clk`` (300 ps
+allowed) and 29.4 ps between the levels' means (10 ps allowed).

@@ -450,3 +450,46 @@ in its detailed route on a net it had not touched::
 Destroying those nets' wires as well and routing again is the known
 workaround; it has not been tried yet, so the tracker's final files are
 those of tracker-route-5 without repair.
+
+tracker-eco-2: causes of the remaining misses
+---------------------------------------------
+
+Each miss of tracker-route-5 was traced on its routed database.
+
+* Slew. The ECO's own report lists the same 45 pins as sign-off, from
+  ``scan_out_11_buffer/A`` at 352 ps down. They lie on four nets, which its
+  repair buffered (5 buffers) in both runs, so only the router stopped the
+  first one.
+* Clock slew and port skew. All 48 clock pins over 60 ps at TT hang on two
+  leaves, ``clkbuf_leaf_131_clk_regs`` and ``clkbuf_leaf_136_clk_regs``
+  (BUFx8), which drive 24 registers each and also both clock pins of one
+  register file, 25 fF each in its Liberty view. The leaf's output slew is
+  85 ps at TT and 91 ps at the register file's pins. The latest port
+  register, the one that sign-off names for the skew miss, sits on leaf 131.
+  Earlier records put these misses on the older-same-stream matrix's gated
+  leaves; the matrix flops are only the registers on those two leaves.
+* IR drop. The register files' supply rails run on M4 across their 8.36 um
+  width, and the core's M5 straps (5.4 um pitch for each net) cross each
+  register file once or twice, so a register file's 2.1 mA reaches the M6
+  straps through one or two 0.12 um M5 straps. That matches the 8.6 mV
+  found at ``u_header_low_rf``.
+
+The ECO stage now adds M5 straps every 1.08 um over the register files (``BLOCK_STRAP_PITCH``), gives
+each register file's clock pins a BUFx12 of their own on the leaf's input
+net (``ECO_BLOCK_CLOCK_BUFFER``), sizes up drivers still over the slew
+limit, and routes again the nets of every cell that abuts a changed one::
+
+  [INFO PDN-0001] Inserting grid: block_straps - u_header_low_rf/u_macro
+  [INFO FLW-0918] u_header_low_rf/u_macro: 2 clock pins moved from clkbuf_leaf_131_clk_regs to block_clock_buffer_2
+  [INFO FLW-0910] ECO: 130 cells added, 117 resized, 341 nets to route again, 1403 more beside them
+
+Its detailed route (6 threads) stopped after two passes on another pin that
+it had not touched, this time a scan enable::
+
+  [ERROR DRT-1231] Pin u_entry_table.g_group\[2\].u_group/g_entry\[3\].g_column\[5\].g_bit.older_bit$_SDFFCE_PN0P_/SE does not have access point
+  [WARNING FLW-0919] a pin without access point stopped the router, so every signal net is routed again
+
+The stage then took up every signal wire and routed the whole level again
+on its guides, which is as slow as the first route (28,238 violations after
+the first pass, 7,097 after the second). That run was still going when this
+record was written, so none of the three fixes has been judged by sign-off.

@@ -1,6 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
-source [file join [file dirname [info script]] via_resistance.tcl]
 
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
@@ -56,9 +55,9 @@ repair_design_helper
 repair_timing_helper
 
 # drivers still over the slew limit
-# repair_design buffers from its own wire estimate, and left nine routed nets
-# of the top over the limit, so their buffer and inverter drivers are sized
-# up to the strongest of their kind
+# repair_design buffers from its own wire estimate, and left nine routed pins
+# of the top over the limit, so the buffer and inverter drivers of the pins
+# still over are sized up to the strongest of their kind
 proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators

@@ -1,6 +1,0 @@
-# The technology LEF gives the cuts no resistance, so the flow's extraction
-# read every via as a short and missed slew and delay that sign-off, which
-# extracts with these values in ohms per cut, reports.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}

@@ -15,20 +15,21 @@ run --record` on its repaired routed database ends in SIGNOFF PASS with all
 routes clean and passes routing, DRC, LVS and timing in both modes; it
 misses on 45 pins' slew, clock slew on 48 leaf pins, port skew on 8
 registers and its register file's IR drop. The top, rebuilt on those views
-and repaired on its routed wires, meets setup and hold at every corner, and
-flat timing across all levels passes; it misses on nine pins' slew and its
-VSS drop, and its DRC and LVS could not be run on this machine, whose memory
-the top's whole run outgrows. The sustained commit rate misses its target
-(see Status).
+and repaired on its routed wires, passes DRC, LVS and 23 more checks in its
+whole sign-off run, meets setup and hold at every corner, and flat timing
+across all levels passes; it misses on two pins' slew and its VSS drop. The
+sustained commit rate misses its target (see Status).
 
 ![caladesi_iopt after routing](runs/caladesi_iopt.routed.png)
 
 ## Targets and results
 
-RTL figures come from the runs named. Layout figures come from commit
-`0018b74` of the flow: the bank from its ECO stage (bank-eco-1,
-runs/bank_eco), the tracker from tracker-route-5 (runs/tracker_routing) and
-the top from top-route-4 (runs/top_routing). Timing is sign-off's, at SS for
+RTL figures come from the runs named. Layout figures come from the flow at
+commit `0018b74` for the bank's ECO stage (bank-eco-1, runs/bank_eco) and
+the tracker (tracker-route-5, runs/tracker_routing), and at commit
+`64d7e56` for the top's ECO stage (top-eco-2, runs/top_routing), which
+repaired top-route-4 again and sized up the drivers of pins still over the
+slew limit. Timing is sign-off's, at SS for
 setup and at SS, TT and FF for hold, with extracted parasitics, 5% OCV and
 40 ps setup uncertainty, in both modes.
 
@@ -39,13 +40,13 @@ setup and at SS, TT and FF for hold, with extracted parasitics, 5% OCV and
 | Alarm pin to prefetch stop | at most 4 cycles | 3 | testbench alarm run |
 | Testbench runs | all pass | 12 of 12 | `signoff run --only bench` |
 | Coverage, lines and branches | 90% | top 99.5% and 99.0%, bank and tracker 100% | `signoff run --only coverage` |
-| Mutants caught (top draw) | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | CI |
+| Mutants caught (top draw) | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | CI and the top's sign-off runs |
 | Mutants caught (bank draw) | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | bank sign-off run |
 | Mutants caught (tracker draw) | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | tracker sign-off run |
 | `iotlb_bank` sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | runs/bank_eco |
 | `prefetch_tracker` sign-off | SIGNOFF PASS | fails: 45 pins' slew, clock slew and port skew on the matrix leaves, IR drop 1.24%; routing, DRC, LVS, slack and 16 more pass | runs/tracker_routing |
-| `caladesi_iopt` sign-off | SIGNOFF PASS | fails: 9 pins' slew, VSS drop 1.77%; DRC and LVS not completed (out of memory); slack, clocks, crossings, routing and 16 more pass | runs/top_routing |
-| Flat timing, both levels | no negative slack | passes: setup +1.3 ps at SS, hold +3.1 ps at FF | `make flat-timing` |
+| `caladesi_iopt` sign-off | SIGNOFF PASS | fails: 2 pins' slew, VSS drop 1.77%, and the levels check, which reads the tracker's failing run; DRC, LVS, slack, clocks, crossings, routing and 19 more pass; every miss is a pending item (SIGNOFF OPEN) | runs/top_routing |
+| Flat timing, both levels | no negative slack | passes: setup +1.3 ps at SS, hold +3.1 ps at FF (top-eco-2) | `make flat-timing` |
 | Starting utilization | banks 53%, tracker 48% | 52.3%, 49.2% | `tests/check_floorplan.py` |
 | South band and channels | at most 12 um | 10.8 um, widest channel 10.8 um | `tests/check_floorplan.py` |
 | Sensor from the die centre | within 15 um | 12.9 um | `tests/check_floorplan.py` |
@@ -108,8 +109,9 @@ more at every level, constraints by mode, and the flow from synthesis to GDS
 at every level, with scan swap and stitch, clock trees that keep SRAM clocks
 on the register tree, a top tree balanced against the partitions' mean
 register arrival, a repair of each routed level on its extracted wires, and
-partition views written one corner a session. The bank signs off, and
-timing closes at every level and flat across them. CI runs the testbench,
+partition views written one corner a session. The bank signs off, the
+top's whole sign-off run ends with only pending items open (DRC and LVS
+pass), and timing closes at every level and flat across them. CI runs the testbench,
 coverage, mutants and the four-state run, and places the tracker.
 
 Open, each listed in `signoff/pending` with its figure:
@@ -119,16 +121,21 @@ Open, each listed in `signoff/pending` with its figure:
   plan found four high faults that are not fixed, so this revision keeps
   the reviewed ring allocation. That work is reachable from the history of
   `main` as the second parent of commit `89866cc`.
-* The tracker's ECO stage stopped in detailed routing with DRT-1231 on a net
-  it had not touched, so its 45 slew misses stand. Its clock slew and port
-  skew misses lie on the older-same-stream matrix's gated leaves and need
-  its tree built again; the IR drop at its low header register file has not
-  been analysed.
-* The top's DRC and LVS were stopped twice by the out-of-memory killer
-  (41.8 GB), so they, the levels check and the record are open for the top.
-  Nine pins remain over the slew limit after its ECO stage, and VSS drops
-  1.77% at the node through which the drop analysis feeds the tracker.
-* The clock insertion across levels misses the project's own budget (575 ps
+* The tracker's 45 slew misses, its clock slew and port skew misses and its
+  IR drop stand as tracker-route-5 left them. The slew misses lie on four
+  nets that the ECO stage buffers, but its router stopped. The clock misses
+  lie on the two leaves that also drive the register files' 25 fF clock
+  pins, and the IR peak comes from the core's M5 straps, which cross each
+  register file only once or twice. The ECO stage now gives the register
+  files' clock pins a buffer of their own and straps the register files
+  every 1.08 um on M5; its run on tracker-route-5 met DRT-1231 again and was
+  routing every net again when this revision was written, so none of this is
+  judged yet.
+* Two pins of the top remain over the slew limit after its ECO stage, one
+  of them behind a 146 um wire, and VSS drops 1.77% at the single node
+  through which the drop analysis feeds the tracker's whole current. The
+  top's levels check fails because it reads the tracker's failing run.
+* The clock insertion across levels misses the project's own budget (576 ps
   against 300 ps) because each partition's own insertion is 278 to 310 ps.
 * The tracker is about twice its planned size, so the die is 1.57:1.
 * The hand-off views of the top were not written.
