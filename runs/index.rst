@@ -230,6 +230,15 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - 0
      - 13,510
      - 1,901.2
+   * - tracker-eco-2
+     - ``prefetch_tracker``
+     - ECO on tracker-route-5, stopped in detailed route
+     - not timed
+     - not timed
+     - not read
+     - 936 (router)
+     - 50,000
+     - not read
 
 Cells count every instance of the placed level except taps, buffers
 included. The top's figures rest on partition views written from the placed

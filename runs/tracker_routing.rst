@@ -490,6 +490,36 @@ it had not touched, this time a scan enable::
   [WARNING FLW-0919] a pin without access point stopped the router, so every signal net is routed again
 
 The stage then took up every signal wire and routed the whole level again
-on its guides, which is as slow as the first route (28,238 violations after
-the first pass, 7,097 after the second). That run was still going when this
-record was written, so none of the three fixes has been judged by sign-off.
+on its guides. That route ran as the first route of tracker-route-5 did for
+three passes and then stopped improving, so it was stopped by hand after
+its 37th pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - tracker-route-5
+     - tracker-eco-2, whole level again
+   * - 0
+     - 27,444
+     - 28,238
+   * - 1
+     - 6,567
+     - 7,097
+   * - 2
+     - 5,620
+     - 6,573
+   * - 3
+     - 192
+     - 1,138
+   * - 4
+     - 4
+     - 942
+   * - 5 to 37
+     - 2, then 0 at pass 7
+     - 936 at every pass
+
+The 936 are spacing, end-of-line and short markers, nearly all on M1 to M3
+(11 shorts and 9 spacing markers on M5); where they lie has not been read.
+None of the three fixes has been judged by sign-off, and the tracker's
+files are still those of tracker-route-5.

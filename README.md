@@ -121,16 +121,16 @@ Open, each listed in `signoff/pending` with its figure:
   plan found four high faults that are not fixed, so this revision keeps
   the reviewed ring allocation. That work is reachable from the history of
   `main` as the second parent of commit `89866cc`.
-* The tracker's 45 slew misses, its clock slew and port skew misses and its
-  IR drop stand as tracker-route-5 left them. The slew misses lie on four
-  nets that the ECO stage buffers, but its router stopped. The clock misses
-  lie on the two leaves that also drive the register files' 25 fF clock
-  pins, and the IR peak comes from the core's M5 straps, which cross each
-  register file only once or twice. The ECO stage now gives the register
-  files' clock pins a buffer of their own and straps the register files
-  every 1.08 um on M5; its run on tracker-route-5 met DRT-1231 again and was
-  routing every net again when this revision was written, so none of this is
-  judged yet.
+* The tracker's 45 slew misses, its clock slew and port skew misses and
+  its IR drop stand as tracker-route-5 left them. The slew misses lie on
+  four nets that the ECO stage buffers. The clock misses lie on the two
+  leaves that also drive the register files' 25 fF clock pins, and the IR
+  peak comes from the core's M5 straps, which cross each register file only
+  once or twice. The ECO stage now gives the register files' clock pins a
+  buffer of their own and straps the register files every 1.08 um on M5.
+  Its run on tracker-route-5 met DRT-1231 again, routed the whole level
+  again, and stalled at 936 router violations, so it was stopped and none
+  of this is judged yet.
 * Two pins of the top remain over the slew limit after its ECO stage, one
   of them behind a 146 um wire, and VSS drops 1.77% at the single node
   through which the drop analysis feeds the tracker's whole current. The
