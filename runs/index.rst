@@ -235,6 +235,7 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - ECO on tracker-route-5, stopped in detailed route
      - not timed
      - not timed
+     - not timed
      - not read
      - 936 (router)
      - 50,000
