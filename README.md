@@ -29,7 +29,9 @@ commit `0018b74` for the bank's ECO stage (bank-eco-1, runs/bank_eco) and
 the tracker (tracker-route-5, runs/tracker_routing), and at commit
 `64d7e56` for the top's ECO stage (top-eco-2, runs/top_routing), which
 repaired top-route-4 again and sized up the drivers of pins still over the
-slew limit. Timing is sign-off's, at SS for
+slew limit. The tracker's configuration at this commit adds the register
+files' M5 straps and clock buffers, which tracker-route-5 predates, so a
+clean `make` builds a tracker that has not been routed clean yet. Timing is sign-off's, at SS for
 setup and at SS, TT and FF for hold, with extracted parasitics, 5% OCV and
 40 ps setup uncertainty, in both modes.
 
