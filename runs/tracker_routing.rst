@@ -523,3 +523,12 @@ The 936 are spacing, end-of-line and short markers, nearly all on M1 to M3
 (11 shorts and 9 spacing markers on M5); where they lie has not been read.
 None of the three fixes has been judged by sign-off, and the tracker's
 files are still those of tracker-route-5.
+
+The whole sign-off run on tracker-route-5 was made again (``-j 4``, 25
+minutes), because the earlier one predated the move of the group size into
+the package. It leaves only pending items, with the same figures as before::
+
+  PASS  slack        36 of 36 items passed, 676 s
+  PASS  drc          3 of 3 items passed, 1266 s
+  PASS  mutants      2 of 2 items passed, 1367 s
+  SIGNOFF OPEN prefetch_tracker (not signed off): 24 passed; open: ir, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record

@@ -47,7 +47,7 @@ setup and at SS, TT and FF for hold, with extracted parasitics, 5% OCV and
 | Mutants caught (tracker draw) | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | tracker sign-off run |
 | `iotlb_bank` sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | runs/bank_eco |
 | `prefetch_tracker` sign-off | SIGNOFF PASS | fails: 45 pins' slew, clock slew and port skew on the matrix leaves, IR drop 1.24%; routing, DRC, LVS, slack and 16 more pass | runs/tracker_routing |
-| `caladesi_iopt` sign-off | SIGNOFF PASS | fails: 2 pins' slew, VSS drop 1.77%, and the levels check, which reads the tracker's failing run; DRC, LVS, slack, clocks, crossings, routing and 19 more pass; every miss is a pending item (SIGNOFF OPEN) | runs/top_routing |
+| `caladesi_iopt` sign-off | SIGNOFF PASS | fails: 2 pins' slew, VSS drop 1.77%, and the levels check, which reads the tracker's open run; DRC, LVS, slack, clocks, crossings, routing and 19 more pass; every miss is a pending item (SIGNOFF OPEN) | runs/top_routing |
 | Flat timing, both levels | no negative slack | passes: setup +1.3 ps at SS, hold +3.1 ps at FF (top-eco-2) | `make flat-timing` |
 | Starting utilization | banks 53%, tracker 48% | 52.3%, 49.2% | `tests/check_floorplan.py` |
 | South band and channels | at most 12 um | 10.8 um, widest channel 10.8 um | `tests/check_floorplan.py` |
@@ -136,7 +136,7 @@ Open, each listed in `signoff/pending` with its figure:
 * Two pins of the top remain over the slew limit after its ECO stage, one
   of them behind a 146 um wire, and VSS drops 1.77% at the single node
   through which the drop analysis feeds the tracker's whole current. The
-  top's levels check fails because it reads the tracker's failing run.
+  top's levels check fails because the tracker's own run is not signed off.
 * The clock insertion across levels misses the project's own budget (576 ps
   against 300 ps) because each partition's own insertion is 278 to 310 ps.
 * The tracker is about twice its planned size, so the die is 1.57:1.
