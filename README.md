@@ -46,7 +46,7 @@ setup and at SS, TT and FF for hold, with extracted parasitics, 5% OCV and
 | Mutants caught (bank draw) | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | bank sign-off run |
 | Mutants caught (tracker draw) | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | tracker sign-off run |
 | `iotlb_bank` sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | runs/bank_eco |
-| `prefetch_tracker` sign-off | SIGNOFF PASS | fails: 45 pins' slew, clock slew and port skew on the matrix leaves, IR drop 1.24%; routing, DRC, LVS, slack and 16 more pass | runs/tracker_routing |
+| `prefetch_tracker` sign-off | SIGNOFF PASS | fails: 45 pins' slew, clock slew and port skew on the two leaves that drive the register files' clock pins, IR drop 1.24%; routing, DRC, LVS, slack and 20 more pass; every miss is a pending item (SIGNOFF OPEN) | runs/tracker_routing |
 | `caladesi_iopt` sign-off | SIGNOFF PASS | fails: 2 pins' slew, VSS drop 1.77%, and the levels check, which reads the tracker's open run; DRC, LVS, slack, clocks, crossings, routing and 19 more pass; every miss is a pending item (SIGNOFF OPEN) | runs/top_routing |
 | Flat timing, both levels | no negative slack | passes: setup +1.3 ps at SS, hold +3.1 ps at FF (top-eco-2) | `make flat-timing` |
 | Starting utilization | banks 53%, tracker 48% | 52.3%, 49.2% | `tests/check_floorplan.py` |
