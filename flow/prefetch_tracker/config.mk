@@ -11,16 +11,22 @@ export GDS_ALLOW_EMPTY = fake.*
 # floorplan
 export TARGET_UTILIZATION = 0.48
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
+# the register files' M4 rails take an M5 strap of each net every 1.08 um
+export BLOCK_STRAP_PITCH = 1.08
 
 # placement
 # the entry table and snoop match overflowed the horizontal layers at 0.58, so
 # cells are spread over the whole core
 export PLACE_DENSITY = 0.50
 
+# repair
+# buffering aims 20% under the slew limit, because the routed wires left 45
+# pins of tracker-route-5 up to 10% over it
+export SLEW_MARGIN = 20
+
+# clock tree
+# the register files' clock pins (25 fF each) share leaves with registers
+export BLOCK_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+
 # routing
 export MAX_ROUTING_LAYER = M6
-
-# repair after routing
-# the register files' clock pins (25 fF each) share leaves with registers
-export ECO_BLOCK_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
-export BLOCK_STRAP_PITCH = 1.08
