@@ -52,6 +52,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 remove_fillers
 global_route -start_incremental
 repair_design_helper
+
 repair_timing_helper
 
 # drivers still over the slew limit
@@ -102,8 +103,8 @@ utl::info FLW 922 "$upsized drivers of nets over the slew limit sized up"
 source [file join [file dirname [info script]] vt_limit.tcl]
 
 # straps over the blocks, on a level routed before its grid had them
-# this and the clock pins below come after the repair, which stops with
-# EST-0104 once the netlist has been edited under its parasitics
+# this comes after the repair, which stops with EST-0104 once the netlist
+# has been edited under its parasitics
 proc block_straps_present { block } {
   foreach inst [$block getInsts] {
     if { ![[$inst getMaster] isBlock] } {
@@ -145,68 +146,6 @@ if { [env_var_exists_and_non_empty BLOCK_STRAP_PITCH] && ![block_straps_present 
   if { ![block_straps_present $block] } {
     utl::error FLW 920 "no straps were added over the blocks"
   }
-}
-
-# clock pins of blocks
-# A register leaf that also drives a block's clock pins (25 fF each on the
-# register files) broke the clock slew limit at TT, so the block's pins get a
-# buffer of their own beside the leaf buffer, on the same input net.
-proc split_block_clock_pins { block master } {
-  set split 0
-  foreach inst [$block getInsts] {
-    if { ![[$inst getMaster] isBlock] } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal] } {
-        continue
-      }
-      set driver [$net getFirstOutput]
-      if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
-        continue
-      }
-      set leaf_input [[[$driver getInst] findITerm A] getNet]
-      set block_pins {}
-      set registers 0
-      foreach load [$net getITerms] {
-        if { $load == $driver } {
-          continue
-        }
-        if { [[[$load getInst] getMaster] isBlock] } {
-          lappend block_pins $load
-        } else {
-          incr registers
-        }
-      }
-      if { $registers == 0 } {
-        continue
-      }
-      incr split
-      set buffer [odb::dbInst_create $block $master block_clock_buffer_$split]
-      set buffered [odb::dbNet_create $block block_clock_net_$split]
-      $buffered setSigType CLOCK
-      set x 0
-      set y 0
-      foreach load $block_pins {
-        set box [$load getBBox]
-        incr x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-        incr y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-        $load disconnect
-        $load connect $buffered
-      }
-      [$buffer findITerm A] connect $leaf_input
-      [$buffer findITerm Y] connect $buffered
-      $buffer setLocation [expr { $x / [llength $block_pins] }] [expr { $y / [llength $block_pins] }]
-      $buffer setPlacementStatus PLACED
-      utl::info FLW 918 "[$inst getName]: [llength $block_pins] clock pins moved from [[$driver getInst] getName] to [$buffer getName]"
-    }
-  }
-  global_connect
-}
-
-if { [env_var_exists_and_non_empty ECO_BLOCK_CLOCK_BUFFER] } {
-  split_block_clock_pins $block [[ord::get_db] findMaster $::env(ECO_BLOCK_CLOCK_BUFFER)]
 }
 
 # legalize new and resized cells only
