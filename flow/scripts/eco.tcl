@@ -102,52 +102,6 @@ utl::info FLW 922 "$upsized drivers of nets over the slew limit sized up"
 
 source [file join [file dirname [info script]] vt_limit.tcl]
 
-# straps over the blocks, on a level routed before its grid had them
-# this comes after the repair, which stops with EST-0104 once the netlist
-# has been edited under its parasitics
-proc block_straps_present { block } {
-  foreach inst [$block getInsts] {
-    if { ![[$inst getMaster] isBlock] } {
-      continue
-    }
-    set outline [$inst getBBox]
-    set straps 0
-    foreach swire [[$block findNet VDD] getSWires] {
-      foreach box [$swire getWires] {
-        set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-        if { ![$box isVia] && [[$box getTechLayer] getName] eq "M5"
-             && $x > [$outline xMin] && $x < [$outline xMax]
-             && [$box yMax] > [$outline yMin] && [$box yMin] < [$outline yMax] } {
-          incr straps
-        }
-      }
-    }
-    # the core's pitch puts at most two across a block
-    if { $straps > 2 } {
-      return 1
-    }
-  }
-  return 0
-}
-
-if { [env_var_exists_and_non_empty BLOCK_STRAP_PITCH] && ![block_straps_present $block] } {
-  set blocks {}
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] isBlock] } {
-      lappend blocks [$inst getName]
-    }
-  }
-  set_voltage_domain -name CORE -power VDD -ground VSS
-  define_pdn_grid -name block_straps -voltage_domains CORE -macro -instances $blocks -halo {0 0 0 0}
-  add_pdn_connect -grid block_straps -layers {M4 M5}
-  set block_grid block_straps
-  source [file join [file dirname [info script]] pdn_block_straps.tcl]
-  pdngen
-  if { ![block_straps_present $block] } {
-    utl::error FLW 920 "no straps were added over the blocks"
-  }
-}
-
 # legalize new and resized cells only
 set locked {}
 foreach inst [$block getInsts] {

@@ -24,7 +24,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 define_pdn_grid -name memory -voltage_domains CORE -macro -cells [lsort -unique $masters] \
   -halo [list $halo $halo $halo $halo]
 add_pdn_connect -grid memory -layers {M4 M5}
+
+# straps over the blocks
+# The core's M5 straps cross a register file's M4 rails once or twice, and
+# the register files dropped 8.6 mV (1.2%) across that M5, so a block's rails
+# can get an M5 strap of each net every BLOCK_STRAP_PITCH.
 if { [env_var_exists_and_non_empty BLOCK_STRAP_PITCH] } {
-  set block_grid memory
-  source [file join [file dirname [info script]] pdn_block_straps.tcl]
+  add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.42 \
+    -pitch $::env(BLOCK_STRAP_PITCH) -offset 0.3
+  add_pdn_connect -grid memory -layers {M5 M6}
 }
