@@ -61,7 +61,10 @@ def main():
         straps = strap_centres(block, net_name)
         core_straps = {x: spans for x, spans in straps.items()
                        if sum(high - low for low, high in spans) > die_height / 2}
-        columns = sorted(core_straps)[1 if net_name == "VDD" else 0::2]
+        # one strap in every bump pitch carries the bumps, VDD's half a pitch on
+        centres = sorted(core_straps)
+        step = round(BUMP_PITCH / (centres[1] - centres[0]))
+        columns = centres[step // 2 if net_name == "VDD" else 0::step]
         points = []
         for x in columns:
             y = first_row

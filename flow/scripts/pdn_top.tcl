@@ -7,14 +7,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SENSOR
 # top logic: rails, M5 and M6 straps, then M7 straps over the partitions and the
 # M8 and M9 mesh under the bumps, 40 um apart for each rail; the sensor supply
 # stays in the sensor's own grid
+# The mesh has a strap of each rail every 10 um, 1.8 um wide. At 20 um and
+# 1.6 um the tracker's centre dropped 1.77% on VSS against 1.5%. The kit
+# allows at most 2 um on M8, and 1.8 um stays below its two-cut width.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.224 -pitch 5.4 -offset 1.0 -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0 -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 1.4 -pitch 10.0 -offset 4.0 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 1.4 -pitch 10.0 -offset 4.0 -nets {VDD VSS}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
