@@ -38,6 +38,14 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_top_pins.tcl
 # placement
 export PLACE_DENSITY = 0.55
 
+# repair
+# buffering aims 20% under the slew limit, because the routed wires left two
+# pins of top-eco-2 up to 20% over it
+export SLEW_MARGIN = 20
+# the ECO cuts the top's wires at 120 um, since its channel routes extract at
+# about twice the resistance that repair assumes
+export ECO_MAX_WIRE_LENGTH = 120
+
 # clock tree
 # the top's registers are balanced against the partitions' mean register arrival,
 # which each partition's views record for SS

@@ -53,6 +53,15 @@ remove_fillers
 global_route -start_incremental
 repair_design_helper
 
+# long wires
+# repair_design spaces its wire buffers by the average wire resistance, and a
+# 154 um net of the top that it left whole was routed through the channels at
+# 58 ohm/um and reached 544 ps, so a level can cap the length of its wires
+if { [env_var_exists_and_non_empty ECO_MAX_WIRE_LENGTH] } {
+  set wire_args [list -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)]
+  append_env_var wire_args SLEW_MARGIN -slew_margin 1
+  repair_design {*}$wire_args
+}
 repair_timing_helper
 
 # drivers still over the slew limit
