@@ -111,12 +111,44 @@ utl::info FLW 922 "$upsized drivers of nets over the slew limit sized up"
 
 source [file join [file dirname [info script]] vt_limit.tcl]
 
-# legalize new and resized cells only
+# clock buffers of blocks
+# The clock tree puts a block's clock buffer at the block's pins, which left
+# it at the end of a row beside the halo, where the rails are fed from one
+# side, and it dropped 3.6 mV (0.52%) on VDD there. It moves beside the
+# nearest leaf buffer on its own input net.
+foreach inst [$block getInsts] {
+  if { ![string match block_clock_buffer_* [$inst getName]] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set nearest ""
+  foreach load [[[$inst findITerm A] getNet] getITerms] {
+    set other [$load getInst]
+    if { $other == $inst || ![$load isInputSignal] || ![string match BUF* [[$other getMaster] getName]] } {
+      continue
+    }
+    lassign [$other getLocation] other_x other_y
+    set distance [expr { abs($other_x - $x) + abs($other_y - $y) }]
+    if { $nearest eq "" || $distance < $best } {
+      set nearest $other
+      set best $distance
+    }
+  }
+  if { $nearest eq "" } {
+    utl::error FLW 925 "[$inst getName] has no leaf buffer on its input net"
+  }
+  lassign [$nearest getLocation] other_x other_y
+  $inst setLocation [expr { $other_x + [[$nearest getMaster] getWidth] }] $other_y
+  utl::info FLW 924 "[$inst getName] moved beside [$nearest getName], [expr { $best / 1000.0 }] um away"
+}
+
+# legalize new, resized and moved cells only
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-       && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+       && [dict get $masters $name] eq [[$inst getMaster] getName]
+       && [dict get $locations $name] eq [$inst getLocation] } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
