@@ -532,3 +532,128 @@ the package. It leaves only pending items, with the same figures as before::
   PASS  drc          3 of 3 items passed, 1266 s
   PASS  mutants      2 of 2 items passed, 1367 s
   SIGNOFF OPEN prefetch_tracker (not signed off): 24 passed; open: ir, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+tracker-route-6: clock buffers, straps and slew margin from synthesis
+---------------------------------------------------------------------
+
+The three fixes that tracker-eco-2 could not route were moved out of the
+ECO stage and into the flow, and the tracker was built again from synthesis
+(``make tracker-eco``, 8 threads):
+
+* the register files' M5 straps every 1.08 um are part of the floorplan
+  grid (``pdn_partition.tcl``),
+* the clock tree stage moves each register file's clock pins off their
+  register leaf onto a BUFx12 of their own, on the leaf's input net
+  (``cts_post.tcl``),
+* every repair of the level aims 20% under the slew limit
+  (``SLEW_MARGIN``).
+
+::
+
+  [INFO FLW-0918] 2 block clock pins moved from clkbuf_leaf_137_clk_regs to block_clock_buffer_1
+  [INFO FLW-0918] 2 block clock pins moved from clkbuf_leaf_133_clk_regs to block_clock_buffer_2
+  [INFO RSZ-0034] Found 5 slew violations.                      (after global route)
+  Total          1767472        803901           45.48%             0 /  0 /  0
+  [INFO DRT-0199]   Number of violations = 0.                   (pass 5, 61 min, 20.3 GB)
+
+The clock tree took 1,574 hold buffers in 17 minutes, global routing ended
+with no overflow (569,468 um), and detailed routing went from 27,713
+violations to 0 in six passes. The ECO stage (tracker-eco-3) read the
+extracted wires at -3.9 ps setup and -3.6 ps hold with 18 pins over the
+slew limit, repaired them (36 buffers, 124 hold buffers, 295 cells resized)
+and routed its 3,490 nets again without a pin lacking access, from 18,373
+violations to 0 in six passes::
+
+  [INFO FLW-0910] ECO: 181 cells added, 295 resized, 661 nets to route again, 2828 more beside them
+  [INFO FLW-0911] ECO: 0 router violations, 0 before
+  worst slack max 13.42
+  worst slack min 7.20
+
+``signoff run --record`` on tracker-eco-3 (``-j 4``, 22 minutes)::
+
+  FAIL  electrical   13 of 14 items passed, 605 s
+        fail pending/*: nothing fails under the pending row prefetch_tracker:electrical: remove the row
+  FAIL  clocks       10 of 11 items passed, 974 s
+        fail pending/*: nothing fails under the pending row prefetch_tracker:clocks: remove the row
+  OPEN  ir           1 of 2 items passed, 926 s
+        fail drop/VDD: 0.518 % (at most 0.5), 3.63 mV at block_clock_buffer_2 (84.942, 27.81)
+  SIGNOFF FAIL prefetch_tracker (not signed off): 24 passed; failed: clocks, electrical; open: ir
+
+The electrical and clock checks failed only because their pending rows had
+nothing left to report, and the rows were removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (sign-off)
+     - tracker-route-5
+     - tracker-eco-3
+   * - setup at SS, hold at FF
+     - +1.0 ps, passes
+     - +13.4 ps, +6.7 ps
+   * - pins over the 320 ps slew limit at SS
+     - 45, worst 352 ps
+     - none
+   * - clock pin slew at TT (60 ps allowed)
+     - 107.8 ps on 48 pins
+     - 36.8 ps worst
+   * - port register skew at SS (62.5 ps allowed)
+     - 72.8 ps
+     - 52.6 ps
+   * - IR drop, worst rail
+     - 1.24% (VDD, register file)
+     - 0.518% (VDD, clock buffer), VSS 0.49%
+   * - wire length (um)
+     - not read
+     - 474,133
+   * - power at the workload (mW)
+     - not read
+     - 20.2, of which 11.9 in the register files
+
+The register files' own drop fell from 1.24% to 0.35% with the straps. The
+worst node is now the new clock buffer of the low header register file,
+which the clock tree left at the west end of a row beside the register
+file's halo. That row end is fed from one side only, and its neighbours read
+2.5 to 3 mV too. The ECO stage now moves each register file's clock buffer
+beside the nearest leaf buffer on its input net (2.8 and 4.9 um away) before
+legalizing, which tracker-eco-4 does on the same routed database::
+
+  [INFO FLW-0924] block_clock_buffer_2 moved beside clkbuf_leaf_132_clk_regs, 4.86 um away
+  [INFO FLW-0924] block_clock_buffer_1 moved beside clkbuf_leaf_137_clk_regs, 2.808 um away
+  [INFO FLW-0911] ECO: 0 router violations, 0 before
+  worst slack max 16.81
+  worst slack min 7.06
+
+``signoff run --record`` on tracker-eco-4 (``-j 4``, 22 minutes), with no
+pending row for the tracker::
+
+  PASS  electrical   13 of 13 items passed, 301 s
+  PASS  slack        36 of 36 items passed, 302 s
+  PASS  clocks       10 of 10 items passed, 711 s
+  PASS  ir           2 of 2 items passed, 933 s
+  PASS  drc          3 of 3 items passed, 1213 s
+  PASS  mutants      2 of 2 items passed, 1327 s
+  SIGNOFF PASS prefetch_tracker: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (sign-off)
+     - tracker-eco-3
+     - tracker-eco-4
+   * - setup, hold (worst over modes and corners)
+     - +13.4 ps, +6.7 ps
+     - +16.8 ps, +4.6 ps
+   * - IR drop, worst rail
+     - 0.518%
+     - 0.350% (2.45 mV)
+   * - clock pin slew at TT, port register skew
+     - 36.8 ps, 52.6 ps
+     - 36.8 ps, 52.4 ps
+   * - wire length (um)
+     - 474,133
+     - 474,158
+
+The tracker signs off on tracker-eco-4. The top was built on the views of
+tracker-eco-3, which has the same cells and ports; its views were not
+written again from tracker-eco-4 in this run.
