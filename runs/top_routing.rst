@@ -336,3 +336,135 @@ checks, so the levels check now fails only on the tracker. The scan shift
 through all 58 chains passes on top-eco-2 (442 cycles), and the levels
 script reads the latest port register 576.1 ps after ``clk`` (300 ps
 allowed) and 29.4 ps between the levels' means (10 ps allowed).
+
+top-route-5 and top-route-6: a denser mesh and long wires cut in the ECO
+------------------------------------------------------------------------
+
+The VSS drop of top-eco-2 (1.77% against 1.5%) lies at the node through
+which the drop analysis feeds the tracker's whole current. The current
+report of that run shows the mesh carrying it: 5.3 mA runs in one M8 strap
+into the nearest VSS bump, 20 um from the tracker's centre, and the M8 and
+M9 straps (1.6 um wide, one of each rail every 20 um, 0.401 ohm/sq in the
+kit) are the largest resistance on the way. The kit allows at most 2 um on
+M8, so the mesh now has a strap of each rail every 10 um, 1.8 um wide, which
+keeps the bumps where they were. A drop analysis of the project's own
+(OpenROAD's ``analyze_power_grid`` with the instance power and feed points of
+the top-eco-2 sign-off run) gave these estimates, before any sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mesh
+     - VSS
+     - VDD
+   * - 1.6 um every 20 um (top-eco-2)
+     - 1.77%
+     - 1.47%
+   * - 1.8 um every 10 um (top-route-5, named cells' power only)
+     - 1.02%
+     - 0.94%
+
+The two pins of top-eco-2 over the slew limit, and wire4294/A at 544 ps
+after the ECO on top-route-5, sit behind long wire buffers. The 154 um net
+into wire4294 was routed through the channels and extracted at 9.0 kohm and
+47 fF, about twice the resistance that repair assumes, so its estimate met
+the limit. The top now repairs 20% under the limit (``SLEW_MARGIN``) and its
+ECO stage cuts every wire at 120 um (``ECO_MAX_WIRE_LENGTH``):
+
+.. list-table:: ECO stage on top-route-5 (tracker-route-5 views)
+   :header-rows: 1
+
+   * - Setting
+     - Nets cut, buffers
+     - Setup, hold (extracted, ECO's own report)
+     - Pins over the slew limit
+   * - margin only (top-eco-3)
+     - none
+     - +38.3 ps, +5.0 ps
+     - 1, 544 ps at wire4294/A
+   * - 80 um (top-eco-4)
+     - 861, 1,070
+     - -475.7 ps, +5.8 ps
+     - many, up to 1,525 ps
+   * - 120 um (top-eco-5)
+     - 259, 409
+     - +22.4 ps, +4.0 ps
+     - none
+
+At 80 um the new buffers crowded the channels beside the tracker and their
+nets extracted at up to 14 kohm over about 50 um, so that setting was
+dropped.
+
+top-route-6 was then built from synthesis on the views of tracker-eco-3
+(``make top-gds`` and ``make top-eco``, 5 and 6 threads): clock tree 49 s,
+global route without overflow, detailed route clean after 28 minutes::
+
+  [INFO FLW-0917] clock leaves spread over 70.6 ps, 24.4 ps after 158 trim buffers
+  [INFO FLW-0914] top registers at 524.4 ps, partition registers at 513.9 ps, 1 delay buffers removed
+  [INFO FLW-0910] ECO: 562 cells added, 16 resized, 979 nets to route again, 942 more beside them
+  [INFO FLW-0911] ECO: 0 router violations, 0 before
+
+Its ECO (top-eco-6) cut 251 nets with 404 buffers and routed clean, but its
+own report of the extracted wires reads -19.3 ps of setup on one path and
+one pin at 321.9 ps::
+
+  Startpoint: u_bank1 (rising edge-triggered flip-flop clocked by clk)
+  Endpoint: scan_out[10] (output port clocked by clk)
+                 321.9  106.9 1056.5 ^ wire5850/A (BUFx12f_ASAP7_75t_R)
+                             -19.3   slack (VIOLATED)
+
+The path runs from the south-east bank's scan output along the south band
+to the west edge, and the ECO's new buffer chain on it has a 120 um wire
+with 107 ps of wire delay. Repair timed that chain on its placement
+estimate, which again reads the channel wires too fast. A second repair on
+the extracted wires of the ECO's own result is the next change; it has not
+been written.
+
+``signoff run --record`` on top-eco-6 (``-j 4``, 55 minutes), made on the
+files of tracker-eco-3::
+
+  OPEN  electrical   9 of 13 items passed, 96 s
+        fail slew/func/SS: 1 pins over; worst wire5850/A 0.3219 ns (at most 0.32)
+  FAIL  slack        29 of 30 items passed, 96 s
+        fail output_setup/func/SS: -0.019105 ns (at least 0), u_bank1/scan_out[2] to scan_out[10]; 1 of 310 endpoints miss
+  FAIL  ir           3 of 4 items passed, 758 s
+        fail pending/*: nothing fails under the pending row caladesi_iopt:ir: remove the row
+  PASS  lvs          7 of 7 items passed, 801 s
+  PASS  drc          3 of 3 items passed, 3121 s
+  SIGNOFF FAIL caladesi_iopt (not signed off): 24 passed; failed: ir, slack; open: electrical, levels, goals
+
+The drop now passes on every rail (worst 1.02%), so the IR row was removed.
+The levels check failed on the tracker run it read, that of tracker-eco-3,
+and the goals check on the commit rate, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (sign-off)
+     - top-eco-2
+     - top-eco-6
+   * - setup at SS, hold
+     - +54.0 ps, +3.0 ps
+     - -19.1 ps (one output), +5.4 ps
+   * - pins over the slew limit at SS
+     - 2, worst 383 ps
+     - 1, 321.9 ps
+   * - IR drop, worst rail (1.5% allowed)
+     - VSS 1.77%
+     - 1.02%
+   * - DRC, LVS
+     - pass
+     - pass
+   * - cell area (um2), wire length (um)
+     - 1,901.2, 229,686
+     - 2,019.1, 230,954
+
+The project's own checks on top-eco-6: scan shift through all 58 chains
+passes (442 cycles); SLVT 14.8%; the levels script reads the latest port
+register 576.1 ps after ``clk`` (300 ps allowed) and 30.1 ps between the
+levels' means (10 ps allowed); flat timing passes at SS (setup +5.9 ps,
+hold +17.6 ps) and in shift, and misses hold at FF in func by 1.9 ps from
+``u_bank0/u_miss_handler/result_error`` to
+``u_config_registers.error_events[0]``, a path that sign-off's timing on the
+bank's Liberty view passes. Not run on top-eco-6: the floorplan check and
+the hand-off views.
