@@ -240,6 +240,76 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - 936 (router)
      - 50,000
      - not read
+   * - tracker-route-6
+     - ``prefetch_tracker``
+     - 6_final, clock buffers, straps and slew margin from synthesis
+     - -3.9 (ECO's extracted read)
+     - not read
+     - -3.6 (ECO's extracted read)
+     - 0
+     - 0
+     - 49,454
+     - not read
+   * - tracker-eco-3
+     - ``prefetch_tracker``
+     - ECO on tracker-route-6
+     - +13.4 (sign-off)
+     - 0
+     - +6.7 (sign-off, FF)
+     - 0
+     - 0
+     - 49,635
+     - 6,690.7
+   * - tracker-eco-4
+     - ``prefetch_tracker``
+     - ECO on tracker-route-6, clock buffers moved
+     - +16.8 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0
+     - 49,635
+     - 6,690.7
+   * - top-route-5
+     - ``caladesi_iopt``
+     - 6_final, denser mesh, on tracker-route-5 views
+     - +35.5 (ECO's extracted read)
+     - not read
+     - -2.9 (ECO's extracted read)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - top-eco-5
+     - ``caladesi_iopt``
+     - ECO on top-route-5, wires cut at 120 um
+     - +22.4 (ECO's extracted read)
+     - not read
+     - +4.0 (ECO's extracted read)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - top-route-6
+     - ``caladesi_iopt``
+     - 6_final, on tracker-eco-3 views
+     - +65.5 (ECO's extracted read)
+     - not read
+     - -4.0 (ECO's extracted read)
+     - 0
+     - 0
+     - 13,482
+     - not read
+   * - top-eco-6
+     - ``caladesi_iopt``
+     - ECO on top-route-6, wires cut at 120 um
+     - -19.1 (sign-off)
+     - -0.019
+     - +5.4 (sign-off)
+     - 0
+     - 0
+     - 14,044
+     - 2,019.1
 
 Cells count every instance of the placed level except taps, buffers
 included. The top's figures rest on partition views written from the placed

@@ -2,19 +2,19 @@ name,figure,value
 caladesi_iopt,bench_alarm_to_stop_cycles,3
 caladesi_iopt,bench_commit_rate,0.7549
 caladesi_iopt,bench_hit_to_prefetch_cycles,11
-caladesi_iopt,cell_area_um2,1901.22
+caladesi_iopt,cell_area_um2,2019.05
 caladesi_iopt,core_area_um2,78234.6
 caladesi_iopt,die_area_um2,80733.5
 caladesi_iopt,excepted_endpoints,174
 caladesi_iopt,exceptions,11
-caladesi_iopt,hold_slack_ns,0.003023
+caladesi_iopt,hold_slack_ns,0.005408
 caladesi_iopt,max_delays_ns,11.25
 caladesi_iopt,period_ns,1.25
-caladesi_iopt,power_mw,92.8857
-caladesi_iopt,setup_slack_ns,0.05399
+caladesi_iopt,power_mw,92.8877
+caladesi_iopt,setup_slack_ns,-0.019105
 caladesi_iopt,synth_cells,11657
 caladesi_iopt,timed_endpoints,11370
-caladesi_iopt,wire_length_um,229686
+caladesi_iopt,wire_length_um,230954
 iotlb_bank,bench_alarm_to_stop_cycles,3
 iotlb_bank,bench_commit_rate,0.7549
 iotlb_bank,bench_hit_to_prefetch_cycles,11
@@ -33,15 +33,15 @@ iotlb_bank,wire_length_um,118279
 prefetch_tracker,bench_alarm_to_stop_cycles,3
 prefetch_tracker,bench_commit_rate,0.7549
 prefetch_tracker,bench_hit_to_prefetch_cycles,11
-prefetch_tracker,cell_area_um2,6680.61
+prefetch_tracker,cell_area_um2,6690.73
 prefetch_tracker,core_area_um2,13754.2
 prefetch_tracker,die_area_um2,14276.7
 prefetch_tracker,excepted_endpoints,0
 prefetch_tracker,exceptions,2
-prefetch_tracker,hold_slack_ns,0.000461
+prefetch_tracker,hold_slack_ns,0.004626
 prefetch_tracker,period_ns,1.25
-prefetch_tracker,power_mw,20.279
-prefetch_tracker,setup_slack_ns,0.001331
+prefetch_tracker,power_mw,20.2456
+prefetch_tracker,setup_slack_ns,0.016806
 prefetch_tracker,synth_cells,45642
 prefetch_tracker,timed_endpoints,24978
-prefetch_tracker,wire_length_um,474887
+prefetch_tracker,wire_length_um,474158

@@ -9,31 +9,27 @@ owned. It is built in ASAP7 for an 800 MHz core clock as a top level with four
 `iotlb_bank` partitions, one `prefetch_tracker` partition and the
 power-management team's droop sensor.
 
-The design is **not signed off**. The bank partition signs off: `signoff
-run --record` on its repaired routed database ends in SIGNOFF PASS with all
-27 checks. The tracker's entries now sit in groups of eight, and the tracker
-routes clean and passes routing, DRC, LVS and timing in both modes; it
-misses on 45 pins' slew, clock slew on 48 leaf pins, port skew on 8
-registers and its register file's IR drop. The top, rebuilt on those views
-and repaired on its routed wires, passes DRC, LVS and 23 more checks in its
-whole sign-off run, meets setup and hold at every corner, and flat timing
-across all levels passes; it misses on two pins' slew and its VSS drop. The
-sustained commit rate misses its target (see Status).
+The design is **not signed off**. Both partitions sign off: `signoff run
+--record` ends in SIGNOFF PASS with all 27 checks on the bank's repaired
+routed database and on the tracker's. The top, rebuilt on the tracker's
+views and repaired on its routed wires, passes DRC, LVS, IR drop and 21 more
+checks in its whole sign-off run; it misses setup by 19.1 ps on one scan
+output and the slew limit on one pin by 1.9 ps, its levels check read a
+tracker run from before the last tracker ECO, and the sustained commit rate
+misses its target (see Status).
 
 ![caladesi_iopt after routing](runs/caladesi_iopt.routed.png)
 
 ## Targets and results
 
 RTL figures come from the runs named. Layout figures come from the flow at
-commit `0018b74` for the bank's ECO stage (bank-eco-1, runs/bank_eco) and
-the tracker (tracker-route-5, runs/tracker_routing), and at commit
-`64d7e56` for the top's ECO stage (top-eco-2, runs/top_routing), which
-repaired top-route-4 again and sized up the drivers of pins still over the
-slew limit. The tracker's configuration at this commit adds the register
-files' M5 straps and clock buffers, which tracker-route-5 predates, so a
-clean `make` builds a tracker that has not been routed clean yet. Timing is sign-off's, at SS for
-setup and at SS, TT and FF for hold, with extracted parasitics, 5% OCV and
-40 ps setup uncertainty, in both modes.
+commit `0018b74` for the bank's ECO stage (bank-eco-1, runs/bank_eco), at
+commit `56dabd5` for the tracker (tracker-route-6 built from synthesis and
+its ECO stage tracker-eco-4, runs/tracker_routing) and for the top
+(top-route-6 built from synthesis on the views of tracker-eco-3 and its ECO
+stage top-eco-6, runs/top_routing). Timing is sign-off's, at SS for setup
+and at SS, TT and FF for hold, with extracted parasitics, 5% OCV and 40 ps
+setup uncertainty, in both modes.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -46,15 +42,15 @@ setup and at SS, TT and FF for hold, with extracted parasitics, 5% OCV and
 | Mutants caught (bank draw) | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | bank sign-off run |
 | Mutants caught (tracker draw) | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | tracker sign-off run |
 | `iotlb_bank` sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | runs/bank_eco |
-| `prefetch_tracker` sign-off | SIGNOFF PASS | fails: 45 pins' slew, clock slew and port skew on the two leaves that drive the register files' clock pins, IR drop 1.24%; routing, DRC, LVS, slack and 20 more pass; every miss is a pending item (SIGNOFF OPEN) | runs/tracker_routing |
-| `caladesi_iopt` sign-off | SIGNOFF PASS | fails: 2 pins' slew, VSS drop 1.77%, and the levels check, which reads the tracker's open run; DRC, LVS, slack, clocks, crossings, routing and 19 more pass; every miss is a pending item (SIGNOFF OPEN) | runs/top_routing |
-| Flat timing, both levels | no negative slack | passes: setup +1.3 ps at SS, hold +3.1 ps at FF (top-eco-2) | `make flat-timing` |
+| `prefetch_tracker` sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks (tracker-eco-4) | runs/tracker_routing |
+| `caladesi_iopt` sign-off | SIGNOFF PASS | fails: setup -19.1 ps on one scan output, one pin at 321.9 ps, the levels check (it read the run of tracker-eco-3) and the commit rate; DRC, LVS, IR drop, clocks, crossings, routing and 18 more pass (top-eco-6) | runs/top_routing |
+| Flat timing, both levels | no negative slack | setup +5.9 ps at SS; hold -1.9 ps at FF in func on one bank-to-top path (top-eco-6) | `make flat-timing` |
 | Starting utilization | banks 53%, tracker 48% | 52.3%, 49.2% | `tests/check_floorplan.py` |
 | South band and channels | at most 12 um | 10.8 um, widest channel 10.8 um | `tests/check_floorplan.py` |
 | Sensor from the die centre | within 15 um | 12.9 um | `tests/check_floorplan.py` |
-| SLVT share | at most 32% of cells | 21.4% bank, 16.8% tracker, 15.4% top (routed) | `make check-levels` |
+| SLVT share | at most 32% of cells | 21.4% bank, 18.2% tracker, 14.8% top (routed) | `make check-levels` |
 | Die aspect ratio | about 1.2:1 | 1.57:1 (open) | top floorplan |
-| Static IR drop | 0.5% in each partition, 1.5% at the top | bank passes; tracker 1.24%; top VDD passes, VSS 1.77% | sign-off `ir` |
+| Static IR drop | 0.5% in each partition, 1.5% at the top | bank passes; tracker 0.35%; top 1.02% | sign-off `ir` |
 | Four-state run after reset | no control output unknown | passes | `make fourstate` |
 | Scan shift through every chain | every chain | bank (8 chains), tracker (16) and top (58, through the partitions) pass routed | `make scan-shift-LEVEL` |
 
@@ -111,32 +107,31 @@ more at every level, constraints by mode, and the flow from synthesis to GDS
 at every level, with scan swap and stitch, clock trees that keep SRAM clocks
 on the register tree, a top tree balanced against the partitions' mean
 register arrival, a repair of each routed level on its extracted wires, and
-partition views written one corner a session. The bank signs off, the
-top's whole sign-off run ends with only pending items open (DRC and LVS
-pass), and timing closes at every level and flat across them. CI runs the testbench,
-coverage, mutants and the four-state run, and places the tracker.
+partition views written one corner a session. The bank and the tracker
+sign off, and the top's whole sign-off run passes DRC, LVS and IR drop.
+CI runs the testbench, coverage, mutants and the four-state run, and places
+the tracker.
 
 Open, each listed in `signoff/pending` with its figure:
 
 * The sustained commit rate is 0.755 against 0.9375. Allocating into any
-  free entry reaches 0.9456 with a passing testbench, but a review of that
-  plan found four high faults that are not fixed, so this revision keeps
-  the reviewed ring allocation. That work is reachable from the history of
-  `main` as the second parent of commit `89866cc`.
-* The tracker's 45 slew misses, its clock slew and port skew misses and
-  its IR drop stand as tracker-route-5 left them. The slew misses lie on
-  four nets that the ECO stage buffers. The clock misses lie on the two
-  leaves that also drive the register files' 25 fF clock pins, and the IR
-  peak comes from the core's M5 straps, which cross each register file only
-  once or twice. The ECO stage now gives the register files' clock pins a
-  buffer of their own and straps the register files every 1.08 um on M5.
-  Its run on tracker-route-5 met DRT-1231 again, routed the whole level
-  again, and stalled at 936 router violations, so it was stopped and none
-  of this is judged yet.
-* Two pins of the top remain over the slew limit after its ECO stage, one
-  of them behind a 146 um wire, and VSS drops 1.77% at the single node
-  through which the drop analysis feeds the tracker's whole current. The
-  top's levels check fails because the tracker's own run is not signed off.
+  free entry, ported to the grouped tracker with the fixes of its first
+  review and directed tests for them, reaches 0.9426 with every bench run
+  passing. A second review of it found that its age rows (2,256 more flops)
+  do not fit the sized tracker or its 16 scan chains, plus three smaller
+  faults, so this revision keeps the ring allocation. That work is
+  reachable from the history of `main` as the second parent of the merge
+  commit that records it.
+* The top's ECO stage cuts long wires at 120 um and times the new buffer
+  chains on their placement estimate, which reads the channel wires too
+  fast, so one scan output misses setup by 19.1 ps and one pin is 1.9 ps
+  over the slew limit. A second repair on the ECO's extracted wires is the
+  next change. The top was built on the views of tracker-eco-3; the
+  tracker's last ECO (tracker-eco-4) only moved its two register-file clock
+  buffers, and the top has not been run on it, so its levels check read
+  the earlier tracker run.
+* Flat timing misses hold at FF by 1.9 ps on one path from a bank to the
+  top's configuration registers.
 * The clock insertion across levels misses the project's own budget (576 ps
   against 300 ps) because each partition's own insertion is 278 to 310 ps.
 * The tracker is about twice its planned size, so the die is 1.57:1.
