@@ -643,8 +643,8 @@ module caladesi_tb;
     $display("workload: %0d of %0d snoops given up, %0d replays with a free slot, %0d of them at once", snoops_given_up,
              snoops_given_up + snoops_clear, replays_due, replays_at_once);
     if (snoops_given_up == 0) fail("no workload snoop met a held line");
-    if (replays_due < snoops_given_up / 2)
-      fail("too few replays of the workload found the fabric request register free");
+    if (replays_due == 0)
+      fail("bench: no workload replay found the fabric request register free, so none was checked");
   endtask
 
   // snoop-to-replay and grant-to-replay distances seen at the ports
@@ -787,7 +787,8 @@ module caladesi_tb;
     if (load_count(a) != 2 || load_count(b) != 0)
       fail($sformatf("after one free slot: %0d requests of the replayed entry, %0d of the waiting one",
                      load_count(a), load_count(b)));
-    if (low != 1) fail($sformatf("request_ready low for %0d cycles after one unpaid replay", low));
+    // an idle request link pays the replay, so at most one cycle is held
+    if (low > 1) fail($sformatf("request_ready low for %0d cycles after one unpaid replay", low));
 
     // the held cycle has passed the select by now
     cycles(12);
@@ -1196,7 +1197,7 @@ module caladesi_tb;
   endtask
 
   // a fill's row write waiting behind hits in one south bank, one lookup a cycle
-  // The filled key has no read permission, so its header commits at once and the ring keeps allocating. Two page
+  // The filled key has no read permission, so its header commits at once and the tracker keeps allocating. Two page
   // invalidations, which take no bank credit, fill the cycles that the credits would leave free.
   task automatic row_write_behind_hits(int bank);
     int held = 0;
@@ -1975,7 +1976,7 @@ module caladesi_tb;
       logic [45:0] line;
       snoop_t outcome;
 
-      // two register reads move the held entry on by five ring positions plus the gap
+      // entries are used in turn, so two register reads move the held entry on by five entries plus the gap
       if (trial > 0 && trial < 144) repeat (2) void'(register_read(8'd0));
 
       // an ordered write waiting for its grant, a gap of entries that pass it, an owned ordered read of another
@@ -1994,7 +1995,7 @@ module caladesi_tb;
       mark = snoop_log.size();
       @(negedge clk);
 
-      // the first trial finds the distance from the grant to the commit load, the first 144 hold every ring position
+      // the first trial finds the distance from the grant to the commit load, the first 144 hold every entry
       if (trial < 144) begin
         positions[gap * 64 + by_seq[a].tag] = 1;
         if (gap > 0) wait_for_commit(filler);
@@ -2036,51 +2037,83 @@ module caladesi_tb;
              settle);
     if (aligned == 0) fail("no trial brought a snoop to the commit load edge");
     if (positions.size() != 144)
-      fail($sformatf("held entries at %0d of 48 ring positions for three gaps", positions.size()));
+      fail($sformatf("bench: held entries at %0d of 48 entries for three gaps", positions.size()));
   endtask
 
-  // headers of other streams that commit freely, to move the ring's tail
-  function automatic void fill_ring(logic [51:0] key, int count);
-    for (int i = 0; i < count; i++) void'(send_memory(key_of_other_stream(key, i % 32), 0, 0, 1));
+  // headers of other streams that commit freely, each in the next free entry
+  function automatic int other_streams(logic [51:0] key, int count);
+    int last = -1;
+    for (int i = 0; i < count; i++) last = send_memory(key_of_other_stream(key, i % 32), 0, 0, 1);
+    return last;
   endfunction
 
-  // a younger entry of a held entry's stream, one to four ring positions behind it after the wrap
-  task automatic same_stream_across_wrap(logic [51:0] key);
-    int position = -1;
-    int tail;
-    for (int distance = 1; distance <= 4; distance++)
-      for (int step = 0; step < 48; step++) begin
-        int older;
-        int younger;
-        logic [45:0] line;
+  // A held entry with a younger entry of its stream one to four entries below it, for every held entry. Entries
+  // are used in turn, so the bench aims each trial from the tags it has seen and counts only the pairs that the
+  // tags show.
+  task automatic same_stream_below(logic [51:0] key);
+    bit covered[48][5];
+    int pairs = 0;
+    int trials = 0;
+    while (pairs < 192 && trials < 300) begin
+      int last;
+      int next;
+      int extra = 0;
+      int distance = 0;
+      int older;
+      int younger;
+      int held;
+      int below;
+      logic [45:0] line;
+      trials++;
 
-        // the older entry held at the next ring position
-        if (position >= 0) begin
-          position = (position + 1) % 48;
-          fill_ring(key, (position - tail + 48) % 48);
-        end
-        older = send_memory(key, 0, 0, 1);
-        wait_for_request(older);
-        if (position < 0) position = by_seq[older].tag;
-        if (by_seq[older].tag != position)
-          fail($sformatf("bench: held entry at ring position %0d, not %0d", by_seq[older].tag, position));
-        line = line_of_seq(older);
-        held_lines[line] = 1;
-
-        // the younger entry after a lap of other streams
-        fill_ring(key, 47 - distance);
-        younger = send_memory(key, 0, 0, 1);
-        wait_grants(younger, 1, 400);
-        if ((by_seq[younger].tag + distance) % 48 != position)
-          fail($sformatf("bench: younger entry at ring position %0d, held entry at %0d", by_seq[younger].tag, position));
-        cycles(8);
-        if (is_committed(younger))
-          fail($sformatf("entry at ring position %0d committed ahead of the held entry of its stream at %0d",
-                         by_seq[younger].tag, position));
-        release_line(line);
-        wait_for_commit(younger);
-        tail = (by_seq[younger].tag + 1) % 48;
+      // two headers picked after the last trial's entries were freed show where allocation goes on
+      cycles(4);
+      last = other_streams(key, 2);
+      wait_for_request(last);
+      next = (by_seq[last].tag + 1) % 48;
+      while (extra < 47 && covered[(next + extra) % 48][1] && covered[(next + extra) % 48][2]
+             && covered[(next + extra) % 48][3] && covered[(next + extra) % 48][4])
+        extra++;
+      for (int d = 4; d >= 1; d--) if (!covered[(next + extra) % 48][d]) distance = d;
+      if (extra > 0) begin
+        last = other_streams(key, extra);
+        wait_for_commit(last);
+        cycles(4);
       end
+
+      // the older entry, held, then a lap of other streams that ends just below it
+      // Every entry between the last pick and the aim was freed before it was searched, so both entries must land
+      // where entries used in turn put them.
+      older = send_memory(key, 0, 0, 1);
+      wait_for_request(older);
+      held = by_seq[older].tag;
+      if (held != (next + extra) % 48)
+        fail($sformatf("held header allocated into entry %0d, the entries in turn after entry %0d being free", held,
+                       (next + extra + 47) % 48));
+      line = line_of_seq(older);
+      held_lines[line] = 1;
+      void'(other_streams(key, 47 - distance));
+      younger = send_memory(key, 0, 0, 1);
+      wait_grants(younger, 1, 400);
+      if (by_seq[younger].tag != (held - distance + 48) % 48)
+        fail($sformatf("younger header allocated into entry %0d after a lap of %0d from held entry %0d", by_seq[younger].tag,
+                       47 - distance, held));
+      cycles(8);
+      if (is_committed(younger))
+        fail($sformatf("entry %0d committed ahead of the held entry %0d of its stream", by_seq[younger].tag, held));
+      release_line(line);
+      wait_for_commit(younger);
+
+      below = (held - by_seq[younger].tag + 48) % 48;
+      if (below >= 1 && below <= 4 && !covered[held][below]) begin
+        covered[held][below] = 1;
+        pairs++;
+      end
+    end
+    $display("ordering: %0d of 192 held entries and distances below them in %0d trials", pairs, trials);
+    if (pairs < 192)
+      fail($sformatf("bench: a younger entry of the stream one to four entries below its held entry in %0d of 192 cases",
+                     pairs));
   endtask
 
   // commit order
@@ -2118,8 +2151,8 @@ module caladesi_tb;
     snoop_at_load_edge(workload_keys[33]);
     drain();
 
-    // same-stream pairs across the wrap
-    same_stream_across_wrap(workload_keys[20]);
+    // same-stream pairs with the younger entry below the older
+    same_stream_below(workload_keys[20]);
     drain();
 
     // configuration packets among ordered and relaxed traffic

@@ -779,7 +779,8 @@ module tracker_unit_tb;
     fabric_ready = 1'b0;
     step();
     check(fabric_loads.size() == earlier + 1 && fabric_loads[earlier].tag == e0, "replay goes ahead of the hit once");
-    check(hold_edges.size() == 1, "replay_hold pulses");
+    // alloc_valid stays low, so the idle request port pays the pass and no gap is forced
+    check(hold_edges.size() == 0 && dut.u_prefetch.unpaid, "replay unpaid, paid by the idle request port without a pulse");
     snoop(2, line_of(serial));
     step(4);
     check(dut.replay[e0] && dut.first_hit[e1], "second replay waits with the hit");
@@ -789,7 +790,7 @@ module tracker_unit_tb;
     if (fabric_loads.size() == earlier + 3) begin
       check(fabric_loads[earlier + 1].tag == e1 && fabric_loads[earlier + 2].tag == e0, "hit goes before the second replay");
     end
-    check(hold_edges.size() == 1, "no second pulse");
+    check(hold_edges.size() == 0, "no pulse");
     check(!dut.u_prefetch.unpaid, "unpaid flag cleared at a free slot without hits");
     // replays go ahead of fill first requests without debt
     allocate(serial + 3, ALLOC_TRANSLATE, 9, 1'b0, e3);
@@ -800,7 +801,7 @@ module tracker_unit_tb;
     step(4);
     earlier = fabric_loads.size() - 2;
     check(fabric_loads.size() >= earlier + 2 && fabric_loads[earlier].tag == e1 && fabric_loads[earlier + 1].tag == e3, "replay before a fill request");
-    check(hold_edges.size() == 1, "no pulse for a fill request");
+    check(hold_edges.size() == 0, "no pulse for a fill request");
   endtask
 
   // response back-pressure: nothing dropped, order kept
@@ -882,7 +883,8 @@ module tracker_unit_tb;
     while (commit_loads.size() == 0) begin
       step();
     end
-    check(alloc_free == 3'd1, "slot freed by a commit counted one edge after the load");
+    step();
+    check(alloc_free == 3'd1, "slot freed by a commit counted from the edge after the load");
     step(6);
     check(alloc_free == 3'd2, $sformatf("two free slots from the tail (%0d)", alloc_free));
   endtask
