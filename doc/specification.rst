@@ -369,7 +369,7 @@ hit waits and either a request of class 1 or 2 is loaded or the register
 cannot load is a lost slot, because the hits behind it are shown one edge
 later until a request transfer left empty at the ingress, a gap, has reached
 the select. The tracker keeps the lost slots that no gap has made good yet in
-a debt count of six bits.
+a debt count of three bits.
 
 .. list-table:: Debt and repayment
    :header-rows: 1
@@ -407,8 +407,10 @@ A replay that passes hits is first given eight edges in which a gap from
 ingress back-pressure or an idle requester can pay it. Only then is a gap
 forced. A stall is paid at once, with one forced gap for each stalled edge, so
 that ingress stops taking requests for the length of the stall and the hits
-that arrive after it find no backlog. The count saturates at 63, which is more
-than the hits that the tracker can hold.
+that arrive after it find no backlog. The debt never exceeds five: a new pass
+needs the unpaid flag clear, and once the debt is overdue every unit beyond
+the pulses of the last three edges is pulsed at once, whose gaps are counted
+four edges later.
 
 A walk-translated first request is promoted when walk-translated requests
 have waited 16 edges in a row with none of them loaded. The count is cleared

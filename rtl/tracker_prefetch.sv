@@ -27,7 +27,7 @@ module tracker_prefetch
   output logic                              replay_hold
 );
 
-  localparam int DEBT_BITS = 6;
+  localparam int DEBT_BITS = 3;
   localparam int OVERDUE_EDGES = 8;
   localparam int REPAY_EDGES = 8;
   localparam int PROMOTE_EDGES = 16;
@@ -105,15 +105,11 @@ module tracker_prefetch
   assign debt_owed = (DEBT_BITS + 1)'(debt) + (DEBT_BITS + 1)'(passes || stall);
   assign paid = gap && debt_owed != '0;
 
-  always_comb begin
-    if (free_slot) begin
-      debt_next = '0;
-    end else if (debt_owed - (DEBT_BITS + 1)'(paid) > (DEBT_BITS + 1)'({DEBT_BITS{1'b1}})) begin
-      debt_next = '1;
-    end else begin
-      debt_next = DEBT_BITS'(debt_owed - (DEBT_BITS + 1)'(paid));
-    end
-  end
+  // The debt never exceeds five, so three bits hold it without a clamp. A new
+  // pass needs the unpaid flag clear, and once the debt is overdue every unit
+  // beyond the pulses of the last three edges is pulsed at once, and each
+  // pulse's gap is counted four edges later.
+  assign debt_next = free_slot ? '0 : DEBT_BITS'(debt_owed - (DEBT_BITS + 1)'(paid));
 
   // forced gaps
   // A pass waits eight edges for a gap of its own before one is forced, and a
