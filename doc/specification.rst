@@ -359,8 +359,8 @@ request register, in this order:
 #. the oldest first request of an entry whose translation hit (a hit)
 #. the oldest walk-translated first request
 
-Classes 1 and 2 go ahead of a waiting hit only while no replay is unpaid, and
-otherwise wait until no hit waits. Age comes from the age matrix, with one
+Classes 1 and 2 go ahead of a waiting hit only while no request of either is
+unpaid, and otherwise wait until no hit waits. Age comes from the age matrix, with one
 scan for each class so that the choice of class follows the scans.
 
 The register cannot load at an edge at which ``prefetch_stop`` is high, or at
@@ -377,8 +377,8 @@ a debt count of three bits.
    * - Event at an edge
      - Effect
    * - a class 1 or 2 request is loaded while a hit waits (it passes)
-     - debt + 1, the replay is unpaid, and the hits waiting are recorded as
-       passed
+     - debt + 1, the request is unpaid, and the hits waiting are recorded
+       as passed
    * - the register cannot load while a hit waits (a stall)
      - debt + 1, and the debt is overdue
    * - ``alloc_valid`` low in the cycle before the edge (a gap two edges
@@ -395,7 +395,7 @@ a debt count of three bits.
 
 A gap counted at edge y stands for a request transfer at edge y - 2 that did
 not happen, whose hit would have been loaded at edge y + 6 from a south bank
-or y + 8 from a north bank. Once the count has run down from 8 the empty
+or y + 8 from a north bank. Once the repayment count has run down from 8 the empty
 transfer has reached the select, so the hits behind the last lost slot are
 back in place, and a further class 1 or 2 request may pass. A gap counted
 after a lost slot always lies behind the hits that the slot delayed, so any

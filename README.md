@@ -18,7 +18,9 @@ registers and its register file's IR drop. The top, rebuilt on those views
 and repaired on its routed wires, passes DRC, LVS and 23 more checks in its
 whole sign-off run, meets setup and hold at every corner, and flat timing
 across all levels passes; it misses on two pins' slew and its VSS drop. The
-sustained commit rate misses its target (see Status).
+tracker's RTL now allocates into any free entry and meets the sustained
+commit rate in the testbench, but no layout has been built from that RTL yet
+(see Status).
 
 ![caladesi_iopt after routing](runs/caladesi_iopt.routed.png)
 
@@ -37,12 +39,12 @@ setup and at SS, TT and FF for hold, with extracted parasitics, 5% OCV and
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sustained commit rate, snoop every 32 cycles | 0.9375 | 0.755 (open) | testbench workload run |
+| Sustained commit rate, snoop every 32 cycles | 0.9375 | 0.9426 | testbench workload run (seed 1; 0.9426 to 0.9529 on seeds 1 to 8) |
 | Hit request to prefetch issue | at most 14 cycles | 11 | worst of all runs |
 | Alarm pin to prefetch stop | at most 4 cycles | 3 | testbench alarm run |
 | Testbench runs | all pass | 12 of 12 | `signoff run --only bench` |
-| Coverage, lines and branches | 90% | top 99.5% and 99.0%, bank and tracker 100% | `signoff run --only coverage` |
-| Mutants caught (top draw) | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | CI and the top's sign-off runs |
+| Coverage, lines and branches | 90% | top 100% and 99.5%, bank and tracker 100% | `signoff run --only coverage` |
+| Mutants caught (top draw) | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff run --only mutants` |
 | Mutants caught (bank draw) | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | bank sign-off run |
 | Mutants caught (tracker draw) | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | tracker sign-off run |
 | `iotlb_bank` sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | runs/bank_eco |
@@ -118,11 +120,13 @@ coverage, mutants and the four-state run, and places the tracker.
 
 Open, each listed in `signoff/pending` with its figure:
 
-* The sustained commit rate is 0.755 against 0.9375. Allocating into any
-  free entry reaches 0.9456 with a passing testbench, but a review of that
-  plan found four high faults that are not fixed, so this revision keeps
-  the reviewed ring allocation. That work is reachable from the history of
-  `main` as the second parent of commit `89866cc`.
+* The tracker allocates into any free entry, with the fixes of the seven
+  review findings C1 to C7 in the specification and the RTL (Commit rate
+  record). The workload run commits 0.9426 against 0.9375, but the directed
+  tests of those findings are not written, and the tracker has not been
+  synthesized, placed or routed on this RTL: every layout figure above
+  predates it, and its age rows add 2,256 flops that the floorplan has not
+  been sized for.
 * The tracker's 45 slew misses, its clock slew and port skew misses and
   its IR drop stand as tracker-route-5 left them. The slew misses lie on
   four nets that the ECO stage buffers. The clock misses lie on the two
@@ -150,6 +154,7 @@ the tracker's entry logic was regrouped (commit `ca6af35`), because its
 routing report showed the centre short of horizontal tracks, and its group
 size moved into the package (CI's early run could not read it as an
 instance parameter); its ports and behaviour are unchanged and its
-testbench, coverage and mutant runs pass. The open commit rate is a failing
-goal of the same kind, and the allocation change above is its candidate
-once its review findings are fixed and tested.
+testbench, coverage and mutant runs pass. The commit rate was a failing
+goal of the same kind, and allocation into any free entry was taken for it
+once the findings of its review were fixed in the specification; the top's
+ports stay as they were, and the tracker and ingress gain `alloc_entry_next`.
