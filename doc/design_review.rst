@@ -387,3 +387,65 @@ only when no other gap comes in its ten edges.
 C7. The interface (Prefetch, grants and snoops) defines edge 0 and edge 1 of
 a snoop once, and the specification's snoop budget and the partition page's
 cycle budget count from them.
+
+Second review of allocation into any free entry
+-----------------------------------------------
+
+The specification with the fixes above was reviewed again from the
+requirements and the plan alone. C1 to C5 and C7 were found fixed, and C6
+fixed but for the arithmetic in D3. The findings below are open: neither the
+specification nor the RTL has been changed for them, and none has a test yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix proposed
+     - Covered by
+   * - D1
+     - The age rows add 2,256 flops (0.36 um2 each, 812 um2) and their
+       update and scan logic to a tracker that was sized without them. The
+       tracker's flops rise from 6,035 to about 8,300, which needs 21 chains
+       of at most 400 where the floorplan and the top's scan ports provide
+       16, and the core, the die height and the cell totals no longer hold.
+     - high
+     - Size the tracker again with the age rows (or with one triangle of the
+       age relation, 1,128 flops, if the groups can read the other half)
+       and derive again its height, the die, the sensor position, the
+       cell totals, the chain count and the west edge's scan pins.
+     - open
+   * - D2
+     - X (stream 0) is selected for commit at edge 9 and Y (stream 1) at
+       edge 10, while a snoop on Y's line marks Y at edge 10. A snoop on X's
+       line transfers at edge 10. The specification cancels X's load at
+       edge 11 and answers the second snoop with the line given up, the
+       interface loads X at edge 11 and answers it not given up, and the
+       model page states both rules.
+     - medium
+     - State the cancel rule once: a load at edge e is cancelled when the
+       select or read register holds an entry marked at e - 1 or at e,
+       including one selected while it is marked. Correct the model page,
+       and add the case to the ordering run.
+     - open
+   * - D3
+     - The rate derivation lets a passing replay be paid by a gap in ten
+       edges, where the repayment rule gives eight. With eight, the chance
+       that a natural gap pays in time is 14.9%, and the ingress bound is
+       0.9446, not 0.946.
+     - low
+     - Use eight edges in the derivation and in row C6, with a margin of
+       0.007 over 0.9375.
+     - open
+   * - D4
+     - After ``rst_n`` falls, the synchronizer and the two reset registers
+       clear the ports' valids and readys only four or five edges later, so
+       a grant or snoop can transfer while the pin is low. The interface
+       says no ready is high and every valid is low while ``rst_n`` is low.
+     - low
+     - Give in the interface the edge after the pin falls from which the
+       valids and readys are low, and say that partners ignore the ports
+       until then.
+     - open
