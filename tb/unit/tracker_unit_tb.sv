@@ -15,6 +15,7 @@ module tracker_unit_tb;
   logic                   alloc_ordered = 1'b0;
   logic [1:0]             alloc_kind = '0;
   logic [5:0]             alloc_entry;
+  logic [5:0]             alloc_entry_next;
   logic [2:0]             alloc_free;
   logic [3:0]             result_valid = '0;
   logic [3:0][5:0]        result_entry = '0;
@@ -60,6 +61,7 @@ module tracker_unit_tb;
     .alloc_ordered(alloc_ordered),
     .alloc_kind(alloc_kind),
     .alloc_entry(alloc_entry),
+    .alloc_entry_next(alloc_entry_next),
     .alloc_free(alloc_free),
     .result0_valid(result_valid[0]),
     .result0_entry(result_entry[0]),
@@ -889,6 +891,53 @@ module tracker_unit_tb;
     check(alloc_free == 3'd2, $sformatf("two free slots from the tail (%0d)", alloc_free));
   endtask
 
+  // the entries of the next two allocations stay until alloc_valid takes them
+  task automatic test_held_picks();
+    int serial = 1300;
+    int entry;
+    int head;
+    int next;
+    int commits;
+    $display("test: held picks");
+    reset_tracker();
+    head = int'(alloc_entry);
+    next = int'(alloc_entry_next);
+    check(head != next, "two different entries held after reset");
+    step(5);
+    check(int'(alloc_entry) == head && int'(alloc_entry_next) == next, "held entries unchanged while nothing is allocated");
+
+    // a taken entry is replaced by the next one, and the search goes on after the last pick
+    allocate(serial, ALLOC_FAULT, 31, 1'b0, entry);
+    check(entry == head, "allocation takes alloc_entry");
+    check(int'(alloc_entry) == next, "alloc_entry takes alloc_entry_next at the allocation");
+    check(int'(alloc_entry_next) == (next + 1) % DEPTH,
+          $sformatf("entry %0d picked after entry %0d with every entry free", alloc_entry_next, next));
+    serial++;
+
+    // commits free an entry at every edge while nothing is allocated
+    commit_ready = 1'b0;
+    for (int i = 0; i < 10; i++) begin
+      allocate(serial, ALLOC_FAULT, 31, 1'b0, entry);
+      serial++;
+    end
+    commits = 0;
+    head = int'(alloc_entry);
+    next = int'(alloc_entry_next);
+    commit_ready = 1'b1;
+    repeat (16) begin
+      int loads = commit_loads.size();
+      step();
+      if (commit_loads.size() > loads) commits++;
+      check(int'(alloc_entry) == head && int'(alloc_entry_next) == next,
+            $sformatf("held entries %0d and %0d moved to %0d and %0d while commits freed entries", head, next,
+                      alloc_entry, alloc_entry_next));
+    end
+    check(commits >= 8, $sformatf("%0d commit loads while the picks were held", commits));
+    allocate(serial, ALLOC_FAULT, 31, 1'b0, entry);
+    check(entry == head && int'(alloc_entry) == next, "held entries taken in order after the commits");
+    settle();
+  endtask
+
   initial begin
     string wanted;
     if (!$value$plusargs("test=%s", wanted)) begin
@@ -908,6 +957,7 @@ module tracker_unit_tb;
     if (wanted == "all" || wanted == "response_queue") test_response_queue();
     if (wanted == "all" || wanted == "commit_stall") test_commit_stall();
     if (wanted == "all" || wanted == "ring_full") test_ring_full();
+    if (wanted == "all" || wanted == "held_picks") test_held_picks();
     check(late_snoops == 0, "every snoop registered one edge after its transfer");
     if (checks == 0) begin
       failures++;
