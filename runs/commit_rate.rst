@@ -295,7 +295,22 @@ a pass for the same reason, and the design gives 11. C6 is covered by the
 workload run's ``commit_rate`` above, and C7 is a document check with no
 test.
 
+The tracker's own draw (``signoff run signoff/prefetch_tracker.toml --only
+mutants``) now catches 27 of 30 and 17 of 20 in control logic, against 27 and
+16 before. The debt test in the clearing of the unpaid flag (mutant 102) is
+caught by the latency run. The two repayment count survivors remain::
+
+  PASS  mutants      2 of 2 items passed, 493 s
+        note: survivor 90 (control): rtl/tracker_prefetch.sv:162: u_prefetch.repay_count[2] inverted in 'repay_count - 4'd1', ...
+        note: survivor 100 (control): rtl/tracker_prefetch.sv:162: bit 3 of the value after 'repay_count <= repay_count - 4'd1;' inverted, ...
+
+Neither changes the length of the count, which is only compared with zero.
+From 8, survivor 100 runs 15, 6, 13, 4, 11, 2, 9, 0 and survivor 90 runs 11,
+14, 9, 12, 7, 2, 5, 0, so both reach zero at the eighth edge, as the design
+does. A scratch copy with survivor 100 passes the latency run with the
+design's edges. The enable of the search mask (survivor 95) and the three
+survivors outside the new logic remain as before.
+
 The unit testbench passes its 186 checks. It is run by hand with Verilator
-and is no part of the sign-off bench. The gate-level runs and the tracker's
-own mutant draw, in which the repayment count and debt test survivors were
-found, were not run on this testbench.
+and is no part of the sign-off bench. The gate-level runs were not run on
+this testbench.
