@@ -657,3 +657,6 @@ pending row for the tracker::
 The tracker signs off on tracker-eco-4. The top was built on the views of
 tracker-eco-3, which has the same cells and ports; its views were not
 written again from tracker-eco-4 in this run.
+
+The scan shift through the tracker's 16 chains passes on tracker-eco-4
+(``make scan-shift-tracker SCAN_STAGE=6_final``, 442 cycles).
