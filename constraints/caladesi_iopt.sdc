@@ -109,7 +109,7 @@ set_output_delay {*}$core -min 0 [get_ports fill_ready]
 
 # clk: scan
 # the stitch puts the sensor domain's one chain on the last scan port, which is timed on sensor_clk below
-set sensor_chain 57
+set sensor_chain 59
 set core_chains {}
 for {set chain 0} {$chain < $sensor_chain} {incr chain} {
   lappend core_chains $chain

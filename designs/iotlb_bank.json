@@ -34,7 +34,6 @@
       "rtl/tracker_pair_prefix.sv",
       "rtl/tracker_age_count.sv",
       "rtl/tracker_prefix_or.sv",
-      "rtl/tracker_age_scan.sv",
       "rtl/tracker_onehot_mux.sv",
       "rtl/tracker_commit.sv",
       "rtl/tracker_entry_group.sv",

@@ -198,12 +198,12 @@ the plan. Each changed the specification and gets the same treatment.
        0.785 at 56, against 0.9375. A replayed entry holds its ring slot about
        58 cycles and the ring cannot allocate past it.
      - high
-     - Open. Allocating into any free entry with an age matrix in place of
-       ring order was built on a separate line of work (the second parent of
-       commit ``89866cc``) and reaches 0.9456 with its testbench passing. Its
-       review found four high and three lower faults in that plan, listed on
-       that line, so it is not taken yet.
-     - workload run (``commit_rate``), the runs' commit rate record
+     - Headers are allocated into any free entry, and each entry's rows of
+       an age matrix give the order. The review of that change below found
+       seven further faults, C1 to C7, and the specification takes the fix of
+       each.
+     - workload run (``commit_rate``), ``make model`` (both models), the
+       runs' commit rate record
    * - B4
      - The tracker at 48 entries does not route: after the clock tree, global
        routing keeps about 39,000 of horizontal overflow in a column about
@@ -219,3 +219,337 @@ the plan. Each changed the specification and gets the same treatment.
        detailed routing has not been run on it.
      - runs/tracker_routing.rst; the tracker's sign-off run counts the
        violations
+
+Review of allocation into any free entry
+----------------------------------------
+
+The change in row B3 was reviewed from the requirements and the changed
+specification alone, before it was built on the grouped tracker. Each finding
+below has its fix in the specification, and the cases after the table work
+each failing case through it. The last column names the run or check that
+covers the finding; the directed cases named there are to be added to the
+testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Fifteen misses on three keys in three banks fill at edges 80 to 82.
+       Their fifteen results are older than a hit translated at edge 84 and,
+       under the specification's two-class select, take every load up to
+       edge 99, so the hit is loaded 23 edges after its transfer. The
+       specification and the interface also state different repayment
+       conditions and different 14-edge derivations.
+     - high
+     - The specification gives the select's four classes (promoted
+       walk-translated requests, replays, hits, walk-translated requests) and
+       one repayment rule under Prefetch, and one derivation of the 14 edges
+       under Budgets. The interface gives only the outcomes at the ports, and
+       the partition page only the edges of the path.
+     - latency run, directed case: fifteen walk-translated requests landing
+       ahead of a hit; workload run (``hit_to_prefetch_cycles``)
+   * - C2
+     - With the three-class select, a walk-translated request of a requester
+       that sends nothing more is never loaded while one hit waits every
+       cycle, so it never commits.
+     - medium
+     - Walk-translated requests that have waited 16 edges with none loaded
+       promote their oldest into class 1, ahead of replays. It passes a hit
+       as a replay does and is paid like one. The interface bounds such a
+       request to 64 edges after its fill transfer.
+     - latency run, directed case: one walk-translated request among hits
+       offered every cycle; ``make model`` (pipeline model)
+   * - C3
+     - An alarm of one sensor clock period (8 core cycles), or
+       ``fabric_ready`` low for 8 cycles, while hits arrive every cycle leaves
+       a backlog that ingress never drains, so every later hit is loaded 16
+       edges after its transfer (18 in the north).
+     - high
+     - Every edge at which the fabric request register cannot load while a
+       hit waits is a lost slot that is paid at once with one
+       ``replay_hold`` pulse, so ingress leaves one gap for each. The
+       interface exempts from the 14 edges the hits with a stall edge from 4
+       edges before their transfer to 14 edges after it.
+     - alarm run and backpressure run, directed cases: an alarm of eight
+       cycles and ``fabric_ready`` low for eight cycles among hits offered
+       every cycle
+   * - C4
+     - X and Y of one stream are owned, X is read for its commit load at
+       edge 2 and Y at edge 3. A snoop on X's line registered at edge 1
+       cancels X's load and marks both, but Y's header is loaded at edge 3,
+       so Y commits marked and ahead of X.
+     - high
+     - A cancelled commit load empties the select and read registers, and
+       nothing is selected at that edge. A load at edge e needs every entry
+       in the pipeline to have been owned or ready after edge e - 1 and not
+       to be marked at edge e.
+     - replay run, directed case: X in the read register and Y of its stream
+       in the select register at the match; ``make model`` (pipeline model)
+   * - C5
+     - Ingress names a decoded header by ``alloc_entry`` or
+       ``alloc_entry_next``, but the tracker may pick again before the
+       allocation, so the header is allocated into another entry than its
+       lookup carries, never commits and stalls its stream.
+     - medium
+     - A held entry stays until ``alloc_valid`` takes it, ``alloc_entry``
+       takes the entry held in ``alloc_entry_next`` when it is taken, and only
+       empty positions are picked anew. The search and ``alloc_free`` see the
+       same free entries, so ingress never names an empty position.
+     - tracker unit testbench (picks held until taken); ordering run,
+       directed case: allocations while commits free entries at every edge
+   * - C6
+     - The ingress bound of the rate derivation is 1 - 1.4/32 - 0.02 =
+       0.936, below 0.9375; the entry lifetime leaves out the fabric link
+       transfer, the tracker's grant register and queueing at the commit
+       port (about 35 entries in flight, not 31).
+     - medium
+     - A replay that passes hits is paid by any gap that reaches the tracker
+       in the ten edges after it, and only then is a gap forced. The
+       derivation is redone with the designed edges of the whole path and
+       gives 0.946 and about 34 entries.
+     - workload run (``commit_rate``), the runs' commit rate record
+   * - C7
+     - The snoop budget counts its edges from the top's port register on one
+       page and from the tracker's own register on another.
+     - low
+     - The interface defines the edges of a snoop once: edge 0 loads the
+       top's snoop port register and edge 1 the tracker's snoop register,
+       which is the register that "registered" means. The other pages use
+       those edges.
+     - document check
+
+Failing cases worked through
+----------------------------
+
+Edges in each case are those of the finding.
+
+C1. The fifteen walk-translated requests land at edges 83 to 87 in class 4.
+The hit, transferred at edge 76, lands at edge 84 in class 3 and is loaded at
+edge 85, unless older hits landed with it (three at most) or a replay passes
+it, so by edge 89, 13 edges after its transfer. The walk-translated requests
+take the edges at which no hit waits. If they wait 16 edges with none loaded,
+the oldest is promoted and passes one hit, which the allowance of one covers.
+
+C2. The fill transfers at edge f and its request lands in class 4 by edge
+f + 10. A hit waits at every edge, so none of class 4 is loaded, and after
+16 edges, by f + 26, the oldest is promoted. It is loaded at the first edge
+at which no request of class 1 or 2 is unpaid. An unpaid one clears at the
+latest 22 edges after it passed (ten edges for a gap, the pulse, four edges
+to the forced gap and the repayment count), and a new one cannot pass while
+it is unpaid, so the request is loaded by about f + 49, within the 64 edges,
+and its header commits.
+
+C3. The alarm rises before edge 1, and ``prefetch_stop`` holds the select
+from edge 3 to edge 10. Each of these eight edges has a hit waiting, so each
+adds to the debt and makes it overdue, and ``replay_hold`` pulses at edges 3
+to 10. Ingress holds ``request_ready`` low in the cycles that follow them, so
+no request transfers at edges 5 to 12. The select resumes at edge 11 with
+eight hits of backlog, which the hits still in flight keep at that length
+until the missing transfers begin to land (from edge 12 in the south, 14 in
+the north). The backlog is gone by edge 21. A hit transferred at edge 15 or
+later, the first that the exemption does not cover, lands at edge 22 or later
+and is loaded at its designed edge plus the allowances, within 14. The case
+with ``fabric_ready`` low for eight edges is the same, with stall edges
+where the register is full.
+
+C4. The snoop is registered at edge 1 and matches X in the cycle before
+edge 2. At edge 2 the match marks X and Y, cancels X's load and empties the
+select and read registers, so Y leaves the pipeline with X. After edge 2
+both are translated and marked, so neither can be selected again until its
+replay is granted, and Y, which waits for X as an older header of its
+stream, is loaded only after X.
+
+C5. A request decoded in the cycle before edge d while ``alloc_valid`` is
+high is named B, the entry held in ``alloc_entry_next``. At edge d,
+``alloc_valid`` takes A from ``alloc_entry`` and ``alloc_entry`` takes B. B
+stays there until the request's own ``alloc_valid`` takes it at edge d + 1,
+and only ``alloc_entry_next`` is picked anew. A request decoded while
+``alloc_valid`` is low is named A, which stays until it is taken. Ingress
+decodes a request only when ``alloc_free`` showed room for it and the three
+allocations that can precede it, and the tracker holds as many entries as
+that count up to two, so the entry named is never empty.
+
+C6. The derivation in the specification (Throughput) now follows a header
+from its request transfer to the edge at which its entry is counted free: 32
+cycles from a south bank and 34 from a north bank, including the fabric link
+transfer, the grant register and the late free count, plus about one cycle of
+waiting at the commit select. With the replays and the headers that wait for
+them it gives about 34 entries, against 44 usable at 48. The ingress bound
+becomes 1 - 0.034 - 0.02 = 0.946, because a passing replay costs a forced gap
+only when no other gap comes in its ten edges.
+
+C7. The interface (Prefetch, grants and snoops) defines edge 0 and edge 1 of
+a snoop once, and the specification's snoop budget and the partition page's
+cycle budget count from them.
+
+Second review of allocation into any free entry
+-----------------------------------------------
+
+The specification with the fixes above was reviewed again from the
+requirements and the plan alone. C1 to C5 and C7 were found fixed, and C6
+fixed but for the arithmetic in D3. Each finding below has since been fixed
+in the specification, the interface or the RTL. The last column names the
+runs that cover each finding, and "open" marks a finding that no run covers
+yet, with the directed case that is still to be written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The age rows add 2,256 flops (0.36 um2 each, 812 um2) and their
+       update and scan logic to a tracker that was sized without them. The
+       tracker's flops rise from 6,035 to about 8,300, which needs 21 chains
+       of at most 400 where the floorplan and the top's scan ports provide
+       16, and the core, the die height and the cell totals no longer hold.
+     - high
+     - The age relation keeps one flop for each pair of entries, in the row
+       of the higher entry, and the lower entry reads its complement, so
+       the age relation holds 1,128 flops. The tracker synthesizes at 7,004
+       flops and 58,307 cells (tracker-5), and ``TRACKER_SCAN_CHAINS`` is
+       18, which makes ``TOP_SCAN_CHAINS`` 60. The floorplan script sizes
+       the tracker at 182.736 x 97.2 um, which widens the die to 391.824 um
+       at the same height. The specification gives these figures under
+       Floorplan and Scan.
+     - tracker unit testbench (186 checks) and the twelve testbench runs,
+       with their figures unchanged; floorplan check on tracker-5, which
+       passes 18 chains of at most 390 flops and fails utilization at 52.2%
+   * - D2
+     - X (stream 0) is selected for commit at edge 9 and Y (stream 1) at
+       edge 10, while a snoop on Y's line marks Y at edge 10. A snoop on X's
+       line transfers at edge 10. The specification cancels X's load at
+       edge 11 and answers the second snoop with the line given up, the
+       interface loads X at edge 11 and answers it not given up, and the
+       model page states both rules.
+     - medium
+     - The specification alone states the rule, under Commit: a load at
+       edge e is cancelled when the select or read register holds an entry
+       marked at edge e - 1 or at edge e, which covers an entry selected at
+       the edge that marks it, and it works this case through. The RTL and
+       the pipeline model already cancel so. The interface and the model
+       page refer to that rule, the model page no longer says that the
+       select never takes an entry being marked, and the case is among its
+       directed tests.
+     - ordering run, directed case: X selected before Y of another
+       stream, Y marked as it is selected and a snoop on X's line at that
+       edge; no commit at the next edge, both snoops given up, X and Y replay
+       once and X commits after its replay is granted
+   * - D3
+     - The rate derivation lets a passing replay be paid by a gap in ten
+       edges, where the repayment rule gives eight. With eight, the chance
+       that a natural gap pays in time is 14.9%, and the ingress bound is
+       0.9446, not 0.946.
+     - low
+     - The RTL pays a pass with a gap counted at the edge of the pass or at
+       any of the nine edges after it, and pulses ``replay_hold`` at the
+       ninth when none came, so the window is ten edges, as the derivation
+       had. The eight edges were the time for which the debt is non-zero
+       before it is overdue. The specification now gives the ten edges
+       under Prefetch, and the derivation keeps 18% and 0.946, as does row
+       C6.
+     - open (replay run, directed case: one pass with a single gap at each
+       edge from the pass to ten edges after it)
+   * - D4
+     - After ``rst_n`` falls, the synchronizer and the two reset registers
+       clear the ports' valids and readys only four or five edges later, so
+       a grant or snoop can transfer while the pin is low. The interface
+       says no ready is high and every valid is low while ``rst_n`` is low.
+     - low
+     - The interface (Resets) gives, counting the first edge after the pin
+       falls as edge 1, the edge after which each ``ready`` and ``valid``
+       is low: 3 for the top's readys and ``walk_valid``, 4 for the
+       tracker's valids, one later when the first synchronizer flop
+       resolves late. The link partners ignore the ports until edge 5.
+     - reset_core run: every ``valid`` and ``ready`` of the block sampled
+       after each edge of every core reset, against its row; directed case
+       with each of them high as ``rst_n`` falls in mid-traffic
+
+Third review of allocation into any free entry
+----------------------------------------------
+
+The specification with the fixes of D1 to D4 was reviewed from the
+requirements and the plan alone. The commit rate derivation, C4 to C7, D2,
+D4, the age pairs, the stale-grant count, configuration ordering, the scan
+and south pin counts, the channels, the alarm and the hit bound were worked
+through and held. D1's fix does not hold, and four more findings are open.
+Neither the specification nor the RTL has been changed for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix proposed
+     - Covered by
+   * - E1
+     - The wider tracker makes the die 391.824 x 226.8 um, 1.73:1 against
+       about 1.2:1, and the placed tracker reaches 52.2% utilization
+       against 48% with 2% allowed. The plan records both and fixes
+       neither.
+     - high
+     - Derive the floorplan again at about 1.2:1 before more layout, with a
+       taller and narrower tracker (for example 141 x 126 um in a die of
+       about 350 x 292 um), or shrink the tracker: the age flops grow with
+       the square of the depth (1,128 at 48, 780 at 40), and the
+       derivation's mean of 34 entries in flight does not show that 40 or
+       44 entries fail the rate.
+     - open (floorplan check with aspect ratio and tracker utilization)
+   * - E2
+     - Counted at SS with the budget page's figures, the snoop's match,
+       younger-entry mask and load cancel take about 1,172 ps of the
+       1,250 ps cycle, and the commit select, with two 48-entry reductions
+       in series after two broadcasts across the 182.7 um tracker, about
+       1,092 ps. The placed tracker-5 misses setup by 585 ps with ideal
+       clocks, and no cycle budget has an edge to spare (a north hit takes
+       exactly 14).
+     - high
+     - Carry each select and read register entry's stream row with it, so
+       that the load cancel is one reduction of the match vector in
+       parallel with marking, and register each entry's hold-back term one
+       edge ahead in the commit select, measuring the rate that this costs.
+     - open (tracker sign-off setup at SS, flat timing, latency and replay
+       runs on the netlist)
+   * - E3
+     - The floorplan tables still give the 280 um die. The sensor at
+       (131, 116) lies 57.5 um from the new die centre, ``u_bank1`` at
+       x 190 overlaps the tracker, and the south pins end at x 277, which
+       puts the walk and fill pins under the tracker.
+     - medium
+     - Give the floorplan script's coordinates in every table, with the
+       sensor near (186.9, 114) and the south pins spread over the new
+       width.
+     - open (floorplan check on the placed top)
+   * - E4
+     - The clock split leaves 40 ps for the levels' mean spread and 5%
+       derate on 300 ps of clock path at each end. With the recorded
+       insertion (275 ps in a bank, 307 ps in the tracker) and about
+       140 ps of top trunk to ``u_bank1`` in the wider die, the derate
+       alone takes 41.1 ps.
+     - medium
+     - Split the period again with the recorded insertion delays, or state
+       a top tree whose common path covers the trunk so that path
+       pessimism removal takes it out, and update the limits table.
+     - open (flat timing with 5% OCV, levels check)
+   * - E5
+     - The top's readys stay high until the reset register clears them at
+       edge 3, so a transfer at edge 3 (4 when the synchronizer resolves
+       late) is accepted while the logic behind the port is in reset and
+       is then lost.
+     - low
+     - Gate each top ready with the synchronized reset, so that the readys
+       are low after edge 2 (3 late), and correct the interface's table.
+     - open (reset_core run, directed case with every input link valid as
+       ``rst_n`` falls)

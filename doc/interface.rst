@@ -319,7 +319,11 @@ earlier:
 A header commits at the edge that loads it into the commit port register,
 which is the edge after which ``commit_valid`` shows it. From then on it no
 longer holds its line for the snoop rules below, even while ``commit_ready``
-is low.
+is low. A header is loaded only once its entry is owned (or ready, for faults
+and configuration packets), and a snoop can put off the load of any header,
+including one on another line. Which loads a snoop cancels is given in
+:doc:`specification` (Commit), and the snoop rules below hold at whatever
+edge the load happens.
 
 Prefetch, grants and snoops
 ---------------------------
@@ -331,33 +335,55 @@ entry may have up to three fabric requests outstanding. It holds its line, and
 may commit, once every request that it issued has been granted and no snoop
 has taken the line since its last request.
 
-A snoop is registered one edge after its transfer and matched in the next
-cycle, against the state at that edge. For a snoop transferred at edge e, an
-entry has issued a request if that request was loaded into the fabric request
-register at edge e+1 or earlier, and it has committed if it was loaded into
-the commit port register at edge e+1 or earlier. A commit load at edge e+2 is
-cancelled by the match, and the header is replayed and committed later. It matches every uncommitted entry
-whose line equals ``snoop_line`` and that has issued a fabric request since it
-was allocated, whether that request is granted, outstanding, or followed by a
-replay mark. ``snoop_response_given_up`` is 1 when any entry matches. Every
-matching entry, and every younger uncommitted entry of the same stream that
-has issued a fabric request, is marked for replay: it gives up its line and
-requests it again. A replay request is issued only while fewer than three
-requests of that entry are outstanding.
+Edges of a snoop are counted from its transfer on the snoop link (edge 0),
+which loads the top's snoop port register. Edge 1 loads the tracker's snoop
+register, and "registered" means that register wherever a snoop budget is
+given. The snoop is matched in the cycle after edge 1, against the state after
+that edge, and the outcome takes effect at edge 2. For a snoop transferred at
+edge e, an entry has issued a request if that request was loaded into the
+fabric request register at edge e+1 or earlier, and it has committed if it was
+loaded into the commit port register at edge e+1 or earlier. The snoop matches
+every uncommitted entry whose line equals ``snoop_line`` and that has issued a
+fabric request since it was allocated, whether that request is granted,
+outstanding, or followed by a replay mark. ``snoop_response_given_up`` is 1
+when any entry matches. Every matching entry, and every younger uncommitted
+entry of the same stream that has issued a fabric request, is marked for
+replay: it gives up its line and requests it again. A replay request is issued
+only while fewer than three requests of that entry are outstanding. A marked
+header commits only after a fabric request for it loaded at edge e+2 or later
+has been granted.
 
 Responses are returned in snoop order, at the earliest two edges after the
 snoop transfer. A snoop is accepted every cycle while the block has room for
 its responses, so ``snoop_response_ready`` held low stops the snoop link after
 at most three more snoops.
 
-Fabric requests are issued in three classes: first requests of headers whose
-translation hit in the IOTLB, then replays, then first requests of headers
-translated by a walk. Within a class the oldest goes first. A replay may go
-ahead of a waiting hit while no earlier such replay is unpaid. For each one the
-block holds ``request_ready`` low for one cycle, and the replay is repaid once
-a cycle reaches the prefetch select in which the fabric request register is
-free and no hit is waiting. A hit's fabric request is shown at most 14 edges
-after its request transfer.
+Fabric requests are loaded one a cycle, in this order of classes:
+
+#. a first request of a header translated by a walk, once such requests have
+   waited 16 edges with none of them loaded (promoted)
+#. replays
+#. first requests of headers whose translation hit in the IOTLB (hits)
+#. first requests of headers translated by a walk
+
+Within a class the oldest goes first. A request of class 1 or 2 goes ahead of
+a waiting hit only while no earlier such request is unpaid, as the
+specification gives under Prefetch. A stall edge is an edge at which
+``fabric_valid`` is high and ``fabric_ready`` low, or at which the alarm pin
+was high at any time in the four cycles before it. At the ports the rules
+come to the following:
+
+* A hit's fabric request is shown at most 14 edges after its request
+  transfer, counting only the edges after the transfer that are not stall
+  edges. This holds for every hit, including a hit whose lookup meets the
+  SRAM cycle of a row write in its bank.
+* The block holds ``request_ready`` low for at most one cycle for each
+  request of class 1 or 2 that goes ahead of a waiting hit, and for each stall
+  edge at which a hit waits, besides the cases given under Translation and
+  Resets and the room checks of ingress.
+* While no edge is a stall edge, a header translated by a walk whose first
+  request is the only one of class 4 waiting has it shown at most 64 edges
+  after its fill transfer, whatever hits arrive.
 
 Droop alarm
 -----------
@@ -429,12 +455,13 @@ synchronously, so its clock must run while it is asserted.
      - the sensor side of the threshold and readout crossings
      - the sensor receives ``THRESHOLD`` again; core traffic is not disturbed
 
-The ports follow ``rst_n`` only after its two synchronizer flops and the
-registers that take the synchronized reset. Counting the first ``clk`` edge
-after the pin falls as edge 1, each port below is low after the edge given
-and stays low until the block is ready again. The first synchronizer flop
-takes the pin at edge 1, or at edge 2 when it resolves late, which moves
-every port one edge later.
+The ports follow ``rst_n`` only after its two synchronizer flops. Each
+``ready`` and ``valid`` of the block is gated with the reset of the logic
+behind it, so no port accepts or offers a transfer while that logic is in
+reset. Counting the first ``clk`` edge after the pin falls as edge 1, each
+port below is low after the edge given and stays low until the block is
+ready again. The first synchronizer flop takes the pin at edge 1, or at edge
+2 when it resolves late, which moves every port one edge later.
 
 .. list-table:: Ports after ``rst_n`` falls
    :header-rows: 1
@@ -444,17 +471,17 @@ every port one edge later.
      - Low after edge, first flop late
    * - ``request_ready``, ``snoop_ready``, ``grant_ready``, ``fill_ready``,
        ``walk_valid``
+     - 2
+     - 3
+   * - ``commit_valid``, ``fabric_valid``, ``snoop_response_valid``
      - 3
      - 4
-   * - ``commit_valid``, ``fabric_valid``, ``snoop_response_valid``
-     - 4
-     - 5
 
 The tracker's valids fall one edge later than the top's ports because the
-tracker takes the synchronized reset through a reset register of its own. A
-link can therefore still transfer at any edge up to the latest edge in the
-table. The link partners on the core side (mesh stop, fabric and walker)
-ignore the block's ports from the fall of ``rst_n`` through that edge, and
-they are reset with the block. They drop whatever was outstanding or
-transferred in that time and send no grant, fill or snoop for a request made
-before the reset.
+tracker takes the synchronized reset through a reset register of its own,
+and its logic is in reset one edge later. A transfer at the edge given in
+the table or earlier is taken before the logic behind the port is reset, and
+the reset then clears it. The link partners on the core side (mesh stop,
+fabric and walker) are reset with the block. They drop whatever was
+outstanding or transferred after the fall of ``rst_n`` and send no grant,
+fill or snoop for a request made before the reset.

@@ -13,7 +13,8 @@ on any error, on a run past five minutes, or on a run that does not report
 Message model
 -------------
 
-Entries sit on a ring and are allocated at the tail. A memory request is
+A header is allocated into any free entry, and each entry's age row, as in
+the design, gives the order. A memory request is
 translated, issues fabric requests, receives grants and commits when owned. A
 configuration packet commits once the banks are done. The fabric keeps a
 directory of the owner of each line (the block or another agent), answers
@@ -40,18 +41,24 @@ The model fails on:
 Pipeline model
 --------------
 
-One rule is one edge of ``clk``. Its inputs are chosen freely each cycle:
-an allocation, one translation or configuration result, one grant, one snoop,
-``fabric_ready``, ``commit_ready`` and ``prefetch_stop``. The model holds the
-snoop register, the replay marks written in the next cycle, the prefetch
-select and fabric request register, the commit pipeline (select register,
-register-file read register, commit port register), the 2-bit counts, the
-unpaid replay flag and ``replay_hold``. A snoop matched in the cycle that ends at a
-load edge cancels that load. The checks are those of the message model
+One rule is one edge of ``clk``. Its inputs are chosen freely each cycle: an
+allocation into any free entry, one translation or configuration result, one
+grant, one snoop, ``fabric_ready``, ``commit_ready``, ``prefetch_stop``, the
+promotion of walk-translated requests and the end of the repayment count. The
+model holds the snoop register, the replay marks written in the next cycle,
+the prefetch select with its four classes and the fabric request register, the
+commit pipeline (select register, register-file read register, commit port
+register), the 2-bit counts, and the unpaid flag with the hits that the last
+pass went ahead of. Entries on line 0 are hits and entries on line 1 are
+translated by a walk. The end of the repayment count and the promotion are
+left free, so the checks hold whenever the design's debt and counters let them
+happen. The commit pipeline cancels its loads by the rule of
+:doc:`specification` (Commit), and its select may take an entry at the edge
+that marks it, as the design does. The checks are those of the message model
 without the directory, plus:
 
 * no fabric request is loaded while ``prefetch_stop`` is high
-* no first request is passed by more than one replay
+* no hit is passed by more than one replay or promoted request
 
 Sizes and results
 -----------------
@@ -71,20 +78,23 @@ Sizes and results
      - 2
      - 2
      - 2
-     - 824,928
-     - 3,312,720
-     - 8 s
+     - 824,929
+     - 3,368,100
+     - 14 s
      - no error, liveness proved
    * - pipeline
      - 2
      - 2
      - 2
-     - 94,032
-     - 5,118,912
-     - 47 s
+     - 87,603
+     - 6,936,984
+     - 255 s
      - no error, liveness proved
 
-Times are from 15 threads. The message model at three entries ran past
+The message model ran on two threads and the pipeline model on three. A
+pipeline model with the hit bit chosen freely at each translation and not
+tied to the line ran past the five minutes and was cut to the form above.
+The message model at three entries ran past
 200 seconds without liveness and was cut to two. Two entries still cover the
 stale grant, a snoop on an entry waiting for replay, a replay of a younger
 entry of the stream on another line, and an order rule between two streams.
@@ -93,6 +103,13 @@ The models leave out:
 
 * three or more live entries, and so any case that needs a third entry
   (two older first requests ahead of a replay, for example)
+* a hit and a walk-translated request on one line, since the class follows
+  the line in the pipeline model
+* the debt count, the gaps at the request port and the forced gaps, which
+  the free end of the repayment count stands for, and so the 14-edge limit
+  itself, which the testbench's runs measure
+* the allocation search and the held entries of ``alloc_entry`` and
+  ``alloc_entry_next``, since any free entry may be taken
 * fault entries, which order like memory requests and never reach the fabric
 * the ordered attribute in the pipeline model (it is in the message model)
 * ``snoop_response_ready`` back-pressure and the snoop response queue
@@ -115,15 +132,15 @@ Rules fixed by the models
   follows the snoop at the fabric.
 * Entries in the commit pipeline count as committed for the order rules of the
   commit select, so one stream can commit on consecutive cycles.
-* An entry in the commit pipeline that is marked, or is matched by the snoop
-  in the cycle before its load edge, is cancelled. Every entry selected behind
-  it is flushed, and nothing is selected at that edge.
-* The commit select never takes an entry that is being marked at that edge.
-* Allocation takes only a slot that was free before the edge, so a slot freed
-  by a commit is reused one edge later.
-* The unpaid replay flag is set when a replay is issued while a first request
-  waits, and cleared at the first edge at which the fabric request register
-  could load and no first request waits. While it is set, first requests go
+* Commit loads are cancelled as :doc:`specification` (Commit) gives, and
+  the commit select may take an entry at the edge that marks it.
+* Allocation takes only an entry that was free before the edge, so an entry
+  freed by a commit is reused one edge later at the earliest (the design's
+  held entries add one more).
+* The unpaid flag is set when a replay or promoted request is issued while a
+  hit waits. It is cleared at the first edge at which the fabric request
+  register could load and no hit waits, or at the end of the repayment count
+  once every hit that it passed has been issued. While it is set, hits go
   first.
 
 Directed tests
@@ -157,6 +174,14 @@ and edges count from the first transfer of the case.
      - snoop on entry 5's line registered one edge before entry 5's load
      - no commit at that edge, entries 6 and 7 flushed, entry 5 commits after
        its replay is granted and before entry 7
+   * - load cancelled by an entry selected as it is marked
+     - entries 5 (stream 0) and 6 (stream 1) owned, nothing in the commit
+       pipeline
+     - snoop on entry 6's line at edge 0, entry 5 selected at edge 1 and
+       entry 6 at edge 2, snoop on entry 5's line at edge 2
+     - entry 6 marked at edge 2, no commit at edge 3, entry 5 marked at edge
+       4 and the second response given-up 1, entry 5 commits only after its
+       replay is granted
    * - grant and mark at one edge
      - entry 5 requested with count 1
      - its grant arrives at the edge at which a snoop marks it
@@ -164,8 +189,8 @@ and edges count from the first transfer of the case.
    * - replays and a waiting first request
      - entry 0 owned on line L, entry 1 of the same stream translated for line
        M and waiting, ``fabric_ready`` low
-     - snoop on L, entry 0 replays ahead of entry 1, ``replay_hold`` pulse,
-       a second snoop on L before entry 1 is issued
+     - snoop on L, entry 0 replays ahead of entry 1, a second snoop on L
+       before entry 1 is issued
      - entry 1 is issued before entry 0's second replay
 
 Results of the contract check
@@ -181,3 +206,8 @@ of entry 1 again. With older first requests waiting the same happens without
 back-pressure, so the one extra edge that the hit-to-prefetch budget allows
 for a replay does not hold. The rule above, which clears the flag only at a
 slot with no first request waiting, removes it.
+
+With the four classes, the repayment count must still wait for the hits that
+the last pass went ahead of. If the end of the count alone clears the unpaid
+flag, the pipeline model reports "two requests go ahead of a hit" after 900
+states.

@@ -144,8 +144,8 @@ Prefetch tracker
    * - ``alloc_valid``
      - in
      - 1
-     - allocate the tail entry; ingress sends it only when ``alloc_free``
-       allowed it
+     - allocate the entry shown on ``alloc_entry``; ingress sends it only
+       when ``alloc_free`` allowed it
    * - ``alloc_header``
      - in
      - 128
@@ -167,11 +167,16 @@ Prefetch tracker
    * - ``alloc_entry``
      - out
      - 6
-     - the tail entry, which the next ``alloc_valid`` takes
+     - the entry that the next ``alloc_valid`` takes, held until it is taken
+   * - ``alloc_entry_next``
+     - out
+     - 6
+     - the entry that the ``alloc_valid`` after that takes; ingress names it
+       for a request decoded while ``alloc_valid`` is high
    * - ``alloc_free``
      - out
      - 3
-     - free entries from the tail on, counted up to 7
+     - free entries, counted up to 7; a commit load is counted one edge late
    * - ``result0_*`` to ``result3_*``
      - in
      - 1, 6, 40, 2, 1
@@ -209,13 +214,16 @@ Prefetch tracker
    * - ``replay_hold``
      - out
      - 1
-     - one pulse for each replay issued ahead of a waiting first request
+     - one cycle of ``request_ready`` low for each pulse; pulses come only
+       for lost slots of the prefetch select, and may come on consecutive
+       cycles
 
 Entry states are free, allocated, translated, requested, owned and committing.
 A fault or configuration entry goes from allocated to ready to commit without
 the fabric. Each entry counts its outstanding fabric requests in two bits and
 keeps an ``issued`` bit, set by its first fabric request and cleared when it is
-freed.
+freed. The specification gives the allocation rules for ``alloc_entry`` and
+``alloc_entry_next`` and the lost slots that ``replay_hold`` pays.
 
 Cycle budget
 ------------
@@ -260,23 +268,15 @@ fabric request shown at the port.
      -
      - prefetch select, fabric request register
 
-The limit is 14 for every hit. The prefetch select serves three classes in
-this order: first requests of entries whose translation hit, replays, and first
-requests of entries translated by a fill. Oldest first within each class. A
-replay may go ahead of a waiting hit while no replay slot is unpaid. Because
-ingress takes at most one request a cycle and the hit latency is fixed, at most
-two hits land in one cycle (a north hit and a south hit accepted two cycles
-later). A north hit therefore waits at most one edge for another hit, one for
-an unpaid replay and one for the SRAM turn of a page invalidation ahead of it,
-and is shown by edge 13. Ingress holds ``request_ready`` low from the decode of
-a global invalidation until every bank has finished its sweep, so no hit waits
-behind a sweep. Requests translated by fills have no latency limit. They wait
-behind hits, and the gaps left by repaid replays and by ingress stalls let them
-through.
+The limit is 14 for every hit that the interface does not exempt. The
+specification (Budgets) derives it from the table: the north path of 10 edges,
+at most three older hits translated with it, and one request of class 1 or 2
+ahead of it. Requests translated by fills have no latency limit of their own
+beyond the bound that the interface gives for them.
 
 A snoop transfers at edge 0 into the top's port register, is registered in the
-tracker at edge 1, matched and marked in the next cycle, and answered from the
-snoop response register at edge 2. The alarm is synchronized by two flops
+tracker's snoop register at edge 1, matched and marked in the next cycle, and
+answered from the snoop response register at edge 2. The alarm is synchronized by two flops
 beside the tracker's ``prefetch_stop`` input, so the select is stopped at the
 third edge after the alarm rises, or the fourth when the first flop resolves
 late, and no fabric request is loaded from then on.

@@ -171,17 +171,22 @@ Units and pipeline
      - top
      - round robin of the four banks onto the walk port, fills routed by
        ``walk_id``
+   * - allocation
+     - tracker
+     - the entries of the next two allocations, the free count
    * - entry table
      - tracker
-     - entries on a ring in arrival order, with line address, state, stream,
-       outstanding request count and replay mark in flops
+     - entries in six groups of eight, with line address, state, stream,
+       outstanding request count, replay mark, the entry's stream row and its
+       half of the age relation in flops
    * - prefetch issue
      - tracker
-     - selection of one replay or first request per cycle into the fabric
-       request register
+     - selection of one request per cycle from three classes into the fabric
+       request register, lost slots and their repayment
    * - snoop unit
      - tracker
-     - line match on every entry, younger-entry replay mask, snoop response
+     - snoop register, line match on every entry, younger-entry replay mask
+       from the age matrix, snoop response
    * - commit
      - tracker
      - selection of the oldest entry that may commit, header read from the
@@ -230,9 +235,10 @@ four banks have reported it done.
 Ordering, prefetch and replay
 -----------------------------
 
-Tracker entries are allocated at the ring's tail in arrival order, so the
-ring position gives every entry's age. An entry is freed when it commits, and
-the tail allocates only into a free slot.
+A header is allocated into any free tracker entry, and an age matrix records
+the order of allocation. An entry is freed when it commits. Allocation never
+waits for a particular entry, so an entry held by a replay holds back only the
+younger headers of its own stream.
 
 .. list-table:: Entry states
    :header-rows: 1
@@ -240,7 +246,7 @@ the tail allocates only into a free slot.
    * - State
      - Meaning
    * - free
-     - slot available to the tail
+     - available for allocation
    * - allocated
      - waiting for its translation, or for the banks to finish an
        invalidation
@@ -256,16 +262,78 @@ the tail allocates only into a free slot.
 Fault and configuration entries go from allocated straight to ready to commit
 and never reach the fabric. Each entry has a two-bit count of its outstanding
 fabric requests, an ``issued`` bit that is set by its first fabric request and
-cleared when the entry is freed, and a replay mark.
+cleared when the entry is freed, a replay mark, and a ``hit`` bit that says
+whether its translation came from a lookup that hit or from a walk.
+
+Allocation
+~~~~~~~~~~
+
+Ingress names the entry of a request when it decodes the request, one edge
+before ``alloc_valid`` reaches the tracker, so the tracker holds the entries
+of its next two allocations ahead. It shows them as ``alloc_entry``, which the
+next ``alloc_valid`` takes, and ``alloc_entry_next``, which the one after it
+takes. Each is either held or empty, and at every edge:
+
+#. A held entry stays unchanged until ``alloc_valid`` takes it.
+#. When ``alloc_valid`` takes ``alloc_entry``, ``alloc_entry`` takes the
+   entry held in ``alloc_entry_next`` at the same edge.
+#. An empty position is filled at the same edge from the entries that were
+   free in the cycle before the edge and are not held, searched in entry
+   order from the entry after the last one picked and wrapping at the top.
+   ``alloc_entry`` is filled before ``alloc_entry_next``.
+
+``alloc_free`` is the number of free entries, held ones included, counted up
+to 7. A commit load at edge t frees its entry at that edge, and both the
+search and ``alloc_free`` see it from edge t + 1 on, because a snoop match can
+still cancel the load in the cycle before t. A freed entry can therefore be
+allocated again from edge t + 3. Since the search and the count see the same
+entries, the number of held entries after every edge is the smaller of 2 and
+the count.
+
+A request decoded in a cycle in which ``alloc_valid`` is high is given
+``alloc_entry_next``, and otherwise ``alloc_entry``. Ingress raises
+``request_ready`` only while ``alloc_free`` is at least the number of
+allocations that can happen before the request's own: the one in
+``alloc_valid``, the one being decoded, the one taken at this edge and the
+next. The entry that it names is then always held, and rule 1 keeps it in
+place until the request's own ``alloc_valid`` takes it. The search goes round
+the entries in turn, so while the tracker is not full an entry is reused only
+after every other free entry has been.
+
+Age matrix
+~~~~~~~~~~
+
+Each entry has two rows of bits, one for every other entry. The age row says
+which entries were allocated before it, and the stream row which of those
+belong to its stream. The age relation is stored once for each pair of
+entries, in the row of the higher entry. Entry e keeps bits 0 to e - 1 of its
+age row in flops and reads each bit o above e as the complement of bit e of
+entry o's row. Bit e of its own row is zero. The stream rows are kept whole.
+Both live in the entry's own group (see Floorplan), and each group receives
+the kept age bits of the other groups.
+
+When entry e is allocated it becomes younger than every other entry. Its
+kept age bits are set, and bit e of every higher entry's age row is cleared.
+Its stream row takes the entries that are live and of its stream, and bit e
+of every other stream row is cleared. Bits for a free entry are stale, and
+every use masks them with a vector of live entries. At 48 entries the stream
+rows hold 48 x 47 = 2,256 flops and the age relation 48 x 47 / 2 = 1,128.
+
+An entry reads its rows against vectors broadcast to every group. It is the
+oldest of a set when no bit of its age row meets the set, it is held back
+for the commit when its stream row, or its age row in the cases below, meets
+the pending entries, and it is marked by a snoop when its stream row meets the
+matched entries.
 
 Commit
 ~~~~~~
 
-One header commits per cycle. The commit unit loads the oldest entry that is
-owned (or ready, for faults and configuration packets) and that the ordering
-rules of :doc:`interface` allow. The commit point is the edge that loads the
-commit port register. An entry never commits, and is never freed, with a
-non-zero request count.
+One header commits per cycle through three registers: the select register,
+the register-file read register and the commit port register. The select
+takes the oldest entry that is owned (or ready, for faults and configuration
+packets), is not in the commit pipeline, and that the ordering rules of
+:doc:`interface` allow. Entries in the commit pipeline count as committed for
+those rules, so one stream can commit on consecutive cycles.
 
 The rules amount to three cases. A header with ``relaxed`` or ``id_ordered``
 set waits only for the older headers of its stream. A header with neither
@@ -275,19 +343,95 @@ A configuration packet waits for every older header and holds back every
 younger one. The sustained workload sets ``id_ordered``, so its streams are
 independent and a replay holds back only its own stream.
 
+The commit point is the edge that loads the commit port register. The load
+at edge e is cancelled when the select or read register holds an entry that
+is marked at edge e - 1 or at edge e. The select may take an entry at the edge
+that marks it, which keeps the snoop match off the select path, and that is
+the only way for an entry marked at e - 1 to be in the pipeline at e. The
+cancel finds such an entry as one that is no longer owned or ready. A
+cancelled load empties the select and read registers, nothing is selected at
+edge e, and the entries that were in them are selected again later, a marked
+one only once it is owned again. An entry never commits, and is never freed,
+with a non-zero request count.
+
+For example, X of stream 0 is selected at edge 9, and Y of stream 1 is
+selected at edge 10, the edge at which a snoop on Y's line marks it. X's
+load at edge 11 is cancelled because Y was marked at edge 10, and X stays
+owned. A snoop on X's line transferred at edge 10 is matched against the
+state after edge 11, finds X uncommitted, marks it at edge 12 and gives the
+line up.
+
 Prefetch
 ~~~~~~~~
 
 An entry that becomes translated with a permitted memory request asks for its
-line. The prefetch select loads one request per cycle into the fabric request
-register. It takes the oldest waiting replay whose count is below three, and
-otherwise the oldest first request. A replay loaded while a first request is
-waiting is unpaid. The tracker pulses ``replay_hold`` for it, and ingress holds
-``request_ready`` low for one cycle, which leaves one cycle in the pipeline
-without a new first request. The replay stays unpaid until that empty cycle
-has reached the prefetch select, ten edges after the hold at the latest.
-While a replay is unpaid, a further replay takes only a cycle in which no
-first request is waiting.
+line. The prefetch select loads at most one request per cycle into the fabric
+request register, in this order:
+
+#. the oldest walk-translated first request, when promoted (see below)
+#. the oldest waiting replay whose count is below three
+#. the oldest first request of an entry whose translation hit (a hit)
+#. the oldest walk-translated first request
+
+Classes 1 and 2 go ahead of a waiting hit only while no request of either is
+unpaid, and otherwise wait until no hit waits. Age comes from the age matrix, with one
+scan for each class so that the choice of class follows the scans.
+
+The register cannot load at an edge at which ``prefetch_stop`` is high, or at
+which ``fabric_valid`` is high and ``fabric_ready`` low. Each edge at which a
+hit waits and either a request of class 1 or 2 is loaded or the register
+cannot load is a lost slot, because the hits behind it are shown one edge
+later until a request transfer left empty at the ingress, a gap, has reached
+the select. The tracker keeps the lost slots that no gap has made good yet in
+a debt count of three bits.
+
+.. list-table:: Debt and repayment
+   :header-rows: 1
+
+   * - Event at an edge
+     - Effect
+   * - a class 1 or 2 request is loaded while a hit waits (it passes)
+     - debt + 1, the request is unpaid, and the hits waiting are recorded
+       as passed
+   * - the register cannot load while a hit waits (a stall)
+     - debt + 1, and the debt is overdue
+   * - ``alloc_valid`` low in the cycle before the edge (a gap two edges
+       earlier at the request port), with a debt
+     - debt - 1, and the repayment count is set to 8
+   * - the register could load and no hit waits (a free slot)
+     - debt 0, unpaid cleared
+   * - debt 0, repayment count 0, and no passed hit still waiting
+     - unpaid cleared
+   * - debt non-zero for 8 edges
+     - the debt is overdue
+   * - debt overdue and larger than the pulses of the last three edges
+     - ``replay_hold`` pulses for one cycle
+
+A gap counted at edge y stands for a request transfer at edge y - 2 that did
+not happen, whose hit would have been loaded at edge y + 6 from a south bank
+or y + 8 from a north bank. Once the repayment count has run down from 8 the empty
+transfer has reached the select, so the hits behind the last lost slot are
+back in place, and a further class 1 or 2 request may pass. A gap counted
+after a lost slot always lies behind the hits that the slot delayed, so any
+gap pays. Each ``replay_hold`` pulse at edge p holds ``request_ready`` low for
+the cycle after it, so the request port has a gap at edge p + 2, which the
+tracker counts at edge p + 4.
+
+A pass is paid without a forced gap when a gap from ingress back-pressure or
+an idle requester is counted at the edge of the pass or at one of the nine
+edges after it, ten edges in all. Otherwise its debt has been non-zero for 8
+edges by the ninth edge after the pass, and ``replay_hold`` pulses at that
+edge. A stall is paid at once, with one forced gap for each stalled edge, so
+that ingress stops taking requests for the length of the stall and the hits
+that arrive after it find no backlog. The debt never exceeds five: a new pass
+needs the unpaid flag clear, and once the debt is overdue every unit beyond
+the pulses of the last three edges is pulsed at once, whose gaps are counted
+four edges later.
+
+A walk-translated first request is promoted when walk-translated requests
+have waited 16 edges in a row with none of them loaded. The count is cleared
+at every load of one. The oldest of them then goes ahead of every replay, and
+passes a waiting hit as a replay does.
 
 A request increments the entry's count and a grant decrements it. A requested
 entry becomes owned when its count returns to zero.
@@ -295,21 +439,22 @@ entry becomes owned when its count returns to zero.
 Snoops and replay
 ~~~~~~~~~~~~~~~~~
 
-A snoop is registered in the tracker one edge after its transfer and compared
-during the next cycle with every entry. It matches every uncommitted entry
-whose line equals ``snoop_line`` and whose ``issued`` bit is set, whether that
-entry is requested, owned, or already marked and waiting for its replay. The
-match is made against the state at the edge after the transfer, and the
-results are loaded at the edge after that (edge 2 of the snoop), together
-with the snoop response.
+A snoop's edges are counted as given in :doc:`interface` (Prefetch, grants
+and snoops): edge 0 transfers it into the top's snoop port register and
+edge 1 loads the tracker's snoop register. It is compared during the cycle
+after edge 1 with every entry. It matches every uncommitted entry whose line
+equals ``snoop_line`` and whose ``issued`` bit is set, whether that entry is
+requested, owned, or already marked and waiting for its replay. The match is
+made against the state after edge 1, and the results are loaded at edge 2,
+together with the snoop response.
 
 Every matching entry, and every younger uncommitted entry of the same stream
-with ``issued`` set, is marked and returns to translated. The mask of younger
-entries wraps around the ring from each matching entry to the tail. A commit
-load at edge 2 of the snoop is cancelled by the match, and the entry is marked
-like the others. An entry loaded into the commit port register at or before
-edge 1 has committed, is not matched, and the response does not give up its
-line on its behalf. ``snoop_response_given_up`` is 1 when any entry matched.
+with ``issued`` set, is marked and returns to translated. The younger entries
+of the stream are read from the stream rows of the age matrix. A commit load
+at edge 2 is cancelled by the match, as given under Commit. An entry loaded
+into the commit port register at or before edge 1 has committed, is not
+matched, and the response does not give up its line on its behalf.
+``snoop_response_given_up`` is 1 when any entry matched.
 
 A marked entry keeps its count. Grants of requests made before the mark
 decrement the count but cannot make the entry owned, because only the grant
@@ -321,7 +466,8 @@ Droop alarm
 While the synchronized alarm ``prefetch_stop`` is high, the prefetch select
 loads nothing. A request already shown on the fabric port stays until it is
 accepted, grants are taken, snoops are answered and owned entries commit.
-Selection resumes at the first edge after the synchronized alarm falls.
+Selection resumes at the first edge after the synchronized alarm falls. The
+edges of the alarm are stalls and are paid as given under Prefetch.
 
 Budgets
 -------
@@ -329,35 +475,42 @@ Budgets
 Hit request to prefetch
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The specification's limit is 14 cycles from the request transfer (edge 0) to
-the fabric request shown at the port. The designed path takes 8 edges for the
-south banks and 10 for the north banks (:doc:`partitions`, Cycle budget). Two
-allowances are added to the north figure:
+The specification's limit is 14 edges from the request transfer (edge 0) to
+the fabric request shown at the port, for every hit that :doc:`interface`
+does not exempt. The designed path takes 8 edges for the south banks and 10
+for the north banks (:doc:`partitions`, Cycle budget). The select loads one
+request per edge, so a north hit is shown at edge 10 plus the number of
+requests loaded ahead of it after it is translated. These are:
 
-* Three edges for results that land together. The tracker has four result
-  ports, so up to four translations can become ready at one edge, and the
-  oldest-first select serves them one per cycle. A hit can find at most three
-  older first requests ahead of it when none is left over from earlier
-  cycles.
-* One edge for the unpaid replay, which is the only replay that can be loaded
-  ahead of a waiting first request.
+* Older hits translated at the same edge or left over from the edge before,
+  at most three. Ingress takes one request a cycle and the hit latency is
+  fixed, so one south and one north hit can be translated at one edge. A page
+  invalidation takes one SRAM cycle of its bank and moves the hits queued
+  behind it on by one edge, so that a third hit can join them. Global
+  invalidations cannot do this, because ingress holds ``request_ready`` low
+  from the decode of one until every bank has swept.
+* One replay or promoted walk-translated request that passes it. A second
+  one passes hits only after the debt is zero and the gap that paid the first
+  has reached the select, at which point the first one's delay is gone.
+* Nothing for walk-translated requests of class 4, however many fills land
+  together, because every hit goes ahead of them.
 
-The worst case is 10 + 3 + 1 = 14 edges. The allowance of three holds while
-translations reach the tracker at the rate at which ingress accepted their
-requests, as they do in a run of hits (at most two land in one cycle, one
-from each row of banks). Results released together by a fill that serves
-several waiting lookups in each bank, or by lookups queued behind a sweep,
-can leave more than three older first requests waiting.
+The worst case is 10 + 3 + 1 = 14 edges. Lost slots from a stall are not
+covered. They are paid by forced gaps, so the hits transferred after the last
+forced gap find no backlog, and :doc:`interface` gives the hits that the
+limit leaves out. A row write that has raised ``write_hold`` holds back the
+lookups queued in its bank, which may then land together, and hits in that
+queue are left out as well.
 
 Snoop
 ~~~~~
 
-A snoop transfers at edge 0 into the top's port register, is registered in
-the tracker at edge 1, and is matched, marked and answered at edge 2. Matching
-and marking therefore take the one cycle after the snoop is registered. The
-path in that cycle runs from the snoop register through a 46-bit compare on
-every entry and the wrapped younger-entry mask to the entry states, the
-commit load enable and the response register.
+Matching and marking take the cycle after edge 1, which loads the tracker's
+snoop register, and the results are loaded at edge 2. The path in that cycle
+runs from the snoop register through a 46-bit compare in every entry and the
+stream rows of the age matrix to the entry states, the commit load enable
+and the response register. The free count takes the commit load one edge
+late, so the match does not reach it.
 
 Alarm to prefetch stop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -376,87 +529,96 @@ The specification's target is 15 commits per 16 cycles (0.9375) in a run of
 hits, one offered each cycle from at least 64 requesters with ``id_ordered``
 set, with a snoop every 32 cycles to a random line held by an entry in the
 requested or owned state and grants 16 to 24 cycles (20 on average) after each
-fabric request. Two limits apply.
+fabric request. The fabric port, ingress and the tracker depth each bound the
+rate.
 
 The fabric port carries one request a cycle. Each snoop costs about 1.4
 requests, one for the matched entry and 0.4 for the younger entries of its
 stream that hold lines. At most 30.6 of every 32 slots are then first
-requests, so commits cannot exceed 0.956 a cycle.
+requests, so commits cannot exceed 0.956 a cycle. At the target the port is
+about 98% busy, and a hit is waiting at nearly every replay load.
 
-The ring cannot allocate past an entry that has not committed. With the
-designed latencies an entry is allocated at edge 1, translated at edge 7 or 9,
-requested at edge 8 or 10, granted 16 to 24 edges later, and committed three
-edges after it becomes owned. It therefore holds its slot for 26 to 36 cycles,
-31 on average, and holds its line from 7 or 9 cycles after allocation until
-it commits, 23 cycles on average. At about 0.94 commits a cycle that gives
-about 29 entries in flight, of which about 22 hold lines, plus about one more
-for entries waiting for a replay.
+Ingress sets the rate that reaches the tracker, and the commit rate equals it
+in steady state. ``request_ready`` is low for three reasons:
 
-A snoop takes an entry whose age ``x`` (cycles since allocation) lies
-anywhere in the interval in which it holds its line, from 7 or 9 up to its
-commit, 19 on average. Its replay is marked two edges after the snoop, takes
-the next fabric slot, is granted ``g`` = 16 to 24 cycles later, and commits
-three edges after that, about 2 + 20 + 3 = 25 cycles after the snoop in all.
-The tail returns to the entry's slot ``D/r`` cycles after it was allocated,
-where ``D`` is the depth and ``r`` the allocation rate. Allocation stops for
-``max(0, x + 5 + g - D/r)`` cycles. Averaging over ``x`` and ``g`` gives the
-stall ``S`` per snoop, and the rate follows from ``r = (32 - 1.4 - S) / 32``,
-solved together with the return time. Younger replayed entries of the same
-stream are allocated later and commit right behind it, so they add no stall
-of their own.
+* A forced gap for each replay that passes a hit and is not paid within the
+  ten edges given under Prefetch. The workload offers a request every cycle,
+  so only back-pressure leaves gaps of its own, in about 2% of cycles. A
+  replay finds one among its ten edges in about 1 - 0.98^10 = 18% of cases.
+  Forced gaps then take 1.4 / 32 x 0.95 x 0.82 = 3.4% of cycles.
+* A bank whose lookup queue or miss registers could not take two more
+  requests. This depends on the order of banks in the traffic and is not
+  derived here. It is taken as 2%, the share that the workload run showed on
+  the earlier line of work that allocated into any free entry (66 to 84 of
+  4,096 cycles on four seeds).
+* Fewer than four free tracker entries. The depth is chosen so that this does
+  not happen.
 
-.. list-table:: Estimated commit rate against depth
+The first two give 1 - 0.034 - 0.02 = 0.946 commits a cycle, 0.008 above the
+target. Without the ten edges in which other gaps can pay a replay, every
+passing replay would cost a cycle and the bound would be 1 - 0.042 - 0.02 =
+0.938, with no margin.
+
+The depth follows from Little's law, with an entry counted from the edge that
+allocates it to the edge at which it can be picked again.
+
+.. list-table:: Designed edges of a header that is not replayed
    :header-rows: 1
 
-   * - Depth
-     - Tail return (cycles)
-     - Stall per snoop (cycles)
-     - Commits per cycle
-   * - 44
-     - 48.3
-     - 1.44
-     - 0.911
-   * - 46
-     - 49.8
-     - 1.02
-     - 0.924
-   * - 48
-     - 51.3
-     - 0.67
-     - 0.935
-   * - 49
-     - 52.1
-     - 0.53
-     - 0.940
-   * - 52
-     - 54.8
-     - 0.21
-     - 0.950
-   * - 56
-     - 58.6
-     - 0.03
-     - 0.955
+   * - Event
+     - South edge
+     - North edge
+   * - request transfer
+     - 0
+     - 0
+   * - entry allocated (``alloc_valid`` taken)
+     - 2
+     - 2
+   * - translated, fabric request register loaded
+     - 7, 8
+     - 9, 10
+   * - fabric request transfer
+     - 9
+     - 11
+   * - grant transfer, 20 edges later on average
+     - 29
+     - 31
+   * - owned (tracker count), select, read, commit load
+     - 30, 31, 32, 33
+     - 32, 33, 34, 35
+   * - counted free and searched
+     - 34
+     - 36
 
-By this estimate 49 entries are the smallest depth that holds 0.9375, and the
-planned 48 fall just short at 0.935, a difference well inside the accuracy of
-the estimate. Below about 40 entries the ordinary 26 to 36 cycle lifetime
-reaches the tail's return time, and allocation stops even without snoops. If
-the workload set neither ordering attribute, every header would wait for
+An entry is therefore held for 32 cycles from a south bank and 34 from a
+north bank. A header whose older header of the same stream was granted later
+waits for it at the commit select, about one cycle on average with 32 streams
+in use. At 0.946 commits a cycle this gives 0.946 x 34 = 32 entries.
+
+A snoop takes an entry whose remaining life is about 13 cycles on average,
+since it holds its line from its fabric request to its commit. Its replay is
+marked at edge 2 of the snoop, waits ``w`` cycles for the fabric port, and is
+transferred, granted 20 cycles later and freed five edges after that, so the
+entry lives about 28 + w - 13 = 15 + w cycles longer. The first replay of a
+snoop goes at once when the last one is repaid. The others wait until the
+unpaid flag clears, which takes 22 edges when no other gap comes (nine edges
+to the pulse, four to the forced gap, eight of the repayment count and the
+edge that clears the flag), so ``w`` is about (1 + 0.4 x 22) / 1.4 = 7 on
+average. The replays add 1.4 x 22 / 32 = 1.0 entries, and the headers of their
+streams that wait behind them, about one a snoop for about 15 cycles, add 0.5.
+
+The mean is then about 34 entries. Snoops arrive at random, so the number in
+flight swings by several entries, and the four free entries that ingress
+needs come on top of the peaks. Of 48 entries, 44 can be in use at full rate,
+10 above the estimated mean, so the depth stays at 48.
+
+If the workload set neither ordering attribute, every header would wait for
 every older one and each replay would hold back all commits for about 25
 cycles.
 
-The testbench's workload run measures the rate over at least 4,000 cycles
-after warm-up and prints ``FIGURE commit_rate R``. The depth is set from that
-measurement after the first synthesis, as the smallest depth between 32 and
-56 that holds 0.9375.
-
-The measurement does not bear this estimate out. The workload run gives 0.758
-at 48 entries and 0.785 at 56, because a replayed entry holds its slot about
-58 cycles, not 25 more than the others, and the held ``request_ready`` cycle
-that repays a replay seldom reaches the select as an empty slot. The runs'
-commit rate record gives the figures. No depth in the accepted range holds
-0.9375 with the ring's allocation rule, so the depth stays at 48 and the rate
-is an open item of the specification's targets.
+The testbench's workload run measures the rate over 4,096 cycles after
+warm-up and prints ``FIGURE commit_rate R``. The depth is the smallest between
+32 and 56 that holds 0.9375 in that run.
 
 Clocks, resets and modes
 ------------------------
@@ -601,14 +763,15 @@ Scan
 ~~~~
 
 Scan is full scan. SDFHx1 flops are swapped in by an odb script after the
-floorplan, and chains are stitched by location after global placement. A
-chain holds at most 400 flops of one clock domain and never ends on the first
-flop of a synchronizer. Every chain of every level is brought out to the top's
-``scan_in`` and ``scan_out`` ports. The counts are 8 chains per bank, 16 in
-the tracker and 10 in the top, 58 in all (``TOP_SCAN_CHAINS``). The tracker's
-5,746 flops at its first synthesis need at least 15 chains of 400. Clock gates
-take ``scan_enable`` on their SE pin, and the SRAM chip enables are held off
-while ``scan_enable`` is high.
+floorplan, and chains are stitched by location after global placement. A chain
+holds at most 400 flops of one clock domain and never ends on the first flop
+of a synchronizer. Every chain of every level is brought out to the top's
+``scan_in`` and ``scan_out`` ports. The counts are 8 chains per bank, 18 in
+the tracker and 10 in the top, 60 in all (``TOP_SCAN_CHAINS``). The tracker's
+7,052 flops at its synthesis in tracker-8 need at least 18 chains of 400,
+which then hold 391 or 392 flops each. Clock gates take ``scan_enable`` on
+their SE pin, and the SRAM chip enables are held off while ``scan_enable`` is
+high.
 
 Floorplan
 ---------
@@ -731,10 +894,11 @@ Tracker partition
 
 The two 64x64 register files (8.36 x 28 um each) stand on the tracker's
 south side beside the commit logic, with their pins facing the commit port
-register. The entries are kept in six groups of eight, and each group holds
-its entries' lines, snoop match, rows of the older-same-stream matrix and its
-share of the prefetch and commit selects, so that each entry is placed
-together and only broadcasts and group results cross the partition. The
+register. The entries are kept in six groups of eight. Each group holds its
+entries' lines, snoop match, stream rows and kept age bits, and its share of
+the prefetch and commit selects and of the commit cancel, so that each entry
+is placed together. Only
+broadcasts, kept age bits and group results cross the partition. The
 result ports are on the west, east and north edges and the fabric, snoop and
 commit ports towards the south edge.
 
@@ -781,8 +945,8 @@ The flop counts are estimates from the registers of the plan: for a bank the
 lookup pipeline (about 550), the miss registers and their waiting lookups
 (about 540), the pending row write (about 280), and the walk, fill and
 result registers (about 150). For the tracker they are about 60 flops per
-entry and 600 for the ports. Tap cells (0.108 x 0.27 um) are placed every
-25 um in each row and on both sides of each macro.
+entry and 600 for the ports, without the age matrix. Tap cells (0.108 x
+0.27 um) are placed every 25 um in each row and on both sides of each macro.
 
 In a bank the three macros take 4,213 um2 and their halos another 1,081 um2,
 so 3,682 um2 remain for cells. At the estimated 1,905 um2 the bank comes to
@@ -790,6 +954,67 @@ so 3,682 um2 remain for cells. At the estimated 1,905 um2 the bank comes to
 87 um at 48 entries and 97 um at 56 entries. The top's 12,000 cells (about
 2,400 flops, 1,630 um2) use about 8% of the 21,200 um2 of die outside the
 partitions and the keep-out, most of it in the junction and the south band.
+
+Tracker as synthesized
+~~~~~~~~~~~~~~~~~~~~~~
+
+The flow sizes each partition from its synthesized cell area with the scan
+flops counted, at the utilization above. The tracker's height is capped at
+97.2 um, two placement grid steps below a bank, so that the sensor above it
+stays within 15 um of the die centre, and its width takes the rest. The
+table gives the tracker that allocates into any free entry with one stored
+bit for each pair of entries (tracker-5), the same tracker with its live
+flags in flops of their own and its commit cancel and pending flags formed in
+the groups (tracker-8), and the ring tracker they replace (tracker-4).
+
+.. list-table:: Tracker sizes from the flow
+   :header-rows: 1
+
+   * - Figure
+     - tracker-4
+     - tracker-5
+     - tracker-8
+   * - Flops
+     - 6,035
+     - 7,004
+     - 7,052
+   * - Cells as synthesized
+     - 45,642
+     - 58,307
+     - 57,322
+   * - Cell area as synthesized (um2)
+     - 5,772
+     - 7,316
+     - 7,209
+   * - Cell area with scan flops (um2)
+     - 6,212
+     - 7,826
+     - 7,723
+   * - Die (um)
+     - 146.880 x 97.200
+     - 182.736 x 97.200
+     - 180.576 x 97.200
+   * - Scan chains, longest
+     - 16, 378 flops
+     - 18, 390 flops
+     - 18, 392 flops
+
+The top's width is two banks, the tracker and two 10.8 um channels inside a
+2.16 um margin, so tracker-5 makes the die 391.824 x 226.800 um (2 x 91.584 +
+182.736 + 2 x 10.8 + 2 x 2.16), against 355.968 x 226.800 um with tracker-4
+and the planned 280 x 232 um. The height and the sensor's place do not
+change, and the 120 scan pins still fit the 159 M4 tracks of the south band
+on the west edge, but the aspect ratio goes from 1.57 to 1.73.
+
+tracker-5 does not hold that utilization once placed. At global placement it
+is at 52.2% against 48%, with 2% allowed, because timing-driven placement
+inserted 3,698 buffers for slew, capacitance and long wires. Its setup slack
+at SS with ideal clocks is -585.1 ps after the placement's repair.
+
+tracker-8 holds it. At global placement it is at 49.5%, and its setup slack
+at SS with ideal clocks is -5.3 ps. The same sum gives the top a die of
+389.664 x 226.800 um (2 x 91.584 + 180.576 + 2 x 10.8 + 2 x 2.16), an aspect
+ratio of 1.72.
 
 Pins
 ~~~~
@@ -845,7 +1070,7 @@ tracker, which holds their port registers. The request pins lie below
 next to the walk arbiter and fill router.
 
 ``clk``, ``rst_n``, ``sensor_clk``, ``sensor_rst_n``, ``scan_enable`` and the
-54 ``scan_in`` and ``scan_out`` pairs (113 pins) are on the west edge. The
+60 ``scan_in`` and ``scan_out`` pairs (125 pins) are on the west edge. The
 banks cover the rest of that edge, so the pins are placed in the channel
 between the rows (y 114 to 126) and in the south band (y 0 to 12), on M4.
 

@@ -7,7 +7,7 @@ model: $(addprefix $(MODEL_DIR)/,$(addsuffix .log,$(MODELS)))
 
 $(MODEL_DIR)/%.c: model/%.m
 	mkdir -p $(MODEL_DIR)
-	rumur $< --output $@
+	rumur --threads 3 $< --output $@
 
 $(MODEL_DIR)/%: $(MODEL_DIR)/%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread

@@ -9,7 +9,6 @@ type
   stream_id : 0..STREAMS-1;
   line_id : 0..LINES-1;
   count_t : 0..MAX_OUTSTANDING;
-  age_t : 0..ENTRIES-1;
 
   -- TRANSLATED with issued set is an entry marked for replay
   entry_state : enum { FREE, ALLOCATED, TRANSLATED, REQUESTED, OWNED, READY };
@@ -30,7 +29,9 @@ type
 
 var
   entry : array [entry_id] of entry_t;
-  tail : entry_id;
+
+  -- the design's age rows: age_row[e][o] says that o was allocated before e
+  age_row : array [entry_id] of array [entry_id] of boolean;
 
   -- fabric side
   requests : array [entry_id] of count_t;
@@ -43,9 +44,10 @@ var
   older : array [entry_id] of array [entry_id] of boolean;
   taken : array [entry_id] of boolean;
 
-function age(e : entry_id) : age_t;
+-- rows are read only against live entries, as in the design
+function older_than(o : entry_id; e : entry_id) : boolean;
 begin
-  return (e + ENTRIES - tail) % ENTRIES;
+  return age_row[e][o];
 end;
 
 function live(e : entry_id) : boolean;
@@ -59,11 +61,11 @@ begin
        & entry[e].issued;
 end;
 
--- ring order decides what the block may commit
+-- allocation order decides what the block may commit
 function may_commit(e : entry_id) : boolean;
 begin
   for o : entry_id do
-    if o != e & live(o) & age(o) < age(e) then
+    if o != e & live(o) & older_than(o, e) then
       if entry[o].stream = entry[e].stream | entry[o].kind = CONFIG
          | entry[e].kind = CONFIG | entry[e].ordered then
         return false;
@@ -89,19 +91,22 @@ begin
   end;
 end;
 
-procedure allocate(kind : entry_kind; stream : stream_id; ordered : boolean; line : line_id);
+procedure allocate(a : entry_id; kind : entry_kind; stream : stream_id; ordered : boolean; line : line_id);
 begin
   for o : entry_id do
-    older[o][tail] := live(o);
+    older[o][a] := live(o);
+    if o != a then
+      age_row[a][o] := true;
+      age_row[o][a] := false;
+    end;
   end;
-  entry[tail].state := ALLOCATED;
-  entry[tail].kind := kind;
-  entry[tail].stream := stream;
-  entry[tail].ordered := ordered;
+  entry[a].state := ALLOCATED;
+  entry[a].kind := kind;
+  entry[a].stream := stream;
+  entry[a].ordered := ordered;
   if kind = MEMORY then
-    entry[tail].line := line;
+    entry[a].line := line;
   end;
-  tail := (tail + 1) % ENTRIES;
 end;
 
 startstate
@@ -115,23 +120,27 @@ startstate
     snoop[l] := IDLE;
     undefine given_up[l];
   end;
-  tail := 0;
-end;
-
--- ingress
-ruleset s : stream_id; o : boolean; l : line_id do
-  rule "allocate memory request"
-    entry[tail].state = FREE
-  ==>
-    allocate(MEMORY, s, o, l);
+  for e : entry_id do
+    for o : entry_id do
+      age_row[e][o] := false;
+    end;
   end;
 end;
 
-ruleset s : stream_id do
-  rule "allocate configuration packet"
-    entry[tail].state = FREE
+-- ingress, into any free entry
+ruleset a : entry_id; s : stream_id; o : boolean; l : line_id do
+  rule "allocate memory request"
+    entry[a].state = FREE
   ==>
-    allocate(CONFIG, s, true, 0);
+    allocate(a, MEMORY, s, o, l);
+  end;
+end;
+
+ruleset a : entry_id; s : stream_id do
+  rule "allocate configuration packet"
+    entry[a].state = FREE
+  ==>
+    allocate(a, CONFIG, s, true, 0);
   end;
 end;
 
@@ -221,7 +230,7 @@ ruleset l : line_id do
     for e : entry_id do
       if holds_request(e) & entry[e].line = l then
         for y : entry_id do
-          if holds_request(y) & entry[y].stream = entry[e].stream & age(y) > age(e) then
+          if holds_request(y) & entry[y].stream = entry[e].stream & older_than(e, y) then
             mark[y] := true;
           end;
         end;

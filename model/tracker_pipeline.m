@@ -9,7 +9,6 @@ type
   stream_id : 0..STREAMS-1;
   line_id : 0..LINES-1;
   count_t : 0..MAX_OUTSTANDING;
-  age_t : 0..ENTRIES-1;
   entry_state : enum { FREE, ALLOCATED, TRANSLATED, REQUESTED, OWNED, READY };
 
   entry_t : record
@@ -19,6 +18,7 @@ type
     line : line_id;
     count : count_t;
     issued : boolean;
+    hit : boolean;
   end;
 
   stage_t : record
@@ -28,7 +28,7 @@ type
 
 var
   entry : array [entry_id] of entry_t;
-  tail : entry_id;
+  age_row : array [entry_id] of array [entry_id] of boolean;
   snoop_valid : boolean;
   snoop_line : line_id;
   fabric : stage_t;
@@ -36,7 +36,7 @@ var
   read : stage_t;
   commit_valid : boolean;
   unpaid : boolean;
-  hold : boolean;
+  snapshot : array [entry_id] of boolean;
 
   -- fabric and checker state
   in_fabric : array [entry_id] of count_t;
@@ -44,9 +44,10 @@ var
   passed : array [entry_id] of 0..2;
   older : array [entry_id] of array [entry_id] of boolean;
 
-function age(e : entry_id) : age_t;
+-- the design's age rows, read only against live entries
+function older_than(o : entry_id; e : entry_id) : boolean;
 begin
-  return (e + ENTRIES - tail) % ENTRIES;
+  return age_row[e][o];
 end;
 
 function live(e : entry_id) : boolean;
@@ -62,6 +63,16 @@ end;
 function first_waiting(e : entry_id) : boolean;
 begin
   return entry[e].state = TRANSLATED & !entry[e].issued;
+end;
+
+function hit_waiting(e : entry_id) : boolean;
+begin
+  return first_waiting(e) & entry[e].hit;
+end;
+
+function fill_waiting(e : entry_id) : boolean;
+begin
+  return first_waiting(e) & !entry[e].hit;
 end;
 
 function replay_waiting(e : entry_id) : boolean;
@@ -82,7 +93,7 @@ begin
     return false;
   end;
   for o : entry_id do
-    if o != e & live(o) & !in_pipeline(o) & age(o) < age(e) then
+    if o != e & live(o) & !in_pipeline(o) & older_than(o, e) then
       if entry[o].stream = entry[e].stream | entry[o].config | entry[e].config then
         return false;
       end;
@@ -99,6 +110,7 @@ begin
   undefine entry[e].line;
   entry[e].count := 0;
   entry[e].issued := false;
+  undefine entry[e].hit;
   taken[e] := false;
   passed[e] := 0;
   for o : entry_id do
@@ -117,8 +129,11 @@ startstate
   for e : entry_id do
     clear_entry(e);
     in_fabric[e] := 0;
+    snapshot[e] := false;
+    for o : entry_id do
+      age_row[e][o] := false;
+    end;
   end;
-  tail := 0;
   snoop_valid := false;
   undefine snoop_line;
   clear_stage(fabric);
@@ -126,16 +141,20 @@ startstate
   clear_stage(read);
   commit_valid := false;
   unpaid := false;
-  hold := false;
 end;
 
 -- one rule is one clock edge
-ruleset alloc : 0..LINES*STREAMS+1; lands : 0..ENTRIES; grant : 0..ENTRIES;
-        snoop : 0..LINES; fabric_ready : boolean; commit_ready : boolean; stop : boolean do
+-- alloc takes any free slot, and the promotion of walk-translated requests and
+-- the end of the repayment count are left free
+ruleset alloc : 0..LINES*STREAMS+1; slot : entry_id; lands : 0..ENTRIES;
+        grant : 0..ENTRIES; snoop : 0..LINES; fabric_ready : boolean; commit_ready : boolean;
+        stop : boolean; promote : boolean; repaid : boolean do
   rule "clock"
-    (alloc = 0 | (entry[tail].state = FREE & !hold))
+    ((alloc = 0 & slot = 0) | (alloc != 0 & entry[slot].state = FREE))
     & (lands = ENTRIES | entry[lands].state = ALLOCATED)
     & (grant = ENTRIES | in_fabric[grant] > 0)
+    & (!promote | exists e : entry_id do fill_waiting(e) endexists)
+    & (!repaid | unpaid)
   ==>
     var mark : array [entry_id] of boolean;
     var hit : boolean;
@@ -144,8 +163,9 @@ ruleset alloc : 0..LINES*STREAMS+1; lands : 0..ENTRIES; grant : 0..ENTRIES;
     var advance : boolean;
     var chosen : stage_t;
     var issue : stage_t;
-    var replay : boolean;
-    var any_first : boolean;
+    var passes : boolean;
+    var any_hit : boolean;
+    var passed_waiting : boolean;
     var next_select : stage_t;
     var next_read : stage_t;
   begin
@@ -160,7 +180,7 @@ ruleset alloc : 0..LINES*STREAMS+1; lands : 0..ENTRIES; grant : 0..ENTRIES;
           hit := true;
           mark[e] := true;
           for y : entry_id do
-            if holds_request(y) & entry[y].stream = entry[e].stream & age(y) > age(e) then
+            if holds_request(y) & entry[y].stream = entry[e].stream & older_than(e, y) then
               mark[y] := true;
             end;
           end;
@@ -200,13 +220,13 @@ ruleset alloc : 0..LINES*STREAMS+1; lands : 0..ENTRIES; grant : 0..ENTRIES;
     clear_stage(chosen);
     if !cancel & (advance | !select.valid) then
       for e : entry_id do
-        if !chosen.valid & may_select(e) & !mark[e] then
+        if !chosen.valid & may_select(e) then
           chosen.valid := true;
           chosen.entry := e;
         end;
       end;
       for e : entry_id do
-        if may_select(e) & !mark[e] & age(e) < age(chosen.entry) then
+        if may_select(e) & older_than(e, chosen.entry) then
           chosen.entry := e;
         end;
       end;
@@ -227,29 +247,52 @@ ruleset alloc : 0..LINES*STREAMS+1; lands : 0..ENTRIES; grant : 0..ENTRIES;
       end;
     end;
 
-    -- prefetch select
+    -- prefetch select: promoted walk-translated request, replay, hit, walk-translated request
     clear_stage(issue);
-    replay := false;
-    any_first := false;
+    passes := false;
+    any_hit := false;
     for e : entry_id do
-      if first_waiting(e) then
-        any_first := true;
+      if hit_waiting(e) then
+        any_hit := true;
       end;
     end;
     if !stop & (!fabric.valid | fabric_ready) then
-      for e : entry_id do
-        if replay_waiting(e) & (!any_first | !unpaid) then
-          if !issue.valid | age(e) < age(issue.entry) then
-            issue.valid := true;
-            issue.entry := e;
-            replay := true;
+      if !any_hit | !unpaid then
+        if promote then
+          for e : entry_id do
+            if fill_waiting(e) then
+              if !issue.valid | older_than(e, issue.entry) then
+                issue.valid := true;
+                issue.entry := e;
+              end;
+            end;
+          end;
+        else
+          for e : entry_id do
+            if replay_waiting(e) then
+              if !issue.valid | older_than(e, issue.entry) then
+                issue.valid := true;
+                issue.entry := e;
+              end;
+            end;
+          end;
+        end;
+        passes := issue.valid & any_hit;
+      end;
+      if !issue.valid then
+        for e : entry_id do
+          if hit_waiting(e) then
+            if !issue.valid | older_than(e, issue.entry) then
+              issue.valid := true;
+              issue.entry := e;
+            end;
           end;
         end;
       end;
       if !issue.valid then
         for e : entry_id do
-          if first_waiting(e) then
-            if !issue.valid | age(e) < age(issue.entry) then
+          if fill_waiting(e) then
+            if !issue.valid | older_than(e, issue.entry) then
               issue.valid := true;
               issue.entry := e;
             end;
@@ -258,19 +301,31 @@ ruleset alloc : 0..LINES*STREAMS+1; lands : 0..ENTRIES; grant : 0..ENTRIES;
       end;
     end;
 
-    -- the unpaid replay is repaid by the first slot with no first request waiting
-    hold := false;
-    if issue.valid & replay & any_first then
+    -- A request that passes a waiting hit is unpaid until a slot with no hit
+    -- waiting, or until the end of the repayment count once every hit that it
+    -- passed has gone.
+    passed_waiting := false;
+    for e : entry_id do
+      if snapshot[e] & hit_waiting(e) then
+        passed_waiting := true;
+      end;
+    end;
+    if passes then
       unpaid := true;
-      hold := true;
       for e : entry_id do
-        if first_waiting(e) then
+        snapshot[e] := hit_waiting(e);
+        if hit_waiting(e) then
           passed[e] := passed[e] + 1;
-          assert passed[e] <= 1 "two replays go ahead of a first request";
+          assert passed[e] <= 1 "two requests go ahead of a hit";
         end;
       end;
-    elsif !any_first & !stop & (!fabric.valid | fabric_ready) then
-      unpaid := false;
+    else
+      if (!any_hit & !stop & (!fabric.valid | fabric_ready)) | (repaid & !passed_waiting) then
+        unpaid := false;
+      end;
+      for e : entry_id do
+        snapshot[e] := snapshot[e] & hit_waiting(e);
+      end;
     end;
 
     -- fabric port
@@ -309,6 +364,7 @@ ruleset alloc : 0..LINES*STREAMS+1; lands : 0..ENTRIES; grant : 0..ENTRIES;
           entry[e].state := READY;
         else
           entry[e].state := TRANSLATED;
+          entry[e].hit := entry[e].line = 0;
         end;
       end;
     end;
@@ -320,18 +376,21 @@ ruleset alloc : 0..LINES*STREAMS+1; lands : 0..ENTRIES; grant : 0..ENTRIES;
     read := next_read;
     select := next_select;
 
-    -- allocation into a slot free before this edge
+    -- allocation into a slot free before this edge, younger than every other
     if alloc != 0 then
       for o : entry_id do
-        older[o][tail] := live(o);
+        older[o][slot] := live(o);
+        if o != slot then
+          age_row[slot][o] := true;
+          age_row[o][slot] := false;
+        end;
       end;
-      entry[tail].state := ALLOCATED;
-      entry[tail].config := alloc = LINES*STREAMS+1;
-      entry[tail].stream := (alloc - 1) % STREAMS;
+      entry[slot].state := ALLOCATED;
+      entry[slot].config := alloc = LINES*STREAMS+1;
+      entry[slot].stream := (alloc - 1) % STREAMS;
       if alloc <= LINES*STREAMS then
-        entry[tail].line := (alloc - 1) / STREAMS;
+        entry[slot].line := (alloc - 1) / STREAMS;
       end;
-      tail := (tail + 1) % ENTRIES;
     end;
 
     -- snoop register

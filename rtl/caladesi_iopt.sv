@@ -68,6 +68,7 @@ module caladesi_iopt (
   logic                                alloc_ordered;
   logic [1:0]                          alloc_kind;
   logic [ENTRY_BITS-1:0]               alloc_entry;
+  logic [ENTRY_BITS-1:0]               alloc_entry_next;
   logic [2:0]                          alloc_free;
   logic                                replay_hold;
 
@@ -187,6 +188,7 @@ module caladesi_iopt (
     .alloc_ordered(alloc_ordered),
     .alloc_kind(alloc_kind),
     .alloc_entry(alloc_entry),
+    .alloc_entry_next(alloc_entry_next),
     .alloc_free(alloc_free),
     .replay_hold(replay_hold),
     .dispatch_valid(dispatch_valid),
@@ -505,6 +507,7 @@ module caladesi_iopt (
     .alloc_ordered(alloc_ordered),
     .alloc_kind(alloc_kind),
     .alloc_entry(alloc_entry),
+    .alloc_entry_next(alloc_entry_next),
     .alloc_free(alloc_free),
     .result0_valid(result_valid[0]),
     .result0_entry(result_entry[0]),

@@ -8,7 +8,7 @@ package caladesi_pkg;
 
   // scan chains per level
   localparam int BANK_SCAN_CHAINS = 8;
-  localparam int TRACKER_SCAN_CHAINS = 16;
+  localparam int TRACKER_SCAN_CHAINS = 18;
   localparam int JUNCTION_SCAN_CHAINS = 10;
   localparam int TOP_SCAN_CHAINS = 4 * BANK_SCAN_CHAINS + TRACKER_SCAN_CHAINS + JUNCTION_SCAN_CHAINS;
 

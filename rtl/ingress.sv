@@ -12,6 +12,7 @@ module ingress (
   output logic                                      alloc_ordered,
   output logic [1:0]                                alloc_kind,
   input  logic [caladesi_pkg::ENTRY_BITS-1:0]       alloc_entry,
+  input  logic [caladesi_pkg::ENTRY_BITS-1:0]       alloc_entry_next,
   input  logic [2:0]                                alloc_free,
   input  logic                                      replay_hold,
 
@@ -68,9 +69,7 @@ module ingress (
   logic [1:0]                   kind_to_allocate;
   logic [HEADER_BITS-1:0]       acknowledge_header;
 
-  logic [ENTRY_BITS-1:0]        tail_entry;
-  logic [ENTRY_BITS:0]          tail_difference;
-  logic [ENTRY_BITS:0]          tail_distance;
+  logic [ENTRY_BITS-1:0]        decode_entry;
   logic [3:0][3:0]              credits;
   logic [3:0]                   swept;
   logic                         request_transfer;
@@ -167,21 +166,13 @@ module ingress (
     end
   end
 
-  // tail mirror, one entry per allocation
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tail_entry <= '0;
-    end else if (port_valid) begin
-      tail_entry <= tail_entry == ENTRY_BITS'(TRACKER_DEPTH - 1) ? '0 : tail_entry + 1'b1;
-    end
-  end
-
-  // allocations made that alloc_free does not count yet
-  assign tail_difference = {1'b0, tail_entry} - {1'b0, alloc_entry};
-  assign tail_distance = tail_difference[ENTRY_BITS] ? tail_difference + (ENTRY_BITS + 1)'(TRACKER_DEPTH) : tail_difference;
+  // The tracker holds the entries of its next two allocations. The one that
+  // alloc_valid takes at this edge is the first, so a request decoded at the
+  // same edge takes the second.
+  assign decode_entry = alloc_valid ? alloc_entry_next : alloc_entry;
 
   assign invalidation_allocate = port_valid && invalidation;
-  assign invalidation_entry = tail_entry;
+  assign invalidation_entry = decode_entry;
   assign invalidation_global = global_invalidation;
 
   // dispatch register
@@ -196,7 +187,7 @@ module ingress (
   always_ff @(posedge clk) begin
     if (port_valid) begin
       dispatch_op <= op;
-      dispatch_entry <= tail_entry;
+      dispatch_entry <= decode_entry;
       dispatch_key <= key;
       dispatch_set <= hash[7:0];
     end
@@ -231,7 +222,7 @@ module ingress (
     logic       invalidation_room;
     logic [3:0] bank_room;
 
-    assign tracker_room = 7'(alloc_free) >= tail_distance + 7'(port_valid) + 7'(k);
+    assign tracker_room = 4'(alloc_free) >= 4'(alloc_valid) + 4'(port_valid) + 4'(k);
     assign invalidation_room = 4'(invalidations_in_flight) + 4'(port_valid && invalidation) + 4'(k) <= 4'(4) + 4'(invalidation_releasing);
 
     for (genvar b = 0; b < 4; b++) begin : g_bank

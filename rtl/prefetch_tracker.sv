@@ -15,6 +15,7 @@ module prefetch_tracker
   input  logic                           alloc_ordered,
   input  logic [1:0]                     alloc_kind,
   output logic [ENTRY_BITS-1:0]          alloc_entry,
+  output logic [ENTRY_BITS-1:0]          alloc_entry_next,
   output logic [2:0]                     alloc_free,
 
   input  logic                           result0_valid,
@@ -71,17 +72,19 @@ module prefetch_tracker
   logic                              reset;
 
   logic [TRACKER_DEPTH-1:0]                  alloc_here;
-  logic [TRACKER_DEPTH-1:0]                  tail_mask;
 
   logic [TRACKER_DEPTH-1:0]                  live;
   logic [TRACKER_DEPTH-1:0]                  first_hit;
   logic [TRACKER_DEPTH-1:0]                  first_fill;
   logic [TRACKER_DEPTH-1:0]                  replay;
-  logic [TRACKER_DEPTH-1:0]                  committable;
-  logic [TRACKER_DEPTH-1:0]                  ordered;
-  logic [TRACKER_DEPTH-1:0]                  barrier;
+  logic [TRACKER_DEPTH-1:0]                  eligible;
   logic [TRACKER_DEPTH-1:0]                  match;
-  logic [TRACKER_DEPTH-1:0]                  stream_blocked;
+  logic [TRACKER_DEPTH-1:0]                  hit_oldest;
+  logic [TRACKER_DEPTH-1:0]                  fill_oldest;
+  logic [TRACKER_DEPTH-1:0]                  replay_oldest;
+  logic [TRACKER_DEPTH-1:0]                  commit_oldest;
+  logic [TRACKER_GROUPS-1:0]                 group_cancel;
+  logic [TRACKER_GROUPS-1:0][ENTRY_BITS-1:0]         group_entry;
   logic [TRACKER_GROUPS-1:0][LINE_BITS-1:0]          group_line;
   logic [TRACKER_GROUPS-1:0][FRAME_BITS+1:0]         group_data;
 
@@ -90,11 +93,9 @@ module prefetch_tracker
 
   logic [TRACKER_DEPTH-1:0]                  issue;
   logic [TRACKER_DEPTH-1:0]                  prefetch_pick;
-  logic [TRACKER_DEPTH-1:0]                  mark;
-  logic [TRACKER_DEPTH-1:0]                  pending;
+  logic [TRACKER_DEPTH-1:0]                  in_pipeline;
   logic [TRACKER_DEPTH-1:0]                  select_onehot;
   logic [TRACKER_DEPTH-1:0]                  retire;
-  logic [TRACKER_DEPTH-1:0]                  retiring;
   logic                              retire_load;
 
   logic                              read_enable;
@@ -117,12 +118,11 @@ module prefetch_tracker
     .reset(reset),
     .alloc_valid(alloc_valid),
     .alloc_entry(alloc_entry),
+    .alloc_entry_next(alloc_entry_next),
     .alloc_free(alloc_free),
     .live(live),
-    .retiring(retiring),
     .retire_load(retire_load),
-    .alloc_here(alloc_here),
-    .tail_mask(tail_mask)
+    .alloc_here(alloc_here)
   );
 
   // entries
@@ -151,19 +151,21 @@ module prefetch_tracker
     .retire(retire),
     .held_valid(held_valid),
     .held_line(held_line),
-    .pending(pending),
     .prefetch_pick(prefetch_pick),
     .commit_pick(select_onehot),
+    .in_pipeline(in_pipeline),
     .live(live),
     .first_hit(first_hit),
     .first_fill(first_fill),
     .replay(replay),
-    .committable(committable),
-    .ordered(ordered),
-    .barrier(barrier),
+    .eligible(eligible),
     .match(match),
-    .mark(mark),
-    .stream_blocked(stream_blocked),
+    .cancel(group_cancel),
+    .hit_oldest(hit_oldest),
+    .fill_oldest(fill_oldest),
+    .replay_oldest(replay_oldest),
+    .commit_oldest(commit_oldest),
+    .commit_entry(group_entry),
     .prefetch_line(group_line),
     .commit_data(group_data)
   );
@@ -197,7 +199,10 @@ module prefetch_tracker
     .first_hit(first_hit),
     .first_fill(first_fill),
     .replay(replay),
-    .tail_mask(tail_mask),
+    .hit_oldest(hit_oldest),
+    .fill_oldest(fill_oldest),
+    .replay_oldest(replay_oldest),
+    .alloc_valid(alloc_valid),
     .prefetch_stop(prefetch_stop),
     .issue(issue),
     .pick(prefetch_pick),
@@ -216,22 +221,17 @@ module prefetch_tracker
   ) u_commit (
     .clk(clk),
     .reset(reset),
-    .live(live),
-    .alloc_here(alloc_here),
-    .committable(committable),
-    .ordered(ordered),
-    .barrier(barrier),
-    .tail_mask(tail_mask),
-    .mark(mark),
-    .stream_blocked(stream_blocked),
-    .pending(pending),
+    .group_cancel(group_cancel),
+    .eligible(eligible),
+    .commit_oldest(commit_oldest),
+    .group_entry(group_entry),
+    .in_pipeline(in_pipeline),
     .select_onehot(select_onehot),
     .group_data(group_data),
     .read_enable(read_enable),
     .read_address(read_address),
     .read_data(read_data),
     .retire(retire),
-    .retiring(retiring),
     .retire_load(retire_load),
     .commit_valid(commit_valid),
     .commit_ready(commit_ready),

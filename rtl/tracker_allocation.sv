@@ -8,84 +8,156 @@ module tracker_allocation
 
   input  logic                              alloc_valid,
   output logic [ENTRY_BITS-1:0]             alloc_entry,
+  output logic [ENTRY_BITS-1:0]             alloc_entry_next,
   output logic [2:0]                        alloc_free,
 
   input  logic [DEPTH-1:0]                  live,
-  input  logic [DEPTH-1:0]                  retiring,
   input  logic                              retire_load,
 
-  output logic [DEPTH-1:0]                  alloc_here,
-  output logic [DEPTH-1:0]                  tail_mask
+  output logic [DEPTH-1:0]                  alloc_here
 );
 
-  localparam int WINDOW = 8;
+  logic                    head_valid;
+  logic [DEPTH-1:0]        head_onehot;
+  logic                    next_valid;
+  logic [DEPTH-1:0]        next_onehot;
+  logic [DEPTH-1:0]        search_mask;
 
-  logic [DEPTH-1:0]        tail_onehot;
-  logic [WINDOW-1:0]       free_window;
-  logic [WINDOW-1:0]       retire_window;
-  logic [WINDOW-1:0]       free_or_retiring;
+  logic [DEPTH-1:0]        candidate;
+  logic [DEPTH-1:0]        candidate_one;
+  logic [DEPTH-1:0]        candidate_two;
+  logic [DEPTH-1:0]        first_pick;
+  logic [DEPTH-1:0]        second_pick;
+  logic                    any_first;
+  logic                    any_second;
+  logic [DEPTH-1:0][ENTRY_BITS-1:0] entry_number;
+  logic [ENTRY_BITS-1:0]   first_entry;
+  logic [ENTRY_BITS-1:0]   second_entry;
 
-  assign alloc_here = alloc_valid ? tail_onehot : '0;
+  logic                    head_kept;
+  logic                    head_from_next;
+  logic                    next_kept;
+  logic [DEPTH-1:0]        last_onehot;
+  logic [DEPTH-1:0]        after_last;
 
-  // tail, its one-hot copy and the mask of entries at or above it
+  logic                    retired;
+  logic [ENTRY_BITS:0]     free_count;
+  logic [ENTRY_BITS:0]     free_count_next;
+
+  assign alloc_here = {DEPTH{alloc_valid}} & head_onehot;
+
+  // free entries not held, searched in turn from the one after the last pick
+  assign candidate = ~live & ~head_onehot & ~next_onehot;
+
+  tracker_age_count #(
+    .DEPTH(DEPTH)
+  ) u_search (
+    .value(candidate),
+    .tail_mask(search_mask),
+    .older_one(candidate_one),
+    .older_two(candidate_two)
+  );
+
+  assign first_pick = candidate & ~candidate_one;
+  assign second_pick = candidate & candidate_one & ~candidate_two;
+  assign any_first = |candidate;
+  assign any_second = |second_pick;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_number
+    assign entry_number[e] = ENTRY_BITS'(e);
+  end
+
+  tracker_onehot_mux #(
+    .DEPTH(DEPTH),
+    .WIDTH(ENTRY_BITS)
+  ) u_first_mux (
+    .select(first_pick),
+    .data(entry_number),
+    .result(first_entry)
+  );
+
+  tracker_onehot_mux #(
+    .DEPTH(DEPTH),
+    .WIDTH(ENTRY_BITS)
+  ) u_second_mux (
+    .select(second_pick),
+    .data(entry_number),
+    .result(second_entry)
+  );
+
+  // Ingress has named a held entry for a request that it decoded, so a held
+  // entry never changes until it is taken. Only empty places take new picks.
+  assign head_kept = !alloc_valid && head_valid;
+  assign head_from_next = alloc_valid && next_valid;
+  assign next_kept = !alloc_valid && next_valid;
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      head_valid <= 1'b0;
+      head_onehot <= '0;
       alloc_entry <= '0;
-      tail_onehot <= DEPTH'(1);
-      tail_mask <= '1;
-    end else if (alloc_valid) begin
-      if (tail_onehot[DEPTH-1]) begin
-        alloc_entry <= '0;
-        tail_mask <= '1;
-      end else begin
-        alloc_entry <= alloc_entry + 1'b1;
-        tail_mask <= tail_mask & ~tail_onehot;
-      end
-      tail_onehot <= {tail_onehot[DEPTH-2:0], tail_onehot[DEPTH-1]};
+    end else if (head_from_next) begin
+      head_valid <= 1'b1;
+      head_onehot <= next_onehot;
+      alloc_entry <= alloc_entry_next;
+    end else if (!head_kept) begin
+      head_valid <= any_first;
+      head_onehot <= first_pick;
+      alloc_entry <= first_entry;
     end
   end
-
-  // free slots from the tail on
-  // The count is made for each case of allocation and commit load at this
-  // edge, and the late commit load only picks one, so a slot freed by a
-  // commit can be taken one edge later.
-  for (genvar k = 0; k < WINDOW; k++) begin : g_window
-    logic [DEPTH-1:0] free_shifted;
-    logic [DEPTH-1:0] retire_shifted;
-
-    for (genvar e = 0; e < DEPTH; e++) begin : g_slot
-      assign free_shifted[e] = !live[(e + k) % DEPTH];
-      assign retire_shifted[e] = retiring[(e + k) % DEPTH];
-    end
-
-    assign free_window[k] = |(tail_onehot & free_shifted);
-    assign retire_window[k] = |(tail_onehot & retire_shifted);
-  end
-
-  // leading free slots, from the tail or from the slot after it, up to 7
-  function automatic logic [2:0] leading_free(input logic [WINDOW-2:0] slots);
-    leading_free = '0;
-    for (int k = WINDOW - 2; k >= 0; k--) begin
-      if (slots[k]) begin
-        leading_free = leading_free + 3'd1;
-      end else begin
-        leading_free = '0;
-      end
-    end
-  endfunction
-
-  assign free_or_retiring = free_window | retire_window;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      next_valid <= 1'b0;
+      next_onehot <= '0;
+      alloc_entry_next <= '0;
+    end else if (!next_kept && (head_kept || head_from_next)) begin
+      next_valid <= any_first;
+      next_onehot <= first_pick;
+      alloc_entry_next <= first_entry;
+    end else if (!next_kept) begin
+      next_valid <= any_second;
+      next_onehot <= second_pick;
+      alloc_entry_next <= second_entry;
+    end
+  end
+
+  // The mask follows the picks one edge late to keep the prefix off the pick
+  // path. The held entries are left out of the search, so that changes only
+  // where the search starts.
+  assign last_onehot = next_valid ? next_onehot : head_onehot;
+
+  tracker_prefix_or #(
+    .WIDTH(DEPTH)
+  ) u_after_last (
+    .value(last_onehot),
+    .below(after_last)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      search_mask <= '0;
+    end else if (head_valid) begin
+      search_mask <= after_last;
+    end
+  end
+
+  // free entries, counted up to 7
+  // A commit load is counted one edge late, so that the snoop match, which can
+  // cancel the load, never reaches this count. The search sees the freed entry
+  // at the same edge, so the count and the held entries agree.
+  assign free_count_next = free_count + (ENTRY_BITS + 1)'(retired) - (ENTRY_BITS + 1)'(alloc_valid);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      retired <= 1'b0;
+      free_count <= (ENTRY_BITS + 1)'(DEPTH);
       alloc_free <= '0;
     end else begin
-      unique case ({alloc_valid, retire_load})
-        2'b00: alloc_free <= leading_free(free_window[WINDOW-2:0]);
-        2'b01: alloc_free <= leading_free(free_or_retiring[WINDOW-2:0]);
-        2'b10: alloc_free <= leading_free(free_window[WINDOW-1:1]);
-        default: alloc_free <= leading_free(free_or_retiring[WINDOW-1:1]);
-      endcase
+      retired <= retire_load;
+      free_count <= free_count_next;
+      alloc_free <= free_count_next > (ENTRY_BITS + 1)'(7) ? 3'd7 : free_count_next[2:0];
     end
   end
 

@@ -7,15 +7,11 @@ module tracker_commit
   input  logic                              clk,
   input  logic                              reset,
 
-  input  logic [DEPTH-1:0]                  live,
-  input  logic [DEPTH-1:0]                  alloc_here,
-  input  logic [DEPTH-1:0]                  committable,
-  input  logic [DEPTH-1:0]                  ordered,
-  input  logic [DEPTH-1:0]                  barrier,
-  input  logic [DEPTH-1:0]                  tail_mask,
-  input  logic [DEPTH-1:0]                  mark,
-  input  logic [DEPTH-1:0]                  stream_blocked,
-  output logic [DEPTH-1:0]                  pending,
+  input  logic [GROUPS-1:0]                 group_cancel,
+  input  logic [DEPTH-1:0]                  eligible,
+  input  logic [DEPTH-1:0]                  commit_oldest,
+  input  logic [GROUPS-1:0][ENTRY_BITS-1:0] group_entry,
+  output logic [DEPTH-1:0]                  in_pipeline,
   output logic [DEPTH-1:0]                  select_onehot,
   input  logic [GROUPS-1:0][FRAME_BITS+1:0] group_data,
 
@@ -24,7 +20,6 @@ module tracker_commit
   input  logic [HEADER_BITS-1:0]            read_data,
 
   output logic [DEPTH-1:0]                  retire,
-  output logic [DEPTH-1:0]                  retiring,
   output logic                              retire_load,
 
   output logic                              commit_valid,
@@ -40,123 +35,39 @@ module tracker_commit
   logic [FRAME_BITS-1:0] read_frame;
   logic [1:0]            read_status;
 
-  logic [DEPTH-1:0]      in_pipeline;
-  logic [DEPTH-1:0]      pending_one;
-  logic [DEPTH-1:0]      pending_two;
-  logic [DEPTH-1:0]      barrier_one;
-  logic [DEPTH-1:0]      barrier_two;
-  logic [DEPTH-1:0]      pending_one_held;
-  logic [DEPTH-1:0]      pending_two_held;
-  logic [DEPTH-1:0]      barrier_one_held;
-  logic [DEPTH-1:0]      barrier_two_held;
-  logic [DEPTH-1:0]      fresh;
-  logic                  cancelled;
-  logic [DEPTH-1:0]      chosen_older;
-  logic                  chosen_barrier;
-  logic [DEPTH-1:0]      barrier_wait;
-  logic [DEPTH-1:0]      order_wait;
-  logic [DEPTH-1:0]      eligible;
-  logic [DEPTH-1:0]      eligible_older;
-  logic [DEPTH-1:0]      pick;
   logic                  any_eligible;
   logic                  cancel;
   logic                  load;
   logic                  advance;
   logic                  choose;
-  logic [DEPTH-1:0][ENTRY_BITS-1:0] entry_number;
   logic [ENTRY_BITS-1:0] pick_entry;
   logic [FRAME_BITS-1:0] select_frame;
   logic [1:0]            select_status;
   logic [63:0]           commit_low;
 
-  // entries in the pipeline count as committed for the order rules
+  // entries in the pipeline
   assign in_pipeline = select_onehot | read_onehot;
-  assign pending = live & ~in_pipeline;
 
-  // older entries of every stream, counted up to two
-  tracker_age_count #(
-    .DEPTH(DEPTH)
-  ) u_pending_count (
-    .value(pending),
-    .tail_mask(tail_mask),
-    .older_one(pending_one),
-    .older_two(pending_two)
-  );
-
-  tracker_age_count #(
-    .DEPTH(DEPTH)
-  ) u_barrier_count (
-    .value(pending & barrier),
-    .tail_mask(tail_mask),
-    .older_one(barrier_one),
-    .older_two(barrier_two)
-  );
-
-  // The counts are registered and used one cycle later, which keeps their
-  // scans out of the select path. An entry chosen at the last edge is still
-  // counted in them, so when it is the only older entry it is let through.
-  // A cancel and a new entry make the held counts unsafe, so nothing is
-  // selected at the edge after a cancel and a new entry waits one cycle.
-  always_ff @(posedge clk) begin
-    pending_one_held <= pending_one;
-    pending_two_held <= pending_two;
-    barrier_one_held <= barrier_one;
-    barrier_two_held <= barrier_two;
-  end
-
-  // the entry chosen is older than exactly those with an older eligible entry
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      fresh <= '0;
-      cancelled <= 1'b0;
-      chosen_older <= '0;
-    end else begin
-      fresh <= alloc_here;
-      cancelled <= cancel;
-      chosen_older <= (choose && !cancel) ? eligible_older : '0;
-    end
-  end
-
-  assign chosen_barrier = |(select_onehot & barrier);
-  assign barrier_wait = barrier_one_held & ~(~barrier_two_held & {DEPTH{chosen_barrier}} & chosen_older);
-  assign order_wait = (ordered | barrier) & pending_one_held & ~(~pending_two_held & chosen_older);
-
+  // The groups find the oldest entry that may commit against their age rows.
   // An entry being marked at this edge can still be selected, which keeps the
   // snoop match off the select path. It is cancelled in the next cycle, when it
   // is no longer committable.
-  assign eligible = committable & pending & ~fresh & ~stream_blocked & ~barrier_wait & ~order_wait;
-
-  // oldest eligible entry
-  tracker_age_scan #(
-    .DEPTH(DEPTH)
-  ) u_eligible_scan (
-    .value(eligible),
-    .tail_mask(tail_mask),
-    .older(eligible_older)
-  );
-
-  assign pick = eligible & ~eligible_older;
   assign any_eligible = |eligible;
 
   // a snoop marking a pipeline entry cancels the whole pipeline
-  assign cancel = |(in_pipeline & (mark | ~committable));
+  assign cancel = |group_cancel;
 
   assign load = read_valid && !cancel && (!commit_valid || commit_ready);
   assign advance = !read_valid || load;
-  assign choose = any_eligible && !cancelled && (advance || !select_valid);
+  assign choose = any_eligible && (advance || !select_valid);
 
-  for (genvar e = 0; e < DEPTH; e++) begin : g_number
-    assign entry_number[e] = ENTRY_BITS'(e);
+  // the groups encode their oldest entry within themselves
+  always_comb begin
+    pick_entry = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      pick_entry = pick_entry | group_entry[g];
+    end
   end
-
-  tracker_onehot_mux #(
-    .DEPTH(DEPTH),
-    .WIDTH(ENTRY_BITS)
-  ) u_entry_mux (
-    .select(pick),
-    .data(entry_number),
-    .result(pick_entry)
-  );
 
   // select and read stages
   always_ff @(posedge clk) begin
@@ -172,7 +83,7 @@ module tracker_commit
       end
       if (advance || !select_valid) begin
         select_valid <= choose;
-        select_onehot <= choose ? pick : '0;
+        select_onehot <= choose ? commit_oldest : '0;
       end
     end
   end
@@ -206,7 +117,6 @@ module tracker_commit
 
   // commit port register, whose load is the commit point and frees the entry
   assign retire = load ? read_onehot : '0;
-  assign retiring = read_onehot;
   assign retire_load = load;
   assign commit_low = read_status == STATUS_TRANSLATED ? {12'b0, read_frame, read_data[11:0]} : read_data[63:0];
 

@@ -36,26 +36,42 @@ module tracker_entry_group
   input  logic [LINE_BITS-1:0]             held_line,
   input  logic [DEPTH-1:0]                 match_all,
   input  logic [DEPTH-1:0]                 same_stream_all,
-  input  logic [DEPTH-1:0]                 pending,
+  input  logic [DEPTH-1:0]                 pending_all,
+  input  logic [DEPTH-1:0]                 pending_barrier_all,
+  input  logic [DEPTH-1:0]                 first_hit_all,
+  input  logic [DEPTH-1:0]                 first_fill_all,
+  input  logic [DEPTH-1:0]                 replay_all,
+  input  logic [DEPTH-1:0]                 eligible_all,
+  // a group reads only its own entries' columns of the kept age bits
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [DEPTH-1:0][DEPTH-1:0]      age_kept_all,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic [SIZE-1:0]                  prefetch_pick,
   input  logic [SIZE-1:0]                  commit_pick,
+  input  logic [SIZE-1:0]                  in_pipeline,
 
   output logic [SIZE-1:0]                  live,
   output logic [SIZE-1:0]                  first_hit,
   output logic [SIZE-1:0]                  first_fill,
   output logic [SIZE-1:0]                  replay,
-  output logic [SIZE-1:0]                  committable,
-  output logic [SIZE-1:0]                  ordered,
-  output logic [SIZE-1:0]                  barrier,
+  output logic [SIZE-1:0]                  pending,
+  output logic [SIZE-1:0]                  pending_barrier,
+  output logic [SIZE-1:0]                  eligible,
   output logic [SIZE-1:0][2:0]             state,
   output logic [SIZE-1:0][1:0]             count,
 
   output logic [SIZE-1:0]                  match,
   output logic [SIZE-1:0]                  same_stream,
-  output logic [SIZE-1:0]                  mark,
-  output logic [SIZE-1:0]                  stream_blocked,
+  output logic                             cancel,
 
+  output logic [SIZE-1:0]                  hit_oldest,
+  output logic [SIZE-1:0]                  fill_oldest,
+  output logic [SIZE-1:0]                  replay_oldest,
+  output logic [SIZE-1:0]                  commit_oldest,
+  output logic [SIZE-1:0][DEPTH-1:0]       age_kept,
+
+  output logic [ENTRY_BITS-1:0]            commit_entry,
   output logic [LINE_BITS-1:0]             prefetch_line,
   output logic [FRAME_BITS+1:0]            commit_data
 );
@@ -68,14 +84,18 @@ module tracker_entry_group
   localparam logic [2:0] OWNED = 3'd4;
   localparam logic [2:0] READY = 3'd5;
 
+  logic [SIZE-1:0]                   committable;
+  logic [SIZE-1:0]                   mark;
   logic [SIZE-1:0][LINE_BITS-1:0]    line;
   logic [SIZE-1:0][FRAME_BITS+1:0]   frame_and_status;
+  logic [SIZE-1:0][ENTRY_BITS-1:0]   entry_number;
 
   for (genvar k = 0; k < SIZE; k++) begin : g_entry
     localparam int E = FIRST + k;
 
     logic [2:0]            state_bits;
     logic [2:0]            state_next;
+    logic                  live_bit;
     logic [1:0]            count_bits;
     logic                  issued_bit;
     logic                  hit;
@@ -96,7 +116,10 @@ module tracker_entry_group
     logic                  line_clock;
 
     logic [DEPTH-1:0]      older_row;
+    logic [DEPTH-1:0]      age_row;
     logic                  younger;
+    logic                  stream_blocked;
+    logic                  order_blocked;
 
     // result ports
     for (genvar p = 0; p < 4; p++) begin : g_port
@@ -181,6 +204,22 @@ module tracker_entry_group
       end
     end
 
+    // live copy of the state
+    // Whether the entry is live is kept in a flop of its own, set at
+    // allocation and cleared at retirement as the state leaves and enters
+    // FREE. Decoded from the state, synthesis rebuilt it for one entry from
+    // the state's next-value logic, which put the prefetch select and the
+    // snoop match in front of the commit and allocation searches.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        live_bit <= 1'b0;
+      end else if (retire[k]) begin
+        live_bit <= 1'b0;
+      end else if (alloc_here[E]) begin
+        live_bit <= 1'b1;
+      end
+    end
+
     // attributes
     always_ff @(posedge clk) begin
       if (alloc_here[E]) begin
@@ -223,14 +262,20 @@ module tracker_entry_group
 
     // snoop match
     assign match[k] = held_valid && issued_bit && line_bits == held_line;
-    assign same_stream[k] = state_bits != FREE && stream_bits == alloc_stream;
+    assign same_stream[k] = live_bit && stream_bits == alloc_stream;
 
-    // older entries of this entry's stream
-    // The row is written when the entry is allocated, and a column is cleared
-    // when its own entry is allocated, since every entry still live is older.
+    // age rows
+    // The stream row is written when the entry is allocated, and its column
+    // for this entry is cleared in every other row, since every entry still
+    // live is older. The age relation keeps one bit for each pair of entries,
+    // in the row of the higher entry, and the lower entry reads its
+    // complement. Bits for a free entry are stale, and every vector read
+    // against the rows holds live entries only.
     for (genvar o = 0; o < DEPTH; o++) begin : g_column
       if (o == E) begin : g_diagonal
         assign older_row[o] = 1'b0;
+        assign age_row[o] = 1'b0;
+        assign age_kept[k][o] = 1'b0;
       end else begin : g_bit
         logic older_bit;
 
@@ -244,25 +289,65 @@ module tracker_entry_group
 
         assign older_row[o] = older_bit;
       end
+
+      if (o < E) begin : g_kept
+        logic age_bit;
+
+        always_ff @(posedge clk) begin
+          if (alloc_here[E]) begin
+            age_bit <= 1'b1;
+          end else if (alloc_here[o]) begin
+            age_bit <= 1'b0;
+          end
+        end
+
+        assign age_row[o] = age_bit;
+        assign age_kept[k][o] = age_bit;
+      end else if (o > E) begin : g_complement
+        assign age_row[o] = !age_kept_all[o][E];
+        assign age_kept[k][o] = 1'b0;
+      end
     end
 
+    // replay marks
     assign younger = |(older_row & match_all);
     assign mark[k] = issued_bit && (match[k] || younger);
-    assign stream_blocked[k] = |(older_row & pending);
+
+    // pending entries
+    // Entries in the commit pipeline count as committed for the order rules.
+    assign pending[k] = live_bit && !in_pipeline[k];
+    assign pending_barrier[k] = pending[k] && barrier_bit;
+
+    // commit order
+    // An ordered entry or a configuration packet waits for every older pending
+    // entry, and every entry waits for older pending configuration packets.
+    assign stream_blocked = |(older_row & pending_all);
+    assign order_blocked = |(age_row & pending_barrier_all) || ((ordered_bit || barrier_bit) && |(age_row & pending_all));
+    assign eligible[k] = committable[k] && pending[k] && !stream_blocked && !order_blocked;
+    assign commit_oldest[k] = eligible[k] && !(|(age_row & eligible_all));
+
+    // oldest of each prefetch class
+    assign hit_oldest[k] = first_hit[k] && !(|(age_row & first_hit_all));
+    assign fill_oldest[k] = first_fill[k] && !(|(age_row & first_fill_all));
+    assign replay_oldest[k] = replay[k] && !(|(age_row & replay_all));
 
     // views for the selects
-    assign live[k] = state_bits != FREE;
+    assign live[k] = live_bit;
     assign first_hit[k] = state_bits == TRANSLATED && !issued_bit && hit;
     assign first_fill[k] = state_bits == TRANSLATED && !issued_bit && !hit;
     assign replay[k] = state_bits == TRANSLATED && issued_bit && count_bits != 2'd3;
     assign committable[k] = state_bits == OWNED || state_bits == READY;
-    assign ordered[k] = ordered_bit;
-    assign barrier[k] = barrier_bit;
     assign state[k] = state_bits;
     assign count[k] = count_bits;
     assign line[k] = line_bits;
     assign frame_and_status[k] = {line_bits[LINE_BITS-1:6], status_bits};
+    assign entry_number[k] = ENTRY_BITS'(E);
   end
+
+  // the group's share of the commit cancel
+  // The marks stay beside their entries, and only the group's result crosses
+  // to the commit unit.
+  assign cancel = |(in_pipeline & (mark | ~committable));
 
   // the group's share of the two selects
   tracker_onehot_mux #(
@@ -281,6 +366,15 @@ module tracker_entry_group
     .select(commit_pick),
     .data(frame_and_status),
     .result(commit_data)
+  );
+
+  tracker_onehot_mux #(
+    .DEPTH(SIZE),
+    .WIDTH(ENTRY_BITS)
+  ) u_entry_mux (
+    .select(commit_oldest),
+    .data(entry_number),
+    .result(commit_entry)
   );
 
 endmodule

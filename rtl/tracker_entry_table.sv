@@ -31,22 +31,25 @@ module tracker_entry_table
 
   input  logic                                    held_valid,
   input  logic [LINE_BITS-1:0]                    held_line,
-  input  logic [DEPTH-1:0]                        pending,
   input  logic [DEPTH-1:0]                        prefetch_pick,
   input  logic [DEPTH-1:0]                        commit_pick,
+  input  logic [DEPTH-1:0]                        in_pipeline,
 
   output logic [DEPTH-1:0]                        live,
   output logic [DEPTH-1:0]                        first_hit,
   output logic [DEPTH-1:0]                        first_fill,
   output logic [DEPTH-1:0]                        replay,
-  output logic [DEPTH-1:0]                        committable,
-  output logic [DEPTH-1:0]                        ordered,
-  output logic [DEPTH-1:0]                        barrier,
+  output logic [DEPTH-1:0]                        eligible,
 
   output logic [DEPTH-1:0]                        match,
-  output logic [DEPTH-1:0]                        mark,
-  output logic [DEPTH-1:0]                        stream_blocked,
+  output logic [DEPTH/GROUP_SIZE-1:0]             cancel,
 
+  output logic [DEPTH-1:0]                        hit_oldest,
+  output logic [DEPTH-1:0]                        fill_oldest,
+  output logic [DEPTH-1:0]                        replay_oldest,
+  output logic [DEPTH-1:0]                        commit_oldest,
+
+  output logic [DEPTH/GROUP_SIZE-1:0][ENTRY_BITS-1:0] commit_entry,
   output logic [DEPTH/GROUP_SIZE-1:0][LINE_BITS-1:0]  prefetch_line,
   output logic [DEPTH/GROUP_SIZE-1:0][FRAME_BITS+1:0] commit_data
 );
@@ -68,6 +71,9 @@ module tracker_entry_table
   logic [1:0] alloc_status;
 
   logic [DEPTH-1:0] same_stream;
+  logic [DEPTH-1:0] pending;
+  logic [DEPTH-1:0] pending_barrier;
+  logic [DEPTH-1:0][DEPTH-1:0] age_kept;
   logic [DEPTH-1:0][2:0] group_state;
   logic [DEPTH-1:0][1:0] group_count;
 
@@ -83,8 +89,8 @@ module tracker_entry_table
   end
 
   // Each group keeps its entries' lines, their snoop match, their rows of the
-  // older-same-stream matrix and its share of both selects, so that only
-  // per-entry flags and the group's select results leave it.
+  // age matrix and its share of both selects and of the commit cancel, so that
+  // only per-entry flags and the group's results leave it.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     localparam int FIRST = g * GROUP_SIZE;
     localparam int LAST = FIRST + GROUP_SIZE - 1;
@@ -119,22 +125,34 @@ module tracker_entry_table
       .held_line(held_line),
       .match_all(match),
       .same_stream_all(same_stream),
-      .pending(pending),
+      .pending_all(pending),
+      .pending_barrier_all(pending_barrier),
+      .first_hit_all(first_hit),
+      .first_fill_all(first_fill),
+      .replay_all(replay),
+      .eligible_all(eligible),
+      .age_kept_all(age_kept),
       .prefetch_pick(prefetch_pick[LAST:FIRST]),
       .commit_pick(commit_pick[LAST:FIRST]),
+      .in_pipeline(in_pipeline[LAST:FIRST]),
       .live(live[LAST:FIRST]),
       .first_hit(first_hit[LAST:FIRST]),
       .first_fill(first_fill[LAST:FIRST]),
       .replay(replay[LAST:FIRST]),
-      .committable(committable[LAST:FIRST]),
-      .ordered(ordered[LAST:FIRST]),
-      .barrier(barrier[LAST:FIRST]),
+      .pending(pending[LAST:FIRST]),
+      .pending_barrier(pending_barrier[LAST:FIRST]),
+      .eligible(eligible[LAST:FIRST]),
       .state(group_state[LAST:FIRST]),
       .count(group_count[LAST:FIRST]),
       .match(match[LAST:FIRST]),
       .same_stream(same_stream[LAST:FIRST]),
-      .mark(mark[LAST:FIRST]),
-      .stream_blocked(stream_blocked[LAST:FIRST]),
+      .cancel(cancel[g]),
+      .hit_oldest(hit_oldest[LAST:FIRST]),
+      .fill_oldest(fill_oldest[LAST:FIRST]),
+      .replay_oldest(replay_oldest[LAST:FIRST]),
+      .commit_oldest(commit_oldest[LAST:FIRST]),
+      .age_kept(age_kept[LAST:FIRST]),
+      .commit_entry(commit_entry[g]),
       .prefetch_line(prefetch_line[g]),
       .commit_data(commit_data[g])
     );

@@ -90,6 +90,46 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - not routed
      - 46,899
      - 6,400.2
+   * - tracker-5
+     - ``prefetch_tracker``
+     - 3_place, any free entry
+     - -585.1
+     - -99.61
+     - -2.5
+     - not routed
+     - not routed
+     - 65,342
+     - 8,595.2
+   * - tracker-6
+     - ``prefetch_tracker``
+     - 3_place, live flops
+     - -6.1
+     - -0.055
+     - -10.0
+     - not routed
+     - not routed
+     - 61,628
+     - 8,302.3
+   * - tracker-7
+     - ``prefetch_tracker``
+     - 3_place, cancel in the groups
+     - -6.1
+     - -0.015
+     - -10.1
+     - not routed
+     - not routed
+     - 61,466
+     - 8,289.0
+   * - tracker-8
+     - ``prefetch_tracker``
+     - 3_place, pending flags in the groups
+     - -5.3
+     - -0.031
+     - -7.6
+     - not routed
+     - not routed
+     - 58,781
+     - 8,033.4
    * - top-1
      - ``caladesi_iopt``
      - 3_place

@@ -344,3 +344,133 @@ The first two are those above. The third is new and is a weakness of the
 testbench: it inverts the reset value of one entry's issued bit, and no run
 tells the two apart. Why has not been analysed, and no better test has been
 written for it yet.
+
+The tracker's draw after the second review
+------------------------------------------
+
+At commit ``c9d723f`` the tracker's draw (``signoff run
+signoff/prefetch_tracker.toml --only lock,design,bench,mutants``) caught 27
+of 30 over all modules and 17 of 20 in control logic. Each of its six
+survivors was read in the draw's netlist, where the mutant is one gate
+between the named signal and its load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - What it changes
+     - Outcome
+   * - 0, ``tracker_entry_group.sv:237``
+     - bit 5 of entry 8's line offset inverted where it is loaded
+     - equivalent
+   * - 22, ``tracker_entry_group.sv:298``
+     - entry 15 does not count entry 28 as older in the order check of an
+       ordered header or a configuration packet
+     - caught by the ordering run
+   * - 29, ``tracker_entry_group.sv:123``
+     - entry 8 takes a bank result while it holds a configuration packet
+     - equivalent
+   * - 90, ``tracker_prefetch.sv:162``
+     - bit 2 of the repayment count inverted before it is decremented
+     - equivalent
+   * - 95, ``tracker_allocation.sv:142``
+     - the search mask loaded also while no entry is held
+     - equivalent
+   * - 100, ``tracker_prefetch.sv:162``
+     - bit 3 of the repayment count's next value inverted unless a gap loads
+       it with 8
+     - survives, not shown equivalent
+
+Survivor 22 is caught by a new case of the ordering run (commit
+``6f638a5``). For each of the 48 entries, an ordered header of another
+stream is allocated 13 entries below an older header whose line the fabric
+holds, after a lap of headers of other streams that commit freely, and it
+must not commit before the held header. With the mutant the ordered header
+in entry 15 commits ahead of the held header in entry 28. A build of the
+draw's netlist run with ``+signoff_mutant=22`` fails the ordering run::
+
+  BENCH FAIL ordering cycle 45365: ordered sequence 12206 commits ahead of older sequence 12171
+  BENCH FAIL ordering cycle 45372: ordered header in entry 15 committed ahead of the older held header in entry 28
+
+Survivor 0 inverts the output of the multiplexer that loads the offset bits
+of entry 8's line. Those bits are clocked by the line's gated clock, which
+runs only at the edge that allocates the entry and at the edge that
+translates it. The allocation therefore stores bit 5 inverted, and the
+translation, whose multiplexer keeps the stored bits, inverts it back. Every
+use of the line comes after the translation. The prefetch select takes only
+translated entries, and the snoop match needs the ``issued`` bit, which the
+entry's first fabric request sets. Fault and configuration entries never use
+their line. A translation needs the allocated state, which the entry reaches
+only at its allocation edge, so the two never fall on one edge. The two
+designs differ only while ``scan_enable`` is high, when the gated clock runs
+at every edge and the design loads zeros into the frame bits of the line as
+well.
+
+Survivor 29 lets entry 8 take a bank result in the allocated state while it
+holds a configuration packet. Only page and global invalidations wait in
+that state, for ``done_valid``. A bank answers an invalidation with status
+3, which the top sends to the invalidation merge and never to the tracker's
+result ports, and every other result names the entry of its own memory
+request, which stays allocated until that result (Partitions, IOTLB bank).
+No result reaches an invalidation's entry, so the condition never acts.
+
+Survivor 90 decrements the repayment count from its value with bit 2
+inverted. The count is cleared by reset, loaded with 8 by a gap that pays,
+decremented while it is not zero, and compared only with zero. From 8 the
+mutant runs 11, 14, 9, 12, 7, 2, 5 and 0, so it is not zero for the same
+seven edges and reaches zero at the eighth, as the design does, and zero is
+held in both.
+
+Survivor 95 loads the search mask also at edges at which no entry is held.
+An entry is held whenever one is free, so the mutant differs only while the
+tracker has no free entry, when it clears the mask where the design keeps
+the mask of its last pick. At the edge after the tracker picks again, both
+load the mask from the entry it holds. Until then the search has no
+candidate, or only the entry that the last commit load freed, because commit
+loads free at most one entry an edge. Every pick is the same.
+
+Survivor 100 is not equivalent, although the commit rate record took it for
+one. Once the count has reached zero, the mutant loads it with 8 again at
+the next edge unless a gap pays, so it reads zero at one edge in nine (from
+8 it runs 15, 6, 13, 4, 11, 2, 9, 0, 8). Its first zero comes at the same
+edge as the design's, so the unpaid flag differs only if a hit that the last
+replay or promoted request passed still waits at that edge, the design
+clears the flag before the count comes round again, no free slot clears it
+first, and a request of class 1 or 2 then waits. That needs nine passed hits
+still waiting after the last gap that paid a unit of debt. Each lost slot
+adds a unit that only a gap counted at or after it pays, and that gap
+restarts the count. Worked through for a stall, a pass and a second stall,
+each lost slot paid at its own edge, the request link is empty from two
+edges before the first lost slot on, so only the hits already on their way
+through the nine edges of the north path can pile up, seven or eight at
+most. No run reaches the case and none was found that does, but it is not
+proved unreachable, so survivor 100 stays a weakness of the testbench.
+
+With the new case, the draw at commit ``6f638a5`` (``signoff run
+signoff/prefetch_tracker.toml --only lock,design,bench,mutants``) catches
+survivor 22 in the ordering run, and every run of the bench passes with no
+mutant::
+
+  PASS  bench        15 of 15 items passed, 129 s
+  PASS  mutants      2 of 2 items passed, 377 s
+        note: survivor 0 (all): rtl/tracker_entry_group.sv:237: bit 5 of the value after 'line_bits[5:0] <= alloc_line_offset;' inverted, in the logic of u_entry_table.g_group[1].u_group.g_entry[0].line_bits (Yosys's $mux, pin Y, bit 5 of 6)
+        note: survivor 29 (all): rtl/tracker_entry_group.sv:123: '!barrier_bit' stuck at 1, in the logic of u_entry_table.g_group[1].u_group.g_entry[0].translation_here
+        note: survivor 90 (control): rtl/tracker_prefetch.sv:162: u_prefetch.repay_count[2] inverted in 'repay_count - 4'd1', in the logic of u_prefetch.repay_count (Yosys's $sub, pin A, bit 2 of 4)
+        note: survivor 95 (control): rtl/tracker_allocation.sv:142: u_allocation.head_valid stuck at 1 as the condition of 'search_mask <= after_last;', in the logic of u_allocation.search_mask
+        note: survivor 100 (control): rtl/tracker_prefetch.sv:162: bit 3 of the value after 'repay_count <= repay_count - 4'd1;' inverted, in the logic of u_prefetch.repay_count (Yosys's $mux, pin Y, bit 3 of 4)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (``c9d723f``)
+     - After (``6f638a5``)
+   * - tracker draw, all modules
+     - 27 of 30
+     - 28 of 30
+   * - tracker draw, control logic
+     - 17 of 20
+     - 17 of 20
+   * - survivors left
+     - 0, 22, 29, 90, 95, 100
+     - 0, 29, 90, 95 (equivalent), 100

@@ -75,3 +75,195 @@ count (28 levels, +6.6 ps)::
 The floorplan check passes on tracker-3 (utilization 47.4% against 48%, pin
 sides and order, macro orientation, 16 chains of at most 378 flops). Not
 checked at this stage: clock tree, hold with real clocks, routing.
+
+tracker-5: allocation into any free entry
+-----------------------------------------
+
+tracker-5 placed the tracker that allocates into any free entry, with one
+stored bit of the age relation for each pair of entries and 18 scan chains
+(``make tracker-place FLOW_CORES=4``). Synthesis gave 58,307 cells and 7,004
+flops, 7,315.6 um2, or 7,826.2 um2 with the scan flops counted, and the
+floorplan script set the die to 182.736 x 97.2 um at the 48% target.
+
+The floorplan stage's timing repair ended at -355.4 ps, and timing-driven
+global placement inserted 3,698 buffers for slew, capacitance and long
+wires. The placed level has 65,342 cells (13,289 of them buffers) and
+8,595.2 um2 of cell area, and misses setup at SS by 585.1 ps with ideal
+clocks::
+
+  path   -585.1 ps  32 levels  fabric_ready -> u_commit/read_address[2]$_DFFE_PP_/D
+  path   -511.6 ps  30 levels  fabric_ready -> u_commit/select_onehot[41]$_SDFFE_PP0P_/D
+  path   -413.3 ps  27 levels  fabric_ready -> u_commit/select_valid$_SDFFE_PP0P_/D
+  path   -261.9 ps  27 levels  fabric_ready -> u_allocation/next_valid$_SDFFE_PP0P_/D
+  path   -229.9 ps  31 levels  u_snoop.held_line[5]$_DFFE_PP_/QN -> u_entry_table.g_group[0].u_group/g_entry[3].state_bits[1]$_SDFFE_PP0P_/D
+
+The paths from ``fabric_ready`` run through the prefetch select's ``issue``
+vector into an entry's ``live`` flag and on to the commit select and the
+allocation search. In the RTL ``live`` depends on the entry's state register
+alone, but the synthesized netlist builds it from a structure that also
+reads the entry's ``issue`` input, so the timer follows paths that no input
+can sensitize. The worst path between registers, timed on the same database
+with placement parasitics, takes the same route from an entry's state
+through the prefetch select and misses by 438.6 ps.
+
+The floorplan check fails on utilization and passes the rest::
+
+  FAIL prefetch_tracker utilization: 52.2% of 16496 um2 free, target 48%
+  PASS prefetch_tracker scan_chains: 18 chains, longest 390 flops, 0 flops outside a chain, 0 chains with two clocks, 0 ending on a synchronizer
+
+Pin layers, sides and south order and the register files' orientation pass,
+and the three tracker cases of ``make check-floorplan-cases`` fail their
+checks as they must.
+
+
+tracker-6 to tracker-8: false paths and the commit select
+---------------------------------------------------------
+
+Every path of tracker-5 from ``fabric_ready`` that misses by more than 28 ps
+passes through one flag, the ``live`` output of entry 26 (entry 2 of group
+3), and so does its worst path between registers. In the synthesized netlist
+that output is an AO21 whose A1 and A2 inputs come from the entry's
+next-state logic, which reads ``issue``, the grant tag, the snoop match of the
+entry's own line and its stream row against ``match_all``. Every other flag
+that the groups send to the selects is built from flops alone. A SAT proof on
+the netlist, with the cells' Liberty functions and the flops' outputs left
+free, finds no input for which the AO21 differs from the OR of the entry's
+three state flops, so no transition on those inputs reaches the flag. The
+timer still followed them from the prefetch select into the commit and
+allocation searches, and the floorplan stage and timing-driven placement
+repaired them. With the AO21's A1 and A2 arcs disabled, tracker-5's own
+database times at -229.9 ps instead of -585.1 ps, on the snoop match into an
+entry's state::
+
+  path   -585.1 ps  32 levels  fabric_ready -> u_commit/read_address[2]$_DFFE_PP_/D
+  path   -229.9 ps  31 levels  u_snoop.held_line[5]$_DFFE_PP_/QN -> u_entry_table.g_group[0].u_group/g_entry[3].state_bits[1]$_SDFFE_PP0P_/D
+
+Three changes to the RTL followed, each placed with ``make tracker-place
+FLOW_CORES=4``. None changes a cycle at the ports, and the unit testbench
+passes its 186 checks on each. A Yosys equivalence check (``equiv_simple``
+and ``equiv_induct``) proves the RTL of tracker-7 equal to that of tracker-6,
+and that of tracker-8 equal to that of tracker-7, flop for flop and output
+for output.
+
+* tracker-6 keeps each entry's live flag in a flop of its own, set at
+  allocation and cleared at retirement (``tracker_entry_group.sv``). An
+  induction proof in Yosys shows the flop equal to ``state_bits != FREE``. It
+  adds 48 flops. Every group output that a select reads now depends on flops
+  alone, and the floorplan stage's repair finds no setup violation, where it
+  had ended at -355.4 ps on tracker-5.
+* tracker-7 moves the cancel of the commit pipeline and the encoding of the
+  oldest eligible entry into the groups. The cancel had read all 48 marks and
+  committable flags in the commit unit, so the snoop match crossed the
+  tracker twice before it reached the retire. Each group now reduces its own
+  marks against its slice of the pipeline and sends one bit, and sends the
+  number of its oldest eligible entry, as it already sends its line and frame.
+* tracker-8 forms the pending flags in the groups, beside their live flops,
+  and sends each entry's pending configuration flag in place of its barrier
+  flag. The commit unit had formed the pending flags and broadcast them from
+  the middle of the tracker, and every group then ANDed them with the barrier
+  flags it received, 288 gates with their own buffers. Synthesis gives 1,097
+  fewer cells (57,322), and the floorplan script narrows the tracker from
+  183.168 um to 180.576 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Cells placed
+     - Buffers placed
+     - Utilization at global placement
+     - Longest chain
+   * - tracker-5
+     - -585.1
+     - -99.61
+     - -2.5
+     - 65,342
+     - 13,289
+     - 52.2%
+     - 390
+   * - tracker-6
+     - -6.1
+     - -0.055
+     - -10.0
+     - 61,628
+     - 9,487
+     - 50.6%
+     - 392
+   * - tracker-7
+     - -6.1
+     - -0.015
+     - -10.1
+     - 61,466
+     - 9,411
+     - 50.3%
+     - 392
+   * - tracker-8
+     - -5.3
+     - -0.031
+     - -7.6
+     - 58,781
+     - 7,720
+     - 49.5%
+     - 392
+
+Hold is with ideal clocks. Timing-driven global placement added 795.2 um2
+(+9.6%) of buffers and resized cells on tracker-6 and 682.5 um2 (+8.4%) on
+tracker-8. The floorplan check passes on tracker-8::
+
+  PASS prefetch_tracker utilization: 49.5% of 16291 um2 free, target 48%
+  PASS prefetch_tracker scan_chains: 18 chains, longest 392 flops, 0 flops outside a chain, 0 chains with two clocks, 0 ending on a synchronizer
+
+Pin layers, sides and south order and the register files' orientation also
+pass. tracker-8 still misses setup at SS by 5.3 ps with ideal clocks, on 16
+endpoints. The flow's report gives the worst of each kind::
+
+  path     -5.3 ps  29 levels  u_snoop.held_line[11]$_DFFE_PP_/QN -> u_entry_table.g_group[2].u_group/g_entry[5].state_bits[2]$_SDFFE_PP0P_/D
+  path     -2.7 ps  29 levels  u_snoop.held_line[11]$_DFFE_PP_/QN -> u_entry_table.g_group[5].u_group/g_entry[4].issued_bit$_SDFFE_PP0P_/D
+  path     -2.5 ps  29 levels  u_snoop.held_line[11]$_DFFE_PP_/QN -> u_entry_table.g_group[5].u_group/g_entry[4].live_bit$_SDFFE_PP0P_/D
+  path     -2.5 ps  24 levels  u_commit.select_onehot[23]$_SDFFE_PP0P_/QN -> u_commit.read_address[0]$_DFFE_PP_/D
+  path     -2.1 ps  25 levels  u_commit.read_onehot[41]$_SDFFE_PP0P_/QN -> u_commit.read_address[3]$_DFFE_PP_/D
+  path     -0.3 ps  29 levels  u_snoop.held_line[11]$_DFFE_PP_/QN -> u_commit.read_onehot[3]$_SDFFE_PP0P_/D
+
+Thirteen endpoints are reached from the snoop match through the replay
+marks, the cancel, the commit load and the retire, all within the cycle that
+the specification gives the cancel. The worst of them spends 176 ps on one
+wire of ``match_all`` across the tracker and 97 ps spreading the commit load
+to the 48 entries. The other three are bits of the commit select's entry
+register, reached through the pending flags, the order rows, the eligible
+flags and the oldest search. Both misses are of the size that tracker-4
+showed at the same stage (-4.0 ps).
+
+The bench passes on the RTL of tracker-8 (``signoff run
+signoff/prefetch_tracker.toml --only lock,design,bench``)::
+
+  PASS  bench        15 of 15 items passed, 70 s
+  figures: bench_commit_rate=0.9426 bench_hit_to_prefetch_cycles=11 bench_alarm_to_stop_cycles=3
+
+Not run on tracker-6 to tracker-8: clock tree, routing, sign-off of a layout,
+coverage, mutants and gate-level runs, the four-state checks, and a rebuild
+of the top on the narrower tracker.
+
+Global route of tracker-8
+-------------------------
+
+tracker-route-7 built the clock tree on tracker-8 and started the flow's
+global route at eight threads. The router could not remove its overflow::
+
+  [INFO GRT-0101] Running extra iterations to remove overflow.
+  [INFO GRT-0102] Start extra iteration 30/30
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clk
+  [INFO GRT-0102] Start extra iteration 1/30
+
+The ring tracker's global route (tracker-route-6) needed three extra
+iterations. The run was stopped after about 38 minutes in global route, and a
+diagnostic global route of the same tree with ten iterations and congestion
+allowed went the same way, dropping the non-default rule of one clock net
+after another, and was stopped after 25 minutes, so no overflow figure or
+congestion map was written. The age bits and the per-group reductions add
+wiring across the whole tracker at a utilization of 49.5%, and the tracker
+must be made routable (a larger or differently shaped core, which the third
+review's finding E1 calls for anyway, or less wiring across the groups)
+before it can be routed.

@@ -161,6 +161,27 @@ module caladesi_tb;
     forever #5.0 sensor_clk = ~sensor_clk;
   end
 
+  // port events by edge, for the directed cases that check edges
+  bit edge_log_on;
+  longint ready_low_edges[$];
+  longint stall_edges[$];
+  logic [51:0] walk_key[32];
+  longint fill_edge[logic [51:0]];
+
+  function automatic void log_edge();
+    if (walk_valid && walk_ready) walk_key[walk_id] = {walk_requester, walk_page};
+    if (fill_valid && fill_ready) fill_edge[walk_key[fill_id]] = cycle;
+    if (!edge_log_on) return;
+    if (!request_ready) ready_low_edges.push_back(cycle);
+    if (fabric_valid && !fabric_ready) stall_edges.push_back(cycle);
+  endfunction
+
+  function automatic void start_edge_log();
+    ready_low_edges.delete();
+    stall_edges.delete();
+    edge_log_on = 1;
+  endfunction
+
   // scoreboard
   always @(posedge clk) begin
     port_sample_t s;
@@ -200,6 +221,7 @@ module caladesi_tb;
     s.fill_write = fill_write;
     s.fill_fault = fill_fault;
     step(s, $realtime);
+    log_edge();
     if (!core_in_reset && pending.size() > 0 && cycle - last_commit_edge > 3000 && cycle - reset_rise_edge > 3000) begin
       fail($sformatf("no commit for 3000 cycles with requests outstanding (alarm %0d, droop %h)", alarm_state, droop_target));
       last_commit_edge = cycle;
@@ -674,6 +696,117 @@ module caladesi_tb;
     return workload_keys[0];
   endfunction
 
+  // warm keys of one bank that the scoreboard expects to hit
+  function automatic void keys_that_hit(int bank, int count, inout logic [51:0] keys[$]);
+    foreach (workload_keys[i])
+      if (count > 0 && hash_of(workload_keys[i])[9:8] == 2'(bank) && expect_hit(workload_keys[i])) begin
+        keys.push_back(workload_keys[i]);
+        count--;
+      end
+    if (count > 0) fail($sformatf("bench: %0d too few warm keys in bank %0d", count, bank));
+  endfunction
+
+  // hits of both south banks in turn, so each bank takes a lookup every other edge
+  function automatic void south_keys(int count, inout logic [51:0] keys[$]);
+    logic [51:0] bank0[$];
+    logic [51:0] bank1[$];
+    keys_that_hit(0, count, bank0);
+    keys_that_hit(1, count, bank1);
+    for (int i = 0; i < bank0.size() && i < bank1.size(); i++) begin
+      keys.push_back(bank0[i]);
+      keys.push_back(bank1[i]);
+    end
+  endfunction
+
+  // a request offered at every edge, or one every few edges, on the keys in turn
+  int train[$];
+
+  task automatic offer_train(logic [51:0] keys[$], int count, int spacing = 1);
+    train.delete();
+    for (int i = 0; i < count; i++) begin
+      @(negedge clk);
+      while (spacing == 1 && request_queue.size() >= 2) @(negedge clk);
+      train.push_back(send_memory(keys[i % keys.size()], 0, 0, 1));
+      repeat (spacing - 1) @(negedge clk);
+    end
+  endtask
+
+  function automatic longint designed_edge(int seq);
+    return by_seq[seq].transfer_edge + (hash_of(by_seq[seq].key)[9] ? 10 : 8);
+  endfunction
+
+  // request_ready low while the train was offered
+  function automatic void train_gaps(inout longint gaps[$]);
+    longint first = by_seq[train[0]].transfer_edge;
+    longint last = by_seq[train[train.size() - 1]].transfer_edge;
+    foreach (ready_low_edges[i])
+      if (ready_low_edges[i] >= first && ready_low_edges[i] <= last) gaps.push_back(ready_low_edges[i]);
+  endfunction
+
+  // The hits of the train are replayed through a select that takes the oldest waiting hit at every edge from its
+  // designed edge on. Edges at which a hit waited and nothing was loaded with the register free go to idle, and edges
+  // at which another request was loaded while a hit waited go to passes.
+  task automatic check_hit_order(inout longint idle[$], inout longint passes[$]);
+    int hits[$];
+    int waiting[$];
+    int loaded_at[longint];
+    bit in_train[int];
+    bit stalled[longint];
+    int next = 0;
+    longint last = 0;
+
+    foreach (train[i]) begin
+      int seq = train[i];
+      int place = hits.size();
+      if (!by_seq.exists(seq) || !by_seq[seq].hit_expected) begin
+        fail($sformatf("bench: train sequence %0d is no hit", seq));
+        continue;
+      end
+      if (load_count(seq) == 0) begin
+        fail($sformatf("hit sequence %0d of the train never shown", seq));
+        continue;
+      end
+      in_train[seq] = 1;
+      if (by_seq[seq].load_edges[0] > last) last = by_seq[seq].load_edges[0];
+      while (place > 0 && designed_edge(hits[place - 1]) > designed_edge(seq)) place--;
+      hits.insert(place, seq);
+    end
+    if (hits.size() == 0) return;
+    foreach (by_seq[seq])
+      foreach (by_seq[seq].load_edges[i])
+        if (by_seq[seq].load_edges[i] >= designed_edge(hits[0])) loaded_at[by_seq[seq].load_edges[i]] = seq;
+    foreach (stall_edges[i]) stalled[stall_edges[i]] = 1;
+
+    for (longint k = designed_edge(hits[0]); k <= last; k++) begin
+      while (next < hits.size() && designed_edge(hits[next]) <= k) begin
+        if (by_seq[hits[next]].load_edges[0] >= designed_edge(hits[next])) waiting.push_back(hits[next]);
+        next++;
+      end
+      if (loaded_at.exists(k) && in_train.exists(loaded_at[k]) && loaded_at[k] != (waiting.size() > 0 ? waiting[0] : -1)) begin
+        int seq = loaded_at[k];
+        if (designed_edge(seq) > k)
+          fail($sformatf("hit sequence %0d shown at edge %0d, before its designed edge %0d", seq, k, designed_edge(seq)));
+        else
+          fail($sformatf("hit sequence %0d shown at edge %0d while older hit sequence %0d waited from edge %0d", seq, k,
+                         waiting[0], designed_edge(waiting[0])));
+        for (int i = 0; i < waiting.size(); i++)
+          if (waiting[i] == seq) begin
+            waiting.delete(i);
+            break;
+          end
+        continue;
+      end
+      if (waiting.size() == 0) continue;
+      if (!loaded_at.exists(k)) begin
+        if (!stalled.exists(k)) idle.push_back(k);
+      end else if (loaded_at[k] == waiting[0]) begin
+        void'(waiting.pop_front());
+      end else begin
+        passes.push_back(k);
+      end
+    end
+  endtask
+
   // sustained workload
   task automatic run_workload();
     real rate;
@@ -697,8 +830,8 @@ module caladesi_tb;
     $display("workload: %0d of %0d snoops given up, %0d replays with a free slot, %0d of them at once", snoops_given_up,
              snoops_given_up + snoops_clear, replays_due, replays_at_once);
     if (snoops_given_up == 0) fail("no workload snoop met a held line");
-    if (replays_due < snoops_given_up / 2)
-      fail("too few replays of the workload found the fabric request register free");
+    if (replays_due == 0)
+      fail("bench: no workload replay found the fabric request register free, so none was checked");
   endtask
 
   // snoop-to-replay and grant-to-replay distances seen at the ports
@@ -841,7 +974,8 @@ module caladesi_tb;
     if (load_count(a) != 2 || load_count(b) != 0)
       fail($sformatf("after one free slot: %0d requests of the replayed entry, %0d of the waiting one",
                      load_count(a), load_count(b)));
-    if (low != 1) fail($sformatf("request_ready low for %0d cycles after one unpaid replay", low));
+    // an idle request link pays the replay, so at most one cycle is held
+    if (low > 1) fail($sformatf("request_ready low for %0d cycles after one unpaid replay", low));
 
     // the held cycle has passed the select by now
     cycles(12);
@@ -894,6 +1028,77 @@ module caladesi_tb;
       end
     end
     $display("replay: south hits around two replays of one entry shown within %0d edges", worst);
+  endtask
+
+  // X and Y of one stream owned and committing back to back, with a snoop on X's line registered at the edge before
+  // X's commit load, when X is in the read register and Y in the select register
+  // The match cancels X's load and empties both registers, so Y is marked and replayed with X and commits after it.
+  task automatic snoop_cancels_stream_pair(logic [51:0] key);
+    int settle = -1;
+    int aligned = 0;
+    for (int trial = 0; trial < 17; trial++) begin
+      int x;
+      int y;
+      int mark;
+      int offset;
+      longint granted;
+      longint t;
+      logic [45:0] line;
+      snoop_t outcome;
+
+      x = send_memory(key);
+      wait_for_request(x);
+      line = line_of_seq(x);
+      held_lines[line] = 1;
+      y = send_memory(key);
+      wait_for_request(y);
+      wait_grants(y, 1);
+      cycles(4);
+      mark = snoop_log.size();
+      @(negedge clk);
+
+      // the first trial finds the distance from X's grant to its commit load
+      if (trial == 0) begin
+        release_line(line);
+        wait_for_commit(y);
+        settle = int'(by_seq[x].commit_edge - by_seq[x].grant_edges[0]);
+        if (by_seq[y].commit_edge != by_seq[x].commit_edge + 1)
+          fail($sformatf("bench: owned entry of the stream committed %0d edges behind the older one, not 1",
+                         by_seq[y].commit_edge - by_seq[x].commit_edge));
+        continue;
+      end
+
+      // sweep the snoop around the edge two before X's load
+      offset = settle - 2 + (trial - 1) % 8 - 4;
+      if (offset <= 0) begin
+        snoop_queue.push_back(line);
+        repeat (-offset) @(negedge clk);
+        release_line(line);
+      end else begin
+        release_line(line);
+        repeat (offset) @(negedge clk);
+        snoop_queue.push_back(line);
+      end
+      wait_matched(mark + 1);
+      wait_grants(x, 1);
+      outcome = snoop_log[mark];
+      granted = by_seq[x].grant_edges[0];
+      wait_for_commit(y);
+      wait_for_commit(x);
+      t = outcome.transfer_edge;
+      if (t - granted != settle - 2) continue;
+      aligned++;
+      if (!outcome.given_up) fail("snoop at X's commit load was not given up");
+      if (load_count(x) != 2 || load_count(y) != 2)
+        fail($sformatf("snoop at a commit load left %0d requests of the cancelled entry and %0d of the younger one in its stream",
+                       load_count(x), load_count(y)));
+      if (by_seq[x].commit_edge <= t + 4 || by_seq[y].commit_edge <= t + 4)
+        fail($sformatf("commits at edges %0d and %0d after a snoop at edge %0d emptied the commit pipeline",
+                       by_seq[x].commit_edge - t, by_seq[y].commit_edge - t, t));
+    end
+    $display("replay: snoop at the commit load of an entry with a younger one of its stream behind it in %0d of 16 trials",
+             aligned);
+    if (aligned == 0) fail("bench: no trial brought the snoop to the commit load edge");
   endtask
 
   // snoops and replays
@@ -970,6 +1175,8 @@ module caladesi_tb;
     drain();
     replay_ahead_of_first(workload_keys[21]);
     second_replay_in_stream(key_in_bank(0, 10));
+    snoop_cancels_stream_pair(workload_keys[30]);
+    drain();
 
     // snoop on an entry whose replay the alarm holds off
     given = snoops_given_up;
@@ -1016,6 +1223,91 @@ module caladesi_tb;
     stop_traffic();
     if (coincidences == 0) fail("no snoop met a grant, a commit and a replay in one cycle");
     $display("replay: %0d stale grants, %0d snoops with grant, commit and replay together", stale_grants, coincidences);
+  endtask
+
+  // eight lost slots among south hits offered at every edge, from fabric_ready low or from an alarm of one sensor cycle
+  // Each lost slot is paid at once by one cycle of request_ready low, so no request transfers at the edge two after
+  // it, and the hits behind the last missing transfer find no backlog.
+  task automatic stall_among_hits(bit alarm);
+    logic [51:0] keys[$];
+    longint idle[$];
+    longint passes[$];
+    longint lost[$];
+    longint gaps[$];
+    longint stall[$];
+    longint rise = -1;
+    int exempt = 0;
+    int worst = 0;
+    string cause = alarm ? "alarm" : "fabric_ready low";
+
+    south_keys(4, keys);
+    start_edge_log();
+    fork
+      offer_train(keys, 64);
+      begin
+        cycles(24);
+        if (alarm) begin
+          @(posedge sensor_clk);
+          set_droop(18'h0_0900);
+          @(posedge sensor_clk);
+          rise = cycle;
+          set_droop(18'h0_0100);
+        end else begin
+          @(negedge clk);
+          fabric_hold = 1;
+          repeat (8) @(negedge clk);
+          fabric_hold = 0;
+        end
+      end
+    join
+    drain();
+    edge_log_on = 0;
+    if (alarm) wait_alarm(0);
+
+    // lost slots: the alarm's are the edges at which nothing was loaded while a hit waited
+    check_hit_order(idle, passes);
+    if (passes.size() > 0)
+      fail($sformatf("%0d requests loaded ahead of waiting hits with no replay or walk outstanding, the first at edge %0d",
+                     passes.size(), passes[0]));
+    if (alarm) lost = idle;
+    else begin
+      lost = stall_edges;
+      foreach (idle[i])
+        fail($sformatf("nothing loaded at edge %0d while a hit waited and the fabric request register was free", idle[i]));
+    end
+    if (lost.size() != 8 || lost[lost.size() - 1] - lost[0] != 7)
+      fail($sformatf("%0d lost slots from edge %0d to %0d for eight cycles of %s", lost.size(),
+                     lost.size() > 0 ? lost[0] : -1, lost.size() > 0 ? lost[lost.size() - 1] : -1, cause));
+    if (alarm && lost.size() > 0 && (lost[0] < rise + 3 || lost[0] > rise + 4))
+      fail($sformatf("select first stopped %0d edges after the alarm rose", lost[0] - rise));
+
+    // one missing transfer two edges after each lost slot, and no other
+    train_gaps(gaps);
+    if (gaps.size() != lost.size())
+      fail($sformatf("request_ready low in %0d cycles for %0d lost slots", gaps.size(), lost.size()));
+    foreach (gaps[i])
+      if (i < lost.size() && gaps[i] != lost[i] + 2)
+        fail($sformatf("missing request transfer at edge %0d for the lost slot at edge %0d", gaps[i], lost[i]));
+
+    // the 14-edge limit for hits with no stall edge from 4 edges before their transfer to 14 after it
+    if (alarm) for (longint k = rise + 1; k <= rise + 12; k++) stall.push_back(k);
+    else stall = stall_edges;
+    foreach (train[i]) begin
+      request_record r = by_seq[train[i]];
+      int latency = int'(r.load_edges[0] - r.transfer_edge);
+      bit near = 0;
+      foreach (stall[j]) if (stall[j] >= r.transfer_edge - 4 && stall[j] <= r.transfer_edge + 14) near = 1;
+      if (near) begin
+        exempt++;
+        continue;
+      end
+      if (latency > worst) worst = latency;
+      if (latency > HIT_LIMIT)
+        fail($sformatf("hit sequence %0d shown %0d edges after its transfer, clear of the %s", r.seq, latency, cause));
+    end
+    $display("%s: %0d lost slots from edge %0d, %0d missing transfers, %0d hits exempt, the others within %0d edges",
+             test, lost.size(), lost.size() > 0 ? lost[0] : -1, gaps.size(), exempt, worst);
+    if (exempt == train.size()) fail("bench: every hit of the train lies next to the stall");
   endtask
 
   // droop alarm
@@ -1067,6 +1359,7 @@ module caladesi_tb;
     drain();
     seq = register_read(8'd4);
     wait_for_commit(seq);
+    stall_among_hits(1);
     if (alarm_measurements == 0) fail("no alarm rise met waiting prefetch candidates");
     $display("FIGURE alarm_to_stop_cycles %0d", worst_alarm_to_stop);
   endtask
@@ -1250,7 +1543,7 @@ module caladesi_tb;
   endtask
 
   // a fill's row write waiting behind hits in one south bank, one lookup a cycle
-  // The filled key has no read permission, so its header commits at once and the ring keeps allocating. Two page
+  // The filled key has no read permission, so its header commits at once and the tracker keeps allocating. Two page
   // invalidations, which take no bank credit, fill the cycles that the credits would leave free.
   task automatic row_write_behind_hits(int bank);
     int held = 0;
@@ -1488,6 +1781,11 @@ module caladesi_tb;
     commit_hold = 0;
     cycles(1200);
     stop_traffic();
+
+    // eight cycles of fabric_ready low among hits
+    quiet_links();
+    drain();
+    stall_among_hits(0);
   endtask
 
   // four keys in one set of every bank, so that an upset in any way meets a key
@@ -2055,6 +2353,141 @@ module caladesi_tb;
     end
     drain();
     if (hits_measured < measured + 48 + 24 * 6) fail("burst hits not all measured");
+
+    // walk-translated requests among hits
+    walks_among_hits();
+    walks_promoted_among_hits();
+  endtask
+
+  // fifteen walk-translated requests, five on each of three keys in three banks, landing among north hits
+  // Hits go ahead of walk-translated requests, and the hits are two edges apart, so each is shown at its designed edge.
+  task automatic walks_among_hits();
+    logic [51:0] cold[$];
+    logic [51:0] north[$];
+    int misses[$];
+    longint idle[$];
+    longint passes[$];
+    int around = 0;
+    for (int bank = 0; bank < 3; bank++) begin
+      cold.push_back(key_for(16'h4c00 + 16'(bank), 26'h4c1, {2'(bank), 8'hd7}));
+      if (set_population[hash_of(cold[bank])] != 0) fail($sformatf("bench: set %h already in use", hash_of(cold[bank])));
+      held_keys[cold[bank]] = 1;
+      repeat (5) misses.push_back(send_memory(cold[bank]));
+    end
+    foreach (cold[i]) wait_walks(cold[i], 1);
+    foreach (misses[i]) wait_transferred(misses[i]);
+    cycles(20);
+
+    keys_that_hit(3, 6, north);
+    fork
+      offer_train(north, 24, 2);
+      begin
+        cycles(8);
+        foreach (cold[i]) held_keys.delete(cold[i]);
+      end
+    join
+    drain();
+
+    check_hit_order(idle, passes);
+    foreach (passes[i]) fail($sformatf("request loaded at edge %0d ahead of a waiting north hit", passes[i]));
+    foreach (idle[i]) fail($sformatf("nothing loaded at edge %0d while a north hit waited", idle[i]));
+    foreach (train[i]) begin
+      longint shown = by_seq[train[i]].load_edges[0];
+      bit earlier = 0;
+      bit later = 0;
+      if (shown != designed_edge(train[i]))
+        fail($sformatf("north hit sequence %0d shown %0d edges after its transfer among walk-translated requests",
+                       train[i], shown - by_seq[train[i]].transfer_edge));
+      foreach (misses[m]) begin
+        if (load_count(misses[m]) == 0) continue;
+        if (by_seq[misses[m]].load_edges[0] < shown) earlier = 1;
+        if (by_seq[misses[m]].load_edges[0] > shown) later = 1;
+      end
+      if (earlier && later) around++;
+    end
+    $display("latency: %0d of %0d north hits shown between walk-translated requests", around, train.size());
+    if (around < 4) fail($sformatf("bench: only %0d north hits landed among the walk-translated requests", around));
+  endtask
+
+  // walk-translated requests of the north banks among south hits offered at every edge
+  // Each is promoted once walk-translated requests have waited 16 edges with none loaded. The first passes a hit at
+  // once, the second only after the forced gap that pays the first has been counted and the repayment count has run
+  // down from 8.
+  task automatic walks_promoted_among_hits();
+    logic [51:0] lone = key_for(16'h4d00, 26'h4d1, {2'd2, 8'hd9});
+    logic [51:0] cold[2];
+    logic [51:0] keys[$];
+    int walk[2];
+    int single;
+    longint landing;
+    longint shown[2];
+    longint filled[2];
+    longint gaps[$];
+    longint idle[$];
+    longint passes[$];
+
+    // fill to load with nothing else waiting
+    held_keys[lone] = 1;
+    single = send_memory(lone);
+    wait_walks(lone, 1);
+    cycles(20);
+    held_keys.delete(lone);
+    wait_for_request(single);
+    landing = by_seq[single].load_edges[0] - fill_edge[lone];
+    drain();
+
+    for (int i = 0; i < 2; i++) begin
+      cold[i] = key_for(16'h4d01 + 16'(i), 26'h4d2, {2'(2 + i), 8'hda});
+      held_keys[cold[i]] = 1;
+      walk[i] = send_memory(cold[i]);
+    end
+    foreach (cold[i]) wait_walks(cold[i], 1);
+    cycles(20);
+
+    south_keys(4, keys);
+    start_edge_log();
+    fork
+      offer_train(keys, 110);
+      begin
+        cycles(10);
+        foreach (cold[i]) held_keys.delete(cold[i]);
+      end
+    join
+    drain();
+    edge_log_on = 0;
+
+    foreach (walk[i]) begin
+      shown[i] = by_seq[walk[i]].load_edges[0];
+      filled[i] = fill_edge[cold[i]];
+      if (shown[i] > filled[i] + 64)
+        fail($sformatf("walk-translated sequence %0d shown %0d edges after its fill transfer among hits", walk[i],
+                       shown[i] - filled[i]));
+    end
+    check_hit_order(idle, passes);
+    foreach (idle[i]) fail($sformatf("nothing loaded at edge %0d while a south hit waited", idle[i]));
+    if (passes.size() != 2 || passes[0] != shown[0] || passes[1] != shown[1])
+      fail($sformatf("%0d requests loaded ahead of waiting hits, the walk-translated ones at edges %0d and %0d",
+                     passes.size(), shown[0], shown[1]));
+
+    // the first lands at fill plus landing and is promoted after 16 edges
+    if (shown[0] < filled[0] + landing + 15 || shown[0] > filled[0] + landing + 16)
+      fail($sformatf("first walk-translated request shown %0d edges after it landed among hits, promoted after 16",
+                     shown[0] - filled[0] - landing));
+
+    // one forced gap for each pass once its eight edges have passed, and the second pass after the first is repaid
+    train_gaps(gaps);
+    if (gaps.size() != 2) fail($sformatf("request_ready low in %0d cycles for two promoted requests", gaps.size()));
+    else begin
+      foreach (gaps[i])
+        if (gaps[i] < shown[i] + 10 || gaps[i] > shown[i] + 12)
+          fail($sformatf("forced gap %0d edges after the pass at edge %0d", gaps[i] - shown[i], shown[i]));
+      if (shown[1] < gaps[0] + 11 || shown[1] > gaps[0] + 12)
+        fail($sformatf("second walk-translated request passed a hit %0d edges after the gap that repaid the first, not 11 or 12",
+                       shown[1] - gaps[0]));
+    end
+    $display("latency: walk-translated requests shown %0d and %0d edges after their fills (%0d alone), gaps at %0d and %0d edges after the passes",
+             shown[0] - filled[0], shown[1] - filled[1], landing, gaps.size() > 0 ? gaps[0] - shown[0] : -1,
+             gaps.size() > 1 ? gaps[1] - shown[1] : -1);
   endtask
 
   // a snoop registered one edge before the commit load of the entry it matches
@@ -2076,7 +2509,7 @@ module caladesi_tb;
       logic [45:0] line;
       snoop_t outcome;
 
-      // two register reads move the held entry on by five ring positions plus the gap
+      // entries are used in turn, so two register reads move the held entry on by five entries plus the gap
       if (trial > 0 && trial < 144) repeat (2) void'(register_read(8'd0));
 
       // an ordered write waiting for its grant, a gap of entries that pass it, an owned ordered read of another
@@ -2095,7 +2528,7 @@ module caladesi_tb;
       mark = snoop_log.size();
       @(negedge clk);
 
-      // the first trial finds the distance from the grant to the commit load, the first 144 hold every ring position
+      // the first trial finds the distance from the grant to the commit load, the first 144 hold every entry
       if (trial < 144) begin
         positions[gap * 64 + by_seq[a].tag] = 1;
         if (gap > 0) wait_for_commit(filler);
@@ -2137,51 +2570,235 @@ module caladesi_tb;
              settle);
     if (aligned == 0) fail("no trial brought a snoop to the commit load edge");
     if (positions.size() != 144)
-      fail($sformatf("held entries at %0d of 48 ring positions for three gaps", positions.size()));
+      fail($sformatf("bench: held entries at %0d of 48 entries for three gaps", positions.size()));
   endtask
 
-  // headers of other streams that commit freely, to move the ring's tail
-  function automatic void fill_ring(logic [51:0] key, int count);
-    for (int i = 0; i < count; i++) void'(send_memory(key_of_other_stream(key, i % 32), 0, 0, 1));
+  // X selected for its commit at edge 9 and Y of another stream at edge 10, the edge at which a snoop on Y's line
+  // marks Y, with a snoop on X's line transferred at edge 10
+  // Y is an ordered header, so the select takes it at the edge after X. Y's mark cancels X's load at edge 11, and
+  // the second snoop, matched after edge 11, finds X uncommitted, marks it and gives the line up.
+  task automatic load_cancelled_by_marked_select(logic [51:0] key);
+    logic [51:0] other = key_of_other_stream(key, 40);
+    int settle = -1;
+    int aligned = 0;
+    for (int trial = 0; trial < 17; trial++) begin
+      int x;
+      int y;
+      int mark;
+      int lead;
+      longint load;
+      logic [45:0] line_x;
+      logic [45:0] line_y;
+      snoop_t on_y;
+      snoop_t on_x;
+
+      x = send_memory(key, 0, 0, 1);
+      wait_for_request(x);
+      line_x = line_of_seq(x);
+      held_lines[line_x] = 1;
+      y = send_memory(other, 0, 0, 0);
+      wait_for_request(y);
+      wait_grants(y, 1);
+      line_y = line_of_seq(y);
+      cycles(8);
+      mark = snoop_log.size();
+      @(negedge clk);
+
+      // the first trial finds the distance from X's grant to its commit load
+      if (trial == 0) begin
+        release_line(line_x);
+        wait_for_commit(y);
+        settle = int'(by_seq[x].commit_edge - by_seq[x].grant_edges[0]);
+        if (by_seq[y].commit_edge != by_seq[x].commit_edge + 1)
+          fail($sformatf("bench: ordered header committed %0d edges after the older one of another stream, not 1",
+                         by_seq[y].commit_edge - by_seq[x].commit_edge));
+        continue;
+      end
+
+      // the snoop on Y's line swept around the edge three before X's load, the one on X's line two edges after it
+      lead = settle - 3 + (trial - 1) % 8 - 4;
+      for (int k = lead > 0 ? -lead : 0; k <= (lead < -2 ? -lead : 2); k++) begin
+        if (k == -lead) release_line(line_x);
+        if (k == 0) snoop_queue.push_back(line_y);
+        if (k == 2) snoop_queue.push_back(line_x);
+        @(negedge clk);
+      end
+      wait_matched(mark + 2);
+      wait_grants(x, 1);
+      on_y = snoop_log[mark];
+      on_x = snoop_log[mark + 1];
+      load = by_seq[x].grant_edges[0] + settle;
+      wait_for_commit(y);
+      if (on_y.transfer_edge != load - 3 || on_x.transfer_edge != load - 1) continue;
+      aligned++;
+      if (!on_y.given_up) fail("snoop on Y's line, marking Y as it was selected, was not given up");
+      if (!on_x.given_up)
+        fail("snoop on X's line transferred as Y was selected did not give the line up, although X's load was cancelled");
+      if (by_seq[x].commit_edge == load || by_seq[y].commit_edge == load)
+        fail($sformatf("commit at edge %0d, whose load a mark of the entry in the select register cancels", load));
+      if (load_count(x) != 2 || load_count(y) != 2)
+        fail($sformatf("X made %0d fabric requests and Y %0d, both marked and replayed once", load_count(x),
+                       load_count(y)));
+      else if (by_seq[x].commit_edge <= by_seq[x].grant_edges[1])
+        fail($sformatf("X committed at edge %0d, before its replay was granted at edge %0d", by_seq[x].commit_edge,
+                       by_seq[x].grant_edges[1]));
+    end
+    $display("ordering: X's load cancelled by Y marked as it was selected in %0d of 16 trials, load %0d edges after the grant",
+             aligned, settle);
+    if (aligned == 0) fail("bench: no trial brought the two snoops to the edges of the case");
+  endtask
+
+  // an ordered header of another stream in the entry 13 below an older held header, for every held entry
+  // The fillers of the lap are of other streams and commit freely, so the held header is the only older one pending
+  // once they have committed. Entries 13 apart lie in different groups, and from held entry 13 up the ordered entry
+  // reads its age bit for the held one as the complement of a bit kept in the held entry's row.
+  task automatic ordered_below_held(logic [51:0] key);
+    logic [51:0] other = key_of_other_stream(key, 40);
+    bit covered[48];
+    int count = 0;
+    for (int trial = 0; trial < 48; trial++) begin
+      int held;
+      int last;
+      int ordered;
+      int entry;
+      logic [45:0] line;
+
+      // one filler more than the lap, so the held entry moves on by 37 entries a trial and meets all 48
+      last = other_streams(key, 1);
+      wait_for_commit(last);
+      held = send_memory(key, 1, 0, 0);
+      wait_for_request(held);
+      entry = by_seq[held].tag;
+      line = line_of_seq(held);
+      held_lines[line] = 1;
+      last = other_streams(key, 34);
+      ordered = send_memory(other, 0, 0, 0);
+      wait_grants(ordered, 1, 400);
+      wait_for_commit(last);
+      cycles(8);
+      if (by_seq[ordered].tag != (entry + 35) % 48)
+        fail($sformatf("bench: ordered header in entry %0d, 35 allocations after entry %0d", by_seq[ordered].tag, entry));
+      if (is_committed(ordered))
+        fail($sformatf("ordered header in entry %0d committed ahead of the older held header in entry %0d",
+                       by_seq[ordered].tag, entry));
+      release_line(line);
+      wait_for_commit(ordered);
+      if (!covered[entry]) count++;
+      covered[entry] = 1;
+    end
+    $display("ordering: an ordered header 13 entries below an older held header, for %0d of 48 held entries", count);
+    if (count < 48) fail($sformatf("bench: held header in %0d of 48 entries", count));
+  endtask
+
+  // headers of other streams that commit freely, each in the next free entry
+  function automatic int other_streams(logic [51:0] key, int count);
+    int last = -1;
+    for (int i = 0; i < count; i++) last = send_memory(key_of_other_stream(key, i % 32), 0, 0, 1);
+    return last;
   endfunction
 
-  // a younger entry of a held entry's stream, one to four ring positions behind it after the wrap
-  task automatic same_stream_across_wrap(logic [51:0] key);
-    int position = -1;
-    int tail;
-    for (int distance = 1; distance <= 4; distance++)
-      for (int step = 0; step < 48; step++) begin
-        int older;
-        int younger;
-        logic [45:0] line;
+  // A held entry with a younger entry of its stream one to four entries below it, for every held entry. Entries
+  // are used in turn, so the bench aims each trial from the tags it has seen and counts only the pairs that the
+  // tags show.
+  task automatic same_stream_below(logic [51:0] key);
+    bit covered[48][5];
+    int pairs = 0;
+    int trials = 0;
+    while (pairs < 192 && trials < 300) begin
+      int last;
+      int next;
+      int extra = 0;
+      int distance = 0;
+      int older;
+      int younger;
+      int held;
+      int below;
+      logic [45:0] line;
+      trials++;
 
-        // the older entry held at the next ring position
-        if (position >= 0) begin
-          position = (position + 1) % 48;
-          fill_ring(key, (position - tail + 48) % 48);
-        end
-        older = send_memory(key, 0, 0, 1);
-        wait_for_request(older);
-        if (position < 0) position = by_seq[older].tag;
-        if (by_seq[older].tag != position)
-          fail($sformatf("bench: held entry at ring position %0d, not %0d", by_seq[older].tag, position));
-        line = line_of_seq(older);
-        held_lines[line] = 1;
-
-        // the younger entry after a lap of other streams
-        fill_ring(key, 47 - distance);
-        younger = send_memory(key, 0, 0, 1);
-        wait_grants(younger, 1, 400);
-        if ((by_seq[younger].tag + distance) % 48 != position)
-          fail($sformatf("bench: younger entry at ring position %0d, held entry at %0d", by_seq[younger].tag, position));
-        cycles(8);
-        if (is_committed(younger))
-          fail($sformatf("entry at ring position %0d committed ahead of the held entry of its stream at %0d",
-                         by_seq[younger].tag, position));
-        release_line(line);
-        wait_for_commit(younger);
-        tail = (by_seq[younger].tag + 1) % 48;
+      // two headers picked after the last trial's entries were freed show where allocation goes on
+      cycles(4);
+      last = other_streams(key, 2);
+      wait_for_request(last);
+      next = (by_seq[last].tag + 1) % 48;
+      while (extra < 47 && covered[(next + extra) % 48][1] && covered[(next + extra) % 48][2]
+             && covered[(next + extra) % 48][3] && covered[(next + extra) % 48][4])
+        extra++;
+      for (int d = 4; d >= 1; d--) if (!covered[(next + extra) % 48][d]) distance = d;
+      if (extra > 0) begin
+        last = other_streams(key, extra);
+        wait_for_commit(last);
+        cycles(4);
       end
+
+      // the older entry, held, then a lap of other streams that ends just below it
+      // Every entry between the last pick and the aim was freed before it was searched, so both entries must land
+      // where entries used in turn put them.
+      older = send_memory(key, 0, 0, 1);
+      wait_for_request(older);
+      held = by_seq[older].tag;
+      if (held != (next + extra) % 48)
+        fail($sformatf("held header allocated into entry %0d, the entries in turn after entry %0d being free", held,
+                       (next + extra + 47) % 48));
+      line = line_of_seq(older);
+      held_lines[line] = 1;
+      void'(other_streams(key, 47 - distance));
+      younger = send_memory(key, 0, 0, 1);
+      wait_grants(younger, 1, 400);
+      if (by_seq[younger].tag != (held - distance + 48) % 48)
+        fail($sformatf("younger header allocated into entry %0d after a lap of %0d from held entry %0d", by_seq[younger].tag,
+                       47 - distance, held));
+      cycles(8);
+      if (is_committed(younger))
+        fail($sformatf("entry %0d committed ahead of the held entry %0d of its stream", by_seq[younger].tag, held));
+      release_line(line);
+      wait_for_commit(younger);
+
+      below = (held - by_seq[younger].tag + 48) % 48;
+      if (below >= 1 && below <= 4 && !covered[held][below]) begin
+        covered[held][below] = 1;
+        pairs++;
+      end
+    end
+    $display("ordering: %0d of 192 held entries and distances below them in %0d trials", pairs, trials);
+    if (pairs < 192)
+      fail($sformatf("bench: a younger entry of the stream one to four entries below its held entry in %0d of 192 cases",
+                     pairs));
+  endtask
+
+  // a full tracker whose owned headers commit one an edge while a header is offered at every edge
+  // The free count stays low, so most decodes name an entry that a commit freed a few edges before.
+  task automatic allocation_while_freeing();
+    int first;
+    int filled = 0;
+    int low = 0;
+    int both = 0;
+    bit transfer_at[longint];
+
+    commit_hold = 1;
+    first = next_seq;
+    for (int i = 0; i < 60; i++) void'(send_memory(workload_keys[i % workload_keys.size()]));
+    while (low < 40 && filled < 2000) begin
+      @(posedge clk);
+      low = request_ready ? 0 : low + 1;
+      filled++;
+    end
+    if (low < 40) fail("bench: the tracker did not fill behind the held commit port");
+    cycles(40);
+    fork
+      offer_train(workload_keys, 120);
+      begin
+        cycles(4);
+        commit_hold = 0;
+      end
+    join
+    drain();
+
+    foreach (by_seq[seq]) if (seq >= first) transfer_at[by_seq[seq].transfer_edge] = 1;
+    foreach (by_seq[seq])
+      if (seq >= first && by_seq[seq].committed && transfer_at.exists(by_seq[seq].commit_edge)) both++;
+    $display("ordering: %0d edges with a commit load and a request transfer, the tracker full before them", both);
+    if (both < 20) fail($sformatf("bench: only %0d edges allocated while a commit freed an entry", both));
   endtask
 
   // commit order
@@ -2218,10 +2835,19 @@ module caladesi_tb;
     // cancelled commit loads
     snoop_at_load_edge(workload_keys[33]);
     drain();
-
-    // same-stream pairs across the wrap
-    same_stream_across_wrap(workload_keys[20]);
+    load_cancelled_by_marked_select(workload_keys[35]);
     drain();
+
+    // same-stream pairs with the younger entry below the older
+    same_stream_below(workload_keys[20]);
+    drain();
+
+    // ordered headers below an older held header of another stream
+    ordered_below_held(workload_keys[22]);
+    drain();
+
+    // allocations while commits free entries at every edge
+    allocation_while_freeing();
 
     // configuration packets among ordered and relaxed traffic
     config_percent = 15;

@@ -15,6 +15,7 @@ module tracker_unit_tb;
   logic                   alloc_ordered = 1'b0;
   logic [1:0]             alloc_kind = '0;
   logic [5:0]             alloc_entry;
+  logic [5:0]             alloc_entry_next;
   logic [2:0]             alloc_free;
   logic [3:0]             result_valid = '0;
   logic [3:0][5:0]        result_entry = '0;
@@ -60,6 +61,7 @@ module tracker_unit_tb;
     .alloc_ordered(alloc_ordered),
     .alloc_kind(alloc_kind),
     .alloc_entry(alloc_entry),
+    .alloc_entry_next(alloc_entry_next),
     .alloc_free(alloc_free),
     .result0_valid(result_valid[0]),
     .result0_entry(result_entry[0]),
@@ -779,7 +781,8 @@ module tracker_unit_tb;
     fabric_ready = 1'b0;
     step();
     check(fabric_loads.size() == earlier + 1 && fabric_loads[earlier].tag == e0, "replay goes ahead of the hit once");
-    check(hold_edges.size() == 1, "replay_hold pulses");
+    // alloc_valid stays low, so the idle request port pays the pass and no gap is forced
+    check(hold_edges.size() == 0 && dut.u_prefetch.unpaid, "replay unpaid, paid by the idle request port without a pulse");
     snoop(2, line_of(serial));
     step(4);
     check(dut.replay[e0] && dut.first_hit[e1], "second replay waits with the hit");
@@ -789,7 +792,7 @@ module tracker_unit_tb;
     if (fabric_loads.size() == earlier + 3) begin
       check(fabric_loads[earlier + 1].tag == e1 && fabric_loads[earlier + 2].tag == e0, "hit goes before the second replay");
     end
-    check(hold_edges.size() == 1, "no second pulse");
+    check(hold_edges.size() == 0, "no pulse");
     check(!dut.u_prefetch.unpaid, "unpaid flag cleared at a free slot without hits");
     // replays go ahead of fill first requests without debt
     allocate(serial + 3, ALLOC_TRANSLATE, 9, 1'b0, e3);
@@ -800,7 +803,7 @@ module tracker_unit_tb;
     step(4);
     earlier = fabric_loads.size() - 2;
     check(fabric_loads.size() >= earlier + 2 && fabric_loads[earlier].tag == e1 && fabric_loads[earlier + 1].tag == e3, "replay before a fill request");
-    check(hold_edges.size() == 1, "no pulse for a fill request");
+    check(hold_edges.size() == 0, "no pulse for a fill request");
   endtask
 
   // response back-pressure: nothing dropped, order kept
@@ -882,9 +885,57 @@ module tracker_unit_tb;
     while (commit_loads.size() == 0) begin
       step();
     end
-    check(alloc_free == 3'd1, "slot freed by a commit counted one edge after the load");
+    step();
+    check(alloc_free == 3'd1, "slot freed by a commit counted from the edge after the load");
     step(6);
     check(alloc_free == 3'd2, $sformatf("two free slots from the tail (%0d)", alloc_free));
+  endtask
+
+  // the entries of the next two allocations stay until alloc_valid takes them
+  task automatic test_held_picks();
+    int serial = 1300;
+    int entry;
+    int head;
+    int next;
+    int commits;
+    $display("test: held picks");
+    reset_tracker();
+    head = int'(alloc_entry);
+    next = int'(alloc_entry_next);
+    check(head != next, "two different entries held after reset");
+    step(5);
+    check(int'(alloc_entry) == head && int'(alloc_entry_next) == next, "held entries unchanged while nothing is allocated");
+
+    // a taken entry is replaced by the next one, and the search goes on after the last pick
+    allocate(serial, ALLOC_FAULT, 31, 1'b0, entry);
+    check(entry == head, "allocation takes alloc_entry");
+    check(int'(alloc_entry) == next, "alloc_entry takes alloc_entry_next at the allocation");
+    check(int'(alloc_entry_next) == (next + 1) % DEPTH,
+          $sformatf("entry %0d picked after entry %0d with every entry free", alloc_entry_next, next));
+    serial++;
+
+    // commits free an entry at every edge while nothing is allocated
+    commit_ready = 1'b0;
+    for (int i = 0; i < 10; i++) begin
+      allocate(serial, ALLOC_FAULT, 31, 1'b0, entry);
+      serial++;
+    end
+    commits = 0;
+    head = int'(alloc_entry);
+    next = int'(alloc_entry_next);
+    commit_ready = 1'b1;
+    repeat (16) begin
+      int loads = commit_loads.size();
+      step();
+      if (commit_loads.size() > loads) commits++;
+      check(int'(alloc_entry) == head && int'(alloc_entry_next) == next,
+            $sformatf("held entries %0d and %0d moved to %0d and %0d while commits freed entries", head, next,
+                      alloc_entry, alloc_entry_next));
+    end
+    check(commits >= 8, $sformatf("%0d commit loads while the picks were held", commits));
+    allocate(serial, ALLOC_FAULT, 31, 1'b0, entry);
+    check(entry == head && int'(alloc_entry) == next, "held entries taken in order after the commits");
+    settle();
   endtask
 
   initial begin
@@ -906,6 +957,7 @@ module tracker_unit_tb;
     if (wanted == "all" || wanted == "response_queue") test_response_queue();
     if (wanted == "all" || wanted == "commit_stall") test_commit_stall();
     if (wanted == "all" || wanted == "ring_full") test_ring_full();
+    if (wanted == "all" || wanted == "held_picks") test_held_picks();
     check(late_snoops == 0, "every snoop registered one edge after its transfer");
     if (checks == 0) begin
       failures++;
