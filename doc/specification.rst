@@ -646,29 +646,35 @@ The clocks are asynchronous to each other. The two modes are ``func`` and
 ``shift`` (``scan_enable`` high). Setup closes at SS (0.63 V, 100 C) with
 40 ps of uncertainty, and hold at SS and FF with 8 ps.
 
-Each level builds its own tree from ``clk`` and ``sensor_clk``. The top's
-registers are clocked at the partitions' mean register arrival: each
-partition's clock pin arrival plus the mean arrival at the partition's own
-registers, which its views record for each corner (275 ps at SS for a bank,
-307 ps for the tracker). The tree builder balances the top's registers
-against the latest register of each partition instead (the view's
-``max_clock_tree_path``, about 310 ps at SS for a bank), so the flow removes
-its delay buffers again, last first, until the top's mean lies within half a
-buffer of that target. Before that, every leaf of the top's tree that is more
-than 25 ps ahead of its latest leaf is delayed by a buffer, in up to four
-rounds, because the port registers in the south band sit at the far ends of
-the tree. The top's trunks are buffered every 40 um by the tree
-builder and again only beyond 80 um, because a second buffering at 30 um
-spread its leaves over 125 ps. SRAM and
-register file clock pins are kept off the tree builder's separate macro tree
-and join the register tree after it is built: each joins the free-running
-leaf of the nearest register that writes the macro or, where that register
-sits behind a clock gate, the gate's own clock input, which is a little
-earlier than the writers and so keeps the write data's hold margin. A macro
-must never join a gated leaf, since the gate would stop its reads. Sink
-clusters are held to 20 um and 24 sinks, and in a partition any clock net
-longer than 30 um is buffered, because the registers behind one gate lie all
-over a partition.
+Each level builds its own tree from ``clk`` and ``sensor_clk``. Every
+clock gate is cloned before the tree is built, once for each cluster of its
+registers (at most 24 within 20 um). Each copy is an ``ICGx8DC`` that drives
+its cluster with no tree below it, and the gates hang eight to a leaf of the
+tree, so that gated registers sit as deep as ungated ones and the tree
+builder has little latency to balance. The tree is built from BUFx12f and
+BUFx16f. A chain of BUFx16f at most 60 um apart carries each clock from its
+pin to the roots of its tree, and clock wires are buffered again only
+beyond 60 um in a partition and 80 um at the top.
+
+SRAM and register file clock pins are kept off the tree builder's separate
+macro tree and join the register tree after it is built, on a BUFx16f of
+their own beside a leaf. The leaf is the free-running one of the nearest
+register that writes the macro or, where that register sits behind a clock
+gate, the one that drives the gate, which is a little earlier than the
+writers and so keeps the write data's hold margin. A macro must never join
+a gated leaf, since the gate would stop its reads.
+
+The top's registers are clocked at the partitions' mean register arrival:
+each partition's clock pin arrival plus the mean arrival at the partition's
+own registers, which its views record for each corner. The tree builder
+balances the top's registers against the latest register of each partition
+instead (the view's ``max_clock_tree_path``), so the flow removes its delay
+buffers again, last first, until the top's mean lies within half a buffer
+of that target. Before that, every leaf of the top's tree that is more than
+25 ps ahead of its latest leaf is delayed by a buffer, in up to four rounds,
+because the port registers in the south band sit at the far ends of the
+tree. The limits on the clock arrival at the port registers are derived in
+:doc:`budgets` (Clock across levels).
 
 Crossings
 ~~~~~~~~~

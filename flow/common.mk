@@ -59,14 +59,27 @@ export SKIP_REPORT_METRICS = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# the fast buffers take 25 to 31 ps at SS into 20 fF, against 43 ps for BUFx8
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 # the registers behind one clock gate lie all over a partition, and leaves of
 # 100 um gave 111 ps of clock slew at TT against 60, so leaves are kept small
 export CTS_CLUSTER_DIAMETER = 20
 export CTS_CLUSTER_SIZE = 24
 export CTS_BUF_DISTANCE = 40
-# longest clock wire without a buffer after the tree (repair_clock_nets)
-export CLOCK_WIRE_LENGTH ?= 30
+# every clock gate is cloned once for each sink cluster and drives it alone;
+# ICGx8DC takes 31 ps at SS into 20 fF, ICGx4 65 ps, and its 5.7 fF clock pin
+# allows eight gates on one leaf within the slew limit
+export CLOCK_GATE_CELL = ICGx8DC_ASAP7_75t_L
+export CLOCK_GATE_CLUSTER_SIZE = 8
+# SRAM and register file clock pins (25 fF each) get a buffer of their own
+# beside the register leaf that they would otherwise share
+export BLOCK_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
+# clock pin to the tree's root
+export CLOCK_ENTRY_BUFFER = BUFx16f_ASAP7_75t_L
+export CLOCK_ENTRY_PITCH = 60
+# longest clock wire without a buffer after the tree (repair_clock_nets); at
+# 30 um it put a BUFx3 or BUFx4f into most tree nets of 30 to 40 um
+export CLOCK_WIRE_LENGTH ?= 60
 # 8 ps covers the few picoseconds that flat timing reads worse than the block
 # alone; at 15 ps nearly every scan link took a buffer
 export HOLD_SLACK_MARGIN = 8

@@ -24,9 +24,5 @@ export PLACE_DENSITY = 0.50
 # pins of tracker-route-5 up to 10% over it
 export SLEW_MARGIN = 20
 
-# clock tree
-# the register files' clock pins (25 fF each) share leaves with registers
-export BLOCK_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
-
 # routing
 export MAX_ROUTING_LAYER = M6
