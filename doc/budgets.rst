@@ -170,33 +170,84 @@ Clock across levels
 -------------------
 
 Each level is closed against budgets counted from the mean clock arrival at
-its own registers, so the clock trees of two levels meet only in flat timing.
-Two effects appear there and nowhere else. The mean arrivals of the two levels
-can differ, and the 5% derate acts, late on the launching side and early on
-the capturing side, on the whole clock path below the point that the two
-levels share. Both must fit in the 40 ps of the period that the split leaves
-unassigned.
+its own registers, so the clock trees of two levels meet only in flat
+timing. A boundary path there loses two things that no budget holds. The
+launching and the capturing register can have different mean arrivals, and
+the 5% derate acts, late on one side and early on the other, on both clock
+paths below the last clock cell that they share. Common path pessimism
+removal gives the derate back above that cell. For a launching register at
+mean arrival L, a capturing register at C and a last shared cell at S, all
+counted from the top's ``clk`` pin, setup loses
 
-Of the 40 ps, 10 ps is given to the difference between the levels' mean
-arrivals and 30 ps to the derate. At 5% on each side that covers 300 ps of
-clock path at each end, counted from the top's ``clk`` pin, which takes the
-top's trunk as unshared and so errs on the safe side. The top's tree from the
-``clk`` pin on the west edge to a partition's clock pin, up to about 280 um
-away, is estimated at 100 ps until the top's tree is built. That leaves a
-partition 200 ps from the first cell on its ``clk`` to its port registers.
+.. code-block:: none
+
+   (L - C) + 0.05 (L - S) + 0.05 (C - S)
+
+and hold loses the same derate with the first term reversed. Both must fit
+in the 40 ps of the period that the split leaves unassigned. At FF the
+trees are about 0.58 times as long as at SS (the views' mean register
+arrivals, 160.8 against 275.0 ps in a bank), so SS sets the limits.
+
+The routed levels (bank-eco-1, tracker-eco-4 and top-eco-7, extracted, SS)
+give these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Arrival (ps)
+   * - last cell that every level's port registers share (``wire4438``)
+     - 63.7
+   * - partition clock pins
+     - 207.5 (``u_tracker``) to 239.5 (``u_bank2``)
+   * - top registers that exchange data with a partition, mean
+     - 488.7
+   * - bank port registers, mean and latest, from the bank's first clock cell
+     - 277.7, 335.4
+   * - tracker port registers, mean and latest, from the tracker's first clock cell
+     - 309.6, 360.1
+   * - latest port register of any level (``u_bank2``)
+     - 575.0
+
+A path from the latest register of ``u_bank2`` to a top register at the
+top's mean loses 0.05 x (511.3 + 425.0) = 46.8 ps to the derate and up to
+28.6 ps to the spread of the levels' means, 75 ps against the 40 ps. Flat
+timing still closes on these databases (top-eco-7 with its own constraints:
+setup +1.4 ps at SS inside the tracker, +22.2 ps or more on boundary paths,
+hold +4.6 ps at FF) because their boundary paths are shorter than the
+budgets, not because the split holds.
+
+The 40 ps is split as before, 10 ps to the spread of the levels' means and
+30 ps to the derate, so at 5% on each side every port register may lie
+300 ps below the last shared cell. That cell, not the ``clk`` pin, is the
+reference, since the path above it carries no pessimism. The top's tree
+from that cell to a partition's clock pin is given 100 ps: in the rebuilt
+die of about 327 x 270 um the farthest partition clock pin lies about
+150 um from the die centre, which is three BUFx16f stages at the flow's
+60 um with about 33 ps each. A partition keeps the other 200 ps, counted
+from the first cell on its ``clk`` to its latest port register. The limit is
+on the latest register because the derate acts on each register's own
+clock path, while the mean only moves the spread.
 
 .. list-table:: Clock limits at the slow corner
    :header-rows: 1
 
    * - Figure
      - Limit (ps)
-   * - partition, first cell on ``clk`` to the mean arrival at its port
-       registers
+   * - partition, first cell on ``clk`` to its latest port register
      - 200
-   * - latest port register of any level, from the top's ``clk`` pin
+   * - latest port register of any level, from the last clock cell that
+       every level's port registers share
      - 300
    * - spread of the levels' mean arrivals at their port registers
      - 10
+
+The top's own share has no limit of its own here. It is what the second
+limit leaves after the partitions, and the recorded top takes 143.8 to
+175.8 ps of it, because the root of the tree that drives the partition
+clock pins stands at their centre, 190 um east of the ``clk`` pin, and the
+west banks' clock runs there and back (Clock trees of the partitions,
+Insertion delay at the port registers).
 
 A port register is a register whose D input is reached from an input port,
 or whose output reaches an output port, through combinational logic alone. At
@@ -205,6 +256,7 @@ partition pin. An arrival is the mean of the early and late arrival with the
 5% derates applied, as for the port budgets.
 
 Hold across a boundary has no limit of its own here. Both ends are closed
-with a minimum delay of 0 from their own mean arrival, so a receiving level
-clocked later than the sending one by more than the 8 ps hold uncertainty
-needs hold repair at the top, and the flat timing judges the result.
+with a minimum delay of 0 from their own mean arrival, so the top repairs
+hold on a boundary path by as much as the capturing level is clocked after
+the launching one, plus the derate on the unshared clock paths and the 8 ps
+hold uncertainty, and the flat timing judges the result.

@@ -91,11 +91,12 @@ arrival at its clock pin.
      - 32%
    * - ``port_clock``
      - partition
-     - mean arrival at the port registers from the first cell on ``clk``
+     - latest arrival at the port registers from the first cell on ``clk``
      - 200 ps
    * - ``level_insertion``
      - top
-     - latest port register of any level, from the top's ``clk`` pin
+     - latest port register of any level, from the last clock cell that
+       every level's port registers share
      - 300 ps
    * - ``level_spread``
      - top
@@ -146,7 +147,7 @@ Bad inputs
      - 100% SLVT
    * - eight ``BUFx2`` ahead of the bank's clock tree
      - ``port_clock``
-     - insertion over 200 ps
+     - latest port register over 200 ps
    * - ``u_bank2`` clocked 60 ps late
      - ``level_spread``
      - spread over 10 ps

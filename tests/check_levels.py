@@ -134,6 +134,61 @@ proc check_clock_root { } {
   return [tcl::mathfunc::min {*}$times]
 }
 
+# driver pins on the clock path to a pin, from the clock port down
+proc check_clock_path { pin } {
+  set path {}
+  while { 1 } {
+    set driver ""
+    foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+      if { [get_property $other direction] eq "output" } {
+        set driver $other
+      }
+    }
+    if { $driver eq "" } {
+      return $path
+    }
+    set path [linsert $path 0 $driver]
+    # a buffer has one input, a clock gate one clock input among others
+    set inputs {}
+    set clocks {}
+    foreach input [get_pins -of_objects [get_cells -of_objects $driver]] {
+      if { [get_property $input direction] eq "input" } {
+        lappend inputs $input
+        if { [get_property $input is_clock] } {
+          lappend clocks $input
+        }
+      }
+    }
+    if { [llength $clocks] == 1 } {
+      set pin [lindex $clocks 0]
+    } elseif { [llength $inputs] == 1 } {
+      set pin [lindex $inputs 0]
+    } else {
+      error "no single clock input on [get_full_name [get_cells -of_objects $driver]]"
+    }
+  }
+}
+
+# the last clock cell that every sink's clock path passes, and its arrival;
+# common path pessimism removal takes the derate off everything above it
+proc check_common_point { sinks } {
+  set common [check_clock_path [lindex $sinks 0]]
+  foreach sink [lrange $sinks 1 end] {
+    set path [check_clock_path $sink]
+    set shared 0
+    while { $shared < [llength $common] && $shared < [llength $path]
+            && [lindex $common $shared] eq [lindex $path $shared] } {
+      incr shared
+    }
+    set common [lrange $common 0 [expr { $shared - 1 }]]
+  }
+  if { [llength $common] == 0 } {
+    return "clk 0.0"
+  }
+  set pin [lindex $common end]
+  return "[get_full_name [get_cells -of_objects $pin]] [check_arrival $pin]"
+}
+
 proc check_arrivals { registers } {
   set lines {}
   dict for {name pin} $registers {
@@ -215,10 +270,10 @@ def check_partition(timer, level, report, change):
     # own tree, so insertion counts from the first cell on clk
     root = float(timer("check_clock_root"))
     figures = summary([value - root for value in registers.values()])
-    report("port_clock", figures["mean_ps"] <= PARTITION_INSERTION_LIMIT,
-           f"insertion {figures['mean_ps']:.1f} ps at {figures['registers']} port registers "
-           f"(earliest {figures['min_ps']:.1f}, latest {figures['max_ps']:.1f}, skew {figures['skew_ps']:.1f} ps), "
-           f"limit {PARTITION_INSERTION_LIMIT:.0f} ps")
+    report("port_clock", figures["max_ps"] <= PARTITION_INSERTION_LIMIT,
+           f"latest port register {figures['max_ps']:.1f} ps after the first cell on clk "
+           f"({figures['registers']} port registers, mean {figures['mean_ps']:.1f}, earliest {figures['min_ps']:.1f}, "
+           f"skew {figures['skew_ps']:.1f} ps), limit {PARTITION_INSERTION_LIMIT:.0f} ps")
     return figures
 
 
@@ -240,13 +295,16 @@ def boundary(inst):
 def check_top(timer, block, report, change):
     top_registers = {}
     levels = {}
+    timer("set check_sinks {}")
     for instance, partition in PARTITIONS.items():
         inst = block.findInst(instance)
         if inst is None:
             raise RuntimeError(f"instance {instance} missing")
         inputs, outputs = boundary(inst)
-        top_registers.update(arrivals(timer(f"check_arrivals [check_launching [check_pins {{{inputs}}}]]")))
-        top_registers.update(arrivals(timer(f"check_arrivals [check_capturing [check_pins {{{outputs}}}]]")))
+        for found in (f"check_launching [check_pins {{{inputs}}}]", f"check_capturing [check_pins {{{outputs}}}]"):
+            top_registers.update(arrivals(timer(f"set found [{found}]\n"
+                                                "lappend check_sinks {*}[dict values $found] [get_pins " + instance + "/clk]\n"
+                                                "check_arrivals $found")))
         path = os.path.join(RESULTS, f"{partition}.json")
         if not os.path.exists(path):
             raise RuntimeError(f"{path} missing: check the partition first")
@@ -261,11 +319,16 @@ def check_top(timer, block, report, change):
         raise RuntimeError("no top register talks to a partition")
     levels["top"] = summary(list(top_registers.values()))
 
+    common, common_ps = timer("check_common_point $check_sinks").rsplit(" ", 1)
+    common_ps = float(common_ps)
     latest = max(levels, key=lambda name: levels[name]["max_ps"])
-    report("level_insertion", levels[latest]["max_ps"] <= LEVEL_INSERTION_LIMIT,
-           f"latest port register {levels[latest]['max_ps']:.1f} ps after clk, in {latest}, "
+    unshared = levels[latest]["max_ps"] - common_ps
+    report("level_insertion", unshared <= LEVEL_INSERTION_LIMIT,
+           f"latest port register {unshared:.1f} ps after {common}, the last clock cell that every level shares "
+           f"({levels[latest]['max_ps']:.1f} ps after clk, in {latest}; {common} at {common_ps:.1f} ps), "
            f"limit {LEVEL_INSERTION_LIMIT:.0f} ps")
-    means = {name: values["mean_ps"] for name, values in levels.items()}
+    levels["common"] = {"cell": common, "arrival_ps": common_ps}
+    means = {name: values["mean_ps"] for name, values in levels.items() if name != "common"}
     spread = max(means.values()) - min(means.values())
     report("level_spread", spread <= LEVEL_SPREAD_LIMIT,
            f"{spread:.1f} ps between level means (" + ", ".join(f"{n} {v:.1f}" for n, v in means.items())
