@@ -380,6 +380,46 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - 0
      - 15,022
      - 2,089.8
+   * - bank-cts-5
+     - ``iotlb_bank``
+     - 4_cts, trial on bank-route-2's placement, tree as built
+     - +58.9 (flow)
+     - 0
+     - +8.0 (flow)
+     - not routed
+     - not routed
+     - 15,538
+     - 2,178.2
+   * - bank-cts-11
+     - ``iotlb_bank``
+     - 4_cts, trial, clock gates cloned by cluster, entry chain, fast buffers
+     - +42.1 (flow)
+     - 0
+     - +8.0 (flow)
+     - not routed
+     - not routed
+     - 14,779
+     - 2,251.1
+   * - tracker-cts-4
+     - ``prefetch_tracker``
+     - 4_cts tree only, trial on tracker-route-6's placement, tree as built
+     - -79.4 (before repair)
+     - -14.38
+     - -80.2 (before repair)
+     - not routed
+     - not routed
+     - 47,550
+     - 6,507.6
+   * - tracker-cts-5
+     - ``prefetch_tracker``
+     - 4_cts tree only, trial, settings of bank-cts-11
+     - -41.7 (before repair)
+     - -5.68
+     - -57.8 (before repair)
+     - not routed
+     - not routed
+     - 47,249
+     - 6,564.7
 
 Cells count every instance of the placed level except taps, buffers
 included. The top's figures rest on partition views written from the placed
