@@ -38,6 +38,22 @@ export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_TYP_LIBS)
 export ADDITIONAL_LIBS = $(MACRO_SLOW_LIBS)
 export ADDITIONAL_LEFS = $(MACRO_LEFS)
 
+# outline
+# every level derives the same outline from the syntheses of both
+# partitions, so each needs the other's utilization and the top's settings
+export TOP_ASPECT_RATIO = 1.2
+export BANK_UTILIZATION = 0.53
+export TRACKER_UTILIZATION = 0.48
+export CHANNEL_WIDTH = 10.8
+# the band counts from the core, which sits 2.16 um inside the die, and the
+# partitions' origins lie on a 2.16 um grid, so 8.64 um is the widest band
+# that keeps the tracker within 12 um of the die's south edge
+export SOUTH_BAND = 8.64
+export SENSOR_KEEPOUT = 5.0
+export SENSOR_GAP = 2.16
+export SENSOR_OFFSET_LIMIT = 15.0
+export SENSOR_LEF = $(PROJECT_DIR)/views/droop_sensor.lef
+
 # floorplan
 -include $(WORK_HOME)/floorplan.mk
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl

@@ -28,8 +28,13 @@ views: bank-abstract tracker-abstract
 $(addsuffix -synth,$(FLOW_SHORT)): %-synth:
 	$(call orfs,$(level_$*)) synth
 
+# every level solves the same outline, which needs both partitions' cell areas
+OUTLINE_SYNTH = SYNTH_ODB_IOTLB_BANK=$(call results,iotlb_bank)/1_synth.odb \
+	SYNTH_ODB_PREFETCH_TRACKER=$(call results,prefetch_tracker)/1_synth.odb
+
 $(addsuffix -floorplan,$(FLOW_SHORT)): %-floorplan: %-synth
-	$(call run_script,$(level_$*),floorplan.py)
+	$(if $(filter top,$*),,$(MAKE) --no-print-directory $(filter-out $*,bank tracker)-synth)
+	$(call run_script,$(level_$*),floorplan.py) $(OUTLINE_SYNTH)
 	@if [ $(FLOW_BUILD)/$(level_$*)/floorplan.mk -nt $(call results,$(level_$*))/2_1_floorplan.odb ]; then \
 	  $(call orfs,$(level_$*)) clean_floorplan clean_place; fi
 	$(call orfs,$(level_$*)) floorplan

@@ -25,13 +25,6 @@ export ADDITIONAL_GDS = $(foreach level,$(PARTITIONS),$(PROJECT_DIR)/build/flow/
 export GDS_ALLOW_EMPTY = droop_sensor|fake.*
 
 # floorplan
-export CHANNEL_WIDTH = 10.8
-# the band counts from the core, which sits 2.16 um inside the die, and the
-# partitions' origins lie on a 2.16 um grid, so 8.64 um is the widest band
-# that keeps the tracker within 12 um of the die's south edge
-export SOUTH_BAND = 8.64
-export SENSOR_KEEPOUT = 5.0
-export SENSOR_GAP = 2.16
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_top_pins.tcl
 

@@ -8,7 +8,7 @@ export MACRO_SLOW_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export MACRO_FAST_LIBS = $(MACRO_SLOW_LIBS)
 
 # floorplan
-export TARGET_UTILIZATION = 0.53
+export TARGET_UTILIZATION = $(BANK_UTILIZATION)
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 
 # placement

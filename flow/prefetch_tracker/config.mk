@@ -9,7 +9,7 @@ export MACRO_FAST_LIBS = $(MACRO_SLOW_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
-export TARGET_UTILIZATION = 0.48
+export TARGET_UTILIZATION = $(TRACKER_UTILIZATION)
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 # the register files' M4 rails take an M5 strap of each net every 1.08 um
 export BLOCK_STRAP_PITCH = 1.08
