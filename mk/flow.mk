@@ -54,13 +54,13 @@ $(addsuffix -route,$(FLOW_SHORT)): %-route: %-cts
 
 TRACKER_RESULTS = $(call results,prefetch_tracker)
 
-# congestion of the placed tracker: a global route with the level's own
-# settings, then the centre column's demand by source
+# congestion of a placed partition: a global route with the level's own
+# settings, then for the tracker the centre column's demand by source
 TRACKER_REPORTS = $(FLOW_BUILD)/prefetch_tracker/reports/asap7/prefetch_tracker/base
 
-.PHONY: tracker-grt-placed tracker-centre
-tracker-grt-placed:
-	$(call run_script,prefetch_tracker,grt_placed.tcl)
+.PHONY: bank-grt-placed tracker-grt-placed tracker-centre
+bank-grt-placed tracker-grt-placed: %-grt-placed:
+	$(call run_script,$(level_$*),grt_placed.tcl)
 
 tracker-centre: tracker-grt-placed
 	openroad -python -exit flow/scripts/centre_demand.py $(TRACKER_RESULTS)/3_place.odb \

@@ -76,14 +76,20 @@ switch $::env(DESIGN_NAME) {
     set data1 [macro_by_name *data1_ram*]
     set tag [macro_by_name *tag_ram*]
     lassign [size_of $tag] width height
-    set y [expr { ($core_y0 + $core_y1 - $height) / 2 }]
+
+    # The SRAMs stand on the core's south edge, so that the logic above them
+    # forms one band along the north edge, beside their address pins and the
+    # bank pins. Centred, they split the logic into two bands 88 um apart, and
+    # the row writer and the miss handler ended up on opposite sides.
+    set y [snap_up $core_y0 2.16]
 
     # the west column serves the two data arrays, the east one the tag
-    # compare, the pins and the miss handler
-    set logic [expr { $core_x1 - $core_x0 - 3 * $width }]
-    set west_column [expr { 0.4 * $logic }]
+    # compare and the pins
+    set halo $::env(MACRO_ROWS_HALO_X)
+    set logic [expr { $core_x1 - $core_x0 - 3 * $width - 3 * $halo }]
+    set west_column [expr { $::env(BANK_WEST_COLUMN) * $logic }]
     put $data0 $core_x0 $y MY
-    put $data1 [expr { $core_x0 + $width + $west_column }] $y R0
+    put $data1 [expr { $core_x0 + $width + 2 * $halo + $west_column }] $y R0
     put $tag [expr { [ord::dbu_to_microns [[$data1 getBBox] xMax]] }] $y MY
   }
   prefetch_tracker {

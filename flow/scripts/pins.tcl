@@ -102,14 +102,22 @@ set scan_ports {scan_enable scan_in* scan_out*}
 
 switch $::env(DESIGN_NAME) {
   iotlb_bank {
-    # every pin faces the tracker or the junction
+    # every pin faces the tracker or the junction, beside the logic band
+    # above the SRAMs, which stand on the core's south edge
+    set sram_height 0
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] isBlock] } {
+        set sram_height [expr { max($sram_height, [ord::dbu_to_microns [[$inst getMaster] getHeight]]) }]
+      }
+    }
+    set band_y0 [expr { [ord::dbu_to_microns [[$block getCoreArea] yMin]] + $sram_height }]
     set groups [list \
+      [ports $scan_ports] \
+      [ports {clk rst_n}] \
       [ports {walk_* fill_*}] \
       [ports {lookup_*}] \
-      [ports {clk rst_n}] \
-      [ports {result_* write_hold}] \
-      [ports $scan_ports]]
-    place_groups east M4 $groups [expr { $die_y0 + 2.16 }] [expr { $die_y1 - 2.16 }]
+      [ports {result_* write_hold}]]
+    place_groups east M4 $groups $band_y0 [expr { $die_y1 - 2.16 }]
   }
   prefetch_tracker {
     set margin 4.32
