@@ -93,18 +93,23 @@ switch $::env(DESIGN_NAME) {
     put $tag [expr { [ord::dbu_to_microns [[$data1 getBBox] xMax]] }] $y MY
   }
   prefetch_tracker {
-    # back to back at the middle of the south edge, pins facing the logic on both sides
-    set files {}
-    foreach inst [$block getInsts] {
-      if { [[$inst getMaster] isBlock] } {
-        lappend files [list [$inst getName] $inst]
-      }
-    }
-    set files [lmap entry [lsort -index 0 $files] { lindex $entry 1 }]
-    lassign [size_of [lindex $files 0]] width height
-    set middle [snap [expr { ($core_x0 + $core_x1) / 2 }] 0.432]
-    put [lindex $files 0] [expr { $middle - $width }] $core_y0 R0
-    put [lindex $files 1] [ord::dbu_to_microns [[[lindex $files 0] getBBox] xMax]] $core_y0 MY
+    # Back to back on the south edge under the commit header pins, which the
+    # register files' read data drives, the low half facing west and the high
+    # half facing east. At the middle of the south edge they blocked M2 and M4
+    # across the centre line, where the age bits cross, and global route kept
+    # its overflow there.
+    set low [macro_by_name *low_rf*]
+    set high [macro_by_name *high_rf*]
+    lassign [size_of $low] width height
+    set pins [lmap bterm [$block getBTerms] {
+      if { ![string match commit_header* [$bterm getName]] } { continue }
+      set pin_box [$bterm getBBox]
+      expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }
+    }]
+    set middle [ord::dbu_to_microns [expr { ([tcl::mathfunc::min {*}$pins] + [tcl::mathfunc::max {*}$pins]) / 2 }]]
+    set middle [expr { max($middle, $core_x0 + $width) }]
+    put $low [expr { $middle - $width }] $core_y0 R0
+    put $high [ord::dbu_to_microns [[$low getBBox] xMax]] $core_y0 MY
   }
   caladesi_iopt {
     set channel $::env(CHANNEL_WIDTH)
