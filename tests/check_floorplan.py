@@ -6,6 +6,7 @@ import json
 import os
 import re
 import sys
+import tomllib
 
 # the database is read through OpenROAD's own Python
 try:
@@ -21,6 +22,10 @@ CHANNEL_LIMIT = 12.0
 SOUTH_BAND_LIMIT = 12.0
 SENSOR_OFFSET_LIMIT = 15.0
 SENSOR_KEEPOUT = 5.0
+# the specification asks for about 1.2:1; the floorplan script lands within
+# 0.02 of it, and the band lets a partition view a few grid steps off the
+# derivation pass while the first pass's shapes (1.57 and 1.72) fail
+ASPECT_RATIO = (1.1, 1.3)
 
 PIN_SIDES = {
     "iotlb_bank": [("*", "east")],
@@ -49,8 +54,15 @@ def settings(level):
         for line in open(os.path.join(ROOT, path)):
             match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
             if match:
-                values[match.group(1)] = match.group(2)
+                values[match.group(1)] = re.sub(r"\$\((\w+)\)", lambda m: values.get(m.group(1), m.group(0)),
+                                                match.group(2))
     return values
+
+
+def die_area_goal():
+    with open(os.path.join(ROOT, "signoff/caladesi_iopt.limits.toml"), "rb") as limits:
+        goals = tomllib.load(limits).get("goal", [])
+    return next(goal["max"] for goal in goals if goal["figure"] == "die_area_um2")
 
 
 def um(block, value):
@@ -172,6 +184,15 @@ def check_orientation(block, level, report):
         if orientations != ["MY", "R0"]:
             wrong.append(f"register files {orientations}, not one R0 and one MY")
     report("macro_orientation", not wrong, "; ".join(wrong) or "as planned")
+
+
+def check_aspect_ratio(block, report):
+    die = box(block, block.getDieArea())
+    width, height = die[2] - die[0], die[3] - die[1]
+    ratio = width / height
+    report("aspect_ratio", ASPECT_RATIO[0] <= ratio <= ASPECT_RATIO[1],
+           f"die {width:.3f} x {height:.3f} um, {ratio:.3f}:1 against {ASPECT_RATIO[0]} to {ASPECT_RATIO[1]}, "
+           f"{width * height:,.0f} um2 against the die area goal of {die_area_goal():,.0f} um2")
 
 
 def check_top_geometry(block, report):
@@ -362,6 +383,7 @@ def run(level, database, change=None):
         check_south_order(block, level, report)
     check_orientation(block, level, report)
     if level == "caladesi_iopt":
+        check_aspect_ratio(block, report)
         check_top_geometry(block, report)
     check_scan(block, config, report)
     return results
@@ -369,6 +391,9 @@ def run(level, database, change=None):
 
 def apply_change(block, change):
     dbu = block.getDbUnitsPerMicron()
+    if "die_area" in change:
+        x0, y0, x1, y1 = (int(round(v * dbu)) for v in change["die_area"])
+        block.setDieArea(odb.Rect(x0, y0, x1, y1))
     if "core_area" in change:
         x0, y0, x1, y1 = (int(round(v * dbu)) for v in change["core_area"])
         block.setCoreArea(odb.Rect(x0, y0, x1, y1))
