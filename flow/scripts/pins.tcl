@@ -159,13 +159,16 @@ switch $::env(DESIGN_NAME) {
     place_groups south M5 $south [expr { $die_x0 + 2.16 }] [expr { $die_x1 - 2.16 }]
 
     # west pins sit in the south band and in the channel between the west banks,
-    # since the banks block M4 everywhere else on that edge
+    # since the banks block M4 everywhere else on that edge; the north row
+    # stands one grid step low, as the macro placement puts it
     set bank_height [ord::dbu_to_microns [[[$block findInst u_bank0] getMaster] getHeight]]
     set band $::env(SOUTH_BAND)
-    set channel_y0 [expr { $die_y0 + $band + $bank_height }]
+    set core [$block getCoreArea]
+    set channel_y0 [expr { [ord::dbu_to_microns [$core yMin]] + $band + $bank_height }]
+    set channel_y1 [expr { floor(([ord::dbu_to_microns [$core yMax]] - $bank_height - 0.05) / 2.16) * 2.16 }]
     place_edge west M4 [ports {scan_in* scan_out*}] [expr { $die_y0 + 0.5 }] [expr { $die_y0 + $band - 0.5 }]
     place_edge west M4 [ports {clk rst_n sensor_clk sensor_rst_n scan_enable}] \
-      [expr { $channel_y0 + 0.5 }] [expr { $channel_y0 + $::env(CHANNEL_WIDTH) - 0.5 }]
+      [expr { $channel_y0 + 0.5 }] [expr { $channel_y1 - 0.5 }]
   }
 }
 
