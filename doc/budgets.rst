@@ -36,10 +36,14 @@ RVT Liberty.
    * - clock uncertainty for setup
      - 40
 
-The longest top-level wire is the north-bank result and dispatch route, about
-200 um from a bank pin around the sensor keep-out to the tracker or from the
-junction to the bank, which takes about 180 ps with two repeaters. Wires
-between the south banks and the tracker cross one channel of at most 12 um.
+The longest top-level wire between two partitions runs from the result pins
+of ``u_bank1``, at the north end of its west-facing edge, across the channel
+and down to the far end of the tracker's east result pins, about 126 um
+(specification, Floorplan). It takes about 115 ps with one repeater. The
+north banks' result pins face the junction's south corners, at most about
+98 um from the tracker's north result pins, and a relay beside the keep-out
+splits that route. Wires between ``u_bank0`` and the tracker cross one
+channel of at most 12 um.
 Inside a partition a port register can sit up to about 100 um from its pin,
 which with the clock to output takes about 230 ps.
 
@@ -181,8 +185,8 @@ Of the 40 ps, 10 ps is given to the difference between the levels' mean
 arrivals and 30 ps to the derate. At 5% on each side that covers 300 ps of
 clock path at each end, counted from the top's ``clk`` pin, which takes the
 top's trunk as unshared and so errs on the safe side. The top's tree from the
-``clk`` pin on the west edge to a partition's clock pin, up to about 280 um
-away, is estimated at 100 ps until the top's tree is built. That leaves a
+``clk`` pin on the west edge to a partition's clock pin, up to about 290 um
+away (``u_bank3``), is estimated at 100 ps until the top's tree is built. That leaves a
 partition 200 ps from the first cell on its ``clk`` to its port registers.
 
 .. list-table:: Clock limits at the slow corner

@@ -225,6 +225,106 @@ keeps an ``issued`` bit, set by its first fabric request and cleared when it is
 freed. The specification gives the allocation rules for ``alloc_entry`` and
 ``alloc_entry_next`` and the lost slots that ``replay_hold`` pays.
 
+Pin placement
+-------------
+
+Every bank pin is on the bank's east edge on M4, so that each copy faces the
+tracker or the junction. The pins lie beside the logic band above the SRAMs,
+in groups sized by their pin counts.
+
+.. list-table:: Bank pins (um, in ``u_bank0`` coordinates, east edge x 75.6)
+   :header-rows: 1
+
+   * - Group, south to north
+     - Pins
+     - Span of pin centres (y)
+   * - ``scan_enable``, ``scan_in``, ``scan_out``
+     - 17
+     - 85.12 to 86.89
+   * - ``clk``, ``rst_n``
+     - 2
+     - 89.15 to 89.24
+   * - ``fill_*``
+     - 48
+     - 91.55 to 96.73
+   * - ``walk_*``
+     - 57
+     - 96.83 to 102.97
+   * - ``lookup_*``
+     - 70
+     - 105.28 to 112.86
+   * - ``result_*``, ``write_hold``
+     - 53
+     - 115.16 to 120.88
+
+The tracker's links to the top's pins are on its south edge in the mesh
+stop's order, each bank's results on the edge that faces that bank or its
+relay, and the allocation port on the west edge, which faces ingress. The
+south and north pins are on M5, the west and east pins on M4.
+
+.. list-table:: Tracker pins (um, in ``u_tracker`` coordinates)
+   :header-rows: 1
+
+   * - Edge
+     - Group
+     - Pins
+     - Span of pin centres
+   * - south
+     - ``commit_*``
+     - 132
+     - x 4.57 to 72.16
+   * - south
+     - ``fabric_*``
+     - 54
+     - x 74.84 to 102.16
+   * - south
+     - ``snoop_*``
+     - 52
+     - x 104.84 to 131.15
+   * - south
+     - ``snoop_response_*``
+     - 7
+     - x 133.84 to 136.96
+   * - south
+     - ``grant_*``
+     - 7
+     - x 139.60 to 142.72
+   * - west
+     - ``alloc_*``, ``replay_hold``
+     - 153
+     - y 4.52 to 69.61
+   * - west
+     - ``result0_*``
+     - 50
+     - y 72.20 to 93.23
+   * - west
+     - ``clk``, ``rst_n``
+     - 2
+     - y 95.82 to 96.25
+   * - west
+     - ``scan_enable``, ``scan_in``, ``scan_out``
+     - 37
+     - y 98.80 to 114.25
+   * - east
+     - ``result1_*``
+     - 50
+     - y 5.39 to 113.34
+   * - north
+     - ``result2_*``
+     - 50
+     - x 4.91 to 65.87
+   * - north
+     - ``done_*``, ``prefetch_stop``
+     - 8
+     - x 69.28 to 77.96
+   * - north
+     - ``result3_*``
+     - 50
+     - x 81.37 to 142.33
+
+The specification (Floorplan) gives where each partition is placed in the
+top.
+
 Cycle budget
 ------------
 

@@ -780,12 +780,104 @@ Utilization is defined as standard-cell area, tap cells included, divided by
 the core area less the macros, their halos and keep-outs. The starting
 figures of the specification (banks 53%, tracker 48%) apply after scan
 insertion and before timing repair, and the flow sets each partition's core
-from them. The first cut below estimates cell area from the planned counts
-with 0.08 um2 for a logic cell and 0.36 um2 for a scan flop, and macro halos
-of 2 um. Every figure in this section is an estimate until the first
-synthesis.
+from them. ``flow/scripts/floorplan.py`` derives every size below from the
+synthesized netlists of both partitions and prints the derivation in the
+level's ``floorplan.txt``. The figures here are from the synthesis of the
+48-entry tracker and the bank that bank-6 and tracker-10 placed.
 
-.. list-table:: Top-level placement (um, origin at the south-west die corner)
+Outline
+~~~~~~~
+
+The four banks stand in the corners, the tracker between the two south banks
+and the junction between the two north banks, so the die is
+
+   W = 2 Wb + Wt + 2 c + 2 m
+
+   H = s + 2 Hb + c + 2 m
+
+for banks of Wb x Hb, a tracker Wt wide, channels of c = 10.8 um, a south
+band of s = 8.64 um and a margin of m = 2.16 um between the core and the die
+edge. The sensor sits on the tracker's north edge, 2.16 um above it with its
+5 um keep-out in between, so its centre lies at m + s + Ht + 2.16 + 5 + 11 um.
+Within 15 um of the die centre H / 2, this gives Ht <= Hb - 2.08 um. The
+tracker takes the tallest height on the 2.16 um placement grid that is one
+row (0.27 um) below that bound, which is Hb - 4.32 um, because the sensor's
+origin is snapped to the rows.
+
+Each partition's width then follows from its height. Its core must hold the
+scanned cell area and the tap cells at the target utilization, plus the area
+that the macros and their 2.16 um halos block. The script steps the bank
+height over the placement grid from the SRAM column upwards and keeps the
+height whose die ratio is nearest 1.2. The ratio falls by about 0.04 for each
+step, so the result is always within 0.02 of 1.2.
+
+.. list-table:: Outline near 1.2:1 (um, die sizes)
+   :header-rows: 1
+
+   * - Bank
+     - Tracker
+     - Die
+     - Ratio
+     - Die area (um2)
+   * - 76.896 x 120.960
+     - 149.904 x 116.640
+     - 329.616 x 265.680
+     - 1.241
+     - 87,572
+   * - 75.600 x 123.120
+     - 147.312 x 118.800
+     - 324.432 x 270.000
+     - 1.202
+     - 87,597
+   * - 74.304 x 125.280
+     - 144.720 x 120.960
+     - 319.248 x 274.320
+     - 1.164
+     - 87,576
+
+The second row is used. The die area hardly depends on the bank height, and
+a deeper tracker widens and raises the die together. A 56-entry tracker of
+about 21,200 um2 at 48% is estimated to need banks of about 73 x 127 um and
+a die of about 95,000 um2, inside the die area goal of 96,000 um2.
+
+.. list-table:: Partition sizes from synthesis
+   :header-rows: 1
+
+   * - Figure
+     - Bank
+     - Tracker (48 entries)
+   * - Cells as synthesized
+     - 13,512
+     - 57,322
+   * - Flops
+     - 2,237
+     - 7,052
+   * - Cell area with scan flops (um2)
+     - 1,985.3
+     - 7,723.0
+   * - Tap cells, estimated (um2)
+     - 52.3
+     - 88.2
+   * - Macros and halos (um2)
+     - 5,002.4
+     - 634.6
+   * - Die (um)
+     - 75.600 x 123.120
+     - 147.312 x 118.800
+   * - Core (um, 1.08 um inside the die)
+     - 73.440 x 120.960
+     - 145.152 x 116.640
+   * - Utilization of the free core
+     - 52.5%
+     - 47.9%
+
+Top-level placement
+~~~~~~~~~~~~~~~~~~~
+
+The table gives the lower-left corners that ``flow/scripts/macro_place.tcl``
+sets, in um from the south-west die corner.
+
+.. list-table:: Top-level placement
    :header-rows: 1
 
    * - Item
@@ -793,81 +885,90 @@ synthesis.
      - Lower left
      - Orientation
    * - die
-     - 280 x 232
+     - 324.432 x 270.000
      - 0, 0
      -
    * - ``u_bank0``
-     - 88 x 102
-     - 2, 12
+     - 75.600 x 123.120
+     - 2.160, 10.800
      - R0
    * - ``u_bank1``
-     - 88 x 102
-     - 190, 12
+     - 75.600 x 123.120
+     - 246.672, 10.800
      - MY
    * - ``u_bank2``
-     - 88 x 102
-     - 2, 126
+     - 75.600 x 123.120
+     - 2.160, 142.584
      - MX
    * - ``u_bank3``
-     - 88 x 102
-     - 190, 126
+     - 75.600 x 123.120
+     - 246.672, 142.584
      - R180
    * - ``u_tracker``
-     - 80 x 87 at 48 entries, 80 x 97 at 56
-     - 100, 12
+     - 147.312 x 118.800
+     - 88.560, 10.800
      - R0
    * - ``u_sensor``
      - 18 x 22
-     - 131, 116
+     - 153.198, 136.896
      - R0
    * - sensor keep-out
      - 28 x 32
-     - 126, 111
+     - 148.198, 131.896
+     -
+   * - junction
+     - 168.912 wide
+     - 77.760, 129.600
      -
 
-The die is 280 by 232 um, an aspect ratio of 1.21 with the long edge south.
-Its width is two banks, the tracker and two channels of 10 um plus a 2 um
-margin at each side (2 + 88 + 10 + 80 + 10 + 88 + 2 = 280). Its height is the
-south band of 12 um, two banks, the 12 um channel between the rows and a
-4 um margin (12 + 102 + 12 + 102 + 4 = 232). The tracker's width follows from
-the row, and its height from its utilization.
+The die is 324.432 by 270.000 um, an aspect ratio of 1.20 with the long edge
+south, and 87,597 um2. The north banks are placed one 2.16 um grid step below
+the top of the core, because a mirrored copy moves up onto its tracks when
+it is placed (by 0.024 um here). The channel between the rows is therefore
+8.664 um, and 4.296 um remain above the north banks.
 
 The region between ``u_bank2`` and ``u_bank3`` above the tracker is the top's
 own logic region, the junction. It holds the sensor at its south end, the
-north dispatch and result relays beside the keep-out, the sensor interface,
-the configuration registers and decoupling cells. Every other gap between
-partitions is a channel of at most 12 um. The port registers sit in the south
-band and in the channels beside the tracker.
+north relays, the sensor interface, the configuration registers and
+decoupling cells. Every other gap between partitions is a channel of at most
+12 um. The port registers sit in the south band and in the channels beside
+the tracker.
 
-.. list-table:: Gaps between partitions (um)
+.. list-table:: Gaps (um)
    :header-rows: 1
 
    * - Gap
      - Width
    * - ``u_bank0`` to ``u_tracker``, ``u_tracker`` to ``u_bank1``
-     - 10
+     - 10.8
    * - south row to north row, beside the junction
-     - 12
+     - 8.664
    * - ``u_tracker`` to the sensor keep-out
-     - 12 at 48 entries, 2 at 56
-   * - south band below the south row
-     - 12
+     - 2.296
+   * - die edge to the south row
+     - 10.8
+   * - die edge to the west and east banks
+     - 2.16
+   * - north banks to the die edge
+     - 4.296
 
-The sensor's body centre is at (140, 127), 11 um north of the die centre
-(140, 116), within the 15 um that the specification allows. The keep-out is
-5 um on every side. It is a hard placement blockage and a routing blockage on
-M1 to M5, and the sensor's pins are on M6. North results and dispatch routes
-pass the keep-out on both sides, and the relays sit beside it.
+The sensor's body centre is at (162.198, 147.896), 12.90 um from the die
+centre (162.216, 135.000), within the 15 um that the specification allows.
+The keep-out is 5 um on every side. It is a hard placement blockage and a
+routing blockage on M1 to M5, and the sensor's pins are on M6. The north
+banks' pins face the junction at its south corners, beside the tracker's
+north pins, so their results reach the tracker without passing the keep-out.
 
 Bank partition
 ~~~~~~~~~~~~~~
 
-The SRAMs (16.72 x 84 um each) stand upright with their pins on their west
-edge in R0. Seen in ``u_bank0`` from west to east, the bank contains
-``data0`` (MY, pins east), a logic column, ``data1`` (R0, pins west), the tag
-SRAM (MY, pins east), a second logic column and the bank pins on the east
-edge. No macro's pins face another macro. The macros span y 9 to 93 and leave
-strips of 9 um above and below them for logic.
+The SRAMs (16.72 x 84 um each) stand upright on the core's south edge with
+their pins on their west edge in R0. Seen in ``u_bank0`` from west to east,
+the bank contains ``data0`` (MY, pins east), the west logic column,
+``data1`` (R0, pins west), the tag SRAM (MY, pins east) and the east logic
+column. Above the SRAMs the logic forms one band across the bank, beside the
+SRAMs' address and control pins, and every bank pin lies on the east edge
+beside that band. No macro's pins face another macro.
 
 .. list-table:: Bank macro placement (um, in ``u_bank0`` coordinates)
    :header-rows: 1
@@ -876,152 +977,46 @@ strips of 9 um above and below them for logic.
      - Lower left
      - Orientation
    * - ``data0``
-     - 2, 9
+     - 1.296, 2.160
      - MY
    * - ``data1``
-     - 36, 9
+     - 30.672, 2.160
      - R0
    * - tag
-     - 54.72, 9
+     - 47.520, 2.160
      - MY
 
-``data1`` and the tag SRAM stand back to back, 2 um apart, and share one halo
-between them. The logic columns are 13.3 um (x 20.72 to 34) and 14.6 um
-(x 73.44 to 88) wide.
+``data1`` and the tag SRAM stand back to back and share one halo between
+them. The logic width left between the halos (16.8 um) is split evenly
+between the two columns, x 20.18 to 28.51 um and x 66.40 to 74.52 um, and
+the band spans y 88.32 to 122.04 um. In the taller bank the SRAMs were first
+centred, which split the logic into two bands 88 um apart and cost 77 ps of
+setup slack at placement (bank-5 against bank-6).
 
 Tracker partition
 ~~~~~~~~~~~~~~~~~
 
-The two 64x64 register files (8.36 x 28 um each) stand on the tracker's
-south side beside the commit logic, with their pins facing the commit port
-register. The entries are kept in six groups of eight. Each group holds its
-entries' lines, snoop match, stream rows and kept age bits, and its share of
-the prefetch and commit selects and of the commit cancel, so that each entry
-is placed together. Only
-broadcasts, kept age bits and group results cross the partition. The
-result ports are on the west, east and north edges and the fabric, snoop and
-commit ports towards the south edge.
+The two 64x64 register files (8.36 x 28 um each) stand back to back on the
+tracker's south edge under the commit header pins, which their read data
+drives. The low half (R0) faces west and the high half (MY) east. Their
+lower-left corners are (29.376, 2.160) and (38.016, 2.160). At the middle of
+the south edge they had blocked M2 and M4 across the centre line
+(tracker-9), where the age bits cross.
 
-Utilization
-~~~~~~~~~~~
-
-.. list-table:: Estimated utilization
-   :header-rows: 1
-
-   * - Partition
-     - Flops
-     - Logic cells
-     - Cell area (um2)
-     - Tap area (um2)
-     - Core (um2)
-     - Macros and halos (um2)
-     - Utilization
-   * - bank
-     - 1,500
-     - 16,500
-     - 1,860
-     - 45
-     - 8,976
-     - 5,294
-     - 52%
-   * - tracker, 48 entries
-     - 3,500
-     - 20,500
-     - 2,900
-     - 54
-     - 6,960
-     - 791
-     - 48%
-   * - tracker, 56 entries
-     - 3,980
-     - 23,020
-     - 3,274
-     - 59
-     - 7,760
-     - 791
-     - 48%
-
-The flop counts are estimates from the registers of the plan: for a bank the
-lookup pipeline (about 550), the miss registers and their waiting lookups
-(about 540), the pending row write (about 280), and the walk, fill and
-result registers (about 150). For the tracker they are about 60 flops per
-entry and 600 for the ports, without the age matrix. Tap cells (0.108 x
-0.27 um) are placed every 25 um in each row and on both sides of each macro.
-
-In a bank the three macros take 4,213 um2 and their halos another 1,081 um2,
-so 3,682 um2 remain for cells. At the estimated 1,905 um2 the bank comes to
-52%, close to the 53% start. The tracker's height is set for 48%, which gives
-87 um at 48 entries and 97 um at 56 entries. The top's 12,000 cells (about
-2,400 flops, 1,630 um2) use about 8% of the 21,200 um2 of die outside the
-partitions and the keep-out, most of it in the junction and the south band.
-
-Tracker as synthesized
-~~~~~~~~~~~~~~~~~~~~~~
-
-The flow sizes each partition from its synthesized cell area with the scan
-flops counted, at the utilization above. The tracker's height is capped at
-97.2 um, two placement grid steps below a bank, so that the sensor above it
-stays within 15 um of the die centre, and its width takes the rest. The
-table gives the tracker that allocates into any free entry with one stored
-bit for each pair of entries (tracker-5), the same tracker with its live
-flags in flops of their own and its commit cancel and pending flags formed in
-the groups (tracker-8), and the ring tracker they replace (tracker-4).
-
-.. list-table:: Tracker sizes from the flow
-   :header-rows: 1
-
-   * - Figure
-     - tracker-4
-     - tracker-5
-     - tracker-8
-   * - Flops
-     - 6,035
-     - 7,004
-     - 7,052
-   * - Cells as synthesized
-     - 45,642
-     - 58,307
-     - 57,322
-   * - Cell area as synthesized (um2)
-     - 5,772
-     - 7,316
-     - 7,209
-   * - Cell area with scan flops (um2)
-     - 6,212
-     - 7,826
-     - 7,723
-   * - Die (um)
-     - 146.880 x 97.200
-     - 182.736 x 97.200
-     - 180.576 x 97.200
-   * - Scan chains, longest
-     - 16, 378 flops
-     - 18, 390 flops
-     - 18, 392 flops
-
-The top's width is two banks, the tracker and two 10.8 um channels inside a
-2.16 um margin, so tracker-5 makes the die 391.824 x 226.800 um (2 x 91.584 +
-182.736 + 2 x 10.8 + 2 x 2.16), against 355.968 x 226.800 um with tracker-4
-and the planned 280 x 232 um. The height and the sensor's place do not
-change, and the 120 scan pins still fit the 159 M4 tracks of the south band
-on the west edge, but the aspect ratio goes from 1.57 to 1.73.
-
-tracker-5 does not hold that utilization once placed. At global placement it
-is at 52.2% against 48%, with 2% allowed, because timing-driven placement
-inserted 3,698 buffers for slew, capacitance and long wires. Its setup slack
-at SS with ideal clocks is -585.1 ps after the placement's repair.
-
-tracker-8 holds it. At global placement it is at 49.5%, and its setup slack
-at SS with ideal clocks is -5.3 ps. The same sum gives the top a die of
-389.664 x 226.800 um (2 x 91.584 + 180.576 + 2 x 10.8 + 2 x 2.16), an aspect
-ratio of 1.72.
+The entries are kept in six groups of eight. Each group holds its entries'
+lines, snoop match, stream rows and kept age bits, and its share of the
+prefetch and commit selects and of the commit cancel, so that each entry is
+placed together. Only broadcasts, kept age bits and group results cross the
+partition. The result ports are on the west, east and north edges and the
+fabric, snoop and commit ports on the south edge. :doc:`partitions` gives
+each partition's pin spans.
 
 Pins
 ~~~~
 
 Every wide bus is on the south edge in the mesh stop's order from west to
-east. The pins are on M5 (vertical, 0.048 um pitch) and are spread evenly
-from x = 2 to x = 277.
+east. The pins are on M5 (vertical, 0.048 um pitch) and are spread over
+x = 2.16 to x = 322.27 in groups sized by their pin counts, 2.16 um apart.
 
 .. list-table:: South edge pins
    :header-rows: 1
@@ -1033,46 +1028,48 @@ from x = 2 to x = 277.
    * - 1
      - request
      - 130
-     - 2.0 to 74.2
+     - 2.46 to 82.43
    * - 2
      - commit
      - 132
-     - 74.8 to 148.2
+     - 85.21 to 166.38
    * - 3
      - fabric request
      - 54
-     - 148.7 to 178.4
+     - 169.16 to 202.04
    * - 4
      - snoop
      - 52
-     - 179.0 to 207.5
+     - 204.83 to 236.41
    * - 5
      - snoop response
      - 7
-     - 208.1 to 211.4
+     - 239.20 to 242.94
    * - 6
      - grant
      - 8
-     - 212.0 to 215.9
+     - 245.72 to 250.04
    * - 7
      - walk
      - 59
-     - 216.5 to 249.0
+     - 252.83 to 288.78
    * - 8
      - fill
      - 50
-     - 249.5 to 277.0
+     - 291.56 to 321.95
 
-The 492 pins over 275 um give a pitch of 0.56 um, about 11 M5 tracks, so
-the edge has room to spare. The commit, fabric and snoop pins lie below the
-tracker, which holds their port registers. The request pins lie below
-``u_bank0`` next to ingress, and the walk and fill pins below ``u_bank1``
-next to the walk arbiter and fill router.
+The 492 pins over 320 um give a pitch of about 0.64 um, about 13 M5 tracks.
+The request pins lie below ``u_bank0`` next to ingress, the commit to grant
+pins below the tracker, which holds their port registers, and the channel
+east of it, and the walk and fill pins below ``u_bank1``, next to the walk
+arbiter and fill router.
 
 ``clk``, ``rst_n``, ``sensor_clk``, ``sensor_rst_n``, ``scan_enable`` and the
-60 ``scan_in`` and ``scan_out`` pairs (125 pins) are on the west edge. The
-banks cover the rest of that edge, so the pins are placed in the channel
-between the rows (y 114 to 126) and in the south band (y 0 to 12), on M4.
+60 ``scan_in`` and ``scan_out`` pairs (125 pins) are on the west edge, on M4.
+The banks cover the rest of that edge, so the 120 scan data pins are placed
+in the south band (y 0.49 to 8.08) and the other five in the channel between
+the rows (y 135.18 to 141.28).
+
 
 Power
 -----
