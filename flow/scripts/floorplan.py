@@ -186,6 +186,8 @@ class Outline:
         candidates = [self.candidate(bank, tracker, lowest + step * Y_GRID) for step in range(120)]
         best = min(candidates, key=lambda c: abs(c["ratio"] - self.aspect))
         index = candidates.index(best)
+        if index in (0, len(candidates) - 1):
+            raise SystemExit(f"floorplan: no bank height gives {self.aspect}:1, nearest {best['ratio']:.3f}")
 
         lines.append(f"outline at {self.aspect}:1 from the banks at {bank.target:.0%} "
                      f"and the tracker at {tracker.target:.0%}")
