@@ -11,7 +11,7 @@ export MACRO_FAST_LIBS = $(MACRO_SLOW_LIBS)
 export TARGET_UTILIZATION = $(BANK_UTILIZATION)
 # share of the logic width between the halos that goes to the west column,
 # between the data arrays; the east column takes the rest, and an even split
-# filled both to about 51% in bank-6
+# filled both to about 52% in bank-6
 export BANK_WEST_COLUMN = 0.5
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 
