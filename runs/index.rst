@@ -380,6 +380,96 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - 0
      - 15,022
      - 2,089.8
+   * - bank-4
+     - ``iotlb_bank``
+     - 3_place, first pass's outline, today's RTL
+     - +68.0
+     - 0
+     - -7.6
+     - 0 after 3 rounds, placed
+     - not routed
+     - 13,354
+     - 1,973.2
+   * - bank-5
+     - ``iotlb_bank``
+     - 3_place, 75.6 x 123.1 um, SRAMs centred
+     - -3.2
+     - -0.005
+     - -6.7
+     - 0 after 3 rounds, placed
+     - not routed
+     - 13,558
+     - 1,995.8
+   * - bank-6
+     - ``iotlb_bank``
+     - 3_place, SRAMs on the south edge
+     - +73.8
+     - 0
+     - -7.3
+     - 0 after 2 rounds, placed
+     - not routed
+     - 13,410
+     - 1,978.8
+   * - bank-route-3
+     - ``iotlb_bank``
+     - 5_1_grt of bank-6
+     - +47.9 (global route)
+     - 0
+     - +8.0 (global route)
+     - 0 after 2 rounds
+     - not routed
+     - 15,010
+     - 2,135.1
+   * - tracker-8-base
+     - ``prefetch_tracker``
+     - 3_place, first pass's outline, rebuilt
+     - -5.3
+     - -0.031
+     - -7.6
+     - 7,512 after 5 rounds, placed
+     - not routed
+     - 58,781
+     - 8,033.4
+   * - tracker-9
+     - ``prefetch_tracker``
+     - 3_place, 147.3 x 118.8 um
+     - -19.1
+     - -0.148
+     - -7.1
+     - 1,453 after 5 rounds, placed
+     - not routed
+     - 58,707
+     - 8,013.2
+   * - tracker-10
+     - ``prefetch_tracker``
+     - 3_place, register files under the commit pins
+     - -25.9
+     - -0.561
+     - -33.8
+     - 9 after 5 rounds, placed
+     - not routed
+     - 58,627
+     - 7,994.5
+   * - tracker-route-8
+     - ``prefetch_tracker``
+     - 5_1_grt of tracker-10
+     - -62.6 (global route)
+     - -3.431
+     - +8.0 (global route)
+     - 0 after 9 rounds
+     - not routed
+     - 61,768
+     - 8,340.5
+   * - top-3
+     - ``caladesi_iopt``
+     - 3_place, on bank-6 and tracker-10 placed views
+     - +75.6
+     - 0
+     - -52.3
+     - not routed
+     - not routed
+     - 11,776
+     - 1,734.3
 
 Cells count every instance of the placed level except taps, buffers
 included. The top's figures rest on partition views written from the placed
@@ -402,3 +492,4 @@ Records
    bank_eco
    tracker_routing
    top_routing
+   outline
