@@ -809,7 +809,7 @@ scanned cell area and the tap cells at the target utilization, plus the area
 that the macros and their 2.16 um halos block. The script steps the bank
 height over the placement grid from the SRAM column upwards and keeps the
 height whose die ratio is nearest 1.2. The ratio falls by about 0.04 for each
-step, so the result is always within 0.02 of 1.2.
+step, so the result lies within about 0.02 of 1.2.
 
 .. list-table:: Outline near 1.2:1 (um, die sizes)
    :header-rows: 1
