@@ -36,10 +36,14 @@ RVT Liberty.
    * - clock uncertainty for setup
      - 40
 
-The longest top-level wire is the north-bank result and dispatch route, about
-200 um from a bank pin around the sensor keep-out to the tracker or from the
-junction to the bank, which takes about 180 ps with two repeaters. Wires
-between the south banks and the tracker cross one channel of at most 12 um.
+The longest top-level wire between two partitions runs from the result pins
+of ``u_bank1``, at the north end of its west-facing edge, across the channel
+and down to the far end of the tracker's east result pins, about 126 um
+(specification, Floorplan). It takes about 115 ps with one repeater. The
+north banks' result pins face the junction's south corners, at most about
+98 um from the tracker's north result pins, and a relay beside the keep-out
+splits that route. Wires between ``u_bank0`` and the tracker cross one
+channel of at most 12 um.
 Inside a partition a port register can sit up to about 100 um from its pin,
 which with the clock to output takes about 230 ps.
 
@@ -222,7 +226,7 @@ The 40 ps is split as before, 10 ps to the spread of the levels' means and
 300 ps below the last shared cell. That cell, not the ``clk`` pin, is the
 reference, since the path above it carries no pessimism. The top's tree
 from that cell to a partition's clock pin is given 100 ps: in the rebuilt
-die of about 327 x 270 um the farthest partition clock pin lies about
+die of 324.4 x 270.0 um the farthest partition clock pin lies about
 150 um from the die centre, which is three BUFx16f stages at the flow's
 60 um with about 33 ps each. A partition keeps the other 200 ps, counted
 from the first cell on its ``clk`` to its latest port register. The limit is

@@ -28,8 +28,13 @@ views: bank-abstract tracker-abstract
 $(addsuffix -synth,$(FLOW_SHORT)): %-synth:
 	$(call orfs,$(level_$*)) synth
 
+# every level solves the same outline, which needs both partitions' cell areas
+OUTLINE_SYNTH = SYNTH_ODB_IOTLB_BANK=$(call results,iotlb_bank)/1_synth.odb \
+	SYNTH_ODB_PREFETCH_TRACKER=$(call results,prefetch_tracker)/1_synth.odb
+
 $(addsuffix -floorplan,$(FLOW_SHORT)): %-floorplan: %-synth
-	$(call run_script,$(level_$*),floorplan.py)
+	$(if $(filter top,$*),,$(MAKE) --no-print-directory $(filter-out $*,bank tracker)-synth)
+	$(call run_script,$(level_$*),floorplan.py) $(OUTLINE_SYNTH)
 	@if [ $(FLOW_BUILD)/$(level_$*)/floorplan.mk -nt $(call results,$(level_$*))/2_1_floorplan.odb ]; then \
 	  $(call orfs,$(level_$*)) clean_floorplan clean_place; fi
 	$(call orfs,$(level_$*)) floorplan
@@ -49,13 +54,13 @@ $(addsuffix -route,$(FLOW_SHORT)): %-route: %-cts
 
 TRACKER_RESULTS = $(call results,prefetch_tracker)
 
-# congestion of the placed tracker: a global route with the level's own
-# settings, then the centre column's demand by source
+# congestion of a placed partition: a global route with the level's own
+# settings, then for the tracker the centre column's demand by source
 TRACKER_REPORTS = $(FLOW_BUILD)/prefetch_tracker/reports/asap7/prefetch_tracker/base
 
-.PHONY: tracker-grt-placed tracker-centre
-tracker-grt-placed:
-	$(call run_script,prefetch_tracker,grt_placed.tcl)
+.PHONY: bank-grt-placed tracker-grt-placed tracker-centre
+bank-grt-placed tracker-grt-placed: %-grt-placed:
+	$(call run_script,$(level_$*),grt_placed.tcl)
 
 tracker-centre: tracker-grt-placed
 	openroad -python -exit flow/scripts/centre_demand.py $(TRACKER_RESULTS)/3_place.odb \

@@ -76,29 +76,40 @@ switch $::env(DESIGN_NAME) {
     set data1 [macro_by_name *data1_ram*]
     set tag [macro_by_name *tag_ram*]
     lassign [size_of $tag] width height
-    set y [expr { ($core_y0 + $core_y1 - $height) / 2 }]
+
+    # The SRAMs stand on the core's south edge, so that the logic above them
+    # forms one band along the north edge, beside their address pins and the
+    # bank pins. Centred, they split the logic into two bands 88 um apart, and
+    # the row writer and the miss handler ended up on opposite sides.
+    set y [snap_up $core_y0 2.16]
 
     # the west column serves the two data arrays, the east one the tag
-    # compare, the pins and the miss handler
-    set logic [expr { $core_x1 - $core_x0 - 3 * $width }]
-    set west_column [expr { 0.4 * $logic }]
+    # compare and the pins
+    set halo $::env(MACRO_ROWS_HALO_X)
+    set logic [expr { $core_x1 - $core_x0 - 3 * $width - 3 * $halo }]
+    set west_column [expr { $::env(BANK_WEST_COLUMN) * $logic }]
     put $data0 $core_x0 $y MY
-    put $data1 [expr { $core_x0 + $width + $west_column }] $y R0
+    put $data1 [expr { $core_x0 + $width + 2 * $halo + $west_column }] $y R0
     put $tag [expr { [ord::dbu_to_microns [[$data1 getBBox] xMax]] }] $y MY
   }
   prefetch_tracker {
-    # back to back at the middle of the south edge, pins facing the logic on both sides
-    set files {}
-    foreach inst [$block getInsts] {
-      if { [[$inst getMaster] isBlock] } {
-        lappend files [list [$inst getName] $inst]
-      }
-    }
-    set files [lmap entry [lsort -index 0 $files] { lindex $entry 1 }]
-    lassign [size_of [lindex $files 0]] width height
-    set middle [snap [expr { ($core_x0 + $core_x1) / 2 }] 0.432]
-    put [lindex $files 0] [expr { $middle - $width }] $core_y0 R0
-    put [lindex $files 1] [ord::dbu_to_microns [[[lindex $files 0] getBBox] xMax]] $core_y0 MY
+    # Back to back on the south edge under the commit header pins, which the
+    # register files' read data drives, the low half facing west and the high
+    # half facing east. At the middle of the south edge they blocked M2 and M4
+    # across the centre line, where the age bits cross, and global route kept
+    # its overflow there.
+    set low [macro_by_name *low_rf*]
+    set high [macro_by_name *high_rf*]
+    lassign [size_of $low] width height
+    set pins [lmap bterm [$block getBTerms] {
+      if { ![string match commit_header* [$bterm getName]] } { continue }
+      set pin_box [$bterm getBBox]
+      expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }
+    }]
+    set middle [ord::dbu_to_microns [expr { ([tcl::mathfunc::min {*}$pins] + [tcl::mathfunc::max {*}$pins]) / 2 }]]
+    set middle [expr { max($middle, $core_x0 + $width) }]
+    put $low [expr { $middle - $width }] $core_y0 R0
+    put $high [ord::dbu_to_microns [[$low getBBox] xMax]] $core_y0 MY
   }
   caladesi_iopt {
     set channel $::env(CHANNEL_WIDTH)

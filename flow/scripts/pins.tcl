@@ -102,14 +102,22 @@ set scan_ports {scan_enable scan_in* scan_out*}
 
 switch $::env(DESIGN_NAME) {
   iotlb_bank {
-    # every pin faces the tracker or the junction
+    # every pin faces the tracker or the junction, beside the logic band
+    # above the SRAMs, which stand on the core's south edge
+    set sram_height 0
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] isBlock] } {
+        set sram_height [expr { max($sram_height, [ord::dbu_to_microns [[$inst getMaster] getHeight]]) }]
+      }
+    }
+    set band_y0 [expr { [ord::dbu_to_microns [[$block getCoreArea] yMin]] + $sram_height }]
     set groups [list \
+      [ports $scan_ports] \
+      [ports {clk rst_n}] \
       [ports {walk_* fill_*}] \
       [ports {lookup_*}] \
-      [ports {clk rst_n}] \
-      [ports {result_* write_hold}] \
-      [ports $scan_ports]]
-    place_groups east M4 $groups [expr { $die_y0 + 2.16 }] [expr { $die_y1 - 2.16 }]
+      [ports {result_* write_hold}]]
+    place_groups east M4 $groups $band_y0 [expr { $die_y1 - 2.16 }]
   }
   prefetch_tracker {
     set margin 4.32
@@ -151,13 +159,16 @@ switch $::env(DESIGN_NAME) {
     place_groups south M5 $south [expr { $die_x0 + 2.16 }] [expr { $die_x1 - 2.16 }]
 
     # west pins sit in the south band and in the channel between the west banks,
-    # since the banks block M4 everywhere else on that edge
+    # since the banks block M4 everywhere else on that edge; the north row
+    # stands one grid step low, as the macro placement puts it
     set bank_height [ord::dbu_to_microns [[[$block findInst u_bank0] getMaster] getHeight]]
     set band $::env(SOUTH_BAND)
-    set channel_y0 [expr { $die_y0 + $band + $bank_height }]
+    set core [$block getCoreArea]
+    set channel_y0 [expr { [ord::dbu_to_microns [$core yMin]] + $band + $bank_height }]
+    set channel_y1 [expr { floor(([ord::dbu_to_microns [$core yMax]] - $bank_height - 0.05) / 2.16) * 2.16 }]
     place_edge west M4 [ports {scan_in* scan_out*}] [expr { $die_y0 + 0.5 }] [expr { $die_y0 + $band - 0.5 }]
     place_edge west M4 [ports {clk rst_n sensor_clk sensor_rst_n scan_enable}] \
-      [expr { $channel_y0 + 0.5 }] [expr { $channel_y0 + $::env(CHANNEL_WIDTH) - 0.5 }]
+      [expr { $channel_y0 + 0.5 }] [expr { $channel_y1 - 0.5 }]
   }
 }
 
