@@ -80,7 +80,7 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 set ports [get_ports {alloc_valid alloc_header[*] alloc_stream[*] alloc_ordered alloc_kind[*]}]
 set_input_delay {*}$core -max $budget_near $ports
 set_input_delay {*}$core -min 0 $ports
-set ports [get_ports {alloc_entry[*] alloc_free[*]}]
+set ports [get_ports {alloc_entry[*] alloc_entry_next[*] alloc_free[*]}]
 set_output_delay {*}$core -max $budget_out $ports
 set_output_delay {*}$core -min 0 $ports
 
