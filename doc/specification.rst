@@ -710,7 +710,13 @@ Core reset
 and applied as a synchronous reset to the top's registers. Each partition
 re-registers it once, because no ASAP7 scan flop has an asynchronous reset.
 The reset clears every core-domain register listed in :doc:`interface`
-(Resets), including the toggles of the core side of both handshakes. The
+(Resets), including the toggles of the core side of both handshakes. Each
+``ready`` and ``valid`` of the block is gated with the reset of the logic
+behind it: the top's readys and ``walk_valid`` with the synchronized reset,
+and the tracker's valids with the tracker's reset register. A port therefore
+falls at the edge at which the logic behind it enters reset, one edge before
+its own register is cleared, and :doc:`interface` (Resets) gives that edge
+for each port. The
 held threshold data has no reset: a reset may leave the toggle where it was,
 and the sensor side may still be taking the data of the last move, so the
 held data changes only together with a send. The link partners are reset

@@ -457,8 +457,10 @@ module caladesi_iopt (
 
   // snoop port register
   // The pin is ready exactly when the tracker is, so a snoop held here always
-  // moves on at the edge that brings in the next one.
-  assign snoop_ready = tracker_snoop_ready && core_ready;
+  // moves on at the edge that brings in the next one. Like every ready of the
+  // top, it falls with the synchronized reset, an edge before the registers
+  // behind it are cleared.
+  assign snoop_ready = tracker_snoop_ready && core_ready && core_rst_n;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -478,7 +480,7 @@ module caladesi_iopt (
   end
 
   // grant port register, always taken
-  assign grant_ready = core_ready;
+  assign grant_ready = core_ready && core_rst_n;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin

@@ -26,15 +26,20 @@ module fill_router (
   logic                        held_valid;
   logic                        held_ready;
   logic [WALK_ID_BITS-1:0]     held_id;
+  logic                        port_ready;
 
   // fill port register
+  // fill_ready falls with the synchronized reset, an edge before the
+  // register behind it is cleared
+  assign fill_ready = port_ready && rst_n;
+
   skid_buffer #(
     .WIDTH(FILL_BITS)
   ) u_fill_port (
     .clk(clk),
     .rst_n(rst_n),
     .in_valid(fill_valid),
-    .in_ready(fill_ready),
+    .in_ready(port_ready),
     .in_data({fill_id, fill_frame, fill_read, fill_write, fill_fault}),
     .out_valid(held_valid),
     .out_ready(held_ready),

@@ -73,10 +73,15 @@ module ingress (
   logic [3:0][3:0]              credits;
   logic [3:0]                   swept;
   logic                         request_transfer;
+  logic                         ready_register;
   logic                         ready_base;
   logic [2:1]                   room;
 
   // request port register
+  // request_ready falls with the synchronized reset, an edge before the
+  // registers behind it are cleared, so that no request is taken into logic
+  // that is about to be reset
+  assign request_ready = ready_register && rst_n;
   assign request_transfer = request_valid && request_ready;
 
   always_ff @(posedge clk) begin
@@ -244,9 +249,9 @@ module ingress (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_ready <= 1'b0;
+      ready_register <= 1'b0;
     end else begin
-      request_ready <= ready_base && (request_transfer ? room[2] : room[1]);
+      ready_register <= ready_base && (request_transfer ? room[2] : room[1]);
     end
   end
 

@@ -70,6 +70,9 @@ module prefetch_tracker
 );
 
   logic                              reset;
+  logic                              fabric_port_valid;
+  logic                              response_port_valid;
+  logic                              commit_port_valid;
 
   logic [TRACKER_DEPTH-1:0]                  alloc_here;
 
@@ -109,6 +112,14 @@ module prefetch_tracker
   always_ff @(posedge clk) begin
     reset <= !rst_n;
   end
+
+  // port valids
+  // Each valid is gated with the reset register, so that it falls at the edge
+  // that puts the logic behind it into reset, one edge before its own
+  // register is cleared.
+  assign fabric_valid = fabric_port_valid && !reset;
+  assign snoop_response_valid = response_port_valid && !reset;
+  assign commit_valid = commit_port_valid && !reset;
 
   // allocation
   tracker_allocation #(
@@ -180,7 +191,7 @@ module prefetch_tracker
     .snoop_ready(snoop_ready),
     .snoop_id(snoop_id),
     .snoop_line(snoop_line),
-    .snoop_response_valid(snoop_response_valid),
+    .snoop_response_valid(response_port_valid),
     .snoop_response_ready(snoop_response_ready),
     .snoop_response_id(snoop_response_id),
     .snoop_response_given_up(snoop_response_given_up),
@@ -207,7 +218,7 @@ module prefetch_tracker
     .issue(issue),
     .pick(prefetch_pick),
     .group_line(group_line),
-    .fabric_valid(fabric_valid),
+    .fabric_valid(fabric_port_valid),
     .fabric_ready(fabric_ready),
     .fabric_tag(fabric_tag),
     .fabric_line(fabric_line),
@@ -233,7 +244,7 @@ module prefetch_tracker
     .read_data(read_data),
     .retire(retire),
     .retire_load(retire_load),
-    .commit_valid(commit_valid),
+    .commit_valid(commit_port_valid),
     .commit_ready(commit_ready),
     .commit_header(commit_header),
     .commit_status(commit_status)

@@ -27,6 +27,7 @@ module walk_arbiter (
   logic                 bank_transfer;
   logic [1:0]           granted_bank;
   logic [WALK_BITS-1:0] selected_walk;
+  logic                 port_valid;
 
   // the grant is one-hot and registered, so at most one bank moves per edge
   assign bank_walk_ready = grant & {4{buffer_ready}};
@@ -67,6 +68,10 @@ module walk_arbiter (
   end
 
   // walk port register
+  // walk_valid falls with the synchronized reset, an edge before the
+  // register behind it is cleared
+  assign walk_valid = port_valid && rst_n;
+
   skid_buffer #(
     .WIDTH(WALK_BITS)
   ) u_walk_port (
@@ -75,7 +80,7 @@ module walk_arbiter (
     .in_valid(bank_transfer),
     .in_ready(buffer_ready),
     .in_data(selected_walk),
-    .out_valid(walk_valid),
+    .out_valid(port_valid),
     .out_ready(walk_ready),
     .out_data({walk_id, walk_requester, walk_page})
   );
