@@ -361,6 +361,21 @@ owned. A snoop on X's line transferred at edge 10 is matched against the
 state after edge 11, finds X uncommitted, marks it at edge 12 and gives the
 line up.
 
+The cancel is formed from the matches of the two pipeline entries, not from
+their marks. The select takes an entry only when every older entry of its
+stream is committed or already in the pipeline, so the only older entry of
+its stream that can still be live is the one in the read register. A pipeline
+entry is therefore marked at e only when it matches or when the read
+register's entry matches, and either match cancels the load.
+
+Each entry keeps its pending flag (live and not in the pipeline) in a flop,
+loaded from the next state of its live flag and of the select and read
+registers, so that the select starts from flops. The register-file address
+is encoded from the select register in the cycle of the read rather than
+registered with the select. The register files are read only while the
+select register holds an entry, so the encoded address is always that
+entry's.
+
 Prefetch
 ~~~~~~~~
 
@@ -375,7 +390,10 @@ request register, in this order:
 
 Classes 1 and 2 go ahead of a waiting hit only while no request of either is
 unpaid, and otherwise wait until no hit waits. Age comes from the age matrix, with one
-scan for each class so that the choice of class follows the scans.
+scan for each class so that the choice of class follows the scans. Each entry
+keeps in flops whether it waits for its first request and whether it waits
+for a replay, loaded from its next state, so that the scans start from
+flops.
 
 The register cannot load at an edge at which ``prefetch_stop`` is high, or at
 which ``fabric_valid`` is high and ``fabric_ready`` low. Each edge at which a
@@ -508,9 +526,10 @@ Snoop
 Matching and marking take the cycle after edge 1, which loads the tracker's
 snoop register, and the results are loaded at edge 2. The path in that cycle
 runs from the snoop register through a 46-bit compare in every entry and the
-stream rows of the age matrix to the entry states, the commit load enable
-and the response register. The free count takes the commit load one edge
-late, so the match does not reach it.
+stream rows of the age matrix to the entry states and the response register.
+The commit load enable reads only the matches of the two pipeline entries
+(see Commit), so the stream rows are not on its path. The free count takes
+the commit load one edge late, so the match does not reach it.
 
 Alarm to prefetch stop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -971,7 +990,9 @@ stays within 15 um of the die centre, and its width takes the rest. The
 table gives the tracker that allocates into any free entry with one stored
 bit for each pair of entries (tracker-5), the same tracker with its live
 flags in flops of their own and its commit cancel and pending flags formed in
-the groups (tracker-8), and the ring tracker they replace (tracker-4).
+the groups (tracker-8), the tracker with its pending and prefetch class flags
+in flops and its cancel formed from the matches (tracker-10), and the ring
+tracker they replace (tracker-4).
 
 .. list-table:: Tracker sizes from the flow
    :header-rows: 1
@@ -980,30 +1001,37 @@ the groups (tracker-8), and the ring tracker they replace (tracker-4).
      - tracker-4
      - tracker-5
      - tracker-8
+     - tracker-10
    * - Flops
      - 6,035
      - 7,004
      - 7,052
+     - 7,190
    * - Cells as synthesized
      - 45,642
      - 58,307
      - 57,322
+     - 58,639
    * - Cell area as synthesized (um2)
      - 5,772
      - 7,316
      - 7,209
+     - 7,364
    * - Cell area with scan flops (um2)
      - 6,212
      - 7,826
      - 7,723
+     - 7,888
    * - Die (um)
      - 146.880 x 97.200
      - 182.736 x 97.200
      - 180.576 x 97.200
+     - 184.032 x 97.200
    * - Scan chains, longest
      - 16, 378 flops
      - 18, 390 flops
      - 18, 392 flops
+     - 18, 400 flops
 
 The top's width is two banks, the tracker and two 10.8 um channels inside a
 2.16 um margin, so tracker-5 makes the die 391.824 x 226.800 um (2 x 91.584 +
@@ -1021,6 +1049,11 @@ tracker-8 holds it. At global placement it is at 49.5%, and its setup slack
 at SS with ideal clocks is -5.3 ps. The same sum gives the top a die of
 389.664 x 226.800 um (2 x 91.584 + 180.576 + 2 x 10.8 + 2 x 2.16), an aspect
 ratio of 1.72.
+
+tracker-10 is at 48.7% at global placement, and its worst setup slack between
+registers at SS with ideal clocks is +84.7 ps. Its 144 added flops widen it
+to 184.032 um, which makes the top 393.120 um wide (aspect ratio 1.73), and
+fill its 18 scan chains to their limit of 400 flops.
 
 Pins
 ~~~~

@@ -157,8 +157,10 @@ ruleset alloc : 0..LINES*STREAMS+1; slot : entry_id; lands : 0..ENTRIES;
     & (!repaid | unpaid)
   ==>
     var mark : array [entry_id] of boolean;
+    var match : array [entry_id] of boolean;
     var hit : boolean;
     var cancel : boolean;
+    var marked : boolean;
     var load : boolean;
     var advance : boolean;
     var chosen : stage_t;
@@ -173,11 +175,13 @@ ruleset alloc : 0..LINES*STREAMS+1; slot : entry_id; lands : 0..ENTRIES;
     hit := false;
     for e : entry_id do
       mark[e] := false;
+      match[e] := false;
     end;
     if snoop_valid then
       for e : entry_id do
         if holds_request(e) & entry[e].line = snoop_line then
           hit := true;
+          match[e] := true;
           mark[e] := true;
           for y : entry_id do
             if holds_request(y) & entry[y].stream = entry[e].stream & older_than(e, y) then
@@ -189,17 +193,27 @@ ruleset alloc : 0..LINES*STREAMS+1; slot : entry_id; lands : 0..ENTRIES;
     end;
 
     -- commit pipeline
+    -- The design cancels on a match of a pipeline entry rather than on its
+    -- mark. Both are computed here, and they must agree.
     cancel := false;
+    marked := false;
     if read.valid then
-      if mark[read.entry] | entry[read.entry].state = TRANSLATED then
+      if match[read.entry] | entry[read.entry].state = TRANSLATED then
         cancel := true;
+      end;
+      if mark[read.entry] | entry[read.entry].state = TRANSLATED then
+        marked := true;
       end;
     end;
     if select.valid then
-      if mark[select.entry] | entry[select.entry].state = TRANSLATED then
+      if match[select.entry] | entry[select.entry].state = TRANSLATED then
         cancel := true;
       end;
+      if mark[select.entry] | entry[select.entry].state = TRANSLATED then
+        marked := true;
+      end;
     end;
+    assert cancel = marked "a pipeline entry marked without a match in the pipeline";
     load := read.valid & !cancel & (!commit_valid | commit_ready);
     advance := !read.valid | load;
 

@@ -87,7 +87,6 @@ module prefetch_tracker
   logic [TRACKER_DEPTH-1:0]                  replay_oldest;
   logic [TRACKER_DEPTH-1:0]                  commit_oldest;
   logic [TRACKER_GROUPS-1:0]                 group_cancel;
-  logic [TRACKER_GROUPS-1:0][ENTRY_BITS-1:0]         group_entry;
   logic [TRACKER_GROUPS-1:0][LINE_BITS-1:0]          group_line;
   logic [TRACKER_GROUPS-1:0][FRAME_BITS+1:0]         group_data;
 
@@ -96,8 +95,11 @@ module prefetch_tracker
 
   logic [TRACKER_DEPTH-1:0]                  issue;
   logic [TRACKER_DEPTH-1:0]                  prefetch_pick;
-  logic [TRACKER_DEPTH-1:0]                  in_pipeline;
   logic [TRACKER_DEPTH-1:0]                  select_onehot;
+  logic [TRACKER_DEPTH-1:0]                  read_onehot;
+  logic                              select_load;
+  logic                              pipeline_advance;
+  logic                              pipeline_clear;
   logic [TRACKER_DEPTH-1:0]                  retire;
   logic                              retire_load;
 
@@ -164,7 +166,10 @@ module prefetch_tracker
     .held_line(held_line),
     .prefetch_pick(prefetch_pick),
     .commit_pick(select_onehot),
-    .in_pipeline(in_pipeline),
+    .read_pick(read_onehot),
+    .select_load(select_load),
+    .pipeline_advance(pipeline_advance),
+    .pipeline_clear(pipeline_clear),
     .live(live),
     .first_hit(first_hit),
     .first_fill(first_fill),
@@ -176,7 +181,6 @@ module prefetch_tracker
     .fill_oldest(fill_oldest),
     .replay_oldest(replay_oldest),
     .commit_oldest(commit_oldest),
-    .commit_entry(group_entry),
     .prefetch_line(group_line),
     .commit_data(group_data)
   );
@@ -235,9 +239,11 @@ module prefetch_tracker
     .group_cancel(group_cancel),
     .eligible(eligible),
     .commit_oldest(commit_oldest),
-    .group_entry(group_entry),
-    .in_pipeline(in_pipeline),
     .select_onehot(select_onehot),
+    .read_onehot(read_onehot),
+    .select_load(select_load),
+    .pipeline_advance(pipeline_advance),
+    .pipeline_clear(pipeline_clear),
     .group_data(group_data),
     .read_enable(read_enable),
     .read_address(read_address),

@@ -10,9 +10,11 @@ module tracker_commit
   input  logic [GROUPS-1:0]                 group_cancel,
   input  logic [DEPTH-1:0]                  eligible,
   input  logic [DEPTH-1:0]                  commit_oldest,
-  input  logic [GROUPS-1:0][ENTRY_BITS-1:0] group_entry,
-  output logic [DEPTH-1:0]                  in_pipeline,
   output logic [DEPTH-1:0]                  select_onehot,
+  output logic [DEPTH-1:0]                  read_onehot,
+  output logic                              select_load,
+  output logic                              pipeline_advance,
+  output logic                              pipeline_clear,
   input  logic [GROUPS-1:0][FRAME_BITS+1:0] group_data,
 
   output logic                              read_enable,
@@ -29,9 +31,7 @@ module tracker_commit
 );
 
   logic                  select_valid;
-  logic [ENTRY_BITS-1:0] select_entry;
   logic                  read_valid;
-  logic [DEPTH-1:0]      read_onehot;
   logic [FRAME_BITS-1:0] read_frame;
   logic [1:0]            read_status;
 
@@ -40,13 +40,9 @@ module tracker_commit
   logic                  load;
   logic                  advance;
   logic                  choose;
-  logic [ENTRY_BITS-1:0] pick_entry;
   logic [FRAME_BITS-1:0] select_frame;
   logic [1:0]            select_status;
   logic [63:0]           commit_low;
-
-  // entries in the pipeline
-  assign in_pipeline = select_onehot | read_onehot;
 
   // The groups find the oldest entry that may commit against their age rows.
   // An entry being marked at this edge can still be selected, which keeps the
@@ -61,13 +57,10 @@ module tracker_commit
   assign advance = !read_valid || load;
   assign choose = any_eligible && (advance || !select_valid);
 
-  // the groups encode their oldest entry within themselves
-  always_comb begin
-    pick_entry = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      pick_entry = pick_entry | group_entry[g];
-    end
-  end
+  // the groups follow the pipeline registers for their pending flags
+  assign select_load = advance || !select_valid;
+  assign pipeline_advance = advance;
+  assign pipeline_clear = cancel;
 
   // select and read stages
   always_ff @(posedge clk) begin
@@ -81,16 +74,11 @@ module tracker_commit
         read_valid <= select_valid;
         read_onehot <= select_onehot;
       end
-      if (advance || !select_valid) begin
+      // commit_oldest is empty when no entry is eligible
+      if (select_load) begin
         select_valid <= choose;
-        select_onehot <= choose ? commit_oldest : '0;
+        select_onehot <= commit_oldest;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (choose) begin
-      select_entry <= pick_entry;
     end
   end
 
@@ -106,7 +94,16 @@ module tracker_commit
   // The read and the data registers below ignore a cancel, which only clears
   // the valid bits, to keep the snoop match off their enables.
   assign read_enable = select_valid && (!read_valid || !commit_valid || commit_ready);
-  assign read_address = select_entry;
+
+  // The address is encoded from the select register in the cycle of the read,
+  // which keeps the encode and its reduction across the groups off the select
+  // path.
+  always_comb begin
+    read_address = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      read_address = read_address | ({ENTRY_BITS{select_onehot[e]}} & ENTRY_BITS'(e));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (read_enable) begin

@@ -49,7 +49,10 @@ module tracker_entry_group
 
   input  logic [SIZE-1:0]                  prefetch_pick,
   input  logic [SIZE-1:0]                  commit_pick,
-  input  logic [SIZE-1:0]                  in_pipeline,
+  input  logic [SIZE-1:0]                  read_pick,
+  input  logic                             select_load,
+  input  logic                             pipeline_advance,
+  input  logic                             pipeline_clear,
 
   output logic [SIZE-1:0]                  live,
   output logic [SIZE-1:0]                  first_hit,
@@ -71,7 +74,6 @@ module tracker_entry_group
   output logic [SIZE-1:0]                  commit_oldest,
   output logic [SIZE-1:0][DEPTH-1:0]       age_kept,
 
-  output logic [ENTRY_BITS-1:0]            commit_entry,
   output logic [LINE_BITS-1:0]             prefetch_line,
   output logic [FRAME_BITS+1:0]            commit_data
 );
@@ -84,11 +86,11 @@ module tracker_entry_group
   localparam logic [2:0] OWNED = 3'd4;
   localparam logic [2:0] READY = 3'd5;
 
+  logic [SIZE-1:0]                   in_pipeline;
   logic [SIZE-1:0]                   committable;
   logic [SIZE-1:0]                   mark;
   logic [SIZE-1:0][LINE_BITS-1:0]    line;
   logic [SIZE-1:0][FRAME_BITS+1:0]   frame_and_status;
-  logic [SIZE-1:0][ENTRY_BITS-1:0]   entry_number;
 
   for (genvar k = 0; k < SIZE; k++) begin : g_entry
     localparam int E = FIRST + k;
@@ -104,6 +106,13 @@ module tracker_entry_group
     logic [STREAM_BITS-1:0] stream_bits;
     logic [1:0]            status_bits;
     logic [LINE_BITS-1:0]  line_bits;
+    logic                  issued_next;
+    logic [1:0]            count_next;
+    logic                  live_next;
+    logic                  pipeline_next;
+    logic                  pending_bit;
+    logic                  first_bit;
+    logic                  replay_bit;
 
     logic [3:0]            result_here;
     logic                  translation_here;
@@ -315,8 +324,24 @@ module tracker_entry_group
 
     // pending entries
     // Entries in the commit pipeline count as committed for the order rules.
-    assign pending[k] = live_bit && !in_pipeline[k];
-    assign pending_barrier[k] = pending[k] && barrier_bit;
+    // The pending flag is kept in a flop, loaded from the next state of the
+    // live flag and of the two pipeline registers, so that the commit select
+    // starts from flops.
+    assign in_pipeline[k] = commit_pick[k] || read_pick[k];
+    assign live_next = !retire[k] && (alloc_here[E] || live_bit);
+    assign pipeline_next = !pipeline_clear && ((select_load ? commit_oldest[k] : commit_pick[k])
+                                               || (pipeline_advance ? commit_pick[k] : read_pick[k]));
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        pending_bit <= 1'b0;
+      end else begin
+        pending_bit <= live_next && !pipeline_next;
+      end
+    end
+
+    assign pending[k] = pending_bit;
+    assign pending_barrier[k] = pending_bit && barrier_bit;
 
     // commit order
     // An ordered entry or a configuration packet waits for every older pending
@@ -331,23 +356,43 @@ module tracker_entry_group
     assign fill_oldest[k] = first_fill[k] && !(|(age_row & first_fill_all));
     assign replay_oldest[k] = replay[k] && !(|(age_row & replay_all));
 
+    // prefetch classes
+    // Whether the entry waits for its first request or for a replay is kept
+    // in flops, loaded from the entry's next state, so that the prefetch
+    // select starts from flops.
+    assign issued_next = !retire[k] && (issue[k] || issued_bit);
+    assign count_next = count_bits + 2'(issue[k]) - 2'(grant_taken);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        first_bit <= 1'b0;
+        replay_bit <= 1'b0;
+      end else begin
+        first_bit <= state_next == TRANSLATED && !issued_next;
+        replay_bit <= state_next == TRANSLATED && issued_next && count_next != 2'd3;
+      end
+    end
+
     // views for the selects
     assign live[k] = live_bit;
-    assign first_hit[k] = state_bits == TRANSLATED && !issued_bit && hit;
-    assign first_fill[k] = state_bits == TRANSLATED && !issued_bit && !hit;
-    assign replay[k] = state_bits == TRANSLATED && issued_bit && count_bits != 2'd3;
+    assign first_hit[k] = first_bit && hit;
+    assign first_fill[k] = first_bit && !hit;
+    assign replay[k] = replay_bit;
     assign committable[k] = state_bits == OWNED || state_bits == READY;
     assign state[k] = state_bits;
     assign count[k] = count_bits;
     assign line[k] = line_bits;
     assign frame_and_status[k] = {line_bits[LINE_BITS-1:6], status_bits};
-    assign entry_number[k] = ENTRY_BITS'(E);
   end
 
   // the group's share of the commit cancel
-  // The marks stay beside their entries, and only the group's result crosses
-  // to the commit unit.
-  assign cancel = |(in_pipeline & (mark | ~committable));
+  // The select takes an entry only when every older entry of its stream is in
+  // the pipeline ahead of it or gone, so a pipeline entry can be marked by
+  // another entry's match only when the read register's entry matches, which
+  // cancels the load by itself. The cancel therefore reads the matches of the
+  // pipeline entries, not their marks, and the younger-entry mask stays off
+  // the commit load.
+  assign cancel = |(in_pipeline & (match | ~committable));
 
   // the group's share of the two selects
   tracker_onehot_mux #(
@@ -366,15 +411,6 @@ module tracker_entry_group
     .select(commit_pick),
     .data(frame_and_status),
     .result(commit_data)
-  );
-
-  tracker_onehot_mux #(
-    .DEPTH(SIZE),
-    .WIDTH(ENTRY_BITS)
-  ) u_entry_mux (
-    .select(commit_oldest),
-    .data(entry_number),
-    .result(commit_entry)
   );
 
 endmodule

@@ -33,7 +33,10 @@ module tracker_entry_table
   input  logic [LINE_BITS-1:0]                    held_line,
   input  logic [DEPTH-1:0]                        prefetch_pick,
   input  logic [DEPTH-1:0]                        commit_pick,
-  input  logic [DEPTH-1:0]                        in_pipeline,
+  input  logic [DEPTH-1:0]                        read_pick,
+  input  logic                                    select_load,
+  input  logic                                    pipeline_advance,
+  input  logic                                    pipeline_clear,
 
   output logic [DEPTH-1:0]                        live,
   output logic [DEPTH-1:0]                        first_hit,
@@ -49,7 +52,6 @@ module tracker_entry_table
   output logic [DEPTH-1:0]                        replay_oldest,
   output logic [DEPTH-1:0]                        commit_oldest,
 
-  output logic [DEPTH/GROUP_SIZE-1:0][ENTRY_BITS-1:0] commit_entry,
   output logic [DEPTH/GROUP_SIZE-1:0][LINE_BITS-1:0]  prefetch_line,
   output logic [DEPTH/GROUP_SIZE-1:0][FRAME_BITS+1:0] commit_data
 );
@@ -134,7 +136,10 @@ module tracker_entry_table
       .age_kept_all(age_kept),
       .prefetch_pick(prefetch_pick[LAST:FIRST]),
       .commit_pick(commit_pick[LAST:FIRST]),
-      .in_pipeline(in_pipeline[LAST:FIRST]),
+      .read_pick(read_pick[LAST:FIRST]),
+      .select_load(select_load),
+      .pipeline_advance(pipeline_advance),
+      .pipeline_clear(pipeline_clear),
       .live(live[LAST:FIRST]),
       .first_hit(first_hit[LAST:FIRST]),
       .first_fill(first_fill[LAST:FIRST]),
@@ -152,7 +157,6 @@ module tracker_entry_table
       .replay_oldest(replay_oldest[LAST:FIRST]),
       .commit_oldest(commit_oldest[LAST:FIRST]),
       .age_kept(age_kept[LAST:FIRST]),
-      .commit_entry(commit_entry[g]),
       .prefetch_line(prefetch_line[g]),
       .commit_data(commit_data[g])
     );
