@@ -130,6 +130,26 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - not routed
      - 58,781
      - 8,033.4
+   * - tracker-9
+     - ``prefetch_tracker``
+     - 3_place, cancel from the pipeline matches
+     - -0.3
+     - -0.0003
+     - -13.7
+     - not routed
+     - not routed
+     - 59,129
+     - 8,045.3
+   * - tracker-10
+     - ``prefetch_tracker``
+     - 3_place, pending and class flags in flops
+     - +25.2
+     - 0
+     - -0.9
+     - not routed
+     - not routed
+     - 58,770
+     - 8,048.1
    * - top-1
      - ``caladesi_iopt``
      - 3_place

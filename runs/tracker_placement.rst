@@ -267,3 +267,187 @@ wiring across the whole tracker at a utilization of 49.5%, and the tracker
 must be made routable (a larger or differently shaped core, which the third
 review's finding E1 calls for anyway, or less wiring across the groups)
 before it can be routed.
+
+tracker-9 and tracker-10: the snoop cancel and the two selects
+--------------------------------------------------------------
+
+tracker-8 was placed again from its own RTL (``make tracker-place
+FLOW_CORES=4``) and gave the recorded -5.3 ps and 58,781 cells. On that
+database the worst snoop path reaches the match of an entry in group 0 at
+274 ps, spends 229 ps carrying it as ``match_all`` to group 4 (116 ps of it on
+one net 132 um wide), 114 ps in that group's
+younger-entry mask, and 320 ps turning the marks into the group's share of
+the cancel and the cancel in the commit unit. The commit load then spreads to
+the 48 entries in 97 ps (arrival in ps along the path, from the timing
+report)::
+
+    317.4  u_entry_table.g_group[0].u_group/_11753_/Y   INVx5       match of entry 0
+    546.3  rebuffer15322/Y                               BUFx12f     match_all in group 4
+    659.9  u_entry_table.g_group[4].u_group/place9022/Y  BUFx6f      younger-entry mask
+    979.0  _1950_/Y                                      OR4x1       cancel
+   1076.4  place8399/Y                                   BUFx12f     commit load
+   1191.0  ...g_entry[5].state_bits[2]$_SDFFE_PP0P_/D               slack -5.3
+
+The commit select's worst path reaches the oldest eligible entry at 953 ps and
+then spends 235 ps on its entry number: the group's encode, the six-way OR
+across the tracker and the enable of the select's entry register.
+
+The cancel needs no marks. The select takes an entry only when every older
+entry of its stream is committed or already in the pipeline, so the only older
+entry of a pipeline entry's stream that can still be live is the read
+register's own. A pipeline entry is therefore marked only through its own
+match or the read register's match, and either match cancels the load. For
+tracker-9 each group forms its share of the cancel from the matches of its
+pipeline entries (``tracker_entry_group.sv``), so the match reaches the commit
+load without crossing the tracker to the stream rows. This gives the cancel
+that carrying each pipeline entry's stream row with it would give, without
+the 96 flops and the 48-bit row select that would take. The register-file
+address is encoded from the select register in the cycle of the read
+(``tracker_commit.sv``), which takes the entry number off the select path.
+
+tracker-9 meets timing to within 0.3 ps, and its worst paths are now the two
+selects, each starting from a flag decoded from several flops that drives
+every group's age rows::
+
+  path     -0.3 ps  24 levels  u_entry_table.g_group[1].u_group/g_entry[6].state_bits[0]$_SDFFE_PP0P_/QN -> u_entry_table.g_group[3].u_group/g_entry[6].state_bits[0]$_SDFFE_PP0P_/D
+  path      5.4 ps  18 levels  u_commit/read_onehot[16]$_SDFFE_PP0P_/QN -> u_commit/select_onehot[12]$_SDFFE_PP0P_/D
+  path     16.1 ps  18 levels  u_entry_table.g_group[0].u_group/g_entry[1].state_bits[2]$_SDFFE_PP0P_/QN -> u_prefetch/fabric_line[37]$_DFFE_PP_/D
+
+The decode of the pending flag took 221 ps, and that of a prefetch class
+flag 213 ps. For tracker-10 each entry keeps its pending flag, and whether it
+waits for its first request or for a replay, in flops loaded from its next
+state, which adds 144 flops. The select register also loads the oldest
+eligible entry directly under its enable, since that vector is empty when no
+entry is eligible, so the 48-entry OR and its fanout to 48 flops leave the
+select path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ps)
+     - Worst between registers (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Flops
+     - Cells placed
+     - Buffers placed
+     - Utilization placed
+   * - tracker-8
+     - -5.3
+     - -5.3
+     - -0.031
+     - -7.6
+     - 7,052
+     - 58,781
+     - 7,720
+     - 49.7%
+   * - tracker-9
+     - -0.3
+     - -0.3
+     - -0.0003
+     - -13.7
+     - 7,046
+     - 59,129
+     - 7,881
+     - 49.6%
+   * - tracker-10
+     - +25.2
+     - +84.7
+     - 0
+     - -0.9
+     - 7,190
+     - 58,770
+     - 6,432
+     - 48.8%
+
+Utilization is ``report_placed.tcl``'s figure on ``3_place.odb``. The worst
+paths of tracker-10 are inputs from ``fabric_ready``, within its 620 ps
+budget::
+
+  path     25.2 ps  13 levels  fabric_ready -> u_entry_table.g_group[1].u_group/g_entry[2].replay_bit$_SDFF_PP0_/D
+  path     27.5 ps  13 levels  fabric_ready -> u_entry_table.g_group[1].u_group/g_entry[0].first_bit$_SDFF_PP0_/D
+
+No port path misses its budget. The valids gated with the reset register
+keep ample slack at their pins, each on its path from that register:
+``commit_valid`` +297.2 ps, ``fabric_valid`` +172.0 ps and
+``snoop_response_valid`` +159.8 ps. Between registers, ``find_timing_paths`` on
+the same database gives these worst paths of the three cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Worst path
+     - Slack (ps)
+   * - prefetch select
+     - ``g_group[3].u_group/g_entry[6].hit`` to ``u_prefetch/fabric_line[40]``
+     - +84.7
+   * - snoop match
+     - ``u_snoop.held_line[20]`` to ``g_group[2].u_group/g_entry[6].replay_bit``
+     - +95.6
+   * - commit select
+     - ``g_group[4].u_group/g_entry[7].pending_bit`` to ``u_commit.select_onehot[8]``
+     - +100.2
+
+The floorplan check passes on tracker-10's ``3_3_place_gp.odb``::
+
+  PASS prefetch_tracker utilization: 48.7% of 16619 um2 free, target 48%
+  PASS prefetch_tracker scan_chains: 18 chains, longest 400 flops, 0 flops outside a chain, 0 chains with two clocks, 0 ending on a synchronizer
+
+Synthesis gives 58,639 cells and 7,364.1 um2 (7,888.3 um2 with the scan
+flops), so the floorplan script widens the tracker from 180.576 um to
+184.032 um. The 7,190 flops fill the 18 chains to their limit of 400, and a
+first attempt that kept three class flags for each entry (7,286 flops) stopped
+at global placement::
+
+  [ERROR FLW-0905] 7286 scan flops need 19 chains of at most 400, only 18 ports are free
+
+None of the three changes alters a cycle at the ports. Each was proved against
+the RTL before it:
+
+* An SBY proof by induction (depth 2, Yices) on the tracker RTL of the
+  previous commit shows that in every state reachable from reset every issued
+  entry is live, the live flag equals a state other than free, the pipeline
+  entries are live, disjoint and covered by their valid bits, no pipeline
+  entry has an older pending entry of its stream, and the two entries held
+  for allocation are not live. From these it proves that the cancel formed
+  from the marks equals the cancel formed from the matches, and that the
+  select's entry register equals the encode of the select register whenever
+  it is valid. The same proof with the matches left out of the second cancel
+  fails in its induction step.
+* With those two signals replaced by the forms proved equal, a Yosys
+  equivalence check proves that RTL equal to tracker-10's, flop for flop and
+  output for output: ``equiv_simple`` proves all 14,595 points that
+  ``equiv_make`` pairs, the new flops' outputs among them, and
+  ``equiv_induct`` is left with none. The same check on a copy of
+  tracker-10's RTL whose cancel leaves out the entries no longer committable
+  fails, with the six groups' cancels unproven.
+
+Both proofs were run from scripts kept outside the repository, which copy
+the tracker RTL with its line clock gate written as an enable and its
+register files as a model whose read data is the address read.
+
+The tracker unit testbench passes its 186 checks on tracker-9 and tracker-10,
+and ``make fourstate fourstate-cases`` passes. On the RTL of tracker-10
+``signoff run signoff/caladesi_iopt.toml --only design,bench`` passes 15 of
+its 16 runs with the figures of tracker-8::
+
+  FIGURE commit_rate 0.9426
+  FIGURE hit_to_prefetch_cycles 11
+
+Its ``reset_core`` run fails because the ports now fall one edge earlier in
+a core reset (the top's readys and ``walk_valid`` after edge 2, the tracker's
+valids after edge 3), as the interface states, while the run still checks
+edges 3 and 4::
+
+  reset_core: last edge high in 134 core resets: request_ready 1, snoop_ready 1, grant_ready 1, fill_ready 1, walk_valid 1, commit_valid 2, fabric_valid 2, snoop_response_valid 2
+
+The pipeline model now cancels on the matches of the pipeline entries and
+asserts that this agrees with the cancel from the marks. ``make model`` finds
+no error (87,603 states in 246 s, and the message model 824,929 states in
+13 s).
+
+Not run on tracker-9 and tracker-10: clock tree, routing, sign-off of a
+layout, coverage, mutants, gate-level runs, flat timing, and the top with the
+gated ports and the wider tracker.
