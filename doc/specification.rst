@@ -361,6 +361,21 @@ owned. A snoop on X's line transferred at edge 10 is matched against the
 state after edge 11, finds X uncommitted, marks it at edge 12 and gives the
 line up.
 
+The cancel is formed from the matches of the two pipeline entries, not from
+their marks. The select takes an entry only when every older entry of its
+stream is committed or already in the pipeline, so the only older entry of
+its stream that can still be live is the one in the read register. A pipeline
+entry is therefore marked at e only when it matches or when the read
+register's entry matches, and either match cancels the load.
+
+Each entry keeps its pending flag (live and not in the pipeline) in a flop,
+loaded from the next state of its live flag and of the select and read
+registers, so that the select starts from flops. The register-file address
+is encoded from the select register in the cycle of the read rather than
+registered with the select. The register files are read only while the
+select register holds an entry, so the encoded address is always that
+entry's.
+
 Prefetch
 ~~~~~~~~
 
@@ -375,7 +390,10 @@ request register, in this order:
 
 Classes 1 and 2 go ahead of a waiting hit only while no request of either is
 unpaid, and otherwise wait until no hit waits. Age comes from the age matrix, with one
-scan for each class so that the choice of class follows the scans.
+scan for each class so that the choice of class follows the scans. Each entry
+keeps in flops whether it waits for its first request and whether it waits
+for a replay, loaded from its next state, so that the scans start from
+flops.
 
 The register cannot load at an edge at which ``prefetch_stop`` is high, or at
 which ``fabric_valid`` is high and ``fabric_ready`` low. Each edge at which a
@@ -508,9 +526,10 @@ Snoop
 Matching and marking take the cycle after edge 1, which loads the tracker's
 snoop register, and the results are loaded at edge 2. The path in that cycle
 runs from the snoop register through a 46-bit compare in every entry and the
-stream rows of the age matrix to the entry states, the commit load enable
-and the response register. The free count takes the commit load one edge
-late, so the match does not reach it.
+stream rows of the age matrix to the entry states and the response register.
+The commit load enable reads only the matches of the two pipeline entries
+(see Commit), so the stream rows are not on its path. The free count takes
+the commit load one edge late, so the match does not reach it.
 
 Alarm to prefetch stop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -716,7 +735,13 @@ Core reset
 and applied as a synchronous reset to the top's registers. Each partition
 re-registers it once, because no ASAP7 scan flop has an asynchronous reset.
 The reset clears every core-domain register listed in :doc:`interface`
-(Resets), including the toggles of the core side of both handshakes. The
+(Resets), including the toggles of the core side of both handshakes. Each
+``ready`` and ``valid`` of the block is gated with the reset of the logic
+behind it: the top's readys and ``walk_valid`` with the synchronized reset,
+and the tracker's valids with the tracker's reset register. A port therefore
+falls at the edge at which the logic behind it enters reset, one edge before
+its own register is cleared, and :doc:`interface` (Resets) gives that edge
+for each port. The
 held threshold data has no reset: a reset may leave the toggle where it was,
 and the sensor side may still be taking the data of the last move, so the
 held data changes only together with a send. The link partners are reset
@@ -1016,6 +1041,10 @@ placed together. Only broadcasts, kept age bits and group results cross the
 partition. The result ports are on the west, east and north edges and the
 fabric, snoop and commit ports on the south edge. :doc:`partitions` gives
 each partition's pin spans.
+
+tracker-12 is at 48.7% at global placement in the first pass's outline, and
+its worst setup slack between registers at SS with ideal clocks is +84.7 ps.
+Its 144 added flops fill its 18 scan chains to their limit of 400 flops.
 
 Pins
 ~~~~

@@ -70,6 +70,9 @@ module prefetch_tracker
 );
 
   logic                              reset;
+  logic                              fabric_port_valid;
+  logic                              response_port_valid;
+  logic                              commit_port_valid;
 
   logic [TRACKER_DEPTH-1:0]                  alloc_here;
 
@@ -84,7 +87,6 @@ module prefetch_tracker
   logic [TRACKER_DEPTH-1:0]                  replay_oldest;
   logic [TRACKER_DEPTH-1:0]                  commit_oldest;
   logic [TRACKER_GROUPS-1:0]                 group_cancel;
-  logic [TRACKER_GROUPS-1:0][ENTRY_BITS-1:0]         group_entry;
   logic [TRACKER_GROUPS-1:0][LINE_BITS-1:0]          group_line;
   logic [TRACKER_GROUPS-1:0][FRAME_BITS+1:0]         group_data;
 
@@ -93,8 +95,11 @@ module prefetch_tracker
 
   logic [TRACKER_DEPTH-1:0]                  issue;
   logic [TRACKER_DEPTH-1:0]                  prefetch_pick;
-  logic [TRACKER_DEPTH-1:0]                  in_pipeline;
   logic [TRACKER_DEPTH-1:0]                  select_onehot;
+  logic [TRACKER_DEPTH-1:0]                  read_onehot;
+  logic                              select_load;
+  logic                              pipeline_advance;
+  logic                              pipeline_clear;
   logic [TRACKER_DEPTH-1:0]                  retire;
   logic                              retire_load;
 
@@ -109,6 +114,14 @@ module prefetch_tracker
   always_ff @(posedge clk) begin
     reset <= !rst_n;
   end
+
+  // port valids
+  // Each valid is gated with the reset register, so that it falls at the edge
+  // that puts the logic behind it into reset, one edge before its own
+  // register is cleared.
+  assign fabric_valid = fabric_port_valid && !reset;
+  assign snoop_response_valid = response_port_valid && !reset;
+  assign commit_valid = commit_port_valid && !reset;
 
   // allocation
   tracker_allocation #(
@@ -153,7 +166,10 @@ module prefetch_tracker
     .held_line(held_line),
     .prefetch_pick(prefetch_pick),
     .commit_pick(select_onehot),
-    .in_pipeline(in_pipeline),
+    .read_pick(read_onehot),
+    .select_load(select_load),
+    .pipeline_advance(pipeline_advance),
+    .pipeline_clear(pipeline_clear),
     .live(live),
     .first_hit(first_hit),
     .first_fill(first_fill),
@@ -165,7 +181,6 @@ module prefetch_tracker
     .fill_oldest(fill_oldest),
     .replay_oldest(replay_oldest),
     .commit_oldest(commit_oldest),
-    .commit_entry(group_entry),
     .prefetch_line(group_line),
     .commit_data(group_data)
   );
@@ -180,7 +195,7 @@ module prefetch_tracker
     .snoop_ready(snoop_ready),
     .snoop_id(snoop_id),
     .snoop_line(snoop_line),
-    .snoop_response_valid(snoop_response_valid),
+    .snoop_response_valid(response_port_valid),
     .snoop_response_ready(snoop_response_ready),
     .snoop_response_id(snoop_response_id),
     .snoop_response_given_up(snoop_response_given_up),
@@ -207,7 +222,7 @@ module prefetch_tracker
     .issue(issue),
     .pick(prefetch_pick),
     .group_line(group_line),
-    .fabric_valid(fabric_valid),
+    .fabric_valid(fabric_port_valid),
     .fabric_ready(fabric_ready),
     .fabric_tag(fabric_tag),
     .fabric_line(fabric_line),
@@ -224,16 +239,18 @@ module prefetch_tracker
     .group_cancel(group_cancel),
     .eligible(eligible),
     .commit_oldest(commit_oldest),
-    .group_entry(group_entry),
-    .in_pipeline(in_pipeline),
     .select_onehot(select_onehot),
+    .read_onehot(read_onehot),
+    .select_load(select_load),
+    .pipeline_advance(pipeline_advance),
+    .pipeline_clear(pipeline_clear),
     .group_data(group_data),
     .read_enable(read_enable),
     .read_address(read_address),
     .read_data(read_data),
     .retire(retire),
     .retire_load(retire_load),
-    .commit_valid(commit_valid),
+    .commit_valid(commit_port_valid),
     .commit_ready(commit_ready),
     .commit_header(commit_header),
     .commit_status(commit_status)
