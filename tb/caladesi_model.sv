@@ -163,7 +163,6 @@ package caladesi_model;
     longint transfer_edge;
     longint cover_from;
     bit hit_expected;
-    bit measurable;
     logic [31:0] register_value;
     logic [31:0] register_high;
     int register_check;
@@ -177,6 +176,7 @@ package caladesi_model;
     longint load_edges[$];
     longint grant_edges[$];
     longint last_load_edge = -1;
+    int counted_edges = -1;
     longint last_take_edge = -2;
     int takes;
     longint replay_snoop_edge = -1;
@@ -252,9 +252,18 @@ package caladesi_model;
   bit previous_valid;
 
   // measurement
-  bit measure_enabled;
-  longint last_unclean_edge;
-  bit backlog;
+  // A stall edge has fabric_valid high and fabric_ready low, or the alarm pin high at some time in the four cycles
+  // before it. A hit's edges are counted without them. An unknown alarm level counts as high.
+  localparam int STALL_WINDOW = 4096;
+  longint stall_total;
+  longint stall_total_at[STALL_WINDOW];
+  bit stall_at[STALL_WINDOW];
+  typedef struct {
+    longint load_edge;
+    int seq;
+    int kind;
+  } load_note_t;
+  load_note_t recent_loads[$];
   int alarm_low_edges;
   int worst_hit_to_prefetch;
   int hits_measured;
@@ -502,7 +511,6 @@ package caladesi_model;
     r.transfer_edge = cycle;
     r.cover_from = cover_edge(r.key);
     r.hit_expected = r.is_memory && expect_hit(r.key);
-    r.measurable = measure_enabled;
     if (by_seq.exists(r.seq)) fail($sformatf("bench reused sequence %0d", r.seq));
     by_seq[r.seq] = r;
     pending.push_back(r);
@@ -685,13 +693,52 @@ package caladesi_model;
     r.last_load_edge = k;
     outstanding = r.load_edges.size() - r.grant_edges.size();
     if (outstanding > 3) fail($sformatf("tag %0d has %0d fabric requests outstanding", tag, outstanding));
-    if (r.load_edges.size() == 1 && r.hit_expected && r.measurable && last_unclean_edge < r.transfer_edge) begin
-      int latency = int'(k - r.transfer_edge);
+    note_load(r, k);
+    if (r.load_edges.size() == 1) r.counted_edges = hit_edges(r);
+    if (r.load_edges.size() == 1 && r.hit_expected) begin
+      int latency = r.counted_edges;
       hits_measured++;
       if (latency > worst_hit_to_prefetch) worst_hit_to_prefetch = latency;
       if (latency > HIT_LIMIT)
-        fail($sformatf("hit sequence %0d shown on the fabric link %0d edges after its request", r.seq, latency));
+        fail($sformatf("hit sequence %0d (bank %0d) shown at edge %0d, %0d edges after its request at edge %0d of which %0d were not stall edges; loaded from its designed edge %0d on: %s",
+                       r.seq, hash_of(r.key)[9:8], k, k - r.transfer_edge, r.transfer_edge, latency,
+                       r.transfer_edge + (hash_of(r.key)[9] ? 10 : 8), loads_since(r.transfer_edge + (hash_of(r.key)[9] ? 10 : 8), k)));
     end
+  endfunction
+
+  // edges after the request transfer up to the first fabric request load, stall edges left out
+  function automatic int hit_edges(request_record r);
+    longint k;
+    if (r.load_edges.size() == 0) return -1;
+    k = r.load_edges[0];
+    if (k - r.transfer_edge >= STALL_WINDOW) return int'(k - r.transfer_edge);
+    return int'((k - r.transfer_edge) - (stall_total_at[k % STALL_WINDOW] - stall_total_at[r.transfer_edge % STALL_WINDOW]));
+  endfunction
+
+  function automatic int stall_edges_between(longint first, longint last);
+    int count = 0;
+    for (longint e = first; e <= last; e++) if (cycle - e < STALL_WINDOW && stall_at[e % STALL_WINDOW]) count++;
+    return count;
+  endfunction
+
+  // loads kept for failure messages: 0 hit, 1 walk-translated first request, 2 replay
+  function automatic void note_load(request_record r, longint k);
+    load_note_t note;
+    note.load_edge = k;
+    note.seq = r.seq;
+    note.kind = r.load_edges.size() > 1 ? 2 : (r.hit_expected ? 0 : 1);
+    recent_loads.push_back(note);
+    if (recent_loads.size() > 64) void'(recent_loads.pop_front());
+  endfunction
+
+  function automatic string loads_since(longint first, longint last);
+    string text = "";
+    string names[3] = '{"hit", "walk-translated", "replay"};
+    foreach (recent_loads[i])
+      if (recent_loads[i].load_edge >= first && recent_loads[i].load_edge < last)
+        text = {text, $sformatf("%0d %s %0d, ", recent_loads[i].load_edge, names[recent_loads[i].kind], recent_loads[i].seq)};
+    text = {text, $sformatf("stall edges %0d", stall_edges_between(first, last))};
+    return text;
   endfunction
 
   function automatic void grant_transfer(logic [5:0] tag);
@@ -791,6 +838,15 @@ package caladesi_model;
     alarm_index[cycle % 64] = alarm_high_edges;
     alarm_seen[cycle % 64] = alarm_state;
 
+    // stall edges
+    begin
+      bit stalled = s.fabric_valid && !s.fabric_ready;
+      for (int back = 0; back <= 4; back++) if (cycle > back && alarm_seen[(cycle - back) % 64] != 0) stalled = 1;
+      if (stalled) stall_total++;
+      stall_at[cycle % STALL_WINDOW] = stalled;
+      stall_total_at[cycle % STALL_WINDOW] = stall_total;
+    end
+
     // reset window
     acted = cycle > reset_fall_edge + RESET_GRACE;
     if (core_in_reset) begin
@@ -804,7 +860,6 @@ package caladesi_model;
       end
       previous = s;
       previous_valid = 0;
-      last_unclean_edge = cycle;
       return;
     end
     if (cycle <= reset_rise_edge + 1) begin
@@ -891,13 +946,9 @@ package caladesi_model;
     if (!s.snoop_ready && snoops_outstanding == 0 && cycle - reset_rise_edge > 12 && s.response_ready)
       fail("snoop_ready low with no response outstanding");
 
-    // measurement window
-    // a stall leaves a backlog of first requests, so hits count again only once the select has run dry
+    // alarm measurement
     if (alarm_state == 0) alarm_low_edges++;
     else alarm_low_edges = 0;
-    if (!s.fabric_ready || alarm_low_edges <= ALARM_LIMIT + 2) backlog = 1;
-    else if (!s.fabric_valid && previous.fabric_ready) backlog = 0;
-    if (backlog) last_unclean_edge = cycle;
     if (alarm_state == 1 && alarm_high_edges >= ALARM_LIMIT + 2) begin
       foreach (pending[i])
         if (pending[i].hit_expected && pending[i].load_edges.size() == 0

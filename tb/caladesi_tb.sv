@@ -812,7 +812,6 @@ module caladesi_tb;
     real rate;
     build_keys(2);
     warm_keys();
-    measure_enabled = 1;
     traffic_percent = 100;
     snoop_period = 32;
     ordered_percent = 0;
@@ -1113,7 +1112,6 @@ module caladesi_tb;
     logic [45:0] line;
     build_keys(1);
     warm_keys();
-    measure_enabled = 1;
 
     // snoop on a requested entry
     key = workload_keys[3];
@@ -1234,10 +1232,10 @@ module caladesi_tb;
     longint passes[$];
     longint lost[$];
     longint gaps[$];
-    longint stall[$];
     longint rise = -1;
-    int exempt = 0;
+    int discounted = 0;
     int worst = 0;
+    int worst_raw = 0;
     string cause = alarm ? "alarm" : "fabric_ready low";
 
     south_keys(4, keys);
@@ -1289,25 +1287,18 @@ module caladesi_tb;
       if (i < lost.size() && gaps[i] != lost[i] + 2)
         fail($sformatf("missing request transfer at edge %0d for the lost slot at edge %0d", gaps[i], lost[i]));
 
-    // the 14-edge limit for hits with no stall edge from 4 edges before their transfer to 14 after it
-    if (alarm) for (longint k = rise + 1; k <= rise + 12; k++) stall.push_back(k);
-    else stall = stall_edges;
+    // every hit of the train, stall edges left out of its count
     foreach (train[i]) begin
       request_record r = by_seq[train[i]];
-      int latency = int'(r.load_edges[0] - r.transfer_edge);
-      bit near = 0;
-      foreach (stall[j]) if (stall[j] >= r.transfer_edge - 4 && stall[j] <= r.transfer_edge + 14) near = 1;
-      if (near) begin
-        exempt++;
-        continue;
-      end
-      if (latency > worst) worst = latency;
-      if (latency > HIT_LIMIT)
-        fail($sformatf("hit sequence %0d shown %0d edges after its transfer, clear of the %s", r.seq, latency, cause));
+      int counted = r.counted_edges;
+      int raw = int'(r.load_edges[0] - r.transfer_edge);
+      if (counted > worst) worst = counted;
+      if (raw > worst_raw) worst_raw = raw;
+      if (raw > counted) discounted++;
     end
-    $display("%s: %0d lost slots from edge %0d, %0d missing transfers, %0d hits exempt, the others within %0d edges",
-             test, lost.size(), lost.size() > 0 ? lost[0] : -1, gaps.size(), exempt, worst);
-    if (exempt == train.size()) fail("bench: every hit of the train lies next to the stall");
+    $display("%s: %0d lost slots from edge %0d, %0d missing transfers, train hits shown within %0d edges, %0d counted without stall edges (%0d hits waited across stall edges)",
+             test, lost.size(), lost.size() > 0 ? lost[0] : -1, gaps.size(), worst_raw, worst, discounted);
+    if (discounted == 0) fail("bench: no hit of the train waited across a stall edge");
   endtask
 
   // droop alarm
@@ -1320,7 +1311,6 @@ module caladesi_tb;
     build_keys(2);
     warm_keys();
     settle_threshold(32'h0000_0800);
-    measure_enabled = 1;
     snoop_period = 32;
     start_traffic();
     for (int round = 0; round < 6; round++) begin
@@ -1512,7 +1502,6 @@ module caladesi_tb;
     for (int bank = 0; bank < 2; bank++) row_write_behind_hits(bank);
 
     // seven and eight walks outstanding in one bank, then hits there while the fills write their rows
-    measure_enabled = 1;
     for (int count = 7; count <= 8; count++) begin
       logic [51:0] cold[$];
       int hits[$];
@@ -2323,7 +2312,6 @@ module caladesi_tb;
     logic [45:0] line;
     build_keys(2);
     warm_keys();
-    measure_enabled = 1;
     measured = hits_measured;
 
     // each bank alone
@@ -2357,6 +2345,87 @@ module caladesi_tb;
     // walk-translated requests among hits
     walks_among_hits();
     walks_promoted_among_hits();
+
+    // row writes meeting the lookups of hits, in every bank
+    for (int bank = 0; bank < 4; bank++) row_writes_among_hits(bank);
+  endtask
+
+  // a fill, and in every other trial a page invalidation, writing rows of one bank while its hits look up
+  // Two of every three requests of the train are hits in the bank, so the bank has an idle SRAM cycle every third
+  // cycle at most and the row write falls between lookups. The walk is held for a delay that moves the fill along the
+  // train. Two warm keys share the filled set, so some lookups read the pending row.
+  task automatic row_writes_among_hits(int bank);
+    logic [51:0] others[$];
+    logic [51:0] elsewhere[$];
+    int met_fills = 0;
+    int met_invalidations = 0;
+    int worst = 0;
+    keys_that_hit(bank, 6, others);
+    keys_that_hit((bank + 1) % 4, 3, elsewhere);
+    for (int trial = 0; trial < 16; trial++) begin
+      logic [7:0] set = 8'h60 + 8'(trial);
+      logic [51:0] cold = key_for(16'h4e00 + 16'(bank * 16 + trial), 26'h4e5, {2'(bank), set});
+      logic [51:0] mates[2];
+      logic [51:0] train_keys[$];
+      int seqs[$];
+      int invalidation = -1;
+      int position = trial * 5 % 24;
+      longint first = -1;
+      longint last = -1;
+      longint filled;
+
+      // two warm keys in the set that the fill writes
+      if (set_population[{2'(bank), set}] != 0) fail($sformatf("bench: set %h already in use", {2'(bank), set}));
+      foreach (mates[m]) begin
+        mates[m] = key_for(16'h4f00 + 16'(bank * 32 + trial * 2 + m), 26'h4f5, {2'(bank), set});
+        void'(send_memory(mates[m], 0, 1, 0));
+      end
+      drain();
+      for (int i = 0; i < 6; i++) begin
+        train_keys.push_back(i % 3 == 0 ? mates[i / 3] : others[i]);
+        train_keys.push_back(others[(i + trial) % 6]);
+        train_keys.push_back(elsewhere[i % 3]);
+      end
+
+      // the miss, then the train with its fill held for a delay
+      key_delay[cold] = 4 + trial;
+      void'(send_memory(cold, 0, 1, 0));
+      wait_walks(cold, 1);
+      for (int i = 0; i < 36; i++) begin
+        @(negedge clk);
+        while (request_queue.size() >= 2) @(negedge clk);
+        if (trial % 2 == 1 && i == position) begin
+          remap(mates[0], 1, 1, 0);
+          invalidation = send_config(KIND_PAGE_INVALIDATE, 0, 0, mates[0]);
+        end
+        seqs.push_back(send_memory(train_keys[i % train_keys.size()], 1'(i % 2), 0, 1));
+      end
+      drain();
+      key_delay.delete(cold);
+
+      // the fill met the bank's lookups, and every hit of the bank within the limit
+      foreach (seqs[i]) begin
+        request_record r = by_seq[seqs[i]];
+        if (hash_of(r.key)[9:8] != 2'(bank)) continue;
+        if (first < 0) first = r.transfer_edge;
+        last = r.transfer_edge;
+        if (r.hit_expected && r.counted_edges > worst) worst = r.counted_edges;
+      end
+      filled = fill_edge[cold];
+      if (filled >= first + 2 && filled <= last) met_fills++;
+      if (invalidation >= 0 && by_seq[invalidation].transfer_edge >= first && by_seq[invalidation].transfer_edge <= last)
+        met_invalidations++;
+
+      // the fill was installed, and the scoreboard fails a hit on the invalidated key's old frame
+      void'(send_memory(cold, 1, 1, 0));
+      void'(send_memory(mates[0], 1, 1, 0));
+      drain();
+      if (walk_count(cold) != 1)
+        fail($sformatf("key %h walked %0d times, its fill wrote a row among hits in bank %0d", cold, walk_count(cold), bank));
+    end
+    $display("latency: bank %0d, %0d of 16 fills and %0d of 8 page invalidations among its hits, hits within %0d edges",
+             bank, met_fills, met_invalidations, worst);
+    if (met_fills < 8) fail($sformatf("bench: %0d of 16 fills in bank %0d arrived among its hits", met_fills, bank));
   endtask
 
   // fifteen walk-translated requests, five on each of three keys in three banks, landing among north hits
