@@ -1029,6 +1029,115 @@ module caladesi_tb;
     $display("replay: south hits around two replays of one entry shown within %0d edges", worst);
   endtask
 
+  // one replay passing a waiting hit, with its gap counted at each edge from one before the pass to eleven after it
+  // A gap counted at edge y stands for no transfer at edge y - 2, so the transfer missing at edge g is counted at g + 2.
+  // A pass is paid without a forced gap when its gap is counted at the edge of the pass or at one of the nine edges
+  // after it. Otherwise replay_hold pulses at the ninth edge after the pass and request_ready is low for the transfer
+  // at the eleventh.
+  task automatic repayment_window();
+    logic [51:0] keys[$];
+    logic [51:0] key;
+    bit train_streams[32];
+    bit covered[int];
+    int paid = 0;
+    int forced_once = 0;
+    int first_window = 99;
+    int last_window = -99;
+    south_keys(4, keys);
+    foreach (keys[i]) train_streams[stream_of(keys[i][51:36])] = 1;
+    key = keys[0];
+    foreach (workload_keys[i])
+      if (!train_streams[stream_of(workload_keys[i][51:36])]) key = workload_keys[i];
+    if (train_streams[stream_of(key[51:36])]) fail("bench: no key outside the streams of the train");
+
+    for (int trial = 0; trial < 13; trial++) begin
+      int a;
+      int offset = trial;
+      int window;
+      longint pass;
+      longint missing[$];
+      longint forced[$];
+      longint first;
+      longint last;
+      longint idle[$];
+      longint passes[$];
+      bit transfer_at[longint];
+      logic [45:0] line;
+
+      a = send_memory(key);
+      wait_for_request(a);
+      line = line_of_seq(a);
+      held_lines[line] = 1;
+      cycles(4);
+      start_edge_log();
+      fork
+        offer_train(keys, 48);
+        begin
+          cycles(20);
+          @(negedge clk);
+          snoop_queue.push_back(line);
+        end
+        begin
+          cycles(20 + offset);
+          @(negedge clk);
+          request_pause = 1;
+          @(negedge clk);
+          request_pause = 0;
+        end
+      join
+      foreach (train[i]) wait_for_commit(train[i]);
+      edge_log_on = 0;
+      release_line(line);
+      drain();
+
+      // the pass, the missing transfer and the forced one
+      if (load_count(a) != 2) begin
+        fail($sformatf("entry snooped once among hits made %0d fabric requests", load_count(a)));
+        continue;
+      end
+      pass = by_seq[a].load_edges[1];
+      check_hit_order(idle, passes);
+      if (passes.size() != 1 || passes[0] != pass || idle.size() != 0) begin
+        fail($sformatf("%0d requests ahead of waiting hits and %0d idle edges around one replay at edge %0d",
+                       passes.size(), idle.size(), pass));
+        continue;
+      end
+      foreach (train[i]) transfer_at[by_seq[train[i]].transfer_edge] = 1;
+      first = by_seq[train[0]].transfer_edge;
+      last = by_seq[train[train.size() - 1]].transfer_edge;
+      foreach (ready_low_edges[i]) if (ready_low_edges[i] >= first && ready_low_edges[i] <= last) forced.push_back(ready_low_edges[i]);
+      for (longint e = first; e <= last; e++) begin
+        bit low = 0;
+        foreach (forced[i]) if (forced[i] == e) low = 1;
+        if (!transfer_at.exists(e) && !low) missing.push_back(e);
+      end
+      if (missing.size() != 1) begin
+        fail($sformatf("bench: %0d request transfers missing from the train, one paused", missing.size()));
+        continue;
+      end
+
+      // the gap is counted two edges after the missing transfer
+      window = int'(missing[0] + 2 - pass);
+      if (window < -2 || window > 12) continue;
+      covered[window] = 1;
+      if (window < first_window) first_window = window;
+      if (window > last_window) last_window = window;
+      if (window >= 0 && window <= 9) paid++;
+      else forced_once++;
+      if (window >= 0 && window <= 9) begin
+        if (forced.size() != 0)
+          fail($sformatf("request_ready low at edge %0d after a pass at edge %0d paid by a gap counted %0d edges after it",
+                         forced[0], pass, window));
+      end else if (forced.size() != 1 || forced[0] != pass + 11)
+        fail($sformatf("%0d forced gaps, the first at edge %0d, for a pass at edge %0d whose gap was counted %0d edges after it, one at edge %0d expected",
+                       forced.size(), forced.size() > 0 ? forced[0] : -1, pass, window, pass + 11));
+    end
+    for (int window = 0; window <= 10; window++)
+      if (!covered.exists(window)) fail($sformatf("bench: no trial counted the gap %0d edges after the pass", window));
+    $display("replay: one pass with its gap counted %0d to %0d edges after it, %0d trials paid by the gap, %0d with a forced gap",
+             first_window, last_window, paid, forced_once);
+  endtask
+
   // X and Y of one stream owned and committing back to back, with a snoop on X's line registered at the edge before
   // X's commit load, when X is in the read register and Y in the select register
   // The match cancels X's load and empties both registers, so Y is marked and replayed with X and commits after it.
@@ -1173,6 +1282,7 @@ module caladesi_tb;
     drain();
     replay_ahead_of_first(workload_keys[21]);
     second_replay_in_stream(key_in_bank(0, 10));
+    repayment_window();
     snoop_cancels_stream_pair(workload_keys[30]);
     drain();
 

@@ -4,6 +4,7 @@ package mesh_stop_control;
   int request_gap_percent;
   int commit_stall_percent;
   bit commit_hold;
+  bit request_pause;
 
 endpackage
 
@@ -34,7 +35,9 @@ module mesh_stop (
       commit_ready_q <= 1'b0;
     end else begin
       if (!request_valid_q || request_ready) begin
-        if (request_queue.size() > 0 && $urandom_range(99) >= request_gap_percent) begin
+        if (request_pause) begin
+          request_valid_q <= 1'b0;
+        end else if (request_queue.size() > 0 && $urandom_range(99) >= request_gap_percent) begin
           request_valid_q <= 1'b1;
           request_header <= request_queue.pop_front();
         end else begin
