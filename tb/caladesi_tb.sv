@@ -234,11 +234,11 @@ module caladesi_tb;
   always @(posedge sensor_rst_n) sensor_reset_end($realtime);
 
   // ports after rst_n falls
-  // Edge 1 is the first edge after the fall. The pin passes the two flops of its synchronizer, the top's readys and
-  // walk_valid are registered on the synchronized reset and are low after edge 3, and the tracker's valids stand one
-  // partition reset register further on and are low after edge 4. Each port is sampled after every edge until the
-  // pin rises.
-  int reset_port_low_after[8] = '{3, 3, 3, 3, 3, 4, 4, 4};
+  // Edge 1 is the first edge after the fall, at which the first synchronizer flop takes the pin; in simulation it never
+  // resolves late. The top's readys and walk_valid are gated with the synchronized reset and are low after edge 2, and
+  // the tracker's valids, one partition reset register further on, after edge 3. Each port is sampled after every
+  // edge until the pin rises.
+  int reset_port_low_after[8] = '{2, 2, 2, 2, 2, 3, 3, 3};
   int reset_port_last_high[8];
   int reset_port_high_early[8];
   int reset_port_high_to_edge[8];
@@ -286,6 +286,32 @@ module caladesi_tb;
   endtask
 
   always @(negedge rst_n) if (cycle > 0) fork watch_reset_ports(); join_none
+
+  // transfers that the block takes while rst_n is low, by edge after the fall
+  typedef struct {
+    int link;
+    int edge_number;
+    int tag;
+  } reset_take_t;
+
+  int reset_edge;
+  reset_take_t reset_takes[$];
+  bit dropped_seq[int];
+
+  always @(negedge rst_n) reset_edge = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n && cycle > 0) begin
+      reset_edge++;
+      if (request_valid && request_ready) reset_takes.push_back('{0, reset_edge, int'(request_header[95:72])});
+      if (snoop_valid && snoop_ready) reset_takes.push_back('{1, reset_edge, int'(snoop_id)});
+      if (grant_valid && grant_ready) reset_takes.push_back('{2, reset_edge, int'(grant_tag)});
+      if (fill_valid && fill_ready) reset_takes.push_back('{3, reset_edge, int'(fill_id)});
+    end
+    if (rst_n && commit_valid && commit_ready && dropped_seq.exists(int'(commit_header[95:72])))
+      fail($sformatf("header sequence %0d, offered while rst_n was low, committed after the reset",
+                     int'(commit_header[95:72])));
+  end
 
   // watchdog
   initial begin
@@ -408,8 +434,9 @@ module caladesi_tb;
   endtask
 
   // resets at the specification's minimum lengths, starting between edges
-  task automatic core_reset(int length = 16);
-    #($urandom_range(1000) * period_ns / 1000.0);
+  task automatic core_reset(int length = 16, real start_ns = -1.0);
+    if (start_ns < 0.0) #($urandom_range(1000) * period_ns / 1000.0);
+    else #(start_ns);
     rst_n = 1'b0;
     #(length * period_ns);
     queue_core_accesses();
@@ -2128,17 +2155,21 @@ module caladesi_tb;
       warm_keys();
     end
 
-    // each port still high after the edge before its own, in one of the three at least
+    // mid-traffic with every input link valid and every ready of the block high as rst_n falls
+    snoop_period = 16;
+    for (int i = 0; i < 3; i++) inputs_up_at_reset(i);
+
+    // each port still high after the edge before its own, in one of the six at least
     for (int p = 0; p < 8; p++)
       if (reset_port_high_early[p] == 0)
-        fail($sformatf("bench: %s never high before its edge in the three resets in mid-traffic", reset_port_name(p)));
+        fail($sformatf("bench: %s never high before its edge in the six resets in mid-traffic", reset_port_name(p)));
       else if (reset_port_high_to_edge[p] == 0)
-        fail($sformatf("%s already low after edge %0d in all three resets in mid-traffic, low from edge %0d on",
+        fail($sformatf("%s already low after edge %0d in all six resets in mid-traffic, low from edge %0d on",
                        reset_port_name(p), reset_port_low_after[p] - 1, reset_port_low_after[p]));
-    $display("reset_core: ports high before their edge, in resets of 3: %0d %0d %0d %0d %0d %0d %0d %0d",
+    $display("reset_core: ports high before their edge, in resets of 6: %0d %0d %0d %0d %0d %0d %0d %0d",
              reset_port_high_early[0], reset_port_high_early[1], reset_port_high_early[2], reset_port_high_early[3],
              reset_port_high_early[4], reset_port_high_early[5], reset_port_high_early[6], reset_port_high_early[7]);
-    $display("reset_core: ports still high after the edge before their own, in resets of 3: %0d %0d %0d %0d %0d %0d %0d %0d",
+    $display("reset_core: ports still high after the edge before their own, in resets of 6: %0d %0d %0d %0d %0d %0d %0d %0d",
              reset_port_high_to_edge[0], reset_port_high_to_edge[1], reset_port_high_to_edge[2],
              reset_port_high_to_edge[3], reset_port_high_to_edge[4], reset_port_high_to_edge[5],
              reset_port_high_to_edge[6], reset_port_high_to_edge[7]);
@@ -2206,6 +2237,94 @@ module caladesi_tb;
       check_first_access();
     end
     stop_stamps(64);
+  endtask
+
+  // every input link valid and every ready of the block high as rst_n falls, in mid-traffic
+  // The partners keep their links up for six edges after the fall and offer new requests, snoops, grants and fills,
+  // which the block takes until its readys fall. Nothing taken after the fall may show up after the reset. The
+  // requests are misses on keys of their own, so none may commit or send a walk. The scoreboard fails a snoop response
+  // after the reset that answers no snoop made after it. The grants name the entries that the first requests after the
+  // reset take, and the fills name the first miss register of every bank with frames that no translation has, so the
+  // scoreboard fails a commit that one of them reached.
+  task automatic inputs_up_at_reset(int trial);
+    string names[4] = '{"request", "snoop", "grant", "fill"};
+    logic [51:0] keys[$];
+    int taken[4];
+    int late[4];
+    int tries = 0;
+    string text = "";
+
+    start_traffic();
+    cycles(60 + 7 * trial);
+
+    // what the partners offer after the fall
+    for (int i = 0; i < 8; i++) begin
+      logic [51:0] key = key_for(16'h6b00 + 16'(trial * 8 + i), 26'h6b1, 10'($urandom));
+      logic [45:0] line;
+      fill_t fill;
+      keys.push_back(key);
+      linger_requests.push_back(memory_header(key, 6'(i), 1'(i % 2), 0, 1));
+      dropped_seq[int'(linger_requests[i][95:72])] = 1;
+      if (!held_line(line)) line = {20'hdead4, 26'($urandom)};
+      linger_snoops.push_back(line);
+      linger_grants.push_back(6'(i));
+      fill.id = {2'(i % 4), 3'(i / 4)};
+      fill.key = key;
+      fill.frame = {8'hde, 32'(i)};
+      fill.read = 1;
+      fill.write = 1;
+      fill.fault = 0;
+      linger_fills.push_back(fill);
+    end
+    mesh_stop_control::reset_linger = 6;
+    fabric_control::reset_linger = 6;
+    walker_control::reset_linger = 6;
+
+    // the fall comes within half a cycle of a negative edge at which every ready of the block was high
+    do begin
+      @(negedge clk);
+      tries++;
+    end while (!(request_ready && snoop_ready && grant_ready && fill_ready) && tries < 200);
+    if (tries >= 200) fail("bench: the block's readys were never high together");
+    reset_takes.delete();
+    fork
+      core_reset(16, $urandom_range(400) * period_ns / 1000.0);
+      begin
+        @(negedge rst_n);
+        @(posedge clk);
+        mesh_stop_control::reset_linger = 0;
+        fabric_control::reset_linger = 0;
+        walker_control::reset_linger = 0;
+      end
+    join
+    wait_ready();
+    cycles(60);
+    stop_traffic();
+    linger_requests.delete();
+    linger_snoops.delete();
+    linger_grants.delete();
+    linger_fills.delete();
+    drain();
+    check_first_access();
+
+    // what the block took, and nothing of it after the reset
+    foreach (reset_takes[i]) begin
+      taken[reset_takes[i].link]++;
+      if (reset_takes[i].edge_number > reset_port_low_after[reset_takes[i].link]) begin
+        late[reset_takes[i].link]++;
+        fail($sformatf("%s taken at edge %0d after the fall of rst_n, its ready low after edge %0d", names[reset_takes[i].link],
+                       reset_takes[i].edge_number, reset_port_low_after[reset_takes[i].link]));
+      end
+    end
+    for (int link = 0; link < 4; link++) begin
+      text = {text, $sformatf(" %s %0d (%0d after edge %0d)", names[link], taken[link], late[link],
+                              reset_port_low_after[link])};
+      if (taken[link] == 0) fail($sformatf("bench: no %s taken after the fall of rst_n", names[link]));
+    end
+    foreach (keys[i])
+      if (walk_count(keys[i]) != 0) fail($sformatf("key %h of a request offered while rst_n was low walked after the reset", keys[i]));
+    $display("reset_core: inputs up at the fall, taken while rst_n was low:%s", text);
+    warm_keys();
   endtask
 
   // sensor reset alone

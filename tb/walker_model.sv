@@ -18,6 +18,10 @@ package walker_control;
   int key_delay[logic [51:0]];
   fill_t fills_waiting[$];
 
+  // edges after the fall of rst_n for which the links stay up, offering these fills
+  int reset_linger;
+  fill_t linger_fills[$];
+
 endpackage
 
 module walker_model (
@@ -43,18 +47,56 @@ module walker_model (
   logic walk_ready_q;
   logic fill_valid_q;
   longint edge_count;
+  int linger_left;
+  logic lingering = 1'b0;
 
-  assign walk_ready = walk_ready_q & rst_n;
-  assign fill_valid = fill_valid_q & rst_n;
+  assign walk_ready = walk_ready_q & (rst_n | lingering);
+  assign fill_valid = fill_valid_q & (rst_n | lingering);
+
+  function automatic void show_fill(fill_t fill);
+    fill_id = fill.id;
+    fill_frame = fill.frame;
+    fill_read = fill.read;
+    fill_write = fill.write;
+    fill_fault = fill.fault;
+  endfunction
 
   always @(negedge rst_n) begin
     fills_waiting.delete();
     held_keys.delete();
+    linger_left = reset_linger;
+    lingering = reset_linger > 0;
+    if (lingering) begin
+      walk_ready_q = 1'b1;
+      if (!fill_valid_q && linger_fills.size() > 0) begin
+        fill_valid_q = 1'b1;
+        show_fill(linger_fills.pop_front());
+      end
+    end
   end
 
   always @(posedge clk) begin
     edge_count <= edge_count + 1;
-    if (!rst_n) begin
+    if (!rst_n && lingering) begin
+      if (fill_valid_q && fill_ready) begin
+        fill_t next_fill;
+        fill_valid_q <= linger_fills.size() > 0;
+        if (linger_fills.size() > 0) begin
+          next_fill = linger_fills.pop_front();
+          fill_id <= next_fill.id;
+          fill_frame <= next_fill.frame;
+          fill_read <= next_fill.read;
+          fill_write <= next_fill.write;
+          fill_fault <= next_fill.fault;
+        end
+      end
+      linger_left--;
+      if (linger_left == 0) begin
+        lingering <= 1'b0;
+        walk_ready_q <= 1'b0;
+        fill_valid_q <= 1'b0;
+      end
+    end else if (!rst_n) begin
       walk_ready_q <= 1'b0;
       fill_valid_q <= 1'b0;
     end else begin
