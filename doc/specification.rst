@@ -1155,3 +1155,84 @@ entries, two streams, two lines and up to three outstanding requests per
 entry. Its invariants state that an owned entry agrees with the fabric's
 record of the owner and that each entry's count matches its requests in
 flight.
+
+Verification
+------------
+
+The testbench (``tb/caladesi_tb.sv``) drives the block through models of the
+mesh stop, the fabric and the walker and checks every port against a
+reference model of :doc:`interface`. The sign-off's bench check runs it
+twelve times, once for each run below. Every run ends with the register
+reads of ``ERRORS`` and ``IDENT`` and fails on any check that fired.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``workload``
+     - the sustained workload of Throughput, which prints ``commit_rate``
+   * - ``replay``
+     - snoops on requested and owned entries, stale grants, counts at three,
+       a grant and a mark at one edge, replays ahead of first requests and
+       among hits, the repayment window, a snoop at the commit load of a
+       stream pair, snoops during the alarm and on committed headers
+   * - ``alarm``
+     - alarms over a backlog of translated requests, short alarms, and an
+       alarm of one sensor cycle among hits, which prints
+       ``alarm_to_stop_cycles``
+   * - ``translation``
+     - shared walks, invalidations passing walks, a fill and an invalidation
+       of one set in adjacent cycles, faults, permissions, full sets, row
+       writes held behind hits, seven and eight walks in one bank
+   * - ``config``
+     - register access rules, alarm and readout registers, configuration
+       packets among traffic
+   * - ``backpressure``
+     - random back-pressure on every link, and ``fabric_ready`` low for eight
+       cycles among hits
+   * - ``errors``
+     - single and double errors and tag parity errors in every way of every
+       bank
+   * - ``reset_core``
+     - core resets in mid-traffic, with every valid of the block high, with
+       every input link valid and every ready high, and in each cycle of the
+       threshold, alarm and readout crossings
+   * - ``reset_sensor``
+     - sensor resets in each cycle of the crossings
+   * - ``reset_both``
+     - both resets together and one inside the other
+   * - ``latency``
+     - hits of each bank, hits of four banks landing together, walk-translated
+       requests among hits, and row writes among hits in every bank
+   * - ``ordering``
+     - the order rules, cancelled commit loads, ordered headers below held
+       ones, allocation while commits free entries
+
+Every hit of every run is measured. Its figure is the number of edges after
+its request transfer up to the edge that loads its fabric request, leaving out
+the stall edges that :doc:`interface` defines, and it must not exceed 14. An
+unknown alarm level in the reference model counts as high. Each run prints the
+worst figure as ``hit_to_prefetch_cycles``.
+
+The reset runs sample every ``ready`` and ``valid`` of the block after each
+edge of every core reset against the table in :doc:`interface` (Resets).
+The first synchronizer flop never resolves late in simulation, so the first
+column applies, and each port must also be high after the edge before its
+own in at least one reset in mid-traffic. In the case with every input link
+valid as ``rst_n`` falls, the mesh stop, fabric and walker keep their links up
+for six edges after the fall. Any transfer after the table's edge fails, and
+nothing taken after the fall may commit, walk or reach an entry after the
+reset.
+
+The repayment window case passes one hit with a replay among south hits
+offered at every edge and leaves out one request transfer, so that its gap is
+counted from one edge before the pass to eleven edges after it. A gap counted
+at the pass or at one of the nine edges after it must pay the pass with
+``request_ready`` never low. Any other must leave exactly one missing transfer
+for the forced gap, at the eleventh edge after the pass.
+
+In the row write case, two of every three requests of a train are hits in
+one bank. A fill whose walk is held for 4 to 19 cycles, and in every other
+trial a page invalidation, writes rows of that bank between its lookups. Two
+warm keys share the filled set, so some lookups read the pending row.
