@@ -234,11 +234,11 @@ module caladesi_tb;
   always @(posedge sensor_rst_n) sensor_reset_end($realtime);
 
   // ports after rst_n falls
-  // Edge 1 is the first edge after the fall. The pin passes the two flops of its synchronizer, the top's readys and
-  // walk_valid are registered on the synchronized reset and are low after edge 3, and the tracker's valids stand one
-  // partition reset register further on and are low after edge 4. Each port is sampled after every edge until the
-  // pin rises.
-  int reset_port_low_after[8] = '{3, 3, 3, 3, 3, 4, 4, 4};
+  // Edge 1 is the first edge after the fall, at which the first synchronizer flop takes the pin; in simulation it never
+  // resolves late. The top's readys and walk_valid are gated with the synchronized reset and are low after edge 2, and
+  // the tracker's valids, one partition reset register further on, after edge 3. Each port is sampled after every
+  // edge until the pin rises.
+  int reset_port_low_after[8] = '{2, 2, 2, 2, 2, 3, 3, 3};
   int reset_port_last_high[8];
   int reset_port_high_early[8];
   int reset_port_high_to_edge[8];
@@ -286,6 +286,32 @@ module caladesi_tb;
   endtask
 
   always @(negedge rst_n) if (cycle > 0) fork watch_reset_ports(); join_none
+
+  // transfers that the block takes while rst_n is low, by edge after the fall
+  typedef struct {
+    int link;
+    int edge_number;
+    int tag;
+  } reset_take_t;
+
+  int reset_edge;
+  reset_take_t reset_takes[$];
+  bit dropped_seq[int];
+
+  always @(negedge rst_n) reset_edge = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n && cycle > 0) begin
+      reset_edge++;
+      if (request_valid && request_ready) reset_takes.push_back('{0, reset_edge, int'(request_header[95:72])});
+      if (snoop_valid && snoop_ready) reset_takes.push_back('{1, reset_edge, int'(snoop_id)});
+      if (grant_valid && grant_ready) reset_takes.push_back('{2, reset_edge, int'(grant_tag)});
+      if (fill_valid && fill_ready) reset_takes.push_back('{3, reset_edge, int'(fill_id)});
+    end
+    if (rst_n && commit_valid && commit_ready && dropped_seq.exists(int'(commit_header[95:72])))
+      fail($sformatf("header sequence %0d, offered while rst_n was low, committed after the reset",
+                     int'(commit_header[95:72])));
+  end
 
   // watchdog
   initial begin
@@ -408,8 +434,9 @@ module caladesi_tb;
   endtask
 
   // resets at the specification's minimum lengths, starting between edges
-  task automatic core_reset(int length = 16);
-    #($urandom_range(1000) * period_ns / 1000.0);
+  task automatic core_reset(int length = 16, real start_ns = -1.0);
+    if (start_ns < 0.0) #($urandom_range(1000) * period_ns / 1000.0);
+    else #(start_ns);
     rst_n = 1'b0;
     #(length * period_ns);
     queue_core_accesses();
@@ -812,7 +839,6 @@ module caladesi_tb;
     real rate;
     build_keys(2);
     warm_keys();
-    measure_enabled = 1;
     traffic_percent = 100;
     snoop_period = 32;
     ordered_percent = 0;
@@ -1030,6 +1056,115 @@ module caladesi_tb;
     $display("replay: south hits around two replays of one entry shown within %0d edges", worst);
   endtask
 
+  // one replay passing a waiting hit, with its gap counted at each edge from one before the pass to eleven after it
+  // A gap counted at edge y stands for no transfer at edge y - 2, so the transfer missing at edge g is counted at g + 2.
+  // A pass is paid without a forced gap when its gap is counted at the edge of the pass or at one of the nine edges
+  // after it. Otherwise replay_hold pulses at the ninth edge after the pass and request_ready is low for the transfer
+  // at the eleventh.
+  task automatic repayment_window();
+    logic [51:0] keys[$];
+    logic [51:0] key;
+    bit train_streams[32];
+    bit covered[int];
+    int paid = 0;
+    int forced_once = 0;
+    int first_window = 99;
+    int last_window = -99;
+    south_keys(4, keys);
+    foreach (keys[i]) train_streams[stream_of(keys[i][51:36])] = 1;
+    key = keys[0];
+    foreach (workload_keys[i])
+      if (!train_streams[stream_of(workload_keys[i][51:36])]) key = workload_keys[i];
+    if (train_streams[stream_of(key[51:36])]) fail("bench: no key outside the streams of the train");
+
+    for (int trial = 0; trial < 13; trial++) begin
+      int a;
+      int offset = trial;
+      int window;
+      longint pass;
+      longint missing[$];
+      longint forced[$];
+      longint first;
+      longint last;
+      longint idle[$];
+      longint passes[$];
+      bit transfer_at[longint];
+      logic [45:0] line;
+
+      a = send_memory(key);
+      wait_for_request(a);
+      line = line_of_seq(a);
+      held_lines[line] = 1;
+      cycles(4);
+      start_edge_log();
+      fork
+        offer_train(keys, 48);
+        begin
+          cycles(20);
+          @(negedge clk);
+          snoop_queue.push_back(line);
+        end
+        begin
+          cycles(20 + offset);
+          @(negedge clk);
+          request_pause = 1;
+          @(negedge clk);
+          request_pause = 0;
+        end
+      join
+      foreach (train[i]) wait_for_commit(train[i]);
+      edge_log_on = 0;
+      release_line(line);
+      drain();
+
+      // the pass, the missing transfer and the forced one
+      if (load_count(a) != 2) begin
+        fail($sformatf("entry snooped once among hits made %0d fabric requests", load_count(a)));
+        continue;
+      end
+      pass = by_seq[a].load_edges[1];
+      check_hit_order(idle, passes);
+      if (passes.size() != 1 || passes[0] != pass || idle.size() != 0) begin
+        fail($sformatf("%0d requests ahead of waiting hits and %0d idle edges around one replay at edge %0d",
+                       passes.size(), idle.size(), pass));
+        continue;
+      end
+      foreach (train[i]) transfer_at[by_seq[train[i]].transfer_edge] = 1;
+      first = by_seq[train[0]].transfer_edge;
+      last = by_seq[train[train.size() - 1]].transfer_edge;
+      foreach (ready_low_edges[i]) if (ready_low_edges[i] >= first && ready_low_edges[i] <= last) forced.push_back(ready_low_edges[i]);
+      for (longint e = first; e <= last; e++) begin
+        bit low = 0;
+        foreach (forced[i]) if (forced[i] == e) low = 1;
+        if (!transfer_at.exists(e) && !low) missing.push_back(e);
+      end
+      if (missing.size() != 1) begin
+        fail($sformatf("bench: %0d request transfers missing from the train, one paused", missing.size()));
+        continue;
+      end
+
+      // the gap is counted two edges after the missing transfer
+      window = int'(missing[0] + 2 - pass);
+      if (window < -2 || window > 12) continue;
+      covered[window] = 1;
+      if (window < first_window) first_window = window;
+      if (window > last_window) last_window = window;
+      if (window >= 0 && window <= 9) paid++;
+      else forced_once++;
+      if (window >= 0 && window <= 9) begin
+        if (forced.size() != 0)
+          fail($sformatf("request_ready low at edge %0d after a pass at edge %0d paid by a gap counted %0d edges after it",
+                         forced[0], pass, window));
+      end else if (forced.size() != 1 || forced[0] != pass + 11)
+        fail($sformatf("%0d forced gaps, the first at edge %0d, for a pass at edge %0d whose gap was counted %0d edges after it, one at edge %0d expected",
+                       forced.size(), forced.size() > 0 ? forced[0] : -1, pass, window, pass + 11));
+    end
+    for (int window = 0; window <= 10; window++)
+      if (!covered.exists(window)) fail($sformatf("bench: no trial counted the gap %0d edges after the pass", window));
+    $display("replay: one pass with its gap counted %0d to %0d edges after it, %0d trials paid by the gap, %0d with a forced gap",
+             first_window, last_window, paid, forced_once);
+  endtask
+
   // X and Y of one stream owned and committing back to back, with a snoop on X's line registered at the edge before
   // X's commit load, when X is in the read register and Y in the select register
   // The match cancels X's load and empties both registers, so Y is marked and replayed with X and commits after it.
@@ -1113,7 +1248,6 @@ module caladesi_tb;
     logic [45:0] line;
     build_keys(1);
     warm_keys();
-    measure_enabled = 1;
 
     // snoop on a requested entry
     key = workload_keys[3];
@@ -1175,6 +1309,7 @@ module caladesi_tb;
     drain();
     replay_ahead_of_first(workload_keys[21]);
     second_replay_in_stream(key_in_bank(0, 10));
+    repayment_window();
     snoop_cancels_stream_pair(workload_keys[30]);
     drain();
 
@@ -1234,10 +1369,10 @@ module caladesi_tb;
     longint passes[$];
     longint lost[$];
     longint gaps[$];
-    longint stall[$];
     longint rise = -1;
-    int exempt = 0;
+    int discounted = 0;
     int worst = 0;
+    int worst_raw = 0;
     string cause = alarm ? "alarm" : "fabric_ready low";
 
     south_keys(4, keys);
@@ -1289,25 +1424,18 @@ module caladesi_tb;
       if (i < lost.size() && gaps[i] != lost[i] + 2)
         fail($sformatf("missing request transfer at edge %0d for the lost slot at edge %0d", gaps[i], lost[i]));
 
-    // the 14-edge limit for hits with no stall edge from 4 edges before their transfer to 14 after it
-    if (alarm) for (longint k = rise + 1; k <= rise + 12; k++) stall.push_back(k);
-    else stall = stall_edges;
+    // every hit of the train, stall edges left out of its count
     foreach (train[i]) begin
       request_record r = by_seq[train[i]];
-      int latency = int'(r.load_edges[0] - r.transfer_edge);
-      bit near = 0;
-      foreach (stall[j]) if (stall[j] >= r.transfer_edge - 4 && stall[j] <= r.transfer_edge + 14) near = 1;
-      if (near) begin
-        exempt++;
-        continue;
-      end
-      if (latency > worst) worst = latency;
-      if (latency > HIT_LIMIT)
-        fail($sformatf("hit sequence %0d shown %0d edges after its transfer, clear of the %s", r.seq, latency, cause));
+      int counted = r.counted_edges;
+      int raw = int'(r.load_edges[0] - r.transfer_edge);
+      if (counted > worst) worst = counted;
+      if (raw > worst_raw) worst_raw = raw;
+      if (raw > counted) discounted++;
     end
-    $display("%s: %0d lost slots from edge %0d, %0d missing transfers, %0d hits exempt, the others within %0d edges",
-             test, lost.size(), lost.size() > 0 ? lost[0] : -1, gaps.size(), exempt, worst);
-    if (exempt == train.size()) fail("bench: every hit of the train lies next to the stall");
+    $display("%s: %0d lost slots from edge %0d, %0d missing transfers, train hits shown within %0d edges, %0d counted without stall edges (%0d hits waited across stall edges)",
+             test, lost.size(), lost.size() > 0 ? lost[0] : -1, gaps.size(), worst_raw, worst, discounted);
+    if (discounted == 0) fail("bench: no hit of the train waited across a stall edge");
   endtask
 
   // droop alarm
@@ -1320,7 +1448,6 @@ module caladesi_tb;
     build_keys(2);
     warm_keys();
     settle_threshold(32'h0000_0800);
-    measure_enabled = 1;
     snoop_period = 32;
     start_traffic();
     for (int round = 0; round < 6; round++) begin
@@ -1512,7 +1639,6 @@ module caladesi_tb;
     for (int bank = 0; bank < 2; bank++) row_write_behind_hits(bank);
 
     // seven and eight walks outstanding in one bank, then hits there while the fills write their rows
-    measure_enabled = 1;
     for (int count = 7; count <= 8; count++) begin
       logic [51:0] cold[$];
       int hits[$];
@@ -2029,17 +2155,21 @@ module caladesi_tb;
       warm_keys();
     end
 
-    // each port still high after the edge before its own, in one of the three at least
+    // mid-traffic with every input link valid and every ready of the block high as rst_n falls
+    snoop_period = 16;
+    for (int i = 0; i < 3; i++) inputs_up_at_reset(i);
+
+    // each port still high after the edge before its own, in one of the six at least
     for (int p = 0; p < 8; p++)
       if (reset_port_high_early[p] == 0)
-        fail($sformatf("bench: %s never high before its edge in the three resets in mid-traffic", reset_port_name(p)));
+        fail($sformatf("bench: %s never high before its edge in the six resets in mid-traffic", reset_port_name(p)));
       else if (reset_port_high_to_edge[p] == 0)
-        fail($sformatf("%s already low after edge %0d in all three resets in mid-traffic, low from edge %0d on",
+        fail($sformatf("%s already low after edge %0d in all six resets in mid-traffic, low from edge %0d on",
                        reset_port_name(p), reset_port_low_after[p] - 1, reset_port_low_after[p]));
-    $display("reset_core: ports high before their edge, in resets of 3: %0d %0d %0d %0d %0d %0d %0d %0d",
+    $display("reset_core: ports high before their edge, in resets of 6: %0d %0d %0d %0d %0d %0d %0d %0d",
              reset_port_high_early[0], reset_port_high_early[1], reset_port_high_early[2], reset_port_high_early[3],
              reset_port_high_early[4], reset_port_high_early[5], reset_port_high_early[6], reset_port_high_early[7]);
-    $display("reset_core: ports still high after the edge before their own, in resets of 3: %0d %0d %0d %0d %0d %0d %0d %0d",
+    $display("reset_core: ports still high after the edge before their own, in resets of 6: %0d %0d %0d %0d %0d %0d %0d %0d",
              reset_port_high_to_edge[0], reset_port_high_to_edge[1], reset_port_high_to_edge[2],
              reset_port_high_to_edge[3], reset_port_high_to_edge[4], reset_port_high_to_edge[5],
              reset_port_high_to_edge[6], reset_port_high_to_edge[7]);
@@ -2107,6 +2237,94 @@ module caladesi_tb;
       check_first_access();
     end
     stop_stamps(64);
+  endtask
+
+  // every input link valid and every ready of the block high as rst_n falls, in mid-traffic
+  // The partners keep their links up for six edges after the fall and offer new requests, snoops, grants and fills,
+  // which the block takes until its readys fall. Nothing taken after the fall may show up after the reset. The
+  // requests are misses on keys of their own, so none may commit or send a walk. The scoreboard fails a snoop response
+  // after the reset that answers no snoop made after it. The grants name the entries that the first requests after the
+  // reset take, and the fills name the first miss register of every bank with frames that no translation has, so the
+  // scoreboard fails a commit that one of them reached.
+  task automatic inputs_up_at_reset(int trial);
+    string names[4] = '{"request", "snoop", "grant", "fill"};
+    logic [51:0] keys[$];
+    int taken[4];
+    int late[4];
+    int tries = 0;
+    string text = "";
+
+    start_traffic();
+    cycles(60 + 7 * trial);
+
+    // what the partners offer after the fall
+    for (int i = 0; i < 8; i++) begin
+      logic [51:0] key = key_for(16'h6b00 + 16'(trial * 8 + i), 26'h6b1, 10'($urandom));
+      logic [45:0] line;
+      fill_t fill;
+      keys.push_back(key);
+      linger_requests.push_back(memory_header(key, 6'(i), 1'(i % 2), 0, 1));
+      dropped_seq[int'(linger_requests[i][95:72])] = 1;
+      if (!held_line(line)) line = {20'hdead4, 26'($urandom)};
+      linger_snoops.push_back(line);
+      linger_grants.push_back(6'(i));
+      fill.id = {2'(i % 4), 3'(i / 4)};
+      fill.key = key;
+      fill.frame = {8'hde, 32'(i)};
+      fill.read = 1;
+      fill.write = 1;
+      fill.fault = 0;
+      linger_fills.push_back(fill);
+    end
+    mesh_stop_control::reset_linger = 6;
+    fabric_control::reset_linger = 6;
+    walker_control::reset_linger = 6;
+
+    // the fall comes within half a cycle of a negative edge at which every ready of the block was high
+    do begin
+      @(negedge clk);
+      tries++;
+    end while (!(request_ready && snoop_ready && grant_ready && fill_ready) && tries < 200);
+    if (tries >= 200) fail("bench: the block's readys were never high together");
+    reset_takes.delete();
+    fork
+      core_reset(16, $urandom_range(400) * period_ns / 1000.0);
+      begin
+        @(negedge rst_n);
+        @(posedge clk);
+        mesh_stop_control::reset_linger = 0;
+        fabric_control::reset_linger = 0;
+        walker_control::reset_linger = 0;
+      end
+    join
+    wait_ready();
+    cycles(60);
+    stop_traffic();
+    linger_requests.delete();
+    linger_snoops.delete();
+    linger_grants.delete();
+    linger_fills.delete();
+    drain();
+    check_first_access();
+
+    // what the block took, and nothing of it after the reset
+    foreach (reset_takes[i]) begin
+      taken[reset_takes[i].link]++;
+      if (reset_takes[i].edge_number > reset_port_low_after[reset_takes[i].link]) begin
+        late[reset_takes[i].link]++;
+        fail($sformatf("%s taken at edge %0d after the fall of rst_n, its ready low after edge %0d", names[reset_takes[i].link],
+                       reset_takes[i].edge_number, reset_port_low_after[reset_takes[i].link]));
+      end
+    end
+    for (int link = 0; link < 4; link++) begin
+      text = {text, $sformatf(" %s %0d (%0d after edge %0d)", names[link], taken[link], late[link],
+                              reset_port_low_after[link])};
+      if (taken[link] == 0) fail($sformatf("bench: no %s taken after the fall of rst_n", names[link]));
+    end
+    foreach (keys[i])
+      if (walk_count(keys[i]) != 0) fail($sformatf("key %h of a request offered while rst_n was low walked after the reset", keys[i]));
+    $display("reset_core: inputs up at the fall, taken while rst_n was low:%s", text);
+    warm_keys();
   endtask
 
   // sensor reset alone
@@ -2323,7 +2541,6 @@ module caladesi_tb;
     logic [45:0] line;
     build_keys(2);
     warm_keys();
-    measure_enabled = 1;
     measured = hits_measured;
 
     // each bank alone
@@ -2357,6 +2574,87 @@ module caladesi_tb;
     // walk-translated requests among hits
     walks_among_hits();
     walks_promoted_among_hits();
+
+    // row writes meeting the lookups of hits, in every bank
+    for (int bank = 0; bank < 4; bank++) row_writes_among_hits(bank);
+  endtask
+
+  // a fill, and in every other trial a page invalidation, writing rows of one bank while its hits look up
+  // Two of every three requests of the train are hits in the bank, so the bank has an idle SRAM cycle every third
+  // cycle at most and the row write falls between lookups. The walk is held for a delay that moves the fill along the
+  // train. Two warm keys share the filled set, so some lookups read the pending row.
+  task automatic row_writes_among_hits(int bank);
+    logic [51:0] others[$];
+    logic [51:0] elsewhere[$];
+    int met_fills = 0;
+    int met_invalidations = 0;
+    int worst = 0;
+    keys_that_hit(bank, 6, others);
+    keys_that_hit((bank + 1) % 4, 3, elsewhere);
+    for (int trial = 0; trial < 16; trial++) begin
+      logic [7:0] set = 8'h60 + 8'(trial);
+      logic [51:0] cold = key_for(16'h4e00 + 16'(bank * 16 + trial), 26'h4e5, {2'(bank), set});
+      logic [51:0] mates[2];
+      logic [51:0] train_keys[$];
+      int seqs[$];
+      int invalidation = -1;
+      int position = trial * 5 % 24;
+      longint first = -1;
+      longint last = -1;
+      longint filled;
+
+      // two warm keys in the set that the fill writes
+      if (set_population[{2'(bank), set}] != 0) fail($sformatf("bench: set %h already in use", {2'(bank), set}));
+      foreach (mates[m]) begin
+        mates[m] = key_for(16'h4f00 + 16'(bank * 32 + trial * 2 + m), 26'h4f5, {2'(bank), set});
+        void'(send_memory(mates[m], 0, 1, 0));
+      end
+      drain();
+      for (int i = 0; i < 6; i++) begin
+        train_keys.push_back(i % 3 == 0 ? mates[i / 3] : others[i]);
+        train_keys.push_back(others[(i + trial) % 6]);
+        train_keys.push_back(elsewhere[i % 3]);
+      end
+
+      // the miss, then the train with its fill held for a delay
+      key_delay[cold] = 4 + trial;
+      void'(send_memory(cold, 0, 1, 0));
+      wait_walks(cold, 1);
+      for (int i = 0; i < 36; i++) begin
+        @(negedge clk);
+        while (request_queue.size() >= 2) @(negedge clk);
+        if (trial % 2 == 1 && i == position) begin
+          remap(mates[0], 1, 1, 0);
+          invalidation = send_config(KIND_PAGE_INVALIDATE, 0, 0, mates[0]);
+        end
+        seqs.push_back(send_memory(train_keys[i % train_keys.size()], 1'(i % 2), 0, 1));
+      end
+      drain();
+      key_delay.delete(cold);
+
+      // the fill met the bank's lookups, and every hit of the bank within the limit
+      foreach (seqs[i]) begin
+        request_record r = by_seq[seqs[i]];
+        if (hash_of(r.key)[9:8] != 2'(bank)) continue;
+        if (first < 0) first = r.transfer_edge;
+        last = r.transfer_edge;
+        if (r.hit_expected && r.counted_edges > worst) worst = r.counted_edges;
+      end
+      filled = fill_edge[cold];
+      if (filled >= first + 2 && filled <= last) met_fills++;
+      if (invalidation >= 0 && by_seq[invalidation].transfer_edge >= first && by_seq[invalidation].transfer_edge <= last)
+        met_invalidations++;
+
+      // the fill was installed, and the scoreboard fails a hit on the invalidated key's old frame
+      void'(send_memory(cold, 1, 1, 0));
+      void'(send_memory(mates[0], 1, 1, 0));
+      drain();
+      if (walk_count(cold) != 1)
+        fail($sformatf("key %h walked %0d times, its fill wrote a row among hits in bank %0d", cold, walk_count(cold), bank));
+    end
+    $display("latency: bank %0d, %0d of 16 fills and %0d of 8 page invalidations among its hits, hits within %0d edges",
+             bank, met_fills, met_invalidations, worst);
+    if (met_fills < 8) fail($sformatf("bench: %0d of 16 fills in bank %0d arrived among its hits", met_fills, bank));
   endtask
 
   // fifteen walk-translated requests, five on each of three keys in three banks, landing among north hits
