@@ -34,23 +34,29 @@ is a black box.
    * - top
      - ``caladesi_iopt``
      - 1
-     - 12,000
+     - 11,700
      - the partitions and the sensor
    * - bank partition
      - ``iotlb_bank``
      - ``u_bank0`` to ``u_bank3``
-     - 18,000 each
+     - 13,500 each
      - 3 ``fakeram_256x128``
    * - tracker partition
      - ``prefetch_tracker``
      - ``u_tracker``
-     - 24,000 at 48 entries
+     - 50,300 at 42 entries
      - 2 ``fakeregfile_64x64``
    * - sensor
      - ``droop_sensor``
      - ``u_sensor``
      - none
      - none
+
+The planned sizes are those of synthesis at 42 entries (bank 13,512 and
+tracker 50,294 cells at commit ``1cabdcf``, top about 11,700), about 116,000
+cells in all. The tracker is twice its first estimate because allocation into
+any free entry keeps an age relation, stream rows and registered select flags
+for every entry.
 
 SRAMs are instantiated through the ``sram_256x128`` and ``regfile_64x64``
 wrappers, clock gates through ``clock_gate`` and synchronizers through
@@ -59,9 +65,9 @@ number. The top adds the bank number to walk identifiers and routes fills by
 it. Widths, depths and field positions are defined once in
 ``rtl/caladesi_pkg.sv``.
 
-The tracker depth ``TRACKER_DEPTH`` is the sizing parameter of the block. It
-is 48 in the plan and may lie between 32 and 56. It is set once, after the
-first synthesis, from the commit rate that the testbench measures (see
+The tracker depth ``TRACKER_DEPTH`` is the sizing parameter of the block and
+may lie between 32 and 56. It is 42, in seven groups of six entries, the
+smallest depth at which the workload run holds the commit rate (see
 Throughput).
 
 Data formats
@@ -316,8 +322,8 @@ When entry e is allocated it becomes younger than every other entry. Its
 kept age bits are set, and bit e of every higher entry's age row is cleared.
 Its stream row takes the entries that are live and of its stream, and bit e
 of every other stream row is cleared. Bits for a free entry are stale, and
-every use masks them with a vector of live entries. At 48 entries the stream
-rows hold 48 x 47 = 2,256 flops and the age relation 48 x 47 / 2 = 1,128.
+every use masks them with a vector of live entries. At 42 entries the stream
+rows hold 42 x 41 = 1,722 flops and the age relation 42 x 41 / 2 = 861.
 
 An entry reads its rows against vectors broadcast to every group. It is the
 oldest of a set when no bit of its age row meets the set, it is held back
@@ -628,8 +634,8 @@ streams that wait behind them, about one a snoop for about 15 cycles, add 0.5.
 
 The mean is then about 34 entries. Snoops arrive at random, so the number in
 flight swings by several entries, and the four free entries that ingress
-needs come on top of the peaks. Of 48 entries, 44 can be in use at full rate,
-10 above the estimated mean, so the depth stays at 48.
+needs come on top of the peaks. Of 42 entries, 38 can be in use at full rate,
+4 above the estimated mean.
 
 If the workload set neither ordering attribute, every header would wait for
 every older one and each replay would hold back all commits for about 25
@@ -637,7 +643,9 @@ cycles.
 
 The testbench's workload run measures the rate over 4,096 cycles after
 warm-up and prints ``FIGURE commit_rate R``. The depth is the smallest between
-32 and 56 that holds 0.9375 in that run.
+32 and 56 that holds 0.9375 in that run on seeds 1 to 8. That is 42 entries
+(0.9395 to 0.9460), while 41 entries miss on two seeds and 40 on all eight
+(runs, Commit rate, Depth).
 
 Clocks, resets and modes
 ------------------------

@@ -426,3 +426,86 @@ unchanged::
 
 Both runs stay inside the bench's watchdog of 75 us. The ordering run also
 gained the case that catches survivor 22 of the tracker's draw (Mutants).
+
+Depth
+-----
+
+The depth was set after the select changes of tracker-11 and tracker-12, as
+the smallest in 32 to 56 at which the workload run reaches 0.9375 on its own
+seed and on the seeds after it. Each depth was built from commit ``4680f4c``
+with only ``TRACKER_DEPTH`` and ``TRACKER_GROUP_SIZE`` changed in a scratch
+copy of the package, the bench compiled by ``signoff run
+signoff/caladesi_iopt.toml --only design,bench``, and the workload run
+repeated with ``+seed=N +verilator+seed+N`` for seeds 1 to 8. A depth must
+be a multiple of the group size, so 41 entries was run as one group.
+
+.. list-table:: ``commit_rate`` of the workload run by depth and seed
+   :header-rows: 1
+
+   * - Entries (groups)
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - 40 (5 x 8)
+     - 0.9319
+     - 0.9287
+     - 0.9241
+     - 0.9297
+     - 0.9321
+     - 0.9307
+     - 0.9307
+     - 0.9312
+   * - 41 (1 x 41)
+     - 0.9353
+     - 0.9407
+     - 0.9407
+     - 0.9426
+     - 0.9363
+     - 0.9397
+     - 0.9431
+     - 0.9421
+   * - 42 (7 x 6)
+     - 0.9429
+     - 0.9460
+     - 0.9429
+     - 0.9395
+     - 0.9397
+     - 0.9426
+     - 0.9441
+     - 0.9414
+   * - 44 (11 x 4)
+     - 0.9473
+     - 0.9424
+     - 0.9404
+     - 0.9453
+     - 0.9399
+     - 0.9495
+     - 0.9421
+     - 0.9453
+   * - 48 (6 x 8)
+     - 0.9485
+     - 0.9460
+     - 0.9485
+     - 0.9468
+     - 0.9482
+     - 0.9509
+     - 0.9424
+     - 0.9475
+
+At 41 entries seeds 1 and 5 stay below 0.9375, and at 40 every seed does.
+42 entries is the smallest depth that holds the rate on all eight seeds, so
+``TRACKER_DEPTH`` is 42 in seven groups of six. The specification's
+derivation puts about 34 entries in flight in this workload, which is where
+the rate begins to fall.
+
+At 42 and 44 entries the ordering and latency runs failed in these builds,
+because directed cases of the testbench were written for 48 entries. The
+workload run, which gives ``commit_rate``, passed at every depth. Before the
+select changes (commit ``369f7cc``), 40 entries gave 0.9265 to 0.9329, 42
+entries 0.9365 to 0.9475 on seeds 1 to 6, 44 entries 0.9414 to 0.9470, and
+48 entries 0.9426 to 0.9529, so the select changes cost no rate.
