@@ -474,3 +474,69 @@ mutant::
    * - survivors left
      - 0, 22, 29, 90, 95, 100
      - 0, 29, 90, 95 (equivalent), 100
+
+The repayment count mutant
+--------------------------
+
+Survivor 100 of the tracker's draw at ``6f638a5`` inverts bit 3 of the
+repayment count's next value unless a paying gap loads it with 8. The draw at
+``cd5db19`` numbers it 101. That draw was made by ``signoff run
+signoff/prefetch_tracker.toml --only design,bench,mutants`` on a scratch copy
+of the testbench that still held the ports to the previous reset table,
+because the committed testbench fails the reset_core and reset_both runs on
+today's RTL, and the mutants check then draws nothing::
+
+  ERROR mutants      0 of 1 items passed, 156 s
+        error run: with no mutant on, run test=reset_core,seed=3,... does not pass on the RTL as Yosys reads it
+  PASS  mutants      2 of 2 items passed, 382 s        (scratch copy, previous reset table)
+        note: survivor 101 (control): rtl/tracker_prefetch.sv:162: bit 3 of the value after 'repay_count <= repay_count - 4'd1;' inverted, in the logic of u_prefetch.repay_count (Yosys's $mux, pin Y, bit 3 of 4)
+
+No test was written for it, because it changes no output of the block. The
+proof below is written, not checked by a tool, and the sign-off still counts
+the mutant as a survivor.
+
+As the record above says, the mutant's count reaches zero at the same edge as
+the design's after every paying gap, and then reads zero only at one edge in
+nine. The unpaid flag is the only reader of the count. A pass needs the flag
+clear, and any debt left after the count reaches zero is either paid, which
+loads 8 into both counts, or cleared by a free slot, which also clears the
+flag in both. The flag can therefore differ only if, with the debt at zero
+after the last paying gap at edge Y, a hit h that the last pass went ahead of
+still waits at edge Y + 9, when both counts first read zero.
+
+From Y + 1 to Y + 8 no slot is lost, since a lost slot would leave a debt or
+need a paying gap, and no slot is free, since h waits. With the flag set and
+a hit waiting, every one of these edges loads the oldest waiting hit, which is
+no younger than h. So at least nine hits allocated no later than h are still
+unloaded after edge Y. The pass came at or before Y and h was waiting then, so
+h was allocated at Y - 6 or earlier.
+
+The tracker allocates one header per edge, and a gap is an edge without an
+allocation. A hit can be loaded 6 edges after its allocation in a south bank
+(7 when a row write holds its lookup with ``write_hold``) and 8 in a north
+bank, whose lookups are never held (see the dispatch queue survivor above).
+Let edge c begin the run of edges, ending at Y, at each of which a hit waits.
+Every hit allocated before c - 8 was loaded before c. The hits allocated from
+c - 8 to Y - 6 are at most Y - c + 3 less the gaps G among those edges, and the
+edges from c to Y load Y - c + 1 less the lost slots L among them. Each lost
+slot is paid by a gap counted at its own edge or later and no later than Y,
+and at most six of those gaps lie after Y - 6, so G is at least L - 6. The
+hits allocated no later than Y - 6 and unloaded after Y are therefore at most
+(Y - c + 3 - G) - (Y - c + 1 - L) = 2 + L - G, which is 8, one short of the
+nine needed.
+
+The bound is reached. A scratch probe of the tracker's count, debt and passed
+hits (not part of the testbench) found, over the twelve runs, a passed hit
+still waiting with the count at 2 at the least (alarm and reset_sensor runs).
+A scratch case of north hits offered at every edge, with ``fabric_ready`` low
+for 10 to 18 cycles and a replay waiting as it rises, brought it to 1 for a
+stall of 12 cycles or more, and never to 0. A scratch copy of the RTL with the
+mutant applied by hand made the same 1,400 fabric request transfers as the
+design in the alarm run, with the same tags and lines at the same edges, and
+the same 2,072 in that case.
+
+The same draw has a survivor that the record above does not list, number 22
+(``tracker_entry_group.sv:324``, bit 16 of ``older_row & pending_all`` stuck at
+0 in the stream hold-back of entry 40). It has not been analysed. Its other
+survivors are 0, 90 and 95, shown equivalent above, and the counts are
+unchanged at 28 of 30 over all modules and 17 of 20 in control logic.
