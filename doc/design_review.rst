@@ -199,11 +199,12 @@ the plan. Each changed the specification and gets the same treatment.
        58 cycles and the ring cannot allocate past it.
      - high
      - Headers are allocated into any free entry, and each entry's rows of
-       an age matrix give the order. The review of that change below found
-       seven further faults, C1 to C7, and the specification takes the fix of
-       each.
+       an age matrix give the order. The reviews of that change below found
+       further faults (C1 to C7, D1 to D4, E1 to E5), and the specification
+       takes the fix of each. At 42 entries the workload run commits 0.9395
+       to 0.9460 headers a cycle on seeds 1 to 8. Closed.
      - workload run (``commit_rate``), ``make model`` (both models), the
-       runs' commit rate record
+       runs' commit rate record (Depth)
    * - B4
      - The tracker at 48 entries does not route: after the clock tree, global
        routing keeps about 39,000 of horizontal overflow in a column about
@@ -211,12 +212,14 @@ the plan. Each changed the specification and gets the same treatment.
        and age bits meet the selects and masks. The floorplan caps the
        tracker's height, which sets the number of tracks that cross it.
      - high
-     - Open until routed. The entries are kept in six groups that hold
-       their lines, matches, matrix rows and select shares, so that only
-       group results and broadcasts cross the centre. The placed tracker
-       (tracker-4) keeps an overflow of 6 after two global routing rounds,
-       against 22,721 before, and 6 after its clock tree against 27,863;
-       detailed routing has not been run on it.
+     - The entries are kept in groups that hold their lines, matches,
+       matrix rows and select shares, so that only group results and
+       broadcasts cross the centre. The ring tracker in this form routed
+       and signed off (tracker-route-6, tracker-eco-4). The tracker that
+       allocates into any free entry did not converge in global route in
+       the first pass's outline (180.6 x 97.2 um) and converges with no
+       overflow in the taller outline with its register files under the
+       commit header pins (runs, Outline).
      - runs/tracker_routing.rst; the tracker's sign-off run counts the
        violations
 
@@ -458,8 +461,8 @@ yet, with the directed case that is still to be written.
        before it is overdue. The specification now gives the ten edges
        under Prefetch, and the derivation keeps 18% and 0.946, as does row
        C6.
-     - open (replay run, directed case: one pass with a single gap at each
-       edge from the pass to ten edges after it)
+     - replay run, directed case: one pass with a single gap at each edge
+       from one before the pass to eleven after it
    * - D4
      - After ``rst_n`` falls, the synchronizer and the two reset registers
        clear the ports' valids and readys only four or five edges later, so
@@ -482,8 +485,8 @@ The specification with the fixes of D1 to D4 was reviewed from the
 requirements and the plan alone. The commit rate derivation, C4 to C7, D2,
 D4, the age pairs, the stale-grant count, configuration ordering, the scan
 and south pin counts, the channels, the alarm and the hit bound were worked
-through and held. D1's fix does not hold, and four more findings are open.
-Neither the specification nor the RTL has been changed for them.
+through and held. D1's fix did not hold, and four more findings were
+raised. Each has since been fixed as the last two columns give.
 
 .. list-table::
    :header-rows: 1
@@ -492,7 +495,7 @@ Neither the specification nor the RTL has been changed for them.
    * - No.
      - Failing case
      - Severity
-     - Fix proposed
+     - Fix
      - Covered by
    * - E1
      - The wider tracker makes the die 391.824 x 226.8 um, 1.73:1 against
@@ -500,13 +503,15 @@ Neither the specification nor the RTL has been changed for them.
        against 48% with 2% allowed. The plan records both and fixes
        neither.
      - high
-     - Derive the floorplan again at about 1.2:1 before more layout, with a
-       taller and narrower tracker (for example 141 x 126 um in a die of
-       about 350 x 292 um), or shrink the tracker: the age flops grow with
-       the square of the depth (1,128 at 48, 780 at 40), and the
-       derivation's mean of 34 entries in flight does not show that 40 or
-       44 entries fail the rate.
-     - open (floorplan check with aspect ratio and tracker utilization)
+     - The floorplan script derives the outline at about 1.2:1 from both
+       partitions' syntheses, with taller and narrower banks and the
+       tracker under the sensor. The depth was measured again and set to
+       42 entries, the smallest that holds the rate. At 42 entries the die
+       is 316.224 x 261.360 um (1.21:1, 82,648 um2) and the tracker
+       133.920 x 114.480 um at 47.9%.
+     - floorplan check, rule ``aspect_ratio`` with its bad case, and
+       utilization on the placed tracker; workload run by depth (runs,
+       Commit rate, Depth)
    * - E2
      - Counted at SS with the budget page's figures, the snoop's match,
        younger-entry mask and load cancel take about 1,172 ps of the
@@ -516,22 +521,28 @@ Neither the specification nor the RTL has been changed for them.
        clocks, and no cycle budget has an edge to spare (a north hit takes
        exactly 14).
      - high
-     - Carry each select and read register entry's stream row with it, so
-       that the load cancel is one reduction of the match vector in
-       parallel with marking, and register each entry's hold-back term one
-       edge ahead in the commit select, measuring the rate that this costs.
-     - open (tracker sign-off setup at SS, flat timing, latency and replay
-       runs on the netlist)
+     - The load cancel is formed from the matches of the two pipeline
+       entries, which the specification shows equal to the cancel from
+       their marks (Commit), so it no longer crosses the tracker to the
+       stream rows. Each entry keeps its pending and prefetch class flags
+       in flops, so both selects start from flops, and the register-file
+       address is encoded in the read cycle. No port's cycle behaviour
+       changed and the rate did not fall. The placed tracker at 48 entries
+       went from -5.3 to +84.7 ps between registers (tracker-12).
+     - placement record (tracker-11, tracker-12) with an induction proof
+       and equivalence check of the change; tracker sign-off setup at SS
+       and flat timing once routed
    * - E3
      - The floorplan tables still give the 280 um die. The sensor at
        (131, 116) lies 57.5 um from the new die centre, ``u_bank1`` at
        x 190 overlaps the tracker, and the south pins end at x 277, which
        puts the walk and fill pins under the tracker.
      - medium
-     - Give the floorplan script's coordinates in every table, with the
-       sensor near (186.9, 114) and the south pins spread over the new
-       width.
-     - open (floorplan check on the placed top)
+     - Every floorplan table gives the floorplan script's coordinates for
+       the outline that it derives, and the south pins are spread over the
+       new width.
+     - floorplan check on the placed top (channels, south band, sensor
+       distance, pin order)
    * - E4
      - The clock split leaves 40 ps for the levels' mean spread and 5%
        derate on 300 ps of clock path at each end. With the recorded
@@ -539,17 +550,22 @@ Neither the specification nor the RTL has been changed for them.
        140 ps of top trunk to ``u_bank1`` in the wider die, the derate
        alone takes 41.1 ps.
      - medium
-     - Split the period again with the recorded insertion delays, or state
-       a top tree whose common path covers the trunk so that path
-       pessimism removal takes it out, and update the limits table.
-     - open (flat timing with 5% OCV, levels check)
+     - The clock trees were shortened (gate copies for each sink cluster,
+       fast buffers from the clock pin), and the split of the period was
+       derived again from the last clock cell that the levels share, with
+       path pessimism removal above it (Budgets, Clock across levels).
+     - levels check (``make check-levels``) and flat timing with 5% OCV
+       once the levels are routed
    * - E5
      - The top's readys stay high until the reset register clears them at
        edge 3, so a transfer at edge 3 (4 when the synchronizer resolves
        late) is accepted while the logic behind the port is in reset and
        is then lost.
      - low
-     - Gate each top ready with the synchronized reset, so that the readys
-       are low after edge 2 (3 late), and correct the interface's table.
-     - open (reset_core run, directed case with every input link valid as
-       ``rst_n`` falls)
+     - Every ready and valid is gated with the reset of the logic behind it:
+       the top's readys and ``walk_valid`` are low after edge 2 (3 late) and
+       the tracker's valids after edge 3 (4 late). The interface's table
+       gives these edges.
+     - reset_core and reset_both runs (every port sampled after each edge
+       of every core reset), and the reset_core case with every input link
+       valid and every ready high as ``rst_n`` falls
