@@ -182,7 +182,7 @@ Units and pipeline
      - the entries of the next two allocations, the free count
    * - entry table
      - tracker
-     - entries in six groups of eight, with line address, state, stream,
+     - entries in seven groups of six, with line address, state, stream,
        outstanding request count, replay mark, the entry's stream row and its
        half of the age relation in flops
    * - prefetch issue
@@ -283,8 +283,9 @@ takes. Each is either held or empty, and at every edge:
 #. A held entry stays unchanged until ``alloc_valid`` takes it.
 #. When ``alloc_valid`` takes ``alloc_entry``, ``alloc_entry`` takes the
    entry held in ``alloc_entry_next`` at the same edge.
-#. An empty position is filled at the same edge from the entries that were
-   free in the cycle before the edge and are not held, searched in entry
+#. An empty position is filled at the same edge from the entries that
+   ``alloc_free`` counts as free in the cycle before the edge and that are
+   not held, searched in entry
    order from the entry after the last one picked and wrapping at the top.
    ``alloc_entry`` is filled before ``alloc_entry_next``.
 
@@ -293,8 +294,8 @@ to 7. A commit load at edge t frees its entry at that edge, and both the
 search and ``alloc_free`` see it from edge t + 1 on, because a snoop match can
 still cancel the load in the cycle before t. A freed entry can therefore be
 allocated again from edge t + 3. Since the search and the count see the same
-entries, the number of held entries after every edge is the smaller of 2 and
-the count.
+entries, the number of held entries after every edge is at least the
+smaller of 2 and the count after the edge before it.
 
 A request decoded in a cycle in which ``alloc_valid`` is high is given
 ``alloc_entry_next``, and otherwise ``alloc_entry``. Ingress raises
@@ -794,9 +795,10 @@ The minimum length is 4 ``sensor_clk`` cycles. The synchronizer delays the
 reset without shortening it, except by the one edge that its first flop can
 lose at assertion, so a pin held low for 4 cycles gives at least 3 reset
 edges. The sensor side needs two of them, one for the ``alive`` flag to fall
-and one to clear the handshake state, and the third is margin. The flag then
-stays low for at least 7 ``sensor_clk`` cycles (70 ns, 56 ``clk`` cycles),
-which the core side's synchronizer sees without difficulty.
+and one to clear the handshake state, and the third is margin. The flag falls
+at the first reset edge and rises one cycle after the last, so it stays low
+for at least 3 ``sensor_clk`` cycles (30 ns, 24 ``clk`` cycles), which the
+core side's synchronizer sees without difficulty.
 
 Scan
 ~~~~
@@ -806,9 +808,10 @@ floorplan, and chains are stitched by location after global placement. A chain
 holds at most 400 flops of one clock domain and never ends on the first flop
 of a synchronizer. Every chain of every level is brought out to the top's
 ``scan_in`` and ``scan_out`` ports. The counts are 8 chains per bank, 18 in
-the tracker and 10 in the top, 60 in all (``TOP_SCAN_CHAINS``). The tracker's
-7,052 flops at its synthesis in tracker-8 need at least 18 chains of 400,
-which then hold 391 or 392 flops each. Clock gates take ``scan_enable`` on
+the tracker and 10 in the top, 60 in all (``TOP_SCAN_CHAINS``). The tracker
+had 7,190 flops at 48 entries (tracker-12), which filled 18 chains of 400. At
+42 entries its 5,957 flops need only 15 chains, and the 18 chains are kept,
+so that a deeper tracker needs no new scan ports. Clock gates take ``scan_enable`` on
 their SE pin, and the SRAM chip enables are held off while ``scan_enable`` is
 high.
 
@@ -1152,11 +1155,14 @@ is far inside its 2%.
    * - total
      - 99.7
 
-The total is about 100 mW, or 1.5 W/mm2 over the 0.065 mm2 die, and about
-140 mA per rail at 0.7 V. Shared out by planned cell count, a bank draws about
-19 mW (9 mW of SRAM and 10 mW of logic), the tracker about 16 mW and the top's
-own logic about 7 mW. The switching figures come from the workload run's
-activity once it exists.
+The total is about 100 mW, or 1.21 W/mm2 over the 0.0826 mm2 die at 42
+entries, and about 140 mA per rail at 0.7 V. Shared out by the synthesized
+cell counts (about 116,000 in all), a bank draws about 16 mW (9 mW of SRAM
+and 7 mW of logic), the tracker about 29 mW (3 mW of register files and
+26 mW of logic, about 1.9 W/mm2 over its 0.0153 mm2) and the top's own logic
+about 6 mW. The tracker is therefore the densest level, and its grid carries
+about 41 mA at 0.7 V within its 0.5% share. Sign-off's IR drop check takes
+the switching activity from the workload run, not from these estimates.
 
 Droop sensor views
 ------------------
