@@ -530,6 +530,36 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - not routed
      - 11,776
      - 1,734.3
+   * - bank-7
+     - ``iotlb_bank``
+     - 3_place, 78.2 x 118.8 um, 42-entry outline
+     - +60.9
+     - 0
+     - -8.8
+     - not routed
+     - not routed
+     - 13,415
+     - 1,980.4
+   * - tracker-13
+     - ``prefetch_tracker``
+     - 3_place, 42 entries, 133.9 x 114.5 um
+     - +29.7
+     - 0
+     - -34.9
+     - not routed
+     - not routed
+     - 49,806
+     - 6,736.1
+   * - top-4
+     - ``caladesi_iopt``
+     - 3_place, on bank-7 and tracker-13 placed views
+     - +83.7
+     - 0
+     - -65.5
+     - not routed
+     - not routed
+     - 11,721
+     - 1,719.1
 
 Cells count every instance of the placed level except taps, buffers
 included. The top's figures rest on partition views written from the placed

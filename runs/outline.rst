@@ -271,3 +271,106 @@ No level was detail-routed, and nothing here went through sign-off. The top
 was not taken past placement, and its views come from placed partitions. A
 56-entry tracker was not synthesized, so its outline is the specification's
 estimate.
+
+Outline at 42 entries
+---------------------
+
+At 42 entries (commit ``1cabdcf``) the tracker synthesizes to 50,292 cells
+and 5,957 flops, against 57,322 and 7,052 at 48 entries, and the bank is
+unchanged at 13,512 cells. The floorplan script applies the same rules and
+now keeps banks two grid steps lower::
+
+        Hb       Wb       Ht       Wt        W        H  ratio     area  sensor
+   116.640   79.920  112.320  136.512  322.272  257.040  1.254    82837   12.76
+   118.800   78.192  114.480  133.920  316.224  261.360  1.210    82648   12.76  <-
+   120.960   76.896  116.640  131.328  311.040  265.680  1.171    82637   12.76
+
+bank-7 and tracker-13 place the partitions at these sizes with the
+floorplan of bank-6 and tracker-10, the SRAMs on the bank's south edge and
+the register files under the commit header pins. They were made with
+``FLOW_CORES=4`` and ``FLOW_CORES=8``. top-4 places the top on views written
+from them (``make bank-abstract-placed tracker-abstract-placed``, which
+write the views with ``ABSTRACT_SOURCE=3_place``, then ``make top-place
+FLOW_CORES=3``). The floorplan script finds both views as derived::
+
+  caladesi_iopt: bank view 78.192 x 118.800, as derived
+  caladesi_iopt: tracker view 133.920 x 114.480, as derived
+    ratio 1.210, area 82648 um2, sensor centre 12.76 um from the die centre
+
+``make check-floorplan`` passes every rule on the three placed databases,
+among them::
+
+  PASS iotlb_bank utilization: 52.1% of 3897 um2 free, target 53%
+  PASS iotlb_bank scan_chains: 8 chains, longest 280 flops, 0 flops outside a chain, 0 chains with two clocks, 0 ending on a synchronizer
+  PASS prefetch_tracker utilization: 48.0% of 14133 um2 free, target 48%
+  PASS prefetch_tracker scan_chains: 18 chains, longest 331 flops, 0 flops outside a chain, 0 chains with two clocks, 0 ending on a synchronizer
+  PASS caladesi_iopt aspect_ratio: die 316.224 x 261.360 um, 1.210:1 against 1.1 to 1.3, 82,648 um2 against the die area goal of 96,000 um2
+  PASS caladesi_iopt channels: widest 10.80 um
+  PASS caladesi_iopt sensor_centre: 12.93 um from the die centre
+
+The nine cases of ``make check-floorplan-cases`` still fail their rules on
+these databases, the first pass's die among them at 1.718:1.
+
+.. list-table:: Outline at 48 and 42 entries, placed
+   :header-rows: 1
+
+   * - Figure
+     - 48 entries
+     - 42 entries
+   * - Runs
+     - bank-6, tracker-10, top-3
+     - bank-7, tracker-13, top-4
+   * - Bank (um)
+     - 75.600 x 123.120
+     - 78.192 x 118.800
+   * - Tracker (um)
+     - 147.312 x 118.800
+     - 133.920 x 114.480
+   * - Die (um)
+     - 324.432 x 270.000
+     - 316.224 x 261.360
+   * - Ratio, die area (um2)
+     - 1.202, 87,597
+     - 1.210, 82,648
+   * - Sensor from the die centre
+     - 12.90 um
+     - 12.93 um
+   * - Bank cells placed, utilization in the check
+     - 13,410, 51.8%
+     - 13,415, 52.1%
+   * - Bank setup WNS at SS, ideal clocks
+     - +73.8 ps
+     - +60.9 ps
+   * - Tracker cells placed
+     - 58,627
+     - 49,806
+   * - Tracker setup WNS at SS, ideal clocks
+     - -25.9 ps
+     - +29.7 ps
+   * - Top cells placed, setup WNS at SS
+     - 11,776, +75.6 ps
+     - 11,721, +83.7 ps
+
+The die loses 5.6% of its area. The tracker figures are not a comparison of
+outlines alone, because tracker-10 predates the select changes of
+tracker-11 and tracker-12. The worst paths of tracker-13 start at the
+``fabric_ready`` and ``commit_ready`` inputs, and the worst path between
+registers has +83.0 ps::
+
+  path     29.7 ps  13 levels  fabric_ready -> u_entry_table.g_group[0].u_group/g_entry[0].first_bit$_SDFF_PP0_/D
+  path     83.0 ps  18 levels  u_entry_table.g_group[2].u_group/g_entry[3].hit$_DFFE_PP_/QN -> u_prefetch/fabric_line[31]$_DFFE_PP_/D
+
+The bank's logic band above the SRAMs is 29.4 um tall instead of 33.7 um,
+and its worst path stays in the row writer::
+
+  path     60.9 ps  20 levels  u_row_writer/job_select[1]$_SDFFE_PP0P_/QN -> u_row_writer/data0_row[70]$_SDFFE_PP0P_/D
+
+The positions in the specification and the partition pages are read from
+these three placed databases and from the script's ``floorplan.txt``.
+
+None of the three runs was globally routed or given a clock tree here, and
+nothing went through sign-off. top-4 rests on views of placed partitions, so
+its timing is an estimate. In top-4 the second flop of the alarm
+synchronizer is placed at (131.4, 130.7) um, about 36 um from the tracker's
+``prefetch_stop`` pin at (162.0, 125.1), and that path was not examined
+beyond the top's slack.
