@@ -38,10 +38,10 @@ RVT Liberty.
 
 The longest top-level wire between two partitions runs from the result pins
 of ``u_bank1``, at the north end of its west-facing edge, across the channel
-and down to the far end of the tracker's east result pins, about 126 um
+and down to the far end of the tracker's east result pins, about 122 um
 (specification, Floorplan). It takes about 115 ps with one repeater. The
 north banks' result pins face the junction's south corners, at most about
-98 um from the tracker's north result pins, and a relay beside the keep-out
+91 um from the tracker's north result pins, and a relay beside the keep-out
 splits that route. Wires between ``u_bank0`` and the tracker cross one
 channel of at most 12 um.
 Inside a partition a port register can sit up to about 100 um from its pin,
@@ -225,13 +225,14 @@ The 40 ps is split as before, 10 ps to the spread of the levels' means and
 30 ps to the derate, so at 5% on each side every port register may lie
 300 ps below the last shared cell. That cell, not the ``clk`` pin, is the
 reference, since the path above it carries no pessimism. The top's tree
-from that cell to a partition's clock pin is given 100 ps: in the rebuilt
-die of 324.4 x 270.0 um the farthest partition clock pin lies about
-150 um from the die centre, which is three BUFx16f stages at the flow's
-60 um with about 33 ps each. A partition keeps the other 200 ps, counted
-from the first cell on its ``clk`` to its latest port register. The limit is
-on the latest register because the derate acts on each register's own
-clock path, while the mean only moves the spread.
+from that cell to a partition's clock pin is given 100 ps: in the die of
+316.2 x 261.4 um the farthest partition clock pins, those of ``u_bank2``
+and ``u_bank3``, lie 115.5 um from the die centre in x and y together,
+which is two BUFx16f stages at the flow's 60 um with about 33 ps each. A
+partition keeps the other 200 ps, counted from the first cell on its ``clk``
+to its latest port register. The limit is on the latest register because the
+derate acts on each register's own clock path, while the mean only moves the
+spread.
 
 .. list-table:: Clock limits at the slow corner
    :header-rows: 1

@@ -232,7 +232,7 @@ Every bank pin is on the bank's east edge on M4, so that each copy faces the
 tracker or the junction. The pins lie beside the logic band above the SRAMs,
 in groups sized by their pin counts.
 
-.. list-table:: Bank pins (um, in ``u_bank0`` coordinates, east edge x 75.6)
+.. list-table:: Bank pins (um, in ``u_bank0`` coordinates, east edge x 78.192)
    :header-rows: 1
 
    * - Group, south to north
@@ -240,22 +240,22 @@ in groups sized by their pin counts.
      - Span of pin centres (y)
    * - ``scan_enable``, ``scan_in``, ``scan_out``
      - 17
-     - 85.12 to 86.89
+     - 85.12 to 86.60
    * - ``clk``, ``rst_n``
      - 2
-     - 89.15 to 89.24
+     - 88.86 to 88.96
    * - ``fill_*``
      - 48
-     - 91.55 to 96.73
+     - 91.16 to 95.53
    * - ``walk_*``
      - 57
-     - 96.83 to 102.97
+     - 95.63 to 100.81
    * - ``lookup_*``
      - 70
-     - 105.28 to 112.86
+     - 103.07 to 109.50
    * - ``result_*``, ``write_hold``
      - 53
-     - 115.16 to 120.88
+     - 111.76 to 116.56
 
 The tracker's links to the top's pins are on its south edge in the mesh
 stop's order, each bank's results on the edge that faces that bank or its
@@ -272,55 +272,55 @@ south and north pins are on M5, the west and east pins on M4.
    * - south
      - ``commit_*``
      - 132
-     - x 4.57 to 72.16
+     - x 4.52 to 65.15
    * - south
      - ``fabric_*``
      - 54
-     - x 74.84 to 102.16
+     - x 67.79 to 92.32
    * - south
      - ``snoop_*``
      - 52
-     - x 104.84 to 131.15
+     - x 94.96 to 118.52
    * - south
      - ``snoop_response_*``
      - 7
-     - x 133.84 to 136.96
+     - x 121.16 to 123.95
    * - south
      - ``grant_*``
      - 7
-     - x 139.60 to 142.72
+     - x 126.59 to 129.32
    * - west
      - ``alloc_*``, ``replay_hold``
      - 153
-     - y 4.52 to 69.61
+     - y 4.52 to 66.92
    * - west
      - ``result0_*``
      - 50
-     - y 72.20 to 93.23
+     - y 69.47 to 89.58
    * - west
      - ``clk``, ``rst_n``
      - 2
-     - y 95.82 to 96.25
+     - y 92.17 to 92.56
    * - west
      - ``scan_enable``, ``scan_in``, ``scan_out``
      - 37
-     - y 98.80 to 114.25
+     - y 95.15 to 109.93
    * - east
      - ``result1_*``
      - 50
-     - y 5.39 to 113.34
+     - y 5.34 to 109.07
    * - north
      - ``result2_*``
      - 50
-     - x 4.91 to 65.87
+     - x 4.86 to 59.72
    * - north
      - ``done_*``, ``prefetch_stop``
      - 8
-     - x 69.28 to 77.96
+     - x 63.04 to 70.86
    * - north
      - ``result3_*``
      - 50
-     - x 81.37 to 142.33
+     - x 74.12 to 129.04
 
 The specification (Floorplan) gives where each partition is placed in the
 top.

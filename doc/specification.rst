@@ -182,7 +182,7 @@ Units and pipeline
      - the entries of the next two allocations, the free count
    * - entry table
      - tracker
-     - entries in six groups of eight, with line address, state, stream,
+     - entries in seven groups of six, with line address, state, stream,
        outstanding request count, replay mark, the entry's stream row and its
        half of the age relation in flops
    * - prefetch issue
@@ -545,7 +545,7 @@ The first synchronizer flop takes it at edge 1, or at edge 2 when it resolves
 late, and the second flop one edge later. ``prefetch_stop`` gates the select
 without a further register, so no fabric request is loaded from edge 3, or
 from edge 4 in the late case. The synchronizer sits beside the tracker's
-``prefetch_stop`` input, about 30 um from the sensor's alarm pin.
+``prefetch_stop`` input, about 28 um from the sensor's alarm pin.
 
 Throughput
 ----------
@@ -821,8 +821,9 @@ figures of the specification (banks 53%, tracker 48%) apply after scan
 insertion and before timing repair, and the flow sets each partition's core
 from them. ``flow/scripts/floorplan.py`` derives every size below from the
 synthesized netlists of both partitions and prints the derivation in the
-level's ``floorplan.txt``. The figures here are from the synthesis of the
-48-entry tracker and the bank that bank-6 and tracker-10 placed.
+level's ``floorplan.txt``. The figures here are from the syntheses of the
+42-entry tracker and the bank at commit ``1cabdcf``, and the positions are
+read from the placed databases of bank-7, tracker-13 and top-4.
 
 Outline
 ~~~~~~~
@@ -858,21 +859,21 @@ step, so the result lies within about 0.02 of 1.2.
      - Die
      - Ratio
      - Die area (um2)
+   * - 79.920 x 116.640
+     - 136.512 x 112.320
+     - 322.272 x 257.040
+     - 1.254
+     - 82,837
+   * - 78.192 x 118.800
+     - 133.920 x 114.480
+     - 316.224 x 261.360
+     - 1.210
+     - 82,648
    * - 76.896 x 120.960
-     - 149.904 x 116.640
-     - 329.616 x 265.680
-     - 1.241
-     - 87,572
-   * - 75.600 x 123.120
-     - 147.312 x 118.800
-     - 324.432 x 270.000
-     - 1.202
-     - 87,597
-   * - 74.304 x 125.280
-     - 144.720 x 120.960
-     - 319.248 x 274.320
-     - 1.164
-     - 87,576
+     - 131.328 x 116.640
+     - 311.040 x 265.680
+     - 1.171
+     - 82,637
 
 The second row is used. The die area hardly depends on the bank height, and
 a deeper tracker widens and raises the die together. A 56-entry tracker of
@@ -884,30 +885,30 @@ a die of about 95,000 um2, inside the die area goal of 96,000 um2.
 
    * - Figure
      - Bank
-     - Tracker (48 entries)
+     - Tracker (42 entries)
    * - Cells as synthesized
      - 13,512
-     - 57,322
+     - 50,292
    * - Flops
      - 2,237
-     - 7,052
+     - 5,957
    * - Cell area with scan flops (um2)
      - 1,985.3
-     - 7,723.0
+     - 6,698.0
    * - Tap cells, estimated (um2)
-     - 52.3
-     - 88.2
+     - 63.0
+     - 84.9
    * - Macros and halos (um2)
      - 5,002.4
      - 634.6
    * - Die (um)
-     - 75.600 x 123.120
-     - 147.312 x 118.800
+     - 78.192 x 118.800
+     - 133.920 x 114.480
    * - Core (um, 1.08 um inside the die)
-     - 73.440 x 120.960
-     - 145.152 x 116.640
+     - 76.032 x 116.640
+     - 131.760 x 112.320
    * - Utilization of the free core
-     - 52.5%
+     - 53.0%
      - 47.9%
 
 Top-level placement
@@ -924,44 +925,44 @@ sets, in um from the south-west die corner.
      - Lower left
      - Orientation
    * - die
-     - 324.432 x 270.000
+     - 316.224 x 261.360
      - 0, 0
      -
    * - ``u_bank0``
-     - 75.600 x 123.120
+     - 78.192 x 118.800
      - 2.160, 10.800
      - R0
    * - ``u_bank1``
-     - 75.600 x 123.120
-     - 246.672, 10.800
+     - 78.192 x 118.800
+     - 235.872, 10.800
      - MY
    * - ``u_bank2``
-     - 75.600 x 123.120
-     - 2.160, 142.584
+     - 78.192 x 118.800
+     - 2.160, 138.264
      - MX
    * - ``u_bank3``
-     - 75.600 x 123.120
-     - 246.672, 142.584
+     - 78.192 x 118.800
+     - 235.872, 138.264
      - R180
    * - ``u_tracker``
-     - 147.312 x 118.800
-     - 88.560, 10.800
+     - 133.920 x 114.480
+     - 91.152, 10.800
      - R0
    * - ``u_sensor``
      - 18 x 22
-     - 153.198, 136.896
+     - 149.094, 132.608
      - R0
    * - sensor keep-out
      - 28 x 32
-     - 148.198, 131.896
+     - 144.094, 127.608
      -
    * - junction
-     - 168.912 wide
-     - 77.760, 129.600
+     - 155.520 wide
+     - 80.352, 125.280
      -
 
-The die is 324.432 by 270.000 um, an aspect ratio of 1.20 with the long edge
-south, and 87,597 um2. The north banks are placed one 2.16 um grid step below
+The die is 316.224 by 261.360 um, an aspect ratio of 1.21 with the long edge
+south, and 82,648 um2. The north banks are placed one 2.16 um grid step below
 the top of the core, because a mirrored copy moves up onto its tracks when
 it is placed (by 0.024 um here). The channel between the rows is therefore
 8.664 um, and 4.296 um remain above the north banks.
@@ -983,7 +984,7 @@ the tracker.
    * - south row to north row, beside the junction
      - 8.664
    * - ``u_tracker`` to the sensor keep-out
-     - 2.296
+     - 2.328
    * - die edge to the south row
      - 10.8
    * - die edge to the west and east banks
@@ -991,8 +992,8 @@ the tracker.
    * - north banks to the die edge
      - 4.296
 
-The sensor's body centre is at (162.198, 147.896), 12.90 um from the die
-centre (162.216, 135.000), within the 15 um that the specification allows.
+The sensor's body centre is at (158.094, 143.608), 12.93 um from the die
+centre (158.112, 130.680), within the 15 um that the specification allows.
 The keep-out is 5 um on every side. It is a hard placement blockage and a
 routing blockage on M1 to M5, and the sensor's pins are on M6. The north
 banks' pins face the junction at its south corners, beside the tracker's
@@ -1019,18 +1020,19 @@ beside that band. No macro's pins face another macro.
      - 1.296, 2.160
      - MY
    * - ``data1``
-     - 30.672, 2.160
+     - 31.968, 2.160
      - R0
    * - tag
-     - 47.520, 2.160
+     - 48.816, 2.160
      - MY
 
 ``data1`` and the tag SRAM stand back to back and share one halo between
-them. The logic width left between the halos (16.8 um) is split evenly
-between the two columns, x 20.18 to 28.51 um and x 66.40 to 74.52 um, and
-the band spans y 88.32 to 122.04 um. In the taller bank the SRAMs were first
-centred, which split the logic into two bands 88 um apart and cost 77 ps of
-setup slack at placement (bank-5 against bank-6).
+them. The logic width left between the halos (19.392 um) is split evenly
+between the two columns, x 20.18 to 29.81 um and x 67.70 to 77.11 um, and
+the band spans y 88.32 to 117.72 um. In the 123.12 um bank of the 48-entry
+outline the SRAMs were first centred, which split the logic into two bands
+88 um apart and cost 77 ps of setup slack at placement (bank-5 against
+bank-6).
 
 Tracker partition
 ~~~~~~~~~~~~~~~~~
@@ -1038,11 +1040,11 @@ Tracker partition
 The two 64x64 register files (8.36 x 28 um each) stand back to back on the
 tracker's south edge under the commit header pins, which their read data
 drives. The low half (R0) faces west and the high half (MY) east. Their
-lower-left corners are (29.376, 2.160) and (38.016, 2.160). At the middle of
+lower-left corners are (25.920, 2.160) and (34.560, 2.160). At the middle of
 the south edge they had blocked M2 and M4 across the centre line
 (tracker-9), where the age bits cross.
 
-The entries are kept in six groups of eight. Each group holds its entries'
+The entries are kept in seven groups of six. Each group holds its entries'
 lines, snoop match, stream rows and kept age bits, and its share of the
 prefetch and commit selects and of the commit cancel, so that each entry is
 placed together. Only broadcasts, kept age bits and group results cross the
@@ -1050,16 +1052,16 @@ partition. The result ports are on the west, east and north edges and the
 fabric, snoop and commit ports on the south edge. :doc:`partitions` gives
 each partition's pin spans.
 
-tracker-12 is at 48.7% at global placement in the first pass's outline, and
-its worst setup slack between registers at SS with ideal clocks is +84.7 ps.
-Its 144 added flops fill its 18 scan chains to their limit of 400 flops.
+tracker-13 fills 48.0% of its free core when placed, and its worst setup
+slack between registers at SS with ideal clocks is +83.0 ps. Its 5,957 flops
+are stitched into 18 scan chains of at most 331 flops.
 
 Pins
 ~~~~
 
 Every wide bus is on the south edge in the mesh stop's order from west to
 east. The pins are on M5 (vertical, 0.048 um pitch) and are spread over
-x = 2.16 to x = 322.27 in groups sized by their pin counts, 2.16 um apart.
+x = 2.16 to x = 314.06 in groups sized by their pin counts, 2.16 um apart.
 
 .. list-table:: South edge pins
    :header-rows: 1
@@ -1071,47 +1073,48 @@ x = 2.16 to x = 322.27 in groups sized by their pin counts, 2.16 um apart.
    * - 1
      - request
      - 130
-     - 2.46 to 82.43
+     - 2.46 to 80.27
    * - 2
      - commit
      - 132
-     - 85.21 to 166.38
+     - 83.00 to 162.06
    * - 3
      - fabric request
      - 54
-     - 169.16 to 202.04
+     - 164.80 to 196.76
    * - 4
      - snoop
      - 52
-     - 204.83 to 236.41
+     - 199.55 to 230.32
    * - 5
      - snoop response
      - 7
-     - 239.20 to 242.94
+     - 233.05 to 236.70
    * - 6
      - grant
      - 8
-     - 245.72 to 250.04
+     - 239.44 to 243.66
    * - 7
      - walk
      - 59
-     - 252.83 to 288.78
+     - 246.44 to 281.44
    * - 8
      - fill
      - 50
-     - 291.56 to 321.95
+     - 284.17 to 313.74
 
-The 492 pins over 320 um give a pitch of about 0.64 um, about 13 M5 tracks.
-The request pins lie below ``u_bank0`` next to ingress, the commit to grant
-pins below the tracker, which holds their port registers, and the channel
-east of it, and the walk and fill pins below ``u_bank1``, next to the walk
-arbiter and fill router.
+The 492 pins over 312 um lie about 0.60 um apart within a group, about 12.5
+M5 tracks. The request pins lie below ``u_bank0``, next to ingress. The
+commit to grant pins lie below the tracker, which holds their port
+registers, and the channels beside it, and the last grant pins reach under
+the west edge of ``u_bank1`` (x 235.87). The walk and fill pins lie below
+``u_bank1``, next to the walk arbiter and fill router.
 
 ``clk``, ``rst_n``, ``sensor_clk``, ``sensor_rst_n``, ``scan_enable`` and the
 60 ``scan_in`` and ``scan_out`` pairs (125 pins) are on the west edge, on M4.
 The banks cover the rest of that edge, so the 120 scan data pins are placed
 in the south band (y 0.49 to 8.08) and the other five in the channel between
-the rows (y 135.18 to 141.28).
+the rows (y 130.86 to 136.96).
 
 
 Power
@@ -1152,7 +1155,7 @@ is far inside its 2%.
    * - total
      - 99.7
 
-The total is about 100 mW, or 1.5 W/mm2 over the 0.065 mm2 die, and about
+The total is about 100 mW, or 1.2 W/mm2 over the 0.083 mm2 die, and about
 140 mA per rail at 0.7 V. Shared out by planned cell count, a bank draws about
 19 mW (9 mW of SRAM and 10 mW of logic), the tracker about 16 mW and the top's
 own logic about 7 mW. The switching figures come from the workload run's
