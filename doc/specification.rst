@@ -879,9 +879,14 @@ step, so the result lies within about 0.02 of 1.2.
      - 82,637
 
 The second row is used. The die area hardly depends on the bank height, and
-a deeper tracker widens and raises the die together. A 56-entry tracker of
-about 21,200 um2 at 48% is estimated to need banks of about 73 x 127 um and
-a die of about 95,000 um2, inside the die area goal of 96,000 um2.
+a deeper tracker widens and raises the die together. The same script on a
+56-entry tracker (76,139 cells and 9,002 flops as synthesized from commit
+``0097f2d`` with only the depth and group size changed) gives banks of
+70.848 x 131.760 um, a tracker of 177.120 x 127.440 um and a die of
+344.736 x 287.280 um, 99,036 um2. That is above the die area goal of
+96,000 um2, and its flops would need 23 scan chains against the 18 that the
+scan ports provide, so the goal and the scan ports hold the depth chosen
+here but not every depth up to 56.
 
 .. list-table:: Partition sizes from synthesis
    :header-rows: 1
