@@ -2788,27 +2788,43 @@ module caladesi_tb;
              gaps.size() > 1 ? gaps[1] - shown[1] : -1);
   endtask
 
+  // the smallest step from first that shares no factor with the tracker depth, so that an entry moved on by it in
+  // every trial meets all TRACKER_DEPTH entries
+  function automatic int coprime_step(int first);
+    for (int step = first; ; step++) begin
+      int a = step;
+      int b = TRACKER_DEPTH;
+      while (b != 0) begin
+        int rest = a % b;
+        a = b;
+        b = rest;
+      end
+      if (a == 1) return step;
+    end
+  endfunction
+
   // a snoop registered one edge before the commit load of the entry it matches
   task automatic snoop_at_load_edge(logic [51:0] key);
     logic [51:0] other = key_of_other_stream(key, 40);
     int settle = -1;
     int aligned = 0;
     int gaps[3] = '{0, 2, 6};
+    int held_trials = 3 * TRACKER_DEPTH;
     bit positions[int];
-    for (int trial = 0; trial < 160; trial++) begin
+    for (int trial = 0; trial < held_trials + 16; trial++) begin
       int a;
       int b;
       int c;
       int offset;
       int mark;
-      int gap = trial < 144 ? gaps[trial / 48] : 0;
+      int gap = trial < held_trials ? gaps[trial / TRACKER_DEPTH] : 0;
       int filler;
       longint granted;
       logic [45:0] line;
       snoop_t outcome;
 
-      // entries are used in turn, so two register reads move the held entry on by five entries plus the gap
-      if (trial > 0 && trial < 144) repeat (2) void'(register_read(8'd0));
+      // entries are used in turn, and register reads make each trial's step share no factor with the depth
+      if (trial > 0 && trial < held_trials) repeat (coprime_step(5 + gap) - 3 - gap) void'(register_read(8'd0));
 
       // an ordered write waiting for its grant, a gap of entries that pass it, an owned ordered read of another
       // stream, then a register read
@@ -2826,8 +2842,8 @@ module caladesi_tb;
       mark = snoop_log.size();
       @(negedge clk);
 
-      // the first trial finds the distance from the grant to the commit load, the first 144 hold every entry
-      if (trial < 144) begin
+      // the first trial finds the distance from the grant to the commit load, and each gap is held at every entry
+      if (trial < held_trials) begin
         positions[gap * 64 + by_seq[a].tag] = 1;
         if (gap > 0) wait_for_commit(filler);
         release_line(line);
@@ -2840,7 +2856,7 @@ module caladesi_tb;
       end
 
       // sweep the snoop around the edge two before the commit load
-      offset = settle - 2 + (trial - 144) % 8 - 4;
+      offset = settle - 2 + (trial - held_trials) % 8 - 4;
       if (offset <= 0) begin
         snoop_queue.push_back(line);
         repeat (-offset) @(negedge clk);
@@ -2867,8 +2883,8 @@ module caladesi_tb;
     $display("ordering: snoop one edge before the commit load in %0d of 16 trials, load %0d edges after the grant", aligned,
              settle);
     if (aligned == 0) fail("no trial brought a snoop to the commit load edge");
-    if (positions.size() != 144)
-      fail($sformatf("bench: held entries at %0d of 48 entries for three gaps", positions.size()));
+    if (positions.size() != held_trials)
+      fail($sformatf("bench: %0d of %0d held entries over three gaps", positions.size(), held_trials));
   endtask
 
   // X selected for its commit at edge 9 and Y of another stream at edge 10, the edge at which a snoop on Y's line
@@ -2952,30 +2968,36 @@ module caladesi_tb;
   // reads its age bit for the held one as the complement of a bit kept in the held entry's row.
   task automatic ordered_below_held(logic [51:0] key);
     logic [51:0] other = key_of_other_stream(key, 40);
-    bit covered[48];
+    int below = 13;
+    int lap = TRACKER_DEPTH - below;
+    int lead = coprime_step(lap + 2) - lap - 1;
+    bit covered[TRACKER_DEPTH];
     int count = 0;
-    for (int trial = 0; trial < 48; trial++) begin
+    if (below < TRACKER_GROUP_SIZE || lap < TRACKER_GROUP_SIZE)
+      fail($sformatf("bench: entries %0d apart share a group of %0d", below, TRACKER_GROUP_SIZE));
+    for (int trial = 0; trial < TRACKER_DEPTH; trial++) begin
       int held;
       int last;
       int ordered;
       int entry;
       logic [45:0] line;
 
-      // one filler more than the lap, so the held entry moves on by 37 entries a trial and meets all 48
-      last = other_streams(key, 1);
+      // fillers ahead of the lap, so that the held entry moves on by a step that shares no factor with the depth
+      last = other_streams(key, lead);
       wait_for_commit(last);
       held = send_memory(key, 1, 0, 0);
       wait_for_request(held);
       entry = by_seq[held].tag;
       line = line_of_seq(held);
       held_lines[line] = 1;
-      last = other_streams(key, 34);
+      last = other_streams(key, lap - 1);
       ordered = send_memory(other, 0, 0, 0);
       wait_grants(ordered, 1, 400);
       wait_for_commit(last);
       cycles(8);
-      if (by_seq[ordered].tag != (entry + 35) % 48)
-        fail($sformatf("bench: ordered header in entry %0d, 35 allocations after entry %0d", by_seq[ordered].tag, entry));
+      if (by_seq[ordered].tag != (entry + lap) % TRACKER_DEPTH)
+        fail($sformatf("bench: ordered header in entry %0d, %0d allocations after entry %0d", by_seq[ordered].tag, lap,
+                       entry));
       if (is_committed(ordered))
         fail($sformatf("ordered header in entry %0d committed ahead of the older held header in entry %0d",
                        by_seq[ordered].tag, entry));
@@ -2984,8 +3006,9 @@ module caladesi_tb;
       if (!covered[entry]) count++;
       covered[entry] = 1;
     end
-    $display("ordering: an ordered header 13 entries below an older held header, for %0d of 48 held entries", count);
-    if (count < 48) fail($sformatf("bench: held header in %0d of 48 entries", count));
+    $display("ordering: an ordered header %0d entries below an older held header, for %0d of %0d held entries", below,
+             count, TRACKER_DEPTH);
+    if (count < TRACKER_DEPTH) fail($sformatf("bench: held header in %0d of %0d entries", count, TRACKER_DEPTH));
   endtask
 
   // headers of other streams that commit freely, each in the next free entry
@@ -2999,10 +3022,10 @@ module caladesi_tb;
   // are used in turn, so the bench aims each trial from the tags it has seen and counts only the pairs that the
   // tags show.
   task automatic same_stream_below(logic [51:0] key);
-    bit covered[48][5];
+    bit covered[TRACKER_DEPTH][5];
     int pairs = 0;
     int trials = 0;
-    while (pairs < 192 && trials < 300) begin
+    while (pairs < 4 * TRACKER_DEPTH && trials < 6 * TRACKER_DEPTH) begin
       int last;
       int next;
       int extra = 0;
@@ -3018,11 +3041,12 @@ module caladesi_tb;
       cycles(4);
       last = other_streams(key, 2);
       wait_for_request(last);
-      next = (by_seq[last].tag + 1) % 48;
-      while (extra < 47 && covered[(next + extra) % 48][1] && covered[(next + extra) % 48][2]
-             && covered[(next + extra) % 48][3] && covered[(next + extra) % 48][4])
+      next = (by_seq[last].tag + 1) % TRACKER_DEPTH;
+      while (extra < TRACKER_DEPTH - 1 && covered[(next + extra) % TRACKER_DEPTH][1]
+             && covered[(next + extra) % TRACKER_DEPTH][2] && covered[(next + extra) % TRACKER_DEPTH][3]
+             && covered[(next + extra) % TRACKER_DEPTH][4])
         extra++;
-      for (int d = 4; d >= 1; d--) if (!covered[(next + extra) % 48][d]) distance = d;
+      for (int d = 4; d >= 1; d--) if (!covered[(next + extra) % TRACKER_DEPTH][d]) distance = d;
       if (extra > 0) begin
         last = other_streams(key, extra);
         wait_for_commit(last);
@@ -3035,33 +3059,34 @@ module caladesi_tb;
       older = send_memory(key, 0, 0, 1);
       wait_for_request(older);
       held = by_seq[older].tag;
-      if (held != (next + extra) % 48)
+      if (held != (next + extra) % TRACKER_DEPTH)
         fail($sformatf("held header allocated into entry %0d, the entries in turn after entry %0d being free", held,
-                       (next + extra + 47) % 48));
+                       (next + extra + TRACKER_DEPTH - 1) % TRACKER_DEPTH));
       line = line_of_seq(older);
       held_lines[line] = 1;
-      void'(other_streams(key, 47 - distance));
+      void'(other_streams(key, TRACKER_DEPTH - 1 - distance));
       younger = send_memory(key, 0, 0, 1);
       wait_grants(younger, 1, 400);
-      if (by_seq[younger].tag != (held - distance + 48) % 48)
+      if (by_seq[younger].tag != (held - distance + TRACKER_DEPTH) % TRACKER_DEPTH)
         fail($sformatf("younger header allocated into entry %0d after a lap of %0d from held entry %0d", by_seq[younger].tag,
-                       47 - distance, held));
+                       TRACKER_DEPTH - 1 - distance, held));
       cycles(8);
       if (is_committed(younger))
         fail($sformatf("entry %0d committed ahead of the held entry %0d of its stream", by_seq[younger].tag, held));
       release_line(line);
       wait_for_commit(younger);
 
-      below = (held - by_seq[younger].tag + 48) % 48;
+      below = (held - by_seq[younger].tag + TRACKER_DEPTH) % TRACKER_DEPTH;
       if (below >= 1 && below <= 4 && !covered[held][below]) begin
         covered[held][below] = 1;
         pairs++;
       end
     end
-    $display("ordering: %0d of 192 held entries and distances below them in %0d trials", pairs, trials);
-    if (pairs < 192)
-      fail($sformatf("bench: a younger entry of the stream one to four entries below its held entry in %0d of 192 cases",
-                     pairs));
+    $display("ordering: %0d of %0d held entries and distances below them in %0d trials", pairs, 4 * TRACKER_DEPTH,
+             trials);
+    if (pairs < 4 * TRACKER_DEPTH)
+      fail($sformatf("bench: a younger entry of the stream one to four entries below its held entry in %0d of %0d cases",
+                     pairs, 4 * TRACKER_DEPTH));
   endtask
 
   // a full tracker whose owned headers commit one an edge while a header is offered at every edge
@@ -3075,7 +3100,7 @@ module caladesi_tb;
 
     commit_hold = 1;
     first = next_seq;
-    for (int i = 0; i < 60; i++) void'(send_memory(workload_keys[i % workload_keys.size()]));
+    for (int i = 0; i < TRACKER_DEPTH + 12; i++) void'(send_memory(workload_keys[i % workload_keys.size()]));
     while (low < 40 && filled < 2000) begin
       @(posedge clk);
       low = request_ready ? 0 : low + 1;
