@@ -2707,10 +2707,28 @@ module caladesi_tb;
     if (around < 4) fail($sformatf("bench: only %0d north hits landed among the walk-translated requests", around));
   endtask
 
+  // ingress tracker room as the ports show it
+  // request_ready sampled low at edge k was loaded at edge k - 1 from alloc_free before that edge, which counts the
+  // entries taken up to edge k - 2 and the commit loads up to edge k - 3. It must cover the requests transferred at
+  // edges k - 3 to k - 1 and the next one.
+  function automatic bit tracker_room_short(longint k);
+    int live = 0;
+    int due = 1;
+    int free;
+    foreach (by_seq[seq]) begin
+      request_record r = by_seq[seq];
+      if (r.transfer_edge <= k - 4 && !(r.committed && r.commit_edge <= k - 3)) live++;
+      if (r.transfer_edge >= k - 3 && r.transfer_edge <= k - 1) due++;
+    end
+    free = TRACKER_DEPTH - live;
+    if (free > 7) free = 7;
+    return free < due;
+  endfunction
+
   // walk-translated requests of the north banks among south hits offered at every edge
   // Each is promoted once walk-translated requests have waited 16 edges with none loaded. The first passes a hit at
-  // once, the second only after the forced gap that pays the first has been counted and the repayment count has run
-  // down from 8.
+  // once, the second only after the gap that pays the first has been counted and the repayment count has run down
+  // from 8. A pass is paid by a forced gap unless a room check of ingress leaves a gap in its ten edges.
   task automatic walks_promoted_among_hits();
     logic [51:0] lone = key_for(16'h4d00, 26'h4d1, {2'd2, 8'hd9});
     logic [51:0] cold[2];
@@ -2723,6 +2741,11 @@ module caladesi_tb;
     longint gaps[$];
     longint idle[$];
     longint passes[$];
+    longint forced[2];
+    longint repaid[2];
+    bit short[$];
+    bit taken[$];
+    int rooms = 0;
 
     // fill to load with nothing else waiting
     held_keys[lone] = 1;
@@ -2772,20 +2795,45 @@ module caladesi_tb;
       fail($sformatf("first walk-translated request shown %0d edges after it landed among hits, promoted after 16",
                      shown[0] - filled[0] - landing));
 
-    // one forced gap for each pass once its eight edges have passed, and the second pass after the first is repaid
+    // room checks of ingress
     train_gaps(gaps);
-    if (gaps.size() != 2) fail($sformatf("request_ready low in %0d cycles for two promoted requests", gaps.size()));
-    else begin
-      foreach (gaps[i])
-        if (gaps[i] < shown[i] + 10 || gaps[i] > shown[i] + 12)
-          fail($sformatf("forced gap %0d edges after the pass at edge %0d", gaps[i] - shown[i], shown[i]));
-      if (shown[1] < gaps[0] + 11 || shown[1] > gaps[0] + 12)
-        fail($sformatf("second walk-translated request passed a hit %0d edges after the gap that repaid the first, not 11 or 12",
-                       shown[1] - gaps[0]));
+    foreach (gaps[g]) begin
+      short.push_back(tracker_room_short(gaps[g]));
+      taken.push_back(0);
     end
-    $display("latency: walk-translated requests shown %0d and %0d edges after their fills (%0d alone), gaps at %0d and %0d edges after the passes",
-             shown[0] - filled[0], shown[1] - filled[1], landing, gaps.size() > 0 ? gaps[0] - shown[0] : -1,
-             gaps.size() > 1 ? gaps[1] - shown[1] : -1);
+
+    // each pass paid by a room gap counted in its ten edges, or else by one forced gap once its eight edges have passed
+    foreach (shown[i]) begin
+      forced[i] = -1;
+      repaid[i] = -1;
+      foreach (gaps[g])
+        if (repaid[i] < 0 && short[g] && gaps[g] + 2 >= shown[i] && gaps[g] + 2 <= shown[i] + 9) repaid[i] = gaps[g];
+      if (repaid[i] >= 0) continue;
+
+      // a low cycle that no room check explains is taken first
+      for (int room = 0; room < 2; room++)
+        foreach (gaps[g])
+          if (forced[i] < 0 && !taken[g] && short[g] == room && gaps[g] >= shown[i] + 10 && gaps[g] <= shown[i] + 12) begin
+            forced[i] = gaps[g];
+            taken[g] = 1;
+          end
+      if (forced[i] < 0) fail($sformatf("no forced gap 10 to 12 edges after the pass at edge %0d", shown[i]));
+      repaid[i] = forced[i];
+    end
+
+    // no other low cycle but a room check
+    foreach (gaps[g]) begin
+      if (short[g]) rooms++;
+      if (!taken[g] && !short[g])
+        fail($sformatf("request_ready low at edge %0d with the tracker's room for it, after passes at edges %0d and %0d",
+                       gaps[g], shown[0], shown[1]));
+    end
+    if (repaid[0] >= 0 && (shown[1] < repaid[0] + 11 || shown[1] > repaid[0] + 12))
+      fail($sformatf("second walk-translated request passed a hit %0d edges after the gap that repaid the first, not 11 or 12",
+                     shown[1] - repaid[0]));
+    $display("latency: walk-translated requests shown %0d and %0d edges after their fills (%0d alone), forced gaps at %0d and %0d edges after the passes, %0d room gaps",
+             shown[0] - filled[0], shown[1] - filled[1], landing, forced[0] >= 0 ? forced[0] - shown[0] : -1,
+             forced[1] >= 0 ? forced[1] - shown[1] : -1, rooms);
   endtask
 
   // the smallest step from first that shares no factor with the tracker depth, so that an entry moved on by it in
