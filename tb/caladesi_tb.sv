@@ -2534,6 +2534,43 @@ module caladesi_tb;
     wait_alarm(0);
   endtask
 
+  // page invalidations of warm keys in one bank offered at edges 0 to count - 1, then a hit in that bank
+  // Each invalidation writes a row of the bank, and the bank keeps one row write pending at a time. Ingress may hold
+  // request_ready low between them, so the edges taken are printed. The hit's edges are measured and held to the
+  // limit by the scoreboard.
+  task automatic invalidations_before_hit(int bank, int count);
+    logic [51:0] keys[$];
+    int invalidations[$];
+    int hit;
+    longint first;
+    string taken = "";
+    request_record r;
+
+    keys_that_hit(bank, count + 1, keys);
+    drain();
+    @(negedge clk);
+    for (int i = 0; i < count; i++) invalidations.push_back(send_config(KIND_PAGE_INVALIDATE, 0, 0, keys[i]));
+    hit = send_memory(keys[count], 0, 0, 1);
+    drain();
+
+    first = by_seq[invalidations[0]].transfer_edge;
+    foreach (invalidations[i]) taken = {taken, $sformatf(" %0d", by_seq[invalidations[i]].transfer_edge - first)};
+    r = by_seq[hit];
+    if (!r.hit_expected || r.load_edges.size() == 0) begin
+      fail($sformatf("bench: hit sequence %0d behind %0d page invalidations was not measured", hit, count));
+      return;
+    end
+    $display("latency: %0d page invalidations in bank %0d taken at edges%s, hit taken at edge %0d and shown at edge %0d, %0d counted edges after its transfer",
+             count, bank, taken, r.transfer_edge - first, r.load_edges[0] - first, r.counted_edges);
+  endtask
+
+  task automatic invalidation_bursts();
+    for (int count = 3; count <= 6; count++) begin
+      invalidations_before_hit(2, count);
+      invalidations_before_hit(0, count);
+    end
+  endtask
+
   // hit to prefetch, per bank and all banks together
   task automatic run_latency();
     int measured;
@@ -2577,6 +2614,7 @@ module caladesi_tb;
 
     // row writes meeting the lookups of hits, in every bank
     for (int bank = 0; bank < 4; bank++) row_writes_among_hits(bank);
+    invalidation_bursts();
   endtask
 
   // a fill, and in every other trial a page invalidation, writing rows of one bank while its hits look up
