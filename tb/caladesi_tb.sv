@@ -1637,6 +1637,7 @@ module caladesi_tb;
 
     // lookups queued behind a row write that has waited for the srams
     for (int bank = 0; bank < 2; bank++) row_write_behind_hits(bank);
+    for (int bank = 2; bank < 4; bank++) page_stream_behind_fill(bank);
 
     // seven and eight walks outstanding in one bank, then hits there while the fills write their rows
     for (int count = 7; count <= 8; count++) begin
@@ -1708,6 +1709,53 @@ module caladesi_tb;
           fail($sformatf("hit key %h walked again while a row write waited in bank %0d", key_in_bank(bank, i), bank));
     end
     if (held == 0) fail($sformatf("bench: no row write in bank %0d waited long enough to stop the request link", bank));
+  endtask
+
+  // one requester reading every line of one page in a north bank, one lookup a cycle, while a fill's row write waits
+  // The filled key has no read permission, so its header commits at once. Every hit of the page is held to the limit
+  // by the scoreboard, including any that wait behind the row write.
+  task automatic page_stream_behind_fill(int bank);
+    logic [51:0] warm[$];
+    logic [51:0] key;
+    int held = 0;
+    int worst = 0;
+    keys_that_hit(bank, 1, warm);
+    key = warm[0];
+    for (int delay = 4; delay <= 10; delay++) begin
+      logic [51:0] cold = key_for(16'h2d00 + 16'(bank), 26'(16'hd1 + delay), {2'(bank), 8'(8'hb0 + delay)});
+      int stream[$];
+      int low = 0;
+      int longest = 0;
+      if (set_population[hash_of(cold)] != 0) fail($sformatf("bench: set %h already in use", hash_of(cold)));
+      define_translation(cold, 0, 1, 0);
+      key_delay[cold] = delay;
+      void'(send_memory(cold, 0, 1, 0));
+      for (int line = 0; line < 64; line++) stream.push_back(send(memory_header(key, 6'(line), 1'(line % 2), 0, 1)));
+      while (request_queue.size() > 0) begin
+        @(posedge clk);
+        low = request_ready ? 0 : low + 1;
+        if (low > longest) longest = low;
+      end
+      drain();
+      key_delay.delete(cold);
+      if (longest >= 3) held++;
+
+      foreach (stream[i]) begin
+        request_record r = by_seq[stream[i]];
+        if (!r.hit_expected || r.load_edges.size() == 0)
+          fail($sformatf("bench: line %0d of the streamed page was not measured as a hit", i));
+        else if (r.counted_edges > worst) worst = r.counted_edges;
+      end
+
+      // the fill was installed behind the stream
+      void'(send_memory(cold, 1, 1, 0));
+      drain();
+      if (walk_count(cold) != 1)
+        fail($sformatf("key %h walked %0d times, its fill waited behind a page stream in bank %0d", cold,
+                       walk_count(cold), bank));
+    end
+    $display("translation: one page streamed into bank %0d behind a fill, request_ready low 3 cycles or more in %0d of 7 trials, hits within %0d edges",
+             bank, held, worst);
   endtask
 
   // six keys in one set of each bank, so the fifth and sixth fills replace valid ways
