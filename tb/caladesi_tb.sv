@@ -2450,6 +2450,68 @@ module caladesi_tb;
     #800.0;
     seq = register_read(8'd2);
     wait_for_commit(seq);
+    sensor_reset_among_hits();
+  endtask
+
+  // sensor resets of the minimum length and longer among south hits offered at every edge, THRESHOLD well above the
+  // droop level
+  // The upper level lies above THRESHOLD's reset value, so a sensor side that fell back to any lower threshold would
+  // raise the alarm. The alarm count, the prefetch select and request_ready must not see the reset.
+  task automatic sensor_reset_among_hits();
+    logic [17:0] levels[2] = '{18'h2_8000, 18'h0_8000};
+    int lengths[2] = '{4, 12};
+    logic [51:0] keys[$];
+    quiet_links();
+    drain();
+    south_keys(4, keys);
+    settle_threshold(32'h0003_c000);
+    foreach (levels[l])
+      foreach (lengths[n]) begin
+        int first_read;
+        int last_read;
+        logic [31:0] alarm_before;
+        logic [31:0] alarm_after;
+        longint idle[$];
+        longint passes[$];
+        longint gaps[$];
+
+        set_droop(levels[l]);
+        #200.0;
+        first_read = register_read(8'd4);
+        wait_for_commit(first_read);
+        start_edge_log();
+        fork
+          offer_train(keys, 400);
+          begin
+            cycles(40);
+            #($urandom_range(1000) * 0.01);
+            sensor_rst_n = 1'b0;
+            #(lengths[n] * 10.0);
+            sensor_rst_n = 1'b1;
+          end
+        join
+        drain();
+        edge_log_on = 0;
+        last_read = register_read(8'd4);
+        wait_for_commit(last_read);
+
+        alarm_before = by_seq[first_read].commit_header[31:0];
+        alarm_after = by_seq[last_read].commit_header[31:0];
+        if (alarm_after[31:16] != alarm_before[31:16] || alarm_after[0] || alarm_before[0])
+          fail($sformatf("ALARM went from %h to %h over a sensor reset of %0d cycles, THRESHOLD 3c000 and droop level %h",
+                         alarm_before, alarm_after, lengths[n], levels[l]));
+        check_hit_order(idle, passes);
+        train_gaps(gaps);
+        if (idle.size() > 0 || passes.size() > 0)
+          fail($sformatf("%0d fabric slots lost from edge %0d and %0d requests ahead of waiting hits over a sensor reset of %0d cycles, droop level %h",
+                         idle.size(), idle.size() > 0 ? idle[0] : -1, passes.size(), lengths[n], levels[l]));
+        if (gaps.size() > 0)
+          fail($sformatf("request_ready low in %0d cycles from edge %0d over a sensor reset of %0d cycles, droop level %h",
+                         gaps.size(), gaps[0], lengths[n], levels[l]));
+        $display("reset_sensor: reset of %0d sensor cycles among hits at droop level %h, ALARM %h then %h, %0d lost slots, %0d cycles of request_ready low",
+                 lengths[n], levels[l], alarm_before, alarm_after, idle.size(), gaps.size());
+      end
+    set_droop(18'h0_0080);
   endtask
 
   // both resets
