@@ -848,6 +848,7 @@ module caladesi_tb;
     window_start = cycle;
     window_end = cycle + 4096;
     window_commits = 0;
+    fork ready_low_causes(); join_none
     cycles(4100);
     stop_traffic();
     replay_timing_check = 0;
@@ -858,6 +859,87 @@ module caladesi_tb;
     if (snoops_given_up == 0) fail("no workload snoop met a held line");
     if (replays_due == 0)
       fail("bench: no workload replay found the fabric request register free, so none was checked");
+  endtask
+
+  // cycles of request_ready low in the commit-rate window, by cause
+  // This is a print for reading the margin per seed, not a check. A cycle with request_ready low at edge g is put
+  // down to the first cause in this order that the ports show:
+  // * a forced gap, when a replay or walk-translated first request went ahead of a waiting hit at edge g - 11
+  // * a full bank, when the requests taken for one bank in the edges before g - 1 that reach its queue register (two
+  //   south, three north) or its result (six south, eight north), and two more, exceed its four queue entries or its
+  //   miss registers
+  // * a full tracker, when the headers taken up to edge g - 1, less those loaded into the commit port by edge g - 3,
+  //   hold every entry
+  // The tracker's count is rebuilt from the request and commit links because alloc_free reaches no port.
+  task automatic ready_low_causes();
+    int queue_span[4] = '{2, 2, 3, 3};
+    int result_span[4] = '{6, 6, 8, 8};
+    longint base = window_start - 32;
+    int size = int'(window_end - window_start) + 64;
+    bit waiting[] = new[size];
+    bit passed[] = new[size];
+    int taken[] = new[4 * size];
+    int transfers[] = new[size];
+    int loads[] = new[size];
+    int held = 0;
+    int forced = 0;
+    int full_bank = 0;
+    int full_tracker = 0;
+    int other = 0;
+    int passes = 0;
+    int low = 0;
+
+    start_edge_log();
+    while (cycle < window_end) @(posedge clk);
+    edge_log_on = 0;
+
+    // headers taken and committed, requests taken by bank, and hits waiting, by edge
+    foreach (by_seq[seq]) begin
+      request_record r = by_seq[seq];
+      longint t = r.transfer_edge - base;
+      if (t >= size || (r.committed && r.commit_edge < base)) continue;
+      if (t < 0) held++;
+      else transfers[t]++;
+      if (r.committed && r.commit_edge - base < size) loads[r.commit_edge - base]++;
+      if (t >= 0 && r.is_memory) taken[hash_of(r.key)[9:8] * size + t]++;
+      if (r.hit_expected) begin
+        longint shown = r.load_edges.size() > 0 ? r.load_edges[0] : base + size;
+        for (longint k = designed_edge(seq); k < shown; k++)
+          if (k >= base && k - base < size) waiting[k - base] = 1;
+      end
+    end
+    for (int k = 1; k < size; k++) begin
+      transfers[k] += transfers[k - 1];
+      loads[k] += loads[k - 1];
+    end
+
+    // replays and walk-translated first requests loaded while a hit waited
+    foreach (by_seq[seq])
+      foreach (by_seq[seq].load_edges[i]) begin
+        longint k = by_seq[seq].load_edges[i] - base;
+        if (k >= 0 && k < size && waiting[k] && (i > 0 || !by_seq[seq].hit_expected)) passed[k] = 1;
+      end
+    for (int k = 32; k < size - 32; k++) if (passed[k]) passes++;
+
+    foreach (ready_low_edges[i]) begin
+      int g = int'(ready_low_edges[i] - base);
+      bit bank_full = 0;
+      if (g < 32 || g >= size - 32) continue;
+      low++;
+      for (int b = 0; b < 4; b++) begin
+        int queued = 0;
+        int looked_up = 0;
+        for (int t = g - 1 - queue_span[b]; t < g - 1; t++) queued += taken[b * size + t];
+        for (int t = g - 1 - result_span[b]; t < g - 1; t++) looked_up += taken[b * size + t];
+        if (queued + 2 > 4 || looked_up + 2 > MISS_REGISTERS) bank_full = 1;
+      end
+      if (passed[g - 11]) forced++;
+      else if (bank_full) full_bank++;
+      else if (held + transfers[g - 1] - loads[g - 3] >= TRACKER_DEPTH) full_tracker++;
+      else other++;
+    end
+    $display("workload: request_ready low in %0d of %0d cycles: %0d forced gaps after %0d passes of waiting hits, %0d with a bank full, %0d with all %0d tracker entries taken, %0d other",
+             low, window_end - window_start, forced, passes, full_bank, full_tracker, TRACKER_DEPTH, other);
   endtask
 
   // snoop-to-replay and grant-to-replay distances seen at the ports
