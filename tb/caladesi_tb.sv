@@ -848,6 +848,7 @@ module caladesi_tb;
     window_start = cycle;
     window_end = cycle + 4096;
     window_commits = 0;
+    fork ready_low_causes(); join_none
     cycles(4100);
     stop_traffic();
     replay_timing_check = 0;
@@ -858,6 +859,87 @@ module caladesi_tb;
     if (snoops_given_up == 0) fail("no workload snoop met a held line");
     if (replays_due == 0)
       fail("bench: no workload replay found the fabric request register free, so none was checked");
+  endtask
+
+  // cycles of request_ready low in the commit-rate window, by cause
+  // This is a print for reading the margin per seed, not a check. A cycle with request_ready low at edge g is put
+  // down to the first cause in this order that the ports show:
+  // * a forced gap, when a replay or walk-translated first request went ahead of a waiting hit at edge g - 11
+  // * a full bank, when the requests taken for one bank in the edges before g - 1 that reach its queue register (two
+  //   south, three north) or its result (six south, eight north), and two more, exceed its four queue entries or its
+  //   miss registers
+  // * a full tracker, when the headers taken up to edge g - 1, less those loaded into the commit port by edge g - 3,
+  //   hold every entry
+  // The tracker's count is rebuilt from the request and commit links because alloc_free reaches no port.
+  task automatic ready_low_causes();
+    int queue_span[4] = '{2, 2, 3, 3};
+    int result_span[4] = '{6, 6, 8, 8};
+    longint base = window_start - 32;
+    int size = int'(window_end - window_start) + 64;
+    bit waiting[] = new[size];
+    bit passed[] = new[size];
+    int taken[] = new[4 * size];
+    int transfers[] = new[size];
+    int loads[] = new[size];
+    int held = 0;
+    int forced = 0;
+    int full_bank = 0;
+    int full_tracker = 0;
+    int other = 0;
+    int passes = 0;
+    int low = 0;
+
+    start_edge_log();
+    while (cycle < window_end) @(posedge clk);
+    edge_log_on = 0;
+
+    // headers taken and committed, requests taken by bank, and hits waiting, by edge
+    foreach (by_seq[seq]) begin
+      request_record r = by_seq[seq];
+      longint t = r.transfer_edge - base;
+      if (t >= size || (r.committed && r.commit_edge < base)) continue;
+      if (t < 0) held++;
+      else transfers[t]++;
+      if (r.committed && r.commit_edge - base < size) loads[r.commit_edge - base]++;
+      if (t >= 0 && r.is_memory) taken[hash_of(r.key)[9:8] * size + t]++;
+      if (r.hit_expected) begin
+        longint shown = r.load_edges.size() > 0 ? r.load_edges[0] : base + size;
+        for (longint k = designed_edge(seq); k < shown; k++)
+          if (k >= base && k - base < size) waiting[k - base] = 1;
+      end
+    end
+    for (int k = 1; k < size; k++) begin
+      transfers[k] += transfers[k - 1];
+      loads[k] += loads[k - 1];
+    end
+
+    // replays and walk-translated first requests loaded while a hit waited
+    foreach (by_seq[seq])
+      foreach (by_seq[seq].load_edges[i]) begin
+        longint k = by_seq[seq].load_edges[i] - base;
+        if (k >= 0 && k < size && waiting[k] && (i > 0 || !by_seq[seq].hit_expected)) passed[k] = 1;
+      end
+    for (int k = 32; k < size - 32; k++) if (passed[k]) passes++;
+
+    foreach (ready_low_edges[i]) begin
+      int g = int'(ready_low_edges[i] - base);
+      bit bank_full = 0;
+      if (g < 32 || g >= size - 32) continue;
+      low++;
+      for (int b = 0; b < 4; b++) begin
+        int queued = 0;
+        int looked_up = 0;
+        for (int t = g - 1 - queue_span[b]; t < g - 1; t++) queued += taken[b * size + t];
+        for (int t = g - 1 - result_span[b]; t < g - 1; t++) looked_up += taken[b * size + t];
+        if (queued + 2 > 4 || looked_up + 2 > MISS_REGISTERS) bank_full = 1;
+      end
+      if (passed[g - 11]) forced++;
+      else if (bank_full) full_bank++;
+      else if (held + transfers[g - 1] - loads[g - 3] >= TRACKER_DEPTH) full_tracker++;
+      else other++;
+    end
+    $display("workload: request_ready low in %0d of %0d cycles: %0d forced gaps after %0d passes of waiting hits, %0d with a bank full, %0d with all %0d tracker entries taken, %0d other",
+             low, window_end - window_start, forced, passes, full_bank, full_tracker, TRACKER_DEPTH, other);
   endtask
 
   // snoop-to-replay and grant-to-replay distances seen at the ports
@@ -1637,6 +1719,7 @@ module caladesi_tb;
 
     // lookups queued behind a row write that has waited for the srams
     for (int bank = 0; bank < 2; bank++) row_write_behind_hits(bank);
+    for (int bank = 2; bank < 4; bank++) page_stream_behind_fill(bank);
 
     // seven and eight walks outstanding in one bank, then hits there while the fills write their rows
     for (int count = 7; count <= 8; count++) begin
@@ -1708,6 +1791,53 @@ module caladesi_tb;
           fail($sformatf("hit key %h walked again while a row write waited in bank %0d", key_in_bank(bank, i), bank));
     end
     if (held == 0) fail($sformatf("bench: no row write in bank %0d waited long enough to stop the request link", bank));
+  endtask
+
+  // one requester reading every line of one page in a north bank, one lookup a cycle, while a fill's row write waits
+  // The filled key has no read permission, so its header commits at once. Every hit of the page is held to the limit
+  // by the scoreboard, including any that wait behind the row write.
+  task automatic page_stream_behind_fill(int bank);
+    logic [51:0] warm[$];
+    logic [51:0] key;
+    int held = 0;
+    int worst = 0;
+    keys_that_hit(bank, 1, warm);
+    key = warm[0];
+    for (int delay = 4; delay <= 10; delay++) begin
+      logic [51:0] cold = key_for(16'h2d00 + 16'(bank), 26'(16'hd1 + delay), {2'(bank), 8'(8'hb0 + delay)});
+      int stream[$];
+      int low = 0;
+      int longest = 0;
+      if (set_population[hash_of(cold)] != 0) fail($sformatf("bench: set %h already in use", hash_of(cold)));
+      define_translation(cold, 0, 1, 0);
+      key_delay[cold] = delay;
+      void'(send_memory(cold, 0, 1, 0));
+      for (int line = 0; line < 64; line++) stream.push_back(send(memory_header(key, 6'(line), 1'(line % 2), 0, 1)));
+      while (request_queue.size() > 0) begin
+        @(posedge clk);
+        low = request_ready ? 0 : low + 1;
+        if (low > longest) longest = low;
+      end
+      drain();
+      key_delay.delete(cold);
+      if (longest >= 3) held++;
+
+      foreach (stream[i]) begin
+        request_record r = by_seq[stream[i]];
+        if (!r.hit_expected || r.load_edges.size() == 0)
+          fail($sformatf("bench: line %0d of the streamed page was not measured as a hit", i));
+        else if (r.counted_edges > worst) worst = r.counted_edges;
+      end
+
+      // the fill was installed behind the stream
+      void'(send_memory(cold, 1, 1, 0));
+      drain();
+      if (walk_count(cold) != 1)
+        fail($sformatf("key %h walked %0d times, its fill waited behind a page stream in bank %0d", cold,
+                       walk_count(cold), bank));
+    end
+    $display("translation: one page streamed into bank %0d behind a fill, request_ready low 3 cycles or more in %0d of 7 trials, hits within %0d edges",
+             bank, held, worst);
   endtask
 
   // six keys in one set of each bank, so the fifth and sixth fills replace valid ways
@@ -2402,6 +2532,68 @@ module caladesi_tb;
     #800.0;
     seq = register_read(8'd2);
     wait_for_commit(seq);
+    sensor_reset_among_hits();
+  endtask
+
+  // sensor resets of the minimum length and longer among south hits offered at every edge, THRESHOLD well above the
+  // droop level
+  // The upper level lies above THRESHOLD's reset value, so a sensor side that fell back to any lower threshold would
+  // raise the alarm. The alarm count, the prefetch select and request_ready must not see the reset.
+  task automatic sensor_reset_among_hits();
+    logic [17:0] levels[2] = '{18'h2_8000, 18'h0_8000};
+    int lengths[2] = '{4, 12};
+    logic [51:0] keys[$];
+    quiet_links();
+    drain();
+    south_keys(4, keys);
+    settle_threshold(32'h0003_c000);
+    foreach (levels[l])
+      foreach (lengths[n]) begin
+        int first_read;
+        int last_read;
+        logic [31:0] alarm_before;
+        logic [31:0] alarm_after;
+        longint idle[$];
+        longint passes[$];
+        longint gaps[$];
+
+        set_droop(levels[l]);
+        #200.0;
+        first_read = register_read(8'd4);
+        wait_for_commit(first_read);
+        start_edge_log();
+        fork
+          offer_train(keys, 400);
+          begin
+            cycles(40);
+            #($urandom_range(1000) * 0.01);
+            sensor_rst_n = 1'b0;
+            #(lengths[n] * 10.0);
+            sensor_rst_n = 1'b1;
+          end
+        join
+        drain();
+        edge_log_on = 0;
+        last_read = register_read(8'd4);
+        wait_for_commit(last_read);
+
+        alarm_before = by_seq[first_read].commit_header[31:0];
+        alarm_after = by_seq[last_read].commit_header[31:0];
+        if (alarm_after[31:16] != alarm_before[31:16] || alarm_after[0] || alarm_before[0])
+          fail($sformatf("ALARM went from %h to %h over a sensor reset of %0d cycles, THRESHOLD 3c000 and droop level %h",
+                         alarm_before, alarm_after, lengths[n], levels[l]));
+        check_hit_order(idle, passes);
+        train_gaps(gaps);
+        if (idle.size() > 0 || passes.size() > 0)
+          fail($sformatf("%0d fabric slots lost from edge %0d and %0d requests ahead of waiting hits over a sensor reset of %0d cycles, droop level %h",
+                         idle.size(), idle.size() > 0 ? idle[0] : -1, passes.size(), lengths[n], levels[l]));
+        if (gaps.size() > 0)
+          fail($sformatf("request_ready low in %0d cycles from edge %0d over a sensor reset of %0d cycles, droop level %h",
+                         gaps.size(), gaps[0], lengths[n], levels[l]));
+        $display("reset_sensor: reset of %0d sensor cycles among hits at droop level %h, ALARM %h then %h, %0d lost slots, %0d cycles of request_ready low",
+                 lengths[n], levels[l], alarm_before, alarm_after, idle.size(), gaps.size());
+      end
+    set_droop(18'h0_0080);
   endtask
 
   // both resets
@@ -2534,6 +2726,43 @@ module caladesi_tb;
     wait_alarm(0);
   endtask
 
+  // page invalidations of warm keys in one bank offered at edges 0 to count - 1, then a hit in that bank
+  // Each invalidation writes a row of the bank, and the bank keeps one row write pending at a time. Ingress may hold
+  // request_ready low between them, so the edges taken are printed. The hit's edges are measured and held to the
+  // limit by the scoreboard.
+  task automatic invalidations_before_hit(int bank, int count);
+    logic [51:0] keys[$];
+    int invalidations[$];
+    int hit;
+    longint first;
+    string taken = "";
+    request_record r;
+
+    keys_that_hit(bank, count + 1, keys);
+    drain();
+    @(negedge clk);
+    for (int i = 0; i < count; i++) invalidations.push_back(send_config(KIND_PAGE_INVALIDATE, 0, 0, keys[i]));
+    hit = send_memory(keys[count], 0, 0, 1);
+    drain();
+
+    first = by_seq[invalidations[0]].transfer_edge;
+    foreach (invalidations[i]) taken = {taken, $sformatf(" %0d", by_seq[invalidations[i]].transfer_edge - first)};
+    r = by_seq[hit];
+    if (!r.hit_expected || r.load_edges.size() == 0) begin
+      fail($sformatf("bench: hit sequence %0d behind %0d page invalidations was not measured", hit, count));
+      return;
+    end
+    $display("latency: %0d page invalidations in bank %0d taken at edges%s, hit taken at edge %0d and shown at edge %0d, %0d counted edges after its transfer",
+             count, bank, taken, r.transfer_edge - first, r.load_edges[0] - first, r.counted_edges);
+  endtask
+
+  task automatic invalidation_bursts();
+    for (int count = 3; count <= 6; count++) begin
+      invalidations_before_hit(2, count);
+      invalidations_before_hit(0, count);
+    end
+  endtask
+
   // hit to prefetch, per bank and all banks together
   task automatic run_latency();
     int measured;
@@ -2577,6 +2806,7 @@ module caladesi_tb;
 
     // row writes meeting the lookups of hits, in every bank
     for (int bank = 0; bank < 4; bank++) row_writes_among_hits(bank);
+    invalidation_bursts();
   endtask
 
   // a fill, and in every other trial a page invalidation, writing rows of one bank while its hits look up
