@@ -31,6 +31,7 @@ module sensor_interface (
 
   logic                   sensor_alive;
   logic                   sensor_handshake_rst_n;
+  logic                   threshold_copy_rst_n;
   logic [SENSOR_BITS-1:0] readout_captured;
   logic                   readout_pending;
   logic                   readout_idle;
@@ -63,8 +64,8 @@ module sensor_interface (
   assign link_ready = settled && sensor_alive_core;
 
   // threshold, core to sensor
-  // the sensor side loses its copy in its own reset, so THRESHOLD is sent
-  // again after the sensor side has been seen down
+  // the sensor side's handshake is cleared in its own reset and may drop a
+  // write in flight, so THRESHOLD is sent again after the side was seen down
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       threshold_pending <= 1'b1;
@@ -86,12 +87,22 @@ module sensor_interface (
     .acknowledge_async(threshold_acknowledge)
   );
 
+  // The sensor compares against this copy even while the sensor side is in
+  // reset, so the copy follows THRESHOLD and is cleared by the core reset,
+  // synchronized to sensor_clk, and not by the sensor reset.
+  reset_synchronizer u_threshold_reset_synchronizer (
+    .clk(sensor_clk),
+    .async_rst_n(rst_n),
+    .rst_n(threshold_copy_rst_n)
+  );
+
   toggle_handshake_receiver #(
     .WIDTH(SENSOR_BITS),
     .RESET_DATA(THRESHOLD_RESET_VALUE)
   ) u_threshold_receiver (
     .clk(sensor_clk),
     .rst_n(sensor_handshake_rst_n),
+    .data_rst_n(threshold_copy_rst_n),
     .adopt(1'b0),
     /* verilator lint_off PINCONNECTEMPTY */
     .taken(),
@@ -151,6 +162,7 @@ module sensor_interface (
   ) u_readout_receiver (
     .clk(clk),
     .rst_n(rst_n),
+    .data_rst_n(rst_n),
     .adopt(!link_ready),
     .taken(readout_taken),
     .data(readout),

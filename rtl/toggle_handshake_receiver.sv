@@ -4,6 +4,7 @@ module toggle_handshake_receiver #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             data_rst_n,
 
   input  logic             adopt,
   output logic             taken,
@@ -25,16 +26,22 @@ module toggle_handshake_receiver #(
 
   assign taken = !adopt && request_toggle != acknowledge_toggle;
 
-  // data_async is stable here, since the sender holds it until this toggle
-  // returns. Adopting takes the sender's toggle as seen, without its data.
+  // Adopting takes the sender's toggle as seen, without its data.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acknowledge_toggle <= 1'b0;
+    end else if (adopt || taken) begin
+      acknowledge_toggle <= request_toggle;
+    end
+  end
+
+  // data_async is stable here, since the sender holds it until this toggle
+  // returns. The data has a reset of its own, so that an instance can keep it
+  // through a reset of the handshake alone.
+  always_ff @(posedge clk) begin
+    if (!data_rst_n) begin
       data <= RESET_DATA;
-    end else if (adopt) begin
-      acknowledge_toggle <= request_toggle;
-    end else if (taken) begin
-      acknowledge_toggle <= request_toggle;
+    end else if (rst_n && taken) begin
       data <= data_async;
     end
   end
