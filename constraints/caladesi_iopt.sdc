@@ -151,7 +151,8 @@ set_max_delay 1250 -ignore_clock_latency -from [get_pins u_sensor/alarm]
 
 # clk and sensor_clk crossings
 # threshold crosses by a toggle handshake with held data; the data and toggle are bounded to one core period so that
-# the data settles before the synchronized toggle loads it, and hold is not checked between unrelated clocks
+# the data settles before the synchronized toggle loads it, and hold is not checked between unrelated clocks.
+# The synchronized core reset takes the same bound into the synchronizer of the sensor's threshold register.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks sensor_clk]
 # asynchronous clocks: the handshake holds the data, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks clk] -to [get_clocks sensor_clk]

@@ -63,6 +63,11 @@ from = ["*u_threshold_sender*request_toggle", "*u_readout_sender*request_toggle"
 reason = "the toggles of the threshold and readout handshakes and the sensor side's alive flag, each read by a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["*u_core_reset_synchronizer*"]
+reason = "the synchronized core reset, read by a two-flop synchronizer on sensor_clk that clears the sensor's threshold register"
+
+[[crossing]]
 scheme = "qualified"
 from = ["*u_threshold_sender*held_data", "*u_readout_sender*held_data"]
 reason = "handshake data is held by the sender until its toggle returns, and loaded on the synchronized toggle"
