@@ -431,10 +431,12 @@ invalidation until every bank has swept its tags.
 Resets
 ------
 
-``rst_n`` resets every register of the ``clk`` domain, and
-``sensor_rst_n`` every register of the ``sensor_clk`` domain. Each is taken
-asynchronously at its pin, synchronized to its own clock, and applied
-synchronously, so its clock must run while it is asserted.
+``rst_n`` resets every register of the ``clk`` domain and the threshold held
+at the sensor, and ``sensor_rst_n`` every other register of the
+``sensor_clk`` domain. Each is taken asynchronously at its pin, synchronized
+to the clock of the registers that it resets, and applied synchronously, so
+``clk`` and ``sensor_clk`` must both run while ``rst_n`` is asserted, and
+``sensor_clk`` while ``sensor_rst_n`` is.
 
 .. list-table::
    :header-rows: 1
@@ -445,15 +447,23 @@ synchronously, so its clock must run while it is asserted.
      - After it ends
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - every tracker entry, miss register, queue and link register, and the
-       core side of the sensor crossings
+     - every tracker entry, miss register, queue and link register, the
+       core side of the sensor crossings, and the threshold held at the
+       sensor, which returns to ``THRESHOLD``'s reset value
      - every ``ready`` of the block rises within 8 cycles, except
        ``request_ready``, which rises once every bank has written its 256 tag
        rows, about 270 cycles
    * - ``sensor_rst_n``
      - 4 ``sensor_clk`` cycles
-     - the sensor side of the threshold and readout crossings
-     - the sensor receives ``THRESHOLD`` again; core traffic is not disturbed
+     - the sensor side of the threshold and readout handshakes, but not the
+       threshold held at the sensor
+     - the sensor receives ``THRESHOLD`` again, and core traffic is not
+       disturbed
+
+During a sensor reset alone the sensor goes on comparing against the
+threshold last sent to it, so the alarm, ``ALARM``, the fabric requests and
+``request_ready`` do not see the reset. A ``THRESHOLD`` write made during the
+reset reaches the sensor after it ends.
 
 The ports follow ``rst_n`` only after its two synchronizer flops. Each
 ``ready`` and ``valid`` of the block is gated with the reset of the logic

@@ -707,7 +707,7 @@ tree. The limits on the clock arrival at the port registers are derived in
 Crossings
 ~~~~~~~~~
 
-Three signals cross between the domains, all in ``sensor_interface``:
+Four signals cross between the domains, all in ``sensor_interface``:
 
 * The threshold goes from the core to the sensor side through a toggle
   handshake. The core side changes its held data only together with its
@@ -719,6 +719,8 @@ Three signals cross between the domains, all in ``sensor_interface``:
   at each strobe and sends the latest one when its handshake is idle.
 * The alarm is a level from the sensor macro, synchronized by two flops
   beside the tracker.
+* The synchronized core reset goes to the sensor side through a two-flop
+  synchronizer of its own, which clears only the threshold register.
 
 Each side recovers from a reset of the other side alone. After a core reset
 the core side sends and takes nothing for 32 cycles, which is longer than
@@ -737,30 +739,41 @@ and its readout receiver adopts the sensor side's toggle, so no transfer from
 before either reset is taken as new. It sends ``THRESHOLD`` again once the
 link is up.
 
+The sensor side's threshold register drives the sensor's threshold pins, and
+the macro, which has no reset, compares against it at every ``sensor_clk``
+edge. If the sensor reset cleared it, the alarm would rest on
+``THRESHOLD``'s reset value for the length of that reset, so the register is
+reset with ``THRESHOLD`` instead. The core reset, synchronized again to
+``sensor_clk``, returns it to ``THRESHOLD``'s reset value, and a sensor reset
+leaves it as it is. It loads only together with a move of its acknowledge
+toggle, so it takes nothing while the sensor side is in reset. At power-up it
+holds the reset value from the first ``sensor_clk`` edge after both resets.
+
 Core reset
 ~~~~~~~~~~
 
-``rst_n`` is synchronized by two flops in the top (``reset_synchronizer``)
-and applied as a synchronous reset to the top's registers. Each partition
+``rst_n`` is synchronized by two flops in the top (``reset_synchronizer``) and
+applied as a synchronous reset to the top's registers. Each partition
 re-registers it once, because no ASAP7 scan flop has an asynchronous reset.
 The reset clears every core-domain register listed in :doc:`interface`
-(Resets), including the toggles of the core side of both handshakes. Each
-``ready`` and ``valid`` of the block is gated with the reset of the logic
-behind it: the top's readys and ``walk_valid`` with the synchronized reset,
-and the tracker's valids with the tracker's reset register. A port therefore
-falls at the edge at which the logic behind it enters reset, one edge before
-its own register is cleared, and :doc:`interface` (Resets) gives that edge
-for each port. The
-held threshold data has no reset: a reset may leave the toggle where it was,
-and the sensor side may still be taking the data of the last move, so the
-held data changes only together with a send. The link partners are reset
-with the block.
+(Resets), including the toggles of the core side of both handshakes, and the
+sensor side's threshold register (see Crossings). Each ``ready`` and ``valid``
+of the block is gated with the reset of the logic behind it: the top's readys
+and ``walk_valid`` with the synchronized reset, and the tracker's valids with
+the tracker's reset register. A port therefore falls at the edge at which the
+logic behind it enters reset, one edge before its own register is cleared, and
+:doc:`interface` (Resets) gives that edge for each port. The held threshold
+data has no reset: a reset may leave the toggle where it was, and the sensor
+side may still be taking the data of the last move, so the held data changes
+only together with a send. The link partners are reset with the block.
 
 After release, each bank sweeps its 256 tag rows to zero, one row a cycle,
 which takes about 270 cycles including the reset pipeline, and
 ``request_ready`` rises once every bank has finished. The threshold is sent
 again 32 cycles after release, long before the first register write can
-arrive.
+arrive. The threshold register's reset ends at most three ``sensor_clk``
+edges (30 ns) after the core's, so it is over before that transfer reaches
+the sensor side.
 
 The minimum length of ``rst_n`` is 16 ``clk`` cycles, derived as follows:
 
@@ -781,15 +794,20 @@ The minimum length of ``rst_n`` is 16 ``clk`` cycles, derived as follows:
    15 reset edges (18.75 ns), more than one ``sensor_clk`` period plus the
    capture window of a flop, so the sensor side's first synchronizer flop
    takes the toggle's reset value while the core is still in reset and its
-   second flop takes it at the next ``sensor_clk`` edge.
+   second flop takes it at the next ``sensor_clk`` edge. The synchronizer of
+   the threshold register takes the reset in the same way, so the register
+   sees at least one reset edge.
 
 Sensor reset
 ~~~~~~~~~~~~
 
 ``sensor_rst_n`` is synchronized by two ``sensor_clk`` flops and applied
-synchronously to the sensor side of both handshakes. Core traffic goes on
-undisturbed, and the sensor receives ``THRESHOLD`` again as described under
-Crossings.
+synchronously to the sensor side of both handshakes, but not to the threshold
+register, so the sensor goes on comparing against the programmed threshold
+throughout the reset. The alarm, ``ALARM``, the prefetch select and
+``request_ready`` therefore do not see a sensor reset. The sensor side
+receives ``THRESHOLD`` again once the link is up (see Crossings), which also
+delivers a write that the reset cut short.
 
 The minimum length is 4 ``sensor_clk`` cycles. The synchronizer delays the
 reset without shortening it, except by the one edge that its first flop can
