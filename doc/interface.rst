@@ -428,6 +428,18 @@ finds a free miss register and never blocks a later hit in that bank. The
 block holds ``request_ready`` low while any bank is full, and from a global
 invalidation until every bank has swept its tags.
 
+At most four invalidations are in flight. The top keeps four slots, each of
+which collects the banks' answers for one invalidation, and frees a slot
+once all four banks have written the tag row and reported it done, which is
+when its acknowledge becomes ready to commit. ``request_ready`` is set a
+cycle ahead, before the next header is decoded, so ingress counts each
+request that it may take as an invalidation. While four invalidations are in
+flight it therefore holds ``request_ready`` low for a request of any kind
+until the oldest is done, and invalidations offered back to back are taken
+four at a time. In the testbench's latency run, six page invalidations
+offered at every edge in a north bank were taken at edges 0 to 3, 17 and 22,
+and a hit offered behind four of them was taken at edge 17.
+
 Resets
 ------
 
