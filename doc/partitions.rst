@@ -116,7 +116,9 @@ IOTLB bank
 Lookups take the SRAMs ahead of row writes, which use idle cycles. A row
 write that finds no idle cycle for 16 cycles raises ``write_hold``, and a hit
 queued behind it waits for that one write. This needs 16 lookups in a row to
-one bank, which the hash makes rare, and the latency run does not reach it. A lookup of
+one bank. In the translation run, one page of 64 lookups streamed into each
+north bank behind a waiting fill still left an idle SRAM cycle at least every
+fifth cycle, and ``write_hold`` never rose. A lookup of
 a set whose row write is pending reads the pending row. A hit's result is shown
 exactly three edges after its lookup transfer. Every memory lookup (ops 0 and
 1) gives exactly one result with status 0, 1 or 2, either as a hit or when its

@@ -501,8 +501,10 @@ Hit request to prefetch
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The specification's limit is 14 edges from the request transfer (edge 0) to
-the fabric request shown at the port, for every hit that :doc:`interface`
-does not exempt. The designed path takes 8 edges for the south banks and 10
+the fabric request shown at the port, for every hit. Edges at which the
+fabric request register cannot load, because the alarm stop is high or the
+fabric holds ``fabric_ready`` low, are stall edges and are not counted
+(:doc:`interface`, Prefetch). The designed path takes 8 edges for the south banks and 10
 for the north banks (:doc:`partitions`, Cycle budget). The select loads one
 request per edge, so a north hit is shown at edge 10 plus the number of
 requests loaded ahead of it after it is translated. These are:
@@ -520,12 +522,20 @@ requests loaded ahead of it after it is translated. These are:
 * Nothing for walk-translated requests of class 4, however many fills land
   together, because every hit goes ahead of them.
 
-The worst case is 10 + 3 + 1 = 14 edges. Lost slots from a stall are not
-covered. They are paid by forced gaps, so the hits transferred after the last
-forced gap find no backlog, and :doc:`interface` gives the hits that the
-limit leaves out. A row write that has raised ``write_hold`` holds back the
-lookups queued in its bank, which may then land together, and hits in that
-queue are left out as well.
+The worst case is 10 + 3 + 1 = 14 edges. Lost slots from a stall are paid by
+forced gaps, so the hits transferred after the last forced gap find no
+backlog, and the stall edges themselves are not counted.
+
+Row writes take only SRAM cycles that no lookup wants, so a page
+invalidation's row write never delays a hit behind it, and ingress holds at
+most four invalidations in flight. A fill's row write that finds no idle
+cycle for 16 cycles raises ``write_hold``. The 16 lookups before it are then
+all in that bank, so no hit of another bank joins them at the select, and
+the write takes one or two SRAM cycles, which gives a north hit at most
+10 + 2 + 1 = 13 edges. The latency run (three to six page invalidations
+before a hit, worst 10 edges) and the translation run (one page streamed
+into each north bank behind a waiting fill, worst 10 edges) measure these
+cases.
 
 Snoop
 ~~~~~
