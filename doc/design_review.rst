@@ -569,3 +569,118 @@ raised. Each has since been fixed as the last two columns give.
      - reset_core and reset_both runs (every port sampled after each edge
        of every core reset), and the reset_core case with every input link
        valid and every ready high as ``rst_n`` falls
+
+Review of the outline at 1.2:1 and of allocation at 42 entries
+--------------------------------------------------------------
+
+The floorplan at 1.2:1 and the specification of allocation into any free
+entry at 42 entries were reviewed from the requirements and the
+specification alone, before any level was routed in the new outline. The
+outline's arithmetic, the sensor distance, the channels, the south pin order
+and counts, the utilization, the allocation hand-off, the age pairs, the
+cancel formed from the pipeline entries' matches, the stale-grant count,
+configuration ordering, the reset port edges, the alarm stop and the rate
+arithmetic were worked through and held. Timing, congestion and IR drop at
+42 entries were not checked by the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Five page invalidations of one north bank's keys at edges 0 to 4,
+       then a hit in that bank. If each row write waits for the one before
+       and delays the hit's SRAM read, the hit is shown 15 edges after its
+       transfer.
+     - high
+     - None needed in the design. Row writes take only SRAM cycles that no
+       lookup wants, so the hit's read is not delayed, and ingress holds at
+       most four invalidations in flight (the fifth and sixth were taken at
+       edges 17 and 22). The interface now gives that limit, and the
+       specification derives the row-write cases.
+     - latency run, three to six page invalidations then a hit in a north
+       and a south bank: worst 10 edges
+   * - F2
+     - THRESHOLD programmed above the droop level and ``sensor_rst_n`` low
+       for 4 cycles among hits. The sensor side's threshold register falls
+       to its reset value, the alarm rises, 48 fabric slots are lost and the
+       ALARM count moves, although a sensor reset alone must not disturb
+       core traffic.
+     - high
+     - The sensor side's threshold register keeps its value through a
+       sensor reset and is cleared only by the core reset, through a
+       synchronizer on ``sensor_clk``. ``sensor_clk`` must run while
+       ``rst_n`` is asserted.
+     - reset_sensor run, sensor resets of 4 and 12 cycles at two droop
+       levels: no alarm, no lost slot, ``request_ready`` never low
+   * - F3
+     - The bank's result outputs may take 410 ps inside the bank and the
+       tracker's result inputs leave it 860 ps, which with the top's wire
+       sums past the period. The tracker's 350 ps input delay assumes a
+       register at the bank pin, which no constraint enforces.
+     - medium
+     - Open. The bank's result outputs are to be constrained to 200 ps
+       inside the bank. Until then the path is judged by the top's timing
+       on both partitions' views and by flat timing.
+     - top sign-off timing and flat timing
+   * - F4
+     - At the clock limits a boundary path loses all 40 ps that the split
+       leaves, and the recorded trees miss the limits by 135 to 160 ps.
+     - medium
+     - The partition trees were shortened and the split was derived again
+       from the last shared clock cell (Budgets). The rebuilt levels are
+       measured against it.
+     - levels check on the rebuilt levels; flat timing
+   * - F5
+     - The interface promises the limit for a hit that meets a row write,
+       the specification left out hits behind ``write_hold``, and one
+       requester streaming a page into one bank can raise it.
+     - medium
+     - The specification derives the case (at most 13 edges) and no longer
+       leaves those hits out.
+     - translation run, one page streamed into each north bank behind a
+       waiting fill: worst 10 edges, ``write_hold`` never rose
+   * - F6
+     - At 42 entries the worst seed is 0.0020 above 0.9375, and 41 and 40
+       entries miss, so running out of free entries costs rate although
+       the derivation says it does not happen.
+     - medium
+     - The depth stays at 42, the smallest that holds the rate on eight
+       seeds. The workload run prints its ``request_ready`` low cycles by
+       cause, and the specification gives the full-tracker share (1.3% to
+       2.1% of cycles). Any change to the selects measures the rate again.
+     - workload run, seeds 1 to 8 (runs, Commit rate, Depth)
+   * - F7
+     - The power shares still follow the first cell estimates, which puts
+       the tracker at 16 mW where the synthesized counts give about 29 mW.
+     - medium
+     - The shares are taken from the synthesized counts.
+     - sign-off IR drop check on each level
+   * - F8
+     - Pin spans, group counts, the south pin spread, the budgets' distances,
+       the power density and the scan counts were left at 48 entries.
+     - low
+     - Every floorplan table gives the script's figures at 42 entries.
+     - floorplan check on bank-7, tracker-13 and top-4
+   * - F9
+     - The 56-entry outline was an estimate.
+     - low
+     - The script's figure replaces it: 99,036 um2, above the die area
+       goal, so the goal holds the chosen depth but not every accepted one.
+     - floorplan script on a 56-entry synthesis
+   * - F10
+     - The sensor's ``alive`` flag is low for at least 3 sensor cycles, not 7.
+     - low
+     - Corrected.
+     - reset_sensor run
+   * - F11
+     - The allocation text lets an entry be taken one edge earlier than the
+       paragraph after it.
+     - low
+     - Corrected.
+     - ordering run, allocation while freeing

@@ -646,7 +646,10 @@ streams that wait behind them, about one a snoop for about 15 cycles, add 0.5.
 The mean is then about 34 entries. Snoops arrive at random, so the number in
 flight swings by several entries, and the four free entries that ingress
 needs come on top of the peaks. Of 42 entries, 38 can be in use at full rate,
-4 above the estimated mean.
+4 above the estimated mean. The peaks do reach the limit: in the workload run
+at 42 entries, ``request_ready`` is low for a full tracker in 1.3% to 2.1% of
+the cycles on seeds 1 to 8, as the run's count of low cycles by cause shows,
+and the measured rate includes that loss.
 
 If the workload set neither ordering attribute, every header would wait for
 every older one and each replay would hold back all commits for about 25
