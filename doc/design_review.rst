@@ -624,9 +624,12 @@ arithmetic were worked through and held. Timing, congestion and IR drop at
        sums past the period. The tracker's 350 ps input delay assumes a
        register at the bank pin, which no constraint enforces.
      - medium
-     - Open. The bank's result outputs are to be constrained to 200 ps
-       inside the bank. Until then the path is judged by the top's timing
-       on both partitions' views and by flat timing.
+     - Open. On the routed bank (bank-eco-2) the result outputs take up to
+       234 ps from the register's clock to the pin (176.4 ps of slack
+       against the 800 ps output delay), so a limit of 200 ps needs the
+       result registers moved to the pins at the next bank build. Until then
+       the path is judged by the top's timing on both partitions' views and
+       by flat timing.
      - top sign-off timing and flat timing
    * - F4
      - At the clock limits a boundary path loses all 40 ps that the split
