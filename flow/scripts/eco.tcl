@@ -55,6 +55,10 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # repair
+# buffers are not removed on the routed database: removing one on bank-route-3
+# needed the global route of the merged net, which the resizer could not
+# rebuild (RSZ-0074), and it would tear up routed wires anyway
+set ::env(SKIP_BUFFER_REMOVAL) 1
 global_route -start_incremental
 repair_design_helper
 
