@@ -560,6 +560,36 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - not routed
      - 11,721
      - 1,719.1
+   * - bank-route-3
+     - ``iotlb_bank``
+     - 5_route from bank-7, 42-entry outline
+     - +40.0 (flow, at global route)
+     - 0
+     - not timed
+     - 0
+     - 2
+     - 14,889
+     - not read
+   * - bank-eco-2
+     - ``iotlb_bank``
+     - 6_eco, sign-off FAIL (routing, ir)
+     - +38.6
+     - 0
+     - +4.6
+     - 0
+     - 2
+     - not read
+     - 2,243.6
+   * - tracker-route-8
+     - ``prefetch_tracker``
+     - 5_route from tracker-13, 42-entry outline
+     - +41.0 (flow, at global route)
+     - 0
+     - not timed
+     - 0
+     - 0
+     - 51,646
+     - not read
 
 Cells count every instance of the placed level except taps, buffers
 included. The top's figures rest on partition views written from the placed
@@ -583,3 +613,4 @@ Records
    tracker_routing
    top_routing
    outline
+   routing_42

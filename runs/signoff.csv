@@ -16,20 +16,20 @@ caladesi_iopt,synth_cells,11657
 caladesi_iopt,timed_endpoints,11370
 caladesi_iopt,wire_length_um,231108
 iotlb_bank,bench_alarm_to_stop_cycles,3
-iotlb_bank,bench_commit_rate,0.7549
+iotlb_bank,bench_commit_rate,0.9429
 iotlb_bank,bench_hit_to_prefetch_cycles,11
-iotlb_bank,cell_area_um2,2195.3
-iotlb_bank,core_area_um2,8885.17
-iotlb_bank,die_area_um2,9297.61
+iotlb_bank,cell_area_um2,2243.63
+iotlb_bank,core_area_um2,8868.37
+iotlb_bank,die_area_um2,9289.21
 iotlb_bank,excepted_endpoints,0
 iotlb_bank,exceptions,2
-iotlb_bank,hold_slack_ns,0.005839
+iotlb_bank,hold_slack_ns,0.004572
 iotlb_bank,period_ns,1.25
-iotlb_bank,power_mw,16.7164
-iotlb_bank,setup_slack_ns,0.043801
+iotlb_bank,power_mw,17.7689
+iotlb_bank,setup_slack_ns,0.038623
 iotlb_bank,synth_cells,13512
-iotlb_bank,timed_endpoints,10065
-iotlb_bank,wire_length_um,118279
+iotlb_bank,timed_endpoints,10449
+iotlb_bank,wire_length_um,120476
 prefetch_tracker,bench_alarm_to_stop_cycles,3
 prefetch_tracker,bench_commit_rate,0.7549
 prefetch_tracker,bench_hit_to_prefetch_cycles,11

@@ -14,6 +14,11 @@ export TARGET_UTILIZATION = $(BANK_UTILIZATION)
 # filled both to about 52% in bank-6
 export BANK_WEST_COLUMN = 0.5
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
+# the east column beside the tag SRAM dropped 3.8 mV on VDD (0.54%) with M5
+# straps every 5.4 um (bank-eco-2)
+export PDN_M5_PITCH = 2.7
+# width of the M1 to M3 routing blockage round each SRAM
+export MACRO_ROUTING_RING = 0.2
 
 # placement
 export PLACE_DENSITY = 0.62

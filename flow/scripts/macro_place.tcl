@@ -91,6 +91,26 @@ switch $::env(DESIGN_NAME) {
     put $data0 $core_x0 $y MY
     put $data1 [expr { $core_x0 + $width + 2 * $halo + $west_column }] $y R0
     put $tag [expr { [ord::dbu_to_microns [[$data1 getBBox] xMax]] }] $y MY
+
+    # A routing blockage on M1 to M3 rings each SRAM. Without it the router
+    # ran an M3 wire 27 nm from data1's edge and left two M2 spacing
+    # violations against the SRAM that 60 iterations did not clear
+    # (bank-route-3).
+    set ring [ord::microns_to_dbu $::env(MACRO_ROUTING_RING)]
+    foreach sram [list $data0 $data1 $tag] {
+      set box [$sram getBBox]
+      set x0 [expr { [$box xMin] - $ring }]
+      set y0 [expr { [$box yMin] - $ring }]
+      set x1 [expr { [$box xMax] + $ring }]
+      set y1 [expr { [$box yMax] + $ring }]
+      foreach layer {M1 M2 M3} {
+        set tech_layer [[ord::get_db_tech] findLayer $layer]
+        odb::dbObstruction_create $block $tech_layer $x0 $y0 [$box xMin] $y1
+        odb::dbObstruction_create $block $tech_layer [$box xMax] $y0 $x1 $y1
+        odb::dbObstruction_create $block $tech_layer $x0 $y0 $x1 [$box yMin]
+        odb::dbObstruction_create $block $tech_layer $x0 [$box yMax] $x1 $y1
+      }
+    }
   }
   prefetch_tracker {
     # Back to back on the south edge under the commit header pins, which the
