@@ -6,52 +6,49 @@ I/O virtual address to a physical address in four IOTLB bank partitions, asks
 the coherent fabric for ownership of the line as soon as the translation is
 known, and releases the translated header in PCIe order once the line is
 owned. It is built in ASAP7 for an 800 MHz core clock as a top level with four
-`iotlb_bank` partitions, one `prefetch_tracker` partition and the
-power-management team's droop sensor.
+`iotlb_bank` partitions, one `prefetch_tracker` partition of 42 entries and
+the power-management team's droop sensor.
 
-The design is **not signed off**. Both partitions sign off: `signoff run
---record` ends in SIGNOFF PASS with all 27 checks on the bank's repaired
-routed database and on the tracker's. The top, built on their views and
-repaired on its routed wires, passes all 28 physical, timing and testbench
-checks of its whole sign-off run, and flat timing across the levels passes.
-The run ends in SIGNOFF OPEN because the sustained commit rate, measured by
-the testbench on the RTL, misses its target (see Status).
+The design is **not signed off**. The tracker now allocates into any free
+entry and holds the commit rate at 42 entries, and the floorplan was derived
+again at 1.21:1. In that outline the bank and the tracker route, but the
+bank's sign-off run fails two checks (routing and IR drop) and is being
+built again, the tracker's repair and sign-off run have not finished, and
+the top has only been placed (see Status).
 
-![caladesi_iopt after routing](runs/caladesi_iopt.routed.png)
+![caladesi_iopt placed at 1.21:1 on views of the placed partitions (top-4)](runs/caladesi_iopt.placed.png)
 
 ## Targets and results
 
-RTL figures come from the runs named. Layout figures come from the flow at
-commit `0018b74` for the bank's ECO stage (bank-eco-1, runs/bank_eco), at
-commit `56dabd5` for the tracker (tracker-route-6 built from synthesis and
-its ECO stage tracker-eco-4, runs/tracker_routing), and at commit `c5cb1e5`
-for the top (top-route-7 built from synthesis on the views of tracker-eco-4
-and its ECO stage top-eco-7, runs/top_routing). Timing is sign-off's, at SS for setup
-and at SS, TT and FF for hold, with extracted parasitics, 5% OCV and 40 ps
-setup uncertainty, in both modes.
+RTL figures come from the testbench at commit `e45d702` (`signoff run
+signoff/caladesi_iopt.toml --only lock,design,bench,mutants,coverage`, and
+the workload run on seeds 1 to 8 at `4680f4c`). Layout figures come from
+bank-7 and tracker-13 (placed at `1cabdcf`), top-4 (placed on their views),
+bank-eco-2 and tracker-route-8 (routed from them), as runs/outline and
+runs/routing_42 record. Timing is sign-off's, at SS for setup and at SS, TT
+and FF for hold, with extracted parasitics, 5% OCV and 40 ps setup
+uncertainty, in both modes, where a sign-off run was made.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sustained commit rate, snoop every 32 cycles | 0.9375 | 0.755 (open) | testbench workload run |
-| Hit request to prefetch issue | at most 14 cycles | 11 | worst of all runs |
-| Alarm pin to prefetch stop | at most 4 cycles | 3 | testbench alarm run |
-| Testbench runs | all pass | 12 of 12 | `signoff run --only bench` |
-| Coverage, lines and branches | 90% | top 99.5% and 99.0%, bank and tracker 100% | `signoff run --only coverage` |
-| Mutants caught (top draw) | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | CI and the top's sign-off runs |
-| Mutants caught (bank draw) | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | bank sign-off run |
-| Mutants caught (tracker draw) | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | tracker sign-off run |
-| `iotlb_bank` sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | runs/bank_eco |
-| `prefetch_tracker` sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks (tracker-eco-4) | runs/tracker_routing |
-| `caladesi_iopt` sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (setup +30.7 ps, hold +5.5 ps, no pin over the slew limit, DRC, LVS, IR drop, levels); only the commit rate is open (top-eco-7) | runs/top_routing |
-| Flat timing, both levels | no negative slack | passes: func setup +1.4 ps at SS, hold +4.6 ps at FF; shift hold +8.4 ps at FF (top-eco-7) | `make flat-timing` |
-| Starting utilization | banks 53%, tracker 48% | 52.3%, 49.2% | `tests/check_floorplan.py` |
-| South band and channels | at most 12 um | 10.8 um, widest channel 10.8 um | `tests/check_floorplan.py` |
-| Sensor from the die centre | within 15 um | 12.9 um | `tests/check_floorplan.py` |
-| SLVT share | at most 32% of cells | 21.4% bank, 18.2% tracker, 13.8% top (routed) | `make check-levels` |
-| Die aspect ratio | about 1.2:1 | 1.57:1 (open) | top floorplan |
-| Static IR drop | 0.5% in each partition, 1.5% at the top | bank passes; tracker 0.35%; top 0.94% VDD, 1.02% VSS | sign-off `ir` |
+| Sustained commit rate, snoop every 32 cycles | 0.9375 | 0.9429 (seeds 1 to 8: 0.9395 to 0.9460) at 42 entries | workload run |
+| Hit request to prefetch issue | at most 14 cycles, every hit | 11 (worst of any run 12), stall edges not counted | all runs |
+| Alarm pin to prefetch stop | at most 4 cycles | 3 | alarm run |
+| Testbench runs | all pass | 16 of 16 | `signoff run --only bench` |
+| Coverage, lines and branches | 90% | 100% and 99.5% (top) | `signoff run --only coverage` |
+| Mutants caught (top draw) | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20; five survivors open | `signoff run --only mutants` |
+| `iotlb_bank` sign-off | SIGNOFF PASS | SIGNOFF FAIL on bank-eco-2: 25 checks pass (setup +38.6 ps, hold +4.6 ps, DRC, LVS), routing (2 M2 spacings) and IR (0.543%) fail; bank-8 is being built with both fixed | runs/routing_42 |
+| `prefetch_tracker` sign-off | SIGNOFF PASS | not run: routed with no violation (tracker-route-8), ECO stage running | runs/routing_42 |
+| `caladesi_iopt` sign-off | SIGNOFF PASS | not run: placed only (top-4) | runs/outline |
+| Flat timing, both levels | no negative slack | not run at 42 entries | |
+| Die | about 1.2:1, at most 96,000 um2 | 316.224 x 261.360 um, 1.210:1, 82,648 um2 | `tests/check_floorplan.py` on top-4 |
+| Starting utilization | banks 53%, tracker 48% | 52.1%, 48.0% | `tests/check_floorplan.py` on bank-7, tracker-13 |
+| South band and channels | at most 12 um | 10.8 um, widest channel 10.8 um | `tests/check_floorplan.py` on top-4 |
+| Sensor from the die centre | within 15 um | 12.9 um | `tests/check_floorplan.py` on top-4 |
+| SLVT share | at most 32% of cells | 21.0% bank, 22.1% tracker (global route) | flow's `FLW-0904` |
+| Static IR drop | 0.5% in each partition, 1.5% at the top | bank 0.543% (fails); tracker and top not run | sign-off `ir` |
 | Four-state run after reset | no control output unknown | passes | `make fourstate` |
-| Scan shift through every chain | every chain | bank (8 chains), tracker (16) and top (58, through the partitions) pass routed | `make scan-shift-LEVEL` |
+| Scan shift through every chain | every chain | not run at 42 entries | `make scan-shift-LEVEL` |
 
 ## Using it
 
@@ -100,47 +97,40 @@ or wrapper of its checks.
 
 ## Status
 
-Closed: specification and interface, both protocol models, full-size RTL of
-every level, the testbench with twelve passing runs and coverage of 99% and
-more at every level, constraints by mode, and the flow from synthesis to GDS
-at every level, with scan swap and stitch, clock trees that keep SRAM clocks
-on the register tree, a top tree balanced against the partitions' mean
-register arrival, a repair of each routed level on its extracted wires, and
-partition views written one corner a session. The bank and the tracker
-sign off, the top's whole sign-off run passes every check but the commit
-rate, flat timing passes in both modes at SS and FF, and `make handoff`
-writes the views of every level with the flat timing reports. The bank,
-built again from synthesis in a clean clone of `5ccad36`, signs off again
-(runs/bank_eco); the tracker and the top have not been rebuilt so.
-CI runs the testbench, coverage, mutants and the four-state run, and places
-the tracker.
+Closed at this commit: allocation into any free entry at 42 entries, the
+smallest depth that holds the commit rate on eight seeds; the snoop cancel
+and both selects restructured so that the placed tracker keeps +84.7 ps
+between registers at 48 entries and +29.7 ps at 42; every port gated with
+the reset of the logic behind it; the hit limit counted over edges that are
+not stall edges for every hit, row writes included; a sensor reset alone no
+longer disturbs core traffic; the floorplan derived again at 1.21:1 with
+every floorplan rule passing on the placed levels; both partitions routed in
+the new outline with no global route overflow. The fourth review's findings
+are in doc/design_review.rst with the run that covers each.
 
-Open, each listed in `signoff/pending` with its figure:
+Open, listed in `signoff/pending` where a check measures them:
 
-* The sustained commit rate is 0.755 against 0.9375. Branch `any-entry-2`
-  allocates tracker entries into any free entry, ordered by one stored age
-  bit for each pair of entries, with 18 tracker scan chains. It reaches
-  0.9426 with every bench run passing, and the second review's findings D2
-  to D4 are fixed (D2 and D4 with directed tests). Three RTL changes that
-  keep its port behaviour brought its placed tracker from -585 ps to
-  -5.3 ps of setup at SS with ideal clocks (tracker-8, 49.5% utilization). A third
-  review found two high faults still open there: the wider tracker makes
-  the die 1.72:1, and the snoop and commit selects have no margin left in
-  their cycle, and the global route of tracker-8 did not converge and was
-  stopped. So this revision keeps the ring allocation. The branch is reachable from the history of `main` as the
-  second parent of the merge commit that records it.
-* The clock insertion across levels misses the project's own budget (575 ps
-  against 300 ps) because each partition's own insertion is 278 to 310 ps.
-* The tracker is about twice its planned size, so the die is 1.57:1.
+* `iotlb_bank`: two router violations at an SRAM edge and 0.543% IR drop
+  (bank-eco-2). bank-8 rings each SRAM with a routing blockage and halves
+  the M5 strap pitch, and is being built.
+* `prefetch_tracker`: the ECO stage and sign-off run of tracker-route-8.
+* `caladesi_iopt`: the top at 42 entries is placed only. Its own clock trunk
+  to the partition clock pins is being designed, because the tool's root
+  placement set the top's insertion last time (575 ps).
+* Clock insertion of each level against the limits derived again in
+  doc/budgets.rst (levels_* rows), flat timing, scan shift and the handoff
+  views, all on the levels still to be built.
+* The bank's result outputs may use 410 ps inside the bank while the
+  tracker's inputs assume a register at the pin (review finding F3); the
+  routed bank takes 234 ps.
+* Five surviving mutants of the top draw need a test or a proof.
+* One `make signoff` from a clean checkout has not been run.
 
 ## RTL freeze
 
-The RTL was frozen at commit `75c4a60` (the files under `rtl/`). Later RTL
-changes need a reason from a report, a review or a failing test. Since then
-the tracker's entry logic was regrouped (commit `ca6af35`), because its
-routing report showed the centre short of horizontal tracks, and its group
-size moved into the package (CI's early run could not read it as an
-instance parameter); its ports and behaviour are unchanged and its
-testbench, coverage and mutant runs pass. The open commit rate is a failing
-goal of the same kind, and the allocation change above is its candidate
-once its review findings are fixed and tested.
+The RTL was frozen at commit `75c4a60` (the files under `rtl/`). Changes
+since then each have a reason from a report, a review or a failing test:
+allocation into any free entry for the failing commit rate (review row B3)
+and its depth of 42 from the workload run, the snoop cancel and selects for
+the third review's E2, the reset gating of the ports for E5, and the
+threshold kept through a sensor reset for the fourth review's F2.
