@@ -540,3 +540,103 @@ The same draw has a survivor that the record above does not list, number 22
 0 in the stream hold-back of entry 40). It has not been analysed. Its other
 survivors are 0, 90 and 95, shown equivalent above, and the counts are
 unchanged at 28 of 30 over all modules and 17 of 20 in control logic.
+
+The top's draw at e45d702
+-------------------------
+
+At commit ``e45d702``, ``signoff run signoff/caladesi_iopt.toml --only
+lock,design,bench,mutants,coverage`` passed the mutants check with five
+survivors::
+
+  PASS  mutants      2 of 2 items passed, 283 s
+        all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+        control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+        note: survivor 19 (all): rtl/tracker_pair_prefix.sv:23: bit 25 of 'two[k] | (two[k] << (1 << k))' stuck at 0 in 'two[k] | (two[k] << (1 << k)) | (one[k] & (one[k] << (1 << k)))', in the logic of u_tracker.u_allocation.u_search.u_high_prefix.two (Yosys's $or, pin A, bit 25 of 43)
+        note: survivor 24 (all): rtl/dispatch_queue.sv:41: u_dispatch.g_bank[3].u_queue.shifted_data[103] inverted (Yosys's $mux, pin Y, bit 35 of 68)
+        note: survivor 30 (all): rtl/caladesi_pkg.sv:70: u_ingress.requester[9] inverted in 'requester[4:0] ^ requester[9:5]', in the logic of u_ingress.alloc_stream (Yosys's $xor, pin B, bit 4 of 5)
+        note: survivor 93 (control): rtl/bank_row_writer.sv:209: the value after 'for (int w = 3; w >= 0; w--) begin' stuck at 0, in the logic of u_bank1.u_row_writer.install_rotates
+        note: survivor 107 (control): rtl/tracker_prefetch.sv:183: bit 4 of 'fill_wait + 5'd1' stuck at 1, in the logic of u_tracker.u_prefetch.fill_wait (Yosys's $add, pin Y, bit 4 of 5)
+
+Each survivor was read in the draw's mutated netlist, where it is one gate
+under its number. No test was added, because none of the five changes an
+output in a way that the specification or the interface bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - What it changes
+     - Outcome
+   * - 19, ``tracker_pair_prefix.sv:23``
+     - the level that shifts by 16 in the high prefix of the allocation
+       search loses the pairs that lie within one half, so ``older_two`` of
+       entry 25 can be low with two free entries older than it
+     - equivalent, proved with SymbiYosys under the entry table's rules
+   * - 24, ``dispatch_queue.sv:41``
+     - bit 35 of bank 3's queue slot 1 inverted as it shifts
+     - survives, unreachable by a written argument only
+   * - 30, ``caladesi_pkg.sv:70``
+     - bit 4 of every stream number inverted
+     - equivalent, by a written argument only
+   * - 93, ``bank_row_writer.sv:209``
+     - bank 1's rotating victim never advances
+     - survives, visible on the walk port but not bounded by the
+       specification
+   * - 107, ``tracker_prefetch.sv:183``
+     - the promotion count runs 0, 17 to 31, then 16 instead of 0 to 16
+     - equivalent, proved with SymbiYosys
+
+Survivor 19 forces the first term of ``two[5]`` bit 25 to zero (the draw's
+gate follows a shift by 16). ``older_two`` is read only by the second pick,
+and the second pick loads the next held entry only when that entry is empty,
+which happens only after a search that left no free entry outside the held
+ones. The entry table frees at most one entry an edge (``retire`` is the
+commit load's one-hot read), so at such an edge at most one entry is free and
+no entry has two free entries older than it. Right after reset the search mask
+is zero and the high prefix sees no entry at all. ``formal/pair_prefix.sby``
+checks this with a miter of ``tracker_allocation`` and its mutant, built by
+Yosys's ``mutate`` on the same cell, inside a wrapper whose live register
+follows the entry table's rules. An entry goes live only where ``alloc_here``
+points, and at most one entry is freed an edge. All other inputs are free and
+every register starts at zero. The wrapper's rules were read from
+``tracker_entry_group.sv`` and ``tracker_commit.sv`` and are not proved.
+``abc pdr`` proves the outputs equal in 180 to 270 s (task ``survivor``). With
+``live`` left free (task ``free_live``) the same miter fails at step 4.
+
+Survivor 107 sets bit 4 of the incremented count, so from zero it reads 17
+after one edge, counts to 31 and wraps to 16 after sixteen, where the design
+reaches 16. Both hold at 16 and clear on the same inputs, and the count is
+read only as ``fill_wait == 16``. ``formal/fill_wait.sby`` proves a miter of
+``tracker_prefetch`` and its mutant equal with ``abc pdr``, all inputs free
+and every register starting at zero, in 3 to 4 s (task ``survivor``). The same
+miter with bit 3 stuck at 1 (task ``bit3``) fails at step 16.
+
+Survivor 30 inverts bit 4 of ``alloc_stream`` at every load, so each loaded
+stream number is the design's XOR 16, which keeps two headers in the same
+stream exactly when the design does. The stream number is read only by the
+tracker's entries, which store it at allocation and compare it with
+``alloc_stream`` in ``same_stream``, gated by the entry's live bit. An entry
+is allocated one edge after ``port_valid`` loads ``alloc_stream``, so every
+live entry holds a mutated number, and ``alloc_stream`` itself has been
+loaded since power-up whenever any entry is live. Each comparison therefore
+gives the design's result. No stream number reaches a port. This argument is
+written by hand and was not machine-checked, because a miter of the whole
+tracker was not attempted.
+
+Survivor 24 is the dispatch queue mutant of the fourth run. Slot 1 of bank
+3's queue never holds a valid entry, for the reasons given under
+"Coverage and the last three survivors" above. That argument is written by
+hand and stays unproved.
+
+Survivor 93 holds ``install_rotates`` at zero in bank 1, as survivor 91 of
+the earlier runs did, so a fill into a full set of bank 1 with no stale copy,
+dropped way, bad parity or empty way always replaces way 0. A later lookup
+of a key that the design would have kept then misses and walks again, so the
+mutant can be seen on the walk port. The specification sets no replacement
+order, so no test asserts one. It remains open whether the rotating victim
+should be specified.
+
+The proofs are run by ``make mutant-proofs`` and their failing cases by
+``make mutant-proofs-cases``. The bench (``--only design,bench``) passed 16
+of 16 runs at the commit that adds them, and its testbench is that of
+``e45d702``.

@@ -72,6 +72,7 @@ module (`$PYTHON_EXE`) and Rumur for the protocol models.
 | `make flat-timing`, `make check-levels`, `make check-floorplan` | flat timing across the levels, SLVT share and clock insertion, floorplan rules |
 | `make fourstate`, `make scan-shift-bank` (`-tracker`, `-top`) | four-state run of the RTL in Icarus, scan shift through every chain of a level |
 | `make checks-cases`, `make fourstate-cases`, `make scan-shift-cases`, `make eco-cases` | the bad inputs that each of those checks must fail |
+| `make mutant-proofs`, `make mutant-proofs-cases` | SymbiYosys equivalence proofs of mutants that no test can catch (runs/mutants), and the cases that each must fail |
 | `make model` | both Murphi models of the tracker protocol (outside CI) |
 | `make tracker-grt-placed`, `make tracker-centre` | global route of the placed tracker with its own settings, then the demand at its centre by source and a picture of its modules |
 | `make pictures` | layout pictures into `runs/` (`PICTURE_STAGE=6_final` for the routed levels) |
