@@ -577,7 +577,8 @@ output in a way that the specification or the interface bounds.
      - survives, unreachable by a written argument only
    * - 30, ``caladesi_pkg.sv:70``
      - bit 4 of every stream number inverted
-     - equivalent, by a written argument only
+     - equivalent, each entry group proved with SymbiYosys and the step to
+       the top written by hand
    * - 93, ``bank_row_writer.sv:209``
      - bank 1's rotating victim never advances
      - survives, visible on the walk port but not bounded by the
@@ -614,14 +615,24 @@ miter with bit 3 stuck at 1 (task ``bit3``) fails at step 16.
 Survivor 30 inverts bit 4 of ``alloc_stream`` at every load, so each loaded
 stream number is the design's XOR 16, which keeps two headers in the same
 stream exactly when the design does. The stream number is read only by the
-tracker's entries, which store it at allocation and compare it with
-``alloc_stream`` in ``same_stream``, gated by the entry's live bit. An entry
-is allocated one edge after ``port_valid`` loads ``alloc_stream``, so every
-live entry holds a mutated number, and ``alloc_stream`` itself has been
-loaded since power-up whenever any entry is live. Each comparison therefore
-gives the design's result. No stream number reaches a port. This argument is
-written by hand and was not machine-checked, because a miter of the whole
-tracker was not attempted.
+tracker's entry groups, which store it at allocation and compare it with
+``alloc_stream`` in ``same_stream``, gated by the entry's live bit, and no
+stream number reaches a port. ``formal/stream_group.sby`` builds a miter of
+``tracker_entry_group`` and a copy whose six stores and six compares read
+bit 4 of ``alloc_stream`` inverted, with all inputs free and every register
+starting at zero, and ``abc pdr`` proves the outputs equal for each of the
+seven groups (tasks ``group0`` to ``group6``, 8 to 17 s each). The clock gate
+of the line register is cut out of both copies, because the kit cell has no
+model there. With the compares inverted and the stores left alone (task
+``compare_only``) the miter fails at step 1.
+
+Two steps from the groups to the top are written by hand. The copy sees the
+inverted number at every edge, while the mutant's ``alloc_stream`` holds its
+power-up value until the first ``port_valid``. Until then ``alloc_valid`` is
+low, so nothing is allocated and no entry is live after reset, and the
+groups do not read the number. The groups exchange only their outputs, which
+the proof shows equal, and the rest of the tracker does not read the stream
+number, so the whole tracker behaves as the design does.
 
 Survivor 24 is the dispatch queue mutant of the fourth run. Slot 1 of bank
 3's queue never holds a valid entry, for the reasons given under
@@ -632,8 +643,9 @@ Survivor 93 holds ``install_rotates`` at zero in bank 1, as survivor 91 of
 the earlier runs did, so a fill into a full set of bank 1 with no stale copy,
 dropped way, bad parity or empty way always replaces way 0. A later lookup
 of a key that the design would have kept then misses and walks again, so the
-mutant can be seen on the walk port. The specification sets no replacement
-order, so no test asserts one. It remains open whether the rotating victim
+mutant can be seen on the walk port. This follows from the RTL and was not
+shown by a run. The specification sets no replacement order, so no test
+asserts one. It remains open whether the rotating victim
 should be specified.
 
 The proofs are run by ``make mutant-proofs`` and their failing cases by
