@@ -601,7 +601,7 @@ follows the entry table's rules. An entry goes live only where ``alloc_here``
 points, and at most one entry is freed an edge. All other inputs are free and
 every register starts at zero. The wrapper's rules were read from
 ``tracker_entry_group.sv`` and ``tracker_commit.sv`` and are not proved.
-``abc pdr`` proves the outputs equal in 180 to 270 s (task ``survivor``). With
+``abc pdr`` proves the outputs equal in 146 to 267 s (task ``survivor``). With
 ``live`` left free (task ``free_live``) the same miter fails at step 4.
 
 Survivor 107 sets bit 4 of the incremented count, so from zero it reads 17
