@@ -510,6 +510,16 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - not routed
      - 58,627
      - 7,994.5
+   * - bank-route-4
+     - ``iotlb_bank``
+     - 5_route from bank-8 (SRAM routing ring, M5 pitch 2.7 um)
+     - +50.2 (flow, at global route)
+     - 0
+     - not timed
+     - 0
+     - 0
+     - not read
+     - not read
    * - tracker-route-8
      - ``prefetch_tracker``
      - 5_1_grt of tracker-10

@@ -80,6 +80,17 @@ again from its floorplan (bank-8):
 * ``pdn_partition.tcl`` takes the M5 strap pitch from ``PDN_M5_PITCH``, and
   the bank sets 2.7 um, which doubles the straps over its logic columns.
 
+bank-8 was placed again from the same synthesis with both changes and
+routed. Global route converged with no overflow and +50.2 ps of slack with
+the flow's margin, and detailed routing (30 minutes on 4 threads) ended with
+no violation, where bank-route-3 kept two::
+
+  [INFO FLW-0009] Clock clk slack 50.179
+  [INFO DRT-0199]   Number of violations = 0.
+
+Its ECO stage and sign-off run, which judge the IR drop, had not finished
+when this record was written.
+
 Tracker
 -------
 

@@ -113,7 +113,8 @@ Open, listed in `signoff/pending` where a check measures them:
 
 * `iotlb_bank`: two router violations at an SRAM edge and 0.543% IR drop
   (bank-eco-2). bank-8 rings each SRAM with a routing blockage and halves
-  the M5 strap pitch, and is being built.
+  the M5 strap pitch, and routes with no violation (bank-route-4); its ECO
+  stage and sign-off run have not been made.
 * `prefetch_tracker`: the ECO stage and sign-off run of tracker-route-8.
 * `caladesi_iopt`: the top at 42 entries is placed only. Its own clock trunk
   to the partition clock pins is being designed, because the tool's root
