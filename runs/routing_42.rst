@@ -132,3 +132,7 @@ this record was written.
    * - Sign-off
      - FAIL: routing, ir
      - not run
+
+The pictures ``runs/iotlb_bank.routed.png`` (bank-route-4) and
+``runs/prefetch_tracker.routed.png`` (tracker-route-8) are drawn from the
+routed databases before their ECO stages.
