@@ -51,6 +51,22 @@ export PARTITION_CLOCK_FILES = $(addsuffix _slow.clock,$(PARTITION_VIEWS))
 # the top's trunks run 40 um between buffers, and buffering them again at 30 um
 # spread its leaves over 125 ps (67 ps at 80 um)
 export CLOCK_WIRE_LENGTH = 80
+# own trunk to a branch point sought every 2 um along the clk pin's axis
+# (cts_pre.tcl); 75 um between buffers gives the east banks' branches two
+# stages, and the tracker's pin hangs on the branch point by a bare wire,
+# which at 79 um read 64.5 ps of clock slew at TT against 60 (top-cts-7)
+export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export CLOCK_TRUNK_PITCH = 75
+export CLOCK_BRANCH_STEP = 2
+export CLOCK_BARE_WIRE = 70
+# the top's registers in groups, since one tree across the die reached the
+# south band through one branch of about 190 um (top-cts-3)
+export CLOCK_GROUP_SPAN = 100
+# branch delays (cts_post.tcl): pads of 17 to 40 ps at SS, at most 3 ps apart
+export CLOCK_PAD_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx4f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
+  BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx16f_ASAP7_75t_R \
+  BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export CLOCK_LEVEL_TOLERANCE = 2
 
 # routing
 export MAX_ROUTING_LAYER = M7
