@@ -228,11 +228,10 @@ reference, since the path above it carries no pessimism. The top's tree
 from that cell to a partition's clock pin is given 100 ps: in the die of
 316.2 x 261.4 um the farthest partition clock pins, those of ``u_bank2``
 and ``u_bank3``, lie 115.5 um from the die centre in x and y together,
-which is two BUFx16f stages at the flow's 60 um with about 33 ps each. A
-partition keeps the other 200 ps, counted from the first cell on its ``clk``
-to its latest port register. The limit is on the latest register because the
-derate acts on each register's own clock path, while the mean only moves the
-spread.
+which is two BUFx16f stages with about 33 ps each. A partition keeps the
+other 200 ps, counted from the first cell on its ``clk`` to its latest port
+register. The limit is on the latest register because the derate acts on
+each register's own clock path, while the mean only moves the spread.
 
 .. list-table:: Clock limits at the slow corner
    :header-rows: 1
@@ -248,11 +247,36 @@ spread.
      - 10
 
 The top's own share has no limit of its own here. It is what the second
-limit leaves after the partitions, and the recorded top takes 143.8 to
-175.8 ps of it, because the root of the tree that drives the partition
-clock pins stands at their centre, 190 um east of the ``clk`` pin, and the
-west banks' clock runs there and back (Clock trees of the partitions,
-Insertion delay at the port registers).
+limit leaves after the partitions. Because the levels' means must also
+agree, a partition's clock pin is reached later by as much as its own mean
+insertion is shorter, so the top's trunk (specification, Clocks, resets and
+modes) clocks the tracker's pin first and the bank pins about 64 ps later on
+the partitions' expected trees (bank-cts-11 and tracker-cts-5, means of
+171.1 and 234.9 ps). Its branch point is the last cell that every level
+shares. On top-4's placement it stands above the tracker's north edge,
+133 um from the ``clk`` pin, and gives these figures (top-cts-16, placement
+estimate).
+
+.. list-table:: Clock arrival after the branch point at the slow corner
+   :header-rows: 1
+
+   * - Figure
+     - Arrival (ps)
+   * - tracker clock pin
+     - 15.7
+   * - bank clock pins
+     - 77.8 to 80.2
+   * - the levels' mean arrivals at their port registers
+     - 248.9 to 251.4
+   * - latest top register that exchanges data with a partition
+     - 258.1
+   * - latest port register of any level (``u_bank2``)
+     - 274.0
+
+The recorded top took 143.8 to 175.8 ps of the share, because the root of
+the tree that drove the partition clock pins stood at their centre, 190 um
+east of the ``clk`` pin, and the west banks' clock ran there and back (Clock
+trees of the partitions, Insertion delay at the port registers).
 
 A port register is a register whose D input is reached from an input port,
 or whose output reaches an output port, through combinational logic alone. At

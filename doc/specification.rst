@@ -681,8 +681,8 @@ its cluster with no tree below it, and the gates hang eight to a leaf of the
 tree, so that gated registers sit as deep as ungated ones and the tree
 builder has little latency to balance. The tree is built from BUFx12f and
 BUFx16f. A chain of BUFx16f at most 60 um apart carries each clock from its
-pin to the roots of its tree, and clock wires are buffered again only
-beyond 60 um in a partition and 80 um at the top.
+pin to the roots of its tree, except ``clk`` at the top, and clock wires are
+buffered again only beyond 60 um in a partition and 80 um at the top.
 
 SRAM and register file clock pins are kept off the tree builder's separate
 macro tree and join the register tree after it is built, on a BUFx16f of
@@ -692,16 +692,34 @@ gate, the one that drives the gate, which is a little earlier than the
 writers and so keeps the write data's hold margin. A macro must never join
 a gated leaf, since the gate would stop its reads.
 
-The top's registers are clocked at the partitions' mean register arrival:
-each partition's clock pin arrival plus the mean arrival at the partition's
-own registers, which its views record for each corner. The tree builder
-balances the top's registers against the latest register of each partition
-instead (the view's ``max_clock_tree_path``), so the flow removes its delay
-buffers again, last first, until the top's mean lies within half a buffer
-of that target. Before that, every leaf of the top's tree that is more than
-25 ps ahead of its latest leaf is delayed by a buffer, in up to four rounds,
-because the port registers in the south band sit at the far ends of the
-tree. The limits on the clock arrival at the port registers are derived in
+At the top, ``clk`` runs on a trunk of its own to a branch point, which is
+the last clock cell that every level shares, so common path pessimism
+removal covers the whole trunk. From the branch point the clock reaches
+every partition clock pin and every group of the top's registers so that
+each level's port registers meet one mean arrival at SS. A partition's mean
+is its clock pin's arrival plus the mean arrival at its own registers, which
+its views record for each corner. A group's mean counts the registers that
+exchange data with a partition, or all of its registers where none does.
+
+* The trunk is a chain of BUFx16f at most 75 um apart along the ``clk``
+  pin's axis. The branch point is found by trial: the trunk and the
+  partition branches are built for every 2 um along that axis and timed
+  with estimated wires, and the point that gives the latest partition the
+  earliest mean is kept.
+* The partition with the deepest own tree (the tracker) must be clocked
+  first, so its clock pin hangs on the branch point by a bare wire of at most
+  70 um, which keeps its clock slew within the limit.
+* Every other partition clock pin has a chain of BUFx16f at most 75 um apart,
+  starting beside the branch point.
+* A tap beside the branch point drives one chain for each group of the top's
+  registers. The groups are halves of the registers' bounding box, split
+  until none is wider than 100 um, and the tree builder builds each group's
+  tree at the end of its chain. Delay buffers that the tree builder adds to
+  balance these trees against each other are removed.
+* Every level but the latest is then delayed by buffers of 17 to 40 ps at SS
+  in its branch until its mean lies within 2 ps of the latest level's.
+
+The limits on the clock arrival at the port registers are derived in
 :doc:`budgets` (Clock across levels).
 
 Crossings

@@ -453,3 +453,176 @@ after the top's, inside the budget that the top's sign-off checks through
 the tracker's view. With the tree of tracker-cts-6 the tracker's 321.9 ps
 becomes 236.0 ps. The top's figure follows the partitions' insertion after
 the rebuild and must be read again from the rebuilt top.
+
+The top's clock trunk
+---------------------
+
+The top's clock stage was run again on a copy of top-4's placement at the
+42-entry outline, with the flow's ``do-cts`` target on three threads. top-4
+was placed on views of the placed partitions (bank-7, tracker-13), whose
+clock pins carry the whole unbuffered clock net (171.8 fF in the bank,
+2,046.6 fF in the tracker) and no insertion. For these trials the build's
+copies of the views were replaced by stand-ins for partitions with their
+trees built. The clock pin takes the load of a partition's first clock
+buffer and its wire (3.0 fF in the bank, 2.5 fF in the tracker, read from
+bank-cts-11 and tracker-cts-5), every clock-to-output arc and hold
+constraint is raised and every setup constraint lowered by the partition's
+mean port register insertion, and the views' clock files and clock tree
+path values give that mean with the earliest and latest register. The
+figures are bank-cts-11's and tracker-cts-5's at SS (bank 162.9, 171.1 and
+193.7 ps, tracker 202.9, 234.9 and 250.8 ps), and 0.58 times these at FF,
+the ratio of the recorded bank views' means. The TT views, which served only
+the slew, take the clock pin's load alone. The levels check took the
+partitions' figures from its own results on those two runs. Every figure
+below is at SS with placement-estimated wires unless it says otherwise.
+
+With the flow's structure (top-cts-2) the tree builder hung the five
+partition clock pins on a root at their centre and gave them 179.4 to
+208.6 ps, equal pins but unequal levels, since the tracker's own tree is
+63.8 ps deeper than a bank's::
+
+  FAIL caladesi_iopt level_insertion: latest port register 346.9 ps after wire3636, the last clock cell that every level shares (430.2 ps after clk, in u_tracker; wire3636 at 83.3 ps), limit 300 ps
+  FAIL caladesi_iopt level_spread: 62.3 ps between level means (u_bank0 352.1, u_bank1 352.7, u_bank2 379.7, u_bank3 355.4, u_tracker 414.4, top 379.8; 1694 top registers), limit 10 ps
+
+``cts_pre.tcl`` now builds the top's ``clk`` trunk itself, and
+``cts_post.tcl`` sets its branch delays (specification, Clocks, resets and
+modes). A trunk of BUFx16f runs along the west pin's axis to a branch point
+found by trial, which is the last cell that every level shares. The
+tracker's pin hangs on it by a bare wire, each bank pin has its own chain,
+and a tap beside it feeds five groups of the top's registers, each with a
+tree from the tree builder. Pads then bring every level's mean within 2 ps
+of the latest::
+
+  [INFO FLW-0930] clock trunk of clk: branch point at (133.4, 130.9), latest partition's registers 251.2 ps after it, 5 partition branches, 5 register groups
+  [INFO FLW-0931] clock levels within 2.5 ps at SS, 250.7 ps after the branch point at 105.8 ps, after 17 pads and 7 of the tree builder's delay buffers removed: u_tracker 250.6 (250.7), u_bank3 250.3 (250.6), u_bank2 251.4 (235.9), u_bank1 248.9 (249.1), u_bank0 251.0 (234.2), top0 250.0 (183.2), top1 250.9 (147.7), top2 250.3 (151.2), top3 251.2 (232.0), top4 250.5 (180.7), top 251.1 (174.3)
+  PASS caladesi_iopt level_insertion: latest port register 274.0 ps after clock_trunk_2, the last clock cell that every level shares (379.7 ps after clk, in u_bank2; clock_trunk_2 at 105.8 ps), limit 300 ps
+  PASS caladesi_iopt level_spread: 2.5 ps between level means (u_bank0 356.8, u_bank1 354.7, u_bank2 357.1, u_bank3 356.1, u_tracker 356.4, top 356.9; 1694 top registers), limit 10 ps
+
+.. list-table:: The top's clock stage on top-4's placement
+   :header-rows: 1
+
+   * - Figure
+     - top-cts-2, the flow's structure
+     - top-cts-16, trunk
+   * - last cell that every level shares, arrival (ps)
+     - ``wire3636``, 83.3
+     - ``clock_trunk_2``, 105.8
+   * - partition clock pins after ``clk`` (ps)
+     - 179.4 (``u_tracker``) to 208.6 (``u_bank2``)
+     - 121.5 (``u_tracker``), 183.6 to 186.0 (banks)
+   * - partition clock pins after that cell (ps)
+     - 96.1 to 125.3
+     - 15.7, 77.8 to 80.2
+   * - top registers that exchange data with a partition, mean and latest (ps)
+     - 379.8, 393.1
+     - 356.9, 363.9
+   * - latest port register after that cell (ps)
+     - 346.9
+     - 274.0
+   * - spread of the levels' means (ps)
+     - 62.3
+     - 2.5
+   * - skew of the top's 2,145 registers on ``clk`` (ps)
+     - 27.8 (365.3 to 393.1)
+     - 12.1 (351.8 to 363.9)
+   * - setup before repair, SS (ps)
+     - +84.5
+     - +50.7
+   * - hold before repair on ``clk``, SS and FF (ps)
+     - -51.1, -55.2
+     - -29.4, -41.3
+   * - hold buffers
+     - 1,784
+     - 1,340
+   * - setup after repair at SS, hold at SS and FF (ps)
+     - +85.0, +21.3, +7.7
+     - +50.1, +18.1, +12.8
+   * - clock slew at TT, register and partition clock pins (ps)
+     - 32.5, 87.4 (``u_bank3``)
+     - 21.7, 51.0 (``u_tracker``)
+   * - cells, cell area (um2)
+     - 13,968, 1,927.7
+     - 13,282, 1,879.5
+   * - stage run time, peak memory
+     - 68 s, 1.1 GB
+     - 111 s, 4.4 GB
+
+Setup and hold were timed on the stage's database before repair (written
+with ``CTS_SNAPSHOTS=1``) and after it, one corner a session, with the flow
+constraints. The worst setup path of top-cts-16 runs from the
+``fabric_ready`` port into the tracker. It lost the 34.6 ps by which the
+tracker's registers were clocked after the top's in top-cts-2, and keeps
+50.7 ps. The worst hold before repair is ``u_sensor/threshold[0]`` on
+``sensor_clk`` in both (-64.1 ps at FF), which the trunk does not touch.
+
+.. list-table:: Trials of the trunk
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Latest port register after the last cell that every level shares (ps)
+     - Spread of the levels' means (ps)
+     - Worst partition pin slew at TT (ps)
+   * - top-cts-7
+     - tracker pin on a bare wire of 79 um, branches at most 60 um between buffers
+     - 278.8
+     - 2.9
+     - 64.5
+   * - top-cts-8
+     - a buffer beside the tracker's pin
+     - 298.0
+     - 2.8
+     - 31.7
+   * - top-cts-9
+     - a buffer halfway to the tracker's pin
+     - 295.2
+     - 3.1
+     - 31.1
+   * - top-cts-10
+     - bare wire held to 60 um
+     - 294.0
+     - 2.0
+     - 30.6
+   * - top-cts-12
+     - bare wire held to 70 um
+     - 292.2
+     - 2.3
+     - 28.3
+   * - top-cts-16
+     - and at most 75 um between buffers, the register groups on a tap
+     - 274.0
+     - 2.5
+     - 51.0
+
+One tree for all of the top's registers (top-cts-3) reached the south band
+through one branch of about 190 um and spread them from 269.5 to 384.0 ps,
+so the registers are grouped. The tree builder then delayed the groups'
+trees to the farthest group (14 delay buffers in top-cts-5), and the leaf
+trims of ``cts_balance.tcl`` pulled every leaf up to the latest one, so both
+are left out at the top. Earlier forms of the pad step left the levels 7.9
+and 11.0 ps apart (top-cts-4, top-cts-6); the pads are now measured in
+place, aimed at the middle of their range, and the last one is set by
+trial. top-cts-7 owes its insertion partly to chance: its branch point was
+sought inside the sensor's keep-out and landed 16 um west of it, so the east
+banks' chains, counted from the point sought, had one buffer fewer. Starting
+the long branches with a stretch of wire from the branch point (top-cts-13,
+top-cts-14) or ending every branch with a buffer at its pin (top-cts-15)
+gained nothing.
+
+The partitions do not enter the new code, which runs only where
+``CLOCK_TRUNK_BUFFER`` is set. Their clock stage was run with these scripts
+and with the previous ones on the placed bank-7 and tracker-13, and wrote
+byte-identical ``4_cts.odb`` and ``4_cts.sdc`` in both (1,107 and 1,380 hold
+buffers). The top's stage gave the same hold buffers and levels check with
+the previous scripts as with these and ``CLOCK_TRUNK_BUFFER`` empty
+(top-cts-2).
+
+Not yet done or not checked: the stand-in views are an estimate, and the
+next top build must read views of partitions with their trees built; the
+views' clock files give the mean over all of a partition's registers while
+the levels check counts its port registers, which in the recorded views
+differed by 2.7 ps in the bank and 3.4 ps in the tracker, both later, so the
+spread may widen by about 3 ps; nothing was routed or extracted, and the
+tracker pin's 51.0 ps of slew at TT leaves 9 ps to routing; flat timing was
+not run. The levels check counts two partition clock pins among the top's
+1,694 registers, which lowers the top's mean by about 0.2 ps.

@@ -560,6 +560,27 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - not routed
      - 11,721
      - 1,719.1
+   * - top-cts-2
+     - ``caladesi_iopt``
+     - 4_cts, trial on top-4's placement with stand-in partition views, the
+       flow's clock structure
+     - +85.0 (estimate)
+     - 0
+     - +7.7 (estimate)
+     - not routed
+     - not routed
+     - 13,968
+     - 1,927.7
+   * - top-cts-16
+     - ``caladesi_iopt``
+     - 4_cts, trial, own clock trunk and branch delays
+     - +50.1 (estimate)
+     - 0
+     - +12.8 (estimate)
+     - not routed
+     - not routed
+     - 13,282
+     - 1,879.5
 
 Cells count every instance of the placed level except taps, buffers
 included. The top's figures rest on partition views written from the placed
