@@ -117,8 +117,10 @@ Open, listed in `signoff/pending` where a check measures them:
   stage and sign-off run have not been made.
 * `prefetch_tracker`: the ECO stage and sign-off run of tracker-route-8.
 * `caladesi_iopt`: the top at 42 entries is placed only. Its own clock trunk
-  to the partition clock pins is being designed, because the tool's root
-  placement set the top's insertion last time (575 ps).
+  to the partition clock pins is written (runs/clock_tree) and gives 274.0 ps
+  against 300 ps and 2.5 ps of spread against 10 ps at the CTS stage of
+  top-4, on stand-in partition views, where the tool's own root placement
+  gave 575 ps on the first pass's routed top.
 * Clock insertion of each level against the limits derived again in
   doc/budgets.rst (levels_* rows), flat timing, scan shift and the handoff
   views, all on the levels still to be built.
