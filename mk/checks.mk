@@ -158,7 +158,21 @@ check-levels-cases:
 	  test $$status -eq 0 || exit 1; \
 	done
 
+# the south pin order of the hand-off on pins with the fabric request and snoop groups swapped
+SOUTH_PINS_CASE := tests/cases/top_south_pins_swapped.def
+SOUTH_PINS_EXPECT := ^FAIL south pins: fabric pin .* lies east of snoop pin
+
+.PHONY: south-pins-cases
+south-pins-cases:
+	@mkdir -p $(CHECK_DIR)
+	@if openroad -python -no_splash -exit flow/scripts/south_pins.py $(SOUTH_PINS_CASE) \
+	    $(CHECK_DIR)/south_pins_case.txt > $(CHECK_DIR)/south_pins_case.log 2>&1; then \
+	  echo "FAIL case south_pins_swapped: the pin order passed"; exit 1; fi
+	@grep -qE '$(SOUTH_PINS_EXPECT)' $(CHECK_DIR)/south_pins_case.log || \
+	  { echo "FAIL case south_pins_swapped: no line matching '$(SOUTH_PINS_EXPECT)' in $(CHECK_DIR)/south_pins_case.log"; exit 1; }
+	@echo "PASS case south_pins_swapped: $$(grep -m1 -E '$(SOUTH_PINS_EXPECT)' $(CHECK_DIR)/south_pins_case.log)"
+
 checks: flat-timing check-levels
 
-checks-cases: flat-timing-cases check-levels-cases
+checks-cases: flat-timing-cases check-levels-cases south-pins-cases
 	$(MAKE) --no-print-directory check-floorplan-cases FLOORPLAN_CASES='tests/cases/top_*sensor_keepout.json'
