@@ -65,7 +65,7 @@ module (`$PYTHON_EXE`) and Rumur for the protocol models.
 | `make bank-gds`, `make tracker-gds`, `make top-gds` | one level to GDS in `build/flow/NAME`; `-place`, `-cts`, `-route` stop earlier |
 | `make bank-eco`, `make tracker-eco`, `make top-eco` | repair of a routed level's slew, setup and hold on its extracted wires, routed again and streamed into the level's final files |
 | `make bank-abstract`, `make tracker-abstract`, `make top-abstract` | LEF and Liberty views of a routed level, one corner a session (slow, typ, fast) |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level, the sensor views and the interface and budget pages, into `build/handoff` |
+| `make handoff` | from the final databases, into `build/handoff`: the top's GDS with the partitions merged, the LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode of every level, the sensor views, the south pin order, the flat timing reports and the pages for integration; it builds nothing and stops on a view that is missing or older than its database |
 | `make flat-timing`, `make check-levels`, `make check-floorplan` | flat timing across the levels, SLVT share and clock insertion, floorplan rules |
 | `make fourstate`, `make scan-shift-bank` (`-tracker`, `-top`) | four-state run of the RTL in Icarus, scan shift through every chain of a level |
 | `make checks-cases`, `make fourstate-cases`, `make scan-shift-cases`, `make eco-cases` | the bad inputs that each of those checks must fail |
