@@ -157,10 +157,16 @@ Bad inputs
    * - a wire of ``rst_n`` on M3 across the keep-out
      - ``sensor_keepout_wires``
      - one shape of another net
+   * - the top's fabric request and snoop pins swapped
+       (``tests/cases/top_south_pins_swapped.def``)
+     - south pin order of the hand-off
+     - a fabric pin east of a snoop pin
 
 The flat timing cases are generated from the same inputs as the flat timing,
 so they run wherever it runs. The level cases are in ``tests/cases/levels``
-and the keep-out cases beside the other floorplan cases.
+and the keep-out cases beside the other floorplan cases. The south pin
+order case is a small DEF of the top's pins, read over the platform's
+technology LEF, so it needs no built level.
 
 Make targets
 ------------
@@ -179,7 +185,8 @@ Make targets
    * - ``flat-timing-cases``, ``check-levels-cases``
      - the bad inputs of each, which must fail
    * - ``checks-cases``
-     - both, and the keep-out cases of the floorplan check
+     - both, the keep-out cases of the floorplan check and the south pin
+       order case
    * - ``checks-placed-data``
      - netlists and estimated parasitics of the placed levels, for
        ``CHECK_SOURCE=placed``

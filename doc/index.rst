@@ -8,6 +8,7 @@ Caladesi-IOPT
    interface
    partitions
    budgets
+   integration
    models
    design_review
    flat_timing

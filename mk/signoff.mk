@@ -53,7 +53,7 @@ HANDOFF = build/handoff
 HANDOFF_CORNERS := slow:ss typ:tt fast:ff
 PARTITION_LEVELS := iotlb_bank prefetch_tracker
 SENSOR_VIEWS := views/droop_sensor.lef views/droop_sensor_ss.lib views/droop_sensor_tt.lib views/droop_sensor_ff.lib
-HANDOFF_PAGES := doc/interface.rst doc/partitions.rst doc/budgets.rst
+HANDOFF_PAGES := doc/integration.rst doc/interface.rst doc/partitions.rst doc/budgets.rst
 final = $(call results,$(1))/6_final
 views = $(FLOW_BUILD)/$(1)/views/$(1)
 

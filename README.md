@@ -91,7 +91,7 @@ or wrapper of its checks.
 | `flow/` | ORFS configurations and hook scripts for each level |
 | `views/` | droop sensor LEF and Liberty, with their generator |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; `signoff/pending` lists open items |
-| `doc/` | specification, interface, partitions, budgets, models and review |
+| `doc/` | specification, interface, partitions, budgets, integration, models and review |
 | `runs/` | run table, records and layout pictures |
 | `tests/` | the project's own checks (floorplan, flat timing, levels, four-state, scan shift) and, in `tests/cases/`, the bad inputs they must fail |
 
