@@ -645,3 +645,4 @@ Records
    top_routing
    outline
    routing_42
+   handoff
