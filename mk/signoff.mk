@@ -57,7 +57,7 @@ HANDOFF_PAGES := doc/integration.rst doc/interface.rst doc/partitions.rst doc/bu
 final = $(call results,$(1))/6_final
 views = $(FLOW_BUILD)/$(1)/views/$(1)
 
-# $(1) file; $(2) file that it must be newer than
+# $(1) a file, $(2) a file that it must be newer than
 handoff_need = test -s $(1) || { echo "handoff: $(1) missing"; exit 1; }$(if $(2),; \
 	test $(1) -nt $(2) || { echo "handoff: $(1) is older than $(2)"; exit 1; })
 
