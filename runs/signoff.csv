@@ -18,18 +18,18 @@ caladesi_iopt,wire_length_um,231108
 iotlb_bank,bench_alarm_to_stop_cycles,3
 iotlb_bank,bench_commit_rate,0.9429
 iotlb_bank,bench_hit_to_prefetch_cycles,11
-iotlb_bank,cell_area_um2,2243.63
+iotlb_bank,cell_area_um2,2264.74
 iotlb_bank,core_area_um2,8868.37
 iotlb_bank,die_area_um2,9289.21
 iotlb_bank,excepted_endpoints,0
 iotlb_bank,exceptions,2
-iotlb_bank,hold_slack_ns,0.004572
+iotlb_bank,hold_slack_ns,0.003832
 iotlb_bank,period_ns,1.25
-iotlb_bank,power_mw,17.7689
-iotlb_bank,setup_slack_ns,0.038623
+iotlb_bank,power_mw,17.806
+iotlb_bank,setup_slack_ns,0.050056
 iotlb_bank,synth_cells,13512
-iotlb_bank,timed_endpoints,10449
-iotlb_bank,wire_length_um,120476
+iotlb_bank,timed_endpoints,10451
+iotlb_bank,wire_length_um,122727
 prefetch_tracker,bench_alarm_to_stop_cycles,3
 prefetch_tracker,bench_commit_rate,0.7549
 prefetch_tracker,bench_hit_to_prefetch_cycles,11

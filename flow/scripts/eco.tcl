@@ -255,6 +255,10 @@ if { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verb
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$route_args
 }
 
+# router cuts beside a cell's own cuts
+source [file join [file dirname [info script]] cut_spacing.tcl]
+route_round_close_cuts $block [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$route_args]
+
 # the level's own routed database is the bar, so a level that was routed
 # clean must stay clean
 set violations [detailed_route_num_drvs]

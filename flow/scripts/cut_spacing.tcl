@@ -1,0 +1,154 @@
+# The kit's rule deck asks 23 nm corner to corner between two V1 cuts with
+# M2 end caps, while the technology LEF gives the router 18 nm, so a router
+# cut may land diagonally beside a cut that a cell draws inside its own pin
+# (ICGx8DC's CLK, bank-eco-3). These procs find such cuts on a routed
+# database and route their nets again round a V1 blockage.
+
+set cut_corner_spacing 23
+
+# V1 cuts of each master, from its pins and obstructions
+proc master_cuts { master } {
+  set boxes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if { $layer ne "NULL" && [$layer getName] eq "V1" } {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if { $layer ne "NULL" && [$layer getName] eq "V1" } {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+# cells with cuts of their own, in 2 um bins of their lower-left corner
+proc cells_with_cuts { block } {
+  set bin [expr { 2 * [$block getDbUnitsPerMicron] }]
+  set bins [dict create]
+  set cuts [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if { ![dict exists $cuts $name] } {
+      dict set cuts $name [master_cuts $master]
+    }
+    if { [llength [dict get $cuts $name]] == 0 } {
+      continue
+    }
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set orient [$inst getOrient]
+    set placed {}
+    foreach cut [dict get $cuts $name] {
+      lassign $cut x0 y0 x1 y1
+      if { $orient in {MX R180} } {
+        lassign [list [expr { $height - $y1 }] [expr { $height - $y0 }]] y0 y1
+      }
+      if { $orient in {MY R180} } {
+        lassign [list [expr { $width - $x1 }] [expr { $width - $x0 }]] x0 x1
+      }
+      lappend placed [list [expr { $x + $x0 }] [expr { $y + $y0 }] [expr { $x + $x1 }] [expr { $y + $y1 }]]
+    }
+    dict lappend bins [expr { $x / $bin }],[expr { $y / $bin }] $placed
+  }
+  return $bins
+}
+
+# router V1 cuts closer than the deck's corner spacing to a cell's cut
+proc close_cuts { block } {
+  set dbu [$block getDbUnitsPerMicron]
+  set spacing [expr { $::cut_corner_spacing * $dbu / 1000.0 }]
+  set half [expr { 9 * $dbu / 1000 }]
+  set bin [expr { 2 * $dbu }]
+  set bins [cells_with_cuts $block]
+  set found {}
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" } {
+      continue
+    }
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    while { [$paths getNextPath $path] } {
+      while { [$paths getNextShape $shape] } {
+        set via_shape [$shape cget -shape]
+        if { ![$via_shape isVia] } {
+          continue
+        }
+        set via [$via_shape getTechVia]
+        if { $via eq "NULL" || [$via getName] ne "VIA12" } {
+          continue
+        }
+        # the cut is 18 nm square at the via's centre
+        set x [expr { ([$via_shape xMin] + [$via_shape xMax]) / 2 }]
+        set y [expr { ([$via_shape yMin] + [$via_shape yMax]) / 2 }]
+        set cut [list [expr { $x - $half }] [expr { $y - $half }] [expr { $x + $half }] [expr { $y + $half }]]
+        set bin_x [expr { $x / $bin }]
+        set bin_y [expr { $y / $bin }]
+        foreach dx {-2 -1 0} {
+          foreach dy {-1 0} {
+            set key [expr { $bin_x + $dx }],[expr { $bin_y + $dy }]
+            if { ![dict exists $bins $key] } {
+              continue
+            }
+            foreach cell [dict get $bins $key] {
+              foreach other $cell {
+                lassign $other x0 y0 x1 y1
+                set gap_x [expr { max($x0 - [lindex $cut 2], [lindex $cut 0] - $x1) }]
+                set gap_y [expr { max($y0 - [lindex $cut 3], [lindex $cut 1] - $y1) }]
+                if { $gap_x > 0 && $gap_y > 0 && hypot($gap_x, $gap_y) < $spacing } {
+                  lappend found [list $net $cut]
+                }
+              }
+            }
+          }
+        }
+      }
+    }
+    $paths -delete
+  }
+  return $found
+}
+
+# take up each net with a close cut, block V1 round that cut and route again;
+# the blockages go once the nets are routed
+proc route_round_close_cuts { block route_args } {
+  set found [close_cuts $block]
+  utl::info FLW 930 "[llength $found] router V1 cuts closer than $::cut_corner_spacing nm corner to corner to a cell's own cut"
+  if { [llength $found] == 0 } {
+    return
+  }
+  set layer [[ord::get_db_tech] findLayer V1]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr { $::cut_corner_spacing * $dbu / 1000 }]
+  set blockages {}
+  foreach item $found {
+    lassign $item net cut
+    lassign $cut x0 y0 x1 y1
+    utl::info FLW 931 "[$net getName]: cut at ([expr { ($x0 + $x1) / 2.0 / $dbu }], [expr { ($y0 + $y1) / 2.0 / $dbu }]) um routed again"
+    lappend blockages [odb::dbObstruction_create $block $layer \
+      [expr { $x0 - $reach }] [expr { $y0 - $reach }] [expr { $x1 + $reach }] [expr { $y1 + $reach }]]
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$route_args
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+  set left [llength [close_cuts $block]]
+  if { $left > 0 } {
+    utl::error FLW 932 "$left router V1 cuts are still too close to a cell's own cut"
+  }
+}
