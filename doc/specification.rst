@@ -1302,9 +1302,12 @@ reads of ``ERRORS`` and ``IDENT`` and fails on any check that fired.
        every input link valid and every ready high, and in each cycle of the
        threshold, alarm and readout crossings
    * - ``reset_sensor``
-     - sensor resets in each cycle of the crossings
+     - sensor resets in each cycle of the crossings, among hits, during a
+       ``THRESHOLD`` write, and with register accesses in the first cycle
+       after them
    * - ``reset_both``
-     - both resets together and one inside the other
+     - both resets together and one inside the other, and in each
+       ``sensor_clk`` cycle of the threshold and readout crossings
    * - ``latency``
      - hits of each bank, hits of four banks landing together, walk-translated
        requests among hits, and row writes among hits in every bank
@@ -1327,6 +1330,134 @@ valid as ``rst_n`` falls, the mesh stop, fabric and walker keep their links up
 for six edges after the fall. Any transfer after the table's edge fails, and
 nothing taken after the fall may commit, walk or reach an entry after the
 reset.
+
+The reset runs start from random register and memory contents. At power-up
+they hold ``rst_n`` for 16 ``clk`` edges and ``sensor_rst_n`` for 4
+``sensor_clk`` edges, and offer a request and a snoop in the first cycle after
+the core reset. Every later core reset lasts 16 ``clk`` cycles and every later
+sensor reset 40 ns unless the table below gives another length. The table
+gives the case that tests each clause of the reset requirements.
+
+.. list-table:: Reset tests
+   :header-rows: 1
+
+   * - Clause
+     - Run
+     - Directed case
+     - What it asserts
+   * - core reset alone in mid-traffic
+     - ``reset_core``
+     - the first two loops of ``run_reset_core`` (random points, every valid
+       high) and ``inputs_up_at_reset``
+     - every port and commit against the reference model, the traffic drains
+       after the reset, and nothing taken after the fall commits or walks
+   * - sensor reset alone in mid-traffic
+     - ``reset_sensor``
+     - the threshold loop of ``run_reset_sensor`` (traffic and changing droop
+       levels) and ``sensor_reset_among_hits`` (4 and 12 cycles)
+     - ``ALARM`` follows the threshold written before the reset, and among
+       hits the ``ALARM`` value, the fabric requests and ``request_ready`` do
+       not change
+   * - access in the first cycle after a core reset
+     - ``reset_core``, ``reset_both``
+     - ``core_reset`` with ``queue_core_accesses`` and ``check_first_access``,
+       and case 0 of the first loop of ``run_reset_both``
+     - a request and a snoop are offered in that cycle, the request's key
+       (remapped during the reset) walks, ``THRESHOLD`` reads its reset value
+       and the snoop is answered as the model gives
+   * - access in the first cycle after a sensor reset
+     - ``reset_sensor``
+     - ``access_after_sensor_reset``
+     - ``READOUT`` and ``ALARM`` reads and a ``THRESHOLD`` write are taken at
+       consecutive edges from the second edge after the release, ``READOUT``
+       shows the last readout, ``ALARM`` is unchanged, and the new threshold
+       reaches the sensor
+   * - minimum length of the core reset alone
+     - ``reset_core``
+     - ``core_reset``, 16 ``clk`` cycles from a random phase, in every case of
+       the run
+     - the core reset rows of this table hold after a reset of that length
+   * - minimum length of the sensor reset alone
+     - ``reset_sensor``
+     - ``sensor_reset`` (40 ns from a random phase) in the crossing loops, and
+       4 cycles in ``sensor_reset_among_hits``, ``access_after_sensor_reset``
+       and ``sensor_reset_across_alarm``
+     - the sensor reset rows of this table hold after a reset of that length
+   * - both resets together at minimum length
+     - ``reset_both``
+     - case 0 of the first loop of ``run_reset_both`` (both pins fall
+       together), cases 1 and 2 (one inside the other) and the two crossing
+       loops
+     - after each, the first accesses as after a core reset, and a
+       ``THRESHOLD`` write then gives the ``ALARM`` level and count and
+       ``READOUT`` a readout as the model gives
+   * - random start state
+     - ``reset_core``, ``reset_sensor``, ``reset_both``
+     - power-up in the run selection, with ``+verilator+rand+reset+2`` and
+       both resets at their minimum lengths
+     - every ``ready`` and ``valid`` is low from the fifth edge of the reset,
+       a request and a snoop are offered in the first cycle after it, and the
+       first commits, ``IDENT``, ``ALARM`` and ``READOUT`` read as the model
+       gives
+   * - core reset in each cycle of the threshold crossing
+     - ``reset_core``
+     - the loop over 40 ``clk`` offsets after a ``THRESHOLD`` write, with
+       ``check_reset_threshold``
+     - ``ALARM`` reads zero at a droop level above every value written and
+       below ``THRESHOLD``'s reset value
+   * - core reset across the alarm synchronizer
+     - ``reset_core``
+     - the loop over 24 ``clk`` offsets, from 16 cycles before to 7 after the
+       alarm rises
+     - ``ALARM`` reads level 1 after the reset while the alarm stays high
+   * - core reset in each cycle of the readout crossing
+     - ``reset_core``
+     - the loop over 64 ``clk`` offsets from a readout strobe
+     - ``READOUT`` after the reset shows a readout taken at the strobe edge
+       and after the release (``check_stamp``, ``check_fresh_stamp``)
+   * - sensor reset in each cycle of the threshold crossing
+     - ``reset_sensor``
+     - the loop over 8 ``sensor_clk`` offsets after a ``THRESHOLD`` write, in
+       two phases, and ``threshold_during_sensor_reset``
+     - ``ALARM`` follows the written threshold after the reset, and a
+       threshold written during a long reset is taken only after it ends
+   * - sensor reset across the alarm synchronizer
+     - ``reset_sensor``
+     - ``sensor_reset_across_alarm``, 57 ``clk`` offsets from 60 ns before to
+       10 ns after the sensor takes the raised level
+     - ``ALARM`` counts exactly one rise, reads high and then low
+   * - sensor reset in each cycle of the readout crossing
+     - ``reset_sensor``
+     - the loop over 16 offsets of half a ``sensor_clk`` cycle from a strobe
+     - every ``READOUT`` stamp is taken at the strobe edge, and a read 400 ns
+       after the release shows a readout taken after it
+   * - both resets in each cycle of the threshold and readout crossings
+     - ``reset_both``
+     - the two loops over 8 ``sensor_clk`` offsets in ``run_reset_both``
+     - ``ALARM`` reads zero as in the core reset's threshold case, and
+       ``READOUT`` as in its readout case
+   * - both resets across the alarm synchronizer
+     - none
+     - none
+     - untested
+   * - no port accepts a transfer while the core is in reset
+     - every run with a core reset
+     - ``watch_reset_ports`` after every edge of every core reset, and
+       ``inputs_up_at_reset`` with every input link held valid for six edges
+       after the fall
+     - each port is low from its edge in :doc:`interface` (Resets), no
+       transfer is taken after that edge, and nothing taken after the fall
+       commits, walks or reaches an entry
+   * - the sensor side takes no transfer while in reset
+     - ``reset_sensor``, ``reset_both``
+     - ``threshold_during_sensor_reset``, and in ``run_reset_both`` the sensor
+       side held in reset until the core's tag sweep ends
+     - the sensor keeps its threshold through a ``THRESHOLD`` write, and
+       ``READOUT`` shows no readout at the release
+   * - the first synchronizer flop resolving late
+     - none
+     - none
+     - untested, since it never resolves late in simulation
 
 The repayment window case passes one hit with a replay among south hits
 offered at every edge and leaves out one request transfer, so that its gap is

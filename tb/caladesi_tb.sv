@@ -315,7 +315,7 @@ module caladesi_tb;
 
   // watchdog
   initial begin
-    #(period_ns * 60000.0);
+    #(period_ns * 80000.0);
     fail("watchdog: run did not finish");
     $finish(0);
   end
@@ -534,6 +534,44 @@ module caladesi_tb;
 
   task automatic wait_strobe(int phase);
     do @(negedge sensor_clk); while (sensor_edges % 8 != phase);
+  endtask
+
+  // sensor edge at the last release
+  int release_sensor_edge;
+
+  always @(posedge rst_n) release_sensor_edge = sensor_edges;
+  always @(posedge sensor_rst_n) release_sensor_edge = sensor_edges;
+
+  // readout taken after the last release
+  task automatic check_fresh_stamp(int seq);
+    int taken;
+    int age;
+    logic [31:0] value = by_seq[seq].commit_header[31:0];
+    if (!stamp_phase(seq, taken)) begin
+      fail($sformatf("READOUT %h after a reset is no droop stamp", value));
+      return;
+    end
+    taken = int'(value[15:8]) + 1;
+    age = (taken - release_sensor_edge) & 255;
+    if (age == 0 || age >= 128)
+      fail($sformatf("READOUT stamp %h taken at sensor edge %0d, read after the reset released at edge %0d", value,
+                     taken & 255, release_sensor_edge & 255));
+  endtask
+
+  // THRESHOLD's reset value at the sensor
+  // The raised level lies below the reset value and above every value that the reset runs write before a core reset.
+  task automatic check_reset_threshold();
+    int seq;
+    logic [17:0] level = droop_target;
+    set_droop(18'h0_8000);
+    #50.0;
+    seq = register_read(8'd4);
+    wait_for_commit(seq);
+    if (by_seq[seq].commit_header[31:0] !== 32'h0)
+      fail($sformatf("ALARM %h at droop level 08000 after a core reset, THRESHOLD's reset value is %h",
+                     by_seq[seq].commit_header[31:0], THRESHOLD_RESET));
+    set_droop(level);
+    #30.0;
   endtask
 
   task automatic flip(string macro_path, int row, logic [127:0] mask);
@@ -2314,6 +2352,7 @@ module caladesi_tb;
       wait_ready();
       drain();
       check_first_access();
+      check_reset_threshold();
     end
     settle_threshold(32'h0000_0900);
     set_droop(18'h0_0a00);
@@ -2363,6 +2402,7 @@ module caladesi_tb;
       seq = register_read(8'd2);
       wait_for_commit(seq);
       check_stamp(seq, phase);
+      check_fresh_stamp(seq);
       drain();
       check_first_access();
     end
@@ -2522,8 +2562,13 @@ module caladesi_tb;
         cycles(24);
         reads.push_back(register_read(8'd2));
       end
+
+      // one read 400 ns after the release
+      #160.0;
+      reads.push_back(register_read(8'd2));
       wait_for_commit(reads[$]);
       foreach (reads[i]) check_stamp(reads[i], phase);
+      check_fresh_stamp(reads[$]);
     end
     stop_stamps(16);
     stop_traffic();
@@ -2533,6 +2578,150 @@ module caladesi_tb;
     seq = register_read(8'd2);
     wait_for_commit(seq);
     sensor_reset_among_hits();
+    access_after_sensor_reset();
+    threshold_during_sensor_reset();
+    sensor_reset_across_alarm();
+  endtask
+
+  // accesses in the first cycle after a sensor reset
+  task automatic access_after_sensor_reset();
+    logic [17:0] levels[2] = '{18'h1_2345, 18'h0_6789};
+    foreach (levels[l]) begin
+      int seqs[3];
+      int seq;
+      longint release_cycle;
+      logic [31:0] alarm_before;
+      logic [31:0] readout_first;
+      logic [31:0] alarm_first;
+      logic [31:0] alarm_after;
+
+      settle_threshold(32'h0003_c000);
+      set_droop(levels[l]);
+      #700.0;
+      seq = register_read(8'd4);
+      wait_for_commit(seq);
+      alarm_before = by_seq[seq].commit_header[31:0];
+
+      #($urandom_range(1000) * 0.01);
+      sensor_rst_n = 1'b0;
+      #40.0;
+      seqs[0] = register_read(8'd2);
+      seqs[1] = register_read(8'd4);
+      seqs[2] = register_write(8'd1, 32'h0000_1000);
+      release_cycle = cycle;
+      sensor_rst_n = 1'b1;
+      @(posedge clk);
+      #(period_ns / 4.0);
+      if (!(request_valid && int'(request_header[95:72]) == seqs[0]))
+        fail("bench: no READOUT read offered in the first cycle after a sensor reset");
+      foreach (seqs[i]) wait_for_commit(seqs[i]);
+      foreach (seqs[i])
+        if (by_seq[seqs[i]].transfer_edge != release_cycle + 2 + i)
+          fail($sformatf("access %0d after a sensor reset taken at edge %0d after the release, expected at edge %0d",
+                         i, by_seq[seqs[i]].transfer_edge - release_cycle, 2 + i));
+
+      readout_first = by_seq[seqs[0]].commit_header[31:0];
+      alarm_first = by_seq[seqs[1]].commit_header[31:0];
+      if (readout_first !== {14'h2000, levels[l]})
+        fail($sformatf("READOUT %h in the first cycle after a sensor reset, the last readout was level %h", readout_first,
+                       levels[l]));
+      if (alarm_first !== alarm_before)
+        fail($sformatf("ALARM %h in the first cycle after a sensor reset, %h before it", alarm_first, alarm_before));
+
+      // the new threshold lies below the droop level
+      #400.0;
+      seq = register_read(8'd4);
+      wait_for_commit(seq);
+      alarm_after = by_seq[seq].commit_header[31:0];
+      if (alarm_after !== {alarm_before[31:16] + 16'd1, 16'h0001})
+        fail($sformatf("ALARM %h after THRESHOLD 1000 was written in the first cycle after a sensor reset at droop level %h, %h before",
+                       alarm_after, levels[l], alarm_before));
+    end
+    set_droop(18'h0_0080);
+    settle_threshold(32'h0003_c000);
+  endtask
+
+  // THRESHOLD write during a held sensor reset
+  task automatic threshold_during_sensor_reset();
+    int seq;
+    logic [31:0] alarm_before;
+    logic [31:0] alarm_during;
+    logic [31:0] alarm_after;
+    settle_threshold(32'h0000_8000);
+    set_droop(18'h1_0000);
+    #100.0;
+    seq = register_read(8'd4);
+    wait_for_commit(seq);
+    alarm_before = by_seq[seq].commit_header[31:0];
+    if (alarm_before[0] !== 1'b1) fail($sformatf("ALARM %h at droop level 10000 with THRESHOLD 8000", alarm_before));
+
+    #($urandom_range(1000) * 0.01);
+    sensor_rst_n = 1'b0;
+    #50.0;
+    seq = register_write(8'd1, 32'h0001_8000);
+    wait_for_commit(seq);
+    #400.0;
+    seq = register_read(8'd4);
+    wait_for_commit(seq);
+    alarm_during = by_seq[seq].commit_header[31:0];
+    if (alarm_during !== alarm_before)
+      fail($sformatf("ALARM %h with THRESHOLD 18000 written during a sensor reset, %h before it", alarm_during, alarm_before));
+
+    sensor_rst_n = 1'b1;
+    #400.0;
+    seq = register_read(8'd4);
+    wait_for_commit(seq);
+    alarm_after = by_seq[seq].commit_header[31:0];
+    if (alarm_after !== {alarm_before[31:16], 16'h0000})
+      fail($sformatf("ALARM %h after a sensor reset during which THRESHOLD 18000 was written, %h before it", alarm_after,
+                     alarm_before));
+    set_droop(18'h0_0080);
+  endtask
+
+  // sensor resets in each clk cycle around an alarm rise
+  // The raised level lies below THRESHOLD's reset value, so a sensor side that lost its threshold would drop the alarm.
+  task automatic sensor_reset_across_alarm();
+    int seq;
+    logic [31:0] alarm_low;
+    settle_threshold(32'h0000_8000);
+    set_droop(18'h0_0100);
+    #100.0;
+    seq = register_read(8'd4);
+    wait_for_commit(seq);
+    alarm_low = by_seq[seq].commit_header[31:0];
+    for (int offset = -48; offset <= 8; offset++) begin
+      logic [31:0] alarm_high;
+      logic [31:0] alarm_after;
+
+      // the sensor takes the raised level at the edge 70 ns after this one
+      @(posedge sensor_clk);
+      fork
+        begin
+          #(70.5 + offset * period_ns);
+          sensor_rst_n = 1'b0;
+          #40.0;
+          sensor_rst_n = 1'b1;
+        end
+        begin
+          #60.5;
+          set_droop(18'h1_4000);
+        end
+      join
+      cycles(40);
+      seq = register_read(8'd4);
+      wait_for_commit(seq);
+      alarm_high = by_seq[seq].commit_header[31:0];
+      set_droop(18'h0_0100);
+      #60.0;
+      seq = register_read(8'd4);
+      wait_for_commit(seq);
+      alarm_after = by_seq[seq].commit_header[31:0];
+
+      if (alarm_high !== {alarm_low[31:16] + 16'd1, 16'h0001} || alarm_after !== {alarm_low[31:16] + 16'd1, 16'h0000})
+        fail($sformatf("ALARM %h then %h over a sensor reset starting %0d clk cycles from the alarm rise, %h before",
+                       alarm_high, alarm_after, offset, alarm_low));
+      alarm_low = alarm_after;
+    end
   endtask
 
   // sensor resets of the minimum length and longer among south hits offered at every edge, THRESHOLD well above the
@@ -2609,13 +2798,18 @@ module caladesi_tb;
       cycles($urandom_range(300, 50));
       case (i % 3)
         0: begin
+          realtime fall;
           #($urandom_range(1000) * period_ns / 1000.0);
+          fall = $realtime;
           rst_n = 1'b0;
           sensor_rst_n = 1'b0;
           #(16 * period_ns);
           queue_core_accesses();
           rst_n = 1'b1;
-          #(40.0 - 16 * period_ns);
+          @(posedge clk);
+          #(period_ns / 4.0);
+          if (!(request_valid && snoop_valid)) fail("bench: no access offered in the first cycle after the reset");
+          #(fall + 40.0 - $realtime);
           queue_sensor_accesses();
           sensor_rst_n = 1'b1;
         end
@@ -2694,6 +2888,7 @@ module caladesi_tb;
       wait_ready();
       drain();
       check_first_access();
+      check_reset_threshold();
     end
     find_strobe(phase);
     for (int offset = 0; offset < 8; offset++) begin
@@ -2708,6 +2903,7 @@ module caladesi_tb;
       seq = register_read(8'd2);
       wait_for_commit(seq);
       check_stamp(seq, phase);
+      check_fresh_stamp(seq);
       drain();
       check_first_access();
     end
@@ -3470,17 +3666,25 @@ module caladesi_tb;
     droop_target = 18'h0_0100;
     sensor_reset_begin(0.0);
     core_reset_begin();
-    #(20 * period_ns + 0.3);
 
-    // the reset runs start from random state and offer accesses in the first cycles after power-up
+    // the reset runs start from random state, hold rst_n for 16 clk edges and sensor_rst_n for 4 sensor_clk edges,
+    // and offer accesses in the first cycle after the core reset
     if (test.substr(0, 5) == "reset_") begin
+      #(16 * period_ns + 0.3);
       void'(send_memory(key_for(16'h5a5a, 26'h5a5, 10'($urandom))));
       void'(register_read(8'd0));
       snoop_queue.push_back({20'hdead2, 26'($urandom)});
+      rst_n = 1'b1;
+      @(posedge clk);
+      #(period_ns / 4.0);
+      if (!(request_valid && snoop_valid)) fail("bench: no access offered in the first cycle after the power-up reset");
+      #(40.0 - $realtime);
+      queue_sensor_accesses();
+    end else begin
+      #(20 * period_ns + 0.3);
+      rst_n = 1'b1;
+      #25.0;
     end
-    rst_n = 1'b1;
-    #25.0;
-    if (test.substr(0, 5) == "reset_") queue_sensor_accesses();
 
     // the config and alarm runs keep the sensor side in reset until the core is ready
     if (test != "config" && test != "alarm") sensor_rst_n = 1'b1;
