@@ -423,6 +423,22 @@ Translation
      - the write takes effect at decode; the ordering rules hold only for the
        acknowledge
 
+Each set holds four translations, in ways 0 to 3. A fill that is installed
+writes one way of its set, the first that these rules give:
+
+#. the lowest-numbered way that already holds the fill's key,
+#. the lowest-numbered way that the lookup which sent the walk found in error
+   (see :doc:`specification`, Data words),
+#. the lowest-numbered way with a tag parity error,
+#. the lowest-numbered invalid way,
+#. the way named by the replacement pointer of the bank.
+
+Each bank has one replacement pointer for all of its sets. It is 0 after a
+core reset and advances by one, from 3 back to 0, after each fill placed by
+rule 5. Fills placed by rules 1 to 4, fills that are not installed (those of a
+marked walk or with ``fill_fault`` set) and invalidations leave it where it
+is. The key whose way a fill takes misses at its next lookup and sends a walk.
+
 At most eight lookups and misses are in flight in each bank, so a miss always
 finds a free miss register and never blocks a later hit in that bank. The
 block holds ``request_ready`` low while any bank is full, and from a global

@@ -1287,7 +1287,8 @@ reads of ``ERRORS`` and ``IDENT`` and fails on any check that fired.
    * - ``translation``
      - shared walks, invalidations passing walks, a fill and an invalidation
        of one set in adjacent cycles, faults, permissions, full sets, row
-       writes held behind hits, seven and eight walks in one bank
+       writes held behind hits, seven and eight walks in one bank, and the
+       replacement order from a core reset in one set of every bank
    * - ``config``
      - register access rules, alarm and readout registers, configuration
        packets among traffic

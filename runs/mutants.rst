@@ -558,8 +558,8 @@ survivors::
         note: survivor 107 (control): rtl/tracker_prefetch.sv:183: bit 4 of 'fill_wait + 5'd1' stuck at 1, in the logic of u_tracker.u_prefetch.fill_wait (Yosys's $add, pin Y, bit 4 of 5)
 
 Each survivor was read in the draw's mutated netlist, where it is one gate
-under its number. No test was added, because none of the five changes an
-output in a way that the specification or the interface bounds.
+under its number. No test was added at that commit, because none of the five
+changes an output in a way that the specification or the interface bounds.
 
 .. list-table::
    :header-rows: 1
@@ -581,8 +581,9 @@ output in a way that the specification or the interface bounds.
        the top written by hand
    * - 93, ``bank_row_writer.sv:209``
      - bank 1's rotating victim never advances
-     - survives, visible on the walk port but not bounded by the
-       specification
+     - the replacement order is now specified, and the translation run's
+       replacement order case is meant to catch it, shown by a hand-made
+       fault run and not yet by a mutants run
    * - 107, ``tracker_prefetch.sv:183``
      - the promotion count runs 0, 17 to 31, then 16 instead of 0 to 16
      - equivalent, proved with SymbiYosys
@@ -643,10 +644,23 @@ Survivor 93 holds ``install_rotates`` at zero in bank 1, as survivor 91 of
 the earlier runs did, so a fill into a full set of bank 1 with no stale copy,
 dropped way, bad parity or empty way always replaces way 0. A later lookup
 of a key that the design would have kept then misses and walks again, so the
-mutant can be seen on the walk port. This follows from the RTL and was not
-shown by a run. The specification sets no replacement order, so no test
-asserts one. It remains open whether the rotating victim
-should be specified.
+mutant can be seen on the walk port.
+
+The replacement order is now given in the Caladesi-IOPT interface
+(Translation), with the replacement pointer of each bank at 0 after a core
+reset. The translation run ends with a case (``replacement_order``) that
+resets the core and, in one set of each bank, fills four keys, sends a page
+invalidation and a walk that it marks, fills two more keys and then looks up
+every key twice, one lookup at a time. The order gives whether each lookup
+walks or hits. A scratch copy of the RTL outside the repository, in which
+bank 1 has a row writer with ``install_rotates`` held at 0, failed the
+translation run with eight errors, all in set ``16d`` of bank 1. The first was the fifth key, which walked where
+the order keeps it::
+
+  BENCH FAIL translation cycle 15190: key 4 of set 16d walked as lookup 3 of 12, the replacement order from reset gives a hit
+
+This is a hand-made fault run. The case has not yet been judged by a mutants
+run.
 
 The proofs are run by ``make mutant-proofs`` and their failing cases by
 ``make mutant-proofs-cases``. The bench (``--only design,bench``) passed 16

@@ -1787,6 +1787,57 @@ module caladesi_tb;
       if (expected < 10 || hits_measured != measured + expected)
         fail($sformatf("%0d of %0d hits around the fills measured", hits_measured - measured, expected));
     end
+
+    replacement_order();
+  endtask
+
+  // replacement order from reset
+  // The lookups go one at a time, so that each fill is installed before the next lookup reads the set.
+  task automatic replacement_order();
+    int order[12] = '{2, 3, 4, 5, 0, 1, 4, 5, 0, 1, 2, 3};
+    bit walks[12] = '{0, 0, 0, 0, 1, 1, 0, 0, 0, 0, 1, 1};
+    core_reset();
+    wait_ready();
+    drain();
+    check_first_access();
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [51:0] keys[8];
+      int ack;
+      for (int i = 0; i < 8; i++) keys[i] = key_for(16'h2e00 + 16'(bank * 8 + i), 26'(16'h800 + i), {2'(bank), 8'h6d});
+
+      // ways 0 to 3 empty, then full
+      for (int i = 0; i < 4; i++) lookup_alone(keys, i, 1, "into an empty way");
+      held_keys[keys[7]] = 1;
+      void'(send_memory(keys[7], 0, 1, 0));
+      wait_walks(keys[7], 1);
+      ack = send_config(KIND_PAGE_INVALIDATE, 0, 0, keys[7]);
+      wait_transferred(ack);
+      cycles(30);
+      held_keys.delete(keys[7]);
+      drain();
+
+      // ways 0 and 1 by the pointer, then every key twice
+      lookup_alone(keys, 4, 1, "into a full set");
+      lookup_alone(keys, 5, 1, "into a full set");
+      foreach (order[i]) lookup_alone(keys, order[i], walks[i], $sformatf("as lookup %0d of 12", i + 1));
+      lookup_alone(keys, 7, 1, "after its walk was marked");
+    end
+  endtask
+
+  // one lookup alone, walk or hit
+  task automatic lookup_alone(logic [51:0] keys[8], int index, bit walk, string step);
+    int walks = walk_count(keys[index]);
+    void'(send_memory(keys[index], 1'($urandom), 1, 0));
+    drain();
+    cycles(8);
+    if (walk_count(keys[index]) - walks != int'(walk)) begin
+      string seen = "hit";
+      string expected = "a hit";
+      if (walk_count(keys[index]) > walks) seen = "walked";
+      if (walk) expected = "a walk";
+      fail($sformatf("key %0d of set %h %s %s, the replacement order from reset gives %s", index, hash_of(keys[index]),
+                     seen, step, expected));
+    end
   endtask
 
   // a fill's row write waiting behind hits in one south bank, one lookup a cycle
