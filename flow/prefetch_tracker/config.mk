@@ -26,3 +26,8 @@ export SLEW_MARGIN = 20
 
 # routing
 export MAX_ROUTING_LAYER = M6
+
+# eco
+# new and resized cells keep a site from untouched ones, which keeps the
+# untouched pins' access points
+export ECO_CELL_PADDING = 1

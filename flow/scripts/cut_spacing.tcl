@@ -121,34 +121,42 @@ proc close_cuts { block } {
   return $found
 }
 
-# take up each net with a close cut, block V1 round that cut and route again;
-# the blockages go once the nets are routed
-proc route_round_close_cuts { block route_args } {
-  set found [close_cuts $block]
-  utl::info FLW 930 "[llength $found] router V1 cuts closer than $::cut_corner_spacing nm corner to corner to a cell's own cut"
-  if { [llength $found] == 0 } {
-    return
-  }
+# take up each net with a close cut, block V1 round that cut and route again,
+# for a few rounds, since the new route can leave a close cut of its own
+# (bank-eco-4); the blockages go once the nets are routed
+proc route_round_close_cuts { block route_args { rounds 3 } } {
   set layer [[ord::get_db_tech] findLayer V1]
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr { $::cut_corner_spacing * $dbu / 1000 }]
   set blockages {}
-  foreach item $found {
-    lassign $item net cut
-    lassign $cut x0 y0 x1 y1
-    utl::info FLW 931 "[$net getName]: cut at ([expr { ($x0 + $x1) / 2.0 / $dbu }], [expr { ($y0 + $y1) / 2.0 / $dbu }]) um routed again"
-    lappend blockages [odb::dbObstruction_create $block $layer \
-      [expr { $x0 - $reach }] [expr { $y0 - $reach }] [expr { $x1 + $reach }] [expr { $y1 + $reach }]]
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    set found [close_cuts $block]
+    utl::info FLW 930 "round $round: [llength $found] router V1 cuts closer than $::cut_corner_spacing nm corner to corner to a cell's own cut"
+    if { [llength $found] == 0 } {
+      break
     }
+    foreach item $found {
+      lassign $item net cut
+      lassign $cut x0 y0 x1 y1
+      utl::info FLW 931 "[$net getName]: cut at ([expr { ($x0 + $x1) / 2.0 / $dbu }], [expr { ($y0 + $y1) / 2.0 / $dbu }]) um routed again"
+      lappend blockages [odb::dbObstruction_create $block $layer \
+        [expr { $x0 - $reach }] [expr { $y0 - $reach }] [expr { $x1 + $reach }] [expr { $y1 + $reach }]]
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route {*}$route_args
   }
-  detailed_route {*}$route_args
   foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
   }
-  set left [llength [close_cuts $block]]
-  if { $left > 0 } {
-    utl::error FLW 932 "$left router V1 cuts are still too close to a cell's own cut"
+
+  set left [close_cuts $block]
+  foreach item $left {
+    lassign $item net cut
+    utl::warn FLW 933 "[$net getName]: cut at ([expr { ([lindex $cut 0] + [lindex $cut 2]) / 2.0 / $dbu }], [expr { ([lindex $cut 1] + [lindex $cut 3]) / 2.0 / $dbu }]) um still close to a cell's cut"
+  }
+  if { [llength $left] > 0 } {
+    utl::error FLW 932 "[llength $left] router V1 cuts are still too close to a cell's own cut after $rounds rounds"
   }
 }

@@ -162,7 +162,24 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# A level can keep new and resized cells a few sites from untouched ones. An
+# added cell beside a scan flop of tracker-eco-5 left the flop's D pin without
+# an access point (DRT-1231) in the middle of routing.
+set padding [env_var_or_empty ECO_CELL_PADDING]
+set padded {}
+if { $padding ne "" } {
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      dpl::set_padding_inst $inst $padding $padding
+      lappend padded $inst
+    }
+  }
+}
 detailed_placement
+foreach inst $padded {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
