@@ -131,14 +131,14 @@ proc route_round_close_cuts { block route_args { rounds 3 } } {
   set blockages {}
   for { set round 1 } { $round <= $rounds } { incr round } {
     set found [close_cuts $block]
-    utl::info FLW 930 "round $round: [llength $found] router V1 cuts closer than $::cut_corner_spacing nm corner to corner to a cell's own cut"
+    utl::info FLW 940 "round $round: [llength $found] router V1 cuts closer than $::cut_corner_spacing nm corner to corner to a cell's own cut"
     if { [llength $found] == 0 } {
       break
     }
     foreach item $found {
       lassign $item net cut
       lassign $cut x0 y0 x1 y1
-      utl::info FLW 931 "[$net getName]: cut at ([expr { ($x0 + $x1) / 2.0 / $dbu }], [expr { ($y0 + $y1) / 2.0 / $dbu }]) um routed again"
+      utl::info FLW 941 "[$net getName]: cut at ([expr { ($x0 + $x1) / 2.0 / $dbu }], [expr { ($y0 + $y1) / 2.0 / $dbu }]) um routed again"
       lappend blockages [odb::dbObstruction_create $block $layer \
         [expr { $x0 - $reach }] [expr { $y0 - $reach }] [expr { $x1 + $reach }] [expr { $y1 + $reach }]]
       if { [$net getWire] ne "NULL" } {
@@ -154,9 +154,9 @@ proc route_round_close_cuts { block route_args { rounds 3 } } {
   set left [close_cuts $block]
   foreach item $left {
     lassign $item net cut
-    utl::warn FLW 933 "[$net getName]: cut at ([expr { ([lindex $cut 0] + [lindex $cut 2]) / 2.0 / $dbu }], [expr { ([lindex $cut 1] + [lindex $cut 3]) / 2.0 / $dbu }]) um still close to a cell's cut"
+    utl::warn FLW 943 "[$net getName]: cut at ([expr { ([lindex $cut 0] + [lindex $cut 2]) / 2.0 / $dbu }], [expr { ([lindex $cut 1] + [lindex $cut 3]) / 2.0 / $dbu }]) um still close to a cell's cut"
   }
   if { [llength $left] > 0 } {
-    utl::error FLW 932 "[llength $left] router V1 cuts are still too close to a cell's own cut after $rounds rounds"
+    utl::error FLW 942 "[llength $left] router V1 cuts are still too close to a cell's own cut after $rounds rounds"
   }
 }
