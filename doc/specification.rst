@@ -1307,8 +1307,9 @@ reads of ``ERRORS`` and ``IDENT`` and fails on any check that fired.
        ``THRESHOLD`` write, and with register accesses in the first cycle
        after them
    * - ``reset_both``
-     - both resets together and one inside the other, and in each
-       ``sensor_clk`` cycle of the threshold and readout crossings
+     - both resets together and one inside the other, in each
+       ``sensor_clk`` cycle of the threshold and readout crossings, and in
+       each ``clk`` cycle of an alarm rise through its synchronizer
    * - ``latency``
      - hits of each bank, hits of four banks landing together, walk-translated
        requests among hits, and row writes among hits in every bank
@@ -1438,9 +1439,13 @@ gives the case that tests each clause of the reset requirements.
      - ``ALARM`` reads zero as in the core reset's threshold case, and
        ``READOUT`` as in its readout case
    * - both resets across the alarm synchronizer
-     - none
-     - none
-     - untested
+     - ``reset_both``
+     - ``both_resets_across_alarm``, both pins falling together at 32 ``clk``
+       offsets from 24 cycles before to 7 after the alarm rises, at a droop
+       level above every threshold
+     - ``ALARM`` reads level 1 and a count of 1 after the resets, then level
+       0 and a count of 1 once the alarm falls, and the ports and first
+       accesses are checked as after a core reset
    * - no port accepts a transfer while the core is in reset
      - every run with a core reset
      - ``watch_reset_ports`` after every edge of every core reset, and

@@ -2971,6 +2971,55 @@ module caladesi_tb;
     wait_for_commit(seq);
     set_droop(18'h0_0080);
     wait_alarm(0);
+    both_resets_across_alarm();
+  endtask
+
+  // both resets falling together in each clk cycle around an alarm rise
+  // The raised level lies above every threshold, so the alarm stays high while the sensor reset outlasts the core's.
+  // The core reset clears the synchronizer and the count, so the synchronized level rises once from its reset value.
+  task automatic both_resets_across_alarm();
+    int seq;
+    for (int offset = -24; offset < 8; offset++) begin
+      logic [31:0] alarm_high;
+      logic [31:0] alarm_after;
+
+      // the sensor takes the raised level at the edge 30 ns after this one
+      @(posedge sensor_clk);
+      fork
+        core_reset(16, 30.0 + offset * period_ns);
+        begin
+          #(30.0 + offset * period_ns);
+          sensor_rst_n = 1'b0;
+          #40.0;
+          sensor_rst_n = 1'b1;
+        end
+        begin
+          #20.5;
+          set_droop(18'h3_f000);
+        end
+      join
+      wait_ready();
+      cycles(20);
+
+      // the read can wait behind the first request, whose fabric request waits for the alarm to fall
+      seq = register_read(8'd4);
+      wait_transferred(seq);
+      cycles(4);
+      set_droop(18'h0_0100);
+      wait_alarm(0);
+      wait_for_commit(seq);
+      alarm_high = by_seq[seq].commit_header[31:0];
+      cycles(20);
+      seq = register_read(8'd4);
+      wait_for_commit(seq);
+      alarm_after = by_seq[seq].commit_header[31:0];
+
+      if (alarm_high !== 32'h0001_0001 || alarm_after !== 32'h0001_0000)
+        fail($sformatf("ALARM %h then %h over both resets starting %0d clk cycles from the alarm rise, expected 00010001 then 00010000",
+                       alarm_high, alarm_after, offset));
+      drain();
+      check_first_access();
+    end
   endtask
 
   // page invalidations of warm keys in one bank offered at edges 0 to count - 1, then a hit in that bank
