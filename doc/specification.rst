@@ -1325,13 +1325,24 @@ worst figure as ``hit_to_prefetch_cycles``.
 
 The reset runs sample every ``ready`` and ``valid`` of the block after each
 edge of every core reset against the table in :doc:`interface` (Resets).
-The first synchronizer flop never resolves late in simulation, so the first
-column applies, and each port must also be high after the edge before its
-own in at least one reset in mid-traffic. In the case with every input link
-valid as ``rst_n`` falls, the mesh stop, fabric and walker keep their links up
-for six edges after the fall. Any transfer after the table's edge fails, and
+The RTL's first synchronizer flop never resolves late in simulation, so the
+first column applies, and each port must also be high after the edge before
+its own in at least one reset in mid-traffic. In the case with every input
+link valid as ``rst_n`` falls, the mesh stop, fabric and walker keep their
+links up for six edges after the fall. Any transfer after the table's edge fails, and
 nothing taken after the fall may commit, walk or reach an entry after the
 reset.
+
+``make late-first-stage`` builds the testbench with a synchronizer model in
+place of ``synchronizer``, in which the first flop takes a change of its
+input one edge late at random, half of the time. Every synchronizer of the
+block, the reset synchronizers included, is replaced. The target runs the
+three reset runs with ``+first_stage_late``, under which the second column
+applies, and the crossing test of ``sensor_interface``
+(``tb/unit/top_sensor_crossing_tb.sv``), which places resets of either side
+or both at random points of 300 threshold transfers. It fails unless the
+alarm synchronizer has taken a change late in every run, and the reset
+synchronizer of each reset that a run places has done so too.
 
 The reset runs start from random register and memory contents. At power-up
 they hold ``rst_n`` for 16 ``clk`` edges and ``sensor_rst_n`` for 4
@@ -1461,9 +1472,14 @@ gives the case that tests each clause of the reset requirements.
      - the sensor keeps its threshold through a ``THRESHOLD`` write, and
        ``READOUT`` shows no readout at the release
    * - the first synchronizer flop resolving late
-     - none
-     - none
-     - untested, since it never resolves late in simulation
+     - ``reset_core``, ``reset_sensor``, ``reset_both`` and the crossing
+       test, in ``make late-first-stage``
+     - every case of the three runs and the crossing test's random resets,
+       with the late synchronizer model and ``+first_stage_late``
+     - every check of the runs, with the ports after a core reset held to
+       the second column of the table in :doc:`interface` (Resets), and a
+       late change in the alarm synchronizer and in the synchronizer of each
+       reset that the run places
 
 The repayment window case passes one hit with a replay among south hits
 offered at every edge and leaves out one request transfer, so that its gap is

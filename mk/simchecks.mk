@@ -1,9 +1,9 @@
 SIM_DIR := build/simchecks
 SIM_TIMEOUT := 1800
 
-.PHONY: simchecks fourstate fourstate-cases scan-shift-bank scan-shift-tracker scan-shift-top scan-shift-cases
+.PHONY: simchecks fourstate fourstate-cases late-first-stage scan-shift-bank scan-shift-tracker scan-shift-top scan-shift-cases
 
-simchecks: fourstate fourstate-cases scan-shift-bank scan-shift-tracker scan-shift-cases
+simchecks: fourstate fourstate-cases late-first-stage scan-shift-bank scan-shift-tracker scan-shift-cases
 
 # four-state run of the whole RTL in Icarus
 
@@ -47,6 +47,70 @@ fourstate-cases:
 	  echo "fourstate passed a fabric_valid without reset"; exit 1; fi
 	grep -m1 "fabric_valid is X or Z" $(FOURSTATE_DIR)/fabric_valid_unreset.log
 	grep "^FOURSTATE FAIL" $(FOURSTATE_DIR)/fabric_valid_unreset.log
+
+# reset runs and the crossing test with a first synchronizer flop that resolves late
+
+LATE_DIR := $(SIM_DIR)/late_first_stage
+LATE_SYNCHRONIZER := tb/unit/top_synchronizer_random_delay.sv
+LATE_RUNS := reset_core reset_sensor reset_both
+LATE_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	-Wno-TIMESCALEMOD -Wno-ZERODLY -j 2
+late_rtl = $(patsubst rtl/synchronizer.sv,$(LATE_SYNCHRONIZER),$(fourstate_rtl))
+late_bench = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' \
+	designs/caladesi_iopt.json)
+LATE_PACKAGES := tb/caladesi_tb_hooks.sv tb/caladesi_model.sv
+# the synchronizers that each run must have seen take a change late
+LATE_ALARM := dut.u_alarm_synchronizer
+LATE_CORE := dut.u_core_reset_synchronizer.u_synchronizer
+LATE_SENSOR := dut.u_sensor_reset_synchronizer.u_synchronizer
+LATE_INSTANCES_reset_core := $(LATE_ALARM) $(LATE_CORE)
+LATE_INSTANCES_reset_sensor := $(LATE_ALARM) $(LATE_SENSOR)
+LATE_INSTANCES_reset_both := $(LATE_ALARM) $(LATE_CORE) $(LATE_SENSOR)
+LATE_CROSSING_RTL := rtl/caladesi_pkg.sv $(LATE_SYNCHRONIZER) rtl/reset_synchronizer.sv rtl/toggle_handshake_sender.sv \
+	rtl/toggle_handshake_receiver.sv rtl/sensor_interface.sv models/droop_sensor.sv
+
+$(LATE_DIR)/bench/bench: $(late_rtl) $(late_bench) $(FOURSTATE_MODELS) designs/caladesi_iopt.json
+	@test -n "$(strip $(late_bench))" || { echo "late-first-stage: no bench files in designs/caladesi_iopt.json"; exit 1; }
+	@echo "$(late_rtl)" | grep -q "$(LATE_SYNCHRONIZER)" || { echo "late-first-stage: rtl/synchronizer.sv not in the design"; exit 1; }
+	mkdir -p $(LATE_DIR)
+	$(LATE_VERILATOR) --Mdir $(LATE_DIR)/bench --top-module caladesi_tb -o bench --x-initial unique --x-assign unique \
+	  $(filter %_pkg.sv,$(late_rtl)) $(LATE_PACKAGES) $(filter-out %_pkg.sv,$(late_rtl)) $(FOURSTATE_MODELS) \
+	  $(filter-out $(LATE_PACKAGES),$(late_bench)) > $(LATE_DIR)/bench.build.log 2>&1 \
+	  || { tail -30 $(LATE_DIR)/bench.build.log; exit 1; }
+
+$(LATE_DIR)/crossing/crossing: $(LATE_CROSSING_RTL) tb/caladesi_tb_hooks.sv tb/unit/top_sensor_crossing_tb.sv
+	mkdir -p $(LATE_DIR)
+	$(LATE_VERILATOR) --Mdir $(LATE_DIR)/crossing --top-module top_sensor_crossing_tb -o crossing \
+	  tb/caladesi_tb_hooks.sv $(LATE_CROSSING_RTL) tb/unit/top_sensor_crossing_tb.sv > $(LATE_DIR)/crossing.build.log 2>&1 \
+	  || { tail -30 $(LATE_DIR)/crossing.build.log; exit 1; }
+
+late-first-stage: $(LATE_DIR)/bench/bench $(LATE_DIR)/crossing/crossing
+	@status=0; for run in $(LATE_RUNS); do \
+	  case $$run in \
+	    reset_core) instances="$(LATE_INSTANCES_reset_core)";; \
+	    reset_sensor) instances="$(LATE_INSTANCES_reset_sensor)";; \
+	    reset_both) instances="$(LATE_INSTANCES_reset_both)";; \
+	    *) echo "late-first-stage: no synchronizers listed for $$run"; exit 1;; \
+	  esac; \
+	  plusargs=$$(python3 -c 'import json, sys; print(next(p for p in json.load(open(sys.argv[1]))["bench"]["plusargs"] if p.split()[0] == "+test=" + sys.argv[2]))' \
+	    designs/caladesi_iopt.json $$run) || { echo "late-first-stage: no run $$run in designs/caladesi_iopt.json"; exit 1; }; \
+	  echo "bench $$plusargs +first_stage_late"; \
+	  timeout $(SIM_TIMEOUT) $(LATE_DIR)/bench/bench $$plusargs +first_stage_late +period_ns=1.25 > $(LATE_DIR)/$$run.log 2>&1; \
+	  grep -q "^BENCH PASS" $(LATE_DIR)/$$run.log && ! grep -q "BENCH FAIL" $(LATE_DIR)/$$run.log \
+	    || { grep -m20 "BENCH FAIL" $(LATE_DIR)/$$run.log || tail -20 $(LATE_DIR)/$$run.log; status=1; }; \
+	  for instance in $$instances; do \
+	    grep -q "^late first stage: caladesi_tb\.$$instance [1-9]" $(LATE_DIR)/$$run.log \
+	      || { echo "$$run: $$instance never took a change late"; status=1; }; \
+	  done; \
+	  grep "^late first stage: caladesi_tb\.dut\.u_\(alarm\|core_reset\|sensor_reset\)" $(LATE_DIR)/$$run.log; \
+	done; \
+	timeout $(SIM_TIMEOUT) $(LATE_DIR)/crossing/crossing > $(LATE_DIR)/crossing.log 2>&1; \
+	grep "^crossings:" $(LATE_DIR)/crossing.log; \
+	grep -q "^PASS top_sensor_crossing_tb" $(LATE_DIR)/crossing.log || { grep -m20 "FAIL" $(LATE_DIR)/crossing.log; status=1; }; \
+	grep -q "^late first stage: top_sensor_crossing_tb\.u_sensor_interface\.u_threshold_receiver\.u_request_synchronizer [1-9]" \
+	  $(LATE_DIR)/crossing.log || { echo "crossing: the threshold request synchronizer never took a change late"; status=1; }; \
+	exit $$status
+	@echo "late-first-stage: the reset runs and the crossing test pass with a late first stage"
 
 # scan shift through every chain of a placed or routed netlist
 

@@ -234,10 +234,11 @@ module caladesi_tb;
   always @(posedge sensor_rst_n) sensor_reset_end($realtime);
 
   // ports after rst_n falls
-  // Edge 1 is the first edge after the fall, at which the first synchronizer flop takes the pin; in simulation it never
-  // resolves late. The top's readys and walk_valid are gated with the synchronized reset and are low after edge 2, and
-  // the tracker's valids, one partition reset register further on, after edge 3. Each port is sampled after every
-  // edge until the pin rises.
+  // Edge 1 is the first edge after the fall, at which the first synchronizer flop takes the pin. The top's readys and
+  // walk_valid are gated with the synchronized reset and are low after edge 2, and the tracker's valids, one partition
+  // reset register further on, after edge 3. Each port is sampled after every edge until the pin rises. The RTL's
+  // flop never resolves late, so +first_stage_late is given only with a synchronizer model that can, and moves every
+  // port one edge later.
   int reset_port_low_after[8] = '{2, 2, 2, 2, 2, 3, 3, 3};
   int reset_port_last_high[8];
   int reset_port_high_early[8];
@@ -3762,6 +3763,7 @@ module caladesi_tb;
     void'($value$plusargs("test=%s", test));
     void'($urandom(seed));
     test_name = test;
+    if ($test$plusargs("first_stage_late")) foreach (reset_port_low_after[p]) reset_port_low_after[p]++;
     quiet_links();
     droop_target = 18'h0_0100;
     sensor_reset_begin(0.0);

@@ -13,6 +13,7 @@ module synchronizer #(
   logic first_stage;
   logic second_stage;
   logic held_back;
+  int unsigned late_changes = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -23,6 +24,7 @@ module synchronizer #(
       held_back <= 1'b0;
       if (async_in != first_stage && !held_back && $urandom_range(1) == 0) begin
         held_back <= 1'b1;
+        late_changes++;
       end else begin
         first_stage <= async_in;
       end
@@ -31,5 +33,7 @@ module synchronizer #(
   end
 
   assign sync_out = second_stage;
+
+  final $display("late first stage: %m %0d", late_changes);
 
 endmodule
