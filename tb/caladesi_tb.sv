@@ -234,10 +234,11 @@ module caladesi_tb;
   always @(posedge sensor_rst_n) sensor_reset_end($realtime);
 
   // ports after rst_n falls
-  // Edge 1 is the first edge after the fall, at which the first synchronizer flop takes the pin; in simulation it never
-  // resolves late. The top's readys and walk_valid are gated with the synchronized reset and are low after edge 2, and
-  // the tracker's valids, one partition reset register further on, after edge 3. Each port is sampled after every
-  // edge until the pin rises.
+  // Edge 1 is the first edge after the fall, at which the first synchronizer flop takes the pin. The top's readys and
+  // walk_valid are gated with the synchronized reset and are low after edge 2, and the tracker's valids, one partition
+  // reset register further on, after edge 3. Each port is sampled after every edge until the pin rises. The RTL's
+  // flop never resolves late, so +first_stage_late is given only with a synchronizer model that can, and moves every
+  // port one edge later.
   int reset_port_low_after[8] = '{2, 2, 2, 2, 2, 3, 3, 3};
   int reset_port_last_high[8];
   int reset_port_high_early[8];
@@ -2971,6 +2972,55 @@ module caladesi_tb;
     wait_for_commit(seq);
     set_droop(18'h0_0080);
     wait_alarm(0);
+    both_resets_across_alarm();
+  endtask
+
+  // both resets falling together in each clk cycle around an alarm rise
+  // The raised level lies above every threshold, so the alarm stays high while the sensor reset outlasts the core's.
+  // The core reset clears the synchronizer and the count, so the synchronized level rises once from its reset value.
+  task automatic both_resets_across_alarm();
+    int seq;
+    for (int offset = -24; offset < 8; offset++) begin
+      logic [31:0] alarm_high;
+      logic [31:0] alarm_after;
+
+      // the sensor takes the raised level at the edge 30 ns after this one
+      @(posedge sensor_clk);
+      fork
+        core_reset(16, 30.0 + offset * period_ns);
+        begin
+          #(30.0 + offset * period_ns);
+          sensor_rst_n = 1'b0;
+          #40.0;
+          sensor_rst_n = 1'b1;
+        end
+        begin
+          #20.5;
+          set_droop(18'h3_f000);
+        end
+      join
+      wait_ready();
+      cycles(20);
+
+      // the read can wait behind the first request, whose fabric request waits for the alarm to fall
+      seq = register_read(8'd4);
+      wait_transferred(seq);
+      cycles(4);
+      set_droop(18'h0_0100);
+      wait_alarm(0);
+      wait_for_commit(seq);
+      alarm_high = by_seq[seq].commit_header[31:0];
+      cycles(20);
+      seq = register_read(8'd4);
+      wait_for_commit(seq);
+      alarm_after = by_seq[seq].commit_header[31:0];
+
+      if (alarm_high !== 32'h0001_0001 || alarm_after !== 32'h0001_0000)
+        fail($sformatf("ALARM %h then %h over both resets starting %0d clk cycles from the alarm rise, expected 00010001 then 00010000",
+                       alarm_high, alarm_after, offset));
+      drain();
+      check_first_access();
+    end
   endtask
 
   // page invalidations of warm keys in one bank offered at edges 0 to count - 1, then a hit in that bank
@@ -3713,6 +3763,7 @@ module caladesi_tb;
     void'($value$plusargs("test=%s", test));
     void'($urandom(seed));
     test_name = test;
+    if ($test$plusargs("first_stage_late")) foreach (reset_port_low_after[p]) reset_port_low_after[p]++;
     quiet_links();
     droop_target = 18'h0_0100;
     sensor_reset_begin(0.0);
