@@ -295,7 +295,9 @@ reads 0.
      - read
      - 0
      - 0 alarm level after synchronization, 31:16 count of alarm rising
-       edges, saturating
+       edges, saturating. The core reset clears the synchronizer and the
+       count, so an alarm that is high when the reset ends counts as one
+       rise
 
 A register write takes effect when its header is decoded, one edge after its
 request transfer. A register read returns the value at that same edge. The
