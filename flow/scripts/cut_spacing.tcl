@@ -59,7 +59,7 @@ proc cells_with_cuts { block } {
       }
       lappend placed [list [expr { $x + $x0 }] [expr { $y + $y0 }] [expr { $x + $x1 }] [expr { $y + $y1 }]]
     }
-    dict lappend bins [expr { $x / $bin }],[expr { $y / $bin }] $placed
+    dict lappend bins [expr { $x / $bin }],[expr { $y / $bin }] [list $inst $placed]
   }
   return $bins
 }
@@ -103,12 +103,13 @@ proc close_cuts { block } {
               continue
             }
             foreach cell [dict get $bins $key] {
-              foreach other $cell {
+              lassign $cell inst boxes
+              foreach other $boxes {
                 lassign $other x0 y0 x1 y1
                 set gap_x [expr { max($x0 - [lindex $cut 2], [lindex $cut 0] - $x1) }]
                 set gap_y [expr { max($y0 - [lindex $cut 3], [lindex $cut 1] - $y1) }]
                 if { $gap_x > 0 && $gap_y > 0 && hypot($gap_x, $gap_y) < $spacing } {
-                  lappend found [list $net $cut]
+                  lappend found [list $net $cut $inst]
                 }
               }
             }
@@ -121,14 +122,36 @@ proc close_cuts { block } {
   return $found
 }
 
-# take up each net with a close cut, block V1 round that cut and route again,
-# for a few rounds, since the new route can leave a close cut of its own
-# (bank-eco-4); the blockages go once the nets are routed
+# mirror a cell about its vertical axis in place, which moves its pins and so
+# the router's access points without moving the cell
+proc flip_cell { inst } {
+  set master [$inst getMaster]
+  if { ![$master getSymmetryY] } {
+    return 0
+  }
+  set box [$inst getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  set mirrored [dict create R0 MY MY R0 MX R180 R180 MX]
+  set orient [$inst getOrient]
+  if { ![dict exists $mirrored $orient] } {
+    return 0
+  }
+  $inst setOrient [dict get $mirrored $orient]
+  $inst setLocation $x $y
+  return 1
+}
+
+# Take up each net with a close cut, block V1 round that cut and route again.
+# The router can put its cut back at the same access point (bank-eco-4), so a
+# cut still there in a later round mirrors its cell in place, and every net
+# of the cell is routed again. The blockages go once the nets are routed.
 proc route_round_close_cuts { block route_args { rounds 3 } } {
   set layer [[ord::get_db_tech] findLayer V1]
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr { $::cut_corner_spacing * $dbu / 1000 }]
   set blockages {}
+  set seen {}
   for { set round 1 } { $round <= $rounds } { incr round } {
     set found [close_cuts $block]
     utl::info FLW 940 "round $round: [llength $found] router V1 cuts closer than $::cut_corner_spacing nm corner to corner to a cell's own cut"
@@ -136,9 +159,21 @@ proc route_round_close_cuts { block route_args { rounds 3 } } {
       break
     }
     foreach item $found {
-      lassign $item net cut
+      lassign $item net cut inst
       lassign $cut x0 y0 x1 y1
-      utl::info FLW 941 "[$net getName]: cut at ([expr { ($x0 + $x1) / 2.0 / $dbu }], [expr { ($y0 + $y1) / 2.0 / $dbu }]) um routed again"
+      set where "([expr { ($x0 + $x1) / 2.0 / $dbu }], [expr { ($y0 + $y1) / 2.0 / $dbu }]) um"
+      if { [lsearch -exact $seen $cut] >= 0 && [flip_cell $inst] } {
+        utl::info FLW 944 "[$net getName]: cut at $where came back, [$inst getName] mirrored to [$inst getOrient]"
+        foreach iterm [$inst getITerms] {
+          set cell_net [$iterm getNet]
+          if { $cell_net ne "NULL" && [$cell_net getSigType] ni {POWER GROUND} && [$cell_net getWire] ne "NULL" } {
+            odb::dbWire_destroy [$cell_net getWire]
+          }
+        }
+        continue
+      }
+      lappend seen $cut
+      utl::info FLW 941 "[$net getName]: cut at $where routed again"
       lappend blockages [odb::dbObstruction_create $block $layer \
         [expr { $x0 - $reach }] [expr { $y0 - $reach }] [expr { $x1 + $reach }] [expr { $y1 + $reach }]]
       if { [$net getWire] ne "NULL" } {
