@@ -256,6 +256,12 @@ global_route -end_incremental {*}$congestion -congestion_report_file $::env(REPO
 
 set route_args {}
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+# The database keeps the access points of the routed placement, and the
+# router works out new ones only for the pins of changed cells. A scan flop
+# of tracker-eco-5 beside added cells then had none on its D pin in the
+# middle of routing (DRT-1231), so every pin's access is worked out again.
+pin_access
 # should a pin still lack an access point, every signal wire is taken up and
 # the whole level routed again on its guides
 if { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$route_args } message] } {
