@@ -31,3 +31,8 @@ export MAX_ROUTING_LAYER = M6
 # new and resized cells keep a site from untouched ones, which keeps the
 # untouched pins' access points
 export ECO_CELL_PADDING = 1
+# After the ECO's changes around it, this flop's D pin had no access point in
+# the middle of routing on tracker-eco-5 to -7 (DRT-1231), with or without
+# padding and with every pin's access worked out again, so the flop is
+# mirrored in place and routed with another access pattern.
+export ECO_MIRROR_CELLS = u_entry_table.g_group\[4\].u_group/g_entry\[3\].g_column\[40\].g_bit.older_bit$$_SDFFCE_PN0P_

@@ -151,6 +151,18 @@ foreach inst [$block getInsts] {
   utl::info FLW 924 "[$inst getName] moved beside [$nearest getName], [expr { $best / 1000.0 }] um away"
 }
 
+# cells that a level mirrors in place, each with its reason in the level's
+# settings
+source [file join [file dirname [info script]] cut_spacing.tcl]
+# names are split on white space, since instance names hold backslashes
+foreach name [regexp -all -inline {\S+} [env_var_or_empty ECO_MIRROR_CELLS]] {
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" || ![flip_cell $inst] } {
+    utl::error FLW 945 "$name cannot be mirrored"
+  }
+  utl::info FLW 946 "$name mirrored to [$inst getOrient]"
+}
+
 # legalize new, resized and moved cells only
 set locked {}
 foreach inst [$block getInsts] {
@@ -256,30 +268,17 @@ global_route -end_incremental {*}$congestion -congestion_report_file $::env(REPO
 
 set route_args {}
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-
-# The database keeps the access points of the routed placement, and the
-# router works out new ones only for the pins of changed cells. A scan flop
-# of tracker-eco-5 beside added cells then had none on its D pin in the
-# middle of routing (DRT-1231), so every pin's access is worked out again.
-pin_access
-# should a pin still lack an access point, every signal wire is taken up and
-# the whole level routed again on its guides
+# Routing every signal net again after a pin without access point stopped
+# the router left 418 violations for 55 iterations on tracker-eco-5, so the
+# stage stops instead, and the level names the cell in ECO_MIRROR_CELLS.
 if { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$route_args } message] } {
-  if { ![string match *DRT-1231* $message] } {
-    error $message
+  if { [string match *DRT-1231* $message] } {
+    utl::error FLW 919 "a pin without access point stopped the router (DRT-1231 above)"
   }
-  utl::warn FLW 919 "a pin without access point stopped the router, so every signal net is routed again"
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if { [$net getSigType] ni {POWER GROUND} && $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$route_args
+  error $message
 }
 
 # router cuts beside a cell's own cuts
-source [file join [file dirname [info script]] cut_spacing.tcl]
 route_round_close_cuts $block [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$route_args]
 
 # the level's own routed database is the bar, so a level that was routed
