@@ -142,10 +142,48 @@ proc flip_cell { inst } {
   return 1
 }
 
+# swap a cell with the cell that abuts it on the right (or else on the left)
+# in its row, which moves it by the neighbour's width onto another track
+# alignment; a pin that is symmetric about the cell's centre looks the same
+# mirrored
+proc swap_with_neighbour { block inst } {
+  set box [$inst getBBox]
+  set right ""
+  set left ""
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if { $other eq $inst || [$other_box yMin] != [$box yMin] || [$other getPlacementStatus] ne "PLACED"
+         || [[$other getMaster] isFiller] } {
+      continue
+    }
+    if { [$other_box xMin] == [$box xMax] } {
+      set right $other
+    } elseif { [$other_box xMax] == [$box xMin] } {
+      set left $other
+    }
+  }
+  set x [$box xMin]
+  set y [$box yMin]
+  set width_self [expr { [$box xMax] - $x }]
+  if { $right ne "" } {
+    set width [expr { [[$right getBBox] xMax] - [[$right getBBox] xMin] }]
+    $right setLocation $x $y
+    $inst setLocation [expr { $x + $width }] $y
+    return $right
+  }
+  if { $left ne "" } {
+    set left_x [[$left getBBox] xMin]
+    $inst setLocation $left_x $y
+    $left setLocation [expr { $left_x + $width_self }] $y
+    return $left
+  }
+  return ""
+}
+
 # Take up each net with a close cut, block V1 round that cut and route again.
-# The router can put its cut back at the same access point (bank-eco-4), so a
-# cut still there in a later round mirrors its cell in place, and every net
-# of the cell is routed again. The blockages go once the nets are routed.
+# The router can put its cut back at the same access point (bank-eco-4 and,
+# with the gate mirrored, bank-eco-5), so a cut still there in a later round
+# swaps its cell with a neighbour, and every net of both is routed again. The blockages go once the nets are routed.
 proc route_round_close_cuts { block route_args { rounds 3 } } {
   set layer [[ord::get_db_tech] findLayer V1]
   set dbu [$block getDbUnitsPerMicron]
@@ -162,15 +200,20 @@ proc route_round_close_cuts { block route_args { rounds 3 } } {
       lassign $item net cut inst
       lassign $cut x0 y0 x1 y1
       set where "([expr { ($x0 + $x1) / 2.0 / $dbu }], [expr { ($y0 + $y1) / 2.0 / $dbu }]) um"
-      if { [lsearch -exact $seen $cut] >= 0 && [flip_cell $inst] } {
-        utl::info FLW 944 "[$net getName]: cut at $where came back, [$inst getName] mirrored to [$inst getOrient]"
-        foreach iterm [$inst getITerms] {
-          set cell_net [$iterm getNet]
-          if { $cell_net ne "NULL" && [$cell_net getSigType] ni {POWER GROUND} && [$cell_net getWire] ne "NULL" } {
-            odb::dbWire_destroy [$cell_net getWire]
+      if { [lsearch -exact $seen $cut] >= 0 } {
+        set neighbour [swap_with_neighbour $block $inst]
+        if { $neighbour ne "" } {
+          utl::info FLW 944 "[$net getName]: cut at $where came back, [$inst getName] swapped with [$neighbour getName]"
+          foreach cell [list $inst $neighbour] {
+            foreach iterm [$cell getITerms] {
+              set cell_net [$iterm getNet]
+              if { $cell_net ne "NULL" && [$cell_net getSigType] ni {POWER GROUND} && [$cell_net getWire] ne "NULL" } {
+                odb::dbWire_destroy [$cell_net getWire]
+              }
+            }
           }
+          continue
         }
-        continue
       }
       lappend seen $cut
       utl::info FLW 941 "[$net getName]: cut at $where routed again"
