@@ -600,6 +600,68 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - 0
      - 51,646
      - not read
+   * - bank-eco-3
+     - ``iotlb_bank``
+     - 6_eco on bank-route-4, sign-off FAIL (drc, 2 V1.S.2)
+     - +50.1
+     - 0
+     - +3.8
+     - 0
+     - 2
+     - not read
+     - 2,264.7
+   * - bank-eco-6
+     - ``iotlb_bank``
+     - 6_eco, close V1 cuts cleared by swapping the gate, no sign-off (machine
+       stopped)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not read
+     - not read
+     - not read
+   * - tracker-eco-8
+     - ``prefetch_tracker``
+     - 6_eco on tracker-route-8, one flop mirrored, no sign-off (machine
+       stopped)
+     - +8.44 (flow's extraction)
+     - 0
+     - +4.35 (flow's extraction)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - top-5
+     - ``caladesi_iopt``
+     - 5_route on bank-eco-3 and tracker-route-8 views
+     - +23.4 (flow's extraction)
+     - 0
+     - +5.7 (flow's extraction)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - top-eco-8
+     - ``caladesi_iopt``
+     - 6_eco on top-5, long-wire cut at 120 um
+     - -596.9 (flow's extraction)
+     - not read
+     - +11.9 (flow's extraction)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - top-eco-9
+     - ``caladesi_iopt``
+     - 6_eco on top-5, stopped in the ECO route (DRT-1231)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not routed
+     - not read
+     - not read
    * - top-cts-2
      - ``caladesi_iopt``
      - 4_cts, trial on top-4's placement with stand-in partition views, the
@@ -645,4 +707,5 @@ Records
    top_routing
    outline
    routing_42
+   eco_42
    handoff
