@@ -581,9 +581,8 @@ changes an output in a way that the specification or the interface bounds.
        the top written by hand
    * - 93, ``bank_row_writer.sv:209``
      - bank 1's rotating victim never advances
-     - the replacement order is now specified, and the translation run's
-       replacement order case is meant to catch it, shown by a hand-made
-       fault run and not yet by a mutants run
+     - caught by the translation run's replacement order case in the
+       mutants run at ``b1a2c33`` (see below)
    * - 107, ``tracker_prefetch.sv:183``
      - the promotion count runs 0, 17 to 31, then 16 instead of 0 to 16
      - equivalent, proved with SymbiYosys
@@ -659,8 +658,14 @@ the order keeps it::
 
   BENCH FAIL translation cycle 15190: key 4 of set 16d walked as lookup 3 of 12, the replacement order from reset gives a hit
 
-This is a hand-made fault run. The case has not yet been judged by a mutants
-run.
+The mutants run of the top's draw at ``b1a2c33`` (the same command, inside
+``make ci`` on a clean clone with an empty ``HOME``) catches it::
+
+  PASS  mutants      2 of 2 items passed, 320 s
+        all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+        control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+Its survivors are 19, 24, 30 and 107, as listed above.
 
 The proofs are run by ``make mutant-proofs`` and their failing cases by
 ``make mutant-proofs-cases``. The bench (``--only design,bench``) passed 16

@@ -36,7 +36,7 @@ uncertainty, in both modes, where a sign-off run was made.
 | Alarm pin to prefetch stop | at most 4 cycles | 3 | alarm run |
 | Testbench runs | all pass | 16 of 16 | `signoff run --only bench` |
 | Coverage, lines and branches | 90% | 100% and 99.5% (top) | `signoff run --only coverage` |
-| Mutants caught (top draw) | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20; of five survivors three proved equivalent outside the check, two open | `signoff run --only mutants` |
+| Mutants caught (top draw) | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; of four survivors three proved equivalent outside the check, one argued by hand | `signoff run --only mutants` at `b1a2c33` |
 | `iotlb_bank` sign-off | SIGNOFF PASS | SIGNOFF FAIL on bank-eco-2: 25 checks pass (setup +38.6 ps, hold +4.6 ps, DRC, LVS), routing (2 M2 spacings) and IR (0.543%) fail; bank-8 is being built with both fixed | runs/routing_42 |
 | `prefetch_tracker` sign-off | SIGNOFF PASS | not run: routed with no violation (tracker-route-8), ECO stage running | runs/routing_42 |
 | `caladesi_iopt` sign-off | SIGNOFF PASS | not run: placed only (top-4) | runs/outline |
@@ -127,11 +127,9 @@ Open, listed in `signoff/pending` where a check measures them:
 * The bank's result outputs may use 410 ps inside the bank while the
   tracker's inputs assume a register at the pin (review finding F3); the
   routed bank takes 234 ps.
-* Of the five surviving mutants of the top draw, 19, 30 and 107 are shown
+* Of the four surviving mutants of the top draw, 19, 30 and 107 are shown
   equivalent by SymbiYosys proofs with written hand steps (`make
-  mutant-proofs`), 24 rests on an argument by hand, and 93 (the bank's
-  victim rotation) needs the replacement order specified before a test can
-  catch it (runs/mutants).
+  mutant-proofs`), and 24 rests on an argument by hand (runs/mutants).
 * One `make signoff` from a clean checkout has not been run.
 
 ## RTL freeze
