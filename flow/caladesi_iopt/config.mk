@@ -40,9 +40,11 @@ export HOLD_SLACK_MARGIN = 15
 # buffering aims 20% under the slew limit, because the routed wires left two
 # pins of top-eco-2 up to 20% over it
 export SLEW_MARGIN = 20
-# the ECO cuts the top's wires at 120 um, since its channel routes extract at
-# about twice the resistance that repair assumes
-export ECO_MAX_WIRE_LENGTH = 120
+# The ECO's wire buffers that fall on a partition move to the nearest row,
+# up to 108 um away, which is past the middle of the tracker. No wire length
+# cap is set, because a cap at 120 um put 268 buffers on nets that cross the
+# partitions and left one net between two of them at 97 fF (top-eco-8).
+export ECO_MAX_DISPLACEMENT = 2000 400
 
 # clock tree
 # the top's registers are balanced against the partitions' mean register arrival,
