@@ -23,13 +23,13 @@ iotlb_bank,core_area_um2,8868.37
 iotlb_bank,die_area_um2,9289.21
 iotlb_bank,excepted_endpoints,0
 iotlb_bank,exceptions,2
-iotlb_bank,hold_slack_ns,0.003832
+iotlb_bank,hold_slack_ns,0.003816
 iotlb_bank,period_ns,1.25
-iotlb_bank,power_mw,17.806
-iotlb_bank,setup_slack_ns,0.050056
+iotlb_bank,power_mw,17.8064
+iotlb_bank,setup_slack_ns,0.050048
 iotlb_bank,synth_cells,13512
 iotlb_bank,timed_endpoints,10451
-iotlb_bank,wire_length_um,122727
+iotlb_bank,wire_length_um,122737
 prefetch_tracker,bench_alarm_to_stop_cycles,3
 prefetch_tracker,bench_commit_rate,0.7549
 prefetch_tracker,bench_hit_to_prefetch_cycles,11
