@@ -155,7 +155,9 @@ foreach inst [$block getInsts] {
 # settings
 source [file join [file dirname [info script]] cut_spacing.tcl]
 # names are split on white space, since instance names hold backslashes
-foreach name [regexp -all -inline {\S+} [env_var_or_empty ECO_MIRROR_CELLS]] {
+# a later round starts from the mirrored cells, so only the first mirrors them
+set mirror_cells [expr { $source eq "5_route" ? [env_var_or_empty ECO_MIRROR_CELLS] : "" }]
+foreach name [regexp -all -inline {\S+} $mirror_cells] {
   set inst [$block findInst $name]
   if { $inst eq "NULL" || ![flip_cell $inst] } {
     utl::error FLW 945 "$name cannot be mirrored"
