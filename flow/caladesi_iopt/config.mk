@@ -41,12 +41,13 @@ export HOLD_SLACK_MARGIN = 15
 # pins of top-eco-2 up to 20% over it
 export SLEW_MARGIN = 20
 # The ECO's wire buffers that fall on a partition move to the nearest row,
-# up to 108 um away, which is past the middle of the tracker. No wire length
-# cap is set, because a cap at 120 um put 268 buffers on nets that cross the
-# partitions and left one net between two of them at 97 fF (top-eco-8).
+# up to 108 um away, which reaches out of the middle of every partition.
+# No wire length cap is set. A cap at 120 um added 268 buffers on the routed
+# top (top-eco-10), and on top-eco-8 it left one net between two of them at
+# 97 fF.
 export ECO_MAX_DISPLACEMENT = 2000 400
 # This flop sits at the east end of its row against the end cap beside
-# u_bank3, and in a trial ECO on the routed top the router found no access
+# u_bank3, and in top-eco-12 on the routed top the router found no access
 # point for its D pin in its third iteration (DRT-1231). No cell beside it
 # had changed. Mirrored, it routed clean.
 export ECO_MIRROR_CELLS = u_dispatch/g_bank\[3\].u_queue.out_data\[41\]$$_DFFE_PP_

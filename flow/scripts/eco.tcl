@@ -192,7 +192,7 @@ if { $padding ne "" } {
 }
 # Repair puts its buffers along each net's Steiner tree, which crosses the
 # partitions at the top, and the legalizer's default window of 27 um could
-# not reach a row from inside the tracker (DPL-0036), so a level can widen it.
+# not reach a row from inside a bank (DPL-0036), so a level can widen it.
 set place_args {}
 append_env_var place_args ECO_MAX_DISPLACEMENT -max_displacement 1
 detailed_placement {*}$place_args
