@@ -708,4 +708,5 @@ Records
    outline
    routing_42
    eco_42
+   rebuild_42
    handoff

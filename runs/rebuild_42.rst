@@ -1,0 +1,188 @@
+Every level built again at 42 entries
+=====================================
+
+The machine that held the build folder of the ECO stages at 42 entries was
+replaced, so every level was built again from synthesis, the partitions at
+``10341bf`` and the top's ECO at ``ef604b7``. The partitions' runs repeat the
+earlier ones exactly at four threads: the tracker's ECO again found setup at
+-11.12 ps and hold at +2.07 ps on the routed database and added 174 cells, as
+tracker-eco-8 did.
+
+Bank
+----
+
+bank-eco-7 is the bank from synthesis through the ECO stage. The ECO added
+122 hold buffers, and its cut rounds read::
+
+  [INFO FLW-0940] round 1: 2 router V1 cuts closer than 23 nm corner to corner to a cell's own cut
+  [INFO FLW-0940] round 2: 1 router V1 cuts closer than 23 nm corner to corner to a cell's own cut
+  [INFO FLW-0944] clknet_leaf_17_clk: cut at (68.841, 107.271) um came back, u_miss_handler/g_miss\[5\].u_allocate_gate.u_icg_121 swapped with u_miss_handler/g_miss\[7\].key_field\[29\]$_DFF_P_
+  [INFO FLW-0940] round 3: 0 router V1 cuts closer than 23 nm corner to corner to a cell's own cut
+  [INFO FLW-0926] ECO: open after extraction: nothing
+
+``signoff run signoff/iotlb_bank.toml -j 4 --record`` (18 minutes)::
+
+  PASS  drc          3 of 3 items passed, 1006 s
+  SIGNOFF PASS iotlb_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bank-eco-3
+     - bank-eco-7
+   * - V1.S.2 markers
+     - 2
+     - 0
+   * - setup at SS (ps)
+     - +50.1
+     - +50.0
+   * - hold, worst of SS, TT and FF (ps)
+     - +3.8
+     - +3.8
+   * - static IR drop on ``VDD``
+     - 0.234%
+     - 0.234%
+   * - port register skew at SS (ps)
+     - not read
+     - 37.2 against 62.5
+   * - verdict
+     - FAIL (drc)
+     - PASS
+
+Tracker
+-------
+
+tracker-eco-9 is the tracker from synthesis through the ECO stage. It
+repeats tracker-eco-8: detailed routing ended with no violation, the ECO
+added 174 cells with the flop of ``ECO_MIRROR_CELLS`` mirrored, and nothing
+was open after extraction. ``signoff run signoff/prefetch_tracker.toml -j 4
+--record`` (24 minutes) passed every check but IR drop::
+
+  FAIL  ir           0 of 2 items passed, 1177 s
+        fail drop/VDD: 0.526 % (at most 0.5), 3.68 mV at block_clock_buffer_1 (47.844, 24.57)
+        fail drop/VSS: 0.50814 % (at most 0.5), 3.56 mV at block_clock_buffer_1 (47.844, 24.84)
+  SIGNOFF FAIL prefetch_tracker (not signed off): 26 passed; failed: ir; ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tracker-eco-9
+   * - setup at SS (ps)
+     - +8.4
+   * - hold, worst of SS, TT and FF (ps)
+     - +1.1 (FF)
+   * - slew, worst at SS
+     - 257.3 ps against 320 ps
+   * - port register skew at SS (ps)
+     - 37.3 against 62.5
+   * - static IR drop on ``VDD`` and ``VSS``
+     - 0.526% and 0.508% against 0.5%
+   * - power on the workload run
+     - 22.4 mW
+   * - DRC
+     - no marker outside the classes that stock blocks break
+
+``block_clock_buffer_1`` drives the register files' clock pins. It is a
+BUFx16f, and the ECO moves it beside the nearest leaf buffer on its own
+input net, which is ``clkbuf_leaf_158_clk_regs``, another BUFx16f, so two of
+the largest clock buffers stand together 4.3 um east of the register files
+(x 25.9 to 42.9 um). In an earlier run, at the place that the clock tree
+gave it, at the end of a row beside the halo, it had dropped 3.6 mV (0.52%).
+The fix to try next places it away from the leaf buffer, in a row fed from
+both sides. It was not tried here, because a new tracker database would have needed the top's ECO to be
+run again on its views.
+
+Project checks on the partitions
+--------------------------------
+
+Both scan shift runs passed::
+
+  SCAN PASS: 8 chains of iotlb_bank shifted for 344 cycles
+  SCAN PASS: 18 chains of prefetch_tracker shifted for 395 cycles
+
+The levels check keeps its SLVT rule and misses its clock limit, as before::
+
+  PASS iotlb_bank slvt_share: 20.5% SLVT (3123 of 15215 standard cells, taps, fill, decap and macros aside), limit 32%
+  FAIL iotlb_bank port_clock: latest port register 237.0 ps after the first cell on clk (243 port registers, mean 201.5, earliest 176.5, skew 60.5 ps), limit 200 ps
+  PASS prefetch_tracker slvt_share: 22.1% SLVT (11440 of 51820 standard cells, taps, fill, decap and macros aside), limit 32%
+  FAIL prefetch_tracker port_clock: latest port register 265.1 ps after the first cell on clk (5915 port registers, mean 234.9, earliest 197.6, skew 67.5 ps), limit 200 ps
+
+The top started before the partitions were routed
+-------------------------------------------------
+
+To gain time, the top (top-6) was synthesized and placed on views of the
+placed partitions (``make bank-abstract-placed``), and its clock tree and
+routing used views written from the partitions' clock tree databases
+(``abstract.tcl`` with ``ABSTRACT_SOURCE=4_cts``), which carry the
+partitions' propagated clocks on estimated wires. Its ECO reads the final
+views. A ``make`` from a clean checkout instead builds the top once on the
+final views, so top-6 is not the database that such a run gives.
+
+The top's own clock tree balanced the levels within 4.0 ps at SS, 300.3 ps
+after the branch point::
+
+  [INFO FLW-0931] clock levels within 4.0 ps at SS, 300.3 ps after the branch point at 104.8 ps, ... u_tracker 298.0 (268.6), u_bank3 300.3 (300.3), u_bank2 300.0 (283.2), u_bank1 302.0 (295.1), u_bank0 300.2 (280.6), ...
+
+The partitions' clock tree views give mean register arrivals of 218.4 ps
+(bank) and 251.5 ps (tracker) at SS, against the 171.1 and 234.9 ps that the
+trunk's derivation in the budgets assumed, so the levels' means now sit
+about 300 ps below the branch point and the limit of 300 ps on the latest
+port register is not met. Global routing used 8.24% of the resources with
+no overflow, and detailed routing ended with no violation. The flow's
+extraction before the ECO read setup +9.03 ps, hold +5.25 ps and 11 slew
+violations, the worst 389.0 ps against 320 ps on ``wire4941/A``.
+
+Top ECO: buffers on the partitions and a pin without access point
+-----------------------------------------------------------------
+
+The ECO trials ran on a copy of top-6's routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Settings
+     - Outcome
+   * - top-eco-10
+     - as at ``10341bf``, wire cap 120 um
+     - legalization failed on ``wire5432`` (DPL-0036)
+   * - top-eco-11
+     - no wire cap
+     - the same failure, because repair's own long-wire buffering put the
+       same buffer there
+   * - top-eco-12
+     - legalizer window widened to 108 um (``ECO_MAX_DISPLACEMENT``)
+     - 380 cells added, the router stopped in its third iteration on ``D``
+       of ``u_dispatch/g_bank[3].u_queue.out_data[41]`` (DRT-1231)
+   * - top-eco-13
+     - that flop mirrored (``ECO_MIRROR_CELLS``)
+     - first round routed with no violation, setup +42.65 ps, hold +3.33 ps,
+       one slew at 327.5 ps against 320 ps on ``output579/A``; the second
+       round mirrored the flop back and was stopped
+   * - top-eco-14
+     - cells mirrored in the first round only
+     - see below
+
+A script that stopped before legalization listed the new cells that lie on
+a macro. Repair places each buffer on its net's Steiner tree, which crosses
+the partitions. In top-eco-11 it put 50 buffers there (22 on ``u_bank1``, 18
+on ``u_tracker``, 7 on ``u_bank0`` and 3 on the sensor), among them::
+
+  OVER u_tracker wire5448 BUFx16f_ASAP7_75t_R at 134.181 105.98 input net net3282 pins {wire5448/A@134181 105980} {place3283/Y@88560 105840}
+  OVER u_sensor wire5466 BUFx16f_ASAP7_75t_R at 160.515 138.461 input net net3129 ...
+  OVER u_bank1 wire5447 BUFx12f_ASAP7_75t_R at 238.942 40.836 input net bank_fill_frame\[2\] ...
+
+The legalizer searches 500 sites and 100 rows (27 um each way) by default,
+which does not reach a row from ``wire5432`` at (259.5, 101.6) in the
+middle of ``u_bank1``. With the window
+at 108 um each buffer moves to the nearest row outside the partition. The
+long-wire cap of 120 um had added 268 more buffers in top-eco-10, and on
+top-eco-8 it left one net between two of them at 97 fF, so it is no longer
+set.
+
+The flop of top-eco-12 stands at the east end of its row, against the end
+cap beside ``u_bank3``, and no cell beside it had changed. As on the
+tracker, the stop comes from the router's incremental state, and the flop
+is mirrored in place.
