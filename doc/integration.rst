@@ -157,7 +157,11 @@ stand-in partition views until the routed top is measured. The last routed
 top, the first pass at 48 entries before the trunk (top-eco-7), read
 489.4 ps at the top's registers behind the block's ports and 529.4 ps at the
 tracker's (Clock trees of the partitions, Insertion delay at the block's
-ports).
+ports). On the routed top at 42 entries (top-6) the clock stage placed the
+levels' mean arrivals 298.0 to 302.0 ps after the trunk's branch point,
+which the clock reaches 104.8 ps after the ``clk`` pin, so about 404 ps at
+SS. That figure is the flow's estimate at the clock stage and not yet a
+sign-off measurement.
 
 Resets
 ------
@@ -284,7 +288,7 @@ either way on top of the 5% on every cell and net. The following figures
 therefore rest on typical macro timing and are estimates:
 
 * the setup and hold slack of the bank and the tracker, in the flow and in
-  sign-off, at SS and FF (for example +38.6 ps and +4.6 ps on bank-eco-2),
+  sign-off, at SS and FF (for example +50.0 ps and +3.8 ps on bank-eco-7),
 * the partitions' SS and FF Liberty views and the top's timing that reads
   them,
 * the flat timing reports at both corners.
