@@ -662,6 +662,67 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - not routed
      - not read
      - not read
+   * - bank-eco-7
+     - ``iotlb_bank``
+     - 6_eco from synthesis at ``10341bf``, SIGNOFF PASS
+     - +50.0
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 15,215
+     - 2,264.7
+   * - tracker-eco-9
+     - ``prefetch_tracker``
+     - 6_eco from synthesis at ``10341bf``, sign-off FAIL (ir, 0.526%)
+     - +8.4
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 51,820
+     - 6,996.5
+   * - top-6
+     - ``caladesi_iopt``
+     - 5_route, placed on placed partition views, routed on their clock
+       tree views
+     - +9.03 (flow's extraction)
+     - not read
+     - +5.25 (flow's extraction)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - top-eco-10 and -11
+     - ``caladesi_iopt``
+     - 6_eco trials on top-6, stopped in legalization (DPL-0036)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not routed
+     - not read
+     - not read
+   * - top-eco-12
+     - ``caladesi_iopt``
+     - 6_eco trial, stopped in the ECO route (DRT-1231)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not routed
+     - not read
+     - not read
+   * - top-eco-13 and -14
+     - ``caladesi_iopt``
+     - 6_eco trials, two rounds, one slew left
+     - +42.58 (flow's extraction)
+     - 0
+     - +3.31 (flow's extraction)
+     - 0
+     - 0
+     - not read
+     - not read
    * - top-cts-2
      - ``caladesi_iopt``
      - 4_cts, trial on top-4's placement with stand-in partition views, the

@@ -162,8 +162,10 @@ The ECO trials ran on a copy of top-6's routed database.
        one slew at 327.5 ps against 320 ps on ``output579/A``; the second
        round mirrored the flop back and was stopped
    * - top-eco-14
-     - cells mirrored in the first round only
-     - see below
+     - cells mirrored in the first round only, second round from
+       top-eco-13's first
+     - routed with no violation, setup +42.58 ps, hold +3.31 ps, the same pin
+       at 321.5 ps
 
 A script that stopped before legalization listed the new cells that lie on
 a macro. Repair places each buffer on its net's Steiner tree, which crosses
@@ -186,3 +188,17 @@ The flop of top-eco-12 stands at the east end of its row, against the end
 cap beside ``u_bank3``, and no cell beside it had changed. As on the
 tracker, the stop comes from the router's incremental state, and the flop
 is mirrored in place.
+
+The slew that the rounds leave is on the net from ``wire5438``, a BUFx16f
+that the legalizer moved to the north edge of ``u_bank1`` at (268.8, 132.3),
+to the output buffer of ``walk_page[33]`` in the south band at (269.0, 2.2).
+The walk port's register sits in the junction north of the bank. The net is
+not routed straight down over the bank on M7, which the partitions leave
+free, but round it: 116 um of M5 down the east channel and 66 um of M2 in
+the south band, 41.3 fF in all. The path has 162 ps of setup slack, so only
+the slew is open. A scan of top-6's routed wires finds 8,791 um of M7, of
+which 439.7 um lie over the sensor and none over any partition, so every
+net that crosses a partition goes round it in the channels. The partitions'
+LEF views block M1 to M6 only, and the top's grid puts VDD and VSS straps on
+M7 at a 5.4 um pitch with V6 arrays onto the partitions' M6 straps. Why the
+global router gives M7 over the partitions no route was not found.

@@ -9,25 +9,26 @@ owned. It is built in ASAP7 for an 800 MHz core clock as a top level with four
 `iotlb_bank` partitions, one `prefetch_tracker` partition of 42 entries and
 the power-management team's droop sensor.
 
-The design is **not signed off**. The tracker now allocates into any free
-entry and holds the commit rate at 42 entries, and the floorplan was derived
-again at 1.21:1. In that outline the bank and the tracker route, but the
-bank's sign-off run fails two checks (routing and IR drop) and is being
-built again, the tracker's repair and sign-off run have not finished, and
-the top has only been placed (see Status).
+The design is **not signed off**. At 42 entries in the 1.21:1 outline,
+`iotlb_bank` gives SIGNOFF PASS. `prefetch_tracker` passes every check but
+static IR drop (0.526% against 0.5% beside a pair of clock buffers), and
+the top is routed with its ECO stage in progress and no sign-off run yet
+(see Status).
 
-![caladesi_iopt placed at 1.21:1 on views of the placed partitions (top-4)](runs/caladesi_iopt.placed.png)
+![caladesi_iopt routed at 1.21:1 before its ECO (top-6)](runs/caladesi_iopt.routed.png)
 
 ## Targets and results
 
 RTL figures come from the testbench at commit `e45d702` (`signoff run
-signoff/caladesi_iopt.toml --only lock,design,bench,mutants,coverage`, and
-the workload run on seeds 1 to 8 at `4680f4c`). Layout figures come from
-bank-7 and tracker-13 (placed at `1cabdcf`), top-4 (placed on their views),
-bank-eco-2 and tracker-route-8 (routed from them), as runs/outline and
-runs/routing_42 record. Timing is sign-off's, at SS for setup and at SS, TT
-and FF for hold, with extracted parasitics, 5% OCV and 40 ps setup
-uncertainty, in both modes, where a sign-off run was made.
+signoff/caladesi_iopt.toml --only lock,design,bench,mutants,coverage`, the
+workload run on seeds 1 to 8 at `4680f4c`, and the mutants run of `make ci`
+at `b1a2c33`). Layout figures come from every level built again from
+synthesis with the scripts of `10341bf` (bank-eco-7, tracker-eco-9) and
+the top's runs on them (top-6), as runs/rebuild_42 records; the floorplan
+rows are those of runs/outline, whose outline top-6 repeats. Timing is
+sign-off's, at SS for setup and at SS, TT and FF for hold, with extracted
+parasitics, 5% OCV and 40 ps setup uncertainty, in both modes, where a
+sign-off run was made.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -37,18 +38,18 @@ uncertainty, in both modes, where a sign-off run was made.
 | Testbench runs | all pass | 16 of 16 | `signoff run --only bench` |
 | Coverage, lines and branches | 90% | 100% and 99.5% (top) | `signoff run --only coverage` |
 | Mutants caught (top draw) | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; of four survivors three proved equivalent outside the check, one argued by hand | `signoff run --only mutants` at `b1a2c33` |
-| `iotlb_bank` sign-off | SIGNOFF PASS | SIGNOFF FAIL on bank-eco-2: 25 checks pass (setup +38.6 ps, hold +4.6 ps, DRC, LVS), routing (2 M2 spacings) and IR (0.543%) fail; bank-8 is being built with both fixed | runs/routing_42 |
-| `prefetch_tracker` sign-off | SIGNOFF PASS | not run: routed with no violation (tracker-route-8), ECO stage running | runs/routing_42 |
-| `caladesi_iopt` sign-off | SIGNOFF PASS | not run: placed only (top-4) | runs/outline |
+| `iotlb_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +50.0 ps, hold +3.8 ps, IR 0.234%, no DRC marker outside the stock classes | bank-eco-7, runs/rebuild_42 |
+| `prefetch_tracker` sign-off | SIGNOFF PASS | SIGNOFF FAIL on IR only, 26 checks pass: setup +8.4 ps, hold +1.1 ps, IR 0.526% on `VDD` | tracker-eco-9, runs/rebuild_42 |
+| `caladesi_iopt` sign-off | SIGNOFF PASS | not run: routed with no violation (top-6), ECO stage in progress | runs/rebuild_42 |
 | Flat timing, both levels | no negative slack | not run at 42 entries | |
-| Die | about 1.2:1, at most 96,000 um2 | 316.224 x 261.360 um, 1.210:1, 82,648 um2 | `tests/check_floorplan.py` on top-4 |
-| Starting utilization | banks 53%, tracker 48% | 52.1%, 48.0% | `tests/check_floorplan.py` on bank-7, tracker-13 |
-| South band and channels | at most 12 um | 10.8 um, widest channel 10.8 um | `tests/check_floorplan.py` on top-4 |
-| Sensor from the die centre | within 15 um | 12.9 um | `tests/check_floorplan.py` on top-4 |
-| SLVT share | at most 32% of cells | 21.0% bank, 22.1% tracker (global route) | flow's `FLW-0904` |
-| Static IR drop | 0.5% in each partition, 1.5% at the top | bank 0.543% (fails); tracker and top not run | sign-off `ir` |
+| Die | about 1.2:1, at most 96,000 um2 | 316.224 x 261.360 um, 1.210:1, 82,648 um2 | `make check-floorplan` on top-6 |
+| Starting utilization | banks 53%, tracker 48% | 52.1%, 48.0% | `make check-floorplan` on bank-eco-7, tracker-eco-9 |
+| South band and channels | at most 12 um | 10.8 um, widest channel 10.8 um | `make check-floorplan` on top-6 |
+| Sensor from the die centre | within 15 um | 12.9 um | `make check-floorplan` on top-6 |
+| SLVT share | at most 32% of cells | 20.5% bank, 22.1% tracker, 15.1% top | `make check-levels` on bank-eco-7 and tracker-eco-9, flow's `FLW-0904` on top-6 |
+| Static IR drop | 0.5% in each partition, 1.5% at the top | bank 0.234%, tracker 0.526% (fails); top not run | sign-off `ir` |
 | Four-state run after reset | no control output unknown | passes | `make fourstate` |
-| Scan shift through every chain | every chain | not run at 42 entries | `make scan-shift-LEVEL` |
+| Scan shift through every chain | every chain | bank 8 chains and tracker 18 chains pass; top not run | `make scan-shift-bank`, `make scan-shift-tracker` |
 
 ## Using it
 
