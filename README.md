@@ -101,37 +101,40 @@ or wrapper of its checks.
 
 Closed at this commit: allocation into any free entry at 42 entries, the
 smallest depth that holds the commit rate on eight seeds; the snoop cancel
-and both selects restructured so that the placed tracker keeps +84.7 ps
-between registers at 48 entries and +29.7 ps at 42; every port gated with
-the reset of the logic behind it; the hit limit counted over edges that are
-not stall edges for every hit, row writes included; a sensor reset alone no
+and both selects restructured for their cycle; every port gated with the
+reset of the logic behind it; the hit limit counted over edges that are not
+stall edges for every hit, row writes included; a sensor reset alone no
 longer disturbs core traffic; the floorplan derived again at 1.21:1 with
-every floorplan rule passing on the placed levels; both partitions routed in
-the new outline with no global route overflow. The fourth review's findings
-are in doc/design_review.rst with the run that covers each.
+every floorplan rule passing on the built levels; `iotlb_bank` signed off;
+the tracker and the top routed with no router violation; scan shift through
+every chain of both partitions. The fourth review's findings are in
+doc/design_review.rst with the run that covers each.
 
 Open, listed in `signoff/pending` where a check measures them:
 
-* `iotlb_bank`: two router violations at an SRAM edge and 0.543% IR drop
-  (bank-eco-2). bank-8 rings each SRAM with a routing blockage and halves
-  the M5 strap pitch, and routes with no violation (bank-route-4); its ECO
-  stage and sign-off run have not been made.
-* `prefetch_tracker`: the ECO stage and sign-off run of tracker-route-8.
-* `caladesi_iopt`: the top at 42 entries is placed only. Its own clock trunk
-  to the partition clock pins is written (runs/clock_tree) and gives 274.0 ps
-  against 300 ps and 2.5 ps of spread against 10 ps at the CTS stage of
-  top-4, on stand-in partition views, where the tool's own root placement
-  gave 575 ps on the first pass's routed top.
-* Clock insertion of each level against the limits derived again in
-  doc/budgets.rst (levels_* rows), flat timing, scan shift and the handoff
-  views, all on the levels still to be built.
+* `prefetch_tracker`: static IR drop of 0.526% on `VDD` and 0.508% on `VSS`
+  at the register files' clock buffer, which the ECO stage places beside
+  another BUFx16f at the end of a row (tracker-eco-9). The ECO now leaves
+  6 um between them.
+* `caladesi_iopt`: the ECO stage on top-6 and every check after it, the
+  sign-off run, flat timing and the top's scan shift. The trials on top-6
+  (runs/rebuild_42) leave one pin 1.5 ps over the 320 ps slew limit on a
+  net that goes round `u_bank1`, because the routed top carries no M7 wire
+  over any partition. top-6 was placed and routed on views of the placed
+  and clock-tree partitions to gain time, so it is not the database that
+  `make` builds from a clean checkout.
+* Clock insertion against the limits of doc/budgets.rst (levels_* rows):
+  the partitions' latest port registers lie 237.0 ps (bank) and 265.1 ps
+  (tracker) after their first clock cell against 200 ps, and the top's
+  clock stage puts the levels' means about 300 ps below its branch point.
 * The bank's result outputs may use 410 ps inside the bank while the
   tracker's inputs assume a register at the pin (review finding F3); the
   routed bank takes 234 ps.
 * Of the four surviving mutants of the top draw, 19, 30 and 107 are shown
   equivalent by SymbiYosys proofs with written hand steps (`make
   mutant-proofs`), and 24 rests on an argument by hand (runs/mutants).
-* One `make signoff` from a clean checkout has not been run.
+* One `make signoff` from a clean checkout, and the release, have not been
+  run.
 
 ## RTL freeze
 
