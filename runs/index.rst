@@ -723,6 +723,17 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - 0
      - not read
      - not read
+   * - top-eco-15
+     - ``caladesi_iopt``
+     - 6_eco on top-6 with the final partition views, three rounds, sign-off
+       FAIL (electrical, macros, lvs)
+     - +39.34 (flow's extraction)
+     - 0
+     - +14.98 (flow's extraction)
+     - 0
+     - 0
+     - not read
+     - not read
    * - top-cts-2
      - ``caladesi_iopt``
      - 4_cts, trial on top-4's placement with stand-in partition views, the

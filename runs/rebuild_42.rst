@@ -202,3 +202,92 @@ net that crosses a partition goes round it in the channels. The partitions'
 LEF views block M1 to M6 only, and the top's grid puts VDD and VSS straps on
 M7 at a 5.4 um pitch with V6 arrays onto the partitions' M6 straps. Why the
 global router gives M7 over the partitions no route was not found.
+
+Top ECO on the final views (top-eco-15)
+---------------------------------------
+
+top-eco-15 is the ECO stage on top-6 at ``6af739e``, with the final views of
+bank-eco-7 and tracker-eco-9. Its three rounds read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Cells added
+     - Setup (ps)
+     - Hold (ps)
+     - Open after extraction
+   * - before
+     -
+     - +9.03
+     - +10.02
+     -
+   * - 1
+     - 380, 19 resized
+     - +39.41
+     - +13.67
+     - slew 1 (``output579/A``, 327.5 ps)
+   * - 2
+     - 40, 1 resized
+     - +39.33
+     - +14.79
+     - slew 1 (321.5 ps)
+   * - 3
+     - 3
+     - +39.34
+     - +14.98
+     - slew 1 (321.5 ps)
+
+Every round routed with no violation. The figures are the flow's, on its
+own extraction.
+
+Top sign-off run on top-eco-15
+------------------------------
+
+``signoff run signoff/caladesi_iopt.toml -j 6 --record`` on top-eco-15
+failed three checks::
+
+  FAIL  electrical   11 of 13 items passed, 127 s
+        fail slew/func/SS: 1 pins over; worst output579/A 0.3215 ns (at most 0.32)
+  FAIL  macros       14 of 15 items passed, 551 s
+        fail lef/iotlb_bank: 12 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+  FAIL  lvs          6 of 7 items passed, 838 s
+        fail shorts: 2 shorts: bank_result_hit[2] to lookup_key[138], bank_result_hit[1] to net3019 to net4932 to net5426
+
+It also failed the levels check, which reads the tracker's own run
+(FAIL, IR drop), and passed the other 25, among them::
+
+  PASS  slack        30 of 30 items passed, 127 s
+  PASS  ir           3 of 3 items passed, 736 s
+  PASS  drc          3 of 3 items passed, 2086 s
+  PASS  goals        4 of 4 items passed, 0 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-eco-15
+   * - setup at SS (ps)
+     - +60.2
+   * - hold, worst of SS, TT and FF (ps)
+     - +9.5 (FF)
+   * - static IR drop, ``VDD``, ``VSS`` and ``VDD_SENSOR``
+     - 0.999%, 1.053% and 0.074% against 1.5%, the worst over ``u_tracker``
+   * - mean clock arrival at the port registers at SS
+     - 405.4 ps
+   * - port register skew at SS (ps)
+     - 33.2
+   * - power on the workload run
+     - 100.1 mW
+   * - die
+     - 82,648 um2
+
+The slew is the net above. The macros and LVS failures come from building the top on
+views of the placed partitions. The bank's LEF inside top-6 is the placed
+view's, whose obstructions on M1 to M6 run from x 1.080 um and up to
+y 117.743 um, the bank's core. The routed bank has metal out to its die
+edges, and its final LEF blocks from x 0.661 um and up to y 118.049 um. The
+top's router was free to use the strips between the two, which is the
+likely source of the two shorts between bank pins. Where the shorts lie was
+not read. A top built on the final views, as ``make`` builds it, does not
+have these strips.

@@ -12,10 +12,10 @@ the power-management team's droop sensor.
 The design is **not signed off**. At 42 entries in the 1.21:1 outline,
 `iotlb_bank` gives SIGNOFF PASS. `prefetch_tracker` passes every check but
 static IR drop (0.526% against 0.5% beside a pair of clock buffers), and
-the top is routed with its ECO stage in progress and no sign-off run yet
-(see Status).
+the top's sign-off run passes 25 checks and fails four, two of them
+because the top was built on views of the placed partitions (see Status).
 
-![caladesi_iopt routed at 1.21:1 before its ECO (top-6)](runs/caladesi_iopt.routed.png)
+![caladesi_iopt routed at 1.21:1 after its ECO (top-eco-15)](runs/caladesi_iopt.routed.png)
 
 ## Targets and results
 
@@ -40,14 +40,14 @@ sign-off run was made.
 | Mutants caught (top draw) | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; of four survivors three proved equivalent outside the check, one argued by hand | `signoff run --only mutants` at `b1a2c33` |
 | `iotlb_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +50.0 ps, hold +3.8 ps, IR 0.234%, no DRC marker outside the stock classes | bank-eco-7, runs/rebuild_42 |
 | `prefetch_tracker` sign-off | SIGNOFF PASS | SIGNOFF FAIL on IR only, 26 checks pass: setup +8.4 ps, hold +1.1 ps, IR 0.526% on `VDD` | tracker-eco-9, runs/rebuild_42 |
-| `caladesi_iopt` sign-off | SIGNOFF PASS | not run: routed with no violation (top-6), ECO stage in progress | runs/rebuild_42 |
+| `caladesi_iopt` sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass (setup +60.2 ps, hold +9.5 ps, IR 1.05%, DRC); one pin 1.5 ps over the slew limit, a bank LEF and two LVS shorts from building the top on placed views, and the tracker's own FAIL | top-eco-15, runs/rebuild_42 |
 | Flat timing, both levels | no negative slack | not run at 42 entries | |
 | Die | about 1.2:1, at most 96,000 um2 | 316.224 x 261.360 um, 1.210:1, 82,648 um2 | `make check-floorplan` on top-6 |
 | Starting utilization | banks 53%, tracker 48% | 52.1%, 48.0% | `make check-floorplan` on bank-eco-7, tracker-eco-9 |
 | South band and channels | at most 12 um | 10.8 um, widest channel 10.8 um | `make check-floorplan` on top-6 |
 | Sensor from the die centre | within 15 um | 12.9 um | `make check-floorplan` on top-6 |
 | SLVT share | at most 32% of cells | 20.5% bank, 22.1% tracker, 15.1% top | `make check-levels` on bank-eco-7 and tracker-eco-9, flow's `FLW-0904` on top-6 |
-| Static IR drop | 0.5% in each partition, 1.5% at the top | bank 0.234%, tracker 0.526% (fails); top not run | sign-off `ir` |
+| Static IR drop | 0.5% in each partition, 1.5% at the top | bank 0.234%, tracker 0.526% (fails), top 1.053% (sensor supply 0.074%) | sign-off `ir` |
 | Four-state run after reset | no control output unknown | passes | `make fourstate` |
 | Scan shift through every chain | every chain | bank 8 chains and tracker 18 chains pass; top not run | `make scan-shift-bank`, `make scan-shift-tracker` |
 
@@ -116,13 +116,14 @@ Open, listed in `signoff/pending` where a check measures them:
   at the register files' clock buffer, which the ECO stage places beside
   another BUFx16f at the end of a row (tracker-eco-9). The ECO now leaves
   6 um between them.
-* `caladesi_iopt`: the ECO stage on top-6 and every check after it, the
-  sign-off run, flat timing and the top's scan shift. The trials on top-6
-  (runs/rebuild_42) leave one pin 1.5 ps over the 320 ps slew limit on a
-  net that goes round `u_bank1`, because the routed top carries no M7 wire
-  over any partition. top-6 was placed and routed on views of the placed
-  and clock-tree partitions to gain time, so it is not the database that
-  `make` builds from a clean checkout.
+* `caladesi_iopt`: the sign-off run on top-eco-15 fails the slew limit on
+  one pin (321.5 ps against 320 ps) on a net that goes round `u_bank1`,
+  because the routed top carries no M7 wire over any partition; the bank
+  LEF check and two LVS shorts, because top-6 was placed and routed on views
+  of the placed and clock-tree partitions to gain time, so it is not the
+  database that `make` builds from a clean checkout; and the levels check,
+  through the tracker's own FAIL. Flat timing and the top's scan shift were
+  not run on it.
 * Clock insertion against the limits of doc/budgets.rst (levels_* rows):
   the partitions' latest port registers lie 237.0 ps (bank) and 265.1 ps
   (tracker) after their first clock cell against 200 ps, and the top's
