@@ -31,9 +31,6 @@ export MAX_ROUTING_LAYER = M6
 # new and resized cells keep a site from untouched ones, which keeps the
 # untouched pins' access points
 export ECO_CELL_PADDING = 1
-# the register files' clock buffers stand 6 um from their leaf buffers,
-# clear of the row ends beside the register files (tracker-eco-9, IR drop)
-export ECO_BLOCK_BUFFER_GAP = 6
 # After the ECO's changes around it, this flop's D pin had no access point in
 # the middle of routing on tracker-eco-5 to -7 (DRT-1231), with or without
 # padding and with every pin's access worked out again, so the flop is

@@ -125,13 +125,6 @@ source [file join [file dirname [info script]] vt_limit.tcl]
 # it at the end of a row beside the halo, where the rails are fed from one
 # side, and it dropped 3.6 mV (0.52%) on VDD there. It moves beside the
 # nearest leaf buffer on its own input net.
-# A level can leave a gap between the two, since on tracker-eco-9 the pair
-# of BUFx16f stood at the end of a row beside the register files and dropped
-# 3.68 mV (0.526%) on its rail, against about 1 mV a few um further east.
-set block_buffer_gap 0
-if { [env_var_exists_and_non_empty ECO_BLOCK_BUFFER_GAP] } {
-  set block_buffer_gap [ord::microns_to_dbu $::env(ECO_BLOCK_BUFFER_GAP)]
-}
 foreach inst [$block getInsts] {
   if { ![string match block_clock_buffer_* [$inst getName]] } {
     continue
@@ -154,20 +147,7 @@ foreach inst [$block getInsts] {
     utl::error FLW 925 "[$inst getName] has no leaf buffer on its input net"
   }
   lassign [$nearest getLocation] other_x other_y
-  set x [expr { $other_x + [[$nearest getMaster] getWidth] + $block_buffer_gap }]
-
-  # the gap opens away from the macro that the buffer drives
-  set loads [expr { $block_buffer_gap > 0 ? [[[$inst findITerm Y] getNet] getITerms] : {} }]
-  foreach load $loads {
-    set macro_box [[$load getInst] getBBox]
-    if { [[[$load getInst] getMaster] isBlock] } {
-      if { $other_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 } {
-        set x [expr { $other_x - [[$inst getMaster] getWidth] - $block_buffer_gap }]
-      }
-      break
-    }
-  }
-  $inst setLocation $x $other_y
+  $inst setLocation [expr { $other_x + [[$nearest getMaster] getWidth] }] $other_y
   utl::info FLW 924 "[$inst getName] moved beside [$nearest getName], [expr { $best / 1000.0 }] um away"
 }
 
