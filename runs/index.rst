@@ -723,6 +723,17 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - 0
      - not read
      - not read
+   * - tracker-eco-10
+     - ``prefetch_tracker``
+     - 6_eco with the register files' clock buffer 6 um from its leaf
+       buffer, stopped in its third round (figures after the second)
+     - +26.54 (flow's extraction)
+     - 0
+     - -6.90 (flow's extraction)
+     - 0
+     - 0
+     - not read
+     - not read
    * - top-eco-15
      - ``caladesi_iopt``
      - 6_eco on top-6 with the final partition views, three rounds, sign-off

@@ -90,9 +90,12 @@ input net, which is ``clkbuf_leaf_158_clk_regs``, another BUFx16f, so two of
 the largest clock buffers stand together 4.3 um east of the register files
 (x 25.9 to 42.9 um). In an earlier run, at the place that the clock tree
 gave it, at the end of a row beside the halo, it had dropped 3.6 mV (0.52%).
-The fix to try next places it away from the leaf buffer, in a row fed from
-both sides. It was not tried here, because a new tracker database would have needed the top's ECO to be
-run again on its views.
+tracker-eco-10 opened a gap of 6 um between the two buffers, away from the
+register files. Each of its rounds repaired hold to +8 ps on the placement
+estimate, but the extracted wires of the moved clock net left hold at
+-4.09 ps after the first round and -6.90 ps after the second, so the run was
+stopped in its third round and the change taken back. The tracker's IR drop
+stays open.
 
 Project checks on the partitions
 --------------------------------
@@ -291,3 +294,27 @@ top's router was free to use the strips between the two, which is the
 likely source of the two shorts between bank pins. Where the shorts lie was
 not read. A top built on the final views, as ``make`` builds it, does not
 have these strips.
+
+Flat timing
+-----------
+
+``make flat-timing CHECK_SOURCE=signoff`` read top-eco-15, bank-eco-7 and
+tracker-eco-9 with the sign-off runs' netlists and extracted parasitics (the
+tracker's from a copy of its run, since tracker-eco-10 was under way). Every
+session passed::
+
+  PASS flat func slow: setup wns 8.4 ps, hold wns 24.1 ps
+  PASS flat func fast: setup wns 215.0 ps, hold wns 3.8 ps
+  PASS flat shift slow: setup wns 547.8 ps, hold wns 28.9 ps
+  PASS flat shift fast: setup wns 792.2 ps, hold wns 6.7 ps
+
+The worst setup path through a partition at SS in ``func`` crosses
+``u_bank3`` with 9.1 ps. Each session also reported 128 drivers without a
+net, which have no parasitics to annotate.
+
+Not run
+-------
+
+The top's scan shift, the levels check on the routed top, ``make
+handoff`` and the top's views, since the top is not the database that a
+clean build gives. No ``make signoff`` from a clean checkout was run.

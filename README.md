@@ -41,7 +41,7 @@ sign-off run was made.
 | `iotlb_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +50.0 ps, hold +3.8 ps, IR 0.234%, no DRC marker outside the stock classes | bank-eco-7, runs/rebuild_42 |
 | `prefetch_tracker` sign-off | SIGNOFF PASS | SIGNOFF FAIL on IR only, 26 checks pass: setup +8.4 ps, hold +1.1 ps, IR 0.526% on `VDD` | tracker-eco-9, runs/rebuild_42 |
 | `caladesi_iopt` sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass (setup +60.2 ps, hold +9.5 ps, IR 1.05%, DRC); one pin 1.5 ps over the slew limit, a bank LEF and two LVS shorts from building the top on placed views, and the tracker's own FAIL | top-eco-15, runs/rebuild_42 |
-| Flat timing, both levels | no negative slack | not run at 42 entries | |
+| Flat timing, both levels | no negative slack | func: setup +8.4 ps at SS, hold +3.8 ps at FF; shift: +547.8 ps and +6.7 ps | `make flat-timing CHECK_SOURCE=signoff` on top-eco-15, runs/rebuild_42 |
 | Die | about 1.2:1, at most 96,000 um2 | 316.224 x 261.360 um, 1.210:1, 82,648 um2 | `make check-floorplan` on top-6 |
 | Starting utilization | banks 53%, tracker 48% | 52.1%, 48.0% | `make check-floorplan` on bank-eco-7, tracker-eco-9 |
 | South band and channels | at most 12 um | 10.8 um, widest channel 10.8 um | `make check-floorplan` on top-6 |
@@ -114,16 +114,17 @@ Open, listed in `signoff/pending` where a check measures them:
 
 * `prefetch_tracker`: static IR drop of 0.526% on `VDD` and 0.508% on `VSS`
   at the register files' clock buffer, which the ECO stage places beside
-  another BUFx16f at the end of a row (tracker-eco-9). The ECO now leaves
-  6 um between them.
+  another BUFx16f at the end of a row (tracker-eco-9). A gap of 6 um
+  between them left hold open at -6.9 ps after two ECO rounds
+  (tracker-eco-10) and was taken back.
 * `caladesi_iopt`: the sign-off run on top-eco-15 fails the slew limit on
   one pin (321.5 ps against 320 ps) on a net that goes round `u_bank1`,
   because the routed top carries no M7 wire over any partition; the bank
   LEF check and two LVS shorts, because top-6 was placed and routed on views
   of the placed and clock-tree partitions to gain time, so it is not the
   database that `make` builds from a clean checkout; and the levels check,
-  through the tracker's own FAIL. Flat timing and the top's scan shift were
-  not run on it.
+  through the tracker's own FAIL. Flat timing passes on it in both modes at
+  SS and FF; the top's scan shift was not run.
 * Clock insertion against the limits of doc/budgets.rst (levels_* rows):
   the partitions' latest port registers lie 237.0 ps (bank) and 265.1 ps
   (tracker) after their first clock cell against 200 ps, and the top's
