@@ -23,8 +23,9 @@ RTL figures come from the testbench at commit `e45d702` (`signoff run
 signoff/caladesi_iopt.toml --only lock,design,bench,mutants,coverage`, the
 workload run on seeds 1 to 8 at `4680f4c`, and the mutants run of `make ci`
 at `b1a2c33`). Layout figures come from every level built again from
-synthesis with the scripts of `10341bf` (bank-eco-7, tracker-eco-9) and
-the top's runs on them (top-6), as runs/rebuild_42 records; the floorplan
+synthesis with the scripts of `10341bf` (bank-eco-7, tracker-eco-9), the
+top placed and routed on them (top-6) and its ECO stage at `6af739e`
+(top-eco-15), whose scripts this commit keeps, as runs/rebuild_42 records; the floorplan
 rows are those of runs/outline, whose outline top-6 repeats. Timing is
 sign-off's, at SS for setup and at SS, TT and FF for hold, with extracted
 parasitics, 5% OCV and 40 ps setup uncertainty, in both modes, where a
