@@ -78,3 +78,5 @@ export CLOCK_LEVEL_TOLERANCE = 2
 
 # routing
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute_top.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl

@@ -11,6 +11,10 @@ export GDS_ALLOW_EMPTY = fake.*
 # floorplan
 export TARGET_UTILIZATION = $(TRACKER_UTILIZATION)
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
+# The rows east of the register files start 5 um short of the first M5 strap
+# at 5.4 um, and the two clock buffers at that row end dropped 0.53% on their
+# rails (tracker-eco-9). At 2.7 um the first strap is 2.2 um in.
+export PDN_M5_PITCH = 2.7
 # the register files' M4 rails take an M5 strap of each net every 1.08 um
 export BLOCK_STRAP_PITCH = 1.08
 
