@@ -32,8 +32,10 @@ $(addsuffix -synth,$(FLOW_SHORT)): %-synth:
 OUTLINE_SYNTH = SYNTH_ODB_IOTLB_BANK=$(call results,iotlb_bank)/1_synth.odb \
 	SYNTH_ODB_PREFETCH_TRACKER=$(call results,prefetch_tracker)/1_synth.odb
 
-$(addsuffix -floorplan,$(FLOW_SHORT)): %-floorplan: %-synth
-	$(if $(filter top,$*),,$(MAKE) --no-print-directory $(filter-out $*,bank tracker)-synth)
+bank-floorplan tracker-floorplan: bank-synth tracker-synth
+top-floorplan: top-synth
+
+$(addsuffix -floorplan,$(FLOW_SHORT)): %-floorplan:
 	$(call run_script,$(level_$*),floorplan.py) $(OUTLINE_SYNTH)
 	@if [ $(FLOW_BUILD)/$(level_$*)/floorplan.mk -nt $(call results,$(level_$*))/2_1_floorplan.odb ]; then \
 	  $(call orfs,$(level_$*)) clean_floorplan clean_place; fi
@@ -126,20 +128,25 @@ abstract = for corner in slow typ fast; do \
 	    RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 
+# Views are written again only when the final database is newer than their
+# stamp, because every view is an input of the top's synthesis.
+views_stamp = $(FLOW_BUILD)/$(1)/views/$(1).written
+
 bank-abstract tracker-abstract top-abstract: %-abstract: %-eco
-	$(call abstract,$(level_$*))
+	@if [ $(call views_stamp,$(level_$*)) -nt $(call results,$(level_$*))/6_final.odb ]; then \
+	  echo "$(level_$*): views up to date"; \
+	else \
+	  rm -f $(call views_stamp,$(level_$*)); \
+	  $(call abstract,$(level_$*)); \
+	  touch $(call views_stamp,$(level_$*)); \
+	fi
 
 bank-abstract-placed tracker-abstract-placed: %-abstract-placed: %-place
+	rm -f $(call views_stamp,$(level_$*))
 	$(call abstract,$(level_$*),ABSTRACT_SOURCE=3_place)
 
-# the top starts from whatever views the partitions last wrote
-top-synth: $(FLOW_BUILD)/iotlb_bank/views/iotlb_bank.lef $(FLOW_BUILD)/prefetch_tracker/views/prefetch_tracker.lef
-
-$(FLOW_BUILD)/iotlb_bank/views/iotlb_bank.lef:
-	$(MAKE) bank-abstract
-
-$(FLOW_BUILD)/prefetch_tracker/views/prefetch_tracker.lef:
-	$(MAKE) tracker-abstract
+# the top is built on the partitions' final views
+top-synth: | bank-abstract tracker-abstract
 
 # the floorplan rules on each placed level, and the bad inputs that must fail them
 check-floorplan:
