@@ -80,3 +80,7 @@ export CLOCK_LEVEL_TOLERANCE = 2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute_top.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+# With M7 open over the partitions, the corners of the channels beside the
+# tracker's north end, where the north banks' results come down to its pins,
+# kept 141 of overflow after 30 rounds and none after 34 (top-7).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
