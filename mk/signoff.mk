@@ -36,7 +36,7 @@ signoff-caladesi_iopt: top-eco signoff-iotlb_bank signoff-prefetch_tracker bump-
 OPENROAD ?= openroad
 
 .PHONY: bump-sources
-bump-sources:
+bump-sources: top-floorplan
 	$(OPENROAD) -python -exit flow/scripts/bump_sources.py \
 	  build/flow/caladesi_iopt/results/asap7/caladesi_iopt/base/2_floorplan.odb signoff/caladesi_iopt.bumps.toml
 
