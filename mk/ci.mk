@@ -36,7 +36,7 @@ ci-floorplan-cases: ci-tracker-placed
 	$(MAKE) --no-print-directory check-floorplan-cases FLOORPLAN_CASES='tests/cases/tracker_*.json'
 
 top-synth-early:
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/caladesi_iopt/config.mk \
+	$(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/caladesi_iopt/config.mk \
 	  WORK_HOME=$(FLOW_BUILD)/caladesi_iopt_early NUM_CORES=$(FLOW_CORES) 'DONT_USE_CELLS=$(FLOW_DONT_USE)' TOP_EARLY=1 \
 	  $(CI_TOP)/1_2_yosys.v
 

@@ -6,7 +6,9 @@ FLOW_CORES := 4
 # flops without a scan twin stay out of synthesis
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
 
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# the flow's own makefile runs one step at a time, since under -j it asks for a
+# step's constraint file before that step has written it
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
 	NUM_CORES=$(FLOW_CORES) 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
 results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
@@ -115,7 +117,7 @@ eco-cases:
 	mkdir -p $(ECO_CASE_RESULTS) $(ECO_CASE_REPORTS)
 	cp $(addprefix $(call results,iotlb_bank)/5_route.,odb sdc spef) $(ECO_CASE_RESULTS)/
 	cp $(FLOW_BUILD)/iotlb_bank/reports/asap7/iotlb_bank/base/5_route_drc.rpt $(ECO_CASE_REPORTS)/
-	if $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/iotlb_bank/config.mk \
+	if $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/iotlb_bank/config.mk \
 	    WORK_HOME=$(ECO_CASE) NUM_CORES=$(FLOW_CORES) 'DONT_USE_CELLS=$(FLOW_DONT_USE)' \
 	    DETAILED_ROUTE_END_ITERATION=0 run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
 	    RUN_LOG_NAME_STEM=eco > $(ECO_CASE)/run.log 2>&1; then \
