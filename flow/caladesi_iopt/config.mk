@@ -77,10 +77,10 @@ export CLOCK_PAD_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx4f_ASAP
 export CLOCK_LEVEL_TOLERANCE = 2
 
 # routing
+# With M7 as its top layer, the global router gives M7 no capacity over a
+# block whose obstructions reach M6, so nets between partitions go round them
+# through the channels. Given an M8 without capacity above it, the router
+# opened M7 over the partitions but also stacked vias in the gcells that a
+# partition's edge nearly covers, and detailed routing kept 30 shorts with
+# the partitions' obstructions for 11 iterations (top-7).
 export MAX_ROUTING_LAYER = M7
-export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute_top.tcl
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
-# With M7 open over the partitions, the corners of the channels beside the
-# tracker's north end, where the north banks' results come down to its pins,
-# kept 141 of overflow after 30 rounds and none after 34 (top-7).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
