@@ -273,8 +273,7 @@ utl::info FLW 910 "ECO: $added cells added, $resized resized, $changed nets to r
 set congestion [lsearch -inline [env_var_or_empty GLOBAL_ROUTE_ARGS] -allow_congestion]
 global_route -end_incremental {*}$congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# a level's global route may be given a layer above its own (fastroute_top.tcl)
-set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+set route_args {}
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 # Routing every signal net again after a pin without access point stopped
 # the router left 418 violations for 55 iterations on tracker-eco-5, so the
