@@ -81,13 +81,27 @@ $(addsuffix -gds,$(FLOW_SHORT)): %-gds: %-route
 # from its result
 ECO_ROUNDS := 3
 
+# The ECO's placement can leave a flop at the end of a row beside a partition
+# without an access point for its D pin (DRT-1231 on tracker-eco-5 to -7,
+# top-eco-12 and top-eco-16), and mirrored in place each one routed. So the
+# first round is tried again with every such cell mirrored, up to ECO_TRIES.
+ECO_TRIES := 4
+
 $(addsuffix -eco,$(FLOW_SHORT)): %-eco: %-gds
 	results=$(call results,$(level_$*)); \
 	reports=$(FLOW_BUILD)/$(level_$*)/reports/asap7/$(level_$*)/base; \
 	objects=$(FLOW_BUILD)/$(level_$*)/objects/asap7/$(level_$*)/base; \
+	logs=$(FLOW_BUILD)/$(level_$*)/logs/asap7/$(level_$*)/base; \
 	if [ ! $$results/6_eco.odb -nt $$results/5_route.odb ]; then \
-	  $(call run_script,$(level_$*),route_parasitics.tcl) && \
-	  $(call run_script,$(level_$*),eco.tcl) || exit 1; \
+	  $(call run_script,$(level_$*),route_parasitics.tcl) || exit 1; \
+	  rm -f $$results/6_eco_mirror.txt; \
+	  for try in $$(seq 1 $(ECO_TRIES)); do \
+	    $(call run_script,$(level_$*),eco.tcl) && break; \
+	    cell=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\)\/[^/]* does not have access point.*/\1/p' $$logs/eco.log); \
+	    test -n "$$cell" && test $$try -lt $(ECO_TRIES) || exit 1; \
+	    echo "$$cell" >> $$results/6_eco_mirror.txt; \
+	    echo "$(level_$*): the ECO is tried again with $$cell mirrored"; \
+	  done; \
 	  for round in $$(seq 2 $(ECO_ROUNDS)); do \
 	    test -s $$results/6_eco.open || break; \
 	    cp $$results/6_eco.odb $$results/6_eco_in.odb && \

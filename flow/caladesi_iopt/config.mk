@@ -46,11 +46,6 @@ export SLEW_MARGIN = 20
 # top (top-eco-10), and on top-eco-8 it left one net between two of them at
 # 97 fF.
 export ECO_MAX_DISPLACEMENT = 2000 400
-# This flop sits at the east end of its row against the end cap beside
-# u_bank3, and in top-eco-12 on the routed top the router found no access
-# point for its D pin in its third iteration (DRT-1231). No cell beside it
-# had changed. Mirrored, it routed clean.
-export ECO_MIRROR_CELLS = u_dispatch/g_bank\[3\].u_queue.out_data\[41\]$$_DFFE_PP_
 
 # clock tree
 # the top's registers are balanced against the partitions' mean register arrival,

@@ -157,6 +157,14 @@ source [file join [file dirname [info script]] cut_spacing.tcl]
 # names are split on white space, since instance names hold backslashes
 # a later round starts from the mirrored cells, so only the first mirrors them
 set mirror_cells [expr { $source eq "5_route" ? [env_var_or_empty ECO_MIRROR_CELLS] : "" }]
+# and the cells that an earlier try of this round left without an access point
+# (make's eco target)
+set found_file $::env(RESULTS_DIR)/6_eco_mirror.txt
+if { $source eq "5_route" && [file exists $found_file] } {
+  set found [open $found_file]
+  append mirror_cells " " [read $found]
+  close $found
+}
 foreach name [regexp -all -inline {\S+} $mirror_cells] {
   set inst [$block findInst $name]
   if { $inst eq "NULL" || ![flip_cell $inst] } {
