@@ -221,17 +221,38 @@ setup +1.4 ps at SS inside the tracker, +22.2 ps or more on boundary paths,
 hold +4.6 ps at FF) because their boundary paths are shorter than the
 budgets, not because the split holds.
 
-The 40 ps is split as before, 10 ps to the spread of the levels' means and
-30 ps to the derate, so at 5% on each side every port register may lie
-300 ps below the last shared cell. That cell, not the ``clk`` pin, is the
-reference, since the path above it carries no pessimism. The top's tree
-from that cell to a partition's clock pin is given 100 ps: in the die of
-316.2 x 261.4 um the farthest partition clock pins, those of ``u_bank2``
-and ``u_bank3``, lie 115.5 um from the die centre in x and y together,
-which is two BUFx16f stages with about 33 ps each. A partition keeps the
-other 200 ps, counted from the first cell on its ``clk`` to its latest port
-register. The limit is on the latest register because the derate acts on
-each register's own clock path, while the mean only moves the spread.
+The 40 ps was first split 10 ps to the spread of the levels' means and
+30 ps to the derate, so that at 5% on each side every port register could
+lie 300 ps below the last shared cell. That cell, not the ``clk`` pin, is the
+reference, since the path above it carries no pessimism. Of the 300 ps, the
+top's tree from that cell to a partition's clock pin was given 100 ps (two
+BUFx16f stages to the farthest partition pins, 115.5 um from the die centre
+in x and y together) and the partition 200 ps, counted from the first cell on
+its ``clk`` to its latest port register. The limit is on the latest register
+because the derate acts on each register's own clock path, while the mean
+only moves the spread.
+
+The trees built at 42 entries show where that split is off. The top's clock
+stage balances the levels' means to within 3.5 ps (top-7, 4.0 ps on top-6),
+so the spread needs less than 10 ps. The first partition pin that it clocks
+is the tracker's, whose tree is the longest, and it lies 43.3 ps below the
+branch point, not 100 ps. The partitions' latest port registers lie 237.0 ps
+(bank-eco-7) and 265.1 ps (tracker-eco-9) after their first clock
+cell.
+
+The 40 ps is therefore split 5 ps to the spread and 35 ps to the derate, and
+every port register may lie 350 ps below the last shared cell:
+
+.. code-block:: none
+
+   5 + 0.05 x (350 + 350) = 40 ps
+
+The top's tree to the first partition pin that it clocks is given 60 ps, and
+a partition keeps the other 290 ps from the first cell on its ``clk`` to its
+latest port register. A bank's pin is clocked later than the tracker's by
+the difference of their means, about 35 ps, and that share is held by the
+limit at the top, which measures each level's latest register from the
+shared cell.
 
 .. list-table:: Clock limits at the slow corner
    :header-rows: 1
@@ -239,12 +260,12 @@ each register's own clock path, while the mean only moves the spread.
    * - Figure
      - Limit (ps)
    * - partition, first cell on ``clk`` to its latest port register
-     - 200
+     - 290
    * - latest port register of any level, from the last clock cell that
        every level's port registers share
-     - 300
+     - 350
    * - spread of the levels' mean arrivals at their port registers
-     - 10
+     - 5
 
 The top's own share has no limit of its own here. It is what the second
 limit leaves after the partitions. Because the levels' means must also

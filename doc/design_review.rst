@@ -636,8 +636,10 @@ arithmetic were worked through and held. Timing, congestion and IR drop at
        leaves, and the recorded trees miss the limits by 135 to 160 ps.
      - medium
      - The partition trees were shortened and the split was derived again
-       from the last shared clock cell (Budgets). The rebuilt levels are
-       measured against it.
+       from the last shared clock cell, then a second time from the trees
+       built at 42 entries: 5 ps of spread, 350 ps below the shared cell,
+       290 ps in a partition (Budgets). The rebuilt levels are measured
+       against it.
      - levels check on the rebuilt levels; flat timing
    * - F5
      - The interface promises the limit for a hit that meets a row write,

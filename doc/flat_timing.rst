@@ -92,17 +92,17 @@ arrival at its clock pin.
    * - ``port_clock``
      - partition
      - latest arrival at the port registers from the first cell on ``clk``
-     - 200 ps
+     - 290 ps
    * - ``level_insertion``
      - top
      - latest port register of any level, from the last clock cell that
        every level's port registers share
-     - 300 ps
+     - 350 ps
    * - ``level_spread``
      - top
      - spread of the mean arrivals of the top's registers that exchange data
        with a partition and of each partition instance's port registers
-     - 10 ps
+     - 5 ps
 
 A clock gate whose enable comes from a port (the bank's walk and fill gates)
 is not a port register here. The clock limits are derived in :doc:`budgets`
@@ -147,10 +147,10 @@ Bad inputs
      - 100% SLVT
    * - eight ``BUFx2`` ahead of the bank's clock tree
      - ``port_clock``
-     - latest port register over 200 ps
+     - latest port register over 290 ps
    * - ``u_bank2`` clocked 60 ps late
      - ``level_spread``
-     - spread over 10 ps
+     - spread over 5 ps
    * - a standard cell moved into the keep-out
      - ``sensor_keepout``
      - one cell inside

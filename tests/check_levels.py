@@ -19,9 +19,9 @@ PARTITIONS = {"u_bank0": "iotlb_bank", "u_bank1": "iotlb_bank", "u_bank2": "iotl
               "u_bank3": "iotlb_bank", "u_tracker": "prefetch_tracker"}
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 SLVT_LIMIT = 0.32
-PARTITION_INSERTION_LIMIT = 200.0
-LEVEL_INSERTION_LIMIT = 300.0
-LEVEL_SPREAD_LIMIT = 10.0
+PARTITION_INSERTION_LIMIT = 290.0
+LEVEL_INSERTION_LIMIT = 350.0
+LEVEL_SPREAD_LIMIT = 5.0
 
 
 class Timer:
