@@ -83,34 +83,39 @@ ECO_ROUNDS := 3
 
 # The ECO's placement can leave a flop at the end of a row beside a partition
 # without an access point for its D pin (DRT-1231 on tracker-eco-5 to -7,
-# top-eco-12 and top-eco-16), and mirrored in place each one routed. So the
-# first round is tried again with every such cell mirrored, up to ECO_TRIES.
+# top-eco-12 and top-eco-16), and mirrored in place each one routed. So a
+# round is tried again with every such cell mirrored, up to ECO_TRIES.
 ECO_TRIES := 4
 
+# $(1) the command of one round, $(2) its log
+eco_round = rm -f $$results/6_eco_mirror.txt; \
+	for try in $$(seq 1 $(ECO_TRIES)); do \
+	  $(1) && break; \
+	  cell=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\)\/[^/]* does not have access point.*/\1/p' $$logs/$(2).log); \
+	  test -n "$$cell" && test $$try -lt $(ECO_TRIES) || exit 1; \
+	  echo "$$cell" >> $$results/6_eco_mirror.txt; \
+	  echo "$(2): tried again with $$cell mirrored"; \
+	done
+
+# the rounds end with a stamp, so that a stopped round is run again
 $(addsuffix -eco,$(FLOW_SHORT)): %-eco: %-gds
 	results=$(call results,$(level_$*)); \
 	reports=$(FLOW_BUILD)/$(level_$*)/reports/asap7/$(level_$*)/base; \
 	objects=$(FLOW_BUILD)/$(level_$*)/objects/asap7/$(level_$*)/base; \
 	logs=$(FLOW_BUILD)/$(level_$*)/logs/asap7/$(level_$*)/base; \
-	if [ ! $$results/6_eco.odb -nt $$results/5_route.odb ]; then \
+	if [ ! $$results/6_eco.done -nt $$results/5_route.odb ]; then \
+	  rm -f $$results/6_eco.done; \
 	  $(call run_script,$(level_$*),route_parasitics.tcl) || exit 1; \
-	  rm -f $$results/6_eco_mirror.txt; \
-	  for try in $$(seq 1 $(ECO_TRIES)); do \
-	    $(call run_script,$(level_$*),eco.tcl) && break; \
-	    cell=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\)\/[^/]* does not have access point.*/\1/p' $$logs/eco.log); \
-	    test -n "$$cell" && test $$try -lt $(ECO_TRIES) || exit 1; \
-	    echo "$$cell" >> $$results/6_eco_mirror.txt; \
-	    echo "$(level_$*): the ECO is tried again with $$cell mirrored"; \
-	  done; \
+	  $(call eco_round,$(call run_script,$(level_$*),eco.tcl),eco); \
 	  for round in $$(seq 2 $(ECO_ROUNDS)); do \
 	    test -s $$results/6_eco.open || break; \
 	    cp $$results/6_eco.odb $$results/6_eco_in.odb && \
 	    cp $$results/6_eco.sdc $$results/6_eco_in.sdc && \
 	    cp $$objects/6_eco.spef $$results/6_eco_in.spef && \
-	    cp $$reports/6_eco_drc.rpt $$reports/6_eco_in_drc.rpt && \
-	    ECO_SOURCE=6_eco_in $(call orfs,$(level_$*)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
-	      RUN_LOG_NAME_STEM=eco_$$round || exit 1; \
+	    cp $$reports/6_eco_drc.rpt $$reports/6_eco_in_drc.rpt || exit 1; \
+	    $(call eco_round,ECO_SOURCE=6_eco_in $(call orfs,$(level_$*)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_$$round,eco_$$round); \
 	  done; \
+	  touch $$results/6_eco.done; \
 	fi; \
 	if [ ! $$results/6_final.gds -nt $$results/6_eco.odb ]; then \
 	  cp $$results/6_eco.odb $$results/6_1_fill.odb && \

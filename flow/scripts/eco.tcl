@@ -160,7 +160,7 @@ set mirror_cells [expr { $source eq "5_route" ? [env_var_or_empty ECO_MIRROR_CEL
 # and the cells that an earlier try of this round left without an access point
 # (make's eco target)
 set found_file $::env(RESULTS_DIR)/6_eco_mirror.txt
-if { $source eq "5_route" && [file exists $found_file] } {
+if { [file exists $found_file] } {
   set found [open $found_file]
   append mirror_cells " " [read $found]
   close $found
