@@ -745,6 +745,61 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - 0
      - not read
      - not read
+   * - top-7
+     - ``caladesi_iopt``
+     - 5_2_route on the final partition views with M7 open over the
+       partitions (M8 without capacity in global routing), stopped at 30
+       router violations after 16 iterations
+     - +14.96 (flow's estimate)
+     - 0
+     - not timed
+     - 0
+     - 30
+     - not read
+     - not read
+   * - bank-eco-8
+     - ``iotlb_bank``
+     - 6_eco in ``make -j2 signoff`` from a clean checkout, sign-off PASS
+     - +50.0
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - not read
+     - 2,264.7
+   * - top-8
+     - ``caladesi_iopt``
+     - 5_route on bank-eco-7 and tracker-eco-9's final views, M7 closed
+       over the partitions
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - not read
+     - not read
+   * - tracker-eco-11
+     - ``prefetch_tracker``
+     - 6_eco in ``make -j2 signoff``, M5 straps at 2.7 um, two rounds;
+       IR 0.37% before the ECO
+     - +25.57 (flow's extraction)
+     - 0
+     - +5.05 (flow's extraction)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - top-eco-16
+     - ``caladesi_iopt``
+     - 6_eco on top-8, two rounds with two slews left, the third stopped
+       once on DRT-1231 and started again
+     - +49.28 (flow's extraction)
+     - 0
+     - +14.60 (flow's extraction)
+     - 0
+     - 0
+     - not read
+     - not read
    * - top-cts-2
      - ``caladesi_iopt``
      - 4_cts, trial on top-4's placement with stand-in partition views, the
@@ -792,4 +847,5 @@ Records
    routing_42
    eco_42
    rebuild_42
+   closing_42
    handoff

@@ -10,10 +10,12 @@ owned. It is built in ASAP7 for an 800 MHz core clock as a top level with four
 the power-management team's droop sensor.
 
 The design is **not signed off**. At 42 entries in the 1.21:1 outline,
-`iotlb_bank` gives SIGNOFF PASS. `prefetch_tracker` passes every check but
-static IR drop (0.526% against 0.5% beside a pair of clock buffers), and
-the top's sign-off run passes 25 checks and fails four, two of them
-because the top was built on views of the placed partitions (see Status).
+`iotlb_bank` gives SIGNOFF PASS, also from `make -j2 signoff` in a clean
+checkout. `prefetch_tracker` is built again with a denser M5 grid, which
+takes its IR drop from 0.526% to 0.37%; its full sign-off run had not ended
+at this commit. The top's last sign-off run (top-eco-15) passes 25 checks and
+fails four; rebuilt on the partitions' final views (top-8) it routes clean
+and its ECO leaves two pins over the slew limit (see Status).
 
 ![caladesi_iopt routed at 1.21:1 after its ECO (top-eco-15)](runs/caladesi_iopt.routed.png)
 
@@ -25,11 +27,12 @@ workload run on seeds 1 to 8 at `4680f4c`, and the mutants run of `make ci`
 at `b1a2c33`). Layout figures come from every level built again from
 synthesis with the scripts of `10341bf` (bank-eco-7, tracker-eco-9), the
 top placed and routed on them (top-6) and its ECO stage at `6af739e`
-(top-eco-15), whose scripts this commit keeps, as runs/rebuild_42 records; the floorplan
-rows are those of runs/outline, whose outline top-6 repeats. Timing is
-sign-off's, at SS for setup and at SS, TT and FF for hold, with extracted
-parasitics, 5% OCV and 40 ps setup uncertainty, in both modes, where a
-sign-off run was made.
+(top-eco-15), as runs/rebuild_42 records, and from the `make -j2 signoff`
+run of runs/closing_42 (bank-eco-8, tracker-eco-11, at `8ea02bd` to
+`aeb54c8`). The floorplan rows are those of runs/outline, whose outline
+top-6 repeats. Timing is sign-off's, at SS for setup and at SS, TT and FF
+for hold, with extracted parasitics, 5% OCV and 40 ps setup uncertainty, in
+both modes, where a sign-off run was made.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -39,8 +42,8 @@ sign-off run was made.
 | Testbench runs | all pass | 16 of 16 | `signoff run --only bench` |
 | Coverage, lines and branches | 90% | 100% and 99.5% (top) | `signoff run --only coverage` |
 | Mutants caught (top draw) | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; of four survivors three proved equivalent outside the check, one argued by hand | `signoff run --only mutants` at `b1a2c33` |
-| `iotlb_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +50.0 ps, hold +3.8 ps, IR 0.234%, no DRC marker outside the stock classes | bank-eco-7, runs/rebuild_42 |
-| `prefetch_tracker` sign-off | SIGNOFF PASS | SIGNOFF FAIL on IR only, 26 checks pass: setup +8.4 ps, hold +1.1 ps, IR 0.526% on `VDD` | tracker-eco-9, runs/rebuild_42 |
+| `iotlb_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +50.0 ps, hold +3.8 ps, IR 0.234%, no DRC marker outside the stock classes | bank-eco-7, runs/rebuild_42; repeated exactly by bank-eco-8 in `make -j2 signoff`, runs/closing_42 |
+| `prefetch_tracker` sign-off | SIGNOFF PASS | tracker-eco-9: SIGNOFF FAIL on IR only, 26 checks pass (setup +8.4 ps, hold +1.1 ps, IR 0.526% on `VDD`). tracker-eco-11 with M5 straps at 2.7 um: IR 0.37% on the routed database, ECO setup +25.6 ps and hold +5.1 ps on the flow's extraction; full sign-off not ended at this commit | runs/rebuild_42, runs/closing_42 |
 | `caladesi_iopt` sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass (setup +60.2 ps, hold +9.5 ps, IR 1.05%, DRC); one pin 1.5 ps over the slew limit, a bank LEF and two LVS shorts from building the top on placed views, and the tracker's own FAIL | top-eco-15, runs/rebuild_42 |
 | Flat timing, both levels | no negative slack | func: setup +8.4 ps at SS, hold +3.8 ps at FF; shift: +547.8 ps and +6.7 ps | `make flat-timing CHECK_SOURCE=signoff` on top-eco-15, runs/rebuild_42 |
 | Die | about 1.2:1, at most 96,000 um2 | 316.224 x 261.360 um, 1.210:1, 82,648 um2 | `make check-floorplan` on top-6 |
@@ -48,9 +51,10 @@ sign-off run was made.
 | South band and channels | at most 12 um | 10.8 um, widest channel 10.8 um | `make check-floorplan` on top-6 |
 | Sensor from the die centre | within 15 um | 12.9 um | `make check-floorplan` on top-6 |
 | SLVT share | at most 32% of cells | 20.5% bank, 22.1% tracker, 15.1% top | `make check-levels` on bank-eco-7 and tracker-eco-9, flow's `FLW-0904` on top-6 |
-| Static IR drop | 0.5% in each partition, 1.5% at the top | bank 0.234%, tracker 0.526% (fails), top 1.053% (sensor supply 0.074%) | sign-off `ir` |
+| Static IR drop | 0.5% in each partition, 1.5% at the top | bank 0.234%, tracker 0.526% on tracker-eco-9 (fails) and 0.37% on tracker-eco-11 before its ECO, top 1.053% (sensor supply 0.074%) | sign-off `ir` |
 | Four-state run after reset | no control output unknown | passes | `make fourstate` |
-| Scan shift through every chain | every chain | bank 8 chains and tracker 18 chains pass; top not run | `make scan-shift-bank`, `make scan-shift-tracker` |
+| Scan shift through every chain | every chain | bank 8 chains, tracker 18 chains, and the top's 60 chains through the partitions (17,116 flops) pass | `make scan-shift-bank`, `-tracker`, `-top` on the placed levels (top-6, bank-eco-7, tracker-eco-9) |
+| Clock across levels (the project's limits, Partition budgets) | partition 290 ps, 350 ps below the shared cell, 5 ps between the levels' means | bank 237.0 ps, tracker 265.1 ps, 344.9 ps; 24.1 ps between the means (fails) | `make check-levels` on bank-eco-7, tracker-eco-9, top-eco-15 |
 
 ## Using it
 
@@ -63,7 +67,7 @@ module (`$PYTHON_EXE`) and Rumur for the protocol models.
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
 | `make ci` | testbench, coverage and mutants, the four-state run, the tracker through global placement with its gate and floorplan check, the bad cases of both, and `signoff run --early` on every level |
-| `make signoff` | every level from a clean checkout to GDS and its ECO, `signoff run --record` on each level, then the project's own checks and the hand-off views (hours) |
+| `make -j2 signoff` | every level from a clean checkout to GDS and its ECO, the two partitions side by side, `signoff run --record` on each level, then the project's own checks and the hand-off views (hours) |
 | `make bank-gds`, `make tracker-gds`, `make top-gds` | one level to GDS in `build/flow/NAME`; `-place`, `-cts`, `-route` stop earlier |
 | `make bank-eco`, `make tracker-eco`, `make top-eco` | repair of a routed level's slew, setup and hold on its extracted wires, routed again and streamed into the level's final files |
 | `make bank-abstract`, `make tracker-abstract`, `make top-abstract` | LEF and Liberty views of a routed level, one corner a session (slow, typ, fast) |
@@ -108,36 +112,43 @@ stall edges for every hit, row writes included; a sensor reset alone no
 longer disturbs core traffic; the floorplan derived again at 1.21:1 with
 every floorplan rule passing on the built levels; `iotlb_bank` signed off;
 the tracker and the top routed with no router violation; scan shift through
-every chain of both partitions. The fourth review's findings are in
+every chain of the partitions and of the top through them; the clock
+limits of the levels check derived again from the trees at 42 entries;
+`make signoff` safe under `-j`. The fourth review's findings are in
 doc/design_review.rst with the run that covers each.
 
 Open, listed in `signoff/pending` where a check measures them:
 
-* `prefetch_tracker`: static IR drop of 0.526% on `VDD` and 0.508% on `VSS`
-  at the register files' clock buffer, which the ECO stage places beside
-  another BUFx16f at the end of a row (tracker-eco-9). A gap of 6 um
-  between them left hold open at -6.9 ps after two ECO rounds
-  (tracker-eco-10) and was taken back.
-* `caladesi_iopt`: the sign-off run on top-eco-15 fails the slew limit on
-  one pin (321.5 ps against 320 ps) on a net that goes round `u_bank1`,
-  because the routed top carries no M7 wire over any partition; the bank
-  LEF check and two LVS shorts, because top-6 was placed and routed on views
-  of the placed and clock-tree partitions to gain time, so it is not the
-  database that `make` builds from a clean checkout; and the levels check,
-  through the tracker's own FAIL. Flat timing passes on it in both modes at
-  SS and FF; the top's scan shift was not run.
-* Clock insertion against the limits of doc/budgets.rst (levels_* rows):
-  the partitions' latest port registers lie 237.0 ps (bank) and 265.1 ps
-  (tracker) after their first clock cell against 200 ps, and the top's
-  clock stage puts the levels' means about 300 ps below its branch point.
+* `prefetch_tracker`: tracker-eco-11, built by `make -j2 signoff` with the
+  M5 grid at 2.7 um, had not finished its sign-off run at this commit. Its
+  IR drop on the routed database is 0.37% on `VDD` and 0.34% on `VSS`
+  (`signoff run --only ir`), so the IR rows are off the pending list.
+* `caladesi_iopt`: the last sign-off run is top-eco-15's, on top-6, which was
+  placed and routed on views of the placed partitions; it fails one slew
+  (321.5 ps against 320 ps), the bank LEF check, two LVS shorts and the
+  levels check. top-8, built on the partitions' final views as `make` does,
+  routes with no violation, but its ECO leaves `output577/A` at 351.8 ps
+  and `wire4935/A` at 322.2 ps against 320 ps (top-eco-16). Both nets run
+  from the channel north of `u_bank1` to the south band round the bank,
+  because the global router gives M7 no capacity over a partition. Opening
+  M7 there (top-7) put via stacks into the gcells at the partitions' edges,
+  and detailed routing did not converge (runs/closing_42). top-8 rests on
+  tracker-eco-9's views; the top has not yet been built on
+  tracker-eco-11's.
+* Clock across levels: routed, the levels' mean clock arrivals spread over
+  24.1 ps against 5 ps (top-eco-15, `levels_top_spread`), although the
+  clock stage balanced them within 4.0 ps on its placement estimate.
 * The bank's result outputs may use 410 ps inside the bank while the
   tracker's inputs assume a register at the pin (review finding F3); the
   routed bank takes 234 ps.
 * Of the four surviving mutants of the top draw, 19, 30 and 107 are shown
   equivalent by SymbiYosys proofs with written hand steps (`make
   mutant-proofs`), and 24 rests on an argument by hand (runs/mutants).
-* One `make signoff` from a clean checkout, and the release, have not been
-  run.
+* `make -j2 signoff` from a clean checkout was started at `8ea02bd` and
+  stopped at the bank's ECO on a fault of that commit's ECO script; it was
+  resumed in the same tree at `1bed045` and moved to `aeb54c8` before the
+  tracker's sign-off (runs/closing_42). It is therefore not yet the one clean
+  run that signs the design off, and the release has not been made.
 
 ## RTL freeze
 
