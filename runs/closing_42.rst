@@ -49,6 +49,44 @@ no violation. On its routed database, before the ECO, sign-off's IR check
 
 Its extracted setup was -39.8 ps before the ECO. Two ECO rounds brought it
 to +25.6 ps with hold at +5.1 ps on the flow's extraction, and nothing open.
+The ECO again put the register files' clock buffers beside leaf buffers,
+now within 2.2 um of a strap. ``signoff run signoff/prefetch_tracker.toml
+--record`` on tracker-eco-11 (15 minutes)::
+
+  PASS  ir           2 of 2 items passed, 865 s
+  FAIL  clocks       8 of 10 items passed, 781 s
+        fail slew/func/TT: 61.816 ps (at most 60), u_entry_table.g_group[6].u_group/g_entry[4].g_column[1].g_kept.age_bit$_SDFFE_PP1P_/CLK; 1 of 5957 pins over
+  SIGNOFF FAIL prefetch_tracker (not signed off): 26 passed; failed: clocks; ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tracker-eco-9
+     - tracker-eco-11
+   * - static IR drop on ``VDD`` and ``VSS``
+     - 0.526%, 0.508%
+     - 0.35%, 0.34%
+   * - setup at SS (ps)
+     - +8.4
+     - +20.5
+   * - hold, worst of SS, TT and FF (ps)
+     - +1.1
+     - +4.7
+   * - clock slew at TT, worst pin
+     - within 60 ps
+     - 61.8 ps
+   * - power
+     - 22.4 mW
+     - 22.5 mW
+   * - verdict
+     - FAIL (ir)
+     - FAIL (clocks)
+
+The flop over the clock slew limit hangs straight on
+``clkbuf_4_9_0_clk_regs``, a BUFx16f of the tree's fourth level at (87.2,
+21.3) um, which drives ten leaf buffers and this flop 20 um away. No ECO
+step repairs clock slew, and it stays open in ``signoff/pending``.
 
 M7 over the partitions
 ----------------------
@@ -229,7 +267,8 @@ exactly here.
 Not run
 -------
 
-The top was not built on tracker-eco-11's views, and no sign-off run was
-made on top-8. Flat timing, the levels check and the hand-off were not run
+The run's top stage was stopped at global placement, because it could not
+end before this record, so the top was not built on tracker-eco-11's views.
+No sign-off run was made on top-8. Flat timing, the levels check and the hand-off were not run
 on the new databases; the figures of the levels check above are those of
 bank-eco-7, tracker-eco-9 and top-eco-15.

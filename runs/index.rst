@@ -780,15 +780,15 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - not read
    * - tracker-eco-11
      - ``prefetch_tracker``
-     - 6_eco in ``make -j2 signoff``, M5 straps at 2.7 um, two rounds;
-       IR 0.37% before the ECO
-     - +25.57 (flow's extraction)
+     - 6_eco in ``make -j2 signoff``, M5 straps at 2.7 um, two rounds,
+       sign-off FAIL (clocks, one pin's slew at TT)
+     - +20.5
      - 0
-     - +5.05 (flow's extraction)
+     - +4.7
      - 0
      - 0
      - not read
-     - not read
+     - 7,028.0
    * - top-eco-16
      - ``caladesi_iopt``
      - 6_eco on top-8, two rounds with two slews left, the third stopped

@@ -11,9 +11,9 @@ the power-management team's droop sensor.
 
 The design is **not signed off**. At 42 entries in the 1.21:1 outline,
 `iotlb_bank` gives SIGNOFF PASS, also from `make -j2 signoff` in a clean
-checkout. `prefetch_tracker` is built again with a denser M5 grid, which
-takes its IR drop from 0.526% to 0.37%; its full sign-off run had not ended
-at this commit. The top's last sign-off run (top-eco-15) passes 25 checks and
+checkout. `prefetch_tracker`, built again with a denser M5 grid, now passes
+IR drop (0.35% against 0.526% before) and every check but one: one clock
+pin of 5,957 reaches 61.8 ps of slew at TT against 60 ps. The top's last sign-off run (top-eco-15) passes 25 checks and
 fails four; rebuilt on the partitions' final views (top-8) it routes clean
 and its ECO leaves two pins over the slew limit (see Status).
 
@@ -43,7 +43,7 @@ both modes, where a sign-off run was made.
 | Coverage, lines and branches | 90% | 100% and 99.5% (top) | `signoff run --only coverage` |
 | Mutants caught (top draw) | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; of four survivors three proved equivalent outside the check, one argued by hand | `signoff run --only mutants` at `b1a2c33` |
 | `iotlb_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +50.0 ps, hold +3.8 ps, IR 0.234%, no DRC marker outside the stock classes | bank-eco-7, runs/rebuild_42; repeated exactly by bank-eco-8 in `make -j2 signoff`, runs/closing_42 |
-| `prefetch_tracker` sign-off | SIGNOFF PASS | tracker-eco-9: SIGNOFF FAIL on IR only, 26 checks pass (setup +8.4 ps, hold +1.1 ps, IR 0.526% on `VDD`). tracker-eco-11 with M5 straps at 2.7 um: IR 0.37% on the routed database, ECO setup +25.6 ps and hold +5.1 ps on the flow's extraction; full sign-off not ended at this commit | runs/rebuild_42, runs/closing_42 |
+| `prefetch_tracker` sign-off | SIGNOFF PASS | tracker-eco-9: SIGNOFF FAIL on IR only, 26 checks pass (setup +8.4 ps, hold +1.1 ps, IR 0.526% on `VDD`). tracker-eco-11 with M5 straps at 2.7 um: SIGNOFF FAIL on one clock pin's slew at TT (61.8 ps against 60 ps), 26 checks pass (setup +20.5 ps, hold +4.7 ps, IR 0.35%, DRC, LVS) | runs/rebuild_42, runs/closing_42 |
 | `caladesi_iopt` sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass (setup +60.2 ps, hold +9.5 ps, IR 1.05%, DRC); one pin 1.5 ps over the slew limit, a bank LEF and two LVS shorts from building the top on placed views, and the tracker's own FAIL | top-eco-15, runs/rebuild_42 |
 | Flat timing, both levels | no negative slack | func: setup +8.4 ps at SS, hold +3.8 ps at FF; shift: +547.8 ps and +6.7 ps | `make flat-timing CHECK_SOURCE=signoff` on top-eco-15, runs/rebuild_42 |
 | Die | about 1.2:1, at most 96,000 um2 | 316.224 x 261.360 um, 1.210:1, 82,648 um2 | `make check-floorplan` on top-6 |
@@ -51,7 +51,7 @@ both modes, where a sign-off run was made.
 | South band and channels | at most 12 um | 10.8 um, widest channel 10.8 um | `make check-floorplan` on top-6 |
 | Sensor from the die centre | within 15 um | 12.9 um | `make check-floorplan` on top-6 |
 | SLVT share | at most 32% of cells | 20.5% bank, 22.1% tracker, 15.1% top | `make check-levels` on bank-eco-7 and tracker-eco-9, flow's `FLW-0904` on top-6 |
-| Static IR drop | 0.5% in each partition, 1.5% at the top | bank 0.234%, tracker 0.526% on tracker-eco-9 (fails) and 0.37% on tracker-eco-11 before its ECO, top 1.053% (sensor supply 0.074%) | sign-off `ir` |
+| Static IR drop | 0.5% in each partition, 1.5% at the top | bank 0.234%, tracker 0.526% on tracker-eco-9 (fails) and 0.35% on tracker-eco-11, top 1.053% (sensor supply 0.074%) | sign-off `ir` |
 | Four-state run after reset | no control output unknown | passes | `make fourstate` |
 | Scan shift through every chain | every chain | bank 8 chains, tracker 18 chains, and the top's 60 chains through the partitions (17,116 flops) pass | `make scan-shift-bank`, `-tracker`, `-top` on the placed levels (top-6, bank-eco-7, tracker-eco-9) |
 | Clock across levels (the project's limits, Partition budgets) | partition 290 ps, 350 ps below the shared cell, 5 ps between the levels' means | bank 237.0 ps, tracker 265.1 ps, 344.9 ps; 24.1 ps between the means (fails) | `make check-levels` on bank-eco-7, tracker-eco-9, top-eco-15 |
@@ -120,9 +120,10 @@ doc/design_review.rst with the run that covers each.
 Open, listed in `signoff/pending` where a check measures them:
 
 * `prefetch_tracker`: tracker-eco-11, built by `make -j2 signoff` with the
-  M5 grid at 2.7 um, had not finished its sign-off run at this commit. Its
-  IR drop on the routed database is 0.37% on `VDD` and 0.34% on `VSS`
-  (`signoff run --only ir`), so the IR rows are off the pending list.
+  M5 grid at 2.7 um, passes IR drop (0.35% on `VDD`, 0.34% on `VSS`) and
+  fails the clock slew at TT on one pin (61.8 ps against 60 ps): the clock
+  tree hung that flop on a level-4 branch buffer 20 um away, which also
+  drives ten leaf buffers.
 * `caladesi_iopt`: the last sign-off run is top-eco-15's, on top-6, which was
   placed and routed on views of the placed partitions; it fails one slew
   (321.5 ps against 320 ps), the bank LEF check, two LVS shorts and the
