@@ -176,9 +176,8 @@ had kept such a list by hand. The ECO target now tries every round again
 with each flop mirrored that a try left without an access point, up to four
 tries, and the top's list is dropped. The rounds end with a stamp, so that
 make runs a stopped round again instead of streaming the last finished one.
-The first trial of the retry on top-eco-16 found nothing to mirror (see Top
-on the final views), so the retry has been seen to run but not yet to
-mirror a cell.
+On top-eco-16's third round the retry mirrored the flop and started the
+round again (see Top on the final views).
 
 Clock limits
 ------------
@@ -258,11 +257,17 @@ the south band 130 um below. The route goes round the bank, while repair
 places its buffers along the straight line over it, from where the
 legalizer moves them back to the ends.
 
-The ECO's third round first stopped on ``slot_data[246]`` (DRT-1231), the
-flop that the first try had stopped on with the top's old list, and on a
-second start from the same database it passed the router's pin access with
-nothing mirrored. The router's pin access at four threads does not repeat
-exactly here.
+The ECO's third round, which added one cell, stopped twice on
+``slot_data[246]``, the flop that the first try had stopped on with the
+top's old list: once before routing and, started again from the same
+database, in the router's second iteration with 27 violations left::
+
+  [ERROR DRT-1231] Pin u_dispatch/g_bank\[3\].u_queue.slot_data\[246\]$_DFFE_PP_/D does not have access point
+  eco_3: tried again with u_dispatch/g_bank\[3\].u_queue.slot_data\[246\]$_DFFE_PP_ mirrored
+  [INFO FLW-0946] u_dispatch/g_bank\[3\].u_queue.slot_data\[246\]$_DFFE_PP_ mirrored to MY
+
+The round with the flop mirrored was still routing when this record was
+written.
 
 Not run
 -------
