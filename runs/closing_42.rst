@@ -257,10 +257,11 @@ the south band 130 um below. The route goes round the bank, while repair
 places its buffers along the straight line over it, from where the
 legalizer moves them back to the ends.
 
-The ECO's third round, which added one cell, stopped twice on
-``slot_data[246]``, the flop that the first try had stopped on with the
-top's old list: once before routing and, started again from the same
-database, in the router's second iteration with 27 violations left::
+The ECO's third round, which added one cell, stopped on ``slot_data[246]``,
+the flop that the first try had stopped on with the top's old list, in the
+router's second iteration with 27 violations left. Started again from the
+same database with the retry in place, it stopped at the same point, and
+the retry mirrored the flop::
 
   [ERROR DRT-1231] Pin u_dispatch/g_bank\[3\].u_queue.slot_data\[246\]$_DFFE_PP_/D does not have access point
   eco_3: tried again with u_dispatch/g_bank\[3\].u_queue.slot_data\[246\]$_DFFE_PP_ mirrored
