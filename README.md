@@ -13,9 +13,10 @@ The design is **not signed off**. At 42 entries in the 1.21:1 outline,
 `iotlb_bank` gives SIGNOFF PASS, also from `make -j2 signoff` in a clean
 checkout. `prefetch_tracker`, built again with a denser M5 grid, now passes
 IR drop (0.35% against 0.526% before) and every check but one: one clock
-pin of 5,957 reaches 61.8 ps of slew at TT against 60 ps. The top's last sign-off run (top-eco-15) passes 25 checks and
-fails four; rebuilt on the partitions' final views (top-8) it routes clean
-and its ECO leaves two pins over the slew limit (see Status).
+pin of 5,957 reaches 61.8 ps of slew at TT against 60 ps. The top's last
+sign-off run (top-eco-15) passes 25 checks and fails four; rebuilt on the
+partitions' final views (top-8) it routes clean and its ECO leaves two pins
+over the slew limit (see Status).
 
 ![caladesi_iopt routed at 1.21:1 after its ECO (top-eco-15)](runs/caladesi_iopt.routed.png)
 
