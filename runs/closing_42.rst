@@ -83,6 +83,12 @@ now within 2.2 um of a strap. ``signoff run signoff/prefetch_tracker.toml
      - FAIL (ir)
      - FAIL (clocks)
 
+The project's own checks on tracker-eco-11 pass: every floorplan rule on
+its placed database (48.1% of the free core), scan shift through its 18
+chains, and the levels check at 22.0% SLVT and a latest port register
+282.4 ps after the first clock cell (mean 239.7 ps) against 290 ps, 17.3 ps
+later than on tracker-eco-9.
+
 The flop over the clock slew limit hangs straight on
 ``clkbuf_4_9_0_clk_regs``, a BUFx16f of the tree's fourth level at (87.2,
 21.3) um, which drives ten leaf buffers and this flop 20 um away. No ECO
