@@ -55,7 +55,7 @@ both modes, where a sign-off run was made.
 | Static IR drop | 0.5% in each partition, 1.5% at the top | bank 0.234%, tracker 0.526% on tracker-eco-9 (fails) and 0.35% on tracker-eco-11, top 1.053% (sensor supply 0.074%) | sign-off `ir` |
 | Four-state run after reset | no control output unknown | passes | `make fourstate` |
 | Scan shift through every chain | every chain | bank 8 chains, tracker 18 chains, and the top's 60 chains through the partitions (17,116 flops) pass | `make scan-shift-bank`, `-tracker`, `-top` on the placed levels (top-6, bank-eco-7, tracker-eco-9) |
-| Clock across levels (the project's limits, Partition budgets) | partition 290 ps, 350 ps below the shared cell, 5 ps between the levels' means | bank 237.0 ps, tracker 265.1 ps, 344.9 ps; 24.1 ps between the means (fails) | `make check-levels` on bank-eco-7, tracker-eco-9, top-eco-15 |
+| Clock across levels (the project's limits, Partition budgets) | partition 290 ps, 350 ps below the shared cell, 5 ps between the levels' means | bank 237.0 ps, tracker 265.1 ps (282.4 ps on tracker-eco-11), 344.9 ps; 24.1 ps between the means (fails) | `make check-levels` on bank-eco-7, tracker-eco-9 and -11, top-eco-15 |
 
 ## Using it
 
