@@ -173,6 +173,50 @@ foreach name [regexp -all -inline {\S+} $mirror_cells] {
   utl::info FLW 946 "$name mirrored to [$inst getOrient]"
 }
 
+# registers on a branch of the clock tree
+# The tree builder hangs a few registers straight on a branch buffer beside
+# its leaf buffers. On tracker-eco-11 one of them, 20 um from its BUFx16f,
+# reached 61.8 ps of clock slew at TT against 60 ps, so each register on a
+# branch net moves to the nearest leaf buffer of the same tree, and repair
+# then sees its later clock.
+set leaves {}
+foreach net [$block getNets] {
+  if { [regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> tree] } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        dict lappend leaves $tree [$iterm getInst]
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if { ![regexp {^clknet_\d+_\d+_\d+_(.+)$} [$net getName] -> tree] || ![dict exists $leaves $tree] } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [$iterm isOutputSignal] || ![$master isSequential] || [string match ICG* [$master getName]]
+         || [$master isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set best ""
+    foreach leaf [dict get $leaves $tree] {
+      set leaf_box [$leaf getBBox]
+      set distance [expr { abs([$leaf_box xMin] - [$box xMin]) + abs([$leaf_box yMin] - [$box yMin]) }]
+      if { $best eq "" || $distance < $best_distance } {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    set leaf_net [[$best findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $leaf_net
+    utl::info FLW 947 "[$inst getName] moved from [$net getName] to [$leaf_net getName], [expr { $best_distance / 1000.0 }] um away"
+  }
+}
+
 # legalize new, resized and moved cells only
 set locked {}
 foreach inst [$block getInsts] {
