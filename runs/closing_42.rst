@@ -273,14 +273,39 @@ the retry mirrored the flop::
   eco_3: tried again with u_dispatch/g_bank\[3\].u_queue.slot_data\[246\]$_DFFE_PP_ mirrored
   [INFO FLW-0946] u_dispatch/g_bank\[3\].u_queue.slot_data\[246\]$_DFFE_PP_ mirrored to MY
 
-The round with the flop mirrored was still routing when this record was
-written.
+With the flop mirrored the round routed with no violation and left the
+same two slews open.
+
+``signoff run signoff/caladesi_iopt.toml -j 4`` on top-eco-16 (66 minutes,
+not recorded) passes 25 checks, setup at +39.2 ps and hold at +14.9 ps,
+IR, DRC and routing among them. The macro and LVS checks find nothing
+wrong: they fail only on their pending rows, written for top-eco-15's
+views of the placed partitions, which the run asks to remove::
+
+  FAIL  macros       15 of 16 items passed, 873 s
+        fail pending/lef/iotlb_bank: nothing fails under the pending row caladesi_iopt:macros:lef/iotlb_bank: remove the row
+  FAIL  lvs          7 of 8 items passed, 1173 s
+        fail pending/shorts: nothing fails under the pending row caladesi_iopt:lvs:shorts: remove the row
+  FAIL  electrical   7 of 13 items passed, 111 s
+        fail slew/func/SS: 2 pins over; worst output577/A 0.3518 ns (at most 0.32), wire4935/A 0.3222 ns (at most 0.32)
+        fail slew/func/TT: 1 pins over; worst output577/A 0.3446 ns (at most 0.32)
+        fail slew/func/FF: 1 pins over; worst output577/A 0.3409 ns (at most 0.32)
+  FAIL  levels       0 of 2 items passed, 0 s
+        fail iotlb_bank: no run of its own has judged this GDS; see 'signoff help levels'
+  FAIL  record       17 of 18 items passed, 0 s
+        fail power_mw: 6.4824, recorded as 100.09 (within 2)
+
+The levels and power figures fail because the trial's build folder held the
+partitions' databases without their own sign-off runs, so the top's power
+counts its own cells only. Building the top on the final views is what
+clears the macro and LVS checks, and those rows are off the pending list.
+The slews at TT and FF are listed as well.
 
 Not run
 -------
 
 The run's top stage was stopped at global placement, because it could not
 end before this record, so the top was not built on tracker-eco-11's views.
-No sign-off run was made on top-8. Flat timing, the levels check and the hand-off were not run
+Flat timing was not run on top-eco-16. Flat timing, the levels check and the hand-off were not run
 on the new databases; the figures of the levels check above are those of
 bank-eco-7, tracker-eco-9 and top-eco-15.

@@ -791,11 +791,12 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - 7,028.0
    * - top-eco-16
      - ``caladesi_iopt``
-     - 6_eco on top-8, two rounds with two slews left, the third stopped
-       once on DRT-1231 and started again
-     - +49.28 (flow's extraction)
+     - 6_eco on top-8, three rounds, the third started again with a flop
+       mirrored (DRT-1231); sign-off FAIL (two slews; macros, LVS and
+       levels on pending rows and missing partition runs)
+     - +39.2
      - 0
-     - +14.60 (flow's extraction)
+     - +14.9
      - 0
      - 0
      - not read

@@ -45,7 +45,7 @@ both modes, where a sign-off run was made.
 | Mutants caught (top draw) | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; of four survivors three proved equivalent outside the check, one argued by hand | `signoff run --only mutants` at `b1a2c33` |
 | `iotlb_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +50.0 ps, hold +3.8 ps, IR 0.234%, no DRC marker outside the stock classes | bank-eco-7, runs/rebuild_42; repeated exactly by bank-eco-8 in `make -j2 signoff`, runs/closing_42 |
 | `prefetch_tracker` sign-off | SIGNOFF PASS | tracker-eco-9: SIGNOFF FAIL on IR only, 26 checks pass (setup +8.4 ps, hold +1.1 ps, IR 0.526% on `VDD`). tracker-eco-11 with M5 straps at 2.7 um: SIGNOFF FAIL on one clock pin's slew at TT (61.8 ps against 60 ps), 26 checks pass (setup +20.5 ps, hold +4.7 ps, IR 0.35%, DRC, LVS) | runs/rebuild_42, runs/closing_42 |
-| `caladesi_iopt` sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass (setup +60.2 ps, hold +9.5 ps, IR 1.05%, DRC); one pin 1.5 ps over the slew limit, a bank LEF and two LVS shorts from building the top on placed views, and the tracker's own FAIL | top-eco-15, runs/rebuild_42 |
+| `caladesi_iopt` sign-off | SIGNOFF PASS | top-eco-15: SIGNOFF FAIL, 25 checks pass (setup +60.2 ps, hold +9.5 ps, IR 1.05%, DRC); one pin 1.5 ps over the slew limit, a bank LEF and two LVS shorts from building the top on placed views, and the tracker's own FAIL. top-eco-16 on the final views: SIGNOFF FAIL, 25 checks pass (setup +39.2 ps, hold +14.9 ps, macros, LVS, DRC, IR); two pins over the slew limit (351.8 ps), levels and power without the partitions' own runs | runs/rebuild_42, runs/closing_42 |
 | Flat timing, both levels | no negative slack | func: setup +8.4 ps at SS, hold +3.8 ps at FF; shift: +547.8 ps and +6.7 ps | `make flat-timing CHECK_SOURCE=signoff` on top-eco-15, runs/rebuild_42 |
 | Die | about 1.2:1, at most 96,000 um2 | 316.224 x 261.360 um, 1.210:1, 82,648 um2 | `make check-floorplan` on top-6 |
 | Starting utilization | banks 53%, tracker 48% | 52.1%, 48.0% | `make check-floorplan` on bank-eco-7, tracker-eco-9 |
@@ -129,8 +129,10 @@ Open, listed in `signoff/pending` where a check measures them:
   placed and routed on views of the placed partitions; it fails one slew
   (321.5 ps against 320 ps), the bank LEF check, two LVS shorts and the
   levels check. top-8, built on the partitions' final views as `make` does,
-  routes with no violation, but its ECO leaves `output577/A` at 351.8 ps
-  and `wire4935/A` at 322.2 ps against 320 ps (top-eco-16). Both nets run
+  routes with no violation and its sign-off run passes the macro, LVS, DRC,
+  IR and timing checks (setup +39.2 ps, hold +14.9 ps), but its ECO leaves
+  `output577/A` at 351.8 ps and `wire4935/A` at 322.2 ps against 320 ps
+  (top-eco-16). Both nets run
   from the channel north of `u_bank1` to the south band round the bank,
   because the global router gives M7 no capacity over a partition. Opening
   M7 there (top-7) put via stacks into the gcells at the partitions' edges,
