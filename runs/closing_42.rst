@@ -91,8 +91,31 @@ later than on tracker-eco-9.
 
 The flop over the clock slew limit hangs straight on
 ``clkbuf_4_9_0_clk_regs``, a BUFx16f of the tree's fourth level at (87.2,
-21.3) um, which drives ten leaf buffers and this flop 20 um away. No ECO
-step repairs clock slew, and it stays open in ``signoff/pending``.
+21.3) um, which drives ten leaf buffers and this flop 20 um away. The tree
+builder had hung two registers on branch buffers. The ECO stage now moves
+each such register to the nearest leaf buffer of its tree before it
+repairs, so that repair sees the later clock. One ECO round with that step
+on tracker-eco-11's final database (tracker-eco-12, run by hand as a fourth
+round) moved both::
+
+  [INFO FLW-0947] u_snoop.held_line\[45\]$_DFFE_PP_ moved from clknet_4_15_0_clk_regs to clknet_leaf_74_clk_regs, 7.506 um away
+  [INFO FLW-0947] u_entry_table.g_group\[6\].u_group/g_entry\[4\].g_column\[1\].g_kept.age_bit$_SDFFE_PP1P_ moved from clknet_4_9_0_clk_regs to clknet_leaf_157_clk_regs, 16.038 um away
+  [INFO FLW-0910] ECO: 10 cells added, 2 resized, 27 nets to route again, 37 more beside them
+  [INFO FLW-0911] ECO: 0 router violations, 0 before
+  [INFO FLW-0926] ECO: open after extraction: nothing
+
+``signoff run signoff/prefetch_tracker.toml -j 4`` on tracker-eco-12 (32
+minutes, not recorded) passes every check; the clock check fails only on
+the two clock rows of ``signoff/pending``, which it asks to remove::
+
+  FAIL  clocks       10 of 12 items passed, 1469 s
+        fail pending/slew/func/TT: nothing fails under the pending row prefetch_tracker:clocks:slew/func/TT: remove the row
+  SIGNOFF FAIL prefetch_tracker (not signed off): 27 passed; failed: clocks; ...
+
+Its figures are setup +28.1 ps, hold +4.7 ps, IR 0.35% and 0.34%, power
+22.5 mW. The rows are off the list. A sign-off run without them, and a
+build of the tracker by ``make`` in which the step acts in the first round,
+are still to be made.
 
 M7 over the partitions
 ----------------------

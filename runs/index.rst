@@ -789,6 +789,18 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - 0
      - not read
      - 7,028.0
+   * - tracker-eco-12
+     - ``prefetch_tracker``
+     - one more ECO round on tracker-eco-11 that moves the registers on
+       branch buffers to leaf buffers; sign-off passes but for the pending
+       rows it asks to remove
+     - +28.1
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - not read
+     - not read
    * - top-eco-16
      - ``caladesi_iopt``
      - 6_eco on top-8, three rounds, the third started again with a flop

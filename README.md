@@ -12,8 +12,9 @@ the power-management team's droop sensor.
 The design is **not signed off**. At 42 entries in the 1.21:1 outline,
 `iotlb_bank` gives SIGNOFF PASS, also from `make -j2 signoff` in a clean
 checkout. `prefetch_tracker`, built again with a denser M5 grid, now passes
-IR drop (0.35% against 0.526% before) and every check but one: one clock
-pin of 5,957 reaches 61.8 ps of slew at TT against 60 ps. The top's last
+IR drop (0.35% against 0.526% before); one more ECO round, which moves two
+registers off branch buffers of the clock tree, passes every check
+(tracker-eco-12), but no sign-off run has yet passed it as a whole. The top's last
 sign-off run (top-eco-15) passes 25 checks and fails four; rebuilt on the
 partitions' final views (top-8) it routes clean and its ECO leaves two pins
 over the slew limit (see Status).
@@ -44,7 +45,7 @@ both modes, where a sign-off run was made.
 | Coverage, lines and branches | 90% | 100% and 99.5% (top) | `signoff run --only coverage` |
 | Mutants caught (top draw) | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; of four survivors three proved equivalent outside the check, one argued by hand | `signoff run --only mutants` at `b1a2c33` |
 | `iotlb_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +50.0 ps, hold +3.8 ps, IR 0.234%, no DRC marker outside the stock classes | bank-eco-7, runs/rebuild_42; repeated exactly by bank-eco-8 in `make -j2 signoff`, runs/closing_42 |
-| `prefetch_tracker` sign-off | SIGNOFF PASS | tracker-eco-9: SIGNOFF FAIL on IR only, 26 checks pass (setup +8.4 ps, hold +1.1 ps, IR 0.526% on `VDD`). tracker-eco-11 with M5 straps at 2.7 um: SIGNOFF FAIL on one clock pin's slew at TT (61.8 ps against 60 ps), 26 checks pass (setup +20.5 ps, hold +4.7 ps, IR 0.35%, DRC, LVS) | runs/rebuild_42, runs/closing_42 |
+| `prefetch_tracker` sign-off | SIGNOFF PASS | tracker-eco-9: SIGNOFF FAIL on IR only, 26 checks pass (setup +8.4 ps, hold +1.1 ps, IR 0.526% on `VDD`). tracker-eco-11 with M5 straps at 2.7 um: SIGNOFF FAIL on one clock pin's slew at TT (61.8 ps against 60 ps), 26 checks pass (setup +20.5 ps, hold +4.7 ps, IR 0.35%, DRC, LVS). tracker-eco-12, one more ECO round: every check passes (setup +28.1 ps, hold +4.7 ps), the run failing only on the pending rows of that slew | runs/rebuild_42, runs/closing_42 |
 | `caladesi_iopt` sign-off | SIGNOFF PASS | top-eco-15: SIGNOFF FAIL, 25 checks pass (setup +60.2 ps, hold +9.5 ps, IR 1.05%, DRC); one pin 1.5 ps over the slew limit, a bank LEF and two LVS shorts from building the top on placed views, and the tracker's own FAIL. top-eco-16 on the final views: SIGNOFF FAIL, 25 checks pass (setup +39.2 ps, hold +14.9 ps, macros, LVS, DRC, IR); two pins over the slew limit (351.8 ps), levels and power without the partitions' own runs | runs/rebuild_42, runs/closing_42 |
 | Flat timing, both levels | no negative slack | func: setup +8.4 ps at SS, hold +3.8 ps at FF; shift: +547.8 ps and +6.7 ps | `make flat-timing CHECK_SOURCE=signoff` on top-eco-15, runs/rebuild_42 |
 | Die | about 1.2:1, at most 96,000 um2 | 316.224 x 261.360 um, 1.210:1, 82,648 um2 | `make check-floorplan` on top-6 |
@@ -122,9 +123,12 @@ Open, listed in `signoff/pending` where a check measures them:
 
 * `prefetch_tracker`: tracker-eco-11, built by `make -j2 signoff` with the
   M5 grid at 2.7 um, passes IR drop (0.35% on `VDD`, 0.34% on `VSS`) and
-  fails the clock slew at TT on one pin (61.8 ps against 60 ps): the clock
-  tree hung that flop on a level-4 branch buffer 20 um away, which also
-  drives ten leaf buffers.
+  fails the clock slew at TT on one pin (61.8 ps against 60 ps), a flop
+  that the tree builder hung on a branch buffer 20 um away. The ECO stage now
+  moves such registers to a leaf buffer. One such round by hand
+  (tracker-eco-12) passes every check, and its sign-off run failed only on
+  the pending rows of that slew, which are now removed; the tracker still
+  needs a sign-off run without them, from a build by `make`.
 * `caladesi_iopt`: the last sign-off run is top-eco-15's, on top-6, which was
   placed and routed on views of the placed partitions; it fails one slew
   (321.5 ps against 320 ps), the bank LEF check, two LVS shorts and the
