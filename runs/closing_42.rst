@@ -113,9 +113,11 @@ the two clock rows of ``signoff/pending``, which it asks to remove::
   SIGNOFF FAIL prefetch_tracker (not signed off): 27 passed; failed: clocks; ...
 
 Its figures are setup +28.1 ps, hold +4.7 ps, IR 0.35% and 0.34%, power
-22.5 mW. The rows are off the list. A sign-off run without them, and a
-build of the tracker by ``make`` in which the step acts in the first round,
-are still to be made.
+22.5 mW. The rows are off the list, and ``signoff run --only clocks`` on
+tracker-eco-12 without them passes (``PASS clocks 10 of 10 items passed``,
+a partial run). A full sign-off run without them, and a build of the
+tracker by ``make`` in which the step acts in the first round, are still to
+be made.
 
 M7 over the partitions
 ----------------------
