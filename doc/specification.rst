@@ -716,7 +716,21 @@ constraints, which its views record for each corner. A group's mean counts
 the registers that exchange data with a partition, or all of its registers
 where none does. The clock stage balances the levels on estimated wires,
 and every ECO round balances them again on the extracted wires by choosing
-the masters of the buffers that clock one level alone.
+the masters of the buffers that clock one level alone. A round first tries
+only other threshold voltages of those buffers, which keep every pin and
+wire, so that what it measures is what extraction reads. Where that leaves
+the levels more than 3 ps apart, the masters are chosen afresh among the
+pad buffers, and a level that they cannot bring within 2 ps of the latest
+gets a pad of its own in front of its partition clock pin, or in front of
+the pad nearest to its group of the top's registers; those nets are routed
+again. After the round's routing and extraction the threshold voltages of
+the same buffers are chosen once more on the new wires, with no swap taking
+the worst setup or hold slack below zero, and applied to the routed
+database, whose wires they leave as they are. A partition clock pin's slew
+stays within its value on the routed database before the ECO. Routed, the
+branch wires to the east banks run round the congested centre channel
+(131 um of wire for 70 um between two buffers on top-10), which the
+estimate does not foresee.
 
 * The trunk is a chain of BUFx16f at most 75 um apart along the ``clk``
   pin's axis. The branch point is found by trial: the trunk and the

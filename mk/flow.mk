@@ -6,7 +6,8 @@ FLOW_CORES := 4
 # set the length of a full build, and the bank finishes hours before them
 FLOW_CORES_iotlb_bank := 4
 FLOW_CORES_prefetch_tracker := 8
-FLOW_CORES_caladesi_iopt := 8
+# the top runs alone once the partitions are done, so it takes 12
+FLOW_CORES_caladesi_iopt := 12
 
 # the platform sets DONT_USE_CELLS with '=', so the full list goes on the command line;
 # flops without a scan twin stay out of synthesis
@@ -93,10 +94,15 @@ ECO_ROUNDS := 3
 # round is tried again with every such cell mirrored, up to ECO_TRIES.
 ECO_TRIES := 4
 
-# $(1) the command of one round, $(2) its log
+# $(1) the command of one round, $(2) its log; a round that chose the
+# flavors of clock buffers after its extraction has them applied to its
+# database (eco_flavors.py)
 eco_round = rm -f $$results/6_eco_mirror.txt; \
 	for try in $$(seq 1 $(ECO_TRIES)); do \
-	  $(1) && break; \
+	  rm -f $$results/6_eco.flavors; \
+	  $(1) && { test ! -e $$results/6_eco.flavors || \
+	    openroad -python -exit -no_splash $(CURDIR)/flow/scripts/eco_flavors.py \
+	      $$results/6_eco.odb $$results/6_eco.flavors || exit 1; break; }; \
 	  cell=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\)\/[^/]* does not have access point.*/\1/p' $$logs/$(2).log); \
 	  test -n "$$cell" && test $$try -lt $(ECO_TRIES) || exit 1; \
 	  echo "$$cell" >> $$results/6_eco_mirror.txt; \

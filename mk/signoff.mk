@@ -20,10 +20,14 @@ SIGNOFF_CHECKS ?= fourstate scan-shift-bank scan-shift-tracker scan-shift-top fl
 
 .PHONY: signoff signoff-levels signoff-checks $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
-# the top's views come from its final database, after its own sign-off run
-signoff: signoff-levels signoff-checks
-	$(MAKE) --no-print-directory top-abstract
-	$(MAKE) --no-print-directory handoff
+# the top's views come from its final database, after its own sign-off run;
+# they and the hand-off are written whether or not a project check passes,
+# in one recipe line, so that a failing check in parallel does not cut it short
+signoff: signoff-levels signoff-checks signoff-handoff
+
+.PHONY: signoff-handoff
+signoff-handoff: signoff-levels
+	$(MAKE) --no-print-directory top-abstract && $(MAKE) --no-print-directory handoff
 
 signoff-levels: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 

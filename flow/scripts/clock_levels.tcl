@@ -43,7 +43,7 @@ proc level_pads { iterm } {
       return $pads
     }
     set inst [$driver getInst]
-    if { [string match clock_pad_* [$inst getName]] } {
+    if { [string match clock_pad_* [$inst getName]] || [string match clock_eco_pad_* [$inst getName]] } {
       lappend pads $inst
     }
     set input [$inst findITerm A]
@@ -157,6 +157,35 @@ proc level_fit { level wanted } {
   return [level_mean $level]
 }
 
+# The partition clock pins' slews of the routed database, before any ECO
+# round, are the bound for every round: the first round records them, and
+# later ones (ECO_SOURCE set) read them. A pad that the first round puts
+# beside a pin sharpens its edge, and taking that sharper edge as the bound
+# held the tracker 4 ps early in the next round on top-10.
+proc level_routed_slews {} {
+  set record $::env(RESULTS_DIR)/6_eco_pin_slews.txt
+  if { [info exists ::level_routed_pin_slews] } {
+  } elseif { [env_var_exists_and_non_empty ECO_SOURCE] } {
+    if { ![file exists $record] } {
+      utl::error FLW 980 "no record of the routed clock pin slews in $record"
+    }
+    set stream [open $record]
+    set ::level_routed_pin_slews [string trim [read $stream]]
+    close $stream
+  } else {
+    set ::level_routed_pin_slews $::pin_slews
+    set stream [open $record w]
+    puts $stream $::pin_slews
+    close $stream
+  }
+  dict for {name slew} $::pin_slews {
+    if { ![dict exists $::level_routed_pin_slews $name] } {
+      utl::error FLW 981 "no routed slew recorded at $name in $record"
+    }
+  }
+  set ::pin_slews $::level_routed_pin_slews
+}
+
 # the levels of the design and the buffers that clock each alone
 proc clock_levels_find { block } {
   set ::level_clock clk
@@ -206,6 +235,7 @@ proc clock_levels_find { block } {
   if { [llength $partitions] == 0 } {
     utl::error FLW 964 "no partition of $::env(PARTITION_CLOCK_FILES) in the design"
   }
+  level_routed_slews
 
   # the top's registers that exchange data with a partition, by their pads
   sta::worst_slack_cmd max
@@ -287,25 +317,32 @@ proc clock_levels_score {} {
   return [expr { [clock_levels_spread $quick] + 0.01 * [tcl::mathfunc::max {*}[dict values $quick]] }]
 }
 
-proc balance_clock_levels { block } {
-  clock_levels_find $block
-  set before [clock_levels_means]
-  foreach level [dict keys $::levels] {
-    level_calibrate $level
+# the masters that a buffer may take: any of CLOCK_PAD_BUFFERS, or with
+# 'flavors' only its own cell in another threshold voltage, which has the same
+# footprint and pins, so that its wires stay as routed and extracted
+proc clock_levels_candidates { cell kind } {
+  if { $kind eq "any" } {
+    return $::env(CLOCK_PAD_BUFFERS)
   }
-  set fastest {}
-  foreach level [dict keys $::levels] {
-    dict set fastest $level [level_fit $level 0.0]
+  set name [[$cell getMaster] getName]
+  if { ![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $name -> base] } {
+    return {}
   }
-  set target [tcl::mathfunc::max {*}[dict values $fastest]]
-  for { set pass 0 } { $pass < 2 } { incr pass } {
-    foreach level [dict keys $::levels] {
-      level_fit $level $target
-    }
-  }
-  set coarse [clock_levels_means]
+  set db [ord::get_db]
+  return [lmap flavor {L R SL} {
+    expr { [$db findMaster $base$flavor] ne "NULL" ? "$base$flavor" : [continue] } }]
+}
+
+# the joint choice: one buffer at a time, the master that brings all levels
+# nearest together, until a sweep changes nothing, at most six sweeps; returns
+# the number of sweeps
+proc clock_levels_sweep { {kind any} {guard 0} } {
   set db [ord::get_db]
   set score [clock_levels_score]
+  # with a guard, no swap takes the worst setup or hold slack below zero or
+  # below where it stood, since no repair follows
+  set setup_floor [expr { min(0.0, [sta::worst_slack -max]) }]
+  set hold_floor [expr { min(0.0, [sta::worst_slack -min]) }]
   set cells [concat {*}[lmap {level entry} $::levels { dict get $entry cells }]]
   set sweeps 0
   for { set sweep 0 } { $sweep < 6 } { incr sweep } {
@@ -314,7 +351,7 @@ proc balance_clock_levels { block } {
     foreach cell $cells {
       set kept [$cell getMaster]
       set best $kept
-      foreach name $::env(CLOCK_PAD_BUFFERS) {
+      foreach name [clock_levels_candidates $cell $kind] {
         set master [$db findMaster $name]
         if { $master == $kept } {
           continue
@@ -322,7 +359,8 @@ proc balance_clock_levels { block } {
         $cell swapMaster $master
         if { [level_slew_ok $cell] } {
           set trial [clock_levels_score]
-          if { $trial < $score - 0.01 } {
+          if { $trial < $score - 0.01 && (!$guard
+               || ([sta::worst_slack -max] >= $setup_floor && [sta::worst_slack -min] >= $hold_floor)) } {
             set best $master
             set score $trial
           }
@@ -337,10 +375,153 @@ proc balance_clock_levels { block } {
       break
     }
   }
+  return $sweeps
+}
+
+# A pad of a level's own in front of its partition clock pin, or in front
+# of the pad nearest to a group of the top's registers, beside that pin, for
+# a level that the masters of its own buffers cannot bring late enough. The
+# clock stage balances the levels on wires estimated along straight lines;
+# routed, the branch wires to the east banks ran round the centre channel
+# (clock_branch_u_bank3_0_net: 131 um of wire for 70 um between its buffers,
+# 39 ps against 11 ps estimated on top-10), which made u_bank3 no earlier
+# than 404.2 ps while the tracker, clocked by one pad, could be no later than
+# about 390 ps.
+proc level_add_pad { block level } {
+  set inst [$block findInst $level]
+  if { $inst ne "NULL" } {
+    set sink [$inst findITerm clk]
+  } else {
+    set sink [[lindex [dict get $::levels $level cells] 0] findITerm A]
+  }
+  set net [$sink getNet]
+  # names go on from an earlier round's
+  while { [$block findInst clock_eco_pad_[incr ::level_eco_pads]] ne "NULL" } {
+  }
+  set index $::level_eco_pads
+  set master [[ord::get_db] findMaster [lindex $::env(CLOCK_PAD_BUFFERS) 0]]
+  set pad [odb::dbInst_create $block $master clock_eco_pad_$index]
+  set padded [odb::dbNet_create $block clock_eco_pad_net_$index]
+  $padded setSigType CLOCK
+  $sink disconnect
+  $sink connect $padded
+  [$pad findITerm A] connect $net
+  [$pad findITerm Y] connect $padded
+  set box [$sink getBBox]
+  $pad setLocation [$box xMin] [$box yMin]
+  $pad setPlacementStatus PLACED
+  dict set ::levels $level cells [linsert [dict get $::levels $level cells] 0 $pad]
+  return $pad
+}
+
+# A round first tries the buffers' other threshold voltages alone, which
+# reroute nothing, so that what it measures is what extraction will read.
+# Only where they leave the levels more than CLOCK_ECO_SPREAD less 1 ps
+# apart are the masters chosen afresh and pads added, which reroutes their
+# nets: on top-10 that round estimated 1.5 ps and extraction read 19.2 ps,
+# since the rerouted branch wires ran round the channels again.
+proc balance_clock_levels { block {parasitics ""} } {
+  clock_levels_find $block
+  set before [clock_levels_means]
+  foreach level [dict keys $::levels] {
+    level_calibrate $level
+  }
+  set masters [dict create]
+  dict for {level entry} $::levels {
+    foreach cell [dict get $entry cells] {
+      dict set masters $cell [$cell getMaster]
+    }
+  }
+  set sweeps [clock_levels_sweep flavors]
+  set fine [clock_levels_means]
+  if { [clock_levels_spread $fine] <= $::env(CLOCK_ECO_SPREAD) - 1.0 } {
+    utl::info FLW 977 [format "clock levels within %.1f ps at SS on the routed wires (%.1f ps before) by threshold voltages alone, after %d sweeps: %s; before: %s; buffers: %s" \
+      [clock_levels_spread $fine] [clock_levels_spread $before] $sweeps \
+      [clock_levels_text $fine] [clock_levels_text $before] [clock_levels_buffers]]
+    return
+  }
+  dict for {cell master} $masters {
+    $cell swapMaster $master
+  }
+  set fastest {}
+  foreach level [dict keys $::levels] {
+    dict set fastest $level [level_fit $level 0.0]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $fastest]]
+  for { set pass 0 } { $pass < 2 } { incr pass } {
+    foreach level [dict keys $::levels] {
+      level_fit $level $target
+    }
+  }
+  set coarse [clock_levels_means]
+  set sweeps [clock_levels_sweep]
+  # levels still early by more than half of CLOCK_ECO_SPREAD get a pad of
+  # their own, are fitted to the target, and the joint choice runs again
+  set ::level_eco_pads 0
+  set padded {}
+  set quick {}
+  dict for {level entry} $::levels {
+    dict set quick $level [level_mean $level]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $quick]]
+  if { [clock_levels_spread $quick] > $::env(CLOCK_ECO_SPREAD) && $parasitics ne "" } {
+    dict for {level mean} $quick {
+      if { $latest - $mean > $::env(CLOCK_ECO_SPREAD) / 2.0 } {
+        level_add_pad $block $level
+        lappend padded $level
+      }
+    }
+  }
+  if { [llength $padded] > 0 } {
+    # the new nets get estimated wires, every other net its extracted ones
+    estimate_parasitics -placement
+    read_spef $parasitics
+    foreach level $padded {
+      level_fit $level $latest
+    }
+    incr sweeps [clock_levels_sweep]
+    utl::info FLW 978 [format "clock levels: pads added in front of %s" [join $padded ", "]]
+  }
   set after [clock_levels_means]
   utl::info FLW 965 [format "clock levels within %.1f ps at SS on the routed wires (%.1f ps before, %.1f ps after fitting each level to %.1f ps), after %d sweeps: %s; before: %s; buffers: %s" \
     [clock_levels_spread $after] [clock_levels_spread $before] [clock_levels_spread $coarse] $target $sweeps \
-    [clock_levels_text $after] [clock_levels_text $before] \
-    [join [lmap {level entry} $::levels {
-      format "%s %s" $level [join [lmap cell [dict get $entry cells] { format "%s %s" [$cell getName] [[$cell getMaster] getName] }] " "] }] ", "]]
+    [clock_levels_text $after] [clock_levels_text $before] [clock_levels_buffers]]
+}
+
+proc clock_levels_buffers {} {
+  return [join [lmap {level entry} $::levels {
+    format "%s %s" $level [join [lmap cell [dict get $entry cells] {
+      format "%s %s" [$cell getName] [[$cell getMaster] getName] }] " "] }] ", "]
+}
+
+# After the round's routing and extraction: the threshold voltages of the
+# same buffers chosen once more on the new wires, which they leave as they
+# are. The swaps go to a file, since the database is written before
+# extraction (eco.tcl) and a later step applies them to it
+# (eco_flavors.py).
+proc fine_clock_levels { block file } {
+  clock_levels_find $block
+  set before [clock_levels_means]
+  foreach level [dict keys $::levels] {
+    level_calibrate $level
+  }
+  set masters [dict create]
+  dict for {level entry} $::levels {
+    foreach cell [dict get $entry cells] {
+      dict set masters $cell [[$cell getMaster] getName]
+    }
+  }
+  set sweeps [clock_levels_sweep flavors 1]
+  set stream [open $file w]
+  set swaps 0
+  dict for {cell master} $masters {
+    if { [[$cell getMaster] getName] ne $master } {
+      puts $stream "[$cell getName] [[$cell getMaster] getName]"
+      incr swaps
+    }
+  }
+  close $stream
+  set after [clock_levels_means]
+  utl::info FLW 979 [format "clock levels within %.1f ps at SS on the extracted wires (%.1f ps before) after %d threshold voltage swaps in %d sweeps: %s" \
+    [clock_levels_spread $after] [clock_levels_spread $before] $swaps $sweeps [clock_levels_text $after]]
 }

@@ -65,7 +65,7 @@ global_route -start_incremental
 # (clock_levels.tcl)
 if { [env_var_exists_and_non_empty CLOCK_ECO_MAX_SLEW] } {
   source [file join [file dirname [info script]] clock_levels.tcl]
-  balance_clock_levels $block
+  balance_clock_levels $block $::env(RESULTS_DIR)/$source.spef
   # the masters swapped under the estimate leave it stale (EST-0104 in the
   # repair below), so the wires are estimated and read again
   estimate_parasitics -placement
@@ -384,6 +384,11 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OBJECTS_DIR)/6_eco.spef
 read_spef $::env(OBJECTS_DIR)/6_eco.spef
+# the threshold voltages of the levels' own clock buffers chosen again on
+# the new wires, ahead of every figure below (clock_levels.tcl)
+if { [env_var_exists_and_non_empty CLOCK_ECO_MAX_SLEW] } {
+  fine_clock_levels $block $::env(RESULTS_DIR)/6_eco.flavors
+}
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
