@@ -20,14 +20,19 @@ SIGNOFF_CHECKS ?= fourstate scan-shift-bank scan-shift-tracker scan-shift-top fl
 
 .PHONY: signoff signoff-levels signoff-checks $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
-# the top's views come from its final database, after its own sign-off run;
-# they and the hand-off are written whether or not a project check passes,
-# in one recipe line, so that a failing check in parallel does not cut it short
-signoff: signoff-levels signoff-checks signoff-handoff
+# The project's checks and the top's views (from its final database, after
+# its own sign-off run) run side by side. The hand-off follows both, since it
+# takes the flat timing reports, and is written whether or not another check
+# passes; the target fails at the end if one did.
+CHECKS_FAILED = $(CHECK_DIR)/signoff-checks.failed
 
-.PHONY: signoff-handoff
-signoff-handoff: signoff-levels
-	$(MAKE) --no-print-directory top-abstract && $(MAKE) --no-print-directory handoff
+signoff: signoff-levels signoff-checks signoff-views
+	$(MAKE) --no-print-directory handoff
+	@test ! -e $(CHECKS_FAILED) || { echo "signoff: a project check failed, see above"; exit 1; }
+
+.PHONY: signoff-views
+signoff-views: signoff-levels
+	$(MAKE) --no-print-directory top-abstract
 
 signoff-levels: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
@@ -48,7 +53,8 @@ $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	signoff run signoff/$*.toml --record --out build/signoff/$* | tee build/signoff-$*.log
 
 signoff-checks: signoff-levels
-	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS)
+	@mkdir -p $(CHECK_DIR); rm -f $(CHECKS_FAILED)
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || touch $(CHECKS_FAILED)
 
 # hand-off views of every level
 # the target builds nothing: a view that is missing, or older than the final

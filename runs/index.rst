@@ -950,4 +950,5 @@ Records
    rebuild_42
    closing_42
    closing_43
+   closing_44
    handoff
