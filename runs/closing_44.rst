@@ -73,3 +73,46 @@ itself instead of the routed database, it stopped at 5.9 ps, the tracker
 held 4 ps early; without the slack guard it reached 5.9 ps with setup at
 -1.10 ps. Because the swaps keep the wires, the figure measured is the one
 that extraction gives.
+
+``make -j2 signoff`` from a clean checkout at ``8ede9a4``
+---------------------------------------------------------
+
+One ``make -j2 signoff`` was started from a clean clone of ``8ede9a4`` with
+``build/`` an empty folder outside the checkout, the bank at 4 threads, the
+tracker at 8 and the top at 12 (it runs alone once the partitions are done)::
+
+  start 2026-12-26T15:39:24Z commit 8ede9a4e57c75c081a66b5d6501e359e6d99072f
+
+The partitions came out as in the run at ``fa04d36``, figure for figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - ECO
+     - Sign-off (``--record``)
+     - ``--release``
+   * - ``iotlb_bank``
+     - bank-eco-10
+     - one round, 126 cells added, no router violation, nothing open
+     - SIGNOFF PASS, 27 checks: setup +50.0 ps, hold +3.8 ps, 17.8 mW
+     - SIGNOFF PASS, 28 checks, 608 s
+   * - ``prefetch_tracker``
+     - tracker-eco-14
+     - one round, 163 cells added and 67 resized, no router violation,
+       nothing open
+     - SIGNOFF PASS, 27 checks: setup +6.2 ps, hold +4.7 ps, 22.5 mW
+     - SIGNOFF PASS, 28 checks, 800 s
+
+Each ``--release`` run was made in the clean clone on that run's databases
+as soon as the level's own sign-off had passed, with its own ``--out``,
+while the top was still being built.
+
+The top (top-11) repeated top-10 up to its first ECO round at 12 threads
+where top-10 had 8: the clock stage's levels within 3.9 ps on the estimate,
+38.8 ps on the routed wires, ten pads added and 1.5 ps on the estimate,
+19.2 ps on the round's extraction. The flavor pass then took them to 2.9 ps
+with eight swaps, as in the trial above (``FLW-0979``), and ``eco_flavors.py``
+applied the eight swaps to the round's database. The round left one slew
+open, so a second round followed.

@@ -857,6 +857,28 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - 0
      - not read
      - 1,999.5
+   * - bank-eco-10
+     - ``iotlb_bank``
+     - 6_eco in ``make -j2 signoff`` at ``8ede9a4``; SIGNOFF PASS, and
+       ``--release`` SIGNOFF PASS (runs/closing_44)
+     - +50.0
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - not read
+     - 2,264.7
+   * - tracker-eco-14
+     - ``prefetch_tracker``
+     - 6_eco in ``make -j2 signoff`` at ``8ede9a4``, 8 threads; SIGNOFF
+       PASS, and ``--release`` SIGNOFF PASS (runs/closing_44)
+     - +6.2
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - not read
+     - 7,024.8
    * - top-eco-17
      - ``caladesi_iopt``
      - a fourth ECO round on top-eco-16 with buffers along the channel
