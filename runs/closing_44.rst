@@ -116,3 +116,63 @@ where top-10 had 8: the clock stage's levels within 3.9 ps on the estimate,
 with eight swaps, as in the trial above (``FLW-0979``), and ``eco_flavors.py``
 applied the eight swaps to the round's database. The round left one slew
 open, so a second round followed.
+
+The second round found the levels at 2.9 ps on the first round's wires and
+kept the masters (``FLW-0977``: threshold voltages alone suffice), repaired
+the slew, and after its extraction one more swap left the levels at 2.2 ps
+with nothing open (top-eco-23). The run then ran the three sign-off runs,
+the project's checks, the top's views and the hand-off, and ended::
+
+  end 2026-12-26T20:34:52Z status 2 wall 17728 s
+
+It took 4 h 55 min, longer than the 4 h 0 min at ``fa04d36`` because the
+top's checks wait for its sign-off run, and because the partitions'
+``--release`` runs and one CI run shared the machine with it. Status 2 is
+the project's levels check (below); every other step passed, and the
+hand-off was written whole (``handoff: every view in build/handoff``).
+
+Sign-off (``signoff run --record``) of the top, top-eco-23::
+
+  SIGNOFF PASS caladesi_iopt: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  setup_slack_ns=0.039569 hold_slack_ns=0.013657 power_mw=100.43 die_area_um2=82648
+  drop/VDD 1.004 %, drop/VSS 1.058 %, drop/VDD_SENSOR 0.074 % (at most 1.5)
+  goals: bench_commit_rate 0.9429, hit to prefetch 12, alarm to stop 3, die 82648 um2
+
+The electrical check, which now sees the partitions' input pins through the
+views' slew limit, passes 13 of 13 items.
+
+The project's checks of the run:
+
+.. code-block:: none
+
+   PASS flat func slow: setup wns 6.2 ps, hold wns 24.1 ps
+   PASS flat func fast: setup wns 238.7 ps, hold wns 3.8 ps
+   PASS flat shift slow: setup wns 619.3 ps, hold wns 26.5 ps
+   PASS flat shift fast: setup wns 860.1 ps, hold wns 6.9 ps
+   PASS iotlb_bank port_clock: latest port register 237.0 ps after the first cell on clk
+   PASS prefetch_tracker port_clock: latest port register 282.5 ps after the first cell on clk
+   PASS caladesi_iopt level_spread: 2.2 ps between level means (u_bank0 405.6, u_bank1 404.6,
+        u_bank2 405.8, u_bank3 404.8, u_tracker 403.6, top 405.4; 1692 top registers), limit 5 ps
+   FAIL caladesi_iopt level_insertion: latest port register 350.9 ps after clock_trunk_2,
+        the last clock cell that every level shares (446.3 ps after clk, in u_tracker)
+   PASS slvt_share: bank 20.5%, tracker 22.0%, top 15.1% (limit 32%)
+   SCAN PASS: 8 chains of iotlb_bank, 18 of prefetch_tracker, 60 of caladesi_iopt
+   FOURSTATE PASS: 1000 cycles after reset with every control output known
+   PASS every floorplan rule of the three levels (aspect ratio 1.210:1, 82,648 um2)
+   PASS south pins: 492 pins in the mesh stop's order
+   PASS handoff gds: caladesi_iopt holds 4 iotlb_bank, 1 prefetch_tracker, 1 droop_sensor
+
+The flat functional path that failed at ``fa04d36`` by 4.8 ps now passes at
+SS with +6.2 ps as the worst of the whole design: the partitions' inputs are
+repaired at the top since their views carry the slew limit.
+
+The one miss is the insertion limit: the pads bring every level to the mean
+of ``u_bank3`` (404.8 ps), whose branch runs round the centre channel, and
+the tracker's latest port register lies 42.7 ps after its mean, 0.9 ps past
+the 350 ps. The spread took 2.2 ps of the 5 ps it was given, so spread and
+derate together are within the 40 ps that the split divides (2.2 + 0.05 x
+(350.9 + 350.9) = 37.3 ps), but the limit on each part stands and is listed
+in ``signoff/pending``. Closing it at its cause needs a clock stage whose
+branches to the east banks are as fast routed as estimated.
+
+The routed pictures of the three levels in runs/ are from this run.

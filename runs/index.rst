@@ -879,6 +879,40 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - 0
      - not read
      - 7,024.8
+   * - top-11
+     - ``caladesi_iopt``
+     - 5_route in ``make -j2 signoff`` at ``8ede9a4``, on bank-eco-10 and
+       tracker-eco-14's views, 12 threads; repeats top-10 (runs/closing_44)
+     - +16.7 (flow's extraction)
+     - not read
+     - +3.2 (flow's extraction)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - top-eco-22
+     - ``caladesi_iopt``
+     - 6_eco on top-11, first round: ten clock pads, 375 cells added; levels
+       19.2 ps on its extraction, 2.9 ps after eight flavor swaps; one slew
+       open
+     - +6.1 (flow's extraction)
+     - not read
+     - +12.7 (flow's extraction)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - top-eco-23
+     - ``caladesi_iopt``
+     - 6_eco on top-eco-22, second round, 42 cells added; levels 2.2 ps,
+       nothing open; SIGNOFF PASS, 29 checks (runs/closing_44)
+     - +39.6
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - not read
+     - 2,031.3
    * - top-eco-17
      - ``caladesi_iopt``
      - a fourth ECO round on top-eco-16 with buffers along the channel

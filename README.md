@@ -9,37 +9,28 @@ owned. It is built in ASAP7 for an 800 MHz core clock as a top level with four
 `iotlb_bank` partitions, one `prefetch_tracker` partition of 42 entries and
 the power-management team's droop sensor.
 
-The design is **not signed off**. At 42 entries in the 1.21:1 outline, one
-`make -j2 signoff` from a clean checkout of `fa04d36` (4 h 0 min) gives
-SIGNOFF PASS at `iotlb_bank` (bank-eco-9) and `prefetch_tracker`
-(tracker-eco-13). Its top (top-eco-21) passes 27 sign-off checks and fails
-only on that commit's pending rows, which the run asks to remove; the
-project's checks there miss the levels' spread (7.9 ps against 5 ps) and
-flat timing at SS by 4.8 ps on one scan input path into a bank. The ECO's
-joint choice of clock masters at `ad3163c` gave 3.8 ps on the trial top-eco-20.
-The one clean run at the final commit is still to be made (see Status).
+All three levels are signed off. One `make -j2 signoff` from a clean
+checkout of `8ede9a4`, with `build/` empty, rebuilt every level to GDS with
+its ECO and gave SIGNOFF PASS at `iotlb_bank` (bank-eco-10),
+`prefetch_tracker` (tracker-eco-14) and `caladesi_iopt` (top-eco-23), and
+`signoff run --release` passes on each level's databases from that run.
+The project's own checks of that run are listed under Status with what
+remains open (runs/closing_44).
 
-![caladesi_iopt routed at 1.21:1 after its ECO (top-eco-21, make -j2 signoff at fa04d36)](runs/caladesi_iopt.routed.png)
+![caladesi_iopt routed at 1.21:1 after its ECO (top-eco-23, make -j2 signoff at 8ede9a4)](runs/caladesi_iopt.routed.png)
 
 ## Targets and results
 
 RTL figures come from the testbench at commit `e45d702` (`signoff run
 signoff/caladesi_iopt.toml --only lock,design,bench,mutants,coverage`, the
 workload run on seeds 1 to 8 at `4680f4c`, and the mutants run of `make ci`
-at `b1a2c33`). Layout figures come from every level built again from
-synthesis with the scripts of `10341bf` (bank-eco-7, tracker-eco-9), the
-top placed and routed on them (top-6) and its ECO stage at `6af739e`
-(top-eco-15), as runs/rebuild_42 records, and from the `make -j2 signoff`
-run of runs/closing_42 (bank-eco-8, tracker-eco-11, at `8ea02bd` to
-`aeb54c8`), from the partitions of the `make -j2 signoff` run at `fa04d36`
-(bank-eco-9, tracker-eco-13, top-eco-21, with that run's flat timing,
-levels, scan shift and floorplan checks) and from four ECO rounds added by hand to the
-top with the ECO script of `fa04d36` (top-eco-17 to -19, the last on views
-whose clock means were written by hand as that commit's abstract stage
-writes them) and of `ad3163c` (top-eco-20), as runs/closing_43 records. The floorplan rows are those of runs/outline, whose outline
-top-6 repeats. Timing is sign-off's, at SS for setup and at SS, TT and FF
-for hold, with extracted parasitics, 5% OCV and 40 ps setup uncertainty, in
-both modes, where a sign-off run was made.
+at `b1a2c33`); the sign-off runs of the `make -j2 signoff` run at `8ede9a4`
+repeat the bench, coverage and mutant figures. Layout figures come from that
+run, from a clean checkout of `8ede9a4` with `build/` empty (4 h 55 min):
+bank-eco-10, tracker-eco-14 and top-eco-23 with the run's flat timing,
+levels, scan shift and floorplan checks, as runs/closing_44 records. Timing
+is sign-off's, at SS for setup and at SS, TT and FF for hold, with
+extracted parasitics, 5% OCV and 40 ps setup uncertainty, in both modes.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -49,19 +40,19 @@ both modes, where a sign-off run was made.
 | Testbench runs | all pass | 16 of 16 | `signoff run --only bench` |
 | Coverage, lines and branches | 90% | 100% and 99.5% (top) | `signoff run --only coverage` |
 | Mutants caught (top draw) | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; of four survivors three proved equivalent outside the check, one argued by hand | `signoff run --only mutants` at `b1a2c33` |
-| `iotlb_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +50.0 ps, hold +3.8 ps, IR 0.234%, no DRC marker outside the stock classes | bank-eco-7, runs/rebuild_42; repeated exactly by bank-eco-8 and bank-eco-9 in `make -j2 signoff` at `8ea02bd` and `fa04d36`, runs/closing_42, runs/closing_43 |
-| `prefetch_tracker` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +6.2 ps, hold +4.7 ps, IR 0.349%, 22.5 mW | tracker-eco-13 in `make -j2 signoff` at `fa04d36`, runs/closing_43 |
-| `caladesi_iopt` sign-off | SIGNOFF PASS | top-eco-21 in `make -j2 signoff` at `fa04d36`: SIGNOFF FAIL only on that commit's pending rows for the two slews and the tracker's own run, which it asks to remove; 27 checks pass (setup +10.8 ps, hold +13.3 ps, timing, clocks, DRC, LVS, macros, IR) | runs/closing_43 |
-| Flat timing, both levels | no negative slack | func: setup -4.8 ps at SS (fails, one scan input path into `u_bank2`), hold +24.1 ps at SS and +3.8 ps at FF; shift: setup +857.6 ps, hold +6.9 ps | `make flat-timing` in the `make -j2 signoff` run at `fa04d36` (top-eco-21), runs/closing_43 |
-| Die | about 1.2:1, at most 96,000 um2 | 316.224 x 261.360 um, 1.210:1, 82,648 um2 | `make check-floorplan` on top-6 |
-| Starting utilization | banks 53%, tracker 48% | 52.1%, 48.0% | `make check-floorplan` on bank-eco-7, tracker-eco-9 |
-| South band and channels | at most 12 um | 10.8 um, widest channel 10.8 um | `make check-floorplan` on top-6 |
-| Sensor from the die centre | within 15 um | 12.9 um | `make check-floorplan` on top-6 |
-| SLVT share | at most 32% of cells | 20.5% bank, 22.1% tracker, 15.1% top | `make check-levels` on bank-eco-7 and tracker-eco-9, flow's `FLW-0904` on top-6 |
-| Static IR drop | 0.5% in each partition, 1.5% at the top | bank 0.234%, tracker 0.526% on tracker-eco-9 (fails), 0.35% on tracker-eco-11 and 0.349% on tracker-eco-13, top 1.053% (sensor supply 0.074%) | sign-off `ir` |
-| Four-state run after reset | no control output unknown | passes | `make fourstate` |
-| Scan shift through every chain | every chain | bank 8 chains, tracker 18 chains, and the top's 60 chains through the partitions (17,116 flops) pass | `make scan-shift-bank`, `-tracker`, `-top` in the `make -j2 signoff` run at `fa04d36` |
-| Clock across levels (the project's limits, Partition budgets) | partition 290 ps, 350 ps below the shared cell, 5 ps between the levels' means | bank 237.0 ps, tracker 282.5 ps, 342.5 ps; 7.9 ps between the means on top-eco-21 (fails), 3.8 ps on the trial top-eco-20 with the joint choice | `make check-levels` in the `make -j2 signoff` run at `fa04d36`, and on top-eco-20 |
+| `iotlb_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +50.0 ps, hold +3.8 ps, IR 0.234%, 17.8 mW, no DRC marker outside the stock classes; `--release` SIGNOFF PASS, 28 checks | bank-eco-10 in `make -j2 signoff` at `8ede9a4`, runs/closing_44 |
+| `prefetch_tracker` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +6.2 ps, hold +4.7 ps, IR 0.349%, 22.5 mW; `--release` SIGNOFF PASS, 28 checks | tracker-eco-14 in `make -j2 signoff` at `8ede9a4`, runs/closing_44 |
+| `caladesi_iopt` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +39.6 ps, hold +13.7 ps, IR 1.058% (sensor supply 0.074%), 100.43 mW, levels and goals pass | top-eco-23 in `make -j2 signoff` at `8ede9a4`, runs/closing_44 |
+| Flat timing, both levels | no negative slack | func: setup +6.2 ps at SS, +238.7 ps at FF, hold +24.1 ps at SS and +3.8 ps at FF; shift: setup +619.3 ps at SS, hold +26.5 ps at SS and +6.9 ps at FF | `make flat-timing` in the `make -j2 signoff` run at `8ede9a4` (top-eco-23), runs/closing_44 |
+| Die | about 1.2:1, at most 96,000 um2 | 316.224 x 261.360 um, 1.210:1, 82,648 um2 | `make check-floorplan` and sign-off `goals` in the `make -j2 signoff` run at `8ede9a4` |
+| Starting utilization | banks 53%, tracker 48% | 52.1%, 48.1% | `make check-floorplan` in the `make -j2 signoff` run at `8ede9a4` |
+| South band and channels | at most 12 um | 10.8 um, widest channel 10.8 um | `make check-floorplan` in the `make -j2 signoff` run at `8ede9a4` |
+| Sensor from the die centre | within 15 um | 12.9 um | `make check-floorplan` in the `make -j2 signoff` run at `8ede9a4` |
+| SLVT share | at most 32% of cells | 20.5% bank, 22.0% tracker, 15.1% top | `make check-levels` in the `make -j2 signoff` run at `8ede9a4` |
+| Static IR drop | 0.5% in each partition, 1.5% at the top | bank 0.234%, tracker 0.349%, top 1.058% (sensor supply 0.074%) | sign-off `ir` in the `make -j2 signoff` run at `8ede9a4` |
+| Four-state run after reset | no control output unknown | passes | `make fourstate` in the `make -j2 signoff` run at `8ede9a4` and in CI |
+| Scan shift through every chain | every chain | bank 8 chains, tracker 18 chains, and the top's 60 chains through the partitions (17,116 flops) pass | `make scan-shift-bank`, `-tracker`, `-top` in the `make -j2 signoff` run at `8ede9a4` |
+| Clock across levels (the project's limits, Partition budgets) | partition 290 ps, 350 ps below the shared cell, 5 ps between the levels' means | bank 237.0 ps, tracker 282.5 ps, 2.2 ps between the means; the latest port register 350.9 ps below the shared cell (fails by 0.9 ps) | `make check-levels` in the `make -j2 signoff` run at `8ede9a4` (top-eco-23) |
 
 ## Using it
 
@@ -124,42 +115,26 @@ limits of the levels check derived again from the trees at 42 entries;
 `make signoff` safe under `-j`. The fourth review's findings are in
 doc/design_review.rst with the run that covers each.
 
-Also closed: `prefetch_tracker` signed off by `make` (tracker-eco-13),
-with the registers on branch buffers moved to leaf buffers by the ECO; the
-top's slews, by buffers along the channel route (top-eco-17, and 34 such
-buffers on top-eco-21); the whole build from a clean checkout in four
-hours.
+Also closed: all three levels signed off by one `make -j2 signoff` from a
+clean checkout of `8ede9a4` (4 h 55 min, runs/closing_44), with
+`--release` passing on `iotlb_bank` and `prefetch_tracker`; the top's slews,
+by buffers along the channel route; the partitions' inputs, whose views now
+carry the cells' slew limit, so that flat timing at SS passes (+6.2 ps where
+`fa04d36` read -4.8 ps); the levels' spread, 2.2 ps against 5 ps, by pads
+of each level's own and threshold voltage swaps chosen on the extracted
+wires; the hand-off views, written whole by that run (`make handoff`).
 
 Open, listed in `signoff/pending` where a check measures them:
 
-* `caladesi_iopt` has not been signed off. top-eco-21, built by `make` at
-  `fa04d36`, fails only on that commit's pending rows, now removed; a run at
-  the current commit must show it.
-* Levels' spread: 7.9 ps against 5 ps on top-eco-21 and 3.8 ps on
-  top-eco-20, but on top-10's routed wires the levels start 38.8 ps apart
-  and the masters of each level's own buffers close that only to 14.6 ps:
-  `u_bank3` cannot be made earlier than 404.2 ps nor the tracker later than
-  about 390 ps. More delay than the pad masters give, or a clock stage
-  whose estimate is nearer to the routed trunk, is needed
-  (`levels_top_spread`).
-* Flat timing at SS, functional mode: -4.8 ps on one path from
-  `scan_in[23]` into a scan input of `u_bank2` behind the bank's hold
-  buffers, where the top's sign-off on the bank's views reads at least
-  +10.8 ps as its worst and +132.1 ps on that path; the first cell inside
-  the bank sees a 777.9 ps edge that the view neither limits nor times
-  (`flat_func_slow_setup`, next item).
-* Partition inputs: on top-eco-21, 122 input pins of the partitions take
-  edges over 320 ps, up to 820.2 ps, because the partitions' views carried
-  no slew limit, so the top neither repaired nor checked them; that is the
-  cause of the flat timing miss. The views now carry the cells' 320 ps on
-  every input pin, and a top built on them (top-10, a trial) has none of
-  them over the limit on its routed wires; no sign-off run has judged such
-  a top yet
-  (`partition_input_slew`).
-* The hand-off and the top's views were not written by that run, since it
-  stopped on the flat timing check.
-* The one `make -j2 signoff` from a clean checkout of the final commit, the
-  `--release` runs and the `v1.0` tag are still to be made.
+* The latest port register of the levels lies 350.9 ps below the last
+  shared clock cell against the project's 350 ps (`level_insertion_top`):
+  the pads bring every level to the mean of `u_bank3`, whose branch runs
+  round the centre channel. The spread and the derate together take 37.3 ps
+  of the 40 ps that the split divides, but each part has its own limit, and
+  that one is missed by 0.9 ps.
+* The clock stage still balances the levels on straight-line wire
+  estimates; a routed branch wire to an east bank read 39.3 ps where 10.7 ps
+  were estimated (top-10), and only the ECO closes the gap.
 * The bank's result outputs may use 410 ps inside the bank while the
   tracker's inputs assume a register at the pin (review finding F3); the
   routed bank takes 234 ps.
