@@ -247,7 +247,12 @@ balances them again on its extracted wires by choosing the masters of the
 buffers that clock one level alone (specification, Clocks, resets and
 modes). On top-eco-20, the last of four rounds added by hand to
 top-eco-16, the levels check reads 3.8 ps between the means and the latest
-port register 323.1 ps below the shared cell (runs/closing_43).
+port register 323.1 ps below the shared cell (runs/closing_43). On top-10
+and on top-eco-23 of the ``make -j2 signoff`` run at ``8ede9a4`` the routed
+branches to the east banks ran round the centre channel, so the ECO added a
+pad of each level's own and chose threshold voltages on the extracted
+wires: 2.2 ps between the means, and the latest port register 350.9 ps
+below the shared cell, 0.9 ps past the limit below (runs/closing_44).
 
 The 40 ps is therefore split 5 ps to the spread and 35 ps to the derate, and
 every port register may lie 350 ps below the last shared cell:

@@ -157,11 +157,12 @@ stand-in partition views until the routed top is measured. The last routed
 top, the first pass at 48 entries before the trunk (top-eco-7), read
 489.4 ps at the top's registers behind the block's ports and 529.4 ps at the
 tracker's (Clock trees of the partitions, Insertion delay at the block's
-ports). On the routed top at 42 entries (top-6) the clock stage placed the
-levels' mean arrivals 298.0 to 302.0 ps after the trunk's branch point,
-which the clock reaches 104.8 ps after the ``clk`` pin, so about 404 ps at
-SS. That figure is the flow's estimate at the clock stage and not yet a
-sign-off measurement.
+ports). On the routed and signed-off top (top-eco-23, ``make -j2 signoff`` at
+``8ede9a4``) the levels check reads, at SS on the sign-off extraction, the
+levels' mean arrivals at their port registers 403.6 to 405.8 ps after the
+``clk`` pin, and the latest port register 446.3 ps after it, in the
+tracker. The chip's tree should therefore take about 405 ps at SS as the
+block's insertion delay at its port registers.
 
 Resets
 ------
