@@ -176,3 +176,54 @@ in ``signoff/pending``. Closing it at its cause needs a clock stage whose
 branches to the east banks are as fast routed as estimated.
 
 The routed pictures of the three levels in runs/ are from this run.
+
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release`` was run on every level in the
+clean clone of ``8ede9a4``, on the databases of the run above, each with its
+own ``--out``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Started
+     - Result
+   * - ``iotlb_bank``
+     - 17:38, after the bank's own sign-off
+     - SIGNOFF PASS, 28 checks, 608 s
+   * - ``prefetch_tracker``
+     - 18:28, after the tracker's own sign-off
+     - SIGNOFF PASS, 28 checks, 800 s
+   * - ``caladesi_iopt``
+     - 20:19, after the top's own sign-off
+     - SIGNOFF FAIL, 28 checks pass; ``levels``: "iotlb_bank: no run of
+       its own has judged this GDS", and ``record``: power 29.2 mW against
+       the 100.43 mW recorded, since without the bank's run its four copies
+       count no power
+   * - ``iotlb_bank`` again
+     - 20:48
+     - SIGNOFF PASS, 28 checks, 419 s
+   * - ``caladesi_iopt`` again
+     - 20:55
+     - SIGNOFF FAIL, 28 checks pass; ``levels``: "prefetch_tracker: no
+       run of its own has judged this GDS", and ``record``: power 77.9 mW
+       against 100.43 mW, the tracker's power missing
+
+The bank's GDS had been written again at 20:20:16 and the tracker's at
+20:20:35, after all of their runs:
+the top's views (``make top-abstract``, run by ``make signoff`` after the
+top's sign-off) depend on the whole chain of make targets down to each
+partition's, and on the way the flow merged the bank's GDS once more
+(``6_1_merge.log``, ``floorplan.log`` and ``report_placed.log`` of both
+partitions are from that minute). A GDS carries the time of its writing, so
+the partitions' runs no longer matched them. Only the bank's had been seen
+when the bank's ``--release`` was run again, and the top's second
+``--release`` then failed on the tracker in the same way. The tracker's
+``--release`` and then the top's were started once more at 21:25 and had
+not ended when this record was written, so the top has no passing
+``--release`` here, and ``v1.0`` is not tagged.
+The cause, a later ``make`` target that writes a partition's GDS again
+without any input having changed, is not fixed at ``8ede9a4`` and is listed
+under Status in the README.
