@@ -221,9 +221,10 @@ partitions are from that minute). A GDS carries the time of its writing, so
 the partitions' runs no longer matched them. Only the bank's had been seen
 when the bank's ``--release`` was run again, and the top's second
 ``--release`` then failed on the tracker in the same way. The tracker's
-``--release`` and then the top's were started once more at 21:25 and had
-not ended when this record was written, so the top has no passing
-``--release`` here, and ``v1.0`` is not tagged.
+``--release`` was run again at 21:25 on its GDS as it now is (SIGNOFF PASS,
+28 checks, 808 s), and the top's a third time at 21:39, which had not ended
+when this record was written, so the top has no passing ``--release`` here,
+and ``v1.0`` is not tagged.
 The cause, a later ``make`` target that writes a partition's GDS again
 without any input having changed, is not fixed at ``8ede9a4`` and is listed
 under Status in the README.
