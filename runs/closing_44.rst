@@ -222,9 +222,11 @@ the partitions' runs no longer matched them. Only the bank's had been seen
 when the bank's ``--release`` was run again, and the top's second
 ``--release`` then failed on the tracker in the same way. The tracker's
 ``--release`` was run again at 21:25 on its GDS as it now is (SIGNOFF PASS,
-28 checks, 808 s), and the top's a third time at 21:39, which had not ended
-when this record was written, so the top has no passing ``--release`` here,
-and ``v1.0`` is not tagged.
+28 checks, 808 s), and the top's a third time at 21:39: SIGNOFF PASS,
+30 checks, 1,548 s. Every level thus passes ``--release`` on the databases of
+the run at ``8ede9a4``, the partitions on their GDS as merged again. ``v1.0``
+is not tagged, since the project's level insertion check fails and a later
+``make`` target still rewrites the partitions' GDS.
 The cause, a later ``make`` target that writes a partition's GDS again
 without any input having changed, is not fixed at ``8ede9a4`` and is listed
 under Status in the README.

@@ -13,10 +13,10 @@ All three levels are signed off. One `make -j2 signoff` from a clean
 checkout of `8ede9a4`, with `build/` empty, rebuilt every level to GDS with
 its ECO and gave SIGNOFF PASS at `iotlb_bank` (bank-eco-10),
 `prefetch_tracker` (tracker-eco-14) and `caladesi_iopt` (top-eco-23), and
-`signoff run --release` passed on both partitions' databases from that run.
-The top's `--release` has not passed: a later step of the same run merged
-the partitions' GDS again, so their runs no longer matched them (see
-Status), and `v1.0` is not tagged. All figures below come from that run at
+`signoff run --release` passes on every level's databases from that run
+(the top's on its third try, after a later step of the same run had merged
+the partitions' GDS again and their `--release` runs were repeated; see
+Status). `v1.0` is not tagged, since one project check fails. All figures below come from that run at
 `8ede9a4` unless a row says otherwise; the project's own checks of that run
 are listed under Status with what remains open (runs/closing_44).
 
@@ -142,11 +142,11 @@ Open, listed in `signoff/pending` where a check measures them:
   walks the chain of make targets down to each partition and on the way
   merged both partitions' GDS again with no input changed; a GDS carries
   its write time, so the partitions' sign-off runs no longer matched them,
-  and the top's `--release` failed on `levels` and `record` twice (the
-  second time after the bank's `--release` alone was run again). Not fixed;
-  the tracker's and the top's `--release` were started again at the end of
-  the session and are not recorded (runs/closing_44).
-* `v1.0` is not tagged, since the top has no passing `--release`.
+  and the top's `--release` failed on `levels` and `record` twice until
+  both partitions' `--release` runs were repeated; the third passed
+  (runs/closing_44). Not fixed.
+* `v1.0` is not tagged, since the level insertion check fails and the make
+  chain above still rewrites the partitions' GDS.
 * The bank's result outputs may use 410 ps inside the bank while the
   tracker's inputs assume a register at the pin (review finding F3); the
   routed bank takes 234 ps.
