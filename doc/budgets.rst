@@ -151,10 +151,14 @@ update. Its ports are therefore budgeted by where their other end stands.
        across one channel, north relay, ingress decode register, snoop and
        grant port registers)
      - 350 in
-   * - ``fabric_ready``, ``commit_ready``, ``snoop_response_ready``
+   * - ``fabric_ready``, ``commit_ready``
      - a top-level pin, 560 ps budget, and up to 60 ps of wire through the
        south band
      - 620 in
+   * - ``snoop_response_ready``
+     - a top-level pin, 680 ps budget, and up to 60 ps of wire through the
+       south band
+     - 740 in
    * - ``commit_*``, ``snoop_ready``
      - a top-level pin, 500 ps budget, plus 60 ps of wire
      - 560 out

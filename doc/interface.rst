@@ -252,7 +252,9 @@ The stream of a header is its requester ID folded to 5 bits:
      - request header, with bits 31 to 0 replaced by the register value for a
        register read
 
-Faulted requests and configuration packets never reach the fabric.
+The address check applies to memory requests only. Faulted requests and
+configuration packets never reach the fabric. A request with address bits 63
+to 48 set or a reserved kind is not looked up and sends no walk.
 
 Configuration registers
 -----------------------
@@ -299,6 +301,7 @@ reads 0.
        count, so an alarm that is high when the reset ends counts as one
        rise
 
+Bits that the table does not list read 0, and writes to them are ignored.
 A register write takes effect when its header is decoded, one edge after its
 request transfer. A register read returns the value at that same edge. The
 acknowledge header commits in order with the other traffic (see Ordering).
@@ -368,8 +371,9 @@ Fabric requests are loaded one a cycle, in this order of classes:
 #. first requests of headers whose translation hit in the IOTLB (hits)
 #. first requests of headers translated by a walk
 
-Within a class the oldest goes first. A request of class 1 or 2 goes ahead of
-a waiting hit only while no earlier such request is unpaid, as the
+Within a class the oldest goes first. The requests that waited on one walk
+are translated in any order after its fill. A request of class 1 or 2 goes
+ahead of a waiting hit only while no earlier such request is unpaid, as the
 specification gives under Prefetch. A stall edge is an edge at which
 ``fabric_valid`` is high and ``fabric_ready`` low, or at which the alarm pin
 was high at any time in the four cycles before it. At the ports the rules
@@ -385,7 +389,7 @@ come to the following:
   Resets and the room checks of ingress.
 * While no edge is a stall edge, a header translated by a walk whose first
   request is the only one of class 4 waiting has it shown at most 64 edges
-  after its fill transfer, whatever hits arrive.
+  after its fill transfer, whatever hits and replays arrive.
 
 Droop alarm
 -----------
@@ -407,6 +411,8 @@ Translation
    * - two requests with one key miss
      - the second waits on the first one's walk and takes its fill; one walk
        is sent
+   * - a request on a key whose fill has been taken but not yet written
+     - takes that fill; no walk is sent
    * - a miss on a key whose walk was marked by an invalidation
      - sends a walk of its own; the marked walk's fill goes only to the
        requests that waited on it and is not installed
@@ -444,7 +450,9 @@ is. The key whose way a fill takes misses at its next lookup and sends a walk.
 At most eight lookups and misses are in flight in each bank, so a miss always
 finds a free miss register and never blocks a later hit in that bank. The
 block holds ``request_ready`` low while any bank is full, and from a global
-invalidation until every bank has swept its tags.
+invalidation until every bank has swept its tags. A request can still be
+taken at the edge that decodes a global invalidation, and it sees the
+invalidation.
 
 At most four invalidations are in flight. The top keeps four slots, each of
 which collects the banks' answers for one invalidation, and frees a slot
@@ -476,13 +484,13 @@ to the clock of the registers that it resets, and applied synchronously, so
      - What it clears
      - After it ends
    * - ``rst_n``
-     - 16 ``clk`` cycles
+     - 41 ``clk`` cycles
      - every tracker entry, miss register, queue and link register, the
        core side of the sensor crossings, and the threshold held at the
        sensor, which returns to ``THRESHOLD``'s reset value
      - every ``ready`` of the block rises within 8 cycles, except
        ``request_ready``, which rises once every bank has written its 256 tag
-       rows, about 270 cycles
+       rows, within 270 cycles after ``rst_n`` rises
    * - ``sensor_rst_n``
      - 4 ``sensor_clk`` cycles
      - the sensor side of the threshold and readout handshakes, but not the

@@ -113,8 +113,11 @@ Limits
   would not. The check finds registers left unknown by the reset, not every
   path by which an unknown could reach an output in the netlist.
 * The sensor model sets ``readout``, ``strobe`` and ``alarm`` to 0 at power-up,
-  because the macro has no reset. The alarm synchronizer and the readout
-  crossing therefore never see an unknown from the sensor in this run.
+  because the macro has no reset, so the readout crossing never sees an
+  unknown from the sensor. The alarm is unknown from the first ``sensor_clk``
+  edge until the core reset has reached the threshold register, and the
+  minimum length of ``rst_n`` holds the alarm synchronizer in reset until
+  then.
 * The SRAM and register file models leave every row unknown until it is
   written, and a read of such a row returns X. The bank's reset sweep writes
   only the tag rows, so data rows stay unknown until a fill writes them.

@@ -117,25 +117,30 @@ Data words
 ~~~~~~~~~~
 
 Each way has a 64-bit word protected by a (64,57) SEC-DED code. Ways 0 and 1
-are in ``data0`` (bits 63:0 and 127:64) and ways 2 and 3 in ``data1``.
+are in ``data0`` (bits 63:0 and 127:64) and ways 2 and 3 in ``data1``. The
+word is stored as an extended Hamming codeword, with the overall parity in
+bit 0, the six check bits at the powers of two and the 57 data bits in the
+other positions in order.
 
 .. list-table::
    :header-rows: 1
 
    * - Bits
      - Field
-   * - 63:57
-     - check bits (six Hamming bits and an overall parity bit)
-   * - 56:54
+   * - 63:61
      - reserved, written as zero
-   * - 53:42
+   * - 60:49
      - tag extension, key bits 51:40
-   * - 41
+   * - 48
      - write permission
-   * - 40
+   * - 47
      - read permission
-   * - 39:0
-     - page frame
+   * - 46:33, 31:17, 15:9, 7:5, 3
+     - page frame bits 39:26, 25:11, 10:4, 3:1, 0
+   * - 32, 16, 8, 4, 2, 1
+     - check bits 5 to 0
+   * - 0
+     - overall parity
 
 A way hits when its parity is correct, its valid bit is set, key bits 39:10
 match, the tag extension matches, and the syndrome of its data word is zero
@@ -562,11 +567,12 @@ Throughput
 ----------
 
 The specification's target is 15 commits per 16 cycles (0.9375) in a run of
-hits, one offered each cycle from at least 64 requesters with ``id_ordered``
-set, with a snoop every 32 cycles to a random line held by an entry in the
-requested or owned state and grants 16 to 24 cycles (20 on average) after each
-fabric request. The fabric port, ingress and the tracker depth each bound the
-rate.
+hits with ``id_ordered`` set, one offered each cycle from 64 requesters with
+consecutive IDs starting at a multiple of 32, which the stream fold places two
+in each stream. A snoop goes every 32 cycles to a random line held by an entry
+in the requested or owned state, and grants come 16 to 24 cycles (20 on
+average) after each fabric request. The fabric port, ingress and the tracker
+depth each bound the rate.
 
 The fabric port carries one request a cycle. Each snoop costs about 1.4
 requests, one for the matched entry and 0.4 for the younger entries of its
@@ -829,7 +835,7 @@ arrive. The threshold register's reset ends at most three ``sensor_clk``
 edges (30 ns) after the core's, so it is over before that transfer reaches
 the sensor side.
 
-The minimum length of ``rst_n`` is 16 ``clk`` cycles, derived as follows:
+The minimum length of ``rst_n`` is 41 ``clk`` cycles, derived as follows:
 
 #. The reset is asserted and released through the same stages (two
    synchronizer flops in the top, one register in each partition), so these
@@ -844,13 +850,24 @@ The minimum length of ``rst_n`` is 16 ``clk`` cycles, derived as follows:
 #. The core side's threshold toggle is held at its reset value during the
    reset and for the 32-cycle settling interval after it, so the settling
    interval, not the reset, covers the sensor side's handshake.
-#. The specified 16 cycles are two ``sensor_clk`` periods. They give at least
-   15 reset edges (18.75 ns), more than one ``sensor_clk`` period plus the
-   capture window of a flop, so the sensor side's first synchronizer flop
-   takes the toggle's reset value while the core is still in reset and its
-   second flop takes it at the next ``sensor_clk`` edge. The synchronizer of
-   the threshold register takes the reset in the same way, so the register
-   sees at least one reset edge.
+#. Counted from the fall of the synchronized core reset, the threshold
+   register's synchronizer takes it within one ``sensor_clk`` period
+   (10 ns). This holds also when its first flop loses an edge, because a
+   lost edge lies within the capture window of the fall. The register is
+   reset two edges later (30 ns), the sensor compares against the reset
+   value at the next edge (40 ns), and the alarm, which has no timing arc,
+   is taken to settle within the following period (50 ns, 40 ``clk``
+   cycles).
+#. The alarm synchronizer is held in reset meanwhile and first samples the
+   alarm at the edge after the last reset edge, which by item 1 is at least
+   N cycles after the synchronized reset falls. N = 41 (51.25 ns) leaves
+   1.25 ns for the capture windows and the wires, so ``ALARM`` counts no rise
+   from before the reset, and at power-up the alarm is known before it is
+   first sampled.
+#. The core side's threshold toggle returns to its reset value at the first
+   reset edge, a cycle after the synchronized reset reaches the register's
+   synchronizer, so the sensor side takes any such move while the register
+   is still in reset and keeps the reset value rather than the held data.
 
 Sensor reset
 ~~~~~~~~~~~~
