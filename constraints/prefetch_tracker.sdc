@@ -55,6 +55,7 @@ set budget_out 800
 set budget_stop 250
 set budget_near 350
 set budget_pin_in 620
+set budget_snoop_pin_in 740
 set budget_commit_out 560
 set budget_fabric_out 685
 if {$constraint_mode eq "shift"} {
@@ -63,6 +64,7 @@ if {$constraint_mode eq "shift"} {
   set budget_stop 5000
   set budget_near 5000
   set budget_pin_in 5000
+  set budget_snoop_pin_in 5000
   set budget_commit_out 5000
   set budget_fabric_out 5000
 }
@@ -103,10 +105,11 @@ set_input_delay {*}$core -min 0 $ports
 
 # clk: snoop and snoop response
 # the snoop comes from the top's port register, the response and snoop_ready go straight to the pins
+# snoop_response_ready takes the snoop link's 680 ps at the top's pin, plus the same 60 ps of wire
 set ports [get_ports {snoop_valid snoop_id[*] snoop_line[*]}]
 set_input_delay {*}$core -max $budget_near $ports
 set_input_delay {*}$core -min 0 $ports
-set_input_delay {*}$core -max $budget_pin_in [get_ports snoop_response_ready]
+set_input_delay {*}$core -max $budget_snoop_pin_in [get_ports snoop_response_ready]
 set_input_delay {*}$core -min 0 [get_ports snoop_response_ready]
 set ports [get_ports {snoop_response_valid snoop_response_id[*] snoop_response_given_up}]
 set_output_delay {*}$core -max $budget_fabric_out $ports

@@ -23,9 +23,15 @@ input_ns = [0.0, 0.25]
 
 # links that pass straight to the top's pins keep the top's budget plus 60 ps of wire
 [[timing.port]]
-name = ["fabric_ready", "commit_ready", "snoop_response_ready"]
+name = ["fabric_ready", "commit_ready"]
 modes = ["func"]
 input_ns = [0.0, 0.62]
+
+# the top's snoop_response_ready pin has the snoop link's input delay
+[[timing.port]]
+name = ["snoop_response_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.74]
 
 [[timing.port]]
 name = ["snoop_response_*", "fabric_*"]
