@@ -989,7 +989,8 @@ package caladesi_model;
     return walks_for_key.exists(key) ? walks_for_key[key] : 0;
   endfunction
 
-  // a random line held by an uncommitted entry, requested or owned
+  // a random line of an uncommitted entry that has requested or owns it
+  // An entry that a snoop marked is left out until its replay request is loaded.
   function automatic bit held_line(output logic [45:0] line);
     request_record held[$];
     foreach (pending[i])

@@ -10,6 +10,7 @@ module caladesi_tb;
   import droop_control_settings::*;
 
   // clocks and resets
+  localparam int CORE_RESET_CYCLES = 41;
   real period_ns = 1.25;
   int seed = 1;
   string test = "workload";
@@ -316,7 +317,7 @@ module caladesi_tb;
 
   // watchdog
   initial begin
-    #(period_ns * 80000.0);
+    #(period_ns * 160000.0);
     fail("watchdog: run did not finish");
     $finish(0);
   end
@@ -435,7 +436,7 @@ module caladesi_tb;
   endtask
 
   // resets at the specification's minimum lengths, starting between edges
-  task automatic core_reset(int length = 16, real start_ns = -1.0);
+  task automatic core_reset(int length = CORE_RESET_CYCLES, real start_ns = -1.0);
     if (start_ns < 0.0) #($urandom_range(1000) * period_ns / 1000.0);
     else #(start_ns);
     rst_n = 1'b0;
@@ -602,9 +603,10 @@ module caladesi_tb;
   endtask
 
   // the workload's requesters and keys: every key in a set of its own
-  task automatic build_keys(int per_requester);
+  // Consecutive requesters put two in each stream, as the sustained workload does.
+  task automatic build_keys(int per_requester, bit consecutive = 0);
     workload_keys.delete();
-    for (int i = 0; i < 64; i++) requesters[i] = 16'(i * 37 + 16'h0101);
+    for (int i = 0; i < 64; i++) requesters[i] = consecutive ? 16'(i) : 16'(i * 37 + 16'h0101);
     for (int n = 0; n < 64 * per_requester; n++) begin
       logic [9:0] target = {2'(n % 4), 8'(n / 4 * 3 + 1)};
       workload_keys.push_back(key_for(requesters[n % 64], 26'(n * 13 + 5), target));
@@ -876,14 +878,14 @@ module caladesi_tb;
   // sustained workload
   task automatic run_workload();
     real rate;
-    build_keys(2);
+    build_keys(4, 1);
     warm_keys();
     traffic_percent = 100;
     snoop_period = 32;
     ordered_percent = 0;
     replay_timing_check = 1;
     start_traffic();
-    cycles(400);
+    cycles(1000);
     window_start = cycle;
     window_end = cycle + 4096;
     window_commits = 0;
@@ -2002,6 +2004,160 @@ module caladesi_tb;
                        walk_count(keys[i]) - walks[i]));
   endtask
 
+  // second requests on a walked key around its fill
+  // The first request's fill is held at the walker and let go at a set slot of a train of one slot a cycle. The key is
+  // remapped once its walk is taken, so a second walk would bring another frame or clear the fault. The edges are
+  // measured at the ports. A hit is left out of its slot while the one before it still waits, so a cycle with
+  // request_ready low moves only the requests right behind it, and a case whose second request or invalidation missed
+  // its edge is run again with the slot moved one edge towards it.
+  typedef struct {
+    bit filled;
+    int second_edge;
+    int invalidation_edge;
+    bit closed;
+    bit checked;
+    bit walked;
+  } fill_case_t;
+
+  int fill_window_index;
+
+  task automatic second_request_around_fill(string name, int load, int bank, int offset, bit fault, int shift,
+                                            int invalidation_shift, output fill_case_t outcome);
+    int index = fill_window_index++;
+    logic [7:0] set = 8'(8'h40 + index % 192);
+    logic [51:0] key = key_for(16'h3c00 + 16'(index), 26'(16'hc00 + index), {2'(bank), set});
+    logic [51:0] neighbour = key_for(16'h3d00 + 16'(index), 26'(16'hd00 + index), {2'(bank), set});
+    logic [51:0] hits[$];
+    translation first_translation;
+    logic [1:0] status = fault ? STATUS_FAULT : STATUS_TRANSLATED;
+    int release_slot = 24;
+    int second_slot = release_slot + offset + shift;
+    int invalidation_slot = load == 2 ? release_slot + 1 + invalidation_shift : -1;
+    int slots = release_slot + 24;
+    int second = -1;
+    int invalidation = -1;
+    longint fill = -1;
+    int waited = 0;
+    request_record r;
+    outcome = '{0, 0, 1, 0, 0, 0};
+    if (second_slot < 0 || (load == 2 && invalidation_slot < 0)) begin
+      fail($sformatf("bench: %s: no slot for a second request %0d edges from the fill", name, offset));
+      return;
+    end
+    if (second_slot + 24 > slots) slots = second_slot + 24;
+
+    // the first walk, held
+    define_translation(key, 1, 1, fault);
+    first_translation = current_translation(key);
+    if (load == 2) begin
+      void'(send_memory(neighbour, 0, 0, 1));
+      drain();
+    end
+    if (load > 0) keys_that_hit(bank, 12, hits);
+    held_keys[key] = 1;
+    void'(send_memory(key, 0, 0, 1));
+    wait_walks(key, 1);
+    remap(key, 1, 1, 0);
+    fill_edge.delete(key);
+
+    // one slot a cycle
+    start_edge_log();
+    for (int slot = 0; slot < slots; slot++) begin
+      @(negedge clk);
+      if (slot == release_slot) held_keys.delete(key);
+      if (slot == invalidation_slot) invalidation = send_config(KIND_PAGE_INVALIDATE, 0, 0, neighbour);
+      if (slot == second_slot) second = send_memory(key, 0, 0, 1);
+      else if (load > 0 && slot != invalidation_slot && request_queue.size() == 0)
+        void'(send_memory(hits[slot % hits.size()], 0, 0, 1));
+      if (fill < 0 && fill_edge.exists(key)) fill = fill_edge[key];
+    end
+    while (fill < 0 && waited < 200) begin
+      @(negedge clk);
+      waited++;
+      if (fill_edge.exists(key)) fill = fill_edge[key];
+    end
+    drain();
+    edge_log_on = 0;
+    if (fill < 0) begin
+      fail($sformatf("bench: %s: the fill for key %h was never transferred", name, key));
+      return;
+    end
+
+    // edges from the fill, and request_ready at the edges wanted
+    r = by_seq[second];
+    outcome.filled = 1;
+    outcome.second_edge = int'(r.transfer_edge - fill);
+    if (invalidation >= 0) outcome.invalidation_edge = int'(by_seq[invalidation].transfer_edge - fill);
+    foreach (ready_low_edges[i])
+      if (ready_low_edges[i] == fill + offset || (load == 2 && ready_low_edges[i] == fill + 1)) outcome.closed = 1;
+
+    // one walk, and the first walk's outcome
+    // What a request transferred at or after a fault fill does is not specified, since the fill installs nothing.
+    if (fault && outcome.second_edge >= 0) return;
+    outcome.checked = 1;
+    outcome.walked = walk_count(key) != 1;
+    if (outcome.walked || !r.committed || r.commit_status != status
+        || (!fault && r.commit_header[51:12] != first_translation.frame)) begin
+      string fill_kind = "fill";
+      string expected = $sformatf("status %0d frame %h", status, first_translation.frame);
+      if (fault) begin
+        fill_kind = "fault fill";
+        expected = $sformatf("status %0d", status);
+      end
+      fail($sformatf("%s: second request on key %h at edge %0d, %0d edges from the %s of the first walk at edge %0d: %0d walks, commit status %0d address %h; one walk and %s expected",
+                     name, key, r.transfer_edge, outcome.second_edge, fill_kind, fill, walk_count(key),
+                     r.commit_status, r.commit_header[51:0], expected));
+    end
+  endtask
+
+  // a second request at each edge from first to last, counted from the fill transfer
+  // An invalidation must follow the fill by one edge, so no second request can take that edge. An edge at which
+  // request_ready is low in the last try takes no request and is listed as closed.
+  task automatic fill_window(string name, int load, int bank, int first, int last, bit fault);
+    int shift = 0;
+    int invalidation_shift = 0;
+    int cases = 0;
+    string walked_at = "";
+    string closed_at = "";
+    for (int offset = first; offset <= last; offset++) begin
+      fill_case_t outcome;
+      bit placed = 0;
+      int tries = 0;
+      string edges = "";
+      if (load == 2 && offset == 1) continue;
+      do begin
+        second_request_around_fill(name, load, bank, offset, fault, shift, invalidation_shift, outcome);
+        if (!outcome.filled) break;
+        if (outcome.checked) cases++;
+        if (outcome.walked) walked_at = {walked_at, $sformatf(" %0d", outcome.second_edge)};
+        edges = {edges, $sformatf(" %0d", outcome.second_edge)};
+        if (load == 2) edges = {edges, $sformatf("/%0d", outcome.invalidation_edge)};
+        placed = outcome.second_edge == offset && outcome.invalidation_edge == 1;
+        shift += offset > outcome.second_edge ? 1 : (offset < outcome.second_edge ? -1 : 0);
+        invalidation_shift += 1 > outcome.invalidation_edge ? 1 : (1 < outcome.invalidation_edge ? -1 : 0);
+        tries++;
+      end while (!placed && tries < 6);
+      if (!outcome.filled || placed) continue;
+      if (outcome.closed) closed_at = {closed_at, $sformatf(" %0d", offset)};
+      else
+        fail($sformatf("bench: %s: no second request placed %0d edges from the fill in %0d tries, edges from the fill%s",
+                       name, offset, tries, edges));
+    end
+    $display("fill_window: %s, offsets %0d to %0d in %0d cases, second walks at offsets:%s, closed:%s", name, first,
+             last, cases, walked_at == "" ? " none" : walked_at, closed_at == "" ? " none" : closed_at);
+  endtask
+
+  task automatic run_fill_window();
+    build_keys(1);
+    warm_keys();
+    fill_window("idle bank 0", 0, 0, -8, 14, 0);
+    fill_window("idle bank 3", 0, 3, -8, 14, 0);
+    fill_window("bank 0 with a hit at every edge", 1, 0, -8, 14, 0);
+    fill_window("bank 0 with a hit at every edge and an invalidation in the set after the fill", 2, 0, -8, 14, 0);
+    fill_window("fault fill in idle bank 0", 0, 0, -8, -1, 1);
+    fill_window("fault fill in bank 0 with a hit at every edge", 1, 0, -8, -1, 1);
+  endtask
+
   // the sensor side leaves its power-up reset after the core has settled
   // THRESHOLD equals the sensor side's reset value, so the alarm must not move as the sensor side comes up. The level
   // lies below it in the config run and above it in the alarm run, because the threshold handshake's held data has no
@@ -2416,15 +2572,16 @@ module caladesi_tb;
     wait_alarm(0);
 
     // each cycle of an alarm rise through its synchronizer, the reset starting or ending there
-    for (int offset = -16; offset < 8; offset++) begin
+    // The sensor takes the raised level at the edge 60 ns after this one.
+    for (int offset = -CORE_RESET_CYCLES; offset < 8; offset++) begin
       @(posedge sensor_clk);
       fork
         begin
-          #(30.0 + offset * period_ns);
+          #(60.0 + offset * period_ns);
           core_reset();
         end
         begin
-          #20.5;
+          #50.5;
           set_droop(18'h3_f000);
         end
       join
@@ -2440,6 +2597,8 @@ module caladesi_tb;
       drain();
       check_first_access();
     end
+
+    core_reset_in_sensor_cycle();
 
     // each cycle of a readout crossing, counted from the strobe
     void'(register_write(8'd1, 32'h0003_ffff));
@@ -2459,6 +2618,46 @@ module caladesi_tb;
       check_first_access();
     end
     stop_stamps(64);
+  endtask
+
+  // a core reset from each clk edge of a sensor_clk cycle, with the alarm high on a written threshold
+  // The threshold at the sensor leaves its reset a few sensor_clk edges after the core, through a synchronizer of its
+  // own. A reset of the minimum length must outlast the alarm that the old threshold raised, or ALARM counts that
+  // alarm as a rise at the release.
+  task automatic core_reset_in_sensor_cycle();
+    set_droop(18'h0_0080);
+    core_reset();
+    wait_ready();
+    drain();
+    check_first_access();
+    for (int phase = 0; phase < 8; phase++) begin
+      int seq;
+      logic [31:0] value;
+      set_droop(18'h0_0080);
+      settle_threshold(32'h0000_0100);
+      set_droop(18'h0_0200);
+      wait_alarm(1);
+      cycles(20);
+      seq = register_read(8'd4);
+      wait_for_commit(seq);
+      value = by_seq[seq].commit_header[31:0];
+      if (value !== 32'h0001_0001)
+        fail($sformatf("ALARM %h with THRESHOLD 100 and the droop level at 200, expected 00010001", value));
+
+      @(posedge sensor_clk);
+      repeat (phase + 1) @(posedge clk);
+      core_reset(CORE_RESET_CYCLES, period_ns / 4.0);
+      wait_ready();
+      seq = register_read(8'd4);
+      wait_for_commit(seq);
+      value = by_seq[seq].commit_header[31:0];
+      if (value !== 32'h0)
+        fail($sformatf("ALARM %h after a core reset of %0d cycles from clk edge %0d of a sensor_clk cycle, with the droop level at 200 below THRESHOLD's reset value, expected 00000000",
+                       value, CORE_RESET_CYCLES, phase));
+      drain();
+      check_first_access();
+    end
+    set_droop(18'h0_0100);
   endtask
 
   // every input link valid and every ready of the block high as rst_n falls, in mid-traffic
@@ -2510,7 +2709,7 @@ module caladesi_tb;
     if (tries >= 200) fail("bench: the block's readys were never high together");
     reset_takes.delete();
     fork
-      core_reset(16, $urandom_range(400) * period_ns / 1000.0);
+      core_reset(CORE_RESET_CYCLES, $urandom_range(400) * period_ns / 1000.0);
       begin
         @(negedge rst_n);
         @(posedge clk);
@@ -2850,20 +3049,24 @@ module caladesi_tb;
       cycles($urandom_range(300, 50));
       case (i % 3)
         0: begin
-          realtime fall;
           #($urandom_range(1000) * period_ns / 1000.0);
-          fall = $realtime;
           rst_n = 1'b0;
           sensor_rst_n = 1'b0;
-          #(16 * period_ns);
-          queue_core_accesses();
-          rst_n = 1'b1;
-          @(posedge clk);
-          #(period_ns / 4.0);
-          if (!(request_valid && snoop_valid)) fail("bench: no access offered in the first cycle after the reset");
-          #(fall + 40.0 - $realtime);
-          queue_sensor_accesses();
-          sensor_rst_n = 1'b1;
+          fork
+            begin
+              #40.0;
+              queue_sensor_accesses();
+              sensor_rst_n = 1'b1;
+            end
+            begin
+              #(CORE_RESET_CYCLES * period_ns);
+              queue_core_accesses();
+              rst_n = 1'b1;
+              @(posedge clk);
+              #(period_ns / 4.0);
+              if (!(request_valid && snoop_valid)) fail("bench: no access offered in the first cycle after the reset");
+            end
+          join
         end
         1: fork
           sensor_reset();
@@ -2987,7 +3190,7 @@ module caladesi_tb;
       // the sensor takes the raised level at the edge 30 ns after this one
       @(posedge sensor_clk);
       fork
-        core_reset(16, 30.0 + offset * period_ns);
+        core_reset(CORE_RESET_CYCLES, 30.0 + offset * period_ns);
         begin
           #(30.0 + offset * period_ns);
           sensor_rst_n = 1'b0;
@@ -3769,21 +3972,29 @@ module caladesi_tb;
     sensor_reset_begin(0.0);
     core_reset_begin();
 
-    // the reset runs start from random state, hold rst_n for 16 clk edges and sensor_rst_n for 4 sensor_clk edges,
-    // and offer accesses in the first cycle after the core reset
+    // the reset runs start from random state, hold rst_n for its minimum length and sensor_rst_n for 4 sensor_clk
+    // edges, and offer accesses in the first cycle after the core reset
     if (test.substr(0, 5) == "reset_") begin
-      #(16 * period_ns + 0.3);
-      void'(send_memory(key_for(16'h5a5a, 26'h5a5, 10'($urandom))));
-      void'(register_read(8'd0));
-      snoop_queue.push_back({20'hdead2, 26'($urandom)});
-      rst_n = 1'b1;
-      @(posedge clk);
-      #(period_ns / 4.0);
-      if (!(request_valid && snoop_valid)) fail("bench: no access offered in the first cycle after the power-up reset");
-      #(40.0 - $realtime);
-      queue_sensor_accesses();
+      fork
+        begin
+          #40.0;
+          queue_sensor_accesses();
+          sensor_rst_n = 1'b1;
+        end
+        begin
+          #(CORE_RESET_CYCLES * period_ns + 0.3);
+          void'(send_memory(key_for(16'h5a5a, 26'h5a5, 10'($urandom))));
+          void'(register_read(8'd0));
+          snoop_queue.push_back({20'hdead2, 26'($urandom)});
+          rst_n = 1'b1;
+          @(posedge clk);
+          #(period_ns / 4.0);
+          if (!(request_valid && snoop_valid))
+            fail("bench: no access offered in the first cycle after the power-up reset");
+        end
+      join
     end else begin
-      #(20 * period_ns + 0.3);
+      #((CORE_RESET_CYCLES + 4) * period_ns + 0.3);
       rst_n = 1'b1;
       #25.0;
     end
@@ -3796,6 +4007,7 @@ module caladesi_tb;
       "replay": run_replay();
       "alarm": run_alarm();
       "translation": run_translation();
+      "fill_window": run_fill_window();
       "config": run_config();
       "backpressure": run_backpressure();
       "errors": run_errors();

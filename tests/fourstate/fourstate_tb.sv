@@ -4,7 +4,7 @@ module fourstate_tb;
 
   import caladesi_pkg::*;
 
-  localparam int RESET_CYCLES = 16;
+  localparam int RESET_CYCLES = 41;
   localparam int SENSOR_RESET_CYCLES = 4;
   localparam int PARTNER_WAKE = 40;
   localparam int RUN_CYCLES = 1000;
