@@ -758,9 +758,10 @@ package caladesi_model;
     longint take = snoop.transfer_edge + 1;
     bit replay_waiting = 0;
     bit slot_free;
+    request_record first_marked;
     snoop.given_up = 0;
 
-    // a matched entry's replay is due at once only with no other replay waiting, and with the last replay
+    // the snoop's first replay is due at once only with no other replay waiting, and with the last replay
     // repaid, which is certain once the select has had a slot with nothing to load
     foreach (pending[i])
       if (pending[i].load_edges.size() > 0 && pending[i].last_take_edge >= pending[i].last_load_edge)
@@ -775,13 +776,20 @@ package caladesi_model;
         snoop.given_up = 1;
         stream_marked[r.stream] = 1;
         r.replay_snoop_edge = snoop.transfer_edge;
-        r.replay_due = slot_free && r.load_edges.size() - r.grant_edges.size() < 3;
+        r.replay_due = 0;
       end
       if (stream_marked[r.stream]) begin
+        if (first_marked == null) first_marked = r;
         r.last_take_edge = take;
         r.takes++;
       end
     end
+
+    // The select takes the oldest marked entry first. If it passes a hit, the snoop's other marked entries wait
+    // until the unpaid flag clears, so only the first is due at once.
+    if (first_marked != null)
+      first_marked.replay_due = slot_free && first_marked.load_edges.size() - first_marked.grant_edges.size() < 3;
+
     if (snoop.given_up) snoops_given_up++;
     else snoops_clear++;
     responses_expected.push_back(snoop);

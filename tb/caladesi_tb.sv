@@ -2535,18 +2535,38 @@ module caladesi_tb;
     snoop_period = 16;
     for (int i = 0; i < 3; i++) inputs_up_at_reset(i);
 
-    // each port still high after the edge before its own, in one of the six at least
+    // further resets in mid-traffic until every port has been high after the edge before its own
+    // Under +first_stage_late a port shows that edge only when the first synchronizer flop resolves late, which the
+    // model does at random in half of the resets. A reset with every port high as rst_n falls covers all but
+    // request_ready, because the fabric's ready drops at the fall, and the stall makes a replay_hold pulse that takes
+    // request_ready low from edge 2. So it alternates with a reset with every input link up, in which the fabric keeps
+    // its ready. The first always runs, so the RTL's synchronizer gets the case on purpose as well.
+    resets_in_traffic = 6;
+    for (int i = 0; i < EXTRA_RESETS && (i == 0 || !every_port_high_to_edge()); i++) begin
+      if (i % 2 == 0) begin
+        snoop_period = 0;
+        ports_up_at_reset(i / 2);
+      end else begin
+        snoop_period = 16;
+        inputs_up_at_reset(3 + i / 2);
+      end
+      resets_in_traffic++;
+    end
+
+    // each port still high after the edge before its own, in one of the resets at least
     for (int p = 0; p < 8; p++)
       if (reset_port_high_early[p] == 0)
-        fail($sformatf("bench: %s never high before its edge in the six resets in mid-traffic", reset_port_name(p)));
+        fail($sformatf("bench: %s never high before its edge in the %0d resets in mid-traffic", reset_port_name(p),
+                       resets_in_traffic));
       else if (reset_port_high_to_edge[p] == 0)
-        fail($sformatf("%s already low after edge %0d in all six resets in mid-traffic, low from edge %0d on",
-                       reset_port_name(p), reset_port_low_after[p] - 1, reset_port_low_after[p]));
-    $display("reset_core: ports high before their edge, in resets of 6: %0d %0d %0d %0d %0d %0d %0d %0d",
-             reset_port_high_early[0], reset_port_high_early[1], reset_port_high_early[2], reset_port_high_early[3],
-             reset_port_high_early[4], reset_port_high_early[5], reset_port_high_early[6], reset_port_high_early[7]);
-    $display("reset_core: ports still high after the edge before their own, in resets of 6: %0d %0d %0d %0d %0d %0d %0d %0d",
-             reset_port_high_to_edge[0], reset_port_high_to_edge[1], reset_port_high_to_edge[2],
+        fail($sformatf("%s already low after edge %0d in all %0d resets in mid-traffic, low from edge %0d on",
+                       reset_port_name(p), reset_port_low_after[p] - 1, resets_in_traffic, reset_port_low_after[p]));
+    $display("reset_core: ports high before their edge, in resets of %0d: %0d %0d %0d %0d %0d %0d %0d %0d",
+             resets_in_traffic, reset_port_high_early[0], reset_port_high_early[1], reset_port_high_early[2],
+             reset_port_high_early[3], reset_port_high_early[4], reset_port_high_early[5], reset_port_high_early[6],
+             reset_port_high_early[7]);
+    $display("reset_core: ports still high after the edge before their own, in resets of %0d: %0d %0d %0d %0d %0d %0d %0d %0d",
+             resets_in_traffic, reset_port_high_to_edge[0], reset_port_high_to_edge[1], reset_port_high_to_edge[2],
              reset_port_high_to_edge[3], reset_port_high_to_edge[4], reset_port_high_to_edge[5],
              reset_port_high_to_edge[6], reset_port_high_to_edge[7]);
     snoop_period = 16;
@@ -2618,6 +2638,48 @@ module caladesi_tb;
       check_first_access();
     end
     stop_stamps(64);
+  endtask
+
+  localparam int EXTRA_RESETS = 24;
+  int resets_in_traffic;
+
+  function automatic bit every_port_high_to_edge();
+    for (int p = 0; p < 8; p++) if (reset_port_high_to_edge[p] == 0) return 0;
+    return 1;
+  endfunction
+
+  // a core reset that falls half a cycle or less after a negative edge at which every port of the block was high
+  // The walk link is stalled and a snoop response held, so walk_valid and snoop_response_valid stand, and the
+  // partners drop their readys at the fall, so the commit and fabric links keep what they show.
+  task automatic ports_up_at_reset(int trial);
+    int tries = 0;
+    start_traffic();
+    cycles(20);
+    walk_stall_percent = 100;
+    void'(send_memory(key_for(16'h6c00, 26'(trial), 10'($urandom))));
+    cycles(12);
+    response_hold = 1;
+    snoop_queue.push_back({20'hdead5, 26'($urandom)});
+
+    do begin
+      @(negedge clk);
+      tries++;
+    end while (reset_ports() !== 8'hff && tries < 200);
+    if (tries >= 200) fail($sformatf("bench: the ports of the block were never high together (%b)", reset_ports()));
+
+    fork
+      core_reset(CORE_RESET_CYCLES, $urandom_range(400) * period_ns / 1000.0);
+      begin
+        cycles(8);
+        quiet_links();
+      end
+    join
+    wait_ready();
+    cycles(40);
+    stop_traffic();
+    drain();
+    check_first_access();
+    warm_keys();
   endtask
 
   // a core reset from each clk edge of a sensor_clk cycle, with the alarm high on a written threshold

@@ -5,6 +5,7 @@ module top_sensor_crossing_tb;
 
   localparam int CORE_HALF = 625;
   localparam int SENSOR_HALF = 5011;
+  localparam int CORE_RESET_CYCLES = 41;
 
   logic clk = 1'b0;
   logic sensor_clk = 1'b0;
@@ -215,7 +216,7 @@ module top_sensor_crossing_tb;
 
   initial begin
     fork
-      core_reset(16);
+      core_reset(CORE_RESET_CYCLES);
       sensor_reset(4);
     join
     check(!readout_arrived, "readout arrived during reset");
@@ -237,16 +238,16 @@ module top_sensor_crossing_tb;
       repeat (delay) @(posedge clk);
       #($urandom_range(2 * CORE_HALF - 1));
       case (pick)
-        0: core_reset(16);
+        0: core_reset(CORE_RESET_CYCLES);
         1: sensor_reset(4);
         2: fork
-             core_reset($urandom_range(16, 40));
+             core_reset($urandom_range(CORE_RESET_CYCLES, CORE_RESET_CYCLES + 24));
              sensor_reset($urandom_range(4, 8));
            join
         3: fork
-             core_reset(16);
+             core_reset(CORE_RESET_CYCLES);
              begin
-               #($urandom_range(30000));
+               #($urandom_range(3 * CORE_RESET_CYCLES * CORE_HALF));
                sensor_reset(4);
              end
            join
