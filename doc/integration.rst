@@ -180,11 +180,11 @@ synchronously, so the clocks named below must run while it is asserted.
      - A reset of this domain alone
    * - ``rst_n``
      - ``clk`` and ``sensor_clk``
-     - 16 ``clk`` cycles
+     - 41 ``clk`` cycles
      - clears every core register, the core side of the sensor crossings and
        the threshold held at the sensor. Every ``ready`` rises within 8
        cycles of the end, except ``request_ready``, which waits for the
-       banks' tag sweep (about 270 cycles)
+       banks' tag sweep (within 270 cycles)
    * - ``sensor_rst_n``
      - ``sensor_clk``
      - 4 ``sensor_clk`` cycles

@@ -1305,7 +1305,7 @@ Verification
 The testbench (``tb/caladesi_tb.sv``) drives the block through models of the
 mesh stop, the fabric and the walker and checks every port against a
 reference model of :doc:`interface`. The sign-off's bench check runs it
-twelve times, once for each run below. Every run ends with the register
+thirteen times, once for each run below. Every run ends with the register
 reads of ``ERRORS`` and ``IDENT`` and fails on any check that fired.
 
 .. list-table::
@@ -1329,6 +1329,11 @@ reads of ``ERRORS`` and ``IDENT`` and fails on any check that fired.
        of one set in adjacent cycles, faults, permissions, full sets, row
        writes held behind hits, seven and eight walks in one bank, and the
        replacement order from a core reset in one set of every bank
+   * - ``fill_window``
+     - a second request on a walked key at every edge from eight before its
+       fill to fourteen after it, in an idle south and north bank, in a bank
+       with a hit at every edge, and with a page invalidation of another key
+       of the set one edge after the fill, with and without ``fill_fault``
    * - ``config``
      - register access rules, alarm and readout registers, configuration
        packets among traffic
@@ -1340,8 +1345,9 @@ reads of ``ERRORS`` and ``IDENT`` and fails on any check that fired.
        bank
    * - ``reset_core``
      - core resets in mid-traffic, with every valid of the block high, with
-       every input link valid and every ready high, and in each cycle of the
-       threshold, alarm and readout crossings
+       every input link valid and every ready high, with every port high at
+       the fall, and in each cycle of the threshold, alarm and readout
+       crossings
    * - ``reset_sensor``
      - sensor resets in each cycle of the crossings, among hits, during a
        ``THRESHOLD`` write, and with register accesses in the first cycle
@@ -1385,9 +1391,9 @@ alarm synchronizer has taken a change late in every run, and the reset
 synchronizer of each reset that a run places has done so too.
 
 The reset runs start from random register and memory contents. At power-up
-they hold ``rst_n`` for 16 ``clk`` edges and ``sensor_rst_n`` for 4
+they hold ``rst_n`` for 41 ``clk`` edges and ``sensor_rst_n`` for 4
 ``sensor_clk`` edges, and offer a request and a snoop in the first cycle after
-the core reset. Every later core reset lasts 16 ``clk`` cycles and every later
+the core reset. Every later core reset lasts 41 ``clk`` cycles and every later
 sensor reset 40 ns unless the table below gives another length. The table
 gives the case that tests each clause of the reset requirements.
 
@@ -1401,7 +1407,10 @@ gives the case that tests each clause of the reset requirements.
    * - core reset alone in mid-traffic
      - ``reset_core``
      - the first two loops of ``run_reset_core`` (random points, every valid
-       high) and ``inputs_up_at_reset``
+       high), ``inputs_up_at_reset``, and up to 24 more resets alternating
+       ``ports_up_at_reset`` (every port high at the fall) with
+       ``inputs_up_at_reset`` until each port has been high after the edge
+       before its own
      - every port and commit against the reference model, the traffic drains
        after the reset, and nothing taken after the fall commits or walks
    * - sensor reset alone in mid-traffic
@@ -1427,7 +1436,7 @@ gives the case that tests each clause of the reset requirements.
        reaches the sensor
    * - minimum length of the core reset alone
      - ``reset_core``
-     - ``core_reset``, 16 ``clk`` cycles from a random phase, in every case of
+     - ``core_reset``, 41 ``clk`` cycles from a random phase, in every case of
        the run
      - the core reset rows of this table hold after a reset of that length
    * - minimum length of the sensor reset alone
@@ -1460,9 +1469,16 @@ gives the case that tests each clause of the reset requirements.
        below ``THRESHOLD``'s reset value
    * - core reset across the alarm synchronizer
      - ``reset_core``
-     - the loop over 24 ``clk`` offsets, from 16 cycles before to 7 after the
+     - the loop over 49 ``clk`` offsets, from 41 cycles before to 7 after the
        alarm rises
      - ``ALARM`` reads level 1 after the reset while the alarm stays high
+   * - core reset after an alarm against a written threshold
+     - ``reset_core``
+     - ``core_reset_in_sensor_cycle``: ``THRESHOLD`` 0x100 at droop level
+       0x200, then a core reset from each of the eight ``clk`` edges of a
+       ``sensor_clk`` cycle
+     - ``ALARM`` reads 0 after each, since the level is below
+       ``THRESHOLD``'s reset value
    * - core reset in each cycle of the readout crossing
      - ``reset_core``
      - the loop over 64 ``clk`` offsets from a readout strobe
