@@ -152,13 +152,15 @@ module bank_miss_handler
   end
 
   // key match against the miss registers
+  logic [REGISTERS-1:0] key_match;
   logic [REGISTERS-1:0] key_equal;
   logic [MISS_REGISTERS-1:0] joinable;
   logic [MISS_REGISTERS-1:0] owner_open;
   logic killed;
 
   for (genvar i = 0; i < REGISTERS; i++) begin : g_match
-    assign key_equal[i] = miss_valid[i] && miss_key[i] == stage_key;
+    assign key_match[i] = miss_key[i] == stage_key;
+    assign key_equal[i] = miss_valid[i] && key_match[i];
   end
 
   for (genvar i = 0; i < MISS_REGISTERS; i++) begin : g_join
@@ -207,6 +209,59 @@ module bank_miss_handler
   for (genvar i = 0; i < MISS_REGISTERS; i++) begin : g_waiter
     assign waiter[i] = fill_match && miss_valid[i] && !miss_filled[i] && (miss_owner[i] ? fill_index == 3'(i) : miss_parent[i] == fill_index);
   end
+
+  // fault fills of the last two cycles
+  // a fault fill writes no row and its owner can be freed two edges after the
+  // fill, so the owner number is kept until every lookup that was in the bank
+  // at the fill has passed; the freed owner keeps its key and result fields
+  logic [1:0] fault_seen;
+  logic [2:0] fault_owner [2];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fault_seen <= '0;
+    end else begin
+      fault_seen <= {fault_seen[0], fill_match && fill_fault_held && !miss_marked[fill_index]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fault_owner[0] <= fill_index;
+    fault_owner[1] <= fault_owner[0];
+  end
+
+  // fills taken and not yet seen by lookups
+  // lookups see a filled owner's row only from ROW_WRITE on, so until then a
+  // miss on its key takes the owner's result and sends no walk
+  logic [MISS_REGISTERS-1:0] fill_taken;
+  logic [MISS_REGISTERS-1:0] takeable;
+  logic takes_fill;
+  logic take_from_fill;
+  logic take_load;
+  logic [2:0] take_index;
+  logic [FRAME_BITS-1:0] take_frame;
+  logic take_read;
+  logic take_write;
+  logic take_fault;
+
+  for (genvar i = 0; i < MISS_REGISTERS; i++) begin : g_take
+    assign fill_taken[i] = (fill_match && fill_index == 3'(i)) || miss_job_pending[i] || (fault_seen[0] && fault_owner[0] == 3'(i)) || (fault_seen[1] && fault_owner[1] == 3'(i));
+    assign takeable[i] = key_match[i] && fill_taken[i] && !miss_marked[i];
+  end
+
+  assign takes_fill = memory_op && !joins_walk && takeable != '0;
+  assign take_index = first_miss(takeable);
+  assign take_from_fill = fill_match && fill_index == take_index;
+
+  // loaded before the hit and the join are known, which keeps the gate enable
+  // short; a register that does not take the fill loads its fields again at
+  // its own fill, and a free one never shows them
+  assign take_load = stage_valid && memory_op && takeable != '0;
+
+  assign take_frame = take_from_fill ? fill_frame_held : miss_frame[{1'b0, take_index}];
+  assign take_read = take_from_fill ? fill_read_held : miss_read[{1'b0, take_index}];
+  assign take_write = take_from_fill ? fill_write_held : miss_write[{1'b0, take_index}];
+  assign take_fault = take_from_fill ? fill_fault_held : miss_fault[{1'b0, take_index}];
 
   // walk register
   logic walk_load;
@@ -317,9 +372,9 @@ module bank_miss_handler
           miss_filled[i] <= 1'b0;
           miss_job_pending[i] <= 1'b0;
         end else if (allocate_one[i]) begin
-          miss_walk_pending[i] <= !joins_walk;
+          miss_walk_pending[i] <= !joins_walk && !takes_fill;
           miss_marked[i] <= 1'b0;
-          miss_filled[i] <= 1'b0;
+          miss_filled[i] <= takes_fill;
           miss_job_pending[i] <= 1'b0;
         end else begin
           if (walk_load && walk_any && walk_pick == 3'(i)) begin
@@ -340,7 +395,7 @@ module bank_miss_handler
       end
 
       always_ff @(posedge allocate_clk) begin
-        owner_field <= !joins_walk;
+        owner_field <= !joins_walk && !takes_fill;
         parent_field <= join_index;
         write_op_field <= stage_op == OP_WRITE;
         error_field <= stage_error;
@@ -349,16 +404,16 @@ module bank_miss_handler
 
       clock_gate u_fill_data_gate (
         .clk(clk),
-        .enable(waiter[i]),
+        .enable(waiter[i] || (take_load && miss_free[i] && free_index == 4'(i))),
         .scan_enable(scan_enable),
         .gated_clk(fill_data_clk)
       );
 
       always_ff @(posedge fill_data_clk) begin
-        frame_field <= fill_frame_held;
-        read_field <= fill_read_held;
-        write_field <= fill_write_held;
-        fault_field <= fill_fault_held;
+        frame_field <= waiter[i] ? fill_frame_held : take_frame;
+        read_field <= waiter[i] ? fill_read_held : take_read;
+        write_field <= waiter[i] ? fill_write_held : take_write;
+        fault_field <= waiter[i] ? fill_fault_held : take_fault;
       end
 
       assign miss_invalidate[i] = 1'b0;
