@@ -18,6 +18,10 @@ module bank_miss_handler
   input  logic stage_error,
   input  logic [1:0] stage_dropped_way,
 
+  // lookup handshake, both registered
+  input  logic lookup_ready,
+  input  logic read_valid,
+
   output logic result_valid,
   output logic [ENTRY_BITS-1:0] result_entry,
   output logic [FRAME_BITS-1:0] result_frame,
@@ -210,24 +214,55 @@ module bank_miss_handler
     assign waiter[i] = fill_match && miss_valid[i] && !miss_filled[i] && (miss_owner[i] ? fill_index == 3'(i) : miss_parent[i] == fill_index);
   end
 
-  // fault fills of the last two cycles
-  // a fault fill writes no row and its owner can be freed two edges after the
-  // fill, so the owner number is kept until every lookup that was in the bank
-  // at the fill has passed; the freed owner keeps its key and result fields
-  logic [1:0] fault_seen;
-  logic [2:0] fault_owner [2];
+  // fault fills held back
+  // A fault fill writes no row, so its owner keeps its key, its fields and its
+  // result until every request taken at the top before the fill has left the
+  // last stage. By the edge after the bank takes the fill, each of them is in
+  // the bank or in the top's four-deep queue, counting the north relay. They
+  // have all been taken once four more lookups are taken or the queue is seen
+  // empty, and have passed once the lookup pipeline has drained behind them.
+  localparam logic [2:0] HOLD_FILLED = 3'd7;
+  localparam logic [2:0] HOLD_PIPELINE = 3'd2;
+
+  logic ready_before;
+  logic queue_empty;
+  logic fault_fill;
+  logic [MISS_REGISTERS-1:0] fault_hold;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      fault_seen <= '0;
+      ready_before <= 1'b0;
     end else begin
-      fault_seen <= {fault_seen[0], fill_match && fill_fault_held && !miss_marked[fill_index]};
+      ready_before <= lookup_ready;
     end
   end
 
-  always_ff @(posedge clk) begin
-    fault_owner[0] <= fill_index;
-    fault_owner[1] <= fault_owner[0];
+  // the queue was empty if the bank was ready and took nothing
+  assign queue_empty = ready_before && !read_valid;
+  assign fault_fill = fill_match && fill_fault_held && !miss_marked[fill_index];
+
+  for (genvar i = 0; i < MISS_REGISTERS; i++) begin : g_hold
+    logic [2:0] hold_count;
+    logic counting;
+
+    assign counting = hold_count > HOLD_PIPELINE && hold_count < HOLD_FILLED;
+
+    // A marked owner is released, because no later miss may take its fill. An
+    // empty queue shows that the last lookup was taken an edge earlier, so the
+    // wait behind it is one edge shorter.
+    always_ff @(posedge clk) begin
+      if (reset || mark[i]) begin
+        hold_count <= 3'd0;
+      end else if (fault_fill && fill_index == 3'(i)) begin
+        hold_count <= HOLD_FILLED;
+      end else if (counting && queue_empty) begin
+        hold_count <= HOLD_PIPELINE - 3'd1;
+      end else if (hold_count != 3'd0 && (!counting || read_valid)) begin
+        hold_count <= hold_count - 3'd1;
+      end
+    end
+
+    assign fault_hold[i] = hold_count != 3'd0;
   end
 
   // fills taken and not yet seen by lookups
@@ -245,7 +280,7 @@ module bank_miss_handler
   logic take_fault;
 
   for (genvar i = 0; i < MISS_REGISTERS; i++) begin : g_take
-    assign fill_taken[i] = (fill_match && fill_index == 3'(i)) || miss_job_pending[i] || (fault_seen[0] && fault_owner[0] == 3'(i)) || (fault_seen[1] && fault_owner[1] == 3'(i));
+    assign fill_taken[i] = (fill_match && fill_index == 3'(i)) || miss_job_pending[i] || fault_hold[i];
     assign takeable[i] = key_match[i] && fill_taken[i] && !miss_marked[i];
   end
 
@@ -303,7 +338,7 @@ module bank_miss_handler
 
   for (genvar i = 0; i < REGISTERS; i++) begin : g_ready
     if (i < MISS_REGISTERS) begin : g_lookup
-      assign result_ready[i] = miss_valid[i] && !miss_job_pending[i] && miss_filled[i];
+      assign result_ready[i] = miss_valid[i] && !miss_job_pending[i] && !fault_hold[i] && miss_filled[i];
     end else begin : g_invalidation
       assign result_ready[i] = miss_valid[i] && !miss_job_pending[i];
     end

@@ -159,6 +159,8 @@ module iotlb_bank
     .stage_corrected(stage_corrected),
     .stage_error(stage_error),
     .stage_dropped_way(stage_dropped_way),
+    .lookup_ready(lookup_ready),
+    .read_valid(read_valid),
     .result_valid(result_valid),
     .result_entry(result_entry),
     .result_frame(result_frame),
