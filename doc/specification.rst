@@ -66,9 +66,9 @@ it. Widths, depths and field positions are defined once in
 ``rtl/caladesi_pkg.sv``.
 
 The tracker depth ``TRACKER_DEPTH`` is the sizing parameter of the block and
-may lie between 32 and 56. It is 42, in seven groups of six entries, the
-smallest depth at which the workload run holds the commit rate (see
-Throughput).
+may lie between 32 and 56. It is 48, in eight groups of six entries, at
+which the workload run holds the commit rate with margin on seeds that were
+not used to choose it (see Throughput).
 
 Data formats
 ------------
@@ -328,8 +328,8 @@ When entry e is allocated it becomes younger than every other entry. Its
 kept age bits are set, and bit e of every higher entry's age row is cleared.
 Its stream row takes the entries that are live and of its stream, and bit e
 of every other stream row is cleared. Bits for a free entry are stale, and
-every use masks them with a vector of live entries. At 42 entries the stream
-rows hold 42 x 41 = 1,722 flops and the age relation 42 x 41 / 2 = 861.
+every use masks them with a vector of live entries. At 48 entries the stream
+rows hold 48 x 47 = 2,256 flops and the age relation 48 x 47 / 2 = 1,128.
 
 An entry reads its rows against vectors broadcast to every group. It is the
 oldest of a set when no bit of its age row meets the set, it is held back
@@ -651,21 +651,22 @@ streams that wait behind them, about one a snoop for about 15 cycles, add 0.5.
 
 The mean is then about 34 entries. Snoops arrive at random, so the number in
 flight swings by several entries, and the four free entries that ingress
-needs come on top of the peaks. Of 42 entries, 38 can be in use at full rate,
-4 above the estimated mean. The peaks do reach the limit: in the workload run
-at 42 entries, ``request_ready`` is low for a full tracker in 1.3% to 2.1% of
-the cycles on seeds 1 to 8, as the run's count of low cycles by cause shows,
-and the measured rate includes that loss.
+needs come on top of the peaks. Of 48 entries, 44 can be in use at full rate,
+10 above the estimated mean. In the workload run at 48 entries,
+``request_ready`` is low for a full tracker in at most 0.4% of the cycles
+(0 to 17 of 4,096 on seeds 101 to 140), as the run's count of low cycles by
+cause shows, and the measured rate includes that loss.
 
 If the workload set neither ordering attribute, every header would wait for
 every older one and each replay would hold back all commits for about 25
 cycles.
 
 The testbench's workload run measures the rate over 4,096 cycles after
-warm-up and prints ``FIGURE commit_rate R``. The depth is the smallest between
-32 and 56 that holds 0.9375 in that run on seeds 1 to 8. That is 42 entries
-(0.9395 to 0.9460), while 41 entries miss on two seeds and 40 on all eight
-(runs, Commit rate, Depth).
+1,000 cycles of warm-up and prints ``FIGURE commit_rate R``. The depth is 48.
+It gives 0.9495 to 0.9558 on seeds 1 to 8 and at least 0.9485 on seeds 101
+to 140, which were not used to choose it. At 42 entries the same seeds give
+0.9377 at worst, with the tracker full in up to 1.6% of the cycles (runs,
+Commit rate, Depth at 48 entries).
 
 Clocks, resets and modes
 ------------------------
@@ -898,9 +899,8 @@ holds at most 400 flops of one clock domain and never ends on the first flop
 of a synchronizer. Every chain of every level is brought out to the top's
 ``scan_in`` and ``scan_out`` ports. The counts are 8 chains per bank, 18 in
 the tracker and 10 in the top, 60 in all (``TOP_SCAN_CHAINS``). The tracker
-had 7,190 flops at 48 entries (tracker-12), which filled 18 chains of 400. At
-42 entries its 5,957 flops need only 15 chains, and the 18 chains are kept,
-so that a deeper tracker needs no new scan ports. Clock gates take ``scan_enable`` on
+has 7,190 flops at 48 entries, which 18 chains of 400 hold with 10 to spare,
+so a deeper tracker would need more scan ports. Clock gates take ``scan_enable`` on
 their SE pin, and the SRAM chip enables are held off while ``scan_enable`` is
 high.
 

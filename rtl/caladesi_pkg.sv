@@ -1,7 +1,7 @@
 package caladesi_pkg;
 
   // tracker depth, 32 to 56
-  localparam int TRACKER_DEPTH = 42;
+  localparam int TRACKER_DEPTH = 48;
   localparam int TRACKER_GROUP_SIZE = 6;
   localparam int TRACKER_GROUPS = TRACKER_DEPTH / TRACKER_GROUP_SIZE;
   localparam int ENTRY_BITS = 6;

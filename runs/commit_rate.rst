@@ -509,3 +509,62 @@ workload run, which gives ``commit_rate``, passed at every depth. Before the
 select changes (commit ``369f7cc``), 40 entries gave 0.9265 to 0.9329, 42
 entries 0.9365 to 0.9475 on seeds 1 to 6, 44 entries 0.9414 to 0.9470, and
 48 entries 0.9426 to 0.9529, so the select changes cost no rate.
+
+Depth at 48 entries
+-------------------
+
+The depth of 42 held 0.9375 on seeds 1 to 8 of the workload run with 0.002
+to spare, and the workload did not fix the requesters' IDs, on which the
+rate depends (IDs ``0x0101 + 37 i`` gave 1 to 4 requesters in each of 30
+streams). The workload run now uses requester IDs 0 to 63, which the stream
+fold places two in each stream, four pages each (256 keys) and 1,000 cycles
+of warm-up, and snoops only lines of entries that are not marked for
+replay, as the specification's Throughput states. The depth was chosen
+again on seeds 1 to 8 and then measured on seeds 101 to 140, which were not
+used to choose it. Each figure is from a Verilator build of the testbench
+with the bank's second-walk mend and the new workload, with only
+``TRACKER_DEPTH`` changed, and ``+test=workload +seed=N +verilator+seed+N``.
+Every run printed BENCH PASS. The 48-entry figures repeat seed for seed on
+the tree of the commit that sets the depth, where the thirteen runs of the
+bench pass as well.
+
+.. list-table:: ``commit_rate`` by depth, new workload
+   :header-rows: 1
+
+   * - Entries (groups)
+     - Seeds 1 to 8
+     - Seeds 101 to 140, worst and median
+     - Cycles with every entry taken, seeds 101 to 140 (of 4,096)
+   * - 42 (7 x 6)
+     - 0.9429 to 0.9492
+     - 0.9377, 0.9465
+     - 27 to 66
+   * - 48 (8 x 6)
+     - 0.9495 to 0.9558
+     - 0.9485, 0.9516
+     - 0 to 17
+
+At 42 entries the worst of the 40 further seeds is 0.0002 above the target,
+and the tracker is full in up to 1.6% of the cycles, so the rate at that
+depth depends on the seed and on details of the traffic that the
+specification leaves open. 48 entries, the planned depth of the
+requirements, keeps the worst seed 0.011 above the target and fills the
+tracker in at most 0.4% of the cycles. ``TRACKER_DEPTH`` is 48 in eight
+groups of six.
+
+Scratch builds with intermediate forms of the workload (IDs 0 to 63, two or
+four pages, 400 or 1,000 cycles of warm-up, marked entries still snooped)
+on seeds 1 to 500 gave the same order: worst 0.9390 to 0.9419 at 42
+entries, 0.9412 to 0.9460 at 45 (nine groups of five) and 0.9448 to 0.9482
+at 48. They also showed the workload run failing on about 1% of seeds, at
+every depth, with "replay of sequence N loaded at edge K, 24 (or 26) edges
+after its snoop, with no other replay waiting". On seeds 95 and 182 at 42
+entries and seed 23 at 48 the snoop had marked two entries: the older
+replay went at once and passed waiting hits, so the unpaid flag held the
+second for the 22 edges that the specification gives. The reference model
+expected every replay of such a snoop at once, which the specification
+promises only for the first.
+
+At 48 entries the tracker synthesizes to 58,431 cells and 7,190 flops, which
+the 18 scan chains of at most 400 hold with 10 to spare (scan stitch:
+``7190 flops in 18 chains``).
