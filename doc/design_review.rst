@@ -655,11 +655,14 @@ arithmetic were worked through and held. Timing, congestion and IR drop at
        entries miss, so running out of free entries costs rate although
        the derivation says it does not happen.
      - medium
-     - The depth stays at 42, the smallest that holds the rate on eight
-       seeds. The workload run prints its ``request_ready`` low cycles by
-       cause, and the specification gives the full-tracker share (1.3% to
-       2.1% of cycles). Any change to the selects measures the rate again.
-     - workload run, seeds 1 to 8 (runs, Commit rate, Depth)
+     - The depth is 48. With consecutive requester IDs, as the
+       specification now states, 42 entries gave 0.9377 at worst on 40
+       seeds that did not choose the depth, with the tracker full in up to
+       1.6% of the cycles; 48 entries give 0.9485 at worst and at most 0.4%.
+       The workload run prints its ``request_ready`` low cycles by cause.
+       Any change to the selects measures the rate again.
+     - workload run, seeds 1 to 8 and 101 to 140 (runs, Commit rate, Depth
+       at 48 entries)
    * - F7
      - The power shares still follow the first cell estimates, which puts
        the tracker at 16 mW where the synthesized counts give about 29 mW.

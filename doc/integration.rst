@@ -9,21 +9,24 @@ files. The block has no input that names its port, and ``IDENT`` reads
 scan ports and sensor supply, and the figures on this page hold for each
 copy alone.
 
-The design is not signed off. The top at 42 entries has been placed (top-4)
-and its clock stage tried (top-cts-16), but it has not been routed, so every
-figure of the top at 42 entries below comes from the placement or from the
-floorplan script. ``make handoff`` has not yet been run at 42 entries.
+The design is not signed off at 48 entries. The outline below is the
+floorplan script's at commit ``e63ea91``, and no level of it has yet been
+routed and signed off. The pin positions, clock insertion delays, IR drop
+and scan figures on this page are those of the 42-entry layout, from the
+runs named with each figure, and ``make handoff`` has not been run at 48
+entries.
 
 Outline and pins
 ----------------
 
-The die is 316.224 x 261.360 um, 82,648 um2, with the long edge south and an
-aspect ratio of 1.21. ``flow/scripts/floorplan.py`` derives it from the
-synthesized partitions, and ``tests/check_floorplan.py`` reads 1.210 on the
-placed top (top-4). The core lies 2.16 um inside the die on every side. The
-four banks stand in the corners and the tracker between the south banks.
-The sensor stands above the tracker, and the same check reads its centre
-12.9 um from the die centre. The pin positions below are those of top-4.
+The die is 326.160 x 274.320 um, 89,472 um2, with the long edge south and an
+aspect ratio of 1.19. ``flow/scripts/floorplan.py`` derives it from the
+synthesized partitions, and ``tests/check_floorplan.py`` measures it on the
+placed top. The core lies 2.16 um inside the die on every side. The four
+banks stand in the corners and the tracker between the south banks. The
+sensor stands above the tracker, 12.76 um from the die centre by the
+script's derivation. The pin positions below are those of the 42-entry top
+(top-4, die 316.224 x 261.360 um).
 
 .. list-table:: Pin sides
    :header-rows: 1

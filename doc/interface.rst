@@ -423,8 +423,10 @@ Translation
      - each row write sees the other's result; an invalidated way never
        becomes valid again
    * - a fill with ``fill_fault`` set
-     - every request waiting on it commits with status 1; nothing is
-       installed
+     - every request waiting on it, and every request on its key transferred
+       before the fill, commits with status 1; nothing is installed; a
+       request on its key transferred at the fill's edge or later commits
+       with status 1 or sends a walk of its own
    * - a fill whose ``fill_id`` names no outstanding walk
      - ignored; the walker must never send one
    * - a register write and requests before it

@@ -39,12 +39,12 @@ is a black box.
    * - bank partition
      - ``iotlb_bank``
      - ``u_bank0`` to ``u_bank3``
-     - 13,500 each
+     - 14,800 each
      - 3 ``fakeram_256x128``
    * - tracker partition
      - ``prefetch_tracker``
      - ``u_tracker``
-     - 50,300 at 42 entries
+     - 58,400 at 48 entries
      - 2 ``fakeregfile_64x64``
    * - sensor
      - ``droop_sensor``
@@ -52,8 +52,8 @@ is a black box.
      - none
      - none
 
-The planned sizes are those of synthesis at 42 entries (bank 13,512 and
-tracker 50,294 cells at commit ``1cabdcf``, top about 11,700), about 116,000
+The planned sizes are those of synthesis at 48 entries (bank 14,822 and
+tracker 58,429 cells at commit ``e63ea91``, top about 11,700), about 129,000
 cells in all. The tracker is twice its first estimate because allocation into
 any free entry keeps an age relation, stream rows and registered select flags
 for every entry.
@@ -187,7 +187,7 @@ Units and pipeline
      - the entries of the next two allocations, the free count
    * - entry table
      - tracker
-     - entries in seven groups of six, with line address, state, stream,
+     - entries in eight groups of six, with line address, state, stream,
        outstanding request count, replay mark, the entry's stream row and its
        half of the age relation in flops
    * - prefetch issue
@@ -232,7 +232,14 @@ Each bank has eight miss registers. Ingress counts the lookups in flight in
 each bank and accepts a request only while every bank has fewer than eight,
 so a miss always finds a free miss register and never holds up a later hit in
 the same bank. A miss on a key whose walk is outstanding and not marked waits
-on that walk. A page invalidation is sent to every bank behind the lookups
+on that walk. A miss on a key whose unmarked owner has taken its fill and
+whose row is not yet written takes the fill's frame, permissions and fault
+into a register of its own, already filled, and sends no walk. A fault fill
+writes no row, so its owner holds its key, fault and result until every
+request transferred before the fill has passed the last stage: a three-bit
+count per register ends the hold once the bank has taken four more lookups
+or seen its queue empty, and then waits two edges of pipeline. Lookups held
+back by ``lookup_ready`` are not counted, and a mark ends the hold. A page invalidation is sent to every bank behind the lookups
 already queued and marks any outstanding walk for its key. A marked walk's
 fill goes only to the lookups that were waiting on it and is not installed,
 and a later miss on that key sends its own walk. A global invalidation
@@ -913,9 +920,12 @@ figures of the specification (banks 53%, tracker 48%) apply after scan
 insertion and before timing repair, and the flow sets each partition's core
 from them. ``flow/scripts/floorplan.py`` derives every size below from the
 synthesized netlists of both partitions and prints the derivation in the
-level's ``floorplan.txt``. The figures here are from the syntheses of the
-42-entry tracker and the bank at commit ``1cabdcf``, and the positions are
-read from the placed databases of bank-7, tracker-13 and top-4.
+level's ``floorplan.txt``. The outline and the partition sizes here are from
+the syntheses of the 48-entry tracker and the bank at commit ``e63ea91``.
+The positions in the placement tables below were read from the placed
+databases of bank-7, tracker-13 and top-4 in the 42-entry outline; the
+script places every object by the same rules at 48 entries, and the
+floorplan check measures the result on each build.
 
 Outline
 ~~~~~~~
@@ -951,21 +961,21 @@ step, so the result lies within about 0.02 of 1.2.
      - Die
      - Ratio
      - Die area (um2)
-   * - 79.920 x 116.640
-     - 136.512 x 112.320
-     - 322.272 x 257.040
-     - 1.254
-     - 82,837
-   * - 78.192 x 118.800
-     - 133.920 x 114.480
-     - 316.224 x 261.360
-     - 1.210
-     - 82,648
-   * - 76.896 x 120.960
-     - 131.328 x 116.640
-     - 311.040 x 265.680
-     - 1.171
-     - 82,637
+   * - 78.192 x 123.120
+     - 149.904 x 118.800
+     - 332.208 x 270.000
+     - 1.230
+     - 89,696
+   * - 76.464 x 125.280
+     - 147.312 x 120.960
+     - 326.160 x 274.320
+     - 1.189
+     - 89,472
+   * - 75.168 x 127.440
+     - 144.720 x 123.120
+     - 320.976 x 278.640
+     - 1.152
+     - 89,437
 
 The second row is used. The die area hardly depends on the bank height, and
 a deeper tracker widens and raises the die together. The same script on a
@@ -982,31 +992,31 @@ here but not every depth up to 56.
 
    * - Figure
      - Bank
-     - Tracker (42 entries)
+     - Tracker (48 entries)
    * - Cells as synthesized
-     - 13,512
-     - 50,292
+     - 14,822
+     - 58,429
    * - Flops
-     - 2,237
-     - 5,957
+     - 2,262
+     - 7,190
    * - Cell area with scan flops (um2)
-     - 1,985.3
-     - 6,698.0
+     - 2,134.4
+     - 7,878.3
    * - Tap cells, estimated (um2)
-     - 63.0
-     - 84.9
+     - 53.2
+     - 89.8
    * - Macros and halos (um2)
      - 5,002.4
      - 634.6
    * - Die (um)
-     - 78.192 x 118.800
-     - 133.920 x 114.480
+     - 76.464 x 125.280
+     - 147.312 x 120.960
    * - Core (um, 1.08 um inside the die)
-     - 76.032 x 116.640
-     - 131.760 x 112.320
+     - 74.304 x 123.120
+     - 145.152 x 118.800
    * - Utilization of the free core
-     - 53.0%
-     - 47.9%
+     - 52.8%
+     - 48.0%
 
 Top-level placement
 ~~~~~~~~~~~~~~~~~~~
@@ -1058,8 +1068,9 @@ sets, in um from the south-west die corner.
      - 80.352, 125.280
      -
 
-The die is 316.224 by 261.360 um, an aspect ratio of 1.21 with the long edge
-south, and 82,648 um2. The north banks are placed one 2.16 um grid step below
+In that outline the die is 316.224 by 261.360 um (1.21, 82,648 um2). At 48
+entries it is 326.160 by 274.320 um, an aspect ratio of 1.19 with the long
+edge south, and 89,472 um2. The north banks are placed one 2.16 um grid step below
 the top of the core, because a mirrored copy moves up onto its tracks when
 it is placed (by 0.024 um here). The channel between the rows is therefore
 8.664 um, and 4.296 um remain above the north banks.
@@ -1141,7 +1152,7 @@ lower-left corners are (25.920, 2.160) and (34.560, 2.160). At the middle of
 the south edge they had blocked M2 and M4 across the centre line
 (tracker-9), where the age bits cross.
 
-The entries are kept in seven groups of six. Each group holds its entries'
+The entries are kept in eight groups of six. Each group holds its entries'
 lines, snoop match, stream rows and kept age bits, and its share of the
 prefetch and commit selects and of the commit cancel, so that each entry is
 placed together. Only broadcasts, kept age bits and group results cross the
@@ -1149,9 +1160,10 @@ partition. The result ports are on the west, east and north edges and the
 fabric, snoop and commit ports on the south edge. :doc:`partitions` gives
 each partition's pin spans.
 
-tracker-13 fills 48.0% of its free core when placed, and its worst setup
-slack between registers at SS with ideal clocks is +83.0 ps. Its 5,957 flops
-are stitched into 18 scan chains of at most 331 flops.
+At 48 entries the placed tracker (tracker-14, on the outline of the bank
+before its second-walk mend) fills 48.3% of its free core, and its worst
+setup slack at SS with ideal clocks is +6.8 ps, from ``fabric_ready`` to an
+entry's replay flag. Its 7,190 flops are stitched into 18 scan chains.
 
 Pins
 ~~~~
@@ -1253,7 +1265,7 @@ is far inside its 2%.
      - 99.7
 
 The total is about 100 mW, or 1.21 W/mm2 over the 0.0826 mm2 die at 42
-entries, and about 140 mA per rail at 0.7 V. Shared out by the synthesized
+entries (1.12 W/mm2 over the 0.0895 mm2 die at 48), and about 140 mA per rail at 0.7 V. Shared out by the synthesized
 cell counts (about 116,000 in all), a bank draws about 16 mW (9 mW of SRAM
 and 7 mW of logic), the tracker about 29 mW (3 mW of register files and
 26 mW of logic, about 1.9 W/mm2 over its 0.0153 mm2) and the top's own logic
