@@ -948,6 +948,103 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - 0
      - not read
      - 2,010.8
+   * - bank-eco-11
+     - ``iotlb_bank``
+     - 6_eco in ``make -j2 signoff`` at ``c876bd7``; SIGNOFF PASS, and
+       ``--release`` SIGNOFF PASS (runs/closing_45)
+     - +50.0
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - not read
+     - not read
+   * - tracker-eco-15
+     - ``prefetch_tracker``
+     - 6_eco in ``make -j2 signoff`` at ``c876bd7``, 8 threads; SIGNOFF
+       PASS, and ``--release`` SIGNOFF PASS (runs/closing_45)
+     - +6.2
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - not read
+     - not read
+   * - top-eco-27
+     - ``caladesi_iopt``
+     - 6_eco, second round, in ``make -j2 signoff`` at ``c876bd7``, on
+       bank-eco-11 and tracker-eco-15; repeats top-12, top-eco-24 and
+       top-eco-25 figure for figure; SIGNOFF PASS, 29 checks; project checks
+       not run (runs/closing_45, closing_46)
+     - +58.4
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - not read
+     - 2,010.8
+   * - tracker-14
+     - ``prefetch_tracker``
+     - 3_place, 48 entries, 149.9 x 118.8 um on the bank's outline before
+       its second-walk mend, 8 threads; trial (runs/closing_46)
+     - +6.8
+     - 0
+     - -33.7
+     - not routed
+     - not routed
+     - 57,755
+     - 7,937.1
+   * - tracker-route-9
+     - ``prefetch_tracker``
+     - 5_route from tracker-14, 1 h 18 min of detailed routing
+     - -61.7 (flow's extraction)
+     - not read
+     - +0.6 (flow's extraction)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - tracker-eco-16
+     - ``prefetch_tracker``
+     - 6_eco on tracker-route-9, first round; two slews open
+     - -22.6 (flow's extraction)
+     - not read
+     - -32.2 (flow's extraction)
+     - 0
+     - not read
+     - not read
+     - not read
+   * - bank-8
+     - ``iotlb_bank``
+     - 3_place, the bank with the first form of the second-walk mend, on
+       the outline of tracker-14, 4 threads; trial (runs/closing_46)
+     - +58.2
+     - 0
+     - -5.9
+     - not routed
+     - not routed
+     - 14,778
+     - 2,120.9
+   * - bank-route-5
+     - ``iotlb_bank``
+     - 5_route from bank-8
+     - +37.3 (flow's extraction)
+     - not read
+     - +2.5 (flow's extraction)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - bank-eco-12
+     - ``iotlb_bank``
+     - 6_eco on bank-route-5, two rounds, nothing open; no sign-off run
+     - +49.4 (flow's extraction)
+     - not read
+     - +7.7 (flow's extraction)
+     - 0
+     - not read
+     - not read
+     - not read
    * - top-eco-17
      - ``caladesi_iopt``
      - a fourth ECO round on top-eco-16 with buffers along the channel
@@ -1043,4 +1140,5 @@ Records
    closing_43
    closing_44
    closing_45
+   closing_46
    handoff
