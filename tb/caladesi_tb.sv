@@ -2155,6 +2155,7 @@ module caladesi_tb;
     fill_window("bank 0 with a hit at every edge", 1, 0, -8, 14, 0);
     fill_window("bank 0 with a hit at every edge and an invalidation in the set after the fill", 2, 0, -8, 14, 0);
     fill_window("fault fill in idle bank 0", 0, 0, -8, -1, 1);
+    fill_window("fault fill in idle bank 3", 0, 3, -8, -1, 1);
     fill_window("fault fill in bank 0 with a hit at every edge", 1, 0, -8, -1, 1);
   endtask
 
