@@ -67,7 +67,6 @@
       "+test=replay",
       "+test=alarm",
       "+test=translation",
-      "+test=fill_window",
       "+test=config",
       "+test=backpressure +seed=7",
       "+test=errors",

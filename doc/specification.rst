@@ -1317,7 +1317,7 @@ Verification
 The testbench (``tb/caladesi_tb.sv``) drives the block through models of the
 mesh stop, the fabric and the walker and checks every port against a
 reference model of :doc:`interface`. The sign-off's bench check runs it
-thirteen times, once for each run below. Every run ends with the register
+twelve times, once for each run below, which is the most that it runs. Every run ends with the register
 reads of ``ERRORS`` and ``IDENT`` and fails on any check that fired.
 
 .. list-table::
@@ -1339,13 +1339,13 @@ reads of ``ERRORS`` and ``IDENT`` and fails on any check that fired.
    * - ``translation``
      - shared walks, invalidations passing walks, a fill and an invalidation
        of one set in adjacent cycles, faults, permissions, full sets, row
-       writes held behind hits, seven and eight walks in one bank, and the
-       replacement order from a core reset in one set of every bank
-   * - ``fill_window``
-     - a second request on a walked key at every edge from eight before its
-       fill to fourteen after it, in an idle south and north bank, in a bank
-       with a hit at every edge, and with a page invalidation of another key
-       of the set one edge after the fill, with and without ``fill_fault``
+       writes held behind hits, seven and eight walks in one bank, a second
+       request on a walked key at every edge from eight before its fill to
+       fourteen after it (``fill_window_cases``: an idle south and north
+       bank, a bank with a hit at every edge, and a page invalidation of
+       another key of the set one edge after the fill, with and without
+       ``fill_fault``), and the replacement order from a core reset in one
+       set of every bank
    * - ``config``
      - register access rules, alarm and readout registers, configuration
        packets among traffic

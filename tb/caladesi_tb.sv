@@ -1791,6 +1791,7 @@ module caladesi_tb;
         fail($sformatf("%0d of %0d hits around the fills measured", hits_measured - measured, expected));
     end
 
+    fill_window_cases();
     replacement_order();
   endtask
 
@@ -2147,9 +2148,7 @@ module caladesi_tb;
              last, cases, walked_at == "" ? " none" : walked_at, closed_at == "" ? " none" : closed_at);
   endtask
 
-  task automatic run_fill_window();
-    build_keys(1);
-    warm_keys();
+  task automatic fill_window_cases();
     fill_window("idle bank 0", 0, 0, -8, 14, 0);
     fill_window("idle bank 3", 0, 3, -8, 14, 0);
     fill_window("bank 0 with a hit at every edge", 1, 0, -8, 14, 0);
@@ -4070,7 +4069,6 @@ module caladesi_tb;
       "replay": run_replay();
       "alarm": run_alarm();
       "translation": run_translation();
-      "fill_window": run_fill_window();
       "config": run_config();
       "backpressure": run_backpressure();
       "errors": run_errors();
