@@ -38,24 +38,34 @@ owner holds its key, fault and result until every request transferred
 before the fill has passed the last stage: a three-bit count per register
 ends the hold once the bank has taken four more lookups or seen its queue
 empty, then waits two edges (``d247cea``). The first form kept the owner's
-number for two cycles only, and ``fill_window`` still found a second walk
+number for two cycles only, and the fill window cases still found a second walk
 for a request one edge before a fault fill.
 
-The ``fill_window`` run puts a second request on a walked key at every edge
+The fill window cases (``fill_window_cases``, first a run of their own and
+now part of the translation run, since sign-off's bench check takes at most
+twelve runs) put a second request on a walked key at every edge
 from eight before its fill to fourteen after it, in an idle south and north
 bank, with a hit at every edge, and with a page invalidation of another key
 of the set one edge after the fill, with and without ``fill_fault``. On the
-design before the mend it fails 73 cases::
+design before the mend (the RTL of ``f59ad04`` with this testbench) they
+fail 78 cases::
 
-  idle bank 0: second request on key 3c04000301283 at edge 802, -4 edges from the fill of the first walk at edge 806: 2 walks, commit status 0 address 2f4b8a9120f25; one walk and status 0 frame 8d9310eaa1 expected
-  idle bank 3: second request on key 3c1a000306a02 at edge 2653, -5 edges from the fill ... at edge 2658: 2 walks, ...
+  BENCH FAIL fill_window cycle 845: idle bank 0: second request on key 3c04000301283 at edge 794, -4 edges from the fill of the first walk at edge 798: 2 walks, commit status 0 address 2f4b8a9120480; one walk and status 0 frame 8d9310eaa1 expected
+  BENCH FAIL fill_window cycle 2694: idle bank 3: second request on key 3c1a000306a02 at edge 2637, -5 edges from the fill of the first walk at edge 2642: 2 walks, commit status 0 address fdd2be8f1c3bd; one walk and status 0 frame 521a04c89d expected
+  BENCH FAIL fill_window with 78 errors
 
-with second walks from four edges before the fill to ten after it. After
-``1f42650`` one case failed::
+with second walks from five edges before the fill to ten after it, and
+for fault fills at every offset from five (north bank) or four (south bank)
+edges before the fill to one before it::
+
+  fill_window: fault fill in idle bank 3, offsets -8 to -1 in 8 cases, second walks at offsets: -5 -4 -3 -2 -1, closed: none
+
+After ``1f42650`` (and before the north bank's fault case was added) one
+case failed::
 
   fault fill in idle bank 0: second request on key 3c890003225cb at edge 16426, -1 edges from the fault fill of the first walk at edge 16427: 2 walks, commit status 0 ...; one walk and status 1 expected
 
-and after ``d247cea`` the run passes. With ``lookup_ready`` forced low for 6
+and after ``d247cea`` every case passes. With ``lookup_ready`` forced low for 6
 or 40 edges from a fault fill (a scratch stimulus, not part of the bench),
 requests transferred one to four edges before it waited 8 to 45 edges in the
 queue and each committed with status 1 after one walk. A request on the key
@@ -157,7 +167,14 @@ one grid step (bank 76.464 x 125.280 um, tracker 147.312 x 120.960 um, die
      - 6_eco, first round, flow's extraction
      - -22.6
      - -32.2
-     - two slews open
+     - 231 cells added, two slews open
+   * - tracker-eco-17
+     - 6_eco, second round, flow's extraction
+     - -4.1
+     - +3.5
+     - 280 cells added, three slews open; the third round (28 cells) was
+       killed by the kernel for memory while the clean clone's tracker
+       routed beside it
    * - bank-8
      - 3_place
      - +58.2

@@ -1014,6 +1014,17 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - not read
      - not read
      - not read
+   * - tracker-eco-17
+     - ``prefetch_tracker``
+     - 6_eco on tracker-eco-16, second round; three slews open; the third
+       round was killed for memory (runs/closing_46)
+     - -4.1 (flow's extraction)
+     - not read
+     - +3.5 (flow's extraction)
+     - 0
+     - not read
+     - not read
+     - not read
    * - bank-8
      - ``iotlb_bank``
      - 3_place, the bank with the first form of the second-walk mend, on

@@ -6,56 +6,53 @@ I/O virtual address to a physical address in four IOTLB bank partitions, asks
 the coherent fabric for ownership of the line as soon as the translation is
 known, and releases the translated header in PCIe order once the line is
 owned. It is built in ASAP7 for an 800 MHz core clock as a top level with four
-`iotlb_bank` partitions, one `prefetch_tracker` partition of 42 entries and
+`iotlb_bank` partitions, one `prefetch_tracker` partition of 48 entries and
 the power-management team's droop sensor.
 
-All three levels are signed off. One `make -j2 signoff` from a clean
-checkout of `8ede9a4`, with `build/` empty, rebuilt every level to GDS with
-its ECO and gave SIGNOFF PASS at `iotlb_bank` (bank-eco-10),
-`prefetch_tracker` (tracker-eco-14) and `caladesi_iopt` (top-eco-23), and
-`signoff run --release` passes on every level's databases from that run
-(the top's on its third try, after a later step of the same run had merged
-the partitions' GDS again and their `--release` runs were repeated; see
-Status). `v1.0` is not tagged, since one project check failed in that run;
-its cause is fixed since (runs/closing_45), and no clean-checkout run has
-been made with the fix yet. All figures below come from that run at
-`8ede9a4` unless a row says otherwise; the project's own checks of that run
-are listed under Status with what remains open (runs/closing_44).
+The design at this commit is not signed off. Commit `e63ea91` mends a second
+walk that a bank sent for a key whose fill had been taken but not yet
+written, sets the tracker depth to 48 so that the commit rate holds on seeds
+that did not choose it, and budgets the tracker's `snoop_response_ready` at
+the top's 680 ps (runs/closing_46). Every level must therefore be laid out
+and signed off again, and no `make -j2 signoff` has yet been run on it. The
+last design signed off, at 42 entries, passed at every level in the
+`make -j2 signoff` runs at `8ede9a4` and `c876bd7`; its layout figures stay
+in the table below, marked with their run, and do not describe this
+commit's RTL.
 
 ![caladesi_iopt routed at 1.21:1 after its ECO (top-eco-23, make -j2 signoff at 8ede9a4)](runs/caladesi_iopt.routed.png)
 
 ## Targets and results
 
-RTL figures come from the testbench at commit `e45d702` (`signoff run
-signoff/caladesi_iopt.toml --only lock,design,bench,mutants,coverage`, the
-workload run on seeds 1 to 8 at `4680f4c`, and the mutants run of `make ci`
-at `b1a2c33`); the sign-off runs of the `make -j2 signoff` run at `8ede9a4`
-repeat the bench, coverage and mutant figures. Layout figures come from that
-run, from a clean checkout of `8ede9a4` with `build/` empty (4 h 55 min):
-bank-eco-10, tracker-eco-14 and top-eco-23 with the run's flat timing,
-levels, scan shift and floorplan checks, as runs/closing_44 records. Timing
-is sign-off's, at SS for setup and at SS, TT and FF for hold, with
-extracted parasitics, 5% OCV and 40 ps setup uncertainty, in both modes.
+RTL figures come from this commit: the testbench, coverage and mutants from
+`make ci` on a clean clone of `cac8d8f` with an empty HOME (1,097 s), and the workload
+run on seeds 1 to 8 and 101 to 140 (runs/commit_rate, Depth at 48 entries).
+Layout figures are those of the 42-entry design from the `make -j2 signoff`
+run at `8ede9a4` (bank-eco-10, tracker-eco-14, top-eco-23, runs/closing_44);
+the run at `c876bd7` repeated the partitions figure for figure and gave the
+top's sign-off row of runs/closing_45. Timing is sign-off's, at SS for setup
+and at SS, TT and FF for hold, with extracted parasitics, 5% OCV and 40 ps
+setup uncertainty, in both modes.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sustained commit rate, snoop every 32 cycles | 0.9375 | 0.9429 (seeds 1 to 8: 0.9395 to 0.9460) at 42 entries | workload run |
-| Hit request to prefetch issue | at most 14 cycles, every hit | 11 (worst of any run 12), stall edges not counted | all runs |
-| Alarm pin to prefetch stop | at most 4 cycles | 3 | alarm run |
-| Testbench runs | all pass | 16 of 16 | `signoff run --only bench` |
-| Coverage, lines and branches | 90% | 100% and 99.5% (top) | `signoff run --only coverage` |
+| Sustained commit rate, snoop every 32 cycles | 0.9375 | 0.9536 at 48 entries (seeds 1 to 8: 0.9495 to 0.9558; seeds 101 to 140: 0.9485 to 0.9558) | workload run at `e63ea91` |
+| Hit request to prefetch issue | at most 14 cycles, every hit | 11 (worst of any run 13, in the translation run's fill window cases), stall edges not counted | all runs at `e63ea91` |
+| Alarm pin to prefetch stop | at most 4 cycles | 3 | alarm run at `e63ea91` |
+| Testbench runs | all pass | 12 runs, 16 of 16 items | `signoff run --only bench` in `make ci` at `cac8d8f` |
+| Coverage, lines and branches | 90% | 100% (940 of 940) and 99.5% (438 of 440) | `signoff run --only coverage` in `make ci` at `cac8d8f` |
 | Mutants caught (top draw) | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; of four survivors three proved equivalent outside the check, one argued by hand | `signoff run --only mutants` at `b1a2c33` |
 | `iotlb_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +50.0 ps, hold +3.8 ps, IR 0.234%, 17.8 mW, no DRC marker outside the stock classes; `--release` SIGNOFF PASS, 28 checks | bank-eco-10 in `make -j2 signoff` at `8ede9a4`, runs/closing_44 |
 | `prefetch_tracker` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +6.2 ps, hold +4.7 ps, IR 0.349%, 22.5 mW; `--release` SIGNOFF PASS, 28 checks | tracker-eco-14 in `make -j2 signoff` at `8ede9a4`, runs/closing_44 |
 | `caladesi_iopt` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +39.6 ps, hold +13.7 ps, IR 1.058% (sensor supply 0.074%), 100.43 mW, levels and goals pass | top-eco-23 in `make -j2 signoff` at `8ede9a4`, runs/closing_44 |
 | Flat timing, both levels | no negative slack | func: setup +6.2 ps at SS, +238.7 ps at FF, hold +24.1 ps at SS and +3.8 ps at FF; shift: setup +619.3 ps at SS, hold +26.5 ps at SS and +6.9 ps at FF | `make flat-timing` in the `make -j2 signoff` run at `8ede9a4` (top-eco-23), runs/closing_44 |
-| Die | about 1.2:1, at most 96,000 um2 | 316.224 x 261.360 um, 1.210:1, 82,648 um2 | `make check-floorplan` and sign-off `goals` in the `make -j2 signoff` run at `8ede9a4` |
+| Die | about 1.2:1, at most 96,000 um2 | 48 entries: 326.160 x 274.320 um, 1.189:1, 89,472 um2 by the floorplan script; 42 entries: 316.224 x 261.360 um, 1.210:1, 82,648 um2 | floorplan script at `e63ea91`; `make check-floorplan` and sign-off `goals` in the `make -j2 signoff` run at `8ede9a4` |
 | Starting utilization | banks 53%, tracker 48% | 52.1%, 48.1% | `make check-floorplan` in the `make -j2 signoff` run at `8ede9a4` |
 | South band and channels | at most 12 um | 10.8 um, widest channel 10.8 um | `make check-floorplan` in the `make -j2 signoff` run at `8ede9a4` |
 | Sensor from the die centre | within 15 um | 12.9 um | `make check-floorplan` in the `make -j2 signoff` run at `8ede9a4` |
 | SLVT share | at most 32% of cells | 20.5% bank, 22.0% tracker, 15.1% top | `make check-levels` in the `make -j2 signoff` run at `8ede9a4` |
 | Static IR drop | 0.5% in each partition, 1.5% at the top | bank 0.234%, tracker 0.349%, top 1.058% (sensor supply 0.074%) | sign-off `ir` in the `make -j2 signoff` run at `8ede9a4` |
-| Four-state run after reset | no control output unknown | passes | `make fourstate` in the `make -j2 signoff` run at `8ede9a4` and in CI |
+| Four-state run after reset | no control output unknown | passes, with `rst_n` held 41 cycles | `make fourstate` in `make ci` at `cac8d8f` |
 | Scan shift through every chain | every chain | bank 8 chains, tracker 18 chains, and the top's 60 chains through the partitions (17,116 flops) pass | `make scan-shift-bank`, `-tracker`, `-top` in the `make -j2 signoff` run at `8ede9a4` |
 | Clock across levels (the project's limits, Partition budgets) | partition 290 ps, 350 ps below the shared cell, 5 ps between the levels' means | bank 237.0 ps, tracker 282.5 ps, 2.2 ps between the means; the latest port register 350.9 ps below the shared cell (fails by 0.9 ps) | `make check-levels` in the `make -j2 signoff` run at `8ede9a4` (top-eco-23) |
 
@@ -107,69 +104,61 @@ or wrapper of its checks.
 
 ## Status
 
-Closed at this commit: allocation into any free entry at 42 entries, the
-smallest depth that holds the commit rate on eight seeds; the snoop cancel
-and both selects restructured for their cycle; every port gated with the
-reset of the logic behind it; the hit limit counted over edges that are not
-stall edges for every hit, row writes included; a sensor reset alone no
-longer disturbs core traffic; the floorplan derived again at 1.21:1 with
-every floorplan rule passing on the built levels; `iotlb_bank` signed off;
-the tracker and the top routed with no router violation; scan shift through
-every chain of the partitions and of the top through them; the clock
-limits of the levels check derived again from the trees at 42 entries;
-`make signoff` safe under `-j`. The fourth review's findings are in
-doc/design_review.rst with the run that covers each.
+Closed at this commit, by tests on the RTL:
 
-Also closed: all three levels signed off by one `make -j2 signoff` from a
-clean checkout of `8ede9a4` (4 h 55 min, runs/closing_44), with
-`--release` passing on `iotlb_bank` and `prefetch_tracker`; the top's slews,
-by buffers along the channel route; the partitions' inputs, whose views now
-carry the cells' slew limit, so that flat timing at SS passes (+6.2 ps where
-`fa04d36` read -4.8 ps); the levels' spread, 2.2 ps against 5 ps, by pads
-of each level's own and threshold voltage swaps chosen on the extracted
-wires; the hand-off views, written whole by that run (`make handoff`).
+* A request on a key whose fill has been taken but not yet written takes
+  that fill and sends no walk, and every request on a fault-filled key
+  transferred before the fill commits with status 1. The translation run's
+  fill window cases fail before the mend and pass after it
+  (runs/closing_46).
+* The workload run uses requester IDs 0 to 63, and the tracker depth is 48:
+  0.9485 at worst on 40 seeds that did not choose the depth, where 42
+  entries gave 0.9377 (runs/commit_rate).
+* The tracker is constrained and signed off with `snoop_response_ready` at
+  740 ps, the top's 680 ps plus 60 ps of wire.
+* The core reset's minimum is 41 `clk` cycles, so that the threshold
+  register beside the sensor is reset and compared against before the
+  alarm synchronizer leaves reset; the reset runs use that length, and a
+  new case that fails at 16 cycles passes at 41.
+* The reference model expects only a snoop's first replay at once, as the
+  specification gives; seeds 1 to 300 of the workload run pass.
 
-Closed since that run, and not yet repeated from a clean checkout:
+Open:
 
-* The nets between the top's clock buffers are routed on M5 and above, so
-  the branch to `u_bank3` crosses the sensor on M6 (70.9 um of wire for
-  70 um, where it had 131.2 um on M4). A top built so on the `8ede9a4`
-  run's partitions (top-eco-25) reads the latest port register 336.1 ps
-  below the shared cell and the levels 4.0 ps apart, with flat timing
-  passing in both modes (runs/closing_45).
-* A level's GDS step calls the flow's finish only while its routed database
-  is newer than its GDS. The flow's merge depends on a phony target, so
-  `make top-abstract`, which `make signoff` runs after the top's sign-off,
-  had merged both partitions' GDS again at `8ede9a4`, and the top's
-  `--release` failed twice until the partitions' runs were repeated
-  (runs/closing_44). On that build and in the trial above the partitions'
-  GDS now keep their write time.
-
-Open, listed in `signoff/pending` where a check measures them:
-
-* The latest port register of the levels lies 350.9 ps below the last
-  shared clock cell against the project's 350 ps in the `8ede9a4` run
-  (`level_insertion_top`), until a clean-checkout run with the fix above
-  passes the check.
-* The clock stage still balances the levels on straight-line wire
-  estimates, and the branch to `u_bank1` still goes round the sensor on
-  the trial (128.0 um of wire); the ECO's choice of masters closes the gap,
-  and the levels' spread (4.0 ps on the trial) uses more of its 5 ps than
-  the 2.2 ps of `8ede9a4`.
-* `v1.0` is not tagged: it waits for one `make -j2 signoff` from a clean
-  checkout with both fixes and a `--release` run on every level.
+* Every level of this commit is to be laid out and signed off by one
+  `make -j2 signoff` from a clean checkout, with flat timing in both modes
+  at SS and FF and the project's checks, then the README's figures taken
+  from that run. A start on the partitions (from a clean clone of
+  `e63ea91`, 15:59) had not finished when this commit was made.
+* A 48-entry tracker trial (tracker-14 on the outline before the bank
+  mend) routed with no violation and read setup -61.7 ps on the flow's
+  extraction, -22.6 ps with hold -32.2 ps after its first ECO round and
+  -4.1 ps with hold +3.5 ps and three slews open after its second; the
+  tracker's timing at 48 entries is not yet closed (runs/closing_46).
+* The latest port register of the levels lay 350.9 ps below the last
+  shared clock cell against the project's 350 ps at `8ede9a4`
+  (`level_insertion_top` in `signoff/pending`); the fix (clock nets between
+  buffers on M5 and above) gave 336.1 ps on a trial and was not checked by
+  a complete clean run before the design changed.
+* The page figures of doc/integration.rst and the placement tables of the
+  specification are those of the 42-entry outline until the 48-entry top
+  is built.
+* `v1.0` is not tagged.
 * The bank's result outputs may use 410 ps inside the bank while the
   tracker's inputs assume a register at the pin (review finding F3); the
-  routed bank takes 234 ps.
-* Of the four surviving mutants of the top draw, 19, 30 and 107 are shown
-  equivalent by SymbiYosys proofs with written hand steps (`make
-  mutant-proofs`), and 24 rests on an argument by hand (runs/mutants).
+  routed 42-entry bank took 234 ps.
+* Of the four surviving mutants of the top draw at `b1a2c33`, 19, 30 and
+  107 are shown equivalent by SymbiYosys proofs with written hand steps
+  (`make mutant-proofs`), and 24 rests on an argument by hand
+  (runs/mutants).
 
 ## RTL freeze
 
 The RTL was frozen at commit `75c4a60` (the files under `rtl/`). Changes
 since then each have a reason from a report, a review or a failing test:
-allocation into any free entry for the failing commit rate (review row B3)
-and its depth of 42 from the workload run, the snoop cancel and selects for
-the third review's E2, the reset gating of the ports for E5, and the
-threshold kept through a sensor reset for the fourth review's F2.
+allocation into any free entry for the failing commit rate (review row B3),
+the snoop cancel and selects for the third review's E2, the reset gating of
+the ports for E5, the threshold kept through a sensor reset for the fourth
+review's F2, the bank's taking of a fill that is not yet written for the second walks that
+the fill window cases show, and the depth of 48 from the workload run on
+consecutive requester IDs.
