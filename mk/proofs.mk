@@ -1,5 +1,5 @@
 PROOF_DIR := $(CURDIR)/build/proofs
-STREAM_GROUPS := 0 1 2 3 4 5 6
+STREAM_GROUPS := 0 1 2 3 4 5 6 7
 
 .PHONY: mutant-proofs mutant-proofs-cases
 

@@ -41,7 +41,7 @@ setup uncertainty, in both modes.
 | Alarm pin to prefetch stop | at most 4 cycles | 3 | alarm run at `e63ea91` |
 | Testbench runs | all pass | 12 runs, 16 of 16 items | `signoff run --only bench` in `make ci` at `cac8d8f` |
 | Coverage, lines and branches | 90% | 100% (940 of 940) and 99.5% (438 of 440) | `signoff run --only coverage` in `make ci` at `cac8d8f` |
-| Mutants caught (top draw) | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; of four survivors three proved equivalent outside the check, one argued by hand | `signoff run --only mutants` at `b1a2c33` |
+| Mutants caught (top draw) | 85% of 30, 70% of 20 in control | 27 of 30 (one more proved equivalent by the check), 20 of 20; of the survivors 19 and 30 are proved equivalent by `make mutant-proofs` at 48 entries, 24 is argued by hand | `signoff run --only mutants` in `make ci` at `cac8d8f`; `make mutant-proofs` and `-cases` at this commit |
 | `iotlb_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +50.0 ps, hold +3.8 ps, IR 0.234%, 17.8 mW, no DRC marker outside the stock classes; `--release` SIGNOFF PASS, 28 checks | bank-eco-10 in `make -j2 signoff` at `8ede9a4`, runs/closing_44 |
 | `prefetch_tracker` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +6.2 ps, hold +4.7 ps, IR 0.349%, 22.5 mW; `--release` SIGNOFF PASS, 28 checks | tracker-eco-14 in `make -j2 signoff` at `8ede9a4`, runs/closing_44 |
 | `caladesi_iopt` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +39.6 ps, hold +13.7 ps, IR 1.058% (sensor supply 0.074%), 100.43 mW, levels and goals pass | top-eco-23 in `make -j2 signoff` at `8ede9a4`, runs/closing_44 |
@@ -147,10 +147,11 @@ Open:
 * The bank's result outputs may use 410 ps inside the bank while the
   tracker's inputs assume a register at the pin (review finding F3); the
   routed 42-entry bank took 234 ps.
-* Of the four surviving mutants of the top draw at `b1a2c33`, 19, 30 and
-  107 are shown equivalent by SymbiYosys proofs with written hand steps
-  (`make mutant-proofs`), and 24 rests on an argument by hand
-  (runs/mutants).
+* Of the three surviving mutants of the top draw at `cac8d8f`, 19 and 30
+  are shown equivalent by SymbiYosys proofs with written hand steps (`make
+  mutant-proofs`, with the eighth entry group added), and 24 rests on an
+  argument by hand (runs/mutants). The former survivor 107 is now caught or
+  proved by the check itself.
 
 ## RTL freeze
 
