@@ -150,8 +150,9 @@ Open:
 * Of the three surviving mutants of the top draw at `cac8d8f`, 19 and 30
   are shown equivalent by SymbiYosys proofs with written hand steps (`make
   mutant-proofs`, with the eighth entry group added), and 24 rests on an
-  argument by hand (runs/mutants). The former survivor 107 is now caught or
-  proved by the check itself.
+  argument by hand (runs/mutants). The draw's mutant 107 is now another
+  change (in the bank's miss handler), which the config run catches, and
+  the check itself proves mutant 4 equivalent.
 
 ## RTL freeze
 
