@@ -671,3 +671,23 @@ The proofs are run by ``make mutant-proofs`` and their failing cases by
 ``make mutant-proofs-cases``. The bench (``--only design,bench``) passed 16
 of 16 runs at the commit that adds them, and its testbench is that of
 ``e45d702``.
+
+Draw at ``cac8d8f``
+-------------------
+
+The bank's second-walk mend and the depth of 48 changed the RTL that the
+draw is taken from. ``make ci`` on a clean clone of ``cac8d8f`` caught 27
+of 30 mutants of the whole draw and 20 of 20 in control; the check proved
+mutant 4 (``rtl/result_return.sv:67``) equivalent itself. Mutant 107 is now
+a change in the bank's miss handler (``free_index == 4'(i)`` stuck at 0),
+which the config run catches. The survivors are 19, 24 and 30, at the same
+places as before; 19 is now bit 25 of 49, since the prefix is as wide as
+the tracker. ``make mutant-proofs`` at 48 entries proves 19 and 30
+equivalent (the stream proof now runs eight entry groups), and ``make
+mutant-proofs-cases`` fails its three cases::
+
+  SBY 17:00:08 [.../pair_prefix_survivor] DONE (PASS, rc=0)
+  SBY 17:01:55 [.../stream_group7] DONE (PASS, rc=0)
+  SBY 17:02:13 [.../pair_prefix_free_live] DONE (FAIL, rc=0)
+
+Survivor 24 rests on the argument by hand above.
