@@ -191,12 +191,37 @@ to the entries' replay and first-request flags, 12 levels, and from the
 snoop register into the entries, 23 levels. At 42 entries the placed slack
 was +29.7 ps (tracker-13).
 
+Partitions of ``e63ea91`` from a clean clone
+--------------------------------------------
+
+``make -j2 signoff-iotlb_bank signoff-prefetch_tracker`` was started in a
+clean clone of ``e63ea91`` with ``build/`` an empty folder outside it, the
+same targets through which ``make signoff`` builds and judges the
+partitions::
+
+  start 2026-12-27T15:59:09Z commit e63ea916603aaf7974a0a11663c8ffac3c907012
+
+The bank (bank-9, bank-route-6, bank-eco-13) placed at +49.5 ps, routed
+at -1.2 ps with hold -2.5 ps on the flow's extraction, and one ECO round
+(186 cells added) left nothing open. Its sign-off and ``--release``::
+
+  SIGNOFF PASS iotlb_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  setup_slack_ns=0.05013 hold_slack_ns=0.00184 power_mw=17.896 synth_cells=14822 cell_area_um2=2377.8
+  SIGNOFF PASS iotlb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults   (--release, 310 s)
+
+IR drop is 0.207% on VDD and 0.159% on VSS against 0.5%. ``runs/signoff.csv``
+holds the run's recorded figures.
+
+The tracker (tracker-15, tracker-route-10) placed at +6.7 ps with 58,621
+cells at 48.7%, global route used 55.8% with no overflow, and detailed
+routing ended with no violation. On the flow's extraction it read setup
+-60.6 ps and hold -0.8 ps, as the trial did, and its ECO rounds were
+running when this record was written.
+
 Not run
 -------
 
-No level of ``e63ea91`` has been signed off. The partitions' ``make -j2
-signoff-iotlb_bank signoff-prefetch_tracker`` from a clean clone of
-``e63ea91`` was started at 15:59 and had not finished when this record was
-written. The top, flat timing, the levels, scan shift and floorplan checks,
-the hand-off views and the ``--release`` runs wait for the next full
-``make -j2 signoff``.
+The tracker's ECO and sign-off at ``e63ea91``, the top, flat timing, the
+levels, scan shift and floorplan checks, the hand-off views and the
+top's and tracker's ``--release`` runs wait for the rest of a ``make -j2
+signoff``.

@@ -1056,6 +1056,59 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - not read
      - not read
      - not read
+   * - bank-9
+     - ``iotlb_bank``
+     - 3_place at ``e63ea91`` from a clean clone, 48-entry outline
+       (76.5 x 125.3 um), 4 threads (runs/closing_46)
+     - +49.5
+     - 0
+     - -7.7
+     - not routed
+     - not routed
+     - 14,440
+     - 2,100.7
+   * - bank-route-6
+     - ``iotlb_bank``
+     - 5_route from bank-9
+     - -1.2 (flow's extraction)
+     - not read
+     - -2.5 (flow's extraction)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - bank-eco-13
+     - ``iotlb_bank``
+     - 6_eco on bank-route-6, one round, nothing open; SIGNOFF PASS, 27
+       checks, and ``--release`` SIGNOFF PASS, 28 checks (runs/closing_46)
+     - +50.1
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - not read
+     - 2,377.8
+   * - tracker-15
+     - ``prefetch_tracker``
+     - 3_place at ``e63ea91`` from a clean clone, 147.3 x 121.0 um,
+       8 threads (runs/closing_46)
+     - +6.7
+     - 0
+     - -33.8
+     - not routed
+     - not routed
+     - 58,621
+     - 8,015.9
+   * - tracker-route-10
+     - ``prefetch_tracker``
+     - 5_route from tracker-15; global route 55.8%
+     - -60.6 (flow's extraction)
+     - not read
+     - -0.8 (flow's extraction)
+     - 0
+     - 0
+     - not read
+     - not read
    * - top-eco-17
      - ``caladesi_iopt``
      - a fourth ECO round on top-eco-16 with buffers along the channel

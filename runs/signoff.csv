@@ -16,20 +16,20 @@ caladesi_iopt,synth_cells,11474
 caladesi_iopt,timed_endpoints,11362
 caladesi_iopt,wire_length_um,210160
 iotlb_bank,bench_alarm_to_stop_cycles,3
-iotlb_bank,bench_commit_rate,0.9429
+iotlb_bank,bench_commit_rate,0.9536
 iotlb_bank,bench_hit_to_prefetch_cycles,11
-iotlb_bank,cell_area_um2,2264.74
-iotlb_bank,core_area_um2,8868.37
-iotlb_bank,die_area_um2,9289.21
+iotlb_bank,cell_area_um2,2377.81
+iotlb_bank,core_area_um2,9148.31
+iotlb_bank,die_area_um2,9579.41
 iotlb_bank,excepted_endpoints,0
 iotlb_bank,exceptions,2
-iotlb_bank,hold_slack_ns,0.003816
+iotlb_bank,hold_slack_ns,0.00184
 iotlb_bank,period_ns,1.25
-iotlb_bank,power_mw,17.8064
-iotlb_bank,setup_slack_ns,0.050048
-iotlb_bank,synth_cells,13512
-iotlb_bank,timed_endpoints,10451
-iotlb_bank,wire_length_um,122737
+iotlb_bank,power_mw,17.8957
+iotlb_bank,setup_slack_ns,0.05013
+iotlb_bank,synth_cells,14822
+iotlb_bank,timed_endpoints,10513
+iotlb_bank,wire_length_um,129848
 prefetch_tracker,bench_alarm_to_stop_cycles,3
 prefetch_tracker,bench_commit_rate,0.9429
 prefetch_tracker,bench_hit_to_prefetch_cycles,11

@@ -14,7 +14,10 @@ walk that a bank sent for a key whose fill had been taken but not yet
 written, sets the tracker depth to 48 so that the commit rate holds on seeds
 that did not choose it, and budgets the tracker's `snoop_response_ready` at
 the top's 680 ps (runs/closing_46). Every level must therefore be laid out
-and signed off again, and no `make -j2 signoff` has yet been run on it. The
+and signed off again, and no complete `make -j2 signoff` has yet been run on it. From a clean
+clone of `e63ea91`, `iotlb_bank` gives SIGNOFF PASS and `--release` PASS
+(bank-eco-13), and the tracker was in its ECO rounds when this commit was
+made (runs/closing_46). The
 last design signed off, at 42 entries, passed at every level in the
 `make -j2 signoff` runs at `8ede9a4` and `c876bd7`; its layout figures stay
 in the table below, marked with their run, and do not describe this
@@ -27,7 +30,8 @@ commit's RTL.
 RTL figures come from this commit: the testbench, coverage and mutants from
 `make ci` on a clean clone of `cac8d8f` with an empty HOME (1,097 s), and the workload
 run on seeds 1 to 8 and 101 to 140 (runs/commit_rate, Depth at 48 entries).
-Layout figures are those of the 42-entry design from the `make -j2 signoff`
+The bank's sign-off row is this design's (bank-eco-13). The other layout
+figures are those of the 42-entry design from the `make -j2 signoff`
 run at `8ede9a4` (bank-eco-10, tracker-eco-14, top-eco-23, runs/closing_44);
 the run at `c876bd7` repeated the partitions figure for figure and gave the
 top's sign-off row of runs/closing_45. Timing is sign-off's, at SS for setup
@@ -42,7 +46,7 @@ setup uncertainty, in both modes.
 | Testbench runs | all pass | 12 runs, 16 of 16 items | `signoff run --only bench` in `make ci` at `cac8d8f` |
 | Coverage, lines and branches | 90% | 100% (940 of 940) and 99.5% (438 of 440) | `signoff run --only coverage` in `make ci` at `cac8d8f` |
 | Mutants caught (top draw) | 85% of 30, 70% of 20 in control | 27 of 30 (one more proved equivalent by the check), 20 of 20; of the survivors 19 and 30 are proved equivalent by `make mutant-proofs` at 48 entries, 24 is argued by hand | `signoff run --only mutants` in `make ci` at `cac8d8f`; `make mutant-proofs` and `-cases` at this commit |
-| `iotlb_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +50.0 ps, hold +3.8 ps, IR 0.234%, 17.8 mW, no DRC marker outside the stock classes; `--release` SIGNOFF PASS, 28 checks | bank-eco-10 in `make -j2 signoff` at `8ede9a4`, runs/closing_44 |
+| `iotlb_bank` sign-off | SIGNOFF PASS | this design: SIGNOFF PASS, 27 checks: setup +50.1 ps, hold +1.8 ps, IR 0.207%, 17.9 mW; `--release` SIGNOFF PASS, 28 checks | bank-eco-13, `make signoff-iotlb_bank` in a clean clone of `e63ea91`, runs/closing_46 |
 | `prefetch_tracker` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +6.2 ps, hold +4.7 ps, IR 0.349%, 22.5 mW; `--release` SIGNOFF PASS, 28 checks | tracker-eco-14 in `make -j2 signoff` at `8ede9a4`, runs/closing_44 |
 | `caladesi_iopt` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +39.6 ps, hold +13.7 ps, IR 1.058% (sensor supply 0.074%), 100.43 mW, levels and goals pass | top-eco-23 in `make -j2 signoff` at `8ede9a4`, runs/closing_44 |
 | Flat timing, both levels | no negative slack | func: setup +6.2 ps at SS, +238.7 ps at FF, hold +24.1 ps at SS and +3.8 ps at FF; shift: setup +619.3 ps at SS, hold +26.5 ps at SS and +6.9 ps at FF | `make flat-timing` in the `make -j2 signoff` run at `8ede9a4` (top-eco-23), runs/closing_44 |
@@ -128,8 +132,8 @@ Open:
 * Every level of this commit is to be laid out and signed off by one
   `make -j2 signoff` from a clean checkout, with flat timing in both modes
   at SS and FF and the project's checks, then the README's figures taken
-  from that run. A start on the partitions (from a clean clone of
-  `e63ea91`, 15:59) had not finished when this commit was made.
+  from that run. Of the partitions built from a clean clone of `e63ea91`,
+  the bank is signed off and the tracker had not finished its ECO.
 * A 48-entry tracker trial (tracker-14 on the outline before the bank
   mend) routed with no violation and read setup -61.7 ps on the flow's
   extraction, -22.6 ps with hold -32.2 ps after its first ECO round and
