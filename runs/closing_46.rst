@@ -215,8 +215,13 @@ holds the run's recorded figures.
 The tracker (tracker-15, tracker-route-10) placed at +6.7 ps with 58,621
 cells at 48.7%, global route used 55.8% with no overflow, and detailed
 routing ended with no violation. On the flow's extraction it read setup
--60.6 ps and hold -0.8 ps, as the trial did, and its ECO rounds were
-running when this record was written.
+-60.6 ps and hold -0.8 ps, as the trial did. Its first ECO round
+(tracker-eco-18, 357 cells added, 189 resized) left setup at +5.2 ps and
+hold open at -4.0 ps on the round's extraction::
+
+  [INFO FLW-0926] ECO: open after extraction: hold -4.03396762051883
+
+and its second round was running when this record was written.
 
 Not run
 -------

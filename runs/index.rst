@@ -1109,6 +1109,17 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - 0
      - not read
      - not read
+   * - tracker-eco-18
+     - ``prefetch_tracker``
+     - 6_eco on tracker-route-10, first round, 357 cells added; hold open
+       (runs/closing_46)
+     - +5.2 (flow's extraction)
+     - not read
+     - -4.0 (flow's extraction)
+     - 0
+     - not read
+     - not read
+     - not read
    * - top-eco-17
      - ``caladesi_iopt``
      - a fourth ECO round on top-eco-16 with buffers along the channel

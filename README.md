@@ -133,9 +133,11 @@ Open:
   `make -j2 signoff` from a clean checkout, with flat timing in both modes
   at SS and FF and the project's checks, then the README's figures taken
   from that run. Of the partitions built from a clean clone of `e63ea91`,
-  the bank is signed off and the tracker had not finished its ECO.
+  the bank is signed off, and the tracker's first ECO round left setup at
+  +5.2 ps and hold at -4.0 ps on its extraction, with a second round
+  running when this commit was made.
 * A 48-entry tracker trial (tracker-14 on the outline before the bank
-  mend) routed with no violation and read setup -61.7 ps on the flow's
+  mend, not the design of this commit) routed with no violation and read setup -61.7 ps on the flow's
   extraction, -22.6 ps with hold -32.2 ps after its first ECO round and
   -4.1 ps with hold +3.5 ps and three slews open after its second; the
   tracker's timing at 48 entries is not yet closed (runs/closing_46).
