@@ -221,7 +221,13 @@ hold open at -4.0 ps on the round's extraction::
 
   [INFO FLW-0926] ECO: open after extraction: hold -4.03396762051883
 
-and its second round was running when this record was written.
+Its second round (tracker-eco-19, 127 cells added) left nothing open, with
+setup +4.3 ps and hold +7.7 ps on its extraction::
+
+  [INFO FLW-0926] ECO: open after extraction: nothing
+
+The tracker's views and sign-off were still to run when this record was
+written.
 
 Not run
 -------

@@ -1120,6 +1120,17 @@ extracted layout, worst over both modes, where a sign-off run was made.
      - not read
      - not read
      - not read
+   * - tracker-eco-19
+     - ``prefetch_tracker``
+     - 6_eco on tracker-eco-18, second round, 127 cells added, nothing open;
+       no sign-off run yet (runs/closing_46)
+     - +4.3 (flow's extraction)
+     - not read
+     - +7.7 (flow's extraction)
+     - 0
+     - not read
+     - not read
+     - not read
    * - top-eco-17
      - ``caladesi_iopt``
      - a fourth ECO round on top-eco-16 with buffers along the channel

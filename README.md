@@ -16,8 +16,9 @@ that did not choose it, and budgets the tracker's `snoop_response_ready` at
 the top's 680 ps (runs/closing_46). Every level must therefore be laid out
 and signed off again, and no complete `make -j2 signoff` has yet been run on it. From a clean
 clone of `e63ea91`, `iotlb_bank` gives SIGNOFF PASS and `--release` PASS
-(bank-eco-13), and the tracker was in its ECO rounds when this commit was
-made (runs/closing_46). The
+(bank-eco-13), and the tracker's ECO closed on the flow's extraction
+(tracker-eco-19) but had not been signed off when this commit was made
+(runs/closing_46). The
 last design signed off, at 42 entries, passed at every level in the
 `make -j2 signoff` runs at `8ede9a4` and `c876bd7`; its layout figures stay
 in the table below, marked with their run, and do not describe this
@@ -133,9 +134,9 @@ Open:
   `make -j2 signoff` from a clean checkout, with flat timing in both modes
   at SS and FF and the project's checks, then the README's figures taken
   from that run. Of the partitions built from a clean clone of `e63ea91`,
-  the bank is signed off, and the tracker's first ECO round left setup at
-  +5.2 ps and hold at -4.0 ps on its extraction, with a second round
-  running when this commit was made.
+  the bank is signed off, and the tracker's second ECO round left nothing
+  open on the flow's extraction (setup +4.3 ps, hold +7.7 ps), with its
+  sign-off still to run when this commit was made.
 * A 48-entry tracker trial (tracker-14 on the outline before the bank
   mend, not the design of this commit) routed with no violation and read setup -61.7 ps on the flow's
   extraction, -22.6 ps with hold -32.2 ps after its first ECO round and
