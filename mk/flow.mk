@@ -118,6 +118,12 @@ eco_round = rm -f $$results/6_eco_mirror.txt; \
 	  echo "$(2): tried again with $$cell mirrored"; \
 	done
 
+# The tracker's trunk, from its west clk pin to the tree roots at its centre,
+# delays every register alike. After the rounds its buffers are swapped to
+# SLVT, which takes 15 ps off every arrival at SS and keeps the latest port
+# register within the partition's 290 ps (runs/closing_47).
+CLOCK_TRUNK_FLAVOR_prefetch_tracker := SL
+
 # the rounds end with a stamp, so that a stopped round is run again
 $(addsuffix -eco,$(FLOW_SHORT)): %-eco: %-gds
 	results=$(call results,$(level_$*)); \
@@ -137,6 +143,12 @@ $(addsuffix -eco,$(FLOW_SHORT)): %-eco: %-gds
 	    $(call eco_round,ECO_SOURCE=6_eco_in $(call orfs,$(level_$*)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_$$round,eco_$$round); \
 	  done; \
 	  touch $$results/6_eco.done; \
+	fi; \
+	if [ -n "$(CLOCK_TRUNK_FLAVOR_$(level_$*))" ] && [ ! $$results/6_eco.trunk -nt $$results/6_eco.done ]; then \
+	  openroad -python -exit -no_splash $(CURDIR)/flow/scripts/clock_trunk.py $$results/6_eco.odb \
+	    $(CLOCK_TRUNK_FLAVOR_$(level_$*)) $$results/6_eco.trunk.next && \
+	  openroad -python -exit -no_splash $(CURDIR)/flow/scripts/eco_flavors.py $$results/6_eco.odb $$results/6_eco.trunk.next && \
+	  mv $$results/6_eco.trunk.next $$results/6_eco.trunk || exit 1; \
 	fi; \
 	if [ ! $$results/6_final.gds -nt $$results/6_eco.odb ]; then \
 	  cp $$results/6_eco.odb $$results/6_1_fill.odb && \
