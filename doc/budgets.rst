@@ -262,6 +262,11 @@ to ``u_bank3`` crosses the sensor on M6, and a top built so on the same
 partitions (top-eco-25, not a clean-checkout run) reads 4.0 ps between the
 means and the latest port register 336.1 ps below the shared cell
 (runs/closing_45).
+At 48 entries (top-eco-30, ``make -j2 signoff`` at ``a4b8adc``) the levels
+lie 1.4 ps apart and the latest port register 332.7 ps below the shared
+cell. There the tracker's latest port register lay 298.3 ps after its first
+clock cell with its trunk in LVT, and 281.9 ps once the trunk's buffers
+were swapped to SLVT (runs/closing_47).
 
 The 40 ps is therefore split 5 ps to the spread and 35 ps to the derate, and
 every port register may lie 350 ps below the last shared cell:

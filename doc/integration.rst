@@ -9,12 +9,9 @@ files. The block has no input that names its port, and ``IDENT`` reads
 scan ports and sensor supply, and the figures on this page hold for each
 copy alone.
 
-The design is not signed off at 48 entries. The outline below is the
-floorplan script's at commit ``e63ea91``, and no level of it has yet been
-routed and signed off. The pin positions, clock insertion delays, IR drop
-and scan figures on this page are those of the 42-entry layout, from the
-runs named with each figure, and ``make handoff`` has not been run at 48
-entries.
+The figures on this page are those of the signed-off layout, from the
+``make -j2 signoff`` build at commit ``a4b8adc`` (top-eco-30,
+runs/closing_47), whose hand-off ``make handoff`` wrote.
 
 Outline and pins
 ----------------
@@ -24,9 +21,8 @@ aspect ratio of 1.19. ``flow/scripts/floorplan.py`` derives it from the
 synthesized partitions, and ``tests/check_floorplan.py`` measures it on the
 placed top. The core lies 2.16 um inside the die on every side. The four
 banks stand in the corners and the tracker between the south banks. The
-sensor stands above the tracker, 12.76 um from the die centre by the
-script's derivation. The pin positions below are those of the 42-entry top
-(top-4, die 316.224 x 261.360 um).
+sensor stands above the tracker, its body centre 12.91 um from the die
+centre.
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -38,7 +34,7 @@ script's derivation. The pin positions below are those of the 42-entry top
    * - south
      - the eight links, 492 pins
      - M5
-     - x 2.46 to 313.74
+     - x 2.46 to 323.68
    * - west
      - ``scan_in`` and ``scan_out``, 120 pins
      - M4
@@ -46,16 +42,16 @@ script's derivation. The pin positions below are those of the 42-entry top
    * - west
      - ``clk``, ``rst_n``, ``scan_enable``, ``sensor_clk``, ``sensor_rst_n``
      - M4
-     - y 130.86 to 136.96
+     - y 137.34 to 143.44
    * - north, east
      - none
      -
      -
 
 The links lie along the south edge in the mesh stop's order. The table gives
-the spans that ``flow/scripts/south_pins.py`` read on top-4's placement. The
-same script writes the hand-off's pin list from the final top and fails when
-the links are out of this order.
+the spans of the hand-off's pin list, which ``flow/scripts/south_pins.py``
+writes from the final top and which fails when the links are out of this
+order.
 
 .. list-table:: South edge, west to east
    :header-rows: 1
@@ -67,35 +63,35 @@ the links are out of this order.
    * - 1
      - request
      - 130
-     - 2.460 to 80.268
+     - 2.460 to 82.860
    * - 2
      - commit
      - 132
-     - 83.004 to 162.060
+     - 85.644 to 167.340
    * - 3
      - fabric request
      - 54
-     - 164.796 to 196.764
+     - 170.124 to 203.148
    * - 4
      - snoop
      - 52
-     - 199.548 to 230.316
+     - 205.932 to 237.708
    * - 5
      - snoop response
      - 7
-     - 233.052 to 236.700
+     - 240.492 to 244.236
    * - 6
      - grant
      - 8
-     - 239.436 to 243.660
+     - 247.020 to 251.388
    * - 7
      - walk
      - 59
-     - 246.444 to 281.436
+     - 254.172 to 290.316
    * - 8
      - fill
      - 50
-     - 284.172 to 313.740
+     - 293.100 to 323.676
 
 The order holds for a copy placed as drawn. A copy mirrored about its
 vertical axis presents the links east to west.
@@ -122,8 +118,10 @@ The top routes signals on M2 to M7 and the partitions on M2 to M6. The
 sensor's ground joins ``VSS`` through the top's M6 straps at the edge of the
 keep-out. The top's straps carry only ``VDD`` and ``VSS``, so the chip must
 bring ``VDD_SENSOR`` to each copy from a bump of its own. The specification
-allows a static IR drop of 2% per rail, 1.5% of it in the top's mesh. The
-top's drop has not been measured at 42 entries.
+allows a static IR drop of 2% per rail, 1.5% of it in the top's mesh. With
+the bumps as the only sources, the top's sign-off reads 1.109% on ``VDD``,
+0.939% on ``VSS`` and 0.074% on ``VDD_SENSOR``, and the partitions' own
+drops are 0.207% (bank) and 0.349% (tracker).
 
 Clocks
 ------
@@ -151,21 +149,13 @@ and check no hold across it.
 
 The chip's ``clk`` tree must balance the pin against the mean arrival at the
 registers behind the block's ports, because every port budget counts from
-that arrival. On top-4's placement the top's own trunk brings the mean
-arrival at every level's port registers to 354.7 to 357.1 ps after the
-``clk`` pin at SS, and every register of the top lies between 351.8 and
-363.9 ps (top-cts-16). The registers behind the block's own ports were not
-counted apart in that trial, so about 356 ps is a placement estimate on
-stand-in partition views until the routed top is measured. The last routed
-top, the first pass at 48 entries before the trunk (top-eco-7), read
-489.4 ps at the top's registers behind the block's ports and 529.4 ps at the
-tracker's (Clock trees of the partitions, Insertion delay at the block's
-ports). On the routed and signed-off top (top-eco-23, ``make -j2 signoff`` at
-``8ede9a4``) the levels check reads, at SS on the sign-off extraction, the
-levels' mean arrivals at their port registers 403.6 to 405.8 ps after the
-``clk`` pin, and the latest port register 446.3 ps after it, in the
-tracker. The chip's tree should therefore take about 405 ps at SS as the
-block's insertion delay at its port registers.
+that arrival. On the signed-off top the levels check reads, at SS on the
+sign-off extraction, the levels' mean arrivals at their port registers
+386.9 to 388.3 ps after the ``clk`` pin, and the latest port register
+430.5 ps after it, in the tracker. The top's sign-off gives the mean
+arrival at the top's registers as 387.5 ps at SS, 291.8 ps at TT and
+239.1 ps at FF. The chip's tree should therefore take about 387 ps at SS
+(239 ps at FF) as the block's insertion delay at its port registers.
 
 Resets
 ------
@@ -222,11 +212,12 @@ in which ``clk`` runs at 10 ns.
      - 10
      - 50 to 59, of which 59 is the sensor domain's chain on ``sensor_clk``
 
-The placed tracker fills its 18 chains with 5,957 flops, at most 331 a
-chain (tracker-13). The chain lengths of the banks and the top at 42 entries
-have not been read, and the shift through every chain (``make
-scan-shift-LEVEL``) has not been run at 42 entries. Eight copies bring 480
-chains to the chip's scan network.
+Each bank's 8 chains hold 282 or 283 flops (2,262 in all), the tracker's 18
+chains 399 or 400 (7,190), and the top's own chains 238 or 239 on ``clk``
+and 66 on ``sensor_clk`` (2,211), 18,449 flops in all. ``make
+scan-shift-top`` shifts through all 60 chains of the final top with the
+partitions' netlists. Eight copies bring 480 chains to the chip's scan
+network.
 
 Port budgets
 ------------
@@ -292,7 +283,7 @@ either way on top of the 5% on every cell and net. The following figures
 therefore rest on typical macro timing and are estimates:
 
 * the setup and hold slack of the bank and the tracker, in the flow and in
-  sign-off, at SS and FF (for example +50.0 ps and +3.8 ps on bank-eco-7),
+  sign-off, at SS and FF (for example +50.1 ps and +1.8 ps on bank-eco-13),
 * the partitions' SS and FF Liberty views and the top's timing that reads
   them,
 * the flat timing reports at both corners.

@@ -709,7 +709,11 @@ tree, so that gated registers sit as deep as ungated ones and the tree
 builder has little latency to balance. The tree is built from BUFx12f and
 BUFx16f. A chain of BUFx16f at most 60 um apart carries each clock from its
 pin to the roots of its tree, except ``clk`` at the top, and clock wires are
-buffered again only beyond 60 um in a partition and 80 um at the top.
+buffered again only beyond 60 um in a partition and 80 um at the top. In the
+tracker the buffers of that chain and the tree roots are swapped to SLVT on
+the routed database after its ECO. Every register waits on them alike, and
+in LVT the latest port register lay past the partition's share of the clock
+budget (:doc:`budgets`, Clock across levels).
 
 SRAM and register file clock pins are kept off the tree builder's separate
 macro tree and join the register tree after it is built, on a BUFx16f of
@@ -921,11 +925,10 @@ insertion and before timing repair, and the flow sets each partition's core
 from them. ``flow/scripts/floorplan.py`` derives every size below from the
 synthesized netlists of both partitions and prints the derivation in the
 level's ``floorplan.txt``. The outline and the partition sizes here are from
-the syntheses of the 48-entry tracker and the bank at commit ``e63ea91``.
-The positions in the placement tables below were read from the placed
-databases of bank-7, tracker-13 and top-4 in the 42-entry outline; the
-script places every object by the same rules at 48 entries, and the
-floorplan check measures the result on each build.
+the syntheses of the 48-entry tracker and the bank at commit ``e63ea91``,
+and the positions in the placement tables below were read from the final
+databases of bank-eco-13, tracker-eco-20 and top-eco-30
+(runs/closing_47). The floorplan check measures them on each build.
 
 Outline
 ~~~~~~~
@@ -1032,48 +1035,47 @@ sets, in um from the south-west die corner.
      - Lower left
      - Orientation
    * - die
-     - 316.224 x 261.360
+     - 326.160 x 274.320
      - 0, 0
      -
    * - ``u_bank0``
-     - 78.192 x 118.800
+     - 76.464 x 125.280
      - 2.160, 10.800
      - R0
    * - ``u_bank1``
-     - 78.192 x 118.800
-     - 235.872, 10.800
+     - 76.464 x 125.280
+     - 247.536, 10.800
      - MY
    * - ``u_bank2``
-     - 78.192 x 118.800
-     - 2.160, 138.264
+     - 76.464 x 125.280
+     - 2.160, 144.744
      - MX
    * - ``u_bank3``
-     - 78.192 x 118.800
-     - 235.872, 138.264
+     - 76.464 x 125.280
+     - 247.536, 144.744
      - R180
    * - ``u_tracker``
-     - 133.920 x 114.480
-     - 91.152, 10.800
+     - 147.312 x 120.960
+     - 89.424, 10.800
      - R0
    * - ``u_sensor``
      - 18 x 22
-     - 149.094, 132.608
+     - 154.062, 139.072
      - R0
    * - sensor keep-out
      - 28 x 32
-     - 144.094, 127.608
+     - 149.062, 134.072
      -
    * - junction
-     - 155.520 wide
-     - 80.352, 125.280
+     - 168.912 wide
+     - 78.624, 131.760
      -
 
-In that outline the die is 316.224 by 261.360 um (1.21, 82,648 um2). At 48
-entries it is 326.160 by 274.320 um, an aspect ratio of 1.19 with the long
-edge south, and 89,472 um2. The north banks are placed one 2.16 um grid step below
+The die is 326.160 by 274.320 um, an aspect ratio of 1.19 with the long edge
+south, and 89,472 um2. The north banks are placed one 2.16 um grid step below
 the top of the core, because a mirrored copy moves up onto its tracks when
-it is placed (by 0.024 um here). The channel between the rows is therefore
-8.664 um, and 4.296 um remain above the north banks.
+it is placed. The channel between the rows is therefore 8.664 um, and
+4.296 um remain above the north banks.
 
 The region between ``u_bank2`` and ``u_bank3`` above the tracker is the top's
 own logic region, the junction. It holds the sensor at its south end, the
@@ -1092,7 +1094,7 @@ the tracker.
    * - south row to north row, beside the junction
      - 8.664
    * - ``u_tracker`` to the sensor keep-out
-     - 2.328
+     - 2.312
    * - die edge to the south row
      - 10.8
    * - die edge to the west and east banks
@@ -1100,8 +1102,8 @@ the tracker.
    * - north banks to the die edge
      - 4.296
 
-The sensor's body centre is at (158.094, 143.608), 12.93 um from the die
-centre (158.112, 130.680), within the 15 um that the specification allows.
+The sensor's body centre is at (163.062, 150.072), 12.91 um from the die
+centre (163.080, 137.160), within the 15 um that the specification allows.
 The keep-out is 5 um on every side. It is a hard placement blockage and a
 routing blockage on M1 to M5, and the sensor's pins are on M6. The north
 banks' pins face the junction at its south corners, beside the tracker's
@@ -1128,19 +1130,18 @@ beside that band. No macro's pins face another macro.
      - 1.296, 2.160
      - MY
    * - ``data1``
-     - 31.968, 2.160
+     - 31.104, 2.160
      - R0
    * - tag
-     - 48.816, 2.160
+     - 47.952, 2.160
      - MY
 
 ``data1`` and the tag SRAM stand back to back and share one halo between
-them. The logic width left between the halos (19.392 um) is split evenly
-between the two columns, x 20.18 to 29.81 um and x 67.70 to 77.11 um, and
-the band spans y 88.32 to 117.72 um. In the 123.12 um bank of the 48-entry
-outline the SRAMs were first centred, which split the logic into two bands
-88 um apart and cost 77 ps of setup slack at placement (bank-5 against
-bank-6).
+them. The logic width left between the halos (17.320 um) is split between
+the two columns, x 20.18 to 28.94 um and x 66.83 to 75.38 um, and the band
+spans y 88.32 to 124.20 um. In a first 48-entry outline the SRAMs were
+centred, which split the logic into two bands 88 um apart and cost 77 ps of
+setup slack at placement (bank-5 against bank-6).
 
 Tracker partition
 ~~~~~~~~~~~~~~~~~
@@ -1148,7 +1149,7 @@ Tracker partition
 The two 64x64 register files (8.36 x 28 um each) stand back to back on the
 tracker's south edge under the commit header pins, which their read data
 drives. The low half (R0) faces west and the high half (MY) east. Their
-lower-left corners are (25.920, 2.160) and (34.560, 2.160). At the middle of
+lower-left corners are (29.376, 2.160) and (38.016, 2.160). At the middle of
 the south edge they had blocked M2 and M4 across the centre line
 (tracker-9), where the age bits cross.
 
@@ -1160,17 +1161,17 @@ partition. The result ports are on the west, east and north edges and the
 fabric, snoop and commit ports on the south edge. :doc:`partitions` gives
 each partition's pin spans.
 
-At 48 entries the placed tracker (tracker-14, on the outline of the bank
-before its second-walk mend) fills 48.3% of its free core, and its worst
-setup slack at SS with ideal clocks is +6.8 ps, from ``fabric_ready`` to an
-entry's replay flag. Its 7,190 flops are stitched into 18 scan chains.
+At 48 entries the placed tracker (tracker-15) fills 48.6% of its free core
+by the floorplan check,
+and its worst setup slack at SS with ideal clocks is +6.7 ps. Its 7,190
+flops are stitched into 18 scan chains.
 
 Pins
 ~~~~
 
 Every wide bus is on the south edge in the mesh stop's order from west to
 east. The pins are on M5 (vertical, 0.048 um pitch) and are spread over
-x = 2.16 to x = 314.06 in groups sized by their pin counts, 2.16 um apart.
+x = 2.16 to x = 324.00 in groups sized by their pin counts, 2.16 um apart.
 
 .. list-table:: South edge pins
    :header-rows: 1
@@ -1182,48 +1183,48 @@ x = 2.16 to x = 314.06 in groups sized by their pin counts, 2.16 um apart.
    * - 1
      - request
      - 130
-     - 2.46 to 80.27
+     - 2.46 to 82.86
    * - 2
      - commit
      - 132
-     - 83.00 to 162.06
+     - 85.64 to 167.34
    * - 3
      - fabric request
      - 54
-     - 164.80 to 196.76
+     - 170.12 to 203.15
    * - 4
      - snoop
      - 52
-     - 199.55 to 230.32
+     - 205.93 to 237.71
    * - 5
      - snoop response
      - 7
-     - 233.05 to 236.70
+     - 240.49 to 244.24
    * - 6
      - grant
      - 8
-     - 239.44 to 243.66
+     - 247.02 to 251.39
    * - 7
      - walk
      - 59
-     - 246.44 to 281.44
+     - 254.17 to 290.32
    * - 8
      - fill
      - 50
-     - 284.17 to 313.74
+     - 293.10 to 323.68
 
-The 492 pins over 312 um lie about 0.60 um apart within a group, about 12.5
+The 492 pins over 321 um lie about 0.62 um apart within a group, about 13
 M5 tracks. The request pins lie below ``u_bank0``, next to ingress. The
 commit to grant pins lie below the tracker, which holds their port
-registers, and the channels beside it, and the last grant pins reach under
-the west edge of ``u_bank1`` (x 235.87). The walk and fill pins lie below
+registers, and the channels beside it, and the grant pins reach under the
+west edge of ``u_bank1`` (x 247.54). The walk and fill pins lie below
 ``u_bank1``, next to the walk arbiter and fill router.
 
 ``clk``, ``rst_n``, ``sensor_clk``, ``sensor_rst_n``, ``scan_enable`` and the
 60 ``scan_in`` and ``scan_out`` pairs (125 pins) are on the west edge, on M4.
 The banks cover the rest of that edge, so the 120 scan data pins are placed
 in the south band (y 0.49 to 8.08) and the other five in the channel between
-the rows (y 130.86 to 136.96).
+the rows (y 137.34 to 143.44).
 
 
 Power

@@ -1080,7 +1080,9 @@ extracted layout, worst over both modes, where a sign-off run was made.
    * - bank-eco-13
      - ``iotlb_bank``
      - 6_eco on bank-route-6, one round, nothing open; SIGNOFF PASS, 27
-       checks, and ``--release`` SIGNOFF PASS, 28 checks (runs/closing_46)
+       checks, and ``--release`` SIGNOFF PASS, 28 checks, at ``e63ea91``
+       and again in ``make -j2 signoff`` at ``0278226`` and ``a4b8adc``
+       (runs/closing_46, closing_47)
      - +50.1
      - 0
      - +1.8
@@ -1123,14 +1125,106 @@ extracted layout, worst over both modes, where a sign-off run was made.
    * - tracker-eco-19
      - ``prefetch_tracker``
      - 6_eco on tracker-eco-18, second round, 127 cells added, nothing open;
-       no sign-off run yet (runs/closing_46)
-     - +4.3 (flow's extraction)
+       in ``make -j2 signoff`` at ``0278226`` SIGNOFF PASS, 27 checks, and
+       ``--release`` SIGNOFF PASS, 28 checks; levels check 298.3 ps against
+       290 (fails) (runs/closing_46, closing_47)
+     - +4.3
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 61,374
+     - 8,358.6
+   * - top-13
+     - ``caladesi_iopt``
+     - 3_place in ``make -j2 signoff`` at ``0278226``, on bank-eco-13 and
+       tracker-eco-19, 12 threads (runs/closing_47)
+     - +56.6
+     - 0
+     - -50.7
+     - not routed
+     - not routed
+     - 11,899
+     - 1,743.3
+   * - top-route-9
+     - ``caladesi_iopt``
+     - 5_route from top-13; global route 7.7%
+     - +48.0 (flow's extraction)
      - not read
-     - +7.7 (flow's extraction)
+     - +7.0 (flow's extraction)
+     - 0
      - 0
      - not read
      - not read
+   * - top-eco-28
+     - ``caladesi_iopt``
+     - 6_eco on top-route-9, one round, 310 cells added, nothing open;
+       SIGNOFF PASS, 29 checks; levels 3.3 ps apart, latest port register
+       329.1 ps below the shared cell; flat timing passes (runs/closing_47)
+     - +41.8
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 14,172
+     - 2,002.0
+   * - tracker-eco-20
+     - ``prefetch_tracker``
+     - the clock trunk's six LVT buffers swapped to SLVT on tracker-eco-19,
+       in ``make -j2 signoff`` at ``a4b8adc``; SIGNOFF PASS, 27 checks, and
+       ``--release`` SIGNOFF PASS, 28 checks; levels check 281.9 ps
+       (runs/closing_47)
+     - +4.4
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 61,374
+     - 8,358.6
+   * - top-14
+     - ``caladesi_iopt``
+     - 3_place in ``make -j2 signoff`` at ``a4b8adc``, on bank-eco-13 and
+       tracker-eco-20, 12 threads (runs/closing_47)
+     - +80.3
+     - 0
+     - -49.5
+     - not routed
+     - not routed
+     - 11,904
+     - 1,743.0
+   * - top-route-10
+     - ``caladesi_iopt``
+     - 5_route from top-14; global route 7.7%
+     - +57.9 (flow's extraction)
      - not read
+     - +5.7 (flow's extraction)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - top-eco-29
+     - ``caladesi_iopt``
+     - 6_eco on top-route-10, first round, 312 cells added, three slews open
+     - +48.7 (flow's extraction)
+     - not read
+     - +12.5 (flow's extraction)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - top-eco-30
+     - ``caladesi_iopt``
+     - 6_eco, second round, 41 cells added, nothing open; SIGNOFF PASS, 29
+       checks; levels 1.4 ps apart, latest port register 332.7 ps below the
+       shared cell; flat timing and every project check pass
+       (runs/closing_47)
+     - +51.0
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 14,121
+     - 2,002.5
    * - top-eco-17
      - ``caladesi_iopt``
      - a fourth ECO round on top-eco-16 with buffers along the channel
@@ -1227,4 +1321,5 @@ Records
    closing_44
    closing_45
    closing_46
+   closing_47
    handoff

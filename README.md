@@ -9,57 +9,50 @@ owned. It is built in ASAP7 for an 800 MHz core clock as a top level with four
 `iotlb_bank` partitions, one `prefetch_tracker` partition of 48 entries and
 the power-management team's droop sensor.
 
-The design at this commit is not signed off. Commit `e63ea91` mends a second
-walk that a bank sent for a key whose fill had been taken but not yet
-written, sets the tracker depth to 48 so that the commit rate holds on seeds
-that did not choose it, and budgets the tracker's `snoop_response_ready` at
-the top's 680 ps (runs/closing_46). Every level must therefore be laid out
-and signed off again, and no complete `make -j2 signoff` has yet been run on it. From a clean
-clone of `e63ea91`, `iotlb_bank` gives SIGNOFF PASS and `--release` PASS
-(bank-eco-13), and the tracker's ECO closed on the flow's extraction
-(tracker-eco-19) but had not been signed off when this commit was made
-(runs/closing_46). The
-last design signed off, at 42 entries, passed at every level in the
-`make -j2 signoff` runs at `8ede9a4` and `c876bd7`; its layout figures stay
-in the table below, marked with their run, and do not describe this
-commit's RTL.
+The design is signed off at commit `a4b8adc`: in one `make -j2 signoff`
+build every level gives SIGNOFF PASS, the partitions and the top also with
+`--release`, flat timing closes in both modes at SS and FF, and the
+project's checks pass (runs/closing_47). The build began in a clean clone at
+`e63ea91`, which took both partitions through their ECO, and make continued
+it at `0278226` and then at `a4b8adc`. The step to `0278226` changed no
+file that the flow reads. The step to `a4b8adc` added the tracker's clock
+trunk stage, which ran on the tracker's ECO result, and the top was then
+built again from synthesis on the new tracker views. No single run from an
+empty build folder has been made at `a4b8adc`.
 
-![caladesi_iopt routed at 1.21:1 after its ECO (top-eco-23, make -j2 signoff at 8ede9a4)](runs/caladesi_iopt.routed.png)
+![caladesi_iopt routed at 1.19:1 after its ECO (top-eco-30, make -j2 signoff at a4b8adc)](runs/caladesi_iopt.routed.png)
 
 ## Targets and results
 
-RTL figures come from this commit: the testbench, coverage and mutants from
-`make ci` on a clean clone of `cac8d8f` with an empty HOME (1,097 s), and the workload
-run on seeds 1 to 8 and 101 to 140 (runs/commit_rate, Depth at 48 entries).
-The bank's sign-off row is this design's (bank-eco-13). The other layout
-figures are those of the 42-entry design from the `make -j2 signoff`
-run at `8ede9a4` (bank-eco-10, tracker-eco-14, top-eco-23, runs/closing_44);
-the run at `c876bd7` repeated the partitions figure for figure and gave the
-top's sign-off row of runs/closing_45. Timing is sign-off's, at SS for setup
-and at SS, TT and FF for hold, with extracted parasitics, 5% OCV and 40 ps
-setup uncertainty, in both modes.
+Every figure below comes from the `make -j2 signoff` build at `a4b8adc`
+(bank-eco-13, tracker-eco-20, top-eco-30, runs/closing_47) unless its row
+names another run: the testbench, coverage and mutants from the top's
+sign-off run, and the other seeds of the workload run from
+runs/commit_rate. Timing is sign-off's, at SS for setup and at SS, TT and
+FF for hold, with extracted parasitics, 5% OCV and 40 ps setup uncertainty,
+in both modes.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sustained commit rate, snoop every 32 cycles | 0.9375 | 0.9536 at 48 entries (seeds 1 to 8: 0.9495 to 0.9558; seeds 101 to 140: 0.9485 to 0.9558) | workload run at `e63ea91` |
-| Hit request to prefetch issue | at most 14 cycles, every hit | 11 (worst of any run 13, in the translation run's fill window cases), stall edges not counted | all runs at `e63ea91` |
-| Alarm pin to prefetch stop | at most 4 cycles | 3 | alarm run at `e63ea91` |
-| Testbench runs | all pass | 12 runs, 16 of 16 items | `signoff run --only bench` in `make ci` at `cac8d8f` |
-| Coverage, lines and branches | 90% | 100% (940 of 940) and 99.5% (438 of 440) | `signoff run --only coverage` in `make ci` at `cac8d8f` |
-| Mutants caught (top draw) | 85% of 30, 70% of 20 in control | 27 of 30 (one more proved equivalent by the check), 20 of 20; of the survivors 19 and 30 are proved equivalent by `make mutant-proofs` at 48 entries, 24 is argued by hand | `signoff run --only mutants` in `make ci` at `cac8d8f`; `make mutant-proofs` and `-cases` at this commit |
-| `iotlb_bank` sign-off | SIGNOFF PASS | this design: SIGNOFF PASS, 27 checks: setup +50.1 ps, hold +1.8 ps, IR 0.207%, 17.9 mW; `--release` SIGNOFF PASS, 28 checks | bank-eco-13, `make signoff-iotlb_bank` in a clean clone of `e63ea91`, runs/closing_46 |
-| `prefetch_tracker` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +6.2 ps, hold +4.7 ps, IR 0.349%, 22.5 mW; `--release` SIGNOFF PASS, 28 checks | tracker-eco-14 in `make -j2 signoff` at `8ede9a4`, runs/closing_44 |
-| `caladesi_iopt` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +39.6 ps, hold +13.7 ps, IR 1.058% (sensor supply 0.074%), 100.43 mW, levels and goals pass | top-eco-23 in `make -j2 signoff` at `8ede9a4`, runs/closing_44 |
-| Flat timing, both levels | no negative slack | func: setup +6.2 ps at SS, +238.7 ps at FF, hold +24.1 ps at SS and +3.8 ps at FF; shift: setup +619.3 ps at SS, hold +26.5 ps at SS and +6.9 ps at FF | `make flat-timing` in the `make -j2 signoff` run at `8ede9a4` (top-eco-23), runs/closing_44 |
-| Die | about 1.2:1, at most 96,000 um2 | 48 entries: 326.160 x 274.320 um, 1.189:1, 89,472 um2 by the floorplan script; 42 entries: 316.224 x 261.360 um, 1.210:1, 82,648 um2 | floorplan script at `e63ea91`; `make check-floorplan` and sign-off `goals` in the `make -j2 signoff` run at `8ede9a4` |
-| Starting utilization | banks 53%, tracker 48% | 52.1%, 48.1% | `make check-floorplan` in the `make -j2 signoff` run at `8ede9a4` |
-| South band and channels | at most 12 um | 10.8 um, widest channel 10.8 um | `make check-floorplan` in the `make -j2 signoff` run at `8ede9a4` |
-| Sensor from the die centre | within 15 um | 12.9 um | `make check-floorplan` in the `make -j2 signoff` run at `8ede9a4` |
-| SLVT share | at most 32% of cells | 20.5% bank, 22.0% tracker, 15.1% top | `make check-levels` in the `make -j2 signoff` run at `8ede9a4` |
-| Static IR drop | 0.5% in each partition, 1.5% at the top | bank 0.234%, tracker 0.349%, top 1.058% (sensor supply 0.074%) | sign-off `ir` in the `make -j2 signoff` run at `8ede9a4` |
-| Four-state run after reset | no control output unknown | passes, with `rst_n` held 41 cycles | `make fourstate` in `make ci` at `cac8d8f` |
-| Scan shift through every chain | every chain | bank 8 chains, tracker 18 chains, and the top's 60 chains through the partitions (17,116 flops) pass | `make scan-shift-bank`, `-tracker`, `-top` in the `make -j2 signoff` run at `8ede9a4` |
-| Clock across levels (the project's limits, Partition budgets) | partition 290 ps, 350 ps below the shared cell, 5 ps between the levels' means | bank 237.0 ps, tracker 282.5 ps, 2.2 ps between the means; the latest port register 350.9 ps below the shared cell (fails by 0.9 ps) | `make check-levels` in the `make -j2 signoff` run at `8ede9a4` (top-eco-23) |
+| Sustained commit rate, snoop every 32 cycles | 0.9375 | 0.9536 at 48 entries (seeds 1 to 8: 0.9495 to 0.9558; seeds 101 to 140: 0.9485 to 0.9558) | workload run in the top's sign-off; other seeds at `e63ea91` (runs/commit_rate) |
+| Hit request to prefetch issue | at most 14 cycles, every hit | 11 in the workload run, worst of any run 13 (the translation run's fill window cases), stall edges not counted | sign-off `bench` and `goals` |
+| Alarm pin to prefetch stop | at most 4 cycles | 3 | alarm run, sign-off `goals` |
+| Testbench runs | all pass | 12 runs, 16 of 16 items | sign-off `bench` |
+| Coverage, lines and branches | 90% | 100% (940 of 940) and 99.5% (438 of 440) | sign-off `coverage` |
+| Mutants caught (top draw) | 85% of 30, 70% of 20 in control | 27 of 30 (one more proved equivalent by the check), 20 of 20; of the survivors 19 and 30 are proved equivalent by `make mutant-proofs`, 24 is argued by hand | sign-off `mutants`; `make mutant-proofs` and `-cases` at 48 entries (runs/mutants) |
+| `iotlb_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +50.1 ps, hold +1.8 ps, IR 0.207%, 17.9 mW; `--release` SIGNOFF PASS, 28 checks | bank-eco-13 |
+| `prefetch_tracker` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +4.4 ps, hold +6.2 ps, IR 0.349%, 24.2 mW; `--release` SIGNOFF PASS, 28 checks | tracker-eco-20 |
+| `caladesi_iopt` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +51.0 ps, hold +11.6 ps, IR 1.109% (sensor supply 0.074%), 102.3 mW, levels and goals pass; `--release` TOPRELEASE | top-eco-30 |
+| Flat timing, both levels | no negative slack | func: setup +4.4 ps at SS, +254.7 ps at FF, hold +25.8 ps at SS and +1.8 ps at FF; shift: setup +657.2 ps at SS, hold +29.2 ps at SS and +7.2 ps at FF | `make flat-timing` |
+| Die | about 1.2:1, at most 96,000 um2 | 326.160 x 274.320 um, 1.189:1, 89,472 um2 | `make check-floorplan`, sign-off `goals` |
+| Starting utilization | banks 53%, tracker 48% | 51.5%, 48.6% of the free core as placed | `make check-floorplan` |
+| South band and channels | at most 12 um | 10.8 um, widest channel 10.8 um | `make check-floorplan` |
+| Sensor from the die centre | within 15 um | 12.9 um | `make check-floorplan` |
+| SLVT share | at most 32% of cells | 21.2% bank, 20.0% tracker, 15.2% top | `make check-levels` |
+| Static IR drop | 0.5% in each partition, 1.5% at the top | bank 0.207%, tracker 0.349%, top 1.109% (sensor supply 0.074%) | sign-off `ir` |
+| Four-state run after reset | no control output unknown | passes, with `rst_n` held 41 cycles | `make fourstate` |
+| Scan shift through every chain | every chain | bank 8 chains, tracker 18 chains, and the top's 60 chains through the partitions (18,449 flops) pass | `make scan-shift-bank`, `-tracker`, `-top` |
+| Clock across levels (the project's limits, Partition budgets) | partition 290 ps, 350 ps below the shared cell, 5 ps between the levels' means | bank 229.7 ps, tracker 281.9 ps, 1.4 ps between the means, the latest port register 332.7 ps below the shared cell | `make check-levels` |
 
 ## Using it
 
@@ -74,7 +67,7 @@ module (`$PYTHON_EXE`) and Rumur for the protocol models.
 | `make ci` | testbench, coverage and mutants, the four-state run, the tracker through global placement with its gate and floorplan check, the bad cases of both, and `signoff run --early` on every level |
 | `make -j2 signoff` | every level from a clean checkout to GDS and its ECO, the two partitions side by side, `signoff run --record` on each level, then the project's own checks and the hand-off views (hours) |
 | `make bank-gds`, `make tracker-gds`, `make top-gds` | one level to GDS in `build/flow/NAME`; `-place`, `-cts`, `-route` stop earlier |
-| `make bank-eco`, `make tracker-eco`, `make top-eco` | repair of a routed level's slew, setup and hold on its extracted wires, routed again and streamed into the level's final files |
+| `make bank-eco`, `make tracker-eco`, `make top-eco` | repair of a routed level's slew, setup and hold on its extracted wires, routed again, the tracker's clock trunk swapped to SLVT, and the result streamed into the level's final files |
 | `make bank-abstract`, `make tracker-abstract`, `make top-abstract` | LEF and Liberty views of a routed level, one corner a session (slow, typ, fast) |
 | `make handoff` | from the final databases, into `build/handoff`: the top's GDS with the partitions merged, the LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode of every level, the sensor views, the south pin order, the flat timing reports and the pages for integration; it builds nothing and stops on a view that is missing or older than its database |
 | `make flat-timing`, `make check-levels`, `make check-floorplan` | flat timing across the levels, SLVT share and clock insertion, floorplan rules |
@@ -109,8 +102,11 @@ or wrapper of its checks.
 
 ## Status
 
-Closed at this commit, by tests on the RTL:
+Closed at `a4b8adc`:
 
+* Every level is laid out with the three repairs below and signed off, with
+  flat timing in both modes at SS and FF and every project check passing
+  (runs/closing_47). `signoff/pending` is empty.
 * A request on a key whose fill has been taken but not yet written takes
   that fill and sends no walk, and every request on a fault-filled key
   transferred before the fill commits with status 1. The translation run's
@@ -121,45 +117,27 @@ Closed at this commit, by tests on the RTL:
   entries gave 0.9377 (runs/commit_rate).
 * The tracker is constrained and signed off with `snoop_response_ready` at
   740 ps, the top's 680 ps plus 60 ps of wire.
-* The core reset's minimum is 41 `clk` cycles, so that the threshold
-  register beside the sensor is reset and compared against before the
-  alarm synchronizer leaves reset; the reset runs use that length, and a
-  new case that fails at 16 cycles passes at 41.
-* The reference model expects only a snoop's first replay at once, as the
-  specification gives; seeds 1 to 300 of the workload run pass.
+* The tracker's clock trunk is in SLVT, so its latest port register lies
+  281.9 ps after its first clock cell against the partition's 290 ps
+  (298.3 ps in LVT at `0278226`).
+* The latest port register of any level lies 332.7 ps below the last shared
+  clock cell against 350 ps, with the clock nets between the top's buffers
+  on M5 and above (350.9 ps at `8ede9a4`).
 
 Open:
 
-* Every level of this commit is to be laid out and signed off by one
-  `make -j2 signoff` from a clean checkout, with flat timing in both modes
-  at SS and FF and the project's checks, then the README's figures taken
-  from that run. Of the partitions built from a clean clone of `e63ea91`,
-  the bank is signed off, and the tracker's second ECO round left nothing
-  open on the flow's extraction (setup +4.3 ps, hold +7.7 ps), with its
-  sign-off still to run when this commit was made.
-* A 48-entry tracker trial (tracker-14 on the outline before the bank
-  mend, not the design of this commit) routed with no violation and read setup -61.7 ps on the flow's
-  extraction, -22.6 ps with hold -32.2 ps after its first ECO round and
-  -4.1 ps with hold +3.5 ps and three slews open after its second; the
-  tracker's timing at 48 entries is not yet closed (runs/closing_46).
-* The latest port register of the levels lay 350.9 ps below the last
-  shared clock cell against the project's 350 ps at `8ede9a4`
-  (`level_insertion_top` in `signoff/pending`); the fix (clock nets between
-  buffers on M5 and above) gave 336.1 ps on a trial and was not checked by
-  a complete clean run before the design changed.
-* The page figures of doc/integration.rst and the placement tables of the
-  specification are those of the 42-entry outline until the 48-entry top
-  is built.
-* `v1.0` is not tagged.
 * The bank's result outputs may use 410 ps inside the bank while the
   tracker's inputs assume a register at the pin (review finding F3); the
-  routed 42-entry bank took 234 ps.
-* Of the three surviving mutants of the top draw at `cac8d8f`, 19 and 30
-  are shown equivalent by SymbiYosys proofs with written hand steps (`make
-  mutant-proofs`, with the eighth entry group added), and 24 rests on an
-  argument by hand (runs/mutants). The draw's mutant 107 is now another
-  change (in the bank's miss handler), which the config run catches, and
-  the check itself proves mutant 4 equivalent.
+  routed bank takes less, and the top's sign-off and flat timing pass.
+* Of the three surviving mutants of the top draw, 19 and 30 are shown
+  equivalent by SymbiYosys proofs with written hand steps (`make
+  mutant-proofs`), and 24 rests on an argument by hand (runs/mutants).
+* A fault fill's owner commits at least three edges later than before the
+  second-walk mend, and no run checks that latency (runs/closing_46).
+
+Every ECO of this layout is a stage of the flow (`make bank-eco`,
+`tracker-eco`, `top-eco`), which `make signoff` runs; no ECO script or
+patch of an earlier layout stands outside the build.
 
 ## RTL freeze
 
