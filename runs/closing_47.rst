@@ -145,6 +145,7 @@ of ``make signoff`` ran again, followed by ``--release`` on every level:
    SIGNOFF PASS caladesi_iopt: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    SIGNOFF PASS iotlb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults        (--release)
    SIGNOFF PASS prefetch_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults  (--release)
+   SIGNOFF PASS caladesi_iopt: 30 passed; not applicable: frozen, antenna, rebuilt, faults                     (--release)
    FOURSTATE PASS: 1000 cycles after reset with every control output known
    SCAN PASS: 8 chains of iotlb_bank shifted for 347 cycles
    SCAN PASS: 18 chains of prefetch_tracker shifted for 464 cycles

@@ -1215,7 +1215,7 @@ extracted layout, worst over both modes, where a sign-off run was made.
    * - top-eco-30
      - ``caladesi_iopt``
      - 6_eco, second round, 41 cells added, nothing open; SIGNOFF PASS, 29
-       checks; levels 1.4 ps apart, latest port register 332.7 ps below the
+       checks, and ``--release`` SIGNOFF PASS, 30 checks; levels 1.4 ps apart, latest port register 332.7 ps below the
        shared cell; flat timing and every project check pass
        (runs/closing_47)
      - +51.0

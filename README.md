@@ -42,7 +42,7 @@ in both modes.
 | Mutants caught (top draw) | 85% of 30, 70% of 20 in control | 27 of 30 (one more proved equivalent by the check), 20 of 20; of the survivors 19 and 30 are proved equivalent by `make mutant-proofs`, 24 is argued by hand | sign-off `mutants`; `make mutant-proofs` and `-cases` at 48 entries (runs/mutants) |
 | `iotlb_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +50.1 ps, hold +1.8 ps, IR 0.207%, 17.9 mW; `--release` SIGNOFF PASS, 28 checks | bank-eco-13 |
 | `prefetch_tracker` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +4.4 ps, hold +6.2 ps, IR 0.349%, 24.2 mW; `--release` SIGNOFF PASS, 28 checks | tracker-eco-20 |
-| `caladesi_iopt` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +51.0 ps, hold +11.6 ps, IR 1.109% (sensor supply 0.074%), 102.3 mW, levels and goals pass; `--release` TOPRELEASE | top-eco-30 |
+| `caladesi_iopt` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +51.0 ps, hold +11.6 ps, IR 1.109% (sensor supply 0.074%), 102.3 mW, levels and goals pass; `--release` SIGNOFF PASS, 30 checks | top-eco-30 |
 | Flat timing, both levels | no negative slack | func: setup +4.4 ps at SS, +254.7 ps at FF, hold +25.8 ps at SS and +1.8 ps at FF; shift: setup +657.2 ps at SS, hold +29.2 ps at SS and +7.2 ps at FF | `make flat-timing` |
 | Die | about 1.2:1, at most 96,000 um2 | 326.160 x 274.320 um, 1.189:1, 89,472 um2 | `make check-floorplan`, sign-off `goals` |
 | Starting utilization | banks 53%, tracker 48% | 51.5%, 48.6% of the free core as placed | `make check-floorplan` |
