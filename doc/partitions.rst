@@ -234,7 +234,7 @@ Every bank pin is on the bank's east edge on M4, so that each copy faces the
 tracker or the junction. The pins lie beside the logic band above the SRAMs,
 in groups sized by their pin counts.
 
-.. list-table:: Bank pins (um, in ``u_bank0`` coordinates, east edge x 78.192)
+.. list-table:: Bank pins (um, in ``u_bank0`` coordinates, east edge x 76.464)
    :header-rows: 1
 
    * - Group, south to north
@@ -242,22 +242,22 @@ in groups sized by their pin counts.
      - Span of pin centres (y)
    * - ``scan_enable``, ``scan_in``, ``scan_out``
      - 17
-     - 85.12 to 86.60
+     - 85.12 to 87.04
    * - ``clk``, ``rst_n``
      - 2
-     - 88.86 to 88.96
+     - 89.29 to 89.44
    * - ``fill_*``
      - 48
-     - 91.16 to 95.53
+     - 91.69 to 97.31
    * - ``walk_*``
      - 57
-     - 95.63 to 100.81
+     - 97.40 to 104.08
    * - ``lookup_*``
      - 70
-     - 103.07 to 109.50
+     - 106.33 to 114.59
    * - ``result_*``, ``write_hold``
      - 53
-     - 111.76 to 116.56
+     - 116.84 to 123.04
 
 The tracker's links to the top's pins are on its south edge in the mesh
 stop's order, each bank's results on the edge that faces that bank or its
@@ -274,58 +274,59 @@ south and north pins are on M5, the west and east pins on M4.
    * - south
      - ``commit_*``
      - 132
-     - x 4.52 to 65.15
+     - x 4.57 to 72.16
    * - south
      - ``fabric_*``
      - 54
-     - x 67.79 to 92.32
+     - x 74.84 to 102.16
    * - south
      - ``snoop_*``
      - 52
-     - x 94.96 to 118.52
+     - x 104.84 to 131.15
    * - south
      - ``snoop_response_*``
      - 7
-     - x 121.16 to 123.95
+     - x 133.84 to 136.96
    * - south
      - ``grant_*``
      - 7
-     - x 126.59 to 129.32
+     - x 139.60 to 142.72
    * - west
      - ``alloc_*``, ``replay_hold``
      - 153
-     - y 4.52 to 66.92
+     - y 4.52 to 71.00
    * - west
      - ``result0_*``
      - 50
-     - y 69.47 to 89.58
+     - y 73.60 to 95.00
    * - west
      - ``clk``, ``rst_n``
      - 2
-     - y 92.17 to 92.56
+     - y 97.60 to 98.08
    * - west
      - ``scan_enable``, ``scan_in``, ``scan_out``
      - 37
-     - y 95.15 to 109.93
+     - y 100.67 to 116.41
    * - east
      - ``result1_*``
      - 50
-     - y 5.34 to 109.07
+     - y 5.44 to 115.50
    * - north
      - ``result2_*``
      - 50
-     - x 4.86 to 59.72
+     - x 4.91 to 65.87
    * - north
      - ``done_*``, ``prefetch_stop``
      - 8
-     - x 63.04 to 70.86
+     - x 69.28 to 77.96
    * - north
      - ``result3_*``
      - 50
-     - x 74.12 to 129.04
+     - x 81.37 to 142.33
 
-The specification (Floorplan) gives where each partition is placed in the
-top.
+The spans were read on the final databases of bank-eco-13 and
+tracker-eco-20 (runs/closing_47). The specification (Floorplan) gives where
+each partition is placed in the top.
 
 Cycle budget
 ------------
