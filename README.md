@@ -123,6 +123,8 @@ Closed at `a4b8adc`:
 * The latest port register of any level lies 332.7 ps below the last shared
   clock cell against 350 ps, with the clock nets between the top's buffers
   on M5 and above (350.9 ps at `8ede9a4`).
+* The release is tagged `v1.0`, on the commit that records this build; its
+  RTL, testbench, constraints and flow are those of `a4b8adc`.
 
 Open:
 
